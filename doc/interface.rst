@@ -1,0 +1,295 @@
+Abeokuta-RSEQ interface
+=======================
+
+Abeokuta-RSEQ takes the sixteen lanes of the four fabric planes, finds the
+cells on them and hands each source's cells to the packet processor in the
+order in which the source sent them. This page gives what can be seen at the
+ports and in the configuration, enough to verify the block from. The plan
+(:doc:`spec`) explains how it is built.
+
+Parameters
+----------
+
+=============== ========= =====================================================
+Name            Value     Meaning
+=============== ========= =====================================================
+``NUM_SOURCES`` 64        Sources 0 to ``NUM_SOURCES``-1 carry traffic
+``AM_ROWS``     4096      Data rows between alignment markers, a multiple of 4
+``PLANE_CHAINS`` 18       Scan chains of one plane partition
+``TOP_CHAINS``  96        Scan chains at the top, 18 for each plane and 24 own
+=============== ========= =====================================================
+
+The parameters live in ``rtl/rseq_pkg.sv``. The bench uses the defaults.
+
+Ports
+-----
+
+Top level (``rseq_top``)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================== ===== ========= ============================================
+Port                       Dir   Clock     Meaning
+========================== ===== ========= ============================================
+``rx_lclk0`` .. ``15``     in    own       Lane clock from the PHY, 804.92 MHz +/-100 ppm
+``rx_rst_n0`` .. ``15``    in    async     Lane reset, active low
+``rx_data0`` .. ``15``     in    lane      66 bits a lane clock, bit 0 first on the wire
+``core_clk``               in    own       Core clock, 948.66 MHz
+``core_rst_n``             in    async     Core reset, active low
+``eg_valid``               out   core      Egress cell valid
+``eg_ready``               in    core      Packet processor takes the cell
+``eg_data[1023:0]``        out   core      The cell, byte i in bits 8i+7:8i
+``eg_header[31:0]``        out   core      Egress descriptor, see below
+``scan_clk``               in    own       Scan shift clock, 100 MHz
+``scan_mode``              in    static    1 selects ``scan_clk`` in every domain
+``scan_en``                in    scan      1 shifts the chains
+``scan_in[95:0]``          in    scan      Chain inputs
+``scan_out[95:0]``         out   scan      Chain outputs
+========================== ===== ========= ============================================
+
+Lane n = 4p + l of the top is lane l of plane p. Scan chains 18p to 18p+17
+run through plane p and chains 72 to 95 through the top's own registers.
+
+Plane partition (``rseq_plane``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================== ===== ========= ============================================
+Port                       Dir   Clock     Meaning
+========================== ===== ========= ============================================
+``rx_lclk0`` .. ``3``      in    own       Lane clocks
+``rx_rst_n0`` .. ``3``     in    async     Lane resets, active low
+``rx_data0`` .. ``3``      in    lane      Lane data
+``core_clk``               in    own       Core clock
+``core_rst_n``             in    async     Core reset, active low
+``row_valid``              out   core      A row of a cell is on ``row_data``
+``row_first``              out   core      With ``row_valid``: row 0 of a cell
+``row_last``               out   core      With ``row_valid``: row 3 of a cell
+``row_crc_ok``             out   core      With ``row_first``: the header CRC-8 holds.
+                                           With ``row_last``: the CRC-32 holds.
+                                           0 on rows 1 and 2
+``row_data[255:0]``        out   core      Lane 0 payload in bits 63:0 .. lane 3 in 255:192
+``stat_lane_up[3:0]``      out   core      Lane l is locked, aligned and out of reset
+``stat_aligned``           out   core      The plane is aligned and delineating cells
+``stat_align_loss``        out   core      One-cycle pulse each time alignment is dropped
+``stat_block_drops[31:0]`` out   core      Lane l's count of blocks dropped by a full
+                                           elastic buffer in bits 8l+7:8l, wrapping
+``scan_clk``               in    own       Scan shift clock
+``scan_mode``              in    static    1 selects ``scan_clk`` in every domain
+``scan_en``                in    scan      1 shifts the chains
+``scan_in[17:0]``          in    scan      Chain inputs
+``scan_out[17:0]``         out   scan      Chain outputs
+========================== ===== ========= ============================================
+
+Rows of one cell leave the partition in order, rows 0 to 3, one a cycle at
+most, with any gaps between them. A cell that is abandoned (the plane drops
+alignment) stops without ``row_last``; the next ``row_first`` starts a new
+cell. Configuration and traffic cells look alike here.
+
+The scan outputs are driven low in the RTL. The flow stitches the chains and
+connects them.
+
+Wire format
+-----------
+
+A lane carries 64b/66b blocks. ``rx_data`` is not aligned to block
+boundaries: the receiver finds them. In an aligned block, bits 1:0 are the
+sync header (bit 0 first) and bits 65:2 the payload, payload bit i being
+block bit i+2.
+
+======================== ============= =========================================
+Block                    Sync header   Payload
+======================== ============= =========================================
+Data                     ``01`` (bit0=1) 64 bits of a row, scrambled
+Alignment marker (AM)    ``10``        Not scrambled. Bits 55:0 are
+                                       ``56'hA5C3_9669_3C5A_F0``, bits 57:56 the
+                                       lane number within the plane, 63:58 zero
+Idle                     ``10``        Scrambled. Descrambled, bits 7:0 are
+                                       ``8'h1E`` and bits 63:8 zero
+======================== ============= =========================================
+
+The payload of data and idle blocks is scrambled with the self-synchronous
+scrambler of IEEE 802.3 clause 49 (x^58 + x^39 + 1), payload bit 0 first. The
+scrambler state does not advance over an AM, which is inserted after
+scrambling. The receiver deletes idle blocks, and every other control block
+that is not an AM of its own lane number. Block lock follows clause 49: 64
+valid sync headers in a row give lock, 16 invalid ones in 64 lose it.
+
+AMs appear on the four lanes of a plane at the same row, after every
+``AM_ROWS`` data rows. A transmitter starts a plane with an AM. The first data
+row after an AM starts a cell, and cells follow back to back until the next
+AM.
+
+Cell
+~~~~
+
+A cell is four data rows, 128 bytes. Byte i is cell bit 8i+7:8i, and row r
+holds cell bits 256r+255:256r (lane 0 of row 0 holds bytes 0 to 7).
+
+============= ===================================================================
+Bytes         Field
+============= ===================================================================
+0, bits 6:0   Source ID: 0 to ``NUM_SOURCES``-1, or 127 for configuration
+0, bit 7      First flag F: the cell is the first of its frame on its plane
+1, bit 0      Frame parity P: the frame number modulo 2
+1 bits 7:1, 2 Tag, 15 bits, carried through unchanged
+3             CRC-8 over bytes 0 to 2: polynomial 0x07, initial value 0, no
+              reflection, no final inversion
+4 to 123      Payload
+124 to 127    CRC-32 of bytes 0 to 123 as Ethernet computes it, least
+              significant byte first (``zlib.crc32``)
+============= ===================================================================
+
+A cell whose header CRC-8 fails is lost without trace of its source. A cell
+whose header holds but whose CRC-32 fails is a known loss of its source.
+
+Ordering rule
+-------------
+
+Source s numbers its frames from 0 after each enable. Frame f has
+``FRAME_CELLS`` cells, k = 0 to ``FRAME_CELLS``-1, and cell k goes to plane
+(start(s, f) + k) mod 4. start(s, f) is bits 1:0 of L_f, where L_0 is the
+source's seed and L_(f+1) is L_f stepped once by the Fibonacci LFSR
+x^16 + x^14 + x^13 + x^11 + 1::
+
+    L_next = {L[14:0], L[15] ^ L[13] ^ L[12] ^ L[10]}
+
+Cells k = 0 to 3 of a frame carry F = 1, the rest F = 0. Every cell carries
+P = f mod 2.
+
+The block emits each source's cells in the order (f, k), with these losses
+and no others:
+
+* A cell whose header check fails.
+* A cell whose CRC-32 fails, or that finds its plane's buffer full. Its place
+  is kept as a hole, and the hole is skipped without delay.
+* A cell of a disabled source, or of a source ID of ``NUM_SOURCES`` or more.
+* Cells that a realignment discards (below).
+
+When the source's expected plane p holds cells, the head cell of the queue
+(s, p) is compared with the expected position:
+
+===================== ========================= ==================================
+Head (F, P)           Expected                  Outcome
+===================== ========================= ==================================
+P = f mod 2, F = k<4  (f, k)                    Emitted as (f, k)
+P = f mod 2, F = 1    k >= 4                    Head is a stale first cell: discarded
+P = f mod 2, F = 0    k < 4                     The first cell was lost: position skipped
+P /= f mod 2, F = 1   any k                     Next frame's cell: position skipped
+P /= f mod 2, F = 0   any k                     Stale cell of an earlier frame: discarded
+===================== ========================= ==================================
+
+A position is also skipped when the expected plane's queue of the source has
+been empty for ``SKIP_CYCLES`` core cycles while another plane's queue of the
+same source holds a cell. Without sequence numbers, a cell lost without a
+hole in the middle of a frame cannot be seen until the frame's end: the
+source's later cells of that frame on that plane may then leave one rotation
+early, and the table above realigns the queue at the next frame. Every skip
+and discard is counted.
+
+Egress
+------
+
+A cell is transferred on each ``core_clk`` edge with ``eg_valid`` and
+``eg_ready`` both high. Once ``eg_valid`` is high, it stays high and
+``eg_data`` and ``eg_header`` stay unchanged until the transfer. ``eg_ready``
+may change in any cycle.
+
+============ ===========================================================================
+Bits         ``eg_header`` field
+============ ===========================================================================
+6:0          Source ID, or 127 for a status cell
+8:7          Plane the cell arrived on (0 for a status cell)
+9            First cell of its frame (k = 0)
+10           Loss: a position of this source was skipped since its previous emitted cell
+22:11        k, the cell's position in its frame
+31:23        Zero
+============ ===========================================================================
+
+``eg_data`` is the cell as received, header and CRC-32 included.
+
+Configuration
+-------------
+
+A cell with source ID 127 on plane 0 whose CRC-32 holds is a configuration
+cell. It carries one command in bytes 4 to 11, read as a little-endian 64-bit
+word C, and is never emitted. Commands are applied in their order of arrival
+on plane 0. A configuration cell on planes 1 to 3 is dropped and counted.
+
+====== ======================= ===================================================
+C[7:0] Command                 Fields and acceptance
+====== ======================= ===================================================
+0x01   Write ``FRAME_CELLS``   C[28:16], 16 to 4096. Only while every source is
+                               disabled and no drain runs
+0x02   Write ``SKIP_CYCLES``   C[31:16], 1 to 65535. Same condition
+0x03   Write seed              C[15:8] source, C[31:16] seed, non-zero. Only while
+                               that source is disabled and not draining
+0x04   Enable                  C[15:8] source
+0x05   Disable                 C[15:8] source
+0x06   Request status          C[23:16] tag, echoed in the status cell
+====== ======================= ===================================================
+
+A command that is refused, an unknown command or a source number of
+``NUM_SOURCES`` or more changes nothing and is counted as refused.
+
+After core reset every source is disabled, ``FRAME_CELLS`` is 256,
+``SKIP_CYCLES`` is 256 and each source's seed is s + 1.
+
+Disable clears the source's enable at once, so later cells of the source are
+dropped. A drain then removes the source's queued cells and holes on all four
+planes and returns their slots. Enable of a source that is draining takes
+effect when the drain ends. An enabled source restarts at frame 0 with its
+seed. Enable of an enabled source changes nothing.
+
+Status cell
+~~~~~~~~~~~
+
+A status request emits one cell with ``eg_header`` source 127, ahead of any
+traffic cell granted later. Its 32 words (word w in bytes 4w to 4w+3) are:
+
+====== ===================================================================
+Word   Content
+====== ===================================================================
+0      Bits 6:0 = 127, bits 15:8 = the request's tag, other bits zero
+1, 2   Enabled sources 31:0 and 63:32
+3, 4   Draining sources 31:0 and 63:32
+5      ``FRAME_CELLS`` in bits 12:0, ``SKIP_CYCLES`` in bits 31:16
+6      Cells emitted
+7      Holes skipped
+8      Positions skipped by time-out or by the realignment table
+9      Cells discarded by the realignment table or by a drain
+10     Cells dropped: disabled or invalid source
+11     Cells dropped: header CRC-8 failed
+12     Cells dropped: CRC-32 failed
+13     Cells dropped: plane buffer full
+14     Configuration cells refused or dropped
+15     Plane p's ``stat_aligned`` in bit 5p+4 and ``stat_lane_up`` in 5p+3:5p
+16-19  Plane 0 to 3 ``stat_block_drops``
+20-23  Plane 0 to 3 alignment losses
+24-27  Plane 0 to 3 free slots (64 when the plane holds no cell)
+28-31  Zero
+====== ===================================================================
+
+Counters are 32 bits, wrap, and clear at core reset.
+
+Resets
+------
+
+Every reset is asynchronous at its pin, and is released inside its domain by
+a two-flop synchronizer.
+
+============== ========== ================================================================
+Reset          Minimum    Clears
+============== ========== ================================================================
+``rx_rst_n``n  24 ns      Lane n's receiver: block lock, descrambler, its elastic buffer's
+                          write side. The buffer's read side and the plane's alignment
+                          follow through the lane's up flag, so the plane drops alignment
+                          and waits for four AMs
+``core_rst_n`` 24 ns      Every core register at both levels: alignment, queues, free
+                          lists, in-flight cells, configuration and counters. Each
+                          elastic buffer's write side empties too
+============== ========== ================================================================
+
+24 ns is 20 periods of the slowest clock that a reset must clear through a
+synchronizer. While a domain is in reset, nothing is transferred into it. The
+first core cycle after ``core_rst_n`` is released may see ``eg_ready`` high:
+``eg_valid`` is low then, and the egress takes no cell until a plane has
+aligned and delivered one.
