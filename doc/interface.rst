@@ -69,9 +69,11 @@ Port                       Dir   Clock     Meaning
 ``row_data[255:0]``        out   core      Lane 0 payload in bits 63:0 .. lane 3 in 255:192
 ``stat_lane_up[3:0]``      out   core      Lane l is locked, aligned and out of reset
 ``stat_aligned``           out   core      The plane is aligned and delineating cells
-``stat_align_loss``        out   core      One-cycle pulse each time alignment is dropped
+``stat_align_loss``        out   core      High in the first cycle in which
+                                           ``stat_aligned`` is low, whatever the cause
 ``stat_block_drops[31:0]`` out   core      Lane l's count of blocks dropped by a full
-                                           elastic buffer in bits 8l+7:8l, wrapping
+                                           elastic buffer in bits 8l+7:8l, wrapping,
+                                           cleared by the lane's reset or core reset
 ``scan_clk``               in    own       Scan shift clock
 ``scan_mode``              in    static    1 selects ``scan_clk`` in every domain
 ``scan_en``                in    scan      1 shifts the chains
@@ -111,7 +113,10 @@ scrambler of IEEE 802.3 clause 49 (x^58 + x^39 + 1), payload bit 0 first. The
 scrambler state does not advance over an AM, which is inserted after
 scrambling. The receiver deletes idle blocks, and every other control block
 that is not an AM of its own lane number. Block lock follows clause 49: 64
-valid sync headers in a row give lock, 16 invalid ones in 64 lose it.
+valid sync headers in a row give lock, 16 invalid ones in 64 lose it. On a
+locked lane, a block with an invalid sync header (``00`` or ``11``) is kept as
+data, so that a single bit error costs one cell and not the plane's
+alignment.
 
 AMs appear on the four lanes of a plane at the same row, after every
 ``AM_ROWS`` data rows. A transmitter starts a plane with an AM. The first data
