@@ -1,0 +1,188 @@
+# The placed design against the floorplan and scan targets of its level
+source flow/common/read.tcl
+read_db $::env(DATABASE)
+source flow/common/constraints.tcl
+
+set block [ord::get_db_block]
+set micron [[ord::get_db_tech] getDbUnitsPerMicron]
+set results {}
+proc result {name pass text} {
+  lappend ::results [format "%-4s %-14s %s" [expr {$pass ? "pass" : "FAIL"}] $name $text]
+}
+
+# utilization: cells, taps and macros over the core
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+}
+set used [expr {$area / ([$core dx] * double([$core dy]))}]
+result utilization [expr {abs($used - $utilization) <= $utilization_tolerance}] \
+  [format "%.1f%% of the core, target %.1f%% +/- %.1f" [expr {100 * $used}] [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}]]
+
+# outline: ratio, with the long side north
+set ratio [expr {double([$die dx]) / [$die dy]}]
+result outline [expr {abs($ratio / $aspect_ratio - 1) <= 0.05}] \
+  [format "%.2f x %.2f um, width over height %.2f, target %.2f" [expr {double([$die dx]) / $micron}] [expr {double([$die dy]) / $micron}] $ratio $aspect_ratio]
+
+# keep-outs: every cell inside the core and clear of each macro's halo
+set outside 0
+set in_halo 0
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    incr outside
+  }
+  if {[[$inst getMaster] isBlock]} continue
+  foreach macro $macros {
+    set halo [$macro getHalo]
+    if {$halo eq "NULL"} continue
+    set keep [$macro getBBox]
+    if {[$box xMin] < [$keep xMax] + [$halo xMax] && [$box xMax] > [$keep xMin] - [$halo xMin]
+        && [$box yMin] < [$keep yMax] + [$halo yMax] && [$box yMax] > [$keep yMin] - [$halo yMin]} {
+      incr in_halo
+    }
+  }
+}
+result keep-outs [expr {$outside == 0 && $in_halo == 0}] "$outside cells outside the core, $in_halo in macro halos"
+
+# pin sides
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set box [$bterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set edge [expr {$y >= [$die yMax] - $micron ? "north" : $y <= [$die yMin] + $micron ? "south"
+                  : $x <= [$die xMin] + $micron ? "west" : $x >= [$die xMax] - $micron ? "east" : "inside"}]
+  foreach {pattern side west east} $pin_sides {
+    if {[string match $pattern $name]} {
+      set share [expr {($x - [$die xMin]) / [$die dx]}]
+      if {$edge ne $side || $share < $west || $share > $east} {
+        lappend misplaced "$name ($edge)"
+      }
+      break
+    }
+  }
+}
+result pin-sides [expr {![llength $misplaced]}] "[llength $misplaced] pins off their edge [lrange $misplaced 0 4]"
+
+# macro orientation
+set turned {}
+foreach macro $macros {
+  if {[$macro getOrient] ni $macro_orientations} {
+    lappend turned "[$macro getName] [$macro getOrient]"
+  }
+}
+result macros [expr {![llength $turned]}] "[llength $macros] macros, [llength $turned] turned [lrange $turned 0 4]"
+
+# chains: traced from each scan output back to its scan input
+set domain {}
+foreach clock [all_clocks] {
+  foreach cell [all_registers -clock $clock -cells] {
+    dict lappend domain [$block findInst [get_full_name $cell]] [get_name $clock]
+  }
+}
+set faults {}
+set chained {}
+set lengths {}
+set planned [tcl::mathop::+ {*}[dict values $scan_chains]]
+for {set index $scan_first_chain} {$index < $scan_first_chain + $planned} {incr index} {
+  set net [[$block findBTerm "scan_out\[$index\]"] getNet]
+  set clocks {}
+  set length 0
+  set head [[$block findBTerm "scan_in\[$index\]"] getNet]
+  while {$net ne $head} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      lappend faults "chain $index is broken"
+      break
+    }
+    set inst [$driver getInst]
+    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+      incr length
+      dict set chained $inst $index
+      if {[dict exists $domain $inst]} {
+        lappend clocks {*}[dict get $domain $inst]
+      } else {
+        lappend clocks unclocked
+      }
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[$inst findITerm A] ne "NULL"} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      lappend faults "chain $index meets [[$inst getMaster] getName]"
+      break
+    }
+  }
+  set clocks [lsort -unique $clocks]
+  lappend lengths $length
+  if {[llength $clocks] != 1} {
+    lappend faults "chain $index spans [join $clocks {, }]"
+  }
+  if {$length > $scan_chain_limit} {
+    lappend faults "chain $index has $length flops"
+  }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^SDF} [[$inst getMaster] getName]] && ![dict exists $chained $inst]} {
+    lappend faults "[$inst getName] is on no chain"
+  }
+}
+set per_domain {}
+dict for {inst index} $chained {
+  dict set per_domain [dict get $domain $inst] $index 1
+}
+dict for {clock count} $scan_chains {
+  if {![dict exists $per_domain $clock] || [dict size [dict get $per_domain $clock]] != $count} {
+    lappend faults "$clock has [expr {[dict exists $per_domain $clock] ? [dict size [dict get $per_domain $clock]] : 0}] chains, planned $count"
+  }
+}
+result chains [expr {![llength $faults]}] \
+  "$planned chains, [dict size $chained] flops, longest [tcl::mathfunc::max {*}$lengths] [lrange $faults 0 4]"
+
+# routing layers: settings, pins and grid at or below the specification's top layer
+set limits [open signoff/$::env(LEVEL).limits.toml]
+regexp {top_layer\s*=\s*"(\w+)"} [read $limits] -> top_layer
+close $limits
+set highest [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+set above {}
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $highest} {
+        lappend above [$bterm getName]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $highest} {
+        lappend above [$net getName]
+      }
+    }
+  }
+}
+set settings_top [lindex [split $signal_layers -] end]
+result layers [expr {![llength $above] && $top_routing_layer eq $top_layer && $settings_top eq $top_layer}] \
+  "limit $top_layer, settings $top_routing_layer and $signal_layers, [llength [lsort -unique $above]] pins or grid nets above"
+
+set report [open $::env(REPORT) w]
+puts $report [join $results \n]
+close $report
+puts [join $results \n]
+if {[llength [lsearch -all $results FAIL*]]} {
+  error "floorplan targets missed"
+}
