@@ -10,14 +10,14 @@ ports and in the configuration, enough to verify the block from. The plan
 Parameters
 ----------
 
-=============== ========= =====================================================
-Name            Value     Meaning
-=============== ========= =====================================================
-``NUM_SOURCES`` 64        Sources 0 to ``NUM_SOURCES``-1 carry traffic
-``AM_ROWS``     4096      Data rows between alignment markers, a multiple of 4
-``PLANE_CHAINS`` 18       Scan chains of one plane partition
-``TOP_CHAINS``  96        Scan chains at the top, 18 for each plane and 24 own
-=============== ========= =====================================================
+================= ========= =====================================================
+Name              Value     Meaning
+================= ========= =====================================================
+``NUM_SOURCES``   64        Sources 0 to ``NUM_SOURCES``-1 carry traffic
+``AM_ROWS``       4096      Data rows between alignment markers, a multiple of 4
+``PLANE_CHAINS``  18        Scan chains of one plane partition
+``TOP_CHAINS``    96        Scan chains at the top, 18 for each plane and 24 own
+================= ========= =====================================================
 
 The parameters live in ``rtl/rseq_pkg.sv``. The bench uses the defaults.
 
@@ -97,16 +97,18 @@ boundaries: the receiver finds them. In an aligned block, bits 1:0 are the
 sync header (bit 0 first) and bits 65:2 the payload, payload bit i being
 block bit i+2.
 
-======================== ============= =========================================
-Block                    Sync header   Payload
-======================== ============= =========================================
-Data                     ``01`` (bit0=1) 64 bits of a row, scrambled
-Alignment marker (AM)    ``10``        Not scrambled. Bits 55:0 are
-                                       ``56'hA5C3_9669_3C5A_F0``, bits 57:56 the
-                                       lane number within the plane, 63:58 zero
-Idle                     ``10``        Scrambled. Descrambled, bits 7:0 are
-                                       ``8'h1E`` and bits 63:8 zero
-======================== ============= =========================================
+===================== ========= ==============================================
+Block                 Bits 1:0  Payload
+===================== ========= ==============================================
+Data                  ``01``    64 bits of a row, scrambled
+Alignment marker (AM) ``10``    Not scrambled. Bits 55:0 are
+                                ``56'hA5C3_9669_3C5A_F0``, bits 57:56 the lane
+                                number within the plane, 63:58 zero
+Idle                  ``10``    Scrambled. Descrambled, bits 7:0 are ``8'h1E``
+                                and bits 63:8 zero
+===================== ========= ==============================================
+
+The sync header is given as block bits 1:0, so a data block has bit 0 set.
 
 The payload of data and idle blocks is scrambled with the self-synchronous
 scrambler of IEEE 802.3 clause 49 (x^58 + x^39 + 1), payload bit 0 first. The
@@ -183,8 +185,11 @@ P /= f mod 2, F = 0   any k                     Stale cell of an earlier frame: 
 ===================== ========================= ==================================
 
 A position is also skipped when the expected plane's queue of the source has
-been empty for ``SKIP_CYCLES`` core cycles while another plane's queue of the
-same source holds a cell. Without sequence numbers, a cell lost without a
+held neither a cell nor a hole for a time-out, while another plane's queue of
+the same source holds a cell. The time-out is at least ``SKIP_CYCLES`` + 1
+and at most ``SKIP_CYCLES`` + ``SKIP_CYCLES``/8 + 8 core cycles (257 to 288
+for the default of 256); the plan explains the counter behind it.
+Without sequence numbers, a cell lost without a
 hole in the middle of a frame cannot be seen until the frame's end: the
 source's later cells of that frame on that plane may then leave one rotation
 early, and the table above realigns the queue at the next frame. Every skip
@@ -281,20 +286,25 @@ Resets
 Every reset is asynchronous at its pin, and is released inside its domain by
 a two-flop synchronizer.
 
-============== ========== ================================================================
-Reset          Minimum    Clears
-============== ========== ================================================================
-``rx_rst_n``n  24 ns      Lane n's receiver: block lock, descrambler, its elastic buffer's
-                          write side. The buffer's read side and the plane's alignment
-                          follow through the lane's up flag, so the plane drops alignment
-                          and waits for four AMs
-``core_rst_n`` 24 ns      Every core register at both levels: alignment, queues, free
-                          lists, in-flight cells, configuration and counters. Each
-                          elastic buffer's write side empties too
-============== ========== ================================================================
+================= ======== ============================================================
+Reset             Minimum  Clears
+================= ======== ============================================================
+``rx_rst_n<n>``   25 ns    Lane n's receiver: block lock, descrambler and its elastic
+                           buffer. The plane sees the lane go down, drops alignment and
+                           waits for four AMs
+``core_rst_n``    25 ns    Every core register at both levels: alignment, queues, free
+                           lists, cells in flight, configuration and counters. Every
+                           elastic buffer empties too, while the lanes keep block lock
+================= ======== ============================================================
 
-24 ns is 20 periods of the slowest clock that a reset must clear through a
-synchronizer. While a domain is in reset, nothing is transferred into it. The
-first core cycle after ``core_rst_n`` is released may see ``eg_ready`` high:
-``eg_valid`` is low then, and the egress takes no cell until a plane has
-aligned and delivered one.
+25 ns is 20 lane clock periods (24.8 ns), which covers every synchronizer that
+a reset must pass, with margin. While a domain is in reset, nothing is
+transferred into it. The first core cycle after ``core_rst_n`` is released
+may see ``eg_ready`` high: ``eg_valid`` is low then, and the egress takes no
+cell until a plane has aligned and delivered one.
+
+After ``core_rst_n`` is released the top spends its first 64 core cycles
+writing its tables (every seed to s + 1). A row that arrives in that time is
+dropped and its cell counted in status word 10. Because every source is
+disabled after core reset, no traffic cell can be lost this way, only a
+configuration cell.

@@ -1,0 +1,219 @@
+Design review
+=============
+
+Each fault below was shown in the plan by working a concrete case through it
+by hand, and the plan was corrected before design work began. No requirement
+was eased. The runs named are the testbench's (``+test=...``), the Murphi
+models under ``model/murphi`` and the reports of the flow.
+
+Faults in the plan
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 31 31 25
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - Serious
+     - Egress credit loop. Grant, queue read, buffer read, egress register,
+       acceptance and the registered ready take 4 to 5 cycles, so two
+       cell-wide egress registers allow only 0.4 to 0.5 cells a cycle. A cell
+       cannot be held at the macro outputs, because the next access replaces
+       them and the models drive X when not read. Nor can it be read again
+       once its slot is freed at dequeue and reused.
+     - A slot is freed only when its cell leaves the egress register. Each
+       grant takes an egress entry, and about 5 entries bound the grants in
+       flight. Read data that found the egress full was at first read again
+       from its slot. R15 replaced this, and the egress queue now holds the
+       data, so the slot is freed when the cell enters it.
+     - ``+test=workload`` and ``+test=workload_one`` (``FIGURE
+       egress_cells_per_cycle`` at least 0.845), ``+test=backpressure``, and
+       the check at the end of each run that all slots are back on their free
+       lists
+   * - R2
+     - Serious
+     - The link macro (single port, no write mask) needed two writes per
+       enqueue, one for the old tail's link and one for the new slot's
+       header, and the cycle after a write is usually a read of the plane.
+     - The link word holds the next slot and the next cell's header fields,
+       and the head cell's header lives in the queue table. An enqueue makes
+       one link write, or none into an empty queue.
+     - ``model/murphi/pipeline.m``, where a second access to a single-port
+       macro in one cycle is an error, and the RTL assertions on the macro
+       ports in all runs
+   * - R3
+     - Serious
+     - A queue granted on consecutive cycles at a frame end whose next start
+       plane is the one just used. The non-empty state came from the macro
+       count and the head from a two-step macro read, so the second grant
+       read a freed or stale slot. The cell was emitted twice, or the next
+       one four places late.
+     - The state that the one-cycle loop reads (non-empty flag, count) lives
+       in flops. A queue is not granted again until its new head is written
+       back, within four cycles, so a lone source keeps full rate within a
+       frame.
+     - ``model/murphi/pipeline.m``, whose counterexample is a bench case,
+       and ``+test=frame_restart`` (a lone source with seeds that restart
+       frames on the last plane used and on the one before it)
+   * - R4
+     - Serious
+     - Configuration cells spread over all planes were applied in arrival
+       order. A seed write on plane 2 could overtake the disable on plane 1
+       and be refused, leaving the source on its old seed.
+     - Configuration travels on plane 0 only. A configuration cell on
+       another plane is dropped and counted.
+     - ``+test=config``, which also sends a configuration cell on plane 2
+   * - R5
+     - Minor
+     - With an AM after each 4,096 rows, 4,095 data rows leave a partial
+       cell before each marker.
+     - ``AM_ROWS`` counts data rows and is a multiple of 4. The rate is
+       restated as 0.848 cells a cycle.
+     - The bench's reference model, and ``+test=workload`` and
+       ``+test=workload_one``, which cross several AMs
+   * - R6
+     - Serious
+     - A cell lost to a CRC-32 error or a full buffer is replaced by the
+       source's next cell on that plane, which arrives about 4.7 cycles
+       later, long before any workable skip time-out. The source stays one
+       cell out of order on that plane.
+     - A loss whose header holds leaves a hole at its place in the (source,
+       plane) queue, and the arbiter skips it. The header carries its own
+       CRC-8. The time-out skip is kept only for failed headers, with its
+       bound stated.
+     - ``+test=errors`` (CRC-32 and header errors, full buffers), and
+       ``model/murphi/messages.m`` with loss
+   * - R7
+     - Serious
+     - One lane down (lost lock, or its reset alone) stops the row pops. The
+       other three buffers fill in about 10 ns and wrap, and the plane stays
+       misaligned. A lane reset alone moved the write pointer from 0111 to
+       0000 in Gray code, and the core saw 11 entries in an 8-entry buffer.
+     - A per-lane up flag is synchronized into the core, and any lane down
+       makes the plane drain, drop alignment and wait for four AMs. A full
+       buffer drops and counts. Both pointers of a buffer are reset when
+       either domain is in reset, and each minimum reset length covers the
+       synchronizers.
+     - ``+test=reset_lane``, ``+test=reset_core`` and ``+test=reset_all``
+       (mid-traffic, at minimum length, with an access in the first cycle
+       after), and ``+test=lock_loss``
+   * - R8
+     - Serious
+     - Disabling a source left its queued cells allocated. On enable the
+       stale cells went out first and shifted all later frame ends, and repeated
+       disables leaked slots until a plane dropped everything. A
+       ``FRAME_CELLS`` write in mid-traffic moved the frame ends of all
+       sources.
+     - A disable starts a drain that discards the source's cells and holes,
+       and an enable waits for the drain. ``FRAME_CELLS`` and
+       ``SKIP_CYCLES`` are accepted only while every source is disabled.
+     - ``+test=config``, which disables a source with cells queued on every
+       plane, reseeds it, enables it and checks the order and the free slot
+       counts
+   * - R9
+     - Serious
+     - Cell count of the top. The planned registers came to about 9,900
+       flops, the port buffers to 2,150, and delay cells for the memories'
+       50 ps of hold on 4,096 write-data pins to at least 8,200. That is over
+       20,000 cells before any logic, against 18,000. The partitions came to
+       17,000 to 21,000 cells rather than 24,000.
+     - The write registers are the top's input registers, with no separate
+       input or slack registers. The buffer macros are clocked about 40 ps
+       ahead of the registers that feed them, within the 80 ps skew limit.
+       ``NUM_SOURCES`` is set at the first synthesis, and the planned size
+       is corrected without padding.
+     - The first synthesis count of each level, the hold-cell count after
+       the clock tree, and the flat skew report, which keeps the macro
+       offset within 80 ps
+   * - R10
+     - Minor
+     - The top's share of 2.0% of IR drop depended on a bump pitch that the
+       plan did not set.
+     - Each rail's bumps are 50 um apart on M9 and are given to sign-off as
+       the power sources, as :doc:`integration` states.
+     - Sign-off's IR drop check at the top with those sources, and the sum
+       of both levels' drops against 3%
+
+Later cases
+-----------
+
+A second reading of the plan found five more cases. Each is held against the
+design as built, and the outcome is entered once its run has passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 27 20 13
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix taken
+     - Covered by
+     - Outcome
+   * - R11
+     - Serious
+     - One cell lost without a hole (its header check failed) left a busy
+       source out of order for good, because the skip time-out must exceed
+       the plane skew and a busy queue is rarely empty that long.
+     - Each cell carries F (first of its frame on its plane) and the frame
+       parity P. The resequencer compares the queue head with the expected
+       position at each visit (the realignment table in :doc:`interface`),
+       so any misorder ends at the next frame.
+     - ``+test=errors`` with header errors on busy sources, and
+       ``model/murphi/messages.m``
+     -
+   * - R12
+     - Serious
+     - A waiting row could be overwritten before its macro was free, because
+       only new grants were stopped while the reads already granted went on.
+     - The write cycle of a plane is guaranteed by counting every read of
+       the plane, not only new grants (:doc:`top`).
+     - ``model/murphi/pipeline.m`` and ``+test=workload``
+     -
+   * - R13
+     - Serious
+     - After a reset or a drain, deskew could align to a stale marker when
+       lane 0 lags, which left the plane dead with all lanes up.
+     - A marker that waits at a buffer head longer than the skew allowance
+       is discarded, and the search starts again (:doc:`plane`).
+     - ``+test=reset_lane``, ``+test=reset_core`` and ``+test=lock_loss``
+       with lane 0 lagging
+     -
+   * - R14
+     - Serious
+     - Cells abandoned after row 0 leaked their buffer slots.
+     - A plane's slot is kept until its cell is enqueued and is reused by the
+       next row 0. The slots of dropped, discarded, drained and configuration
+       cells return at once.
+     - ``+test=lock_loss``, ``+test=reset_lane`` and ``+test=config``, with
+       the end-of-run free slot check
+     -
+   * - R15
+     - Serious
+     - Short ``eg_ready`` gaps cut the egress below line rate, with reads
+       repeated and cells lost.
+     - The egress entries hold every read already issued, and reads are
+       issued only against free entries (:doc:`top`).
+     - ``+test=backpressure`` with short gaps, and the full-rate runs'
+       ``FIGURE egress_cells_per_cycle``
+     -
+
+Budgets recomputed
+------------------
+
+The budgets below were worked out again from the requirements and hold. They
+are the partition outline (about 90 x 60 um) against its pin counts, the top
+outline with four 91.5 um slice columns and a 74 um control island, the
+routing demand of the row buses and the slice channels, core clock insertion
+(about 490 ps of 600 at the slow corner), lane data hold and setup, the
+egress and ``eg_ready`` budgets, the Gray pointer and buffer data delays over
+about 20 um, the elastic buffer at three blocks of skew (3.48 blocks at the
+0.70 ns limits), cell latency (7 of 10 cycles as built), the IR drop shares
+and the Vt mix. The derivations are in :doc:`spec` (Budgets). The cell count
+of the top grew with the egress queue of R15, and its 24 scan chains no
+longer hold all of its flops at 500 a chain (:doc:`spec`, Cell counts).
