@@ -13,10 +13,10 @@ Parameters
 ================= ========= =====================================================
 Name              Value     Meaning
 ================= ========= =====================================================
-``NUM_SOURCES``   64        Sources 0 to ``NUM_SOURCES``-1 carry traffic
+``NUM_SOURCES``   32        Sources 0 to ``NUM_SOURCES``-1 carry traffic
 ``AM_ROWS``       4096      Data rows between alignment markers, a multiple of 4
 ``PLANE_CHAINS``  18        Scan chains of one plane partition
-``TOP_CHAINS``    96        Scan chains at the top, 18 for each plane and 24 own
+``TOP_CHAINS``    104       Scan chains at the top, 18 for each plane and 32 own
 ================= ========= =====================================================
 
 The parameters live in ``rtl/rseq_pkg.sv``. The bench uses the defaults.
@@ -42,12 +42,12 @@ Port                       Dir   Clock     Meaning
 ``scan_clk``               in    own       Scan shift clock, 100 MHz
 ``scan_mode``              in    static    1 selects ``scan_clk`` in every domain
 ``scan_en``                in    scan      1 shifts the chains
-``scan_in[95:0]``          in    scan      Chain inputs
-``scan_out[95:0]``         out   scan      Chain outputs
+``scan_in[103:0]``         in    scan      Chain inputs
+``scan_out[103:0]``        out   scan      Chain outputs
 ========================== ===== ========= ============================================
 
 Lane n = 4p + l of the top is lane l of plane p. Scan chains 18p to 18p+17
-run through plane p and chains 72 to 95 through the top's own registers.
+run through plane p and chains 72 to 103 through the top's own registers.
 
 Plane partition (``rseq_plane``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -259,7 +259,7 @@ traffic cell granted later. Its 32 words (word w in bytes 4w to 4w+3) are:
 Word   Content
 ====== ===================================================================
 0      Bits 6:0 = 127, bits 15:8 = the request's tag, other bits zero
-1, 2   Enabled sources 31:0 and 63:32
+1, 2   Enabled sources 31:0 and 63:32 (sources of ``NUM_SOURCES`` or more read 0)
 3, 4   Draining sources 31:0 and 63:32
 5      ``FRAME_CELLS`` in bits 12:0, ``SKIP_CYCLES`` in bits 31:16
 6      Cells emitted

@@ -2,7 +2,7 @@
 package rseq_pkg;
 
   // sizes
-  localparam int NUM_SOURCES = 64;
+  localparam int NUM_SOURCES = 32;
   localparam int SOURCE_BITS = $clog2(NUM_SOURCES);
   localparam int AM_ROWS = 4096;
   localparam int PLANES = 4;
@@ -12,7 +12,7 @@ package rseq_pkg;
 
   // scan
   localparam int PLANE_CHAINS = 18;
-  localparam int TOP_OWN_CHAINS = 24;
+  localparam int TOP_OWN_CHAINS = 32;
   localparam int TOP_CHAINS = PLANES * PLANE_CHAINS + TOP_OWN_CHAINS;
 
   // cell header
@@ -32,5 +32,23 @@ package rseq_pkg;
   // reset values
   localparam int DEFAULT_FRAME_CELLS = 256;
   localparam int DEFAULT_SKIP_CYCLES = 256;
+
+  // resequencer core
+  localparam int HOLE_BITS = 13;
+  localparam int EGRESS_CELLS = 5;
+
+  // completion kinds
+  localparam logic [1:0] DONE_CELL = 2'd0;
+  localparam logic [1:0] DONE_CRC_HOLE = 2'd1;
+  localparam logic [1:0] DONE_FULL_HOLE = 2'd2;
+
+  // queue engine operations
+  localparam logic [2:0] OP_NONE = 3'd0;
+  localparam logic [2:0] OP_EMIT = 3'd1;
+  localparam logic [2:0] OP_DISCARD = 3'd2;
+  localparam logic [2:0] OP_SKIP_HOLE = 3'd3;
+  localparam logic [2:0] OP_ENQUEUE = 3'd4;
+  localparam logic [2:0] OP_HOLE = 3'd5;
+  localparam logic [2:0] OP_DRAIN = 3'd6;
 
 endpackage

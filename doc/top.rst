@@ -1,0 +1,526 @@
+Top level and resequencer core
+==============================
+
+The top (``rseq_top``) holds the four plane partitions, the core clock mux
+beside the ``core_clk`` pin, the core reset synchronizer and the resequencer
+core (``rseq_core``). The core writes each plane's cells into its buffer
+macros, links them into per-(source, plane) queues, replays every source's
+rotation with a round-robin arbiter and sends the cells out through a small
+egress queue. Everything here runs on the core clock (1.054 ns) after the
+clock mux. Ports, wire format and configuration are in :doc:`interface`.
+
+A cycle is named by a letter and an offset. A register written "at the end
+of" cycle c is seen by logic in cycle c+1. Every macro in this design samples
+its inputs at the end of the cycle in which they are presented and returns
+read data in the next cycle, and that data is only valid in that one cycle.
+
+Core ports
+----------
+
+The core sees the partitions through packed arrays. Plane p uses index p.
+
+================================ ===== ====================================================
+Port                             Dir   Meaning
+================================ ===== ====================================================
+``clk``                          in    Core clock after the clock mux
+``rst_n``                        in    Synchronized core reset, active low
+``scan_en``                      in    Test enable of the clock gates
+``row_valid[3:0]``               in    Row interface of each plane (:doc:`interface`)
+``row_first[3:0]``               in
+``row_last[3:0]``                in
+``row_crc_ok[3:0]``              in
+``row_data[3:0][255:0]``         in
+``stat_lane_up[3:0][3:0]``       in    Status interface of each plane
+``stat_aligned[3:0]``            in
+``stat_align_loss[3:0]``         in
+``stat_block_drops[3:0][31:0]``  in
+``eg_valid``                     out   Egress, straight from registers
+``eg_ready``                     in
+``eg_data[1023:0]``              out
+``eg_header[31:0]``              out
+================================ ===== ====================================================
+
+Memories
+--------
+
+================================ ===== ================================================
+Macro and wrapper                Count Word
+================================ ===== ================================================
+``fakeram7_64x256``              16    Slice k of plane p: row k of the cell in slot n
+(``rseq_ram_64x256``)                  at address n
+``fakeram7_64x21``               4     Link word of slot n of plane p: next slot [5:0],
+(``rseq_ram_64x21``)                   next cell's F [6] and P [7], holes before the
+                                       next cell [20:8]
+``fakeregfile_64x64``            4     Queue entry of source s on plane p: head [5:0],
+(``rseq_regfile_64x64``)               tail [11:6], head F [12], head P [13], head
+                                       holes [26:14], tail holes [39:27], zero above
+``fakeram7_64x28``               1     Seed entry of source s: LFSR state of the next
+(``rseq_ram_64x28``)                   frame [15:0], seed bits 11:0 [27:16]
+================================ ===== ================================================
+
+Head holes count the lost positions in front of the head cell (or in front
+of the next cell to arrive, when the queue holds none). Tail holes count the
+lost positions after the tail cell. Hole counts saturate at 8191.
+
+The seed entry keeps the running LFSR state, so the configured seed would be
+lost after the first frame. We keep seed bits 11:0 in the entry and seed
+bits 15:12 in flops, which lets an enable restart a source at frame 0 with
+its seed. The architecture's 12-bit frame count has no reader and is not
+kept.
+
+Every write of a queue entry carries the whole entry, so the regfile's write
+mask stays open. A read of an entry that is written in the same cycle returns
+unknown data, and the design never uses such data (see Forwarding). The
+wrappers hold every macro disabled while the core reset is asserted, also in
+the first cycle of an asynchronous assertion.
+
+Write side
+----------
+
+Slice k of plane p captures row k of every cell of plane p in its write
+register (256 bits, clock-gated). The slice index is 0 on ``row_first`` and
+counts up with each further row. At row 0 the plane takes a slot, the
+lowest-numbered free one, when the header CRC-8 holds and the source is below
+``NUM_SOURCES``. The cell keeps the slot until it completes. A ``row_first``
+that arrives before ``row_last`` starts a new cell in the same slot, or frees
+the slot when the new cell takes none, so an abandoned cell never leaks one.
+An abandoned cell is lost without a hole and is not counted. Configuration
+cells, cells with a bad header and cells of invalid sources take no slot. A
+cell that finds no free slot is marked as full and its rows are not written.
+
+A row with a slot waits in its register until a cycle in which plane p's
+buffers are not read, and every waiting slice of the plane writes its macro
+in that cycle. The slice's next row arrives four cycles after its capture at
+the earliest, so each row must be written within the four cycles after the
+one in which it was on the row bus.
+
+=========== ========================================================================
+Cycle       Write side of plane p
+=========== ========================================================================
+A           Row k on the partition's row bus, captured at the end of A. At row 0
+            the slot is taken from the free map at the same edge
+A+1 .. A+4  The row waits. It is written in the first of these cycles without a
+            read of plane p's buffers
+=========== ========================================================================
+
+**Write guarantee.** A row that has waited two cycles (captured at the end
+of c-2 or earlier and not yet written) asserts plane p's write yield in cycle
+c, and the arbiter then grants no cell emission on plane p in c. Emissions
+read the buffers two cycles after their grant and nothing else reads them, so
+the yield counts every read that can reach the plane. Take a row captured at
+the end of A. If reads fill both A+1 and A+2, the row has waited two cycles
+in A+2, no grant in A+2 can read in A+4, and the row is written by A+4.
+
+**Completion.** A cell with a slot completes in the cycle in which its row 3
+is written, because the write of row 3 also writes every older waiting row
+of the plane. A cell without a slot completes in A+1 after its row 3 was on
+the bus. At completion:
+
+=============================================== =======================================
+Cell                                            Outcome at completion
+=============================================== =======================================
+Header CRC-8 failed                             Dropped, counted (word 11)
+Source 127 on plane 0, CRC-32 holds             Command to the configuration unit
+Source 127 on plane 0 with bad CRC-32, or on    Dropped, counted (word 14)
+planes 1 to 3
+Source 64 to 126 (``NUM_SOURCES`` or more)      Dropped, counted (word 10)
+Valid source, with a slot or marked full        Record pushed into the plane's
+                                                completion queue
+=============================================== =======================================
+
+The record holds the source, slot, F, P and its kind: enqueue (CRC-32
+holds), hole after a CRC-32 failure, or hole of a full plane. The completion
+queue holds two records. Completions of one plane are at least one cycle
+apart and at most two fall in any four consecutive cycles, which the queue
+absorbs (an assertion checks that it never overflows).
+
+The free map of each plane has one bit a slot. A slot is taken at row 0 and
+returned when its cell is emitted (Q3 of the emission, when the data reaches
+the egress queue), discarded, drained, or dropped at Q1. Allocation picks
+from the map as it stood at the start of the cycle, so a slot freed in a
+cycle is never handed out in the same cycle. A per-plane count of free slots
+feeds status words 24 to 27.
+
+Queue engine
+------------
+
+Each plane has a queue engine: its queue table, its link macro and a
+three-stage pipeline Q1, Q2, Q3 that takes one operation a cycle. An
+operation reads the queue entry in Q1, uses the link macro in Q2 and writes
+the queue entry back in Q3.
+
+==== ==================================================================================
+Op   Meaning
+==== ==================================================================================
+EMT  Dequeue the head cell for emission (granted by the arbiter)
+DSC  Dequeue the head cell and discard it (granted by the arbiter)
+SKH  Consume one head hole (granted by the arbiter)
+ENQ  Append a completed cell (from the completion queue)
+HOL  Append a hole (from the completion queue)
+DRN  Remove the head cell, if any, and clear every hole (drain)
+==== ==================================================================================
+
+**Issue.** The operation in Q1 of cycle c is, in this order of priority: the
+arbiter's grant of cycle c-1 for this plane (EMT, DSC or SKH), else the
+head record of the completion queue (ENQ or HOL), else the drain's request
+for this plane made in c-1 (DRN). A record whose source is disabled in its
+Q1 cycle is dropped there: its slot is freed and it is counted (word 10),
+and it goes no further. A hole of a full plane is counted in word 13 and a
+CRC-32 hole in word 12 at Q1, and the CRC-32 hole's slot is freed there.
+
+**Stages.**
+
+====== ==============================================================================
+Stage  Work
+====== ==============================================================================
+Q1     Queue table read of the source's entry
+Q2     Entry fields, after forwarding (below). EMT, DSC and DRN with cells: link
+       read at the head, and EMT also reads the four buffer macros there. ENQ into
+       a queue with cells: link write at the tail, {new slot, F, P, tail holes}.
+       ENQ into an empty queue sets the non-empty flag and the head F and P flags at
+       the end of Q2, and HOL into an empty queue sets the hole flag there
+Q3     Queue table write of the whole entry. EMT, DSC and DRN take the new head,
+       its F and P and its head holes from the link word, or mark the queue empty
+       when the head was also the tail. Their flags are written at the end of Q3
+       and their slot is freed. EMT's cell data reaches the egress queue then
+====== ==============================================================================
+
+The fields each operation changes in Q3:
+
+===== ============================================================================
+Op    Fields changed in Q3
+===== ============================================================================
+EMT,  Head was not the tail: head, F, P and head holes from the link word.
+DSC   Head was the tail: head holes take the tail holes and tail holes become 0.
+      The non-empty flag is cleared and the hole flag follows the new head holes
+SKH   Head holes minus 1. The hole flag is cleared when they reach 0
+ENQ   Queue had cells: tail and tail holes 0. Queue empty: head, F, P, tail, and
+      tail holes 0 (head holes are kept)
+HOL   Queue had cells: tail holes plus 1. Queue empty: head holes plus 1
+DRN   Head was not the tail: head, F and P from the link word, head holes 0.
+      Otherwise head holes and tail holes 0 and the queue is marked empty. The hole
+      flag is cleared
+===== ============================================================================
+
+**Forwarding.** The Q2 operation takes its whole entry from the newest of:
+the entry that the Q3 operation of the same source writes in this cycle, the
+entry that the previous cycle's Q3 operation of the same source wrote (that
+write met this operation's read), and the read data. The entry written in Q3
+is then always exact, because each operation starts from the exact entry.
+The head that addresses the link and buffer macros in Q2 skips a Q3 dequeue's
+new head, which comes from the link macro late in the cycle. This is safe
+because one queue is never dequeued twice within four cycles (an assertion
+checks it). Whether the queue holds cells is the non-empty flag, cleared for
+the Q2 operation when the Q3 operation of the same source dequeues its last
+cell.
+
+**Flags.** When a Q2 set (ENQ or HOL into an empty queue) and a Q3 write
+(EMT, DSC, DRN or SKH) hit the same queue's flags at one clock edge, the Q2
+set of the non-empty and hole flags wins, because that operation is the later
+one. Their other flag fields do not overlap.
+
+**Cases on one queue.**
+
+* ENQ in Q2 while EMT or DSC of the queue's only cell is in Q3: ENQ sees the
+  queue empty, writes no link word and makes the new cell the head. The
+  holes after the old cell become the new cell's head holes.
+* EMT or DSC in Q2 while an ENQ of the queue is in Q3 or was in Q3 in the
+  previous cycle: the tail is forwarded, so the dequeued cell is not taken as
+  the last one, and the link read sees the link word, which the ENQ wrote in
+  its Q2.
+* Two ENQ of one queue in consecutive cycles: the second takes the first's
+  slot as its tail by forwarding.
+* HOL and SKH in adjacent stages: head holes are forwarded, so no hole is
+  lost or counted twice.
+* Two dequeues of one queue (EMT, DSC, SKH) are never closer than four
+  cycles, which the arbiter enforces. The DRN operations of one queue are also
+  four cycles apart.
+
+Arbiter
+-------
+
+The arbiter grants at most one source a cycle, round robin over the eligible
+sources starting after the last winner. The source's expected plane q is
+compared with the head of its queue on q as :doc:`interface` tabulates:
+
+========================================= =========== =======================
+Head of queue (s, q)                      Grant       Position
+========================================= =========== =======================
+Head holes > 0                            SKH         advances, loss
+Cell, P = frame parity, F = (k < 4)       EMT         advances
+Cell, P = parity, F = 1, k >= 4           DSC         stays
+Cell, P = parity, F = 0, k < 4            skip        advances, loss
+Cell, P /= parity, F = 1                  skip        advances, loss
+Cell, P /= parity, F = 0                  DSC         stays
+Empty, skip due                           skip        advances, loss
+========================================= =========== =======================
+
+A skip uses no engine, no buffer and no egress entry. Advancing the
+position adds 1 to k and to q modulo 4. At the frame's last position
+(k = ``FRAME_CELLS`` - 1) it sets k to 0, q to the next frame's start plane
+and flips the frame parity, and it clears the "next start known" flag and
+asks the seed engine to step the LFSR. A source is eligible when it is
+enabled, its queue (s, q) has no EMT, DSC or SKH granted in the last three
+cycles, the next start is known if the grant would advance from the frame's
+last position, and its grant's resources are free:
+
+=========== =====================================================================
+Grant       Also needs
+=========== =====================================================================
+EMT         Plane q's write yield and engine yield low, an egress entry free
+DSC, SKH    Plane q's engine yield low
+skip        Nothing
+=========== =====================================================================
+
+The engine yield of plane p is high in cycle c when the head record of p's
+completion queue was kept out of Q1 by a grant in c-1, or when the drain
+claims plane p in c. So a record waits at most two cycles for Q1. An egress entry is free when the output register, the
+backing entries and the EMT and status grants of the last three cycles hold
+fewer than five cells. A pending status cell takes the grant of a cycle in
+which an entry is free, ahead of every source.
+
+The grant updates, for use in the next cycle, the source's expected plane,
+k, parity, the "next start known" flag, the loss flag, the skip age and the
+round-robin pointer. The RTL writes a granted source's registers one cycle
+late: in the next cycle the arbiter takes the advanced values of that source
+straight from its registers, and the stage-1 logic (G+1) reads the grant's own
+values from them for the queue engine and the egress header. The position k
+and the frame-end flags of the granted source are advanced once, in stage 1,
+so each source keeps its frame end and the next frame end as flags.
+Everything the arbiter reads is a register:
+
+============================================ =========================================
+State                                        Registers
+============================================ =========================================
+Per source                                   enable, expected plane, k, frame-end flags
+                                             (this position and the next), parity,
+                                             next start plane and its known flag,
+                                             loss, skip age
+Per (source, plane)                          non-empty, hole, head F, head P
+Grants of the last three cycles              source, kind and plane
+Per plane                                    waiting rows and their age, blocked
+                                             completion record, drain claim
+Egress                                       output valid, backing count
+Status request                               pending flag
+============================================ =========================================
+
+**Skip time-out.** A shared counter ticks once every T cycles, with T the
+quotient ``SKIP_CYCLES``/8 rounded up. A source's skip age counts the ticks
+during which it is enabled, its expected queue holds neither a cell nor a
+hole, its queue on another plane holds a cell, and no operation of its
+expected queue is in flight. The age returns to 0 whenever that condition
+fails and whenever the source is granted. The skip is due when the age
+reaches 9, that is after the condition has held for at least 8T + 1 and at
+most 9T cycles (257 to 288 cycles for the default of 256), and it is then
+granted by the round robin like any other request. A cell of the skipped
+position that arrives later is delivered one rotation late, as
+:doc:`interface` describes.
+
+**Loss flag.** SKH and skips set the source's loss flag. EMT copies it into
+the cell's header bit 10 and clears it. DSC leaves it.
+
+Dequeue and egress pipeline
+---------------------------
+
+============ =========================================================================
+Cycle        Emission of a cell of source s from plane q
+============ =========================================================================
+G            Grant (EMT). Source state updated at the end of G
+G+1 (Q1)     Queue table read. The egress header is formed from the grant
+G+2 (Q2)     Buffer read of all four slices and link read, at the head slot
+G+3 (Q3)     Buffer data through the plane mux into the egress queue. Queue table
+             write-back, flags, and the slot returns to the free map
+G+4          In the egress output register at the earliest
+============ =========================================================================
+
+The head is written back in G+3, so the queue can be granted again in G+4.
+A lone source moves to another plane with every grant inside a frame and
+keeps one grant a cycle. It is held off only when a frame's next start
+plane is one of the three planes it used in the last three cycles.
+
+**Egress queue.** The egress holds five cells: the output register
+(``eg_valid``, ``eg_data``, ``eg_header``, all straight from flops) and four
+backing entries used as a ring. Every arriving cell is written into the
+backing entry at the ring's tail, and the output register takes the oldest
+cell that it does not yet hold: the backing entry at the head, or the
+arriving cell when the ring is otherwise empty. Only the output register's
+load enable and the ring pointers depend on ``eg_ready``, which arrives late
+in the cycle. A read is granted only against a free entry, so no cell is read
+twice and no read is dropped.
+
+The depth covers one cell a cycle. A grant in G lands in G+3 and leaves the
+output register at the end of G+4 at the earliest, and the arbiter sees the
+freed entry in G+5. So an entry is held for the five cycles G to G+4, and
+five entries keep one grant every cycle with ``eg_ready`` high. When
+``eg_ready`` falls the backing entries fill, grants stop at five cells, and
+nothing is lost.
+
+**Latency.** From the last row in its write register to the egress register,
+without contention:
+
+====== ====================================================================
+Cycle  Step
+====== ====================================================================
+A      Row 3 on the row bus, captured at the end of A
+A+1    Row 3 written (latency count starts). Completion record pushed
+A+2    ENQ in Q1
+A+3    ENQ in Q2: the queue's flags are set at the end of A+3
+A+4    Grant (G)
+A+5    Q1
+A+6    Q2: buffer read
+A+7    Q3: cell captured in the egress output register
+====== ====================================================================
+
+The cell is in the egress register seven cycles after row 3 was captured,
+against the 10 allowed. A waiting row adds up to three cycles, a blocked
+completion up to two, and arbitration and a full egress queue add their own
+waits.
+
+Per-macro access plan
+---------------------
+
+Each port's users, by stage. No port has two users in one cycle.
+
+=================== ============ ============================================================
+Macro (plane p)     Port         Users and why they never meet
+=================== ============ ============================================================
+64x256 slice k      single       Q2 read by EMT on plane p, or the slice's write in a cycle
+                                 without that read. The write waits, with the write yield
+                                 as its bound
+64x21 link          single       Q2 only: EMT, DSC or DRN read, or ENQ write. One operation
+                                 per stage
+64x64 queue table   read         Q1 only, one operation per stage
+64x64 queue table   write        Q3 only, one operation per stage. Initialization writes
+                                 before any operation
+64x28 seed table    single       The seed engine, one access a cycle (below)
+=================== ============ ============================================================
+
+Read-modify-writes and their protection:
+
+===================================== =====================================================
+Read-modify-write                     Protection
+===================================== =====================================================
+Queue entry, read Q1, written Q3      Forwarding from Q3 and from the previous Q3 into Q2
+Queue's link word (ENQ writes the     One engine per plane orders them. The only-cell case
+tail's word, dequeue reads the        is caught in Q2 by the non-empty flag with the Q3
+head's)                               dequeue, and the tail by forwarding
+Arbiter's queue flags                 The queue is blocked for three cycles after its
+                                      dequeue grant, and Q2 sets win at a shared edge
+Source state at a frame end           The "next start known" flag blocks the next frame end
+                                      until the seed engine has written
+Seed entry, read then written         One seed operation at a time
+Slot of an abandoned cell             Kept for the next cell, or freed when that cell
+                                      takes none. Its rows that still wait are written or
+                                      replaced before the next cell of the plane completes
+===================================== =====================================================
+
+Cell data needs no bypass, because a slot is enqueued only after its last
+row is written.
+
+Seed engine
+-----------
+
+The seed engine serves one operation at a time, in this priority: table
+initialization, the seed write of a command, restarts and then LFSR steps at
+frame ends (each by lowest source number). It starts no restart or step while
+a command waits in the configuration unit.
+
+========= ================================= ==============================================
+Operation Accesses                          Effect
+========= ================================= ==============================================
+Init      write entry s in cycle s          State and seed bits set to s + 1
+Seed      one write                         State and seed bits 11:0 from the command.
+                                            Seed bits 15:12 go into their flops
+Restart   read in c, write in c+1           L0 = seed. Expected plane L0[1:0], k 0, parity
+                                            0, loss 0. L1 = L0 stepped is written, and its
+                                            bits 1:0 become the next start. The source is
+                                            enabled at the end of c+1
+Step      read in c, write in c+1           The stored state is stepped once and written.
+                                            Its bits 1:0 become the next start, now known
+========= ================================= ==============================================
+
+A source asks for a step at each frame end. It cannot reach its next frame
+end before the step is written, because ``FRAME_CELLS`` is at least 16 and
+the source is not eligible at a frame end while its next start is unknown.
+
+Configuration, drain and status
+-------------------------------
+
+The configuration unit takes one command from plane 0's completions into its
+command register and applies it in cycle K, its first cycle there, or in K+1
+when the seed engine is in the write cycle of an operation in K. Commands
+arrive at least four cycles apart, so one register is enough.
+
+========= ============================================================================
+Command   Action in K (acceptance as in :doc:`interface`)
+========= ============================================================================
+0x01      ``FRAME_CELLS`` written when every source is disabled, not draining and not
+0x02      restarting. ``SKIP_CYCLES`` likewise
+0x03      Seed operation when the source is disabled, not draining, not restarting
+          and the seed is not zero
+0x04      Enabled or restarting source: nothing. Draining source: the enable waits
+          for the drain. Otherwise a restart is requested from the seed engine
+0x05      Enabled source: enable cleared at the end of K and a drain starts. A
+          waiting enable or a requested restart is cancelled. Otherwise nothing
+0x06      Status request, unless one is already pending (then refused)
+========= ============================================================================
+
+Refused and unknown commands and sources of ``NUM_SOURCES`` or more are
+counted in word 14. An enable of an enabled source and a disable of a
+disabled one change nothing and are not counted.
+
+**Drain.** The drain takes the draining sources one at a time, lowest
+number first. It waits four cycles after the source's enable was cleared, so
+that every grant of the source and every ENQ or HOL issued before the disable
+has written its queue entry. It then visits the planes in turn, one a cycle
+(0, 1, 2, 3, 0, ...). In a cycle in which it visits plane p and the source's
+queue on p held a cell or a hole in the previous cycle, it claims plane p: the
+arbiter yields plane p's engine in that cycle, and a DRN issues in the next
+cycle unless a completion record takes the slot. The claim uses the previous
+cycle's flags to stay off the arbiter's one-cycle loop, so the last claim on a
+queue may find it empty, and that DRN changes nothing. Each removed cell is counted in word 9 and
+its slot is freed. The drain ends in the first cycle in which none of the
+source's four queues holds a cell or a hole, no claim or request is pending
+and no DRN issued in the last two cycles. A waiting enable then
+becomes a restart. Cells of the source that complete during the drain are
+dropped at Q1.
+
+**Status cell.** A status request takes the arbiter's next cycle with a free
+egress entry and travels the emission pipeline with no engine operation. Its
+tag travels with it, so a later request cannot change it. In its G+3 the
+status words (:doc:`interface`) are sampled into the egress queue in place of
+buffer data, so the counters are those of that cycle, with the events up to
+the cycle before. Its header carries
+source 127 and zeros elsewhere.
+
+**Counters.** Each counter adds all of its events of a cycle, one cycle
+after they happen. Cells emitted
+(word 6) count transfers of traffic cells at the egress. Holes skipped (7)
+count SKH grants, skipped positions (8) count skips, and discards (9) count
+DSC grants and cells removed by a drain. Holes removed by a drain are not
+counted. Alignment losses (words 20 to 23) count ``stat_align_loss`` pulses.
+The status inputs come straight from the partitions' registers.
+
+Reset and initialization
+------------------------
+
+Every control register of the core is cleared by the synchronized core
+reset. Its assertion is asynchronous, so ``eg_valid`` is also masked by it
+and no cell is taken in the cycle in which the reset arrives. Data registers
+(write registers, egress data) have no reset, so ``eg_data`` is unknown until
+the first cell.
+
+After reset the core initializes the queue tables (head and tail holes 0 in
+all 64 entries of each plane) and the seed table (entry s to s + 1) in 64
+cycles, one entry a cycle. No row can enter before this ends: rows are
+ignored until then, and a plane's cell tracking starts at the first
+``row_first`` after it. A plane delivers its first row only after its lanes
+have shown their markers again (:doc:`plane`), so in practice no cell is cut
+by this.
+
+Clock gates
+-----------
+
+The slice write registers (one gate each) and the egress entries (one gate
+per 256 bits of the output register and of each backing entry) sit behind
+``rseq_clock_gate`` with ``scan_en`` as test enable.

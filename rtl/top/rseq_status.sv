@@ -1,0 +1,94 @@
+// Counters and the words of the status cell
+module rseq_status
+  import rseq_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  input  logic                   emitted,
+  input  logic                   hole_skipped,
+  input  logic                   position_skipped,
+  input  logic                   discarded,
+  input  logic [3:0]             drained_cell,
+  input  logic [3:0]             drop_invalid,
+  input  logic [3:0]             drop_disabled,
+  input  logic [3:0]             drop_header,
+  input  logic [3:0]             crc_hole,
+  input  logic [3:0]             full_hole,
+  input  logic [3:0]             drop_config,
+  input  logic                   refused,
+
+  input  logic [3:0][3:0]        stat_lane_up,
+  input  logic [3:0]             stat_aligned,
+  input  logic [3:0]             stat_align_loss,
+  input  logic [3:0][31:0]       stat_block_drops,
+
+  input  logic [NUM_SOURCES-1:0] enabled,
+  input  logic [NUM_SOURCES-1:0] draining,
+  input  logic [12:0]            frame_cells,
+  input  logic [15:0]            skip_cycles,
+  input  logic [3:0][SLOT_BITS:0] free_count,
+  input  logic [7:0]             tag,
+  output logic [31:0][31:0]      words
+);
+
+  // counters
+  localparam int COUNTERS = 13;
+
+  logic [COUNTERS-1:0][3:0] increment;
+  logic [COUNTERS-1:0][3:0] increment_held;
+  logic [COUNTERS-1:0][31:0] count;
+
+  assign increment[0] = 4'(emitted);
+  assign increment[1] = 4'(hole_skipped);
+  assign increment[2] = 4'(position_skipped);
+  assign increment[3] = 4'(discarded) + 4'($countones(drained_cell));
+  assign increment[4] = 4'($countones(drop_invalid)) + 4'($countones(drop_disabled));
+  assign increment[5] = 4'($countones(drop_header));
+  assign increment[6] = 4'($countones(crc_hole));
+  assign increment[7] = 4'($countones(full_hole));
+  assign increment[8] = 4'($countones(drop_config)) + 4'(refused);
+  for (genvar p = 0; p < 4; p++) begin : g_loss
+    assign increment[9+p] = 4'(stat_align_loss[p]);
+  end
+
+  // The events are registered before the adders, so the counters run one cycle behind them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      increment_held <= '0;
+      count <= '0;
+    end else begin
+      increment_held <= increment;
+      for (int c = 0; c < COUNTERS; c++) begin
+        count[c] <= count[c] + 32'(increment_held[c]);
+      end
+    end
+  end
+
+  // status words
+  logic [63:0] enabled_wide;
+  logic [63:0] draining_wide;
+
+  assign enabled_wide = 64'(enabled);
+  assign draining_wide = 64'(draining);
+
+  always_comb begin
+    words = '0;
+    words[0] = {16'd0, tag, 1'b0, CONFIG_SOURCE};
+    words[1] = enabled_wide[31:0];
+    words[2] = enabled_wide[63:32];
+    words[3] = draining_wide[31:0];
+    words[4] = draining_wide[63:32];
+    words[5] = {skip_cycles, 3'd0, frame_cells};
+    for (int c = 0; c < 9; c++) begin
+      words[6+c] = count[c];
+    end
+    for (int p = 0; p < 4; p++) begin
+      words[15][5*p +: 5] = {stat_aligned[p], stat_lane_up[p]};
+      words[16+p] = stat_block_drops[p];
+      words[20+p] = count[9+p];
+      words[24+p] = 32'(free_count[p]);
+    end
+  end
+
+endmodule
