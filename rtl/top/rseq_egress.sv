@@ -133,7 +133,15 @@ module rseq_egress
   assign eg_valid = output_full & rst_n;
   assign eg_data = output_data;
   assign eg_header = {9'd0, output_header};
-  assign transfer_cell = eg_valid & eg_ready & (output_header[6:0] != CONFIG_SOURCE);
+
+  // Transfers are counted a cycle late, so the late eg_ready reaches no counter.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      transfer_cell <= 1'b0;
+    end else begin
+      transfer_cell <= eg_valid & eg_ready & (output_header[6:0] != CONFIG_SOURCE);
+    end
+  end
 
   // egress checks
   ring_fits: assert property (@(posedge clk) disable iff (!rst_n) arrive |-> backing_count < 3'(RING) || load)
