@@ -47,7 +47,8 @@ Port                       Dir   Clock     Meaning
 ========================== ===== ========= ============================================
 
 Lane n = 4p + l of the top is lane l of plane p. Scan chains 18p to 18p+17
-run through plane p and chains 72 to 103 through the top's own registers.
+run through plane p (18p+3l to 18p+3l+2 in lane l's domain, 18p+12 to 18p+17
+in its core domain) and chains 72 to 103 through the top's own registers.
 
 Plane partition (``rseq_plane``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
