@@ -13,14 +13,14 @@ synthesize = $(PIN) gatesyn --run-record $(1:.log=.run.json) tools/synth.tcl > $
 pnr = $(PIN) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/null
 
 # $(call picture,SCRIPT,LOG): pictures come from OpenROAD's own viewer
-picture = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit -log $(2) $(1) > /dev/null
+picture = QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_splash -exit -log $(2) $(1) > /dev/null
 
 # $(call equivalence,LEVEL): the stitched netlist against the RTL, scan held off and its outputs
 # taken off both. The checker refuses links and inputs in its own folder, so it runs in the real
-# folder with its inputs one below.
+# folder with its inputs one below, and reads every library by its real path.
 define equivalence
 rm -rf build/$(1)/equivalence/inputs && mkdir -p build/$(1)/equivalence/inputs
-gatesyn ref --top $($(1)_TOP) $(addprefix --lib ,$(SLOW_LIBS) $($(1)_MACRO_LIBS)) -I rtl \
+$(PIN) gatesyn ref --top $($(1)_TOP) $(addprefix --lib ,$(SLOW_LIBS) $($(1)_MACRO_LIBS)) -I rtl \
   $(addprefix --remove-port ,$($(1)_REMOVED_PORTS)) --findings build/$(1)/equivalence/inputs/reference.findings \
   -o build/$(1)/equivalence/inputs/reference.v $($(1)_RTL) > build/$(1)/equivalence/reference.log 2>&1
 tclsh tools/remove_ports.tcl build/$(1)/place/stitched.v build/$(1)/equivalence/inputs/netlist.v '$($(1)_REMOVED_PORTS)'
@@ -30,7 +30,7 @@ boxes=$$(test -f build/$(1)/equivalence/inputs/reference.v.boxes && echo ", 'inp
   echo "  - ['inputs/netlist.v'$$boxes]"; \
   echo "verilog_design1_top: '$($(1)_TOP)'"; \
   echo "verilog_design2_top: '$($(1)_TOP)'"; \
-  echo "liberty_files: [$(call quoted,$(SLOW_LIBS) $($(1)_MACRO_LIBS))]"; \
+  echo "liberty_files: [$(call quoted,$(realpath $(SLOW_LIBS) $($(1)_MACRO_LIBS)))]"; \
   echo "mode: replace"; \
   echo "golden_x: free"; \
   echo "coarse_cells: true"; \
