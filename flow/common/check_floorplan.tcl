@@ -31,23 +31,31 @@ result outline [expr {abs($ratio / $aspect_ratio - 1) <= 0.05}] \
 set outside 0
 set in_halo 0
 set macros {}
+set halos {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
+    set halo [$inst getHalo]
+    if {$halo ne "NULL"} {
+      set keep [$inst getBBox]
+      lappend halos [list [expr {[$keep xMin] - [$halo xMin]}] [expr {[$keep yMin] - [$halo yMin]}] \
+        [expr {[$keep xMax] + [$halo xMax]}] [expr {[$keep yMax] + [$halo yMax]}]]
+    }
   }
 }
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
-  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+  set x0 [$box xMin]
+  set y0 [$box yMin]
+  set x1 [$box xMax]
+  set y1 [$box yMax]
+  if {$x0 < [$core xMin] || $y0 < [$core yMin] || $x1 > [$core xMax] || $y1 > [$core yMax]} {
     incr outside
   }
   if {[[$inst getMaster] isBlock]} continue
-  foreach macro $macros {
-    set halo [$macro getHalo]
-    if {$halo eq "NULL"} continue
-    set keep [$macro getBBox]
-    if {[$box xMin] < [$keep xMax] + [$halo xMax] && [$box xMax] > [$keep xMin] - [$halo xMin]
-        && [$box yMin] < [$keep yMax] + [$halo yMax] && [$box yMax] > [$keep yMin] - [$halo yMin]} {
+  foreach halo $halos {
+    lassign $halo left bottom right top
+    if {$x0 < $right && $x1 > $left && $y0 < $top && $y1 > $bottom} {
       incr in_halo
     }
   }
@@ -66,7 +74,7 @@ foreach bterm [$block getBTerms] {
                   : $x <= [$die xMin] + $micron ? "west" : $x >= [$die xMax] - $micron ? "east" : "inside"}]
   foreach {pattern side west east} $pin_sides {
     if {[string match $pattern $name]} {
-      set share [expr {($x - [$die xMin]) / [$die dx]}]
+      set share [expr {$side in {north south} ? ($x - [$die xMin]) / [$die dx] : ($y - [$die yMin]) / [$die dy]}]
       if {$edge ne $side || $share < $west || $share > $east} {
         lappend misplaced "$name ($edge)"
       }
@@ -150,26 +158,69 @@ dict for {clock count} $scan_chains {
 result chains [expr {![llength $faults]}] \
   "$planned chains, [dict size $chained] flops, longest [tcl::mathfunc::max {*}$lengths] [lrange $faults 0 4]"
 
-# routing layers: settings, pins and grid at or below the specification's top layer
+# The partitions' chains lie below the level's own, and their ports stay wired to the partition
+# pins through port buffers alone.
+proc loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend found $iterm
+    }
+  }
+  return $found
+}
+proc through_buffers {iterm direction} {
+  while {$iterm ne "NULL" && [[$iterm getInst] findITerm A] ne "NULL"} {
+    set inst [$iterm getInst]
+    if {$direction eq "forward"} {
+      set iterm [lindex [loads [[$inst findITerm Y] getNet]] 0]
+    } else {
+      set iterm [[[$inst findITerm A] getNet] getFirstOutput]
+    }
+    if {$iterm eq ""} {
+      return NULL
+    }
+  }
+  return $iterm
+}
+set rewired {}
+for {set index 0} {$index < $scan_first_chain} {incr index} {
+  foreach {port direction} {scan_in forward scan_out backward} {
+    set net [[$block findBTerm "$port\[$index\]"] getNet]
+    set iterms [$net getITerms]
+    set end [through_buffers [expr {$direction eq "forward" ? [lindex [loads $net] 0] : [$net getFirstOutput]}] $direction]
+    if {[llength $iterms] != 1 || $end in {NULL ""} || ![[[$end getInst] getMaster] isBlock]} {
+      lappend rewired "$port\[$index\]"
+    }
+  }
+}
+result partitions [expr {![llength $rewired]}] \
+  "$scan_first_chain chains of partitions, [llength $rewired] ports not wired to a partition [lrange $rewired 0 4]"
+
+# routing layers: signal pins and wires at or below the specification's top layer, and the grid
+# at or below the level's top power layer
 set limits [open signoff/$::env(LEVEL).limits.toml]
 regexp {top_layer\s*=\s*"(\w+)"} [read $limits] -> top_layer
 close $limits
 set highest [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+set highest_power [[[ord::get_db_tech] findLayer $power_top_layer] getRoutingLevel]
 set above {}
 foreach bterm [$block getBTerms] {
+  set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $highest_power : $highest}]
   foreach pin [$bterm getBPins] {
     foreach box [$pin getBoxes] {
-      if {[[$box getTechLayer] getRoutingLevel] > $highest} {
+      if {[[$box getTechLayer] getRoutingLevel] > $limit} {
         lappend above [$bterm getName]
       }
     }
   }
 }
 foreach net [$block getNets] {
+  set limit [expr {[$net getSigType] in {POWER GROUND} ? $highest_power : $highest}]
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       set layer [$box getTechLayer]
-      if {$layer ne "NULL" && [$layer getRoutingLevel] > $highest} {
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $limit} {
         lappend above [$net getName]
       }
     }
@@ -177,7 +228,7 @@ foreach net [$block getNets] {
 }
 set settings_top [lindex [split $signal_layers -] end]
 result layers [expr {![llength $above] && $top_routing_layer eq $top_layer && $settings_top eq $top_layer}] \
-  "limit $top_layer, settings $top_routing_layer and $signal_layers, [llength [lsort -unique $above]] pins or grid nets above"
+  "limit $top_layer, power $power_top_layer, settings $top_routing_layer and $signal_layers, [llength [lsort -unique $above]] pins or nets above"
 
 set report [open $::env(REPORT) w]
 puts $report [join $results \n]

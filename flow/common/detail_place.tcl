@@ -1,4 +1,4 @@
-# port buffers, electrical repair and detailed placement
+# port buffers, electrical repair, detailed placement and setup repair
 source flow/common/read.tcl
 read_db $::env(BUILD)/place/stitched.odb
 source flow/common/constraints.tcl
@@ -21,6 +21,14 @@ repair_design
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
+# legalization
+detailed_placement
+
+# Setup is repaired on the legal placement. The repair sizes and buffers but swaps no pins and
+# rebuilds no logic, so the placed netlist keeps the structure of the stitched one, which the
+# equivalence check proves against the RTL.
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
 detailed_placement
 optimize_mirroring
 check_placement -verbose

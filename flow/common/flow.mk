@@ -4,11 +4,13 @@
 FORCE:
 
 # A stage runs again only when the content of its inputs changes. Its key file is rewritten
-# only then, so make sees a new date on the key and never on a touched source.
+# only then, so make sees a new date on the key and never on a touched source. The new key is
+# written under the shell's process number, since two make calls can stamp the partition's keys
+# at once when one of them builds the top.
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.next
-@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.$$$$; \
+  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 endef
 
 # Environment that every stage script reads
@@ -22,16 +24,18 @@ PNR_COMMON := flow/common/read.tcl flow/common/constraints.tcl
 
 define level_rules
 
-# synthesis
-build/$(1)/synth/key: FORCE
+# synthesis. A hardened block's views are prerequisites, so make builds them first, and their
+# content is in the key, so new views start the level again from synthesis.
+build/$(1)/synth/key: $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) FORCE
 	$$(call stamp,$$($(1)_RTL) $$($(1)_SDC) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) tools/synth.tcl,$$(TOOL_VERSIONS) $$(SLOW_LIBS) $$(DONT_USE))
 
 build/$(1)/synth/$$($(1)_TOP).v: build/$(1)/synth/key
 	$$(call flow_env,$(1)) SYNTH_DIR=build/$(1)/synth $$(call synthesize,build/$(1)/synth/synth.log)
 
-# floorplan: outline, pins, taps and grid
+# floorplan: outline, pins, taps and grid. The level's back-end settings are left out of the key.
+$(1)_SCRIPTS := $$(filter-out flow/$(1)/backend.tcl,$$(wildcard flow/$(1)/*.tcl))
 build/$(1)/floorplan/key: build/$(1)/synth/key FORCE
-	$$(call stamp,$$< $$(PNR_COMMON) flow/common/floorplan.tcl $$(wildcard flow/$(1)/*.tcl) $$($(1)_SDC))
+	$$(call stamp,$$< $$(PNR_COMMON) flow/common/floorplan.tcl $$($(1)_SCRIPTS) $$($(1)_SDC))
 
 build/$(1)/floorplan/$(1).odb: build/$(1)/floorplan/key build/$(1)/synth/$$($(1)_TOP).v
 	$$(call flow_env,$(1)) $$(call pnr,flow/common/floorplan.tcl,build/$(1)/floorplan/floorplan.log)
@@ -90,9 +94,9 @@ build/$(1)/equivalence/pass: build/$(1)/equivalence/key build/$(1)/place/stitche
 	$$(call equivalence,$(1))
 	touch $$@
 
-# sign-off's early checks on the stitched layout
-$(1)-early: build/$(1)/place/stitched.odb
-	signoff run signoff/$(1).toml --early build/$(1)/place/stitched.def --out build/$(1)/signoff-early
+# sign-off's early checks on the stitched layout, with the other corners' views of the blocks
+$(1)-early: build/$(1)/place/stitched.odb $$($(1)_SIGNOFF_VIEWS)
+	$(PIN) signoff run signoff/$(1).toml -j $(THREADS) --early build/$(1)/place/stitched.def --out build/$(1)/signoff-early
 
 $(1)-synth: build/$(1)/synth/$$($(1)_TOP).v
 $(1)-floorplan: build/$(1)/floorplan/scan.odb

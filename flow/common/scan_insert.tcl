@@ -5,6 +5,11 @@ source flow/common/constraints.tcl
 
 set block [ord::get_db_block]
 
+# The timer names instances without the database's escapes.
+proc timer_name {inst} {
+  string map {\\ {}} [$inst getName]
+}
+
 # clock domains of the registers, in the functional mode
 set domains {}
 foreach clock [all_clocks] {
@@ -13,9 +18,11 @@ foreach clock [all_clocks] {
   }
 }
 
-# The timer names instances without the database's escapes.
-proc timer_name {inst} {
-  string map {\\ {}} [$inst getName]
+# Memories and hardened partitions are clocked too, but they have no D pin and are never swapped.
+foreach inst [$block getInsts] {
+  if {[$inst findITerm D] eq "NULL"} {
+    set domains [dict remove $domains [timer_name $inst]]
+  }
 }
 
 # The register that drives an input through buffers and inverters alone, or nothing.

@@ -29,6 +29,7 @@ set tap_distance 25
 set signal_layers M2-M5
 set clock_layers M4-M5
 set top_routing_layer M5
+set power_top_layer M5
 
 # placement
 set placement_density 0.70

@@ -1,0 +1,217 @@
+Floorplan and clocking
+======================
+
+The block is 440.046 x 219.780 um. The four plane partitions stand in a row
+along the north edge under a 6 um band of lane-port buffers, plane 0 in the
+west. Below them a band carries the four row buses east and west, and under
+that the 16 cell-buffer macros stand in four slice columns, two on each side
+of the control island. The egress register runs along the south edge, under
+the slice whose bits it holds. The plan behind these sizes (pin counts,
+routing demand, clock and hold budgets) is in :doc:`spec`. This page gives
+the floorplan as the flow builds it.
+
+.. figure:: images/rseq_top_placed.png
+
+   The placed top: partitions in pink along the north edge, the memories in
+   green, the standard cells in grey. Pins are drawn in red (lanes on the
+   north edge, egress on the south edge) and green (scan on the west edge).
+
+Partition outline
+-----------------
+
+The partition's outline comes from its synthesized netlist. The flow counts
+each flop at the size of its scan twin, adds 5% for the port buffers, fanout
+repair and ties that placement brings, and sizes the core for 58%
+utilization at 3:2, long side north, with a 1.08 um margin all round. The
+first placed partition came to 2,752 um2 of cells, which gives a core of
+86.454 x 57.780 um and a die of 88.614 x 59.940 um. The top reads the
+partition's size from its abstract, so a new partition outline moves the top's
+height and the partitions' places, and nothing else.
+
+Each lane owns a quarter of the partition's north edge for its 66 data pins,
+clock and reset. The south edge has the scan pins in the west, the rows with
+the core clock and reset in the middle, and the status pins in the east. All
+pins are on M5.
+
+Top outline
+-----------
+
+The width is four slice columns of 2 x 33.25 + 25 = 91.5 um and the 74 um
+island, 440.0 um, rounded up to 8,149 sites of 0.054 um. The height is the sum
+of the bands, rounded up to 814 rows of 0.27 um:
+
+======================= =========== ===========================================
+Band, from the south    Height (um) Holds
+======================= =========== ===========================================
+Egress band             10.0        The output register of each slice and its
+                                    256 port buffers, the egress control under
+                                    the island
+Lower macro row         46.8        Macros of planes 1 and 3, flipped
+Upper macro row         46.8        Macros of planes 0 and 2
+Row-bus band            50.0        Repeaters of the four row buses, part of
+                                    the arbiter
+Partitions              59.94       ``u_plane0`` to ``u_plane3``
+North band              6.0         One port buffer under each lane pin
+Total                   219.54      219.78 after rounding
+======================= =========== ===========================================
+
+The row-bus band is sized for the wires that cross the middle of the die.
+Each plane sends 256 data bits, 4 row flags and 38 status bits to the other
+half, so 4 x 298 = 1,192 wires cross, all horizontal. M4 (0.048 um pitch) and
+M6 (0.064 um) give 36.5 horizontal tracks per um of band height, so the band
+alone carries the buses at two thirds of its tracks in 49 um. M6 over the
+macro rows is free of macro obstructions and takes the excess. The output
+register of a slice (256 flops of 0.3645 um2) and its port buffers take about
+110 um2 of the 915 um2 of egress band under the slice. The band's height
+leaves room for the plane mux's outputs to come down out of the channel, and
+for the egress queue's entries where the channel is full.
+
+Slice columns
+-------------
+
+Slice column k holds row k of all four planes, since slice k's 256 egress
+bits leave the south edge under it. Each macro of a column has its pins on
+one side edge (M4), and every pin edge faces the 25 um channel, where the
+write registers, the plane mux and the hold buffers are placed. The lower row
+is flipped upside down, which brings the read pins of all four macros
+(12.3 um at the bottom of an upright macro) together in a 24.6 um stretch in
+the middle of the channel, beside the plane mux.
+
+====================== =============== ============ ======================
+Plane                  Side            Row          Orientation
+====================== =============== ============ ======================
+0                      West            Upper        MY
+1                      West            Lower        R180
+2                      East            Upper        R0
+3                      East            Lower        MX
+====================== =============== ============ ======================
+
+Column k starts at x = 91.5k, plus 74 um for the two columns east of the
+island. The columns abut at their plain edges, and the outer columns lie flush
+with the die edge, so no narrow row is left beside a macro. The floorplan
+script finds each macro by its generate blocks (``g_plane[p]`` and
+``g_slice[k]``) and stops if any of the 16 is missing.
+
+Control island
+--------------
+
+The island holds two stacks of control macros against its side edges, every
+pin edge facing the arbiter's logic in the 57 um between them. The west stack
+has the seed table on top, then the queue tables and the link macros of planes
+0 and 1. The east stack has those of planes 2 and 3. The seed table tops the
+west stack because its engine sits with the configuration, which takes its
+commands from plane 0 in the north-west. With the seed table at the bottom of
+the east stack, its address path ran 290 um and missed setup by 26 ps after
+repair, and it was moved (see the run record "rseq_top, placement with the
+partition's views").
+
+A macro shorter than 10 um can miss one rail's M6 straps, which are 10 um
+apart for each rail. The seed table (6 um) is therefore centred halfway
+between a VDD and a VSS strap.
+
+Partitions
+----------
+
+The partitions are centred in the width, 12 um apart, on a 0.432 um grid
+(eight sites, nine M5 tracks) so that their pins fall on the top's tracks.
+The rows between two partitions are shorter than 14 um and would get no tap,
+so they are removed and the channels stay plain.
+
+Halos and keep-outs
+-------------------
+
+Rows stop 2 um short of every macro, which leaves each pin edge room to bring
+its M4 pins out. Beyond that halo, a 4 um soft blockage along each pin edge
+keeps global placement out. Every memory input needs about five hold buffers
+(BUFx2, 0.0729 um2), which is 264 x 5 x 0.0729 = 96 um2 for a cell-buffer
+macro, and the strip offers 4 x 46.8 = 187 um2 beside its pins. The
+blockage is soft, so the buffers that the clock-tree stage adds are
+legalized into it.
+
+Pins
+----
+
+================================= ======= ===== ======================================
+Pins                              Edge    Layer Place
+================================= ======= ===== ======================================
+``rx_lclk<n>``, ``rx_rst_n<n>``,  North   M5    Straight above the partition pin
+``rx_data<n>``                                  that each feeds (partition n / 4)
+``eg_data[256k+255:256k]``        South   M5    Under slice column k, in bit order
+                                                from the west, 0.336 um apart
+``eg_header``, ``eg_valid``,      South   M5    Under the control island
+``eg_ready``
+``core_clk``, ``core_rst_n``      South   M5    South-west corner, 1 um apart
+``scan_clk``, ``scan_mode``,      West    M4    South-west corner, 1 um apart
+``scan_en``
+``scan_in``, ``scan_out``         West    M4    From the row-bus band to the north
+                                                edge, each chain's pair together,
+                                                chain 103 lowest, 0.480 um apart
+================================= ======= ===== ======================================
+
+The west edge is blocked by the slice-0 macros from 10 to 104 um, so the
+chains start above them, and their 208 pins take 99.4 of the 112 um left.
+The lane pins are placed by query: for each lane port the script finds the
+partition pin on its net and takes that pin's x. Every pin lies inside the
+die, flush with its edge.
+
+Power grid
+----------
+
+The grid runs from the M1 and M2 rails up to M9. M8 and M9 carry power only.
+
+===== ======= =========== ====================== ===========================
+Layer Dir     Width (um)  Pitch (um)             Use
+===== ======= =========== ====================== ===========================
+M1    H       0.018       0.54                   Rails over the rows
+M2    H       0.018       0.54                   Rails over the rows
+M5    V       0.12        5.4 (2.16 over memory) Rails to M6; memory pins
+M6    H       0.288       10                     Crosses the partitions' M5
+                                                 pins and the memory straps
+M7    V       0.544       10
+M8    H       1.6         10
+M9    V       1.6         10                     Block power pins
+===== ======= =========== ====================== ===========================
+
+On M6 to M9 each 10 um pitch holds a VDD strap centred at 5 um and a VSS
+strap centred at 0 um, measured from the die's lower-left corner. The chip
+feeds the block from a bump array with each rail's bumps 50 um apart on M9,
+and we assume VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps at
+(50 + 50i, 50 + 50j) um in block coordinates. Each bump then lands where an
+M9 strap and an M8 strap of its own rail cross. :doc:`integration` (Power)
+gives the pitch that the chip must keep.
+
+The memories' supply pins are M4 stripes across the whole macro, which the
+M5 straps over each macro join. A partition brings M1 and M2 rails and M5
+straps with its supply pins on M5, and the top's M6 straps cross those pins.
+The V6 and V8 arrays use cut pitches of 0.34 x 0.08 um and 0.114 um, since the
+generator's default arrays break the kit's cut spacing.
+
+Clock structure
+---------------
+
+The tree is built at the clock-tree stage, and the floorplan gives it these
+places. ``core_clk`` enters at the south-west corner and passes the scan mux
+(``u_core_clock_mux``) right beside the pin. The trunk runs on M6 and M7 to the
+die centre (220, 110), about 330 um. From there a balanced tree climbs into
+the row-bus band and splits east and west to the partitions' clock pins, which
+sit in the middle of each partition's south edge at x = 67, 168, 268 and 369
+and y = 153.6. Each branch is about 195 um, and the trunk to a partition is
+about 525 um in all, which is the case that the insertion budget in
+:doc:`spec` (Clock insertion and skew) allows for. The top's own sink groups
+(the four slice channels, the island and the egress band) hang off the same
+tree, delayed by the partitions' internal insertion, and the buffer macros'
+branches are taken about 40 ps ahead of the write registers' (see
+:doc:`spec`, Memory hold).
+
+Each lane clock pin stands straight above its partition pin, with one port
+buffer in the north band, so the lane trees are built inside the partitions.
+
+Placement
+---------
+
+The top is placed by the flow's common stages with its own settings. Its
+outline script draws the outline from the bands above, and its floorplan
+script places the macros and the pins and sets the keep-outs. With 32 sources
+the placed top fills 57.8% of its core, against the 60% that the settings
+aim for. The run record "rseq_top, placement of the 32-source RTL with the
+flow's own scripts" gives the placed figures and the worst paths.

@@ -1,0 +1,143 @@
+# Top floorplan: partitions in a row along the north edge, cell storage by slice below
+
+set block [ord::get_db_block]
+
+# Macros by query
+# A memory's place follows from the generate blocks around it in the RTL: the
+# plane from g_plane[p], the slice from g_slice[k], the table from its
+# wrapper's instance name. A name that doesn't fit stops the floorplan instead
+# of leaving a macro unplaced.
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+proc name_part {inst pattern} {
+    set name [string map {\\ ""} [$inst getName]]
+    if {![regexp -- $pattern $name -> part]} {
+        error "floorplan: $name has no part $pattern"
+    }
+    return $part
+}
+
+proc place_at {inst x y orientation} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    $inst setPlacementStatus FIRM
+}
+
+# Partitions
+# Plane 0 to 3 from west to east, centred, on the pin and site grid.
+set plane_y [expr {$die_height - $north_band - $plane_height}]
+set plane_y [expr {floor($plane_y / $row_height) * $row_height}]
+set row_x [expr {($die_width - 4 * $plane_width - 3 * $plane_gap) / 2}]
+set grid [expr {8 * $site_width}]
+for {set plane 0} {$plane < 4} {incr plane} {
+    set inst [$block findInst u_plane$plane]
+    if {$inst eq "NULL"} {
+        error "floorplan: no partition u_plane$plane"
+    }
+    set x [expr {$row_x + $plane * ($plane_width + $plane_gap)}]
+    set x [expr {round($x / $grid) * $grid}]
+    place_at $inst $x $plane_y R0
+}
+
+# Cell buffers by slice
+# Slice column k holds row k of all four planes as a 2 x 2 cluster. The west
+# pair is mirrored so that every pin edge faces the channel, and the lower row
+# is flipped upside down so that all four macros' read pins lie together in
+# the middle of the channel, beside the plane mux.
+set buffers {}
+foreach inst [macros_of fakeram7_64x256] {
+    dict set buffers [list [name_part $inst {g_slice\[(\d)\]}] [name_part $inst {g_plane\[(\d)\]}]] $inst
+}
+if {[dict size $buffers] != 16} {
+    error "floorplan: found [dict size $buffers] buffer macros, expected 16"
+}
+set orientations [dict create west,upper MY west,lower R180 east,upper R0 east,lower MX]
+dict for {key inst} $buffers {
+    lassign $key slice plane
+    set side [expr {$plane < 2 ? "west" : "east"}]
+    set row [expr {$plane % 2 ? "lower" : "upper"}]
+    set x [expr {$slice * $slice_width + ($slice >= 2 ? $island : 0)}]
+    if {$side eq "east"} {
+        set x [expr {$x + $buffer_width + $channel}]
+    }
+    set y [expr {$row eq "upper" ? $egress_band + $buffer_height : $egress_band}]
+    place_at $inst $x $y [dict get $orientations $side,$row]
+}
+
+# Control island
+# The seed table, the queue tables and the link macros of planes 0 and 1 stand
+# against the west edge of the island, those of planes 2 and 3 against its
+# east edge, and all pins face the arbiter in the middle. The seed table tops
+# the west stack: its engine sits with the configuration, which takes the
+# commands that arrive on plane 0 in the north-west. Each macro stands 0.1 um
+# below the one above it, since placement moves a macro by up to half a track
+# to put its pins on the tracks.
+set island_west [expr {2 * $slice_width}]
+set island_east [expr {$island_west + $island}]
+set control {}
+foreach inst [concat [macros_of fakeregfile_64x64] [macros_of fakeram7_64x21]] {
+    dict set control [list [name_part $inst {g_plane\[(\d)\]}] [name_part $inst {u_(queue_table|link)\.}]] $inst
+}
+set seed [macros_of fakeram7_64x28]
+if {[dict size $control] != 8 || [llength $seed] != 1} {
+    error "floorplan: found [dict size $control] queue and link macros and [llength $seed] seed tables, expected 8 and 1"
+}
+set stacks [dict create \
+    west [list $seed [dict get $control {0 queue_table}] [dict get $control {1 queue_table}] \
+        [dict get $control {0 link}] [dict get $control {1 link}]] \
+    east [list [dict get $control {2 queue_table}] [dict get $control {3 queue_table}] \
+        [dict get $control {2 link}] [dict get $control {3 link}]]]
+dict for {side stack} $stacks {
+    set top [expr {$egress_band + 2 * $buffer_height}]
+    foreach inst $stack {
+        lassign [size_of [[$inst getMaster] getName]] width height
+        set y [expr {$top - $height - 0.1}]
+
+        # A macro under 10 um tall can miss one rail's M6 straps (10 um pitch,
+        # the two rails 5 um apart), so its centre is put halfway between them.
+        if {$height < 10.0} {
+            set centre [expr {floor(($y + $height / 2 - 2.5) / 5.0) * 5.0 + 2.5}]
+            set y [expr {$centre - $height / 2}]
+        }
+
+        if {$side eq "west"} {
+            place_at $inst $island_west $y MY
+        } else {
+            place_at $inst [expr {$island_east - $width}] $y R0
+        }
+        set top [ord::dbu_to_microns [[$inst getBBox] yMin]]
+    }
+}
+
+# Rows
+# Rows stop short of every macro by the halo, which leaves each pin edge room
+# for its wires. Pieces under 14 um wide would get no tap and are dropped, and
+# that also keeps the channels between the partitions plain.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width 14.0
+
+# Room at the pin edges
+# Every buffer macro input needs about five hold buffers next to its pin, so
+# global placement leaves a strip beyond the halo of each pin edge free for
+# them. The blockage is soft, so the buffers can be legalized into it later.
+foreach inst [concat [dict values $buffers] [dict values $control] $seed] {
+    set box [$inst getBBox]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    set y1 [ord::dbu_to_microns [$box yMax]]
+    if {[$inst getOrient] in {MY R180}} {
+        set x0 [expr {[ord::dbu_to_microns [$box xMax]] + $macro_halo}]
+        set x1 [expr {$x0 + $hold_strip}]
+    } else {
+        set x1 [expr {[ord::dbu_to_microns [$box xMin]] - $macro_halo}]
+        set x0 [expr {$x1 - $hold_strip}]
+    }
+    create_blockage -region [list $x0 $y0 $x1 $y1] -soft
+}
+
+source $::env(LEVEL_DIR)/pins.tcl

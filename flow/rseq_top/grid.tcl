@@ -1,0 +1,44 @@
+# Top power grid, M1 to M9
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+# The chip feeds each rail from bumps 50 um apart on M9. The M8 and M9 straps
+# repeat every 10 um with VDD at 5 um and VSS at 0 um in the pitch, so every
+# bump of either rail lands on a strap of its own net. Offsets give the
+# centre line of the first (VDD) strap.
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 4.712 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# pdngen's default V6 and V8 arrays break the deck's cut spacing, so both
+# connections get an explicit cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Partitions
+# A partition brings its own rails and M5 straps, with its supply pins on M5.
+# The top's M6 straps cross them.
+define_pdn_grid -name partitions -macro -cells rseq_plane -voltage_domains CORE -halo 1.0
+add_pdn_connect -grid partitions -layers {M5 M6}
+
+# Memory macros
+# The memories' supply pins run east-west on M4 across the whole macro. M5
+# straps over each macro join them to the core grid's M6.
+define_pdn_grid -name memories -macro -cells {fakeram7_.* fakeregfile_.*} -voltage_domains CORE -halo 1.0
+add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
+
+pdngen
