@@ -1,3 +1,11 @@
 run,stage,wns_ps,tns_ps,hold_ps,overflow,drc_count,area_um2
 rseq_plane_place_1,detailed placement,293.5,0.0,5.8,,,2739.6
 rseq_plane_place_2,detailed placement,292.0,0.0,4.7,,,2891.0
+rseq_top_place_1,detailed placement,-105.8,-8237.9,20.2,,,10197.4
+rseq_top_place_2,detailed placement,-169.8,-5641.5,18.9,,,10431.8
+rseq_top_place_3,detailed placement,-173.3,-10393.7,14.0,,,10379.1
+rseq_plane_route_1,detailed route,329.1,0.0,-103.6,0,0,3166.0
+rseq_plane_route_2,detailed route,196.5,0.0,8.5,0,0,3224.8
+rseq_plane_route_3,detailed route,180.6,0.0,7.2,0,0,3231.5
+rseq_plane_place_3,detailed placement,349.7,0.0,11.3,,,2883.1
+rseq_top_place_4,detailed placement,89.7,0.0,24.7,,,8481.7
