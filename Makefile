@@ -22,3 +22,26 @@ ci-flow: rseq_plane-ci-flow
 # Eight colours keep the committed picture small.
 doc/images/rseq_plane_placed.png: build/rseq_plane/place/rseq_plane.png
 	convert $< -colors 8 $@
+
+# back end: clock trees, routing, GDS and views
+-include flow/common/backend.mk
+
+# directed cell-latency test at the top's input register
+latency:
+	tclsh tests/cases/latency/run_latency.tcl
+.PHONY: latency
+
+# Murphi models of the ordering rule, outside CI
+-include model/murphi/model.mk
+
+# the project's own sign-off scripts
+-include checks/checks.mk
+
+# function checks of sign-off at both levels: lock, design, bench and mutants
+function-%:
+	signoff run signoff/$*.toml -j 4 --only lock,design,bench,mutants --out build/signoff-function/$*
+.PHONY: function-rseq_plane function-rseq_top
+
+# what CI runs on every landing
+ci: function-rseq_top function-rseq_plane rseq_plane-ci-flow rseq_plane-early rseq_top-early latency
+.PHONY: ci
