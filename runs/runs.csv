@@ -9,3 +9,5 @@ rseq_plane_route_2,detailed route,196.5,0.0,8.5,0,0,3224.8
 rseq_plane_route_3,detailed route,180.6,0.0,7.2,0,0,3231.5
 rseq_plane_place_3,detailed placement,349.7,0.0,11.3,,,2883.1
 rseq_top_place_4,detailed placement,89.7,0.0,24.7,,,8481.7
+checks_rseq_plane_1,own checks on the routed partition,155.3,0.0,7.8,,,
+checks_rseq_top_place_1,own checks on the placed top,76.4,0.0,-12.9,,,

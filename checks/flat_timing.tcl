@@ -1,0 +1,45 @@
+# flat setup and hold slack by capturing clock, in one mode and corner
+source checks/read_flat.tcl
+
+# worst path of every endpoint
+# Recovery checks count with setup and removal checks with hold.
+set rows {}
+foreach {delay check} {max setup min hold} {
+  set worst {}
+  set total {}
+  set count {}
+  set failing {}
+  foreach end [find_timing_paths -path_delay $delay -group_path_count 100000000 -endpoint_path_count 1 -slack_max 1e30] {
+    set clock [$end target_clk]
+    set clock [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
+    set slack [expr {[$end slack] * 1e12}]
+    if {![dict exists $worst $clock]} {
+      dict set worst $clock $slack
+      dict set total $clock 0.0
+      dict set failing $clock 0
+    }
+    dict incr count $clock
+    dict set worst $clock [expr {min($slack, [dict get $worst $clock])}]
+    if {$slack < 0} {
+      dict set total $clock [expr {[dict get $total $clock] + $slack}]
+      dict incr failing $clock
+    }
+  }
+  if {![dict size $count]} {
+    error "flat: no $check endpoints in mode $mode at the $corner corner"
+  }
+  foreach clock [lsort [dict keys $count]] {
+    set wns [dict get $worst $clock]
+    lappend rows [list $mode $corner $clock $check [dict get $count $clock] [dict get $failing $clock] \
+      [format %.1f $wns] [format %.1f [dict get $total $clock]] [expr {$wns < 0 ? "FAIL" : "pass"}]]
+  }
+}
+
+# rows for the summary
+set table [open $::env(RESULT).next w]
+puts $table [join {mode corner clock check endpoints failing wns_ps tns_ps result} \t]
+foreach row $rows {
+  puts $table [join $row \t]
+}
+close $table
+file rename -force $::env(RESULT).next $::env(RESULT)
