@@ -75,3 +75,26 @@ output_ns = [0.0, 5.0]
 name = "scan_out*"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
+
+# crossings between each lane clock and the core clock
+[[crossing]]
+scheme = "synchroniser"
+from = ["g_lane[*].u_buffer.write_gray", "g_lane[*].u_buffer.read_gray", "g_lane[*].u_buffer.drop_gray", "g_lane[*].u_receiver.locked"]
+reason = "Gray-coded elastic-buffer pointers and drop count, and the lane's lock flag, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["g_lane[*].u_buffer.g_entry[*].stored"]
+reason = "elastic-buffer words, read by the core only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_rst_n*"]
+reason = "each lane reset is released through a reset synchronizer in the lane domain and in the buffer's core side"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+reason = "the core reset is released through a reset synchronizer in the core domain and in each buffer's lane side"
