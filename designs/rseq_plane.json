@@ -1,0 +1,155 @@
+{
+  "top": "rseq_plane",
+  "files": [
+    "rtl/rseq_pkg.sv",
+    "rtl/common/rseq_clock_gate.sv",
+    "rtl/common/rseq_clock_mux.sv",
+    "rtl/common/rseq_ram_64x21.sv",
+    "rtl/common/rseq_ram_64x256.sv",
+    "rtl/common/rseq_ram_64x28.sv",
+    "rtl/common/rseq_regfile_64x64.sv",
+    "rtl/common/rseq_reset_sync.sv",
+    "rtl/common/rseq_sync2.sv",
+    "rtl/plane/rseq_plane.sv",
+    "rtl/plane/rseq_plane_buffer.sv",
+    "rtl/plane/rseq_plane_cells.sv",
+    "rtl/plane/rseq_plane_deskew.sv",
+    "rtl/plane/rseq_plane_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.054,
+      "target_ns": 1.054
+    },
+    {
+      "port": "rx_lclk0",
+      "period_ns": 1.2422,
+      "target_ns": 1.2422
+    },
+    {
+      "port": "rx_lclk1",
+      "period_ns": 1.2422,
+      "target_ns": 1.2422
+    },
+    {
+      "port": "rx_lclk2",
+      "period_ns": 1.2422,
+      "target_ns": 1.2422
+    },
+    {
+      "port": "rx_lclk3",
+      "period_ns": 1.2422,
+      "target_ns": 1.2422
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rx_rst_n0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n3",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "rseq_tb",
+    "files": [
+      "rtl/top/rseq_arbiter.sv",
+      "rtl/top/rseq_cell_buffer.sv",
+      "rtl/top/rseq_config.sv",
+      "rtl/top/rseq_core.sv",
+      "rtl/top/rseq_drain.sv",
+      "rtl/top/rseq_egress.sv",
+      "rtl/top/rseq_prefix_or.sv",
+      "rtl/top/rseq_queue_engine.sv",
+      "rtl/top/rseq_round_robin.sv",
+      "rtl/top/rseq_seed_engine.sv",
+      "rtl/top/rseq_status.sv",
+      "rtl/top/rseq_top.sv",
+      "tb/macros/fakeram7_64x256.sv",
+      "tb/macros/fakeram7_64x21.sv",
+      "tb/macros/fakeregfile_64x64.sv",
+      "tb/macros/fakeram7_64x28.sv",
+      "model/rseq_ref_pkg.sv",
+      "tb/rseq_tb_pkg.sv",
+      "tb/rseq_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1fs",
+    "instance": "dut.u_plane0",
+    "plusargs": [
+      "+test=workload +seed=1",
+      "+test=one_source +seed=2",
+      "+test=core_reset +seed=3",
+      "+test=lane_reset +seed=4",
+      "+test=resets +seed=5",
+      "+test=lock_loss +seed=6",
+      "+test=errors +seed=7",
+      "+test=config +seed=8",
+      "+test=frame_ends +seed=9",
+      "+test=backpressure +seed=10"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/rseq_ref_pkg.sv",
+  "macros": [
+    {
+      "name": "fakeram7_64x256",
+      "model": "tb/macros/fakeram7_64x256.sv"
+    },
+    {
+      "name": "fakeram7_64x21",
+      "model": "tb/macros/fakeram7_64x21.sv"
+    },
+    {
+      "name": "fakeregfile_64x64",
+      "model": "tb/macros/fakeregfile_64x64.sv"
+    },
+    {
+      "name": "fakeram7_64x28",
+      "model": "tb/macros/fakeram7_64x28.sv"
+    }
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rseq_plane/level.mk",
+    "sdc": [
+      "sdc/rseq_plane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,1325 @@
+// Self-checking testbench of rseq_top
+`timescale 1ns/1fs
+
+module rseq_tb;
+
+  import rseq_pkg::*;
+  import rseq_ref_pkg::*;
+  import rseq_tb_pkg::*;
+
+  localparam int LANE_COUNT = PLANES * LANES;
+  localparam real LANE_NOMINAL_NS = 66.0 / 53.125;
+  localparam real RESET_NS = 24.0;
+  localparam int PREAMBLE_ROWS = 420;
+  localparam int QUEUE_CAP = 3;
+  localparam real UNCERTAIN_NS = 30.0;
+  localparam int INVALID_SOURCE = 126;
+  localparam int FINAL_TAG = 8'hEE;
+  localparam int EGRESS_ENTRIES = 5;
+  localparam int WINDOW_CYCLES = 4000;
+  localparam int RECOVERY_CYCLES = 800;
+
+  // run settings
+  string test_name;
+  int unsigned seed;
+  real core_period;
+  bench_random random;
+
+  // ports
+  logic core_clk;
+  logic [LANE_COUNT-1:0] rx_lclk;
+
+  // The resets start high and fall at time 0, so that the asynchronous
+  // clears see an edge whatever state the simulator starts from.
+  logic core_rst_n = 1'b1;
+  logic [LANE_COUNT-1:0] rx_rst_n = '1;
+  logic eg_valid;
+  logic eg_ready;
+  logic [1023:0] eg_data;
+  logic [31:0] eg_header;
+  logic scan_clk;
+  logic scan_mode;
+  logic scan_en;
+  logic [TOP_CHAINS-1:0] scan_in;
+  logic [TOP_CHAINS-1:0] scan_out;
+
+  // lanes and planes
+  real lane_period [LANE_COUNT];
+  real lane_phase [LANE_COUNT];
+  int unsigned slowest [PLANES];
+  plane_transmitter planes [PLANES];
+  bit setup_done = 0;
+
+  // sources
+  source_plan plans [NUM_SOURCES];
+  source_expectation expected [NUM_SOURCES];
+  bit tx_enabled [NUM_SOURCES];
+  real tx_start [NUM_SOURCES];
+  bit dut_enabled [NUM_SOURCES];
+  int unsigned epoch [NUM_SOURCES];
+  int unsigned header_rest [NUM_SOURCES];
+  int hold_plane [NUM_SOURCES];
+  real hold_until [NUM_SOURCES];
+  int unsigned loss_frame [NUM_SOURCES][PLANES];
+  int unsigned loss_count [NUM_SOURCES][PLANES];
+  real loss_since [NUM_SOURCES];
+  int unsigned frame_cells;
+  int unsigned skip_cycles;
+  int unsigned salt;
+  int trace_source = -1;
+
+  // traffic shape
+  bit traffic_on = 0;
+  real traffic_rate = 1.0;
+  real chance_crc = 0.0;
+  real chance_header = 0.0;
+  real chance_invalid = 0.0;
+  real chance_disabled = 0.0;
+  int unsigned crc_run [PLANES];
+
+  // time-out probes, one per source
+  typedef enum int {
+    PROBE_IDLE,
+    PROBE_ARMED,
+    PROBE_LOST,
+    PROBE_WATCH
+  } probe_state_t;
+  probe_state_t probe_state [NUM_SOURCES];
+  int unsigned probe_plane [NUM_SOURCES];
+  int unsigned probe_serial [NUM_SOURCES];
+  int unsigned probe_cell_plane [NUM_SOURCES];
+  int unsigned probes_done = 0;
+
+  // expected counters, cleared with the core
+  int unsigned count_emitted;
+  int unsigned count_discards;
+  int unsigned count_drop_source;
+  int unsigned count_drop_source_uncertain;
+  int unsigned count_drop_header;
+  int unsigned count_drop_crc;
+  int unsigned count_drop_full;
+  int unsigned count_config_refused;
+  int unsigned count_align_losses [PLANES];
+  bit [31:0] block_drop_mask [PLANES];
+
+  // slots held per plane, in arrival order
+  typedef struct {
+    int unsigned source;
+    int unsigned serial;
+  } holder_t;
+  holder_t holders [PLANES][$];
+
+  // status requests in flight
+  typedef struct {
+    bit [7:0] tag;
+    bit exact;
+  } status_request_t;
+  status_request_t status_requests [$];
+  bit [31:0] last_status [32];
+  int unsigned statuses_seen = 0;
+
+  // egress
+  typedef enum int {
+    READY_ALWAYS,
+    READY_RANDOM,
+    READY_ONE_IN_TEN,
+    READY_LOW
+  } ready_mode_t;
+  ready_mode_t ready_mode = READY_ALWAYS;
+  real ready_chance = 0.6;
+  longint unsigned cycle = 0;
+  int unsigned reset_edges = 0;
+  bit reset_acted = 0;
+  bit previous_valid = 0;
+  bit previous_ready = 0;
+  logic [1023:0] previous_data;
+  logic [31:0] previous_header;
+  int unsigned drain_source = NUM_SOURCES;
+  int unsigned drain_allowance = 0;
+  int unsigned window_cells = 0;
+  bit window_open = 0;
+
+  // design under test
+  rseq_top dut (
+    .rx_lclk0(rx_lclk[0]), .rx_lclk1(rx_lclk[1]), .rx_lclk2(rx_lclk[2]), .rx_lclk3(rx_lclk[3]),
+    .rx_lclk4(rx_lclk[4]), .rx_lclk5(rx_lclk[5]), .rx_lclk6(rx_lclk[6]), .rx_lclk7(rx_lclk[7]),
+    .rx_lclk8(rx_lclk[8]), .rx_lclk9(rx_lclk[9]), .rx_lclk10(rx_lclk[10]), .rx_lclk11(rx_lclk[11]),
+    .rx_lclk12(rx_lclk[12]), .rx_lclk13(rx_lclk[13]), .rx_lclk14(rx_lclk[14]),
+    .rx_lclk15(rx_lclk[15]),
+    .rx_rst_n0(rx_rst_n[0]), .rx_rst_n1(rx_rst_n[1]), .rx_rst_n2(rx_rst_n[2]),
+    .rx_rst_n3(rx_rst_n[3]), .rx_rst_n4(rx_rst_n[4]), .rx_rst_n5(rx_rst_n[5]),
+    .rx_rst_n6(rx_rst_n[6]), .rx_rst_n7(rx_rst_n[7]), .rx_rst_n8(rx_rst_n[8]),
+    .rx_rst_n9(rx_rst_n[9]), .rx_rst_n10(rx_rst_n[10]), .rx_rst_n11(rx_rst_n[11]),
+    .rx_rst_n12(rx_rst_n[12]), .rx_rst_n13(rx_rst_n[13]), .rx_rst_n14(rx_rst_n[14]),
+    .rx_rst_n15(rx_rst_n[15]),
+    .rx_data0(lane[0].data), .rx_data1(lane[1].data), .rx_data2(lane[2].data),
+    .rx_data3(lane[3].data), .rx_data4(lane[4].data), .rx_data5(lane[5].data),
+    .rx_data6(lane[6].data), .rx_data7(lane[7].data), .rx_data8(lane[8].data),
+    .rx_data9(lane[9].data), .rx_data10(lane[10].data), .rx_data11(lane[11].data),
+    .rx_data12(lane[12].data), .rx_data13(lane[13].data), .rx_data14(lane[14].data),
+    .rx_data15(lane[15].data),
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .eg_valid(eg_valid),
+    .eg_ready(eg_ready),
+    .eg_data(eg_data),
+    .eg_header(eg_header),
+    .scan_clk(scan_clk),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // failure
+  function automatic void fail(string message);
+    $display("%0.1f ns cycle %0d: %s", $realtime, cycle, message);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  // lane clocks and transmitters
+  for (genvar n = 0; n < LANE_COUNT; n++) begin : lane
+    logic clock = 0;
+    logic [65:0] data = '0;
+
+    assign rx_lclk[n] = clock;
+
+    initial begin
+      wait (setup_done);
+      #(lane_phase[n]);
+      forever begin
+        #(lane_period[n] / 2.0);
+        clock = ~clock;
+      end
+    end
+
+    always @(posedge clock) begin
+      if (slowest[n / LANES] == n) begin
+        if (planes[n / LANES].wants_cell())
+          feed(n / LANES);
+        planes[n / LANES].row_tick($realtime);
+      end
+      data <= planes[n / LANES].lanes[n % LANES].next_word($realtime, lane_period[n] / 2.0);
+    end
+  end
+
+  // core clock
+  initial begin
+    core_clk = 0;
+    wait (setup_done);
+    forever begin
+      #(core_period / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  // cell generation
+  function automatic bit source_ready(int unsigned source);
+    int unsigned plane;
+    if (!tx_enabled[source] || $realtime < tx_start[source])
+      return 0;
+    plane = plans[source].next_plane();
+    if (planes[plane].mode != TX_NORMAL)
+      return 0;
+    if (hold_plane[source] == int'(plane) && $realtime < hold_until[source])
+      return 0;
+    if (loss_count[source][plane] > 0 && plans[source].frame == loss_frame[source][plane]) begin
+      if (loss_since[source] == 0.0)
+        return 0;
+      if ($realtime < loss_since[source] + losses_open(source) * (skip_cycles + 120) * core_period)
+        return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic int unsigned losses_open(int unsigned source);
+    int unsigned count;
+    count = 0;
+    for (int p = 0; p < PLANES; p++)
+      count += loss_count[source][p];
+    return count;
+  endfunction
+
+  // A position lost without a hole in mid-frame must be skipped by time-out
+  // before the source's next cell on that plane arrives, or that cell would
+  // leave one rotation early. The source's next cell there waits for as many
+  // time-outs as positions were lost, counted from its next cell elsewhere.
+  function automatic void note_loss(int unsigned source, int unsigned plane, int unsigned frame);
+    loss_frame[source][plane] = frame;
+    loss_count[source][plane]++;
+    loss_since[source] = 0.0;
+  endfunction
+
+  // When every way on is through a plane with a loss and no cell of the
+  // source waits elsewhere, the block can only resolve the loss by a cell of
+  // the next frame, so the rest of this frame is never sent.
+  function automatic void skip_frame(int unsigned source);
+    position_t position;
+    position.data = '0;
+    position.fate = LOST;
+    do begin
+      position.serial = plans[source].serial;
+      position.frame = plans[source].frame;
+      position.k = plans[source].k;
+      position.plane = plans[source].next_plane();
+      expected[source].push(position);
+      plans[source].advance();
+    end while (plans[source].k != 0);
+    for (int p = 0; p < PLANES; p++)
+      loss_count[source][p] = 0;
+  endfunction
+
+  function automatic bit stuck_on_loss(int unsigned source);
+    int unsigned plane;
+    plane = plans[source].next_plane();
+    return tx_enabled[source] && loss_since[source] == 0.0 && loss_count[source][plane] > 0
+           && plans[source].frame == loss_frame[source][plane];
+  endfunction
+
+  function automatic void push_cell(int unsigned plane, cell_kind_t kind, bit [1023:0] data,
+                                    int source, int unsigned serial);
+    tx_cell_t entry;
+    entry.kind = kind;
+    entry.data = data;
+    entry.source = source;
+    entry.serial = serial;
+    planes[plane].cells.push_back(entry);
+  endfunction
+
+  function automatic void generate_cell(int unsigned source);
+    position_t position;
+    bit [1023:0] wire_data;
+    int unsigned plane;
+    int unsigned flip;
+    holder_t holder;
+
+    plane = plans[source].next_plane();
+    position.serial = plans[source].serial;
+    position.frame = plans[source].frame;
+    position.k = plans[source].k;
+    position.plane = plane;
+    position.data = traffic_cell(source, epoch[source], position.serial, position.frame,
+                                 position.k, salt);
+    position.fate = SENT;
+    wire_data = position.data;
+
+    // The source's next cell on the lost plane waits until the time-out
+    // has certainly run.
+    if (probe_state[source] == PROBE_LOST) begin
+      probe_serial[source] = position.serial;
+      probe_cell_plane[source] = plane;
+      planes[plane].watched[{32'(source), 32'(position.serial)}] = 0.0;
+      hold_plane[source] = probe_plane[source];
+      hold_until[source] = $realtime + (skip_cycles + 150) * core_period;
+      probe_state[source] = PROBE_WATCH;
+    end
+
+    // Losses are injected only where the outcome is exact. A hole on the
+    // plane of a header loss, before the loss is resolved, would be taken for
+    // the lost position, so no loss of any kind follows one for eight cells.
+    if (header_rest[source] > 0)
+      header_rest[source]--;
+    if (probe_state[source] == PROBE_ARMED && position.k >= frame_cells - 4
+        && header_rest[source] == 0
+        && cell_plane(lfsr_next(plans[source].frame_state), 0) != plane) begin
+      position.fate = LOST;
+      flip = random.below(32);
+      wire_data[flip] = ~wire_data[flip];
+      count_drop_header++;
+      header_rest[source] = 8;
+      probe_state[source] = PROBE_LOST;
+      probe_plane[source] = plane;
+    end
+    else if (header_rest[source] == 0 && (position.k < 4 || position.k >= frame_cells - 4)
+             && random.chance(chance_header)) begin
+      position.fate = LOST;
+      flip = random.below(32);
+      wire_data[flip] = ~wire_data[flip];
+      count_drop_header++;
+      header_rest[source] = 8;
+    end
+    else if (header_rest[source] == 0 && crc_run[plane] < 3 && random.chance(chance_crc)) begin
+      position.fate = HOLE;
+      flip = 32 + random.below(992);
+      wire_data[flip] = ~wire_data[flip];
+      count_drop_crc++;
+      crc_run[plane]++;
+    end
+    else begin
+      crc_run[plane] = 0;
+    end
+
+    if (int'(source) == trace_source)
+      $display("%0.1f ns: source %0d sends serial %0d on plane %0d, fate %s", $realtime, source,
+               position.serial, plane, position.fate.name());
+    for (int p = 0; p < PLANES; p++)
+      if (p == int'(plane) || position.frame != loss_frame[source][p])
+        loss_count[source][p] = 0;
+    if (losses_open(source) > 0 && loss_since[source] == 0.0)
+      loss_since[source] = $realtime;
+
+    expected[source].push(position);
+    push_cell(plane, CELL_TRAFFIC, wire_data, source, position.serial);
+    if (position.fate == SENT) begin
+      holder.source = source;
+      holder.serial = position.serial;
+      holders[plane].push_back(holder);
+    end
+    plans[source].advance();
+  endfunction
+
+  function automatic void push_dropped(int unsigned plane);
+    int unsigned source;
+    bit [1023:0] data;
+    if (random.chance(0.5)) begin
+      source = NUM_SOURCES + random.below(CONFIG_SOURCE - NUM_SOURCES);
+    end
+    else begin
+      source = random.below(NUM_SOURCES);
+      if (dut_enabled[source] || tx_enabled[source])
+        source = INVALID_SOURCE;
+    end
+    data = traffic_cell(source, 255, random.next(), 0, 1, salt);
+    push_cell(plane, CELL_DROPPED, data, source, 0);
+    count_drop_source++;
+  endfunction
+
+  function automatic void feed(int unsigned plane);
+    int unsigned here [$];
+    int unsigned elsewhere [$];
+    int unsigned source;
+    int unsigned target;
+
+    if (!traffic_on || !random.chance(traffic_rate))
+      return;
+    if (random.chance(chance_invalid) || random.chance(chance_disabled)) begin
+      push_dropped(plane);
+      return;
+    end
+
+    for (int s = 0; s < NUM_SOURCES; s++)
+      if (stuck_on_loss(s))
+        skip_frame(s);
+
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      if (source_ready(s)) begin
+        if (plans[s].next_plane() == plane)
+          here.push_back(s);
+        else
+          elsewhere.push_back(s);
+      end
+    end
+    if (here.size() > 0) begin
+      generate_cell(here[random.below(here.size())]);
+      return;
+    end
+
+    // others run ahead on their own planes
+    for (int attempt = 0; attempt < 8 && elsewhere.size() > 0; attempt++) begin
+      source = elsewhere[random.below(elsewhere.size())];
+      if (!source_ready(source))
+        continue;
+      target = plans[source].next_plane();
+      if (target != plane && planes[target].cells.size() >= QUEUE_CAP)
+        continue;
+      generate_cell(source);
+      if (plans[source].next_plane() == plane && source_ready(source)) begin
+        generate_cell(source);
+        return;
+      end
+    end
+  endfunction
+
+  // egress ready
+  always @(posedge core_clk) begin
+    case (ready_mode)
+      READY_ALWAYS: eg_ready <= 1'b1;
+      READY_RANDOM: eg_ready <= random.chance(ready_chance);
+      READY_ONE_IN_TEN: eg_ready <= (cycle % 10) != 9;
+      default: eg_ready <= 1'b0;
+    endcase
+  end
+
+  // egress monitor
+  always @(posedge core_clk) begin
+    cycle <= cycle + 1;
+    if (core_rst_n !== 1'b1) begin
+      reset_edges++;
+      if (reset_edges >= 2)
+        reset_acted = 1;
+      if (reset_edges >= 2 && eg_valid !== 1'b0)
+        fail($sformatf("eg_valid is %b while core_rst_n is asserted", eg_valid));
+      previous_valid = 0;
+    end
+    else begin
+      reset_edges = 0;
+      if (reset_acted)
+        check_egress();
+    end
+  end
+
+  function automatic void check_egress();
+    string message;
+    int unsigned source;
+    if ($isunknown(eg_valid))
+      fail("eg_valid is unknown");
+    if (eg_valid && ($isunknown(eg_header) || $isunknown(eg_data)))
+      fail("eg_data or eg_header is unknown while eg_valid is asserted");
+
+    if (previous_valid && !previous_ready) begin
+      if (!eg_valid)
+        fail("eg_valid dropped before the transfer");
+      if (eg_data !== previous_data || eg_header !== previous_header)
+        fail("eg_data or eg_header changed while waiting for eg_ready");
+    end
+    previous_valid = eg_valid;
+    previous_ready = eg_ready;
+    previous_data = eg_data;
+    previous_header = eg_header;
+
+    if (!(eg_valid && eg_ready))
+      return;
+
+    source = eg_header[6:0];
+    if (source == CONFIG_SOURCE) begin
+      check_status();
+      return;
+    end
+    if (source >= NUM_SOURCES)
+      fail($sformatf("emitted header %08h names no source", eg_header));
+    if (source == drain_source) begin
+      if (drain_allowance == 0)
+        fail($sformatf("source %0d emitted a cell after its disable", source));
+      drain_allowance--;
+    end
+
+    if (int'(source) == trace_source)
+      $display("%0.1f ns: source %0d emits serial %0d with header %08h", $realtime, source,
+               eg_data[63:32], eg_header);
+    message = expected[source].match(eg_data, eg_header);
+    if (message != "")
+      fail(message);
+    count_emitted++;
+    if (window_open)
+      window_cells++;
+    if (probe_state[source] == PROBE_WATCH && eg_data[63:32] == probe_serial[source])
+      check_probe(source);
+    remove_holder(source, eg_data[63:32], eg_header[8:7]);
+  endfunction
+
+  function automatic void remove_holder(int unsigned source, int unsigned serial,
+                                        int unsigned plane);
+    for (int i = 0; i < holders[plane].size(); i++) begin
+      if (holders[plane][i].source == source && holders[plane][i].serial == serial) begin
+        holders[plane].delete(i);
+        return;
+      end
+    end
+  endfunction
+
+  // time-out timing
+  function automatic void check_probe(int unsigned source);
+    real waited;
+    longint unsigned key;
+    key = {32'(source), 32'(probe_serial[source])};
+    waited = ($realtime - planes[probe_cell_plane[source]].watched[key]) / core_period;
+    if (waited < skip_cycles - 30 || waited > skip_cycles + 120)
+      fail($sformatf("time-out skip of source %0d after %0.1f cycles, SKIP_CYCLES is %0d",
+                     source, waited, skip_cycles));
+    planes[probe_cell_plane[source]].watched.delete(key);
+    probe_state[source] = PROBE_IDLE;
+    probes_done++;
+  endfunction
+
+  // status cells
+  function automatic void expected_status(bit [7:0] tag, output bit [31:0] low [32],
+                                          output bit [31:0] high [32],
+                                          output bit [31:0] mask [32]);
+    counters_t counters;
+    logic [NUM_SOURCES-1:0] enabled;
+    logic [31:0] words [32];
+    counters.emitted = count_emitted;
+    counters.holes = 0;
+    counters.skips = 0;
+    counters.discards = count_discards;
+    counters.drop_source = count_drop_source;
+    counters.drop_header = count_drop_header;
+    counters.drop_crc = count_drop_crc;
+    counters.drop_full = count_drop_full;
+    counters.config_refused = count_config_refused;
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      counters.holes += expected[s].holes_skipped;
+      counters.skips += expected[s].positions_skipped;
+      counters.drop_full += expected[s].full_skipped;
+      enabled[s] = dut_enabled[s];
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      counters.drop_source += planes[p].fillers_counted;
+      counters.align_losses[p] = count_align_losses[p];
+    end
+    status_words(tag, enabled, frame_cells, skip_cycles, counters, words);
+    for (int w = 0; w < 32; w++) begin
+      low[w] = words[w];
+      high[w] = words[w];
+      mask[w] = '1;
+    end
+    high[WORD_DROP_SOURCE] += count_drop_source_uncertain;
+    for (int p = 0; p < PLANES; p++)
+      mask[WORD_BLOCK_DROPS + p] = block_drop_mask[p];
+  endfunction
+
+  // A status cell taken in mid-traffic is held to its fixed words, and its
+  // counters only to bounds.
+  function automatic void check_status();
+    status_request_t request;
+    bit [31:0] low [32];
+    bit [31:0] high [32];
+    bit [31:0] mask [32];
+    bit [31:0] word;
+    bit counter;
+    if (status_requests.size() == 0)
+      fail("status cell with no request");
+    request = status_requests.pop_front();
+    if (eg_header != 32'(CONFIG_SOURCE))
+      fail($sformatf("status cell header %08h", eg_header));
+    expected_status(request.tag, low, high, mask);
+    for (int w = 0; w < 32; w++) begin
+      word = eg_data[32*w +: 32];
+      counter = w >= WORD_EMITTED && w <= WORD_CONFIG_REFUSED;
+      if (!request.exact && counter) begin
+        if (statuses_seen > 0 && word < last_status[w])
+          fail($sformatf("status word %0d went back from %0d to %0d", w, last_status[w], word));
+        if (w == WORD_EMITTED && (word > count_emitted || word + 8 < count_emitted))
+          fail($sformatf("status word 6 is %0d with %0d cells seen", word, count_emitted));
+      end
+      else if (!request.exact && w >= WORD_FREE_SLOTS && w < WORD_FREE_SLOTS + PLANES) begin
+        if (word > SLOTS)
+          fail($sformatf("status word %0d shows %0d free slots", w, word));
+      end
+      else if ((word & mask[w]) < (low[w] & mask[w])
+               || (word & mask[w]) > (high[w] & mask[w])) begin
+        fail($sformatf("status word %0d is %08h, expected %08h..%08h under mask %08h", w, word,
+                       low[w], high[w], mask[w]));
+      end
+      last_status[w] = word;
+    end
+    statuses_seen++;
+    $display("%0.1f ns: status cell %02h checked (%0d cells emitted)", $realtime, request.tag,
+             eg_data[32*WORD_EMITTED +: 32]);
+  endfunction
+
+  // configuration
+  task automatic configure(logic [63:0] commands [$], int unsigned plane = 0);
+    tx_cell_t entry;
+    int unsigned target;
+    target = planes[plane].configs_sent + commands.size();
+    foreach (commands[i]) begin
+      entry.kind = CELL_CONFIG;
+      entry.data = config_cell(commands[i], salt + i);
+      entry.source = CONFIG_SOURCE;
+      entry.serial = 0;
+      planes[plane].urgent.push_back(entry);
+    end
+    while (planes[plane].configs_sent < target)
+      @(posedge core_clk);
+    #(60.0);
+  endtask
+
+  task automatic configure_one(logic [63:0] command, int unsigned plane = 0);
+    logic [63:0] commands [$];
+    commands.push_back(command);
+    configure(commands, plane);
+  endtask
+
+  task automatic request_status(bit [7:0] tag, bit exact);
+    status_request_t request;
+    request.tag = tag;
+    request.exact = exact;
+    status_requests.push_back(request);
+    configure_one(command_status(tag));
+  endtask
+
+  task automatic enable_sources(int unsigned sources [$]);
+    logic [63:0] commands [$];
+    foreach (sources[i])
+      commands.push_back(command_enable(sources[i]));
+    if (commands.size() > 0)
+      configure(commands);
+    foreach (sources[i])
+      start_source(sources[i]);
+    traffic_on = 1;
+  endtask
+
+  function automatic void start_source(int unsigned source);
+    dut_enabled[source] = 1;
+    tx_enabled[source] = 1;
+    tx_start[source] = $realtime;
+    epoch[source]++;
+    plans[source].restart(frame_cells);
+    expected[source].clear();
+  endfunction
+
+  task automatic disable_all();
+    logic [63:0] commands [$];
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      tx_enabled[s] = 0;
+      if (dut_enabled[s])
+        commands.push_back(command_disable(s));
+      dut_enabled[s] = 0;
+    end
+    if (commands.size() > 0)
+      configure(commands);
+  endtask
+
+  task automatic set_frame(int unsigned cells, int unsigned cycles);
+    logic [63:0] commands [$];
+    commands.push_back(command_frame_cells(cells));
+    commands.push_back(command_skip_cycles(cycles));
+    configure(commands);
+    frame_cells = cells;
+    skip_cycles = cycles;
+  endtask
+
+  // run phases
+  task automatic wait_cycles(int unsigned count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_markers(int unsigned plane, int unsigned count);
+    while (planes[plane].markers < count)
+      @(posedge core_clk);
+  endtask
+
+  task automatic wait_rows_to_marker(int unsigned low, int unsigned high);
+    bit ready;
+    do begin
+      @(posedge core_clk);
+      ready = 1;
+      for (int p = 0; p < PLANES; p++)
+        if (planes[p].rows_to_marker() < low || planes[p].rows_to_marker() > high
+            || planes[p].mode != TX_NORMAL)
+          ready = 0;
+    end while (!ready);
+  endtask
+
+  function automatic bit all_sent();
+    for (int p = 0; p < PLANES; p++)
+      if (planes[p].cells.size() > 0 || planes[p].urgent.size() > 0 || planes[p].busy)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit all_emitted();
+    for (int s = 0; s < NUM_SOURCES; s++)
+      if (expected[s].pending_cells() > 0)
+        return 0;
+    for (int p = 0; p < PLANES; p++)
+      if (planes[p].cells.size() > 0 || planes[p].urgent.size() > 0 || planes[p].busy)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic drain_traffic(int unsigned limit);
+    int unsigned waited;
+    traffic_on = 0;
+    waited = 0;
+    while (!all_emitted()) begin
+      @(posedge core_clk);
+      waited++;
+      if (waited > limit) begin
+        for (int s = 0; s < NUM_SOURCES; s++) begin
+          if (expected[s].pending_cells() > 0) begin
+            fail($sformatf("source %0d still has %0d cells due after %0d cycles", s,
+                           expected[s].pending_cells(), limit));
+            return;
+          end
+        end
+      end
+    end
+  endtask
+
+  // end of run
+  task automatic finish_run();
+    string message;
+    window_open = 0;
+    for (int p = 0; p < PLANES; p++)
+      planes[p].fill_idle_rows = 0;
+    drain_traffic(4000);
+    wait_cycles(300);
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      message = expected[s].settle();
+      if (message != "")
+        fail(message);
+    end
+    disable_all();
+    request_status(FINAL_TAG, 1);
+    for (int waited = 0; status_requests.size() > 0; waited++) begin
+      @(posedge core_clk);
+      if (waited > 400)
+        fail("no status cell for the final request");
+    end
+    wait_cycles(20);
+    $display("cells emitted %0d, cycles %0d", count_emitted, cycle);
+    $display("BENCH PASS");
+    $finish;
+  endtask
+
+  function automatic void make_uncertain(tx_cell_t entry, int unsigned plane);
+    case (entry.kind)
+      CELL_TRAFFIC: begin
+        foreach (expected[entry.source].queue[j]) begin
+          if (expected[entry.source].queue[j].serial == entry.serial
+              && expected[entry.source].queue[j].fate == SENT) begin
+            expected[entry.source].queue[j].fate = UNCERTAIN;
+            note_loss(entry.source, plane, expected[entry.source].queue[j].frame);
+          end
+        end
+      end
+      CELL_FILLER: begin
+        planes[plane].fillers_counted--;
+        count_drop_source_uncertain++;
+      end
+      CELL_DROPPED: begin
+        count_drop_source--;
+        count_drop_source_uncertain++;
+      end
+      default: fail("configuration cell inside an alignment loss");
+    endcase
+  endfunction
+
+  // A plane that loses alignment stops taking cells. Cells near the event
+  // may be lost but never reordered. Cells still queued are never sent, so
+  // their positions are lost without trace.
+  function automatic void block_plane(int unsigned plane);
+    real since;
+    tx_cell_t entry;
+    since = $realtime - UNCERTAIN_NS;
+    if (planes[plane].mode == TX_NORMAL) begin
+      planes[plane].mode = TX_BLOCKED;
+      while (planes[plane].cells.size() > 0) begin
+        entry = planes[plane].cells.pop_back();
+        if (entry.kind == CELL_DROPPED) begin
+          count_drop_source--;
+        end
+        else begin
+          foreach (expected[entry.source].queue[j]) begin
+            if (expected[entry.source].queue[j].serial == entry.serial) begin
+              expected[entry.source].queue[j].fate = LOST;
+              note_loss(entry.source, plane, expected[entry.source].queue[j].frame);
+            end
+          end
+        end
+      end
+    end
+    foreach (planes[plane].recent[i]) begin
+      if (planes[plane].recent[i].finish >= since && !planes[plane].recent[i].uncertain) begin
+        planes[plane].recent[i].uncertain = 1;
+        make_uncertain(planes[plane].recent[i], plane);
+      end
+    end
+    if (planes[plane].busy && !planes[plane].current.uncertain) begin
+      planes[plane].current.uncertain = 1;
+      make_uncertain(planes[plane].current, plane);
+    end
+  endfunction
+
+  task automatic lane_reset(int unsigned lane_index, real phase);
+    int unsigned plane;
+    plane = lane_index / LANES;
+    @(posedge rx_lclk[lane_index]);
+    #(phase);
+    block_plane(plane);
+    rx_rst_n[lane_index] = 0;
+    #(RESET_NS);
+    rx_rst_n[lane_index] = 1;
+  endtask
+
+  task automatic resume_after_marker(int unsigned plane);
+    int unsigned markers;
+    #(40.0);
+    markers = planes[plane].markers;
+    planes[plane].mode = TX_FILLER;
+    wait_markers(plane, markers + 1);
+  endtask
+
+  // core reset
+  function automatic void core_cleared();
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      expected[s].clear();
+      expected[s].holes_skipped = 0;
+      expected[s].full_skipped = 0;
+      expected[s].positions_skipped = 0;
+      tx_enabled[s] = 0;
+      dut_enabled[s] = 0;
+      plans[s].seed = 16'(s + 1);
+      hold_plane[s] = -1;
+      for (int p = 0; p < PLANES; p++)
+        loss_count[s][p] = 0;
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      planes[p].cells.delete();
+      planes[p].urgent.delete();
+      planes[p].fillers_counted = 0;
+      planes[p].mode = TX_FILLER;
+      holders[p].delete();
+      count_align_losses[p] = 0;
+      block_drop_mask[p] = '1;
+    end
+    frame_cells = DEFAULT_FRAME_CELLS;
+    skip_cycles = DEFAULT_SKIP_CYCLES;
+    count_emitted = 0;
+    count_discards = 0;
+    count_drop_source = 0;
+    count_drop_source_uncertain = 0;
+    count_drop_header = 0;
+    count_drop_crc = 0;
+    count_drop_full = 0;
+    count_config_refused = 0;
+    status_requests.delete();
+    statuses_seen = 0;
+  endfunction
+
+  task automatic wait_all_markers(int unsigned since [PLANES]);
+    for (int p = 0; p < PLANES; p++)
+      wait_markers(p, since[p] + 1);
+    #(20.0);
+  endtask
+
+  // setup
+  function automatic void setup();
+    real slowest_period;
+    bit [63:0] name_hash;
+    bit [1023:0] filler;
+    test_name = "workload";
+    seed = 1;
+    core_period = 1.054;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("trace=%d", trace_source));
+    name_hash = 64'hCBF2_9CE4_8422_2325;
+    for (int i = 0; i < test_name.len(); i++)
+      name_hash = (name_hash ^ 64'(test_name.getc(i))) * 64'h0000_0100_0000_01B3;
+    random = new(name_hash ^ 64'(seed));
+    salt = random.next();
+    filler = traffic_cell(INVALID_SOURCE, 254, 0, 0, 1, salt);
+
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      lane_period[n] = LANE_NOMINAL_NS / (1.0 + (random.uniform() * 200.0 - 100.0) * 1.0e-6);
+      lane_phase[n] = random.uniform() * lane_period[n];
+    end
+    for (int p = 0; p < PLANES; p++) begin
+      slowest[p] = LANES * p;
+      for (int l = 1; l < LANES; l++)
+        if (lane_period[LANES * p + l] > lane_period[slowest[p]])
+          slowest[p] = LANES * p + l;
+      slowest_period = lane_period[slowest[p]];
+      planes[p] = new(p, PREAMBLE_ROWS, filler);
+      for (int l = 0; l < LANES; l++)
+        planes[p].lanes[l] = new(random.below(66), random.uniform() * 2.0 * slowest_period,
+                                 {random.next(), random.next()});
+      crc_run[p] = 0;
+    end
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      plans[s] = new(s);
+      expected[s] = new(s);
+      tx_enabled[s] = 0;
+      tx_start[s] = 0.0;
+      dut_enabled[s] = 0;
+      epoch[s] = 0;
+      header_rest[s] = 0;
+      hold_plane[s] = -1;
+      hold_until[s] = 0.0;
+      probe_state[s] = PROBE_IDLE;
+      for (int p = 0; p < PLANES; p++) begin
+        loss_frame[s][p] = 0;
+        loss_count[s][p] = 0;
+      end
+      loss_since[s] = 0.0;
+    end
+    for (int w = 0; w < 32; w++)
+      last_status[w] = 0;
+    core_cleared();
+    for (int p = 0; p < PLANES; p++)
+      planes[p].mode = TX_NORMAL;
+    $display("test %s seed %0d core period %0.4f ns", test_name, seed, core_period);
+  endfunction
+
+  // watchdog, well past the longest run
+  initial begin
+    #(25000.0);
+    fail("watchdog");
+  end
+
+  // runs
+  initial begin
+    core_rst_n = 0;
+    rx_rst_n = '0;
+    eg_ready = 0;
+    scan_clk = 0;
+    scan_mode = 0;
+    scan_en = 0;
+    scan_in = '0;
+    setup();
+    setup_done = 1;
+    #(RESET_NS + 10.0);
+    rx_rst_n = '1;
+    #(random.uniform() * 5.0);
+    core_rst_n = 1;
+
+    case (test_name)
+      "workload": run_workload(NUM_SOURCES);
+      "one_source": run_workload(1);
+      "core_reset": run_core_reset();
+      "lane_reset": run_lane_reset();
+      "resets": run_resets();
+      "lock_loss": run_lock_loss();
+      "errors": run_errors();
+      "config": run_config();
+      "frame_ends": run_frame_ends();
+      "backpressure": run_backpressure();
+      default: fail({"unknown test ", test_name});
+    endcase
+    finish_run();
+  end
+
+  task automatic startup(int unsigned count, int unsigned first = 0);
+    int unsigned sources [$];
+    for (int p = 0; p < PLANES; p++)
+      wait_markers(p, 1);
+    #(20.0);
+    for (int s = 0; s < int'(count); s++)
+      sources.push_back((first + s) % NUM_SOURCES);
+    enable_sources(sources);
+  endtask
+
+  task automatic run_workload(int unsigned count);
+    real start;
+    startup(count, count == 1 ? random.below(NUM_SOURCES) : 0);
+    wait_cycles(300);
+    window_cells = 0;
+    window_open = 1;
+    start = $realtime;
+    wait_cycles(WINDOW_CYCLES);
+    window_open = 0;
+    $display("FIGURE egress_cells_per_cycle %0.4f",
+             window_cells / (($realtime - start) / core_period));
+    if (window_cells < 0.845 * WINDOW_CYCLES)
+      fail($sformatf("%0d cells in %0d cycles", window_cells, WINDOW_CYCLES));
+  endtask
+
+  task automatic run_core_reset();
+    int unsigned sources [$];
+    int unsigned markers [PLANES];
+    for (int p = 0; p < PLANES; p++)
+      planes[p].fill_idle_rows = 1;
+    startup(16);
+    wait_rows_to_marker(250, 700);
+    @(posedge core_clk);
+    #(random.uniform() * core_period);
+    $display("%0.1f ns: core reset", $realtime);
+    for (int p = 0; p < PLANES; p++)
+      markers[p] = planes[p].markers;
+    core_rst_n = 0;
+    core_cleared();
+    #(RESET_NS);
+    core_rst_n = 1;
+    wait_all_markers(markers);
+    for (int s = 0; s < 16; s++)
+      sources.push_back(s);
+    enable_sources(sources);
+    wait_cycles(RECOVERY_CYCLES);
+  endtask
+
+  task automatic run_lane_reset();
+    int unsigned lane_index;
+    int unsigned plane;
+    for (int p = 0; p < PLANES; p++)
+      planes[p].fill_idle_rows = 1;
+    startup(16);
+    lane_index = random.below(LANE_COUNT);
+    plane = lane_index / LANES;
+    wait_rows_to_marker(500, 800);
+    $display("%0.1f ns: reset of lane %0d", $realtime, lane_index);
+    lane_reset(lane_index, random.uniform() * lane_period[lane_index]);
+    count_align_losses[plane]++;
+    resume_after_marker(plane);
+    wait_cycles(RECOVERY_CYCLES);
+  endtask
+
+  // Sync headers turn invalid on idle blocks only, so that no data block
+  // of the plane is touched before the lane drops lock.
+  task automatic run_lock_loss();
+    int unsigned lane_index;
+    int unsigned plane;
+    for (int p = 0; p < PLANES; p++)
+      planes[p].fill_idle_rows = 1;
+    startup(16);
+    lane_index = random.below(LANE_COUNT);
+    plane = lane_index / LANES;
+    wait_rows_to_marker(500, 800);
+    $display("%0.1f ns: sync headers of lane %0d corrupted", $realtime, lane_index);
+    block_plane(plane);
+    while (planes[plane].busy)
+      @(posedge core_clk);
+    #(10.0 * lane_period[lane_index]);
+    planes[plane].lanes[lane_index % LANES].corrupt = 48;
+    block_drop_mask[plane][8 * (lane_index % LANES) +: 8] = '0;
+    count_align_losses[plane]++;
+    #(60.0 * lane_period[lane_index]);
+    resume_after_marker(plane);
+    wait_cycles(RECOVERY_CYCLES);
+  endtask
+
+  // reset sweeps
+  task automatic run_resets();
+    int unsigned sources [$];
+    int unsigned markers [PLANES];
+    for (int s = 0; s < 16; s++)
+      sources.push_back(s);
+    for (int p = 0; p < PLANES; p++)
+      planes[p].fill_idle_rows = 1;
+    startup(16);
+
+    wait_rows_to_marker(600, 900);
+    $display("%0.1f ns: core resets swept, then every reset together", $realtime);
+    for (int p = 0; p < PLANES; p++)
+      markers[p] = planes[p].markers;
+    for (int i = 0; i < 5; i++) begin
+      @(posedge rx_lclk[i]);
+      #(i * 0.53);
+      core_rst_n = 0;
+      core_cleared();
+      #(RESET_NS);
+      core_rst_n = 1;
+      #(12.0);
+    end
+    #(random.uniform() * 5.0);
+    core_rst_n = 0;
+    rx_rst_n = '0;
+    core_cleared();
+    #(RESET_NS);
+    core_rst_n = 1;
+    rx_rst_n = '1;
+    wait_all_markers(markers);
+    enable_sources(sources);
+    wait_cycles(600);
+
+    wait_rows_to_marker(900, 1200);
+    $display("%0.1f ns: lane resets swept", $realtime);
+    for (int p = 0; p < PLANES; p++) begin
+      markers[p] = planes[p].markers;
+      block_plane(p);
+      count_align_losses[p]++;
+    end
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      lane_reset(n, n * 0.31);
+      #(6.0);
+    end
+    for (int p = 0; p < PLANES; p++)
+      planes[p].mode = TX_FILLER;
+    wait_all_markers(markers);
+    wait_cycles(600);
+  endtask
+
+  task automatic run_errors();
+    int unsigned sources [$];
+    startup(0);
+    set_frame(16, 200);
+    for (int s = 0; s < NUM_SOURCES; s++)
+      sources.push_back(s);
+    enable_sources(sources);
+
+    // CRC-32 holes, header losses at frame edges, dropped sources
+    chance_crc = 0.02;
+    chance_header = 0.05;
+    chance_invalid = 0.01;
+    chance_disabled = 0.01;
+    wait_cycles(1500);
+
+    // a skip by time-out at one frame end of every source
+    chance_crc = 0.0;
+    chance_header = 0.0;
+    foreach (probe_state[s])
+      probe_state[s] = PROBE_ARMED;
+    for (int waited = 0; probes_done < NUM_SOURCES; waited++) begin
+      @(posedge core_clk);
+      if (waited > 4000)
+        fail($sformatf("%0d of %0d time-out probes done", probes_done, NUM_SOURCES));
+    end
+    $display("%0.1f ns: every source skipped by time-out in time", $realtime);
+    chance_invalid = 0.0;
+    chance_disabled = 0.0;
+    wait_cycles(300);
+
+    // full plane buffers while eg_ready is low
+    ready_mode = READY_LOW;
+    wait_cycles(500);
+    traffic_on = 0;
+    while (!all_sent())
+      @(posedge core_clk);
+    wait_cycles(80);
+    // The cells waiting in the egress entries may or may not hold their
+    // slots, so the five arrivals past the 64th may be stored or holes.
+    for (int p = 0; p < PLANES; p++) begin
+      while (holders[p].size() > SLOTS) begin
+        holder_t holder;
+        fate_t fate;
+        fate = holders[p].size() > SLOTS + EGRESS_ENTRIES ? HOLE : HOLE_OR_SENT;
+        holder = holders[p].pop_back();
+        foreach (expected[holder.source].queue[j])
+          if (expected[holder.source].queue[j].serial == holder.serial)
+            expected[holder.source].queue[j].fate = fate;
+        if (fate == HOLE)
+          count_drop_full++;
+      end
+    end
+    $display("%0.1f ns: %0d cells found a full buffer", $realtime, count_drop_full);
+    ready_mode = READY_ALWAYS;
+    for (int p = 0; p < PLANES; p++)
+      while (holders[p].size() > SLOTS / 2)
+        @(posedge core_clk);
+    traffic_on = 1;
+    wait_cycles(600);
+  endtask
+
+  task automatic run_config();
+    int unsigned sources [$];
+    logic [63:0] commands [$];
+    int unsigned victim;
+    int unsigned second;
+    startup(0);
+    set_frame(64, 1000);
+    for (int s = 0; s < 6; s++)
+      sources.push_back(s);
+    enable_sources(sources);
+    wait_cycles(600);
+
+    // refused writes, and an enable that changes nothing
+    commands.push_back(command_frame_cells(32));
+    commands.push_back(command_skip_cycles(300));
+    commands.push_back(command_seed(2, 16'h1234));
+    commands.push_back(command_enable(70));
+    commands.push_back({56'h0, 8'h07});
+    commands.push_back(command_enable(1));
+    configure(commands);
+    count_config_refused += 5;
+    configure_one(command_disable(3), 2);
+    count_config_refused++;
+    request_status(8'h51, 0);
+    wait_cycles(400);
+
+    // disable with cells queued on every plane, drain, reseed, enable
+    victim = random.below(6);
+    traffic_rate = 0.5;
+    ready_mode = READY_LOW;
+    wait_cycles(100);
+    tx_enabled[victim] = 0;
+    wait_cycles(60);
+    drain_source = victim;
+    drain_allowance = 8;
+    $display("%0.1f ns: disable source %0d with %0d cells queued", $realtime, victim,
+             expected[victim].pending_cells());
+    configure_one(command_disable(victim));
+    dut_enabled[victim] = 0;
+    wait_cycles(40);
+    ready_mode = READY_ALWAYS;
+    traffic_rate = 1.0;
+    wait_cycles(300);
+    count_discards += expected[victim].pending_cells();
+    expected[victim].clear();
+    drain_source = NUM_SOURCES;
+    plans[victim].seed = 16'hACE1;
+    configure_one(command_seed(victim, 16'hACE1));
+    sources.delete();
+    sources.push_back(victim);
+    enable_sources(sources);
+    wait_cycles(500);
+
+    // an enable that meets the drain takes effect when the drain ends
+    second = (victim + 1) % 6;
+    tx_enabled[second] = 0;
+    wait_cycles(60);
+    drain_source = second;
+    drain_allowance = 8;
+    commands.delete();
+    commands.push_back(command_disable(second));
+    commands.push_back(command_enable(second));
+    configure(commands);
+    wait_cycles(300);
+    drain_source = NUM_SOURCES;
+    count_discards += expected[second].pending_cells();
+    start_source(second);
+    wait_cycles(500);
+
+    // frame and time-out writes once every source is disabled
+    drain_traffic(2000);
+    disable_all();
+    wait_cycles(100);
+    set_frame(32, 500);
+    sources.delete();
+    for (int s = 8; s < 12; s++)
+      sources.push_back(s);
+    enable_sources(sources);
+    traffic_on = 1;
+    wait_cycles(800);
+  endtask
+
+  // frame ends on the plane just used
+  task automatic run_frame_ends();
+    int unsigned source;
+    logic [15:0] state;
+    logic [15:0] candidate;
+    int unsigned same_plane;
+    int unsigned previous_plane;
+    int unsigned sources [$];
+    startup(0);
+    source = random.below(NUM_SOURCES);
+    candidate = 16'(random.next()) | 16'h1;
+    do begin
+      candidate = lfsr_next(candidate);
+      state = candidate;
+      same_plane = 0;
+      previous_plane = 0;
+      for (int f = 0; f < 6; f++) begin
+        if (cell_plane(lfsr_next(state), 0) == cell_plane(state, 15))
+          same_plane++;
+        if (cell_plane(lfsr_next(state), 0) == cell_plane(state, 14))
+          previous_plane++;
+        state = lfsr_next(state);
+      end
+    end while (same_plane < 2 || previous_plane < 2);
+    $display("source %0d seed %04h", source, candidate);
+    set_frame(16, DEFAULT_SKIP_CYCLES);
+    configure_one(command_seed(source, candidate));
+    plans[source].seed = candidate;
+    sources.push_back(source);
+    enable_sources(sources);
+    wait_cycles(1000);
+    request_status(8'h33, 0);
+    wait_cycles(500);
+
+    // the longest frame, so that k reaches bit 11
+    drain_traffic(2000);
+    disable_all();
+    set_frame(4096, DEFAULT_SKIP_CYCLES);
+    sources.delete();
+    sources.push_back(0);
+    enable_sources(sources);
+    wait_cycles(2600);
+  endtask
+
+  task automatic run_backpressure();
+    startup(NUM_SOURCES);
+    traffic_rate = 0.55;
+    ready_mode = READY_RANDOM;
+    ready_chance = 0.6;
+    wait_cycles(1500);
+    traffic_rate = 1.0;
+    ready_mode = READY_ONE_IN_TEN;
+    wait_cycles(3000);
+    ready_mode = READY_ALWAYS;
+  endtask
+
+endmodule

@@ -1,0 +1,263 @@
+// Lane and plane transmitters of the testbench
+package rseq_tb_pkg;
+
+  import rseq_pkg::*;
+
+  typedef enum bit [1:0] {
+    BLOCK_IDLE,
+    BLOCK_DATA,
+    BLOCK_MARKER
+  } block_kind_t;
+
+  typedef struct {
+    block_kind_t kind;
+    bit [63:0] payload;
+    real due;
+  } block_t;
+
+  typedef enum bit [1:0] {
+    CELL_TRAFFIC,
+    CELL_CONFIG,
+    CELL_DROPPED,
+    CELL_FILLER
+  } cell_kind_t;
+
+  typedef struct {
+    cell_kind_t kind;
+    bit [1023:0] data;
+    int source;
+    int unsigned serial;
+    real finish;
+    bit uncertain;
+  } tx_cell_t;
+
+  typedef enum bit [1:0] {
+    TX_NORMAL,
+    TX_BLOCKED,
+    TX_FILLER
+  } tx_mode_t;
+
+  // xorshift64*, so that a run repeats whatever the simulator does with $urandom
+  class bench_random;
+    bit [63:0] state;
+
+    function new(bit [63:0] seed);
+      state = seed ^ 64'h9E37_79B9_7F4A_7C15;
+      if (state == 0)
+        state = 1;
+    endfunction
+
+    function bit [31:0] next();
+      state = state ^ (state >> 12);
+      state = state ^ (state << 25);
+      state = state ^ (state >> 27);
+      return 32'((state * 64'h2545_F491_4F6C_DD1D) >> 32);
+    endfunction
+
+    function int unsigned below(int unsigned limit);
+      return next() % limit;
+    endfunction
+
+    function real uniform();
+      return real'(next()) / 4294967296.0;
+    endfunction
+
+    function bit chance(real probability);
+      return uniform() < probability;
+    endfunction
+  endclass
+
+  // One lane: clause 49 scrambler, sync header, bit offset on the wire and
+  // the transport delay that makes the lane skew.
+  class lane_transmitter;
+    block_t queue [$];
+    bit [63:0] history;
+    bit [65:0] previous;
+    int unsigned offset;
+    int unsigned corrupt;
+    real delay;
+
+    function new(int unsigned offset, real delay, bit [63:0] history);
+      this.offset = offset;
+      this.delay = delay;
+      this.history = history;
+      previous = '0;
+      corrupt = 0;
+    endfunction
+
+    function bit [63:0] scramble(bit [63:0] payload);
+      bit [63:0] partial;
+      bit [63:0] result;
+      partial = payload ^ (history >> 25) ^ (history >> 6);
+      result = partial ^ (partial << 39) ^ (partial << 58);
+      history = result;
+      return result;
+    endfunction
+
+    function void push(block_kind_t kind, bit [63:0] payload, real now);
+      block_t block;
+      block.kind = kind;
+      block.payload = payload;
+      block.due = now + delay;
+      queue.push_back(block);
+    endfunction
+
+    // A block is sent on the first edge within half a period of its due
+    // time; a lane with nothing due sends an idle.
+    function bit [65:0] next_word(real now, real half_period);
+      block_t block;
+      bit [63:0] payload;
+      bit [65:0] coded;
+      bit [131:0] stream;
+      if (queue.size() > 0 && queue[0].due <= now + half_period) begin
+        block = queue.pop_front();
+      end
+      else begin
+        block.kind = BLOCK_IDLE;
+        block.payload = 64'h1E;
+      end
+
+      // The scrambler steps in a statement of its own, because one simulator
+      // was seen to call it twice from inside a concatenation.
+      if (block.kind == BLOCK_MARKER) begin
+        payload = block.payload;
+      end
+      else begin
+        payload = scramble(block.payload);
+      end
+      coded = {payload, block.kind == BLOCK_DATA ? 2'b01 : 2'b10};
+
+      if (corrupt > 0) begin
+        coded[1:0] = 2'b11;
+        corrupt--;
+      end
+
+      stream = {coded, previous} >> offset;
+      previous = coded;
+      return stream[65:0];
+    endfunction
+  endclass
+
+  // One plane: rows at the rate of the slowest lane, an AM every AM_ROWS
+  // data rows, and cells back to back from its queue.
+  class plane_transmitter;
+    int unsigned plane;
+    lane_transmitter lanes [LANES];
+    tx_mode_t mode;
+    tx_cell_t urgent [$];
+    tx_cell_t cells [$];
+    tx_cell_t current;
+    tx_cell_t recent [$];
+    bit busy;
+    int unsigned row;
+    int unsigned preamble;
+    bit started;
+    int unsigned rows_since_marker;
+    int unsigned markers;
+    bit fill_idle_rows;
+    bit [1023:0] filler;
+    int unsigned fillers_counted;
+    int unsigned configs_sent;
+    real watched [longint unsigned];
+
+    function new(int unsigned plane, int unsigned preamble, bit [1023:0] filler);
+      this.plane = plane;
+      this.preamble = preamble;
+      this.filler = filler;
+      mode = TX_NORMAL;
+      busy = 0;
+      row = 0;
+      started = 0;
+      rows_since_marker = 0;
+      markers = 0;
+      fill_idle_rows = 0;
+      fillers_counted = 0;
+      configs_sent = 0;
+    endfunction
+
+    function longint unsigned cell_key(tx_cell_t entry);
+      return {32'(entry.source), 32'(entry.serial)};
+    endfunction
+
+    function bit marker_due();
+      return !busy && (!started || rows_since_marker == AM_ROWS);
+    endfunction
+
+    function bit wants_cell();
+      return preamble == 0 && !busy && !marker_due() && mode == TX_NORMAL
+             && urgent.size() == 0 && cells.size() == 0;
+    endfunction
+
+    function int unsigned rows_to_marker();
+      return AM_ROWS - rows_since_marker;
+    endfunction
+
+    function void push_marker(real now);
+      bit [63:0] payload;
+      for (int l = 0; l < LANES; l++) begin
+        payload = {6'b0, 2'(l), AM_PATTERN};
+        lanes[l].push(BLOCK_MARKER, payload, now);
+      end
+    endfunction
+
+    function tx_cell_t filler_cell();
+      tx_cell_t entry;
+      entry.kind = CELL_FILLER;
+      entry.data = filler;
+      entry.source = -1;
+      entry.serial = 0;
+      return entry;
+    endfunction
+
+    function void row_tick(real now);
+      if (preamble > 0) begin
+        preamble--;
+        return;
+      end
+
+      if (marker_due()) begin
+        push_marker(now);
+        started = 1;
+        rows_since_marker = 0;
+        markers++;
+        if (mode == TX_FILLER)
+          mode = TX_NORMAL;
+        return;
+      end
+
+      if (!busy) begin
+        if (urgent.size() > 0 && mode == TX_NORMAL)
+          current = urgent.pop_front();
+        else if (cells.size() > 0 && mode == TX_NORMAL)
+          current = cells.pop_front();
+        else if (mode == TX_FILLER || (mode == TX_NORMAL && fill_idle_rows))
+          current = filler_cell();
+        else
+          return;
+        if (current.kind == CELL_FILLER && mode == TX_NORMAL)
+          fillers_counted++;
+        if (current.kind == CELL_CONFIG)
+          configs_sent++;
+        current.uncertain = 0;
+        busy = 1;
+        row = 0;
+      end
+
+      for (int l = 0; l < LANES; l++)
+        lanes[l].push(BLOCK_DATA, current.data[256*row + 64*l +: 64], now);
+      row++;
+      rows_since_marker++;
+
+      if (row == 4) begin
+        busy = 0;
+        current.finish = now;
+        if (current.kind == CELL_TRAFFIC && watched.exists(cell_key(current)))
+          watched[cell_key(current)] = now;
+        recent.push_back(current);
+        if (recent.size() > 16)
+          void'(recent.pop_front());
+      end
+    endfunction
+  endclass
+
+endpackage
