@@ -39,7 +39,7 @@ latency:
 
 # function checks of sign-off at both levels: lock, design, bench and mutants
 function-%:
-	signoff run signoff/$*.toml -j 4 --only lock,design,bench,mutants --out build/signoff-function/$*
+	$(PIN) signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-function/$*
 .PHONY: function-rseq_plane function-rseq_top
 
 # what CI runs on every landing
