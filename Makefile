@@ -38,7 +38,7 @@ latency:
 -include checks/checks.mk
 
 # function checks of sign-off at both levels: lock, design, bench and mutants
-function-%:
+function-rseq_top function-rseq_plane: function-%:
 	$(PIN) signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-function/$*
 .PHONY: function-rseq_plane function-rseq_top
 

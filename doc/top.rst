@@ -52,8 +52,9 @@ Macro and wrapper                Count Word
 (``rseq_ram_64x21``)                   next cell's F [6] and P [7], holes before the
                                        next cell [20:8]
 ``fakeregfile_64x64``            4     Queue entry of source s on plane p: head [5:0],
-(``rseq_regfile_64x64``)               tail [11:6], head F [12], head P [13], head
-                                       holes [26:14], tail holes [39:27], zero above
+(``rseq_regfile_64x64``)               tail [11:6], head holes [24:12], tail holes
+                                       [37:25], zero above. The head cell's F and P
+                                       live in the arbiter's flops alone
 ``fakeram7_64x28``               1     Seed entry of source s: LFSR state of the next
 (``rseq_ram_64x28``)                   frame [15:0], seed bits 11:0 [27:16]
 ================================ ===== ================================================
@@ -180,7 +181,7 @@ Q2     Entry fields, after forwarding (below). EMT, DSC and DRN with cells: link
        ENQ into an empty queue sets the non-empty flag and the head F and P flags at
        the end of Q2, and HOL into an empty queue sets the hole flag there
 Q3     Queue table write of the whole entry. EMT, DSC and DRN take the new head,
-       its F and P and its head holes from the link word, or mark the queue empty
+       its head holes from the link word (F and P go to the arbiter's flops), or mark the queue empty
        when the head was also the tail. Their flags are written at the end of Q3
        and their slot is freed. EMT's cell data reaches the egress queue then
 ====== ==============================================================================
@@ -190,14 +191,14 @@ The fields each operation changes in Q3:
 ===== ============================================================================
 Op    Fields changed in Q3
 ===== ============================================================================
-EMT,  Head was not the tail: head, F, P and head holes from the link word.
+EMT,  Head was not the tail: head and head holes from the link word.
 DSC   Head was the tail: head holes take the tail holes and tail holes become 0.
       The non-empty flag is cleared and the hole flag follows the new head holes
 SKH   Head holes minus 1. The hole flag is cleared when they reach 0
-ENQ   Queue had cells: tail and tail holes 0. Queue empty: head, F, P, tail, and
+ENQ   Queue had cells: tail and tail holes 0. Queue empty: head, tail, and
       tail holes 0 (head holes are kept)
 HOL   Queue had cells: tail holes plus 1. Queue empty: head holes plus 1
-DRN   Head was not the tail: head, F and P from the link word, head holes 0.
+DRN   Head was not the tail: head from the link word, head holes 0.
       Otherwise head holes and tail holes 0 and the queue is marked empty. The hole
       flag is cleared
 ===== ============================================================================

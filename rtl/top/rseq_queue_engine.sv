@@ -60,8 +60,6 @@ module rseq_queue_engine
   typedef struct packed {
     logic [HOLE_BITS-1:0] tail_holes;
     logic [HOLE_BITS-1:0] head_holes;
-    logic                 parity;
-    logic                 first;
     logic [SLOT_BITS-1:0] tail;
     logic [SLOT_BITS-1:0] head;
   } entry_t;
@@ -201,8 +199,6 @@ module rseq_queue_engine
   logic [2:0] q3_op;
   logic [SOURCE_BITS-1:0] q3_source;
   logic [SLOT_BITS-1:0] q3_slot;
-  logic q3_first;
-  logic q3_parity;
   logic q3_cells;
   logic q3_last;
   logic [SLOT_BITS-1:0] q3_removed;
@@ -275,8 +271,6 @@ module rseq_queue_engine
       q3_op <= OP_NONE;
       q3_source <= '0;
       q3_slot <= '0;
-      q3_first <= 1'b0;
-      q3_parity <= 1'b0;
       q3_cells <= 1'b0;
       q3_last <= 1'b0;
       q3_removed <= '0;
@@ -286,8 +280,6 @@ module rseq_queue_engine
       q3_op <= q2_op;
       q3_source <= q2_source;
       q3_slot <= q2_slot;
-      q3_first <= q2_first;
-      q3_parity <= q2_parity;
       q3_cells <= cells;
       q3_last <= last;
       q3_removed <= head_address;
@@ -314,8 +306,6 @@ module rseq_queue_engine
           q3_written.tail_holes = '0;
         end else begin
           q3_written.head = link_read_word.next;
-          q3_written.first = link_read_word.first;
-          q3_written.parity = link_read_word.parity;
           q3_written.head_holes = link_read_word.holes;
         end
       end
@@ -323,8 +313,6 @@ module rseq_queue_engine
         q3_written.head_holes = '0;
         if (q3_takes_link) begin
           q3_written.head = link_read_word.next;
-          q3_written.first = link_read_word.first;
-          q3_written.parity = link_read_word.parity;
         end else begin
           q3_written.tail_holes = '0;
         end
@@ -337,8 +325,6 @@ module rseq_queue_engine
         q3_written.tail_holes = '0;
         if (!q3_cells) begin
           q3_written.head = q3_slot;
-          q3_written.first = q3_first;
-          q3_written.parity = q3_parity;
         end
       end
       OP_HOLE: begin
