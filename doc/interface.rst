@@ -119,7 +119,8 @@ that is not an AM of its own lane number. Block lock follows clause 49: 64
 valid sync headers in a row give lock, 16 invalid ones in 64 lose it. On a
 locked lane, a block with an invalid sync header (``00`` or ``11``) is kept as
 data, so that a single bit error costs one cell and not the plane's
-alignment.
+alignment. An invalid header on an idle block therefore adds a block to its
+lane, and the plane loses its cells until the next AM realigns it.
 
 AMs appear on the four lanes of a plane at the same row, after every
 ``AM_ROWS`` data rows. A transmitter starts a plane with an AM. The first data
@@ -215,7 +216,22 @@ Bits         ``eg_header`` field
 31:23        Zero
 ============ ===========================================================================
 
-``eg_data`` is the cell as received, header and CRC-32 included.
+``eg_data`` is the cell as received, header and CRC-32 included. A status
+cell's header holds 127 in bits 6:0 and zero elsewhere.
+
+Sources whose next position can be served are granted one a cycle in
+round-robin order: after a grant to source s the search starts at source
+s + 1, modulo ``NUM_SOURCES``, and after core reset at source 0. When many
+sources have cells waiting on their expected planes (after a spell of
+``eg_ready`` low, say), their cells therefore leave in rising source order,
+each source once a round.
+
+A plane holds 64 cells. A slot is taken when the cell's row 0 arrives and is
+returned once the cell has been read into the egress queue (or has been
+discarded, drained or dropped), not when it leaves on the egress. While
+``eg_ready`` is low, a plane therefore stores 64 cells, and up to the five
+cells after them are stored or become holes, depending on whether the
+egress queue still holds cells of that plane.
 
 Configuration
 -------------
@@ -239,7 +255,10 @@ C[7:0] Command                 Fields and acceptance
 ====== ======================= ===================================================
 
 A command that is refused, an unknown command or a source number of
-``NUM_SOURCES`` or more changes nothing and is counted as refused.
+``NUM_SOURCES`` or more changes nothing and is counted as refused. So is a
+status request while an earlier one has not yet been emitted. Enable of an
+enabled source and disable of a disabled one change nothing and are not
+counted.
 
 After core reset every source is disabled, ``FRAME_CELLS`` is 256,
 ``SKIP_CYCLES`` is 256 and each source's seed is s + 1.
@@ -248,7 +267,7 @@ Disable clears the source's enable at once, so later cells of the source are
 dropped. A drain then removes the source's queued cells and holes on all four
 planes and returns their slots. Enable of a source that is draining takes
 effect when the drain ends. An enabled source restarts at frame 0 with its
-seed. Enable of an enabled source changes nothing.
+seed.
 
 Status cell
 ~~~~~~~~~~~
@@ -263,10 +282,11 @@ Word   Content
 1, 2   Enabled sources 31:0 and 63:32 (sources of ``NUM_SOURCES`` or more read 0)
 3, 4   Draining sources 31:0 and 63:32
 5      ``FRAME_CELLS`` in bits 12:0, ``SKIP_CYCLES`` in bits 31:16
-6      Cells emitted
+6      Traffic cells emitted (status cells are not counted)
 7      Holes skipped
 8      Positions skipped by time-out or by the realignment table
-9      Cells discarded by the realignment table or by a drain
+9      Cells discarded by the realignment table or by a drain (holes that a
+       drain removes are not counted)
 10     Cells dropped: disabled or invalid source
 11     Cells dropped: header CRC-8 failed
 12     Cells dropped: CRC-32 failed
