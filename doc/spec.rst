@@ -406,43 +406,58 @@ Cell counts
 ~~~~~~~~~~~
 
 The estimates below come from the plan. ``NUM_SOURCES`` is set at the first
-synthesis, from 32 to 64, to whichever value comes nearest to the estimate,
-and the synthesis counts are entered then. Where synthesis lands off the
-estimate, the planned size is corrected. It is not padded or cut.
+synthesis, from 32 to 64, to whichever value comes nearest to 114,000 placed
+cells in all. Where synthesis lands off the estimate, the planned size is
+corrected. It is not padded or cut.
+
+The first synthesis of the top, with the partitions as black boxes, gave
+53,803 cells at 64 sources, 47,678 at 48 and 41,623 at 32. With four
+partitions of about 15,100 placed cells and the top
+growing by about a quarter in placement, 64 sources give about 127,000
+placed cells, 48 about 120,000 and 32 about 112,000. We set
+``NUM_SOURCES`` to 32, and the placed count came to 112,933.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 44 20
+   :widths: 18 14 34 17 17
 
    * - Level
      - Requirements
      - Plan (first count)
      - First synthesis
+     - Placed
    * - Partition, each
      - 24,000
      - 17,000 to 21,000, of which about 5,100 flops
-     -
+     - 13,758, of which 4,931 flops
+     - 15,135
    * - Top, own cells
      - 18,000
      - 18,000 to 22,000, of which about 9,000 flops, 2,150 port buffers and
        2,048 plane-mux cells
-     -
+     - 41,623, of which 13,074 flops
+     - 52,393
    * - Whole block
      - 114,000
      - 86,000 to 106,000
-     -
+     - 96,655
+     - 112,933
 
-The top's flops are the 4,096 write registers (16 slices of 256 bits), the
-1,056 bits of the egress register, and the state kept per source and per
-queue. The first count predates the egress queue (R15 in
-:doc:`design_review`), whose four backing entries add 4 x 1,056 = 4,224 flops
-and bring the top to about 13,200 flops and 22,000 to 26,000 cells, and
-the whole block to 90,000 to 110,000. At 500
-flops a chain the top's 24 chains hold 12,000 flops, so the top needs at
-least 27 chains, and the chain count is to be settled at the first
-synthesis. Its port buffers serve 16 x 68 lane pins and 1,058 egress pins. The
-plane mux takes two cells for each of the 1,024 egress bits. The flops of a
-partition by domain, from its trial synthesis, are given in :doc:`plane`.
+The planned sizes are corrected to these counts: 15,000 placed cells for a
+partition and 52,000 for the top's own cells. The top is far above its
+first count for three reasons. The egress queue (R15 in
+:doc:`design_review`) adds four backing entries of 1,056 bits, 4,224 flops
+and their muxes. Every ASAP7 flop has only an inverted output, and
+synthesis keeps each register's polarity so that the netlist can be proved
+equal to the RTL register by register, which costs an inverter on most of
+the 13,074 flops. And the arbiter's per-source state and its one-cycle
+round robin took about 17,500 cells at 64 sources.
+
+The top's own 13,074 flops need at least 27 chains of 500, so the top has 32
+own chains (104 in all with the partitions' 72). Its port buffers serve
+16 x 68 lane pins and 1,058 egress pins. The plane mux takes two cells for
+each of the 1,024 egress bits. The flops of a partition by domain are given
+in :doc:`plane`.
 
 Partition outline
 ~~~~~~~~~~~~~~~~~
