@@ -114,7 +114,9 @@
       "+test=errors +seed=7",
       "+test=config +seed=8",
       "+test=frame_ends +seed=9",
-      "+test=backpressure +seed=10"
+      "+test=backpressure +seed=10",
+      "+test=stale_marker +seed=11",
+      "+test=one_plane +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

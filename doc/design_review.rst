@@ -31,7 +31,7 @@ Faults in the plan
        flight. Read data that found the egress full was at first read again
        from its slot. R15 replaced this, and the egress queue now holds the
        data, so the slot is freed when the cell enters it.
-     - ``+test=workload`` and ``+test=workload_one`` (``FIGURE
+     - ``+test=workload`` and ``+test=one_source`` (``FIGURE
        egress_cells_per_cycle`` at least 0.845), ``+test=backpressure``, and
        the check at the end of each run that all slots are back on their free
        lists
@@ -58,7 +58,7 @@ Faults in the plan
        back, within four cycles, so a lone source keeps full rate within a
        frame.
      - ``model/murphi/pipeline.m``, whose counterexample is a bench case,
-       and ``+test=frame_restart`` (a lone source with seeds that restart
+       and ``+test=frame_ends`` (a lone source with seeds that restart
        frames on the last plane used and on the one before it)
    * - R4
      - Serious
@@ -75,7 +75,7 @@ Faults in the plan
      - ``AM_ROWS`` counts data rows and is a multiple of 4. The rate is
        restated as 0.848 cells a cycle.
      - The bench's reference model, and ``+test=workload`` and
-       ``+test=workload_one``, which cross several AMs
+       ``+test=one_source``, which cross several AMs
    * - R6
      - Serious
      - A cell lost to a CRC-32 error or a full buffer is replaced by the
@@ -99,7 +99,7 @@ Faults in the plan
        buffer drops and counts. Both pointers of a buffer are reset when
        either domain is in reset, and each minimum reset length covers the
        synchronizers.
-     - ``+test=reset_lane``, ``+test=reset_core`` and ``+test=reset_all``
+     - ``+test=lane_reset``, ``+test=core_reset`` and ``+test=resets``
        (mid-traffic, at minimum length, with an access in the first cycle
        after), and ``+test=lock_loss``
    * - R8
@@ -142,8 +142,8 @@ Faults in the plan
 Later cases
 -----------
 
-A second reading of the plan found five more cases. Each is held against the
-design as built, and the outcome is entered once its run has passed.
+A second reading of the plan found five more cases. Each was run against the
+design as built, and every one held.
 
 .. list-table::
    :header-rows: 1
@@ -164,44 +164,47 @@ design as built, and the outcome is entered once its run has passed.
        parity P. The resequencer compares the queue head with the expected
        position at each visit (the realignment table in :doc:`interface`),
        so any misorder ends at the next frame.
-     - ``+test=errors`` with header errors on busy sources, and
-       ``model/murphi/messages.m``
-     -
+     - ``+test=errors`` with header errors in mid-frame and at frame
+       edges on busy sources
+     - Held: ten mid-frame losses, the rest of each frame stayed within
+       it and the next frame was exact
    * - R12
      - Serious
      - A waiting row could be overwritten before its macro was free, because
        only new grants were stopped while the reads already granted went on.
      - The write cycle of a plane is guaranteed by counting every read of
        the plane, not only new grants (:doc:`top`).
-     - ``model/murphi/pipeline.m`` and ``+test=workload``
-     -
+     - ``+test=one_plane`` (every source on one plane with ``eg_ready``
+       gaps) and the assertion ``finish_in_time``
+     - Held: the run passes and the assertion never fired
    * - R13
      - Serious
      - After a reset or a drain, deskew could align to a stale marker when
        lane 0 lags, which left the plane dead with all lanes up.
      - A marker that waits at a buffer head longer than the skew allowance
        is discarded, and the search starts again (:doc:`plane`).
-     - ``+test=reset_lane``, ``+test=reset_core`` and ``+test=lock_loss``
-       with lane 0 lagging
-     -
+     - ``+test=stale_marker``: core reset released after the leading
+       lanes' markers and before the lagging lane's
+     - Held: every plane aligned on the next marker row and 680 cells
+       then arrived correct
    * - R14
      - Serious
      - Cells abandoned after row 0 leaked their buffer slots.
      - A plane's slot is kept until its cell is enqueued and is reused by the
        next row 0. The slots of dropped, discarded, drained and configuration
        cells return at once.
-     - ``+test=lock_loss``, ``+test=reset_lane`` and ``+test=config``, with
-       the end-of-run free slot check
-     -
+     - ``+test=lock_loss`` (lock lost in mid-cell), ``+test=lane_reset`` and
+       ``+test=config``, with the end-of-run free slot check
+     - Held: 64 free slots on every plane at the end of every run
    * - R15
      - Serious
      - Short ``eg_ready`` gaps cut the egress below line rate, with reads
        repeated and cells lost.
      - The egress entries hold every read already issued, and reads are
        issued only against free entries (:doc:`top`).
-     - ``+test=backpressure`` with short gaps, and the full-rate runs'
-       ``FIGURE egress_cells_per_cycle``
-     -
+     - ``+test=backpressure`` with ``eg_ready`` low one cycle in ten at
+       line rate, and the full-rate runs' ``FIGURE egress_cells_per_cycle``
+     - Held: 0.900 cells a cycle with no cell lost, and 0.848 at line rate
 
 Budgets recomputed
 ------------------
@@ -215,5 +218,5 @@ egress and ``eg_ready`` budgets, the Gray pointer and buffer data delays over
 about 20 um, the elastic buffer at three blocks of skew (3.48 blocks at the
 0.70 ns limits), cell latency (7 of 10 cycles as built), the IR drop shares
 and the Vt mix. The derivations are in :doc:`spec` (Budgets). The cell count
-of the top grew with the egress queue of R15, and its 24 scan chains no
-longer hold all of its flops at 500 a chain (:doc:`spec`, Cell counts).
+of the top grew with the egress queue of R15, and the top now has 32 chains
+of its own (:doc:`spec`, Cell counts).

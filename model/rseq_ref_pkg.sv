@@ -19,6 +19,7 @@ package rseq_ref_pkg;
     int unsigned plane;
     logic [1023:0] data;
     fate_t fate;
+    bit loose;
   } position_t;
 
   // status cell words
@@ -257,7 +258,9 @@ package rseq_ref_pkg;
   // One source's expected egress sequence. Holes and lost positions are
   // skipped by the block. An uncertain position may be emitted or lost, and
   // a position that may have found a full buffer is emitted or skipped as a
-  // hole, but neither ever leaves out of order.
+  // hole, but neither ever leaves out of order. Loose positions follow a cell
+  // lost without a hole in mid-frame: the rest of that frame may leave in any
+  // order, and all of it before the next frame.
   class source_expectation;
     int unsigned source;
     position_t queue [$];
@@ -289,8 +292,25 @@ package rseq_ref_pkg;
     // Returns an empty string when the cell is the next one due.
     function string match(logic [1023:0] data, logic [31:0] header);
       logic skipped;
+      logic after_loose;
       position_t due;
       skipped = 0;
+      after_loose = 0;
+
+      // loose window
+      foreach (queue[i]) begin
+        if (!queue[i].loose)
+          break;
+        if (queue[i].fate inside {SENT, UNCERTAIN} && queue[i].data == data) begin
+          due = queue[i];
+          queue.delete(i);
+          if (header[8:0] != {2'(due.plane), 7'(source)} || header[31:23] != 9'h000)
+            return $sformatf("source %0d serial %0d header %08h after a loss in mid-frame",
+                             source, due.serial, header);
+          return "";
+        end
+      end
+
       while (queue.size() > 0 && queue[0].fate != SENT
              && !(queue[0].fate inside {UNCERTAIN, HOLE_OR_SENT} && queue[0].data == data)) begin
         if (queue[0].fate == HOLE_OR_SENT)
@@ -300,6 +320,7 @@ package rseq_ref_pkg;
         else
           positions_skipped++;
         skipped = 1;
+        after_loose |= queue[0].loose;
         void'(queue.pop_front());
       end
       if (queue.size() == 0)
@@ -309,6 +330,9 @@ package rseq_ref_pkg;
         return {$sformatf("source %0d expected serial %0d (frame %0d k %0d plane %0d)", source,
                           due.serial, due.frame, due.k, due.plane),
                 $sformatf(", got %s, header %08h", describe(data), header)};
+      // The loss flag after a loose window depends on where the block skipped.
+      if (after_loose)
+        header[10] = skipped;
       if (header != egress_header(source, due.plane, due.k, skipped))
         return $sformatf("source %0d serial %0d header %08h, expected %08h",
                          source, due.serial, header,

@@ -18,6 +18,7 @@ module rseq_tb;
   localparam int EGRESS_ENTRIES = 5;
   localparam int WINDOW_CYCLES = 4000;
   localparam int RECOVERY_CYCLES = 800;
+  localparam real STALE_RELEASE_PERIODS = 2.5;
 
   // run settings
   string test_name;
@@ -29,10 +30,8 @@ module rseq_tb;
   logic core_clk;
   logic [LANE_COUNT-1:0] rx_lclk;
 
-  // The resets start high and fall at time 0, so that the asynchronous
-  // clears see an edge whatever state the simulator starts from.
-  logic core_rst_n = 1'b1;
-  logic [LANE_COUNT-1:0] rx_rst_n = '1;
+  logic core_rst_n;
+  logic [LANE_COUNT-1:0] rx_rst_n;
   logic eg_valid;
   logic eg_ready;
   logic [1023:0] eg_data;
@@ -68,6 +67,9 @@ module rseq_tb;
   int unsigned salt;
   int trace_source = -1;
 
+  // frame of a mid-frame loss, plus 1, or 0 for none
+  int unsigned loose_frame [NUM_SOURCES];
+
   // traffic shape
   bit traffic_on = 0;
   real traffic_rate = 1.0;
@@ -75,6 +77,8 @@ module rseq_tb;
   real chance_header = 0.0;
   real chance_invalid = 0.0;
   real chance_disabled = 0.0;
+  real chance_midframe = 0.0;
+  bit lockstep = 0;
   int unsigned crc_run [PLANES];
 
   // time-out probes, one per source
@@ -123,6 +127,7 @@ module rseq_tb;
     READY_ALWAYS,
     READY_RANDOM,
     READY_ONE_IN_TEN,
+    READY_GAPS,
     READY_LOW
   } ready_mode_t;
   ready_mode_t ready_mode = READY_ALWAYS;
@@ -138,6 +143,11 @@ module rseq_tb;
   int unsigned drain_allowance = 0;
   int unsigned window_cells = 0;
   bit window_open = 0;
+  bit order_check = 0;
+  int order_previous = -1;
+  int unsigned order_checked = 0;
+  int unsigned order_skip = 0;
+  int unsigned midframe_losses = 0;
 
   // design under test
   rseq_top dut (
@@ -258,6 +268,7 @@ module rseq_tb;
     position_t position;
     position.data = '0;
     position.fate = LOST;
+    position.loose = 0;
     do begin
       position.serial = plans[source].serial;
       position.frame = plans[source].frame;
@@ -302,6 +313,7 @@ module rseq_tb;
     position.data = traffic_cell(source, epoch[source], position.serial, position.frame,
                                  position.k, salt);
     position.fate = SENT;
+    position.loose = loose_frame[source] == position.frame + 1;
     wire_data = position.data;
 
     // The source's next cell on the lost plane waits until the time-out
@@ -338,6 +350,17 @@ module rseq_tb;
       wire_data[flip] = ~wire_data[flip];
       count_drop_header++;
       header_rest[source] = 8;
+    end
+    else if (header_rest[source] == 0 && position.k >= 4 && position.k + 4 < frame_cells
+             && random.chance(chance_midframe)) begin
+      position.fate = LOST;
+      position.loose = 1;
+      loose_frame[source] = position.frame + 1;
+      midframe_losses++;
+      flip = random.below(32);
+      wire_data[flip] = ~wire_data[flip];
+      count_drop_header++;
+      header_rest[source] = frame_cells - position.k + 8;
     end
     else if (header_rest[source] == 0 && crc_run[plane] < 3 && random.chance(chance_crc)) begin
       position.fate = HOLE;
@@ -398,6 +421,15 @@ module rseq_tb;
       return;
     end
 
+    // whole rounds, each on one plane
+    if (lockstep) begin
+      for (int round = 0; round < PLANES && planes[plane].cells.size() == 0; round++)
+        for (int s = 0; s < NUM_SOURCES; s++)
+          if (tx_enabled[s])
+            generate_cell(s);
+      return;
+    end
+
     for (int s = 0; s < NUM_SOURCES; s++)
       if (stuck_on_loss(s))
         skip_frame(s);
@@ -437,6 +469,7 @@ module rseq_tb;
       READY_ALWAYS: eg_ready <= 1'b1;
       READY_RANDOM: eg_ready <= random.chance(ready_chance);
       READY_ONE_IN_TEN: eg_ready <= (cycle % 10) != 9;
+      READY_GAPS: eg_ready <= (cycle % 300) >= 30;
       default: eg_ready <= 1'b0;
     endcase
   end
@@ -503,6 +536,8 @@ module rseq_tb;
     count_emitted++;
     if (window_open)
       window_cells++;
+    if (order_check)
+      check_order(source);
     if (probe_state[source] == PROBE_WATCH && eg_data[63:32] == probe_serial[source])
       check_probe(source);
     remove_holder(source, eg_data[63:32], eg_header[8:7]);
@@ -516,6 +551,38 @@ module rseq_tb;
         return;
       end
     end
+  endfunction
+
+  // With every cell arrived and no row written, a source that lies between two emitted sources
+  // in round-robin order must have had nothing to send. A source at the start of a frame may
+  // wait for its next start plane, so it is not held to this. The cells that wait in the egress
+  // queue were granted while rows still arrived, so the check starts after them. It holds only
+  // while eight or more sources wait, so that no queue is still held off by its last grant.
+  function automatic void check_order(int unsigned source);
+    int unsigned between;
+    int unsigned waiting;
+    if (order_skip > 0) begin
+      order_skip--;
+      order_previous = source;
+      return;
+    end
+    waiting = 0;
+    for (int s = 0; s < NUM_SOURCES; s++)
+      if (expected[s].pending_cells() > 0)
+        waiting++;
+    if (order_previous >= 0 && waiting >= 8) begin
+      for (int step = 1; step < NUM_SOURCES; step++) begin
+        between = (order_previous + step) % NUM_SOURCES;
+        if (between == source)
+          break;
+        if (expected[between].queue.size() > 0 && expected[between].queue[0].fate == SENT
+            && expected[between].queue[0].k != 0)
+          fail($sformatf("source %0d emitted after source %0d while source %0d had a cell waiting",
+                         source, order_previous, between));
+      end
+      order_checked++;
+    end
+    order_previous = source;
   endfunction
 
   // time-out timing
@@ -656,6 +723,7 @@ module rseq_tb;
     tx_enabled[source] = 1;
     tx_start[source] = $realtime;
     epoch[source]++;
+    loose_frame[source] = 0;
     plans[source].restart(frame_cells);
     expected[source].clear();
   endfunction
@@ -791,10 +859,10 @@ module rseq_tb;
   // A plane that loses alignment stops taking cells. Cells near the event
   // may be lost but never reordered. Cells still queued are never sent, so
   // their positions are lost without trace.
-  function automatic void block_plane(int unsigned plane);
-    real since;
+  function automatic void block_plane(int unsigned plane, real since = 0.0);
     tx_cell_t entry;
-    since = $realtime - UNCERTAIN_NS;
+    if (since == 0.0)
+      since = $realtime - UNCERTAIN_NS;
     if (planes[plane].mode == TX_NORMAL) begin
       planes[plane].mode = TX_BLOCKED;
       while (planes[plane].cells.size() > 0) begin
@@ -854,6 +922,7 @@ module rseq_tb;
       dut_enabled[s] = 0;
       plans[s].seed = 16'(s + 1);
       hold_plane[s] = -1;
+      loose_frame[s] = 0;
       for (int p = 0; p < PLANES; p++)
         loss_count[s][p] = 0;
     end
@@ -885,6 +954,12 @@ module rseq_tb;
       wait_markers(p, since[p] + 1);
     #(20.0);
   endtask
+
+  // Plane 0 has three lanes behind lane 3, so that three markers go stale at once. The other
+  // planes have lane 0 behind lanes 1 to 3.
+  function automatic bit lagging(int unsigned plane, int unsigned lane);
+    return plane == 0 ? lane != 3 : lane == 0;
+  endfunction
 
   // setup
   function automatic void setup();
@@ -920,6 +995,16 @@ module rseq_tb;
         planes[p].lanes[l] = new(random.below(66), random.uniform() * 2.0 * slowest_period,
                                  {random.next(), random.next()});
       crc_run[p] = 0;
+
+      // Lagging lanes are 2.7 blocks behind the others, with one bit offset in the plane, so the
+      // skew stays within three blocks. The workload then passes its second AMs with the
+      // leading markers waiting several cycles for the lagging ones.
+      if (test_name == "stale_marker" || test_name == "workload") begin
+        for (int l = 0; l < LANES; l++) begin
+          planes[p].lanes[l].offset = planes[p].lanes[0].offset;
+          planes[p].lanes[l].delay = lagging(p, l) ? 2.7 * slowest_period : 0.0;
+        end
+      end
     end
     for (int s = 0; s < NUM_SOURCES; s++) begin
       plans[s] = new(s);
@@ -954,19 +1039,27 @@ module rseq_tb;
 
   // runs
   initial begin
-    core_rst_n = 0;
-    rx_rst_n = '0;
+    core_rst_n = 1;
+    rx_rst_n = '1;
     eg_ready = 0;
     scan_clk = 0;
     scan_mode = 0;
     scan_en = 0;
     scan_in = '0;
     setup();
+
+    // Every reset falls 5 ps after time 0 and before the first clock edge, so that the
+    // asynchronous clears of a netlist see a real edge whatever state it starts from.
+    #(0.005);
+    core_rst_n = 0;
+    rx_rst_n = '0;
     setup_done = 1;
     #(RESET_NS + 10.0);
     rx_rst_n = '1;
-    #(random.uniform() * 5.0);
-    core_rst_n = 1;
+    if (test_name != "stale_marker") begin
+      #(random.uniform() * 5.0);
+      core_rst_n = 1;
+    end
 
     case (test_name)
       "workload": run_workload(NUM_SOURCES);
@@ -979,6 +1072,8 @@ module rseq_tb;
       "config": run_config();
       "frame_ends": run_frame_ends();
       "backpressure": run_backpressure();
+      "stale_marker": run_stale_marker();
+      "one_plane": run_one_plane();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
@@ -994,6 +1089,7 @@ module rseq_tb;
     enable_sources(sources);
   endtask
 
+  // Traffic runs on until every plane has passed its second AM while aligned.
   task automatic run_workload(int unsigned count);
     real start;
     startup(count, count == 1 ? random.below(NUM_SOURCES) : 0);
@@ -1007,6 +1103,11 @@ module rseq_tb;
              window_cells / (($realtime - start) / core_period));
     if (window_cells < 0.845 * WINDOW_CYCLES)
       fail($sformatf("%0d cells in %0d cycles", window_cells, WINDOW_CYCLES));
+    for (int p = 0; p < PLANES; p++)
+      planes[p].marker_pause = 4;
+    for (int p = 0; p < PLANES; p++)
+      wait_markers(p, 2);
+    wait_cycles(100);
   endtask
 
   task automatic run_core_reset();
@@ -1048,26 +1149,49 @@ module rseq_tb;
     wait_cycles(RECOVERY_CYCLES);
   endtask
 
-  // Sync headers turn invalid on idle blocks only, so that no data block
-  // of the plane is touched before the lane drops lock.
+  // Invalid sync headers go on data blocks only, which a locked lane keeps as data.
   task automatic run_lock_loss();
     int unsigned lane_index;
     int unsigned plane;
+    real since;
     for (int p = 0; p < PLANES; p++)
       planes[p].fill_idle_rows = 1;
     startup(16);
+    wait_cycles(200);
+
+    // 15 in every 64 blocks on all lanes keep lock
+    $display("%0.1f ns: 15 invalid sync headers in 64 on every lane", $realtime);
+    for (int p = 0; p < PLANES; p++) begin
+      planes[p].bad_spacing = 16;
+      planes[p].bad_cells = 0;
+      planes[p].bad_lanes = '1;
+    end
+    wait_cycles(500);
+    for (int p = 0; p < PLANES; p++)
+      planes[p].bad_lanes = '0;
+
+    // markers of other lanes in mid-cell
+    $display("%0.1f ns: markers with other lane numbers on every plane", $realtime);
+    for (int p = 0; p < PLANES; p++)
+      planes[p].foreign_marker = 1;
+    wait_cycles(100);
+
+    // 16 in 64 on one lane lose lock in the middle of a cell. The first whole window of the
+    // receiver can start 63 blocks in, so the pattern runs for 140 blocks. The plane may lose any
+    // cell from here on, and takes none once the lane has certainly dropped.
     lane_index = random.below(LANE_COUNT);
     plane = lane_index / LANES;
     wait_rows_to_marker(500, 800);
-    $display("%0.1f ns: sync headers of lane %0d corrupted", $realtime, lane_index);
-    block_plane(plane);
-    while (planes[plane].busy)
-      @(posedge core_clk);
-    #(10.0 * lane_period[lane_index]);
-    planes[plane].lanes[lane_index % LANES].corrupt = 48;
+    $display("%0.1f ns: 16 invalid sync headers in 64 on lane %0d", $realtime, lane_index);
+    since = $realtime - UNCERTAIN_NS;
+    planes[plane].bad_spacing = 0;
+    planes[plane].bad_cells = 0;
+    planes[plane].bad_lanes[lane_index % LANES] = 1;
+    #(140.0 * lane_period[lane_index]);
+    block_plane(plane, since);
+    planes[plane].bad_lanes = '0;
     block_drop_mask[plane][8 * (lane_index % LANES) +: 8] = '0;
     count_align_losses[plane]++;
-    #(60.0 * lane_period[lane_index]);
     resume_after_marker(plane);
     wait_cycles(RECOVERY_CYCLES);
   endtask
@@ -1137,6 +1261,14 @@ module rseq_tb;
     chance_invalid = 0.01;
     chance_disabled = 0.01;
     wait_cycles(1500);
+
+    // header losses in mid-frame
+    chance_crc = 0.0;
+    chance_header = 0.0;
+    chance_midframe = 0.02;
+    wait_cycles(800);
+    chance_midframe = 0.0;
+    $display("%0.1f ns: %0d header losses in mid-frame", $realtime, midframe_losses);
 
     // a skip by time-out at one frame end of every source
     chance_crc = 0.0;
@@ -1311,14 +1443,113 @@ module rseq_tb;
   endtask
 
   task automatic run_backpressure();
+    real start;
+    real rate;
     startup(NUM_SOURCES);
     traffic_rate = 0.55;
     ready_mode = READY_RANDOM;
     ready_chance = 0.6;
     wait_cycles(1500);
+
+    // line rate with eg_ready low one cycle in ten
     traffic_rate = 1.0;
     ready_mode = READY_ONE_IN_TEN;
-    wait_cycles(3000);
+    wait_cycles(300);
+    window_cells = 0;
+    window_open = 1;
+    start = $realtime;
+    wait_cycles(2500);
+    window_open = 0;
+    rate = window_cells / (($realtime - start) / core_period);
+    $display("egress cells per cycle with eg_ready low one cycle in ten: %0.4f", rate);
+    if (rate < 0.845)
+      fail($sformatf("%0.4f cells a cycle with eg_ready low one cycle in ten", rate));
+
+    // round-robin order after a spell of eg_ready low
+    ready_mode = READY_LOW;
+    wait_cycles(150);
+    traffic_on = 0;
+    while (!all_sent())
+      @(posedge core_clk);
+    wait_cycles(40);
+    order_previous = -1;
+    order_checked = 0;
+    order_skip = EGRESS_ENTRIES;
+    order_check = 1;
+    ready_mode = READY_ALWAYS;
+    drain_traffic(1000);
+    order_check = 0;
+    $display("%0.1f ns: %0d cells left in round-robin order", $realtime, order_checked);
+    if (order_checked < 64)
+      fail($sformatf("only %0d cells checked for round-robin order", order_checked));
+  endtask
+
+  // Lagging lanes show their first AM after the core reset is released and the others before it.
+  // The release is placed between the two from the times at which the AMs left the transmitters.
+  task automatic run_stale_marker();
+    real leading_first;
+    real leading_last;
+    real release_time;
+    real sent;
+    int unsigned sources [$];
+    for (int p = 0; p < PLANES; p++)
+      planes[p].mode = TX_FILLER;
+    leading_first = 0.0;
+    leading_last = 0.0;
+    for (int p = 0; p < PLANES; p++) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (lagging(p, l)) begin
+          block_drop_mask[p][8 * l +: 8] = '0;
+        end
+        else begin
+          while (planes[p].lanes[l].marker_sent_at == 0.0)
+            @(posedge rx_lclk[LANES * p + l]);
+          sent = planes[p].lanes[l].marker_sent_at;
+          if (leading_first == 0.0 || sent < leading_first)
+            leading_first = sent;
+          if (sent > leading_last)
+            leading_last = sent;
+        end
+      end
+    end
+    release_time = (leading_last + leading_first + 2.7 * LANE_NOMINAL_NS) / 2.0
+                   + STALE_RELEASE_PERIODS * LANE_NOMINAL_NS;
+    if (release_time > $realtime)
+      #(release_time - $realtime);
+    core_rst_n = 1;
+    $display("%0.1f ns: core reset released, leading AMs sent from %0.1f to %0.1f ns", $realtime,
+             leading_first, leading_last);
+
+    // fillers until the next AM, which every plane must align on
+    for (int p = 0; p < PLANES; p++) begin
+      wait_markers(p, 1);
+      planes[p].mode = TX_FILLER;
+    end
+    for (int p = 0; p < PLANES; p++)
+      wait_markers(p, 2);
+    #(20.0);
+    for (int s = 0; s < 16; s++)
+      sources.push_back(s);
+    enable_sources(sources);
+    wait_cycles(RECOVERY_CYCLES);
+  endtask
+
+  // Every source has the same seed, so each round of cells lands on one plane, and after each
+  // gap in eg_ready the arbiter reads mostly that plane while its rows keep arriving.
+  task automatic run_one_plane();
+    int unsigned sources [$];
+    logic [63:0] commands [$];
+    startup(0);
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      commands.push_back(command_seed(s, 16'h5A5B));
+      plans[s].seed = 16'h5A5B;
+      sources.push_back(s);
+    end
+    configure(commands);
+    lockstep = 1;
+    enable_sources(sources);
+    ready_mode = READY_GAPS;
+    wait_cycles(2400);
     ready_mode = READY_ALWAYS;
   endtask
 

@@ -12,6 +12,7 @@ package rseq_tb_pkg;
   typedef struct {
     block_kind_t kind;
     bit [63:0] payload;
+    bit bad_header;
     real due;
   } block_t;
 
@@ -74,15 +75,15 @@ package rseq_tb_pkg;
     bit [63:0] history;
     bit [65:0] previous;
     int unsigned offset;
-    int unsigned corrupt;
     real delay;
+    real marker_sent_at;
 
     function new(int unsigned offset, real delay, bit [63:0] history);
       this.offset = offset;
       this.delay = delay;
       this.history = history;
       previous = '0;
-      corrupt = 0;
+      marker_sent_at = 0.0;
     endfunction
 
     function bit [63:0] scramble(bit [63:0] payload);
@@ -94,10 +95,11 @@ package rseq_tb_pkg;
       return result;
     endfunction
 
-    function void push(block_kind_t kind, bit [63:0] payload, real now);
+    function void push(block_kind_t kind, bit [63:0] payload, real now, bit bad_header = 0);
       block_t block;
       block.kind = kind;
       block.payload = payload;
+      block.bad_header = bad_header;
       block.due = now + delay;
       queue.push_back(block);
     endfunction
@@ -115,22 +117,23 @@ package rseq_tb_pkg;
       else begin
         block.kind = BLOCK_IDLE;
         block.payload = 64'h1E;
+        block.bad_header = 0;
       end
 
       // The scrambler steps in a statement of its own, because one simulator
       // was seen to call it twice from inside a concatenation.
       if (block.kind == BLOCK_MARKER) begin
         payload = block.payload;
+        if (marker_sent_at == 0.0)
+          marker_sent_at = now;
       end
       else begin
         payload = scramble(block.payload);
       end
       coded = {payload, block.kind == BLOCK_DATA ? 2'b01 : 2'b10};
 
-      if (corrupt > 0) begin
+      if (block.bad_header)
         coded[1:0] = 2'b11;
-        corrupt--;
-      end
 
       stream = {coded, previous} >> offset;
       previous = coded;
@@ -159,6 +162,12 @@ package rseq_tb_pkg;
     int unsigned fillers_counted;
     int unsigned configs_sent;
     real watched [longint unsigned];
+    bit [LANES-1:0] bad_lanes;
+    int unsigned bad_spacing;
+    int unsigned bad_cells;
+    bit foreign_marker;
+    int unsigned marker_pause;
+    int unsigned paused_rows;
 
     function new(int unsigned plane, int unsigned preamble, bit [1023:0] filler);
       this.plane = plane;
@@ -173,6 +182,12 @@ package rseq_tb_pkg;
       fill_idle_rows = 0;
       fillers_counted = 0;
       configs_sent = 0;
+      bad_lanes = '0;
+      bad_spacing = 0;
+      bad_cells = 0;
+      foreign_marker = 0;
+      marker_pause = 0;
+      paused_rows = 0;
     endfunction
 
     function longint unsigned cell_key(tx_cell_t entry);
@@ -192,10 +207,11 @@ package rseq_tb_pkg;
       return AM_ROWS - rows_since_marker;
     endfunction
 
-    function void push_marker(real now);
+    // A shift other than 0 gives each lane the number of another lane.
+    function void push_marker(real now, int unsigned shift = 0);
       bit [63:0] payload;
       for (int l = 0; l < LANES; l++) begin
-        payload = {6'b0, 2'(l), AM_PATTERN};
+        payload = {6'b0, 2'(l + shift), AM_PATTERN};
         lanes[l].push(BLOCK_MARKER, payload, now);
       end
     endfunction
@@ -215,7 +231,13 @@ package rseq_tb_pkg;
         return;
       end
 
+      // Idle rows before a marker let the leading lanes' markers wait at empty partners.
       if (marker_due()) begin
+        if (paused_rows < marker_pause) begin
+          paused_rows++;
+          return;
+        end
+        paused_rows = 0;
         push_marker(now);
         started = 1;
         rows_since_marker = 0;
@@ -243,8 +265,20 @@ package rseq_tb_pkg;
         row = 0;
       end
 
+      // Markers of other lanes in the middle of a cell must be deleted by the receivers.
+      if (foreign_marker && row == 2) begin
+        push_marker(now, 1);
+        foreign_marker = 0;
+        return;
+      end
+
+      // Invalid sync headers go on row 1 of each cell, one block in four of the lane. A spacing
+      // of 16 leaves out every sixteenth, so any 64 blocks hold exactly 15 of them.
+      if (row == 1 && bad_lanes != 0)
+        bad_cells++;
       for (int l = 0; l < LANES; l++)
-        lanes[l].push(BLOCK_DATA, current.data[256*row + 64*l +: 64], now);
+        lanes[l].push(BLOCK_DATA, current.data[256*row + 64*l +: 64], now,
+                      row == 1 && bad_lanes[l] && (bad_spacing == 0 || bad_cells % bad_spacing != 0));
       row++;
       rows_since_marker++;
 
@@ -254,7 +288,7 @@ package rseq_tb_pkg;
         if (current.kind == CELL_TRAFFIC && watched.exists(cell_key(current)))
           watched[cell_key(current)] = now;
         recent.push_back(current);
-        if (recent.size() > 16)
+        if (recent.size() > 64)
           void'(recent.pop_front());
       end
     endfunction

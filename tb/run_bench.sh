@@ -1,10 +1,11 @@
 #!/bin/sh
-# Builds the testbench in Verilator under build/bench/ and runs it once.
+# Builds the testbench in Verilator under build/bench/, or $BENCH_BUILD, and runs it once.
 set -e
 cd "$(dirname "$0")/.."
 
 # The kit models only its RVT cells, and the RTL instantiates LVT ones.
-kit=build/bench/kit
+build=${BENCH_BUILD:-build/bench}
+kit=$build/kit
 mkdir -p $kit
 for group in SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020; do
   sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' \
@@ -14,8 +15,8 @@ done
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 verilator --binary --timing -j 4 --timescale 1ns/1fs -O2 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
-  --top-module rseq_tb -Mdir build/bench/obj -o rseq_tb \
+  --top-module rseq_tb -Mdir $build/obj -o rseq_tb \
   $rtl tb/macros/*.sv $kit/lvt_*.v model/rseq_ref_pkg.sv tb/rseq_tb_pkg.sv tb/rseq_tb.sv \
-  > build/bench/build.log
+  > $build/build.log
 
-build/bench/obj/rseq_tb "$@" +period_ns=1.054
+$build/obj/rseq_tb "$@" +period_ns=1.054
