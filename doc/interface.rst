@@ -191,11 +191,15 @@ held neither a cell nor a hole for a time-out, while another plane's queue of
 the same source holds a cell. The time-out is at least ``SKIP_CYCLES`` + 1
 and at most ``SKIP_CYCLES`` + ``SKIP_CYCLES``/8 + 8 core cycles (257 to 288
 for the default of 256); the plan explains the counter behind it.
+``SKIP_CYCLES`` must exceed the largest skew between the planes.
+
 Without sequence numbers, a cell lost without a
 hole in the middle of a frame cannot be seen until the frame's end: the
 source's later cells of that frame on that plane may then leave one rotation
-early, and the table above realigns the queue at the next frame. Every skip
-and discard is counted.
+early, and the table above realigns the queue at the next frame. A cell that
+arrives after its position was skipped by the time-out, in the same frame as
+such a loss, can leave further out of order, but still within its frame.
+Every skip and discard is counted.
 
 Egress
 ------
@@ -266,8 +270,14 @@ After core reset every source is disabled, ``FRAME_CELLS`` is 256,
 Disable clears the source's enable at once, so later cells of the source are
 dropped. A drain then removes the source's queued cells and holes on all four
 planes and returns their slots. Enable of a source that is draining takes
-effect when the drain ends. An enabled source restarts at frame 0 with its
-seed.
+effect when the drain ends, and a disable cancels an enable that waits so.
+An enabled source restarts at frame 0 with its seed.
+
+The block cannot tell an old cell from a new one of the same source, so the
+controller must keep to this order: disable a source only once it has stopped
+sending, and enable it again only once its last cell has left the fabric.
+The source then starts at frame 0. A cell of the earlier enable that arrives
+after the new enable is taken as a cell of the new frame 0.
 
 Status cell
 ~~~~~~~~~~~

@@ -1,0 +1,1418 @@
+-- Resequencer core pipeline, one rule firing a core cycle
+
+const
+  SOURCES: 3;
+  PLANES: 4;
+  SLOTS: 2;
+  ROWS: 4;
+  FRAME_CELLS: 2;
+  SOURCE0_CELLS: 3;
+  SOURCE1_CELLS: 2;
+  SOURCE2_CELLS: 1;
+  EGRESS: 5;
+  COMPLETIONS: 2;
+  HOLE_LIMIT: 2;
+  STALLS: 5;
+  GAPS: 2;
+  DRAIN_WAIT: 4;
+
+  CELLS: SOURCE0_CELLS;
+  FRAMES: (CELLS + FRAME_CELLS - 1) / FRAME_CELLS + 1;
+
+type
+  Source: 0..SOURCES-1;
+  Plane: 0..PLANES-1;
+  Slot: 0..SLOTS-1;
+  Row: 0..ROWS-1;
+  Position: 0..FRAME_CELLS-1;
+  Sequence: 0..CELLS-1;
+  Frame: 0..FRAMES;
+  Holes: 0..HOLE_LIMIT;
+  Epoch: 0..1;
+
+  Command: enum { Enable, Disable };
+  RecordKind: enum { Append, FullHole };
+  OpKind: enum { EMT, DSC, SKH, ENQ, HOL, DRN };
+  GrantKind: enum { Emit, Discard, SkipHole, Skip };
+
+  -- The model's own name for a cell. The block carries only its source,
+  -- F and P, which follow from the sequence.
+  Cell: record
+    source: Source;
+    sequence: Sequence;
+    epoch: Epoch;
+  end;
+
+  -- Row bus of one plane as the write side tracks it
+  Receive: record
+    busy: boolean;
+    command: boolean;
+    order: Command;
+    cell: Cell;
+    next: Row;
+    slot: Slot;
+  end;
+
+  SliceRegister: record
+    waiting: boolean;
+    waited: 0..ROWS-1;
+    slot: Slot;
+    cell: Cell;
+    last: boolean;
+  end;
+
+  -- Completion with no slot, acted on in the cycle after row 3
+  Late: record
+    valid: boolean;
+    command: boolean;
+    order: Command;
+    cell: Cell;
+  end;
+
+  Completion: record
+    kind: RecordKind;
+    cell: Cell;
+    slot: Slot;
+  end;
+
+  Completions: record
+    count: 0..COMPLETIONS;
+    entries: array [0..COMPLETIONS-1] of Completion;
+  end;
+
+  -- One slot of a plane's four fakeram7_64x256 slices. The owner is the cell
+  -- that took the slot, and a row written by another cell marks it corrupt.
+  BufferSlot: record
+    owner: Cell;
+    written: array [Row] of boolean;
+    corrupt: boolean;
+  end;
+
+  -- fakeram7_64x21 word
+  Link: record
+    next: Slot;
+    first: boolean;
+    parity: 0..1;
+    holes: Holes;
+  end;
+
+  -- fakeregfile_64x64 word
+  Entry: record
+    head: Slot;
+    tail: Slot;
+    first: boolean;
+    parity: 0..1;
+    headHoles: Holes;
+    tailHoles: Holes;
+  end;
+
+  Flags: record
+    nonEmpty: boolean;
+    hole: boolean;
+    first: boolean;
+    parity: 0..1;
+  end;
+
+  Op: record
+    valid: boolean;
+    kind: OpKind;
+    source: Source;
+    cell: Cell;
+    slot: Slot;
+    entry: Entry;
+    hadCells: boolean;
+    headWasTail: boolean;
+    data: Cell;
+  end;
+
+  -- q2 and q3 are the operations in Q2 and Q3 this cycle. The Q1 operation
+  -- is chosen and reads the queue table within its cycle. lastWrite is the
+  -- whole entry that Q3 wrote last cycle, link fields included, because a
+  -- read that met that write returned unknown data for every field.
+  Engine: record
+    q2: Op;
+    q3: Op;
+    linkRead: Link;
+    lastWrite: Entry;
+    lastWriteValid: boolean;
+    lastWriteSource: Source;
+    drainRequest: boolean;
+    drainSource: Source;
+  end;
+
+  Grant: record
+    valid: boolean;
+    kind: GrantKind;
+    source: Source;
+    plane: Plane;
+    epoch: Epoch;
+  end;
+
+  SourceState: record
+    enabled: boolean;
+    draining: boolean;
+    enablePending: boolean;
+    restarting: boolean;
+    drainWait: 0..DRAIN_WAIT;
+    plane: Plane;
+    position: Position;
+    parity: 0..1;
+    nextStart: Plane;
+    nextKnown: boolean;
+    stepPending: boolean;
+    frame: Frame;
+    epoch: Epoch;
+  end;
+
+  Sender: record
+    active: boolean;
+    mayStart: boolean;
+    next: Sequence;
+    last: Sequence;
+  end;
+
+  -- An operation read the seed table last cycle and writes it this cycle
+  SeedOp: record
+    valid: boolean;
+    restart: boolean;
+    source: Source;
+  end;
+
+  Expected: record
+    next: Sequence;
+    lost: array [Sequence] of boolean;
+    done: boolean;
+  end;
+
+var
+  receive: array [Plane] of Receive;
+  slice: array [Plane] of array [Row] of SliceRegister;
+  late: array [Plane] of Late;
+  completions: array [Plane] of Completions;
+  freeMap: array [Plane] of array [Slot] of boolean;
+  buffer: array [Plane] of array [Slot] of BufferSlot;
+  link: array [Plane] of array [Slot] of Link;
+  table: array [Plane] of array [Source] of Entry;
+  flags: array [Plane] of array [Source] of Flags;
+  engine: array [Plane] of Engine;
+  grants: array [1..3] of Grant;
+  lastWinner: Source;
+  egress: array [0..EGRESS-1] of Cell;
+  egressCount: 0..EGRESS;
+  source: array [Source] of SourceState;
+  seed: SeedOp;
+  commandValid: boolean;
+  commandKind: Command;
+  commandSource: Source;
+  drainVisit: Plane;
+  start: array [Source] of array [Frame] of Plane;
+  sender: array [Source] of Sender;
+  commandsSent: 0..2;
+  stallsLeft: 0..STALLS;
+  gapsLeft: 0..GAPS;
+  expected: array [Source] of array [Epoch] of Expected;
+
+-- Cell fields
+
+function FrameOf(x: Sequence): Frame;
+begin
+  return x / FRAME_CELLS;
+end;
+
+function PositionOf(x: Sequence): Position;
+begin
+  return x % FRAME_CELLS;
+end;
+
+function FirstFlag(x: Sequence): boolean;
+begin
+  return PositionOf(x) < PLANES;
+end;
+
+function ParityOf(x: Sequence): 0..1;
+begin
+  return FrameOf(x) % 2;
+end;
+
+function PlaneOf(s: Source; x: Sequence): Plane;
+begin
+  return (start[s][FrameOf(x)] + PositionOf(x)) % PLANES;
+end;
+
+function CellsOf(s: Source): 1..CELLS;
+begin
+  return s = 0 ? SOURCE0_CELLS : (s = 1 ? SOURCE1_CELLS : SOURCE2_CELLS);
+end;
+
+function LastFrame(s: Source): Frame;
+begin
+  return FrameOf(CellsOf(s) - 1);
+end;
+
+-- A frame past the source's last cell needs no start plane, so we do not
+-- draw one for it.
+function StartOf(s: Source; f: Frame): Plane;
+begin
+  return f > LastFrame(s) ? 0 : start[s][f];
+end;
+
+function StartKnown(s: Source; f: Frame): boolean;
+begin
+  return f > LastFrame(s) | !isundefined(start[s][f]);
+end;
+
+-- Write side
+
+function WriteYield(p: Plane): boolean;
+begin
+  return exists k: Row do slice[p][k].waiting & slice[p][k].waited >= 1 endexists;
+end;
+
+function PlaneRead(p: Plane): boolean;
+begin
+  return engine[p].q2.valid & engine[p].q2.kind = EMT;
+end;
+
+function LowestFree(p: Plane): Slot;
+begin
+  for n: Slot do
+    if freeMap[p][n] then
+      return n;
+    end;
+  end;
+  error "no free slot";
+end;
+
+function AnyFree(p: Plane): boolean;
+begin
+  return exists n: Slot do freeMap[p][n] endexists;
+end;
+
+-- Arbiter inputs
+
+function GrantUsesEngine(g: Grant; p: Plane): boolean;
+begin
+  return g.valid & g.plane = p & g.kind != Skip;
+end;
+
+function EngineYield(p: Plane; drainPlane: Plane; drainAsks: boolean): boolean;
+begin
+  return (completions[p].count > 0 & GrantUsesEngine(grants[1], p))
+       | (drainAsks & drainPlane = p);
+end;
+
+function RecentlyDequeued(s: Source; p: Plane): boolean;
+begin
+  return exists i: 1..3 do
+    grants[i].valid & grants[i].source = s & grants[i].plane = p & grants[i].kind != Skip
+  endexists;
+end;
+
+function EgressFree(): boolean;
+var held: 0..EGRESS + 3;
+begin
+  held := egressCount;
+  for i: 1..3 do
+    if grants[i].valid & grants[i].kind = Emit then
+      held := held + 1;
+    end;
+  end;
+  return held < EGRESS;
+end;
+
+-- The grant a source would get on its expected plane, from the flags alone
+function Classify(s: Source; var kind: GrantKind): boolean;
+var f: Flags;
+    sameParity: boolean;
+    expectFirst: boolean;
+begin
+  f := flags[source[s].plane][s];
+  if f.hole then
+    kind := SkipHole;
+    return true;
+  end;
+  if !f.nonEmpty then
+    return false;
+  end;
+
+  sameParity := f.parity = source[s].parity;
+  expectFirst := source[s].position < PLANES;
+  if sameParity & f.first = expectFirst then
+    kind := Emit;
+  elsif sameParity & f.first then
+    kind := Discard;
+  elsif sameParity then
+    kind := Skip;
+  elsif f.first then
+    kind := Skip;
+  else
+    kind := Discard;
+  end;
+  return true;
+end;
+
+function Eligible(s: Source; drainPlane: Plane; drainAsks: boolean; var kind: GrantKind): boolean;
+var p: Plane;
+begin
+  if !source[s].enabled then
+    return false;
+  end;
+  if !Classify(s, kind) then
+    return false;
+  end;
+
+  p := source[s].plane;
+  if RecentlyDequeued(s, p) then
+    return false;
+  end;
+  if kind != Discard & source[s].position = FRAME_CELLS - 1 & !source[s].nextKnown then
+    return false;
+  end;
+
+  switch kind
+  case Emit:
+    return !WriteYield(p) & !EngineYield(p, drainPlane, drainAsks) & EgressFree();
+  case Discard, SkipHole:
+    return !EngineYield(p, drainPlane, drainAsks);
+  else
+    return true;
+  end;
+end;
+
+-- Drain
+
+function DrainSource(var d: Source): boolean;
+begin
+  for s: Source do
+    if source[s].draining then
+      d := s;
+      return true;
+    end;
+  end;
+  return false;
+end;
+
+function QueueHolds(s: Source; p: Plane): boolean;
+begin
+  return flags[p][s].nonEmpty | flags[p][s].hole;
+end;
+
+function DrainInFlight(s: Source): boolean;
+begin
+  return exists p: Plane do
+    (engine[p].drainRequest & engine[p].drainSource = s)
+    | (engine[p].q2.valid & engine[p].q2.kind = DRN & engine[p].q2.source = s)
+    | (engine[p].q3.valid & engine[p].q3.kind = DRN & engine[p].q3.source = s)
+  endexists;
+end;
+
+-- End of traffic
+
+function Done(): boolean;
+begin
+  return commandsSent = 2 & !commandValid & !seed.valid & egressCount = 0
+       & (forall s: Source do
+            !sender[s].active & !sender[s].mayStart
+            & !source[s].draining & !source[s].restarting & !source[s].stepPending
+          endforall)
+       & (forall p: Plane do
+            !receive[p].busy & !late[p].valid & completions[p].count = 0
+            & !engine[p].q2.valid & !engine[p].q3.valid
+            & !engine[p].drainRequest
+            & (forall k: Row do !slice[p][k].waiting endforall)
+            & (forall s: Source do !QueueHolds(s, p) endforall)
+          endforall);
+end;
+
+function StartsKnown(): boolean;
+begin
+  for s: Source do
+    if sender[s].active then
+      if isundefined(start[s][FrameOf(sender[s].next)]) then
+        return false;
+      end;
+    end;
+    if seed.valid & seed.source = s then
+      if seed.restart then
+        if !StartKnown(s, 0) | !StartKnown(s, 1) then
+          return false;
+        end;
+      elsif source[s].enabled & !StartKnown(s, source[s].frame + 1) then
+        return false;
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- Ghost checks
+
+procedure FreeSlot(p: Plane; n: Slot);
+begin
+  assert !freeMap[p][n] "a free slot was freed again";
+  freeMap[p][n] := true;
+  undefine buffer[p][n];
+  undefine link[p][n];
+end;
+
+procedure MarkLost(c: Cell);
+begin
+  expected[c.source][c.epoch].lost[c.sequence] := true;
+end;
+
+procedure CheckEmission(c: Cell);
+begin
+  alias e: expected[c.source][c.epoch] do
+    assert !e.done & c.sequence >= e.next "a cell left after a later one of its source";
+    while e.next < c.sequence do
+      assert e.lost[e.next] "a cell of the source went missing";
+      e.next := e.next + 1;
+    end;
+    if c.sequence = CellsOf(c.source) - 1 then
+      e.done := true;
+    else
+      e.next := c.sequence + 1;
+    end;
+  end;
+end;
+
+procedure PushRecord(p: Plane; kind: RecordKind; c: Cell; n: Slot);
+begin
+  alias q: completions[p] do
+    assert q.count < COMPLETIONS "completion queue overflow";
+    q.entries[q.count].kind := kind;
+    q.entries[q.count].cell := c;
+    if kind = FullHole then
+      undefine q.entries[q.count].slot;
+    else
+      q.entries[q.count].slot := n;
+    end;
+    q.count := q.count + 1;
+  end;
+end;
+
+procedure PopRecord(p: Plane);
+begin
+  alias q: completions[p] do
+    for i := 0 to COMPLETIONS - 2 do
+      q.entries[i] := q.entries[i + 1];
+    end;
+    undefine q.entries[COMPLETIONS - 1];
+    q.count := q.count - 1;
+  end;
+end;
+
+-- Source state at a grant
+
+procedure Advance(s: Source);
+begin
+  alias r: source[s] do
+    if r.position = FRAME_CELLS - 1 then
+      assert r.nextKnown "frame end without its start plane";
+      r.position := 0;
+      r.plane := r.nextStart;
+      r.parity := 1 - r.parity;
+      r.frame := r.frame + 1;
+      r.nextKnown := false;
+      undefine r.nextStart;
+      r.stepPending := true;
+    else
+      r.position := r.position + 1;
+      r.plane := (r.plane + 1) % PLANES;
+    end;
+  end;
+end;
+
+procedure StopSource(s: Source);
+begin
+  alias r: source[s] do
+    r.enabled := false;
+    r.draining := true;
+    r.drainWait := 0;
+    r.enablePending := false;
+    r.stepPending := false;
+    undefine r.plane;
+    undefine r.position;
+    undefine r.parity;
+    undefine r.nextStart;
+    r.nextKnown := false;
+    undefine r.frame;
+  end;
+  sender[s].mayStart := false;
+end;
+
+procedure Restarted(s: Source);
+begin
+  alias r: source[s] do
+    r.enabled := true;
+    r.restarting := false;
+    r.plane := start[s][0];
+    r.position := 0;
+    r.parity := 0;
+    r.nextStart := StartOf(s, 1);
+    r.nextKnown := true;
+    r.frame := 0;
+    r.epoch := 1 - r.epoch;
+  end;
+  alias e: expected[s][source[s].epoch] do
+    e.next := 0;
+    for x: Sequence do
+      e.lost[x] := false;
+    end;
+    e.done := false;
+  end;
+  sender[s].mayStart := true;
+end;
+
+-- Start state: after core reset and table initialization, with every source
+-- enabled. Source 0's first frame starts on plane 1 (seed 1), the others' on
+-- any plane.
+
+ruleset first: Plane; second: Plane do
+startstate "initialized"
+begin
+  for p: Plane do
+    receive[p].busy := false;
+    receive[p].command := false;
+    undefine receive[p].order;
+    undefine receive[p].cell;
+    undefine receive[p].next;
+    undefine receive[p].slot;
+    for k: Row do
+      slice[p][k].waiting := false;
+      undefine slice[p][k].waited;
+      undefine slice[p][k].slot;
+      undefine slice[p][k].cell;
+      undefine slice[p][k].last;
+    end;
+    late[p].valid := false;
+    undefine late[p].command;
+    undefine late[p].order;
+    undefine late[p].cell;
+    completions[p].count := 0;
+    undefine completions[p].entries;
+    for n: Slot do
+      freeMap[p][n] := true;
+    end;
+    undefine buffer[p];
+    undefine link[p];
+    for s: Source do
+      undefine table[p][s];
+      table[p][s].headHoles := 0;
+      table[p][s].tailHoles := 0;
+      flags[p][s].nonEmpty := false;
+      flags[p][s].hole := false;
+      undefine flags[p][s].first;
+      undefine flags[p][s].parity;
+    end;
+    undefine engine[p];
+    engine[p].q2.valid := false;
+    engine[p].q3.valid := false;
+    engine[p].lastWriteValid := false;
+    engine[p].drainRequest := false;
+  end;
+
+  for i: 1..3 do
+    grants[i].valid := false;
+    undefine grants[i].kind;
+    undefine grants[i].source;
+    undefine grants[i].plane;
+    undefine grants[i].epoch;
+  end;
+  lastWinner := SOURCES - 1;
+  undefine egress;
+  egressCount := 0;
+
+  undefine start;
+  start[0][0] := 1;
+  start[1][0] := first;
+  start[2][0] := second;
+  for s: Source do
+    undefine source[s];
+    source[s].enabled := true;
+    source[s].draining := false;
+    source[s].enablePending := false;
+    source[s].restarting := false;
+    source[s].stepPending := true;
+    source[s].nextKnown := false;
+    source[s].plane := start[s][0];
+    source[s].position := 0;
+    source[s].parity := 0;
+    source[s].frame := 0;
+    source[s].epoch := 0;
+
+    sender[s].active := true;
+    sender[s].mayStart := false;
+    sender[s].next := 0;
+    sender[s].last := CellsOf(s) - 1;
+
+    undefine expected[s];
+    expected[s][0].next := 0;
+    for x: Sequence do
+      expected[s][0].lost[x] := false;
+    end;
+    expected[s][0].done := false;
+  end;
+
+  seed.valid := false;
+  undefine seed.restart;
+  undefine seed.source;
+
+  commandValid := false;
+  undefine commandKind;
+  undefine commandSource;
+  commandsSent := 0;
+  drainVisit := 0;
+  stallsLeft := STALLS;
+  gapsLeft := GAPS;
+end;
+end;
+
+-- Seed abstraction
+
+ruleset s: Source; f: Frame; p: Plane do
+  rule "draw start plane"
+    isundefined(start[s][f]) & f <= LastFrame(s)
+    & ((sender[s].active & FrameOf(sender[s].next) = f)
+       | (seed.valid & seed.source = s
+          & (seed.restart ? f <= 1 : source[s].enabled & f = source[s].frame + 1)))
+  ==>
+  begin
+    start[s][f] := p;
+  end;
+end;
+
+-- Queue engine
+
+function Dequeues(kind: OpKind): boolean;
+begin
+  return kind = EMT | kind = DSC | kind = DRN;
+end;
+
+-- Field by field, the newer write wins over the older value
+procedure Overlay(var e: Entry; w: Entry);
+begin
+  if !isundefined(w.head) then e.head := w.head; end;
+  if !isundefined(w.tail) then e.tail := w.tail; end;
+  if !isundefined(w.first) then e.first := w.first; end;
+  if !isundefined(w.parity) then e.parity := w.parity; end;
+  if !isundefined(w.headHoles) then e.headHoles := w.headHoles; end;
+  if !isundefined(w.tailHoles) then e.tailHoles := w.tailHoles; end;
+end;
+
+-- Q3: queue table write, flags and slot return. The fields EMT, DSC and DRN
+-- take from the link word are written but not forwarded.
+procedure StageThree(p: Plane; var forward: Entry; var setFlags: Flags; var egressIn: Cell);
+var written: Entry;
+    w: Link;
+begin
+  undefine written;
+  undefine forward;
+  undefine setFlags;
+  undefine egressIn;
+  alias op: engine[p].q3; e: engine[p].q3.entry do
+    switch op.kind
+    case EMT, DSC, DRN:
+      if op.hadCells & !op.headWasTail then
+        w := engine[p].linkRead;
+        written.head := w.next;
+        written.first := w.first;
+        written.parity := w.parity;
+        if op.kind = DRN then
+          written.headHoles := 0;
+          forward.headHoles := 0;
+          setFlags.hole := false;
+        else
+          written.headHoles := w.holes;
+          setFlags.hole := w.holes > 0;
+        end;
+        setFlags.first := w.first;
+        setFlags.parity := w.parity;
+      else
+        if op.kind = DRN then
+          written.headHoles := 0;
+        else
+          written.headHoles := e.tailHoles;
+        end;
+        written.tailHoles := 0;
+        forward.headHoles := written.headHoles;
+        forward.tailHoles := 0;
+        setFlags.nonEmpty := false;
+        setFlags.hole := written.headHoles > 0;
+      end;
+      if op.hadCells then
+        cover "drain removes a cell" op.kind = DRN;
+        FreeSlot(p, e.head);
+      end;
+      if op.kind = EMT then
+        egressIn := op.data;
+      end;
+
+    case SKH:
+      assert e.headHoles > 0 "hole skipped on a queue without one";
+      written.headHoles := e.headHoles - 1;
+      forward.headHoles := written.headHoles;
+      setFlags.hole := written.headHoles > 0;
+
+    case ENQ:
+      if op.hadCells then
+        written.tail := op.slot;
+        written.tailHoles := 0;
+      else
+        written.head := op.slot;
+        written.first := FirstFlag(op.cell.sequence);
+        written.parity := ParityOf(op.cell.sequence);
+        written.tail := op.slot;
+        written.tailHoles := 0;
+      end;
+      forward := written;
+
+    case HOL:
+      if op.hadCells then
+        assert e.tailHoles < HOLE_LIMIT "hole count past the model's limit";
+        written.tailHoles := e.tailHoles + 1;
+      else
+        assert e.headHoles < HOLE_LIMIT "hole count past the model's limit";
+        written.headHoles := e.headHoles + 1;
+      end;
+      forward := written;
+    end;
+
+    Overlay(table[p][op.source], written);
+    if Dequeues(op.kind) & op.hadCells & op.headWasTail then
+      undefine table[p][op.source].head;
+      undefine table[p][op.source].tail;
+      undefine table[p][op.source].first;
+      undefine table[p][op.source].parity;
+    end;
+  end;
+end;
+
+-- Q2: entry after forwarding, link and buffer access
+procedure StageTwo(p: Plane; forward: Entry; forwardValid: boolean; forwardSource: Source;
+                   lastDequeued: boolean; var setFlags: Flags);
+var e: Entry;
+    hadCells: boolean;
+    n: Slot;
+begin
+  undefine setFlags;
+  alias op: engine[p].q2 do
+    e := op.entry;
+    if engine[p].lastWriteValid & engine[p].lastWriteSource = op.source then
+      Overlay(e, engine[p].lastWrite);
+    end;
+    if forwardValid & forwardSource = op.source then
+      Overlay(e, forward);
+    end;
+
+    hadCells := flags[p][op.source].nonEmpty
+              & !(forwardValid & forwardSource = op.source & lastDequeued);
+    op.hadCells := hadCells;
+
+    if forwardValid & forwardSource = op.source then
+      cover "enqueue meets the dequeue of the only cell" op.kind = ENQ & lastDequeued;
+      cover "emission meets an enqueue of the queue" op.kind = EMT & engine[p].q3.kind = ENQ;
+      cover "hole meets a hole skip of the queue" op.kind = HOL & engine[p].q3.kind = SKH;
+    end;
+    if engine[p].lastWriteValid & engine[p].lastWriteSource = op.source then
+      cover "queue entry forwarded from the previous write" true;
+    end;
+
+    switch op.kind
+    case EMT, DSC, DRN:
+      if op.kind != DRN then
+        assert hadCells "dequeue from an empty queue";
+      end;
+      if hadCells then
+        op.headWasTail := e.head = e.tail;
+        engine[p].linkRead := link[p][e.head];
+        if op.kind = EMT then
+          n := e.head;
+          alias b: buffer[p][n] do
+            assert !isundefined(b.owner.source) "read of a slot that holds no cell";
+            assert !b.corrupt "a slice holds a row of another cell";
+            for k: Row do
+              assert b.written[k] "a row of the cell was never written";
+            end;
+            assert b.owner.source = op.source & b.owner.epoch = op.cell.epoch
+              "the head slot holds a cell of another source or enable";
+            op.data := b.owner;
+          end;
+        end;
+      end;
+
+    case ENQ:
+      if hadCells then
+        link[p][e.tail].next := op.slot;
+        link[p][e.tail].first := FirstFlag(op.cell.sequence);
+        link[p][e.tail].parity := ParityOf(op.cell.sequence);
+        link[p][e.tail].holes := e.tailHoles;
+      else
+        setFlags.nonEmpty := true;
+        setFlags.first := FirstFlag(op.cell.sequence);
+        setFlags.parity := ParityOf(op.cell.sequence);
+      end;
+
+    case HOL:
+      if !hadCells then
+        setFlags.hole := true;
+      end;
+
+    else
+    end;
+    op.entry := e;
+  end;
+end;
+
+procedure SetFlags(var f: Flags; w: Flags);
+begin
+  if !isundefined(w.nonEmpty) then f.nonEmpty := w.nonEmpty; end;
+  if !isundefined(w.hole) then f.hole := w.hole; end;
+  if !isundefined(w.first) then f.first := w.first; end;
+  if !isundefined(w.parity) then f.parity := w.parity; end;
+  if !f.nonEmpty then
+    undefine f.first;
+    undefine f.parity;
+  end;
+end;
+
+-- Q1: pick the operation and read the queue table
+procedure StageOne(p: Plane; wroteValid: boolean; wroteSource: Source; var issued: Op);
+var r: Completion;
+begin
+  undefine issued;
+  issued.valid := false;
+
+  if GrantUsesEngine(grants[1], p) then
+    issued.valid := true;
+    switch grants[1].kind
+    case Emit:
+      issued.kind := EMT;
+    case Discard:
+      issued.kind := DSC;
+    else
+      issued.kind := SKH;
+    end;
+    issued.source := grants[1].source;
+    issued.cell.source := grants[1].source;
+    issued.cell.epoch := grants[1].epoch;
+
+  elsif completions[p].count > 0 then
+    r := completions[p].entries[0];
+    PopRecord(p);
+    if !source[r.cell.source].enabled then
+      cover "record of a disabled source dropped" true;
+      if r.kind != FullHole then
+        FreeSlot(p, r.slot);
+      end;
+    else
+      issued.valid := true;
+      issued.source := r.cell.source;
+      issued.cell := r.cell;
+      if r.kind = Append then
+        issued.kind := ENQ;
+        issued.slot := r.slot;
+      else
+        issued.kind := HOL;
+      end;
+    end;
+
+  elsif engine[p].drainRequest then
+    issued.valid := true;
+    issued.kind := DRN;
+    issued.source := engine[p].drainSource;
+  end;
+
+  if issued.valid then
+    if wroteValid & wroteSource = issued.source then
+      cover "queue table read meets its write" true;
+      undefine issued.entry;
+    else
+      issued.entry := table[p][issued.source];
+    end;
+  end;
+end;
+
+-- Egress queue
+
+procedure Transfer();
+begin
+  cover "cell emitted" true;
+  CheckEmission(egress[0]);
+  for i := 0 to EGRESS - 2 do
+    egress[i] := egress[i + 1];
+  end;
+  undefine egress[EGRESS - 1];
+  egressCount := egressCount - 1;
+end;
+
+-- Seed engine
+
+procedure SeedCycle();
+begin
+  if seed.valid then
+    alias r: source[seed.source] do
+      if seed.restart then
+        Restarted(seed.source);
+      elsif r.enabled then
+        r.nextStart := StartOf(seed.source, r.frame + 1);
+        r.nextKnown := true;
+      end;
+    end;
+    seed.valid := false;
+    undefine seed.restart;
+    undefine seed.source;
+    return;
+  end;
+
+  for s: Source do
+    if source[s].restarting then
+      seed.valid := true;
+      seed.restart := true;
+      seed.source := s;
+      return;
+    end;
+  end;
+  for s: Source do
+    if source[s].stepPending then
+      source[s].stepPending := false;
+      seed.valid := true;
+      seed.restart := false;
+      seed.source := s;
+      return;
+    end;
+  end;
+end;
+
+-- Configuration unit
+
+procedure ApplyCommand();
+begin
+  alias r: source[commandSource] do
+    switch commandKind
+    case Disable:
+      if r.enabled then
+        StopSource(commandSource);
+      end;
+      r.enablePending := false;
+    case Enable:
+      if r.draining then
+        cover "enable waits for the drain" true;
+        r.enablePending := true;
+      elsif !r.enabled & !r.restarting then
+        r.restarting := true;
+      end;
+    end;
+  end;
+  commandValid := false;
+  undefine commandKind;
+  undefine commandSource;
+end;
+
+-- Row bus input
+
+-- The controller disables source 1 at any time and enables it again once
+-- the source has stopped and none of its cells is left on a row bus.
+function CommandReady(): boolean;
+begin
+  if commandsSent = 0 then
+    return true;
+  end;
+  return commandsSent = 1 & !sender[1].active
+       & forall p: Plane do !(receive[p].busy & !receive[p].command & receive[p].cell.source = 1) endforall;
+end;
+
+function CanStart(action: 1..SOURCES + 1): boolean;
+begin
+  if action <= SOURCES then
+    return sender[action - 1].active
+         & !receive[PlaneOf(action - 1, sender[action - 1].next)].busy;
+  end;
+  return commandsSent < 2 & CommandReady() & !receive[0].busy;
+end;
+
+-- A cycle in which a cell could start and none does uses up a gap
+function ActionValid(action: 0..SOURCES + 1): boolean;
+begin
+  if action = 0 then
+    return gapsLeft > 0 | forall a: 1..SOURCES + 1 do !CanStart(a) endforall;
+  end;
+  return CanStart(action);
+end;
+
+-- Progress
+
+function Moving(): boolean;
+var kind: GrantKind;
+begin
+  if seed.valid | commandValid | egressCount > 0 then
+    return true;
+  end;
+  if exists i: 1..3 do grants[i].valid endexists then
+    return true;
+  end;
+  if exists a: 1..SOURCES + 1 do CanStart(a) endexists then
+    return true;
+  end;
+  for s: Source do
+    if sender[s].mayStart | source[s].draining | source[s].restarting | source[s].stepPending then
+      return true;
+    end;
+    if Eligible(s, 0, false, kind) then
+      return true;
+    end;
+  end;
+  return exists p: Plane do
+    receive[p].busy | late[p].valid | completions[p].count > 0
+    | engine[p].q2.valid | engine[p].q3.valid | engine[p].drainRequest
+    | exists k: Row do slice[p][k].waiting endexists
+  endexists;
+end;
+
+-- Core cycle
+
+-- Each firing is one core cycle. A plane that has started a cell puts its
+-- next row on its row bus every cycle. The action starts at most one new
+-- cell: source s's next cell for s + 1, a configuration cell for SOURCES + 1.
+-- Ready is eg_ready. It is low in at most STALLS cycles in which the egress
+-- holds a cell, and in at most GAPS cycles no cell starts although one could.
+ruleset action: 0..SOURCES + 1; ready: boolean do
+  rule "core cycle"
+    StartsKnown() & ActionValid(action)
+    & (!ready -> stallsLeft > 0 & egressCount > 0)
+  ==>
+  var newPlane: Plane;
+      newSlot: Slot;
+      newFull: boolean;
+      drainer: Source;
+      drainActive: boolean;
+      drainAsks: boolean;
+      drainPlane: Plane;
+      kind: GrantKind;
+      winner: Grant;
+      s: Source;
+      reads: array [Plane] of boolean;
+      forward: Entry;
+      whole: Entry;
+      forwardValid: boolean;
+      forwardSource: Source;
+      lastDequeued: boolean;
+      set3: Flags;
+      set2: Flags;
+      egressIn: Cell;
+      issued: Op;
+      completed: boolean;
+      finished: Completion;
+  begin
+    if action = 0 & exists a: 1..SOURCES + 1 do CanStart(a) endexists then
+      gapsLeft := gapsLeft - 1;
+    end;
+
+    -- Slot for a row 0, from the free map as it stands now
+    if action > 0 & action <= SOURCES then
+      newPlane := PlaneOf(action - 1, sender[action - 1].next);
+      newFull := !AnyFree(newPlane);
+      if !newFull then
+        newSlot := LowestFree(newPlane);
+      end;
+    elsif action > SOURCES then
+      newPlane := 0;
+    end;
+
+    -- Drain visit
+    drainActive := false;
+    drainAsks := false;
+    if DrainSource(drainer) then
+      drainActive := source[drainer].drainWait = DRAIN_WAIT;
+    end;
+    if drainActive then
+      drainPlane := drainVisit;
+      drainAsks := QueueHolds(drainer, drainPlane);
+    end;
+
+    -- Arbiter
+    undefine winner;
+    winner.valid := false;
+    for i := 1 to SOURCES do
+      s := (lastWinner + i) % SOURCES;
+      if !winner.valid then
+        if Eligible(s, drainPlane, drainAsks, kind) then
+          winner.valid := true;
+          winner.kind := kind;
+          winner.source := s;
+          winner.plane := source[s].plane;
+          winner.epoch := source[s].epoch;
+        end;
+      end;
+    end;
+
+    if winner.valid then
+      cover "hole skipped" winner.kind = SkipHole;
+    end;
+    for s2: Source do
+      if source[s2].enabled & Classify(s2, kind) then
+        if kind = Emit & !RecentlyDequeued(s2, source[s2].plane) then
+          cover "full egress holds an emission off" !EgressFree();
+        end;
+        cover "queue held off after its dequeue" RecentlyDequeued(s2, source[s2].plane)
+          & source[s2].position = 0 & source[s2].frame > 0;
+      end;
+    end;
+
+    for p: Plane do
+      reads[p] := PlaneRead(p);
+    end;
+
+    -- Egress output register
+    if egressCount > 0 then
+      if ready then
+        Transfer();
+      else
+        stallsLeft := stallsLeft - 1;
+      end;
+    end;
+
+    -- Queue engines
+    for p: Plane do
+      forwardValid := false;
+      lastDequeued := false;
+      undefine forward;
+      undefine set3;
+      undefine set2;
+      undefine egressIn;
+      if engine[p].q3.valid then
+        forwardValid := true;
+        forwardSource := engine[p].q3.source;
+        lastDequeued := Dequeues(engine[p].q3.kind)
+                      & engine[p].q3.hadCells & engine[p].q3.headWasTail;
+        StageThree(p, forward, set3, egressIn);
+        whole := table[p][forwardSource];
+        SetFlags(flags[p][forwardSource], set3);
+        if !isundefined(egressIn.source) then
+          assert egressCount < EGRESS "egress queue overflow";
+          egress[egressCount] := egressIn;
+          egressCount := egressCount + 1;
+        end;
+      end;
+
+      if engine[p].q2.valid then
+        StageTwo(p, forward, forwardValid, forwardSource, lastDequeued, set2);
+        SetFlags(flags[p][engine[p].q2.source], set2);
+      end;
+
+      StageOne(p, forwardValid, forwardSource, issued);
+
+      engine[p].lastWriteValid := forwardValid;
+      if forwardValid then
+        engine[p].lastWrite := whole;
+        engine[p].lastWriteSource := forwardSource;
+      else
+        undefine engine[p].lastWrite;
+        undefine engine[p].lastWriteSource;
+      end;
+      engine[p].q3 := engine[p].q2;
+      engine[p].q2 := issued;
+      if !engine[p].q3.valid then
+        undefine engine[p].q3;
+        engine[p].q3.valid := false;
+      end;
+      if !engine[p].q2.valid then
+        undefine engine[p].q2;
+        engine[p].q2.valid := false;
+      end;
+      if !(engine[p].q3.valid & Dequeues(engine[p].q3.kind) & engine[p].q3.hadCells
+           & !engine[p].q3.headWasTail) then
+        undefine engine[p].linkRead;
+      end;
+      engine[p].drainRequest := false;
+      undefine engine[p].drainSource;
+    end;
+
+    -- Seed engine
+    SeedCycle();
+
+    -- Grant
+    grants[3] := grants[2];
+    grants[2] := grants[1];
+    grants[1] := winner;
+    if winner.valid then
+      lastWinner := winner.source;
+      if winner.kind != Discard then
+        Advance(winner.source);
+      end;
+    else
+      undefine grants[1];
+      grants[1].valid := false;
+    end;
+
+    -- Configuration command in its cycle K
+    if commandValid then
+      ApplyCommand();
+    end;
+
+    -- Drain
+    if drainActive then
+      if !drainAsks & !DrainInFlight(drainer)
+         & forall p: Plane do !QueueHolds(drainer, p) endforall then
+        source[drainer].draining := false;
+        undefine source[drainer].drainWait;
+        if source[drainer].enablePending then
+          source[drainer].enablePending := false;
+          source[drainer].restarting := true;
+        end;
+      else
+        if drainAsks then
+          engine[drainPlane].drainRequest := true;
+          engine[drainPlane].drainSource := drainer;
+        end;
+        drainVisit := (drainVisit + 1) % PLANES;
+      end;
+    end;
+    for d: Source do
+      if source[d].draining & source[d].drainWait < DRAIN_WAIT then
+        source[d].drainWait := source[d].drainWait + 1;
+      end;
+    end;
+
+    -- Waiting rows and completions
+    for p: Plane do
+      completed := false;
+      for k: Row do
+        alias x: slice[p][k] do
+          if x.waiting then
+            if reads[p] then
+              assert x.waited < ROWS - 1 "row not written within four cycles";
+              x.waited := x.waited + 1;
+            else
+              alias b: buffer[p][x.slot] do
+                if b.owner = x.cell then
+                  b.written[k] := true;
+                else
+                  b.corrupt := true;
+                end;
+              end;
+              if x.last then
+                completed := true;
+                finished.cell := x.cell;
+                finished.slot := x.slot;
+              end;
+              undefine x;
+              x.waiting := false;
+            end;
+          end;
+        end;
+      end;
+      if completed then
+        PushRecord(p, Append, finished.cell, finished.slot);
+      end;
+
+      if late[p].valid then
+        assert !completed "two completions of one plane in one cycle";
+        if late[p].command then
+          assert !commandValid "command register overrun";
+          commandValid := true;
+          commandKind := late[p].order;
+          commandSource := 1;
+        else
+          PushRecord(p, FullHole, late[p].cell, 0);
+          MarkLost(late[p].cell);
+        end;
+        undefine late[p];
+        late[p].valid := false;
+      end;
+    end;
+
+    -- New cell
+    if action > 0 then
+      alias x: receive[newPlane] do
+        x.busy := true;
+        x.next := 0;
+        if action > SOURCES then
+          x.command := true;
+          x.order := commandsSent = 0 ? Disable : Enable;
+          undefine x.cell;
+          undefine x.slot;
+          commandsSent := commandsSent + 1;
+        else
+          s := action - 1;
+          x.command := false;
+          x.cell.source := s;
+          x.cell.sequence := sender[s].next;
+          x.cell.epoch := source[s].epoch;
+          if newFull then
+            cover "cell finds its plane full" true;
+            undefine x.slot;
+          else
+            x.slot := newSlot;
+            freeMap[newPlane][newSlot] := false;
+            undefine buffer[newPlane][newSlot];
+            buffer[newPlane][newSlot].owner := x.cell;
+            for k: Row do
+              buffer[newPlane][newSlot].written[k] := false;
+            end;
+            buffer[newPlane][newSlot].corrupt := false;
+          end;
+          if sender[s].next = sender[s].last then
+            sender[s].active := false;
+            undefine sender[s].next;
+            undefine sender[s].last;
+          else
+            sender[s].next := sender[s].next + 1;
+          end;
+        end;
+      end;
+    end;
+
+    -- Row buses
+    for p: Plane do
+      alias x: receive[p] do
+        if x.busy then
+          if !isundefined(x.slot) then
+            alias y: slice[p][x.next] do
+              assert !y.waiting "row overwritten before it was written";
+              y.waiting := true;
+              y.waited := 0;
+              y.slot := x.slot;
+              y.cell := x.cell;
+              y.last := x.next = ROWS - 1;
+            end;
+          end;
+
+          if x.next = ROWS - 1 then
+            if isundefined(x.slot) then
+              late[p].valid := true;
+              late[p].command := x.command;
+              if x.command then
+                late[p].order := x.order;
+              else
+                late[p].cell := x.cell;
+              end;
+            end;
+            undefine x;
+            x.busy := false;
+            x.command := false;
+          else
+            x.next := x.next + 1;
+          end;
+        end;
+      end;
+    end;
+
+    -- Source 1 starts again once its enable has taken effect
+    if sender[1].mayStart then
+      sender[1].mayStart := false;
+      sender[1].active := true;
+      sender[1].next := 0;
+      sender[1].last := SOURCE1_CELLS - 1;
+    end;
+  end;
+end;
+
+-- Properties
+
+invariant "no slot is held once the traffic is over"
+  Done() -> forall p: Plane do forall n: Slot do freeMap[p][n] endforall endforall;
+
+-- A state that no cycle can change must be the end of the traffic
+invariant "no deadlock"
+  Moving() | Done();
