@@ -71,7 +71,19 @@ sources.VSS = [["M9", 50.0, 50.0], ["M9", 100.0, 50.0], ["M9", 150.0, 50.0], ["M
 
 # crossings at the top: the partitions hold every lane-to-core crossing
 [[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["core_rst_n", "rx_rst_n*"]
+to = ["u_plane*.core_rst_n", "u_plane*.rx_rst_n*"]
+reason = "each partition releases its resets through its own synchronizers, which its own sign-off checks"
+
+[[crossing]]
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
 reason = "the core reset is released through the top's reset synchronizer; the partitions synchronize their own copies"
+
+[[allow]]
+what = "constant_output"
+names = ["eg_header[23]", "eg_header[24]", "eg_header[25]", "eg_header[26]", "eg_header[27]", "eg_header[28]", "eg_header[29]", "eg_header[30]", "eg_header[31]"]
+reason = "eg_header bits 31:23 are zero by the interface"
