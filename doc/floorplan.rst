@@ -87,10 +87,12 @@ Plane                  Side            Row          Orientation
 ====================== =============== ============ ======================
 
 Column k starts at x = 91.5k, plus 74 um for the two columns east of the
-island. The columns abut at their plain edges, and the outer columns lie flush
-with the die edge, so no narrow row is left beside a macro. The floorplan
-script finds each macro by its generate blocks (``g_plane[p]`` and
-``g_slice[k]``) and stops if any of the 16 is missing.
+island. Macros that touch break the router's M4 spacing rule between the
+supply pins of one and the obstruction of the other, so each pair stands
+0.1 um in from its column's edges and the upper row 0.2 um above the lower
+one, which takes the 0.2 um from the row-bus band. No row fits in these gaps.
+The floorplan script finds each macro by its generate blocks (``g_plane[p]``
+and ``g_slice[k]``) and stops if any of the 16 is missing.
 
 Control island
 --------------
@@ -189,22 +191,84 @@ generator's default arrays break the kit's cut spacing.
 Clock structure
 ---------------
 
-The tree is built at the clock-tree stage, and the floorplan gives it these
-places. ``core_clk`` enters at the south-west corner and passes the scan mux
-(``u_core_clock_mux``) right beside the pin. The trunk runs on M6 and M7 to the
-die centre (220, 110), about 330 um. From there a balanced tree climbs into
-the row-bus band and splits east and west to the partitions' clock pins, which
-sit in the middle of each partition's south edge at x = 67, 168, 268 and 369
-and y = 153.6. Each branch is about 195 um, and the trunk to a partition is
-about 525 um in all, which is the case that the insertion budget in
-:doc:`spec` (Clock insertion and skew) allows for. The top's own sink groups
-(the four slice channels, the island and the egress band) hang off the same
-tree, delayed by the partitions' internal insertion, and the buffer macros'
-branches are taken about 40 ps ahead of the write registers' (see
-:doc:`spec`, Memory hold).
+``core_clk`` enters at the south-west corner, where the tree builder puts a
+buffer on the pin, and passes the scan mux (``u_core_clock_mux``) beside the
+pin. A BUFx16f next to the mux starts the trunk, so the mux itself drives no
+long wire, and the trunk runs east along the egress band, where its buffers
+find rows, and north through the control island to the die centre at
+(220.0, 109.9) um. It takes four BUFx16f, one beside the mux and three about
+100 um apart, and reaches the centre 208 ps after the pin at the slow corner.
+Every clock net above the registers and macros is routed on M6 and M7. The
+nets into clock pins use the signal layers.
 
-Each lane clock pin stands straight above its partition pin, with one port
-buffer in the north band, so the lane trees are built inside the partitions.
+From the centre the tree builder builds the tree of the top's 13,050
+registers, 9,216 of them behind the 36 clock gates (256 registers each).
+Placement leaves each gate beside the logic of its enable, 106 um from the
+middle of its registers on the mean and up to 182 um, so each gate is first
+moved there. Its branch is then short, and the ungated tree comes near every
+slice channel a gate's delay ahead of the registers there. A moved gate's test enable gets
+repeaters of its own, because ``scan_en`` is held constant in both modes and
+no repair looks at its slew.
+
+The memories and the partitions are taken off the root while the tree builder
+runs. Left on it, they went onto a macro tree of their own, and the tree
+builder's report gave latencies from 288 to 621 ps. The partitions' flops,
+counted through their views, then took the clock at 404 ps and a buffer macro
+at 651 ps, while the registers lay near 550 ps.
+
+The partitions take an H from the centre. One arm runs west and one east
+along the row-bus band to the middle of each pair of partition pins (x = 117.4
+and 318.7 um), and each arm splits there to its two pins on the partitions'
+south edges (y = 153.6 um), so every pin sees the same three BUFx16f. A pin is
+aimed at the registers' mean arrival less the partition's own insertion, which
+the script reads from the clock tree path tables of the partition's slow
+timing view at the slew at the pin (143.5 ps at 10 ps), less another 12 ps.
+The balance goes by global-route estimates, and those price the register
+tree's leaf wires higher than extraction does, so the partitions landed 21 ps
+behind the registers once extracted without that lead. Delay buffers (BUFx2)
+in front of each leg's last buffer bring a pin up to its target.
+
+Each memory is clocked about 40 ps ahead of the registers that feed its
+inputs (write data, address and enables). That takes 40 ps off the 50 ps hold
+of every input at the slow corner and gives the read paths the same time (see
+:doc:`spec`, Memory hold). A memory's clock pin hangs on the register tree
+through BUFx8 taps, the first beside the driver of the tree net, so that the
+tree takes no long wire, and one every 100 um towards the pin. The script
+tries the tree nets in order of the arrival that they promise, takes back a
+try that lands late, and trims with BUFx2 delay buffers in front of the first
+tap. The tolerance on every target is 8 ps. Each target is checked again on a
+fresh global route, since the incremental router keeps new nets off M6 and M7
+and made the taps up to 30 ps slower than a fresh route does.
+
+Each lane clock pin stands straight above its partition pin and drives one
+BUFx16f in the north band, so the lane trees are built inside the partitions.
+
+The table gives the clocks of the routed top with its extracted parasitics,
+flat with the partitions' own netlists and parasitics, as the project's clock
+check measures them: the late arrival at every flop and memory clock pin,
+with the 5% derate.
+
+========== ====== ============ ============ ====== =============== ==============
+Clock      Corner Level        Insertion    Skew   Insertion limit Skew limit
+                               (ps)         (ps)   (ps)            (ps)
+========== ====== ============ ============ ====== =============== ==============
+CORE_CLK   slow   all          522.4        77.8   600             100
+CORE_CLK   slow   top          519.5        74.9   600             80
+CORE_CLK   slow   partition    522.4        21.5   600             80
+CORE_CLK   fast   all          327.0        42.0   600             100
+CORE_CLK   fast   top          326.8        41.8   600             80
+CORE_CLK   fast   partition    327.0        13.1   600             80
+RX_LCLK    slow   partition    265.6        7.4    350             80
+RX_LCLK    fast   partition    158.7        6.3    350             80
+========== ====== ============ ============ ====== =============== ==============
+
+The partition rows give the worst of the four copies and the lane rows the
+worst of the 16 lane clocks. The top's memories are its earliest sinks, at
+444.6 ps, and its registers end at 519.5 ps. On the mean the buffer macros
+lead the registers by 37 ps at the slow corner but by only 17 ps at the fast
+one, most likely because their taps hold more wire than the register tree and
+wire delay does not shrink with the cells'. The write data therefore still
+takes hold buffers at the fast corner.
 
 Placement
 ---------

@@ -11,3 +11,7 @@ rseq_plane_place_3,detailed placement,349.7,0.0,11.3,,,2883.1
 rseq_top_place_4,detailed placement,89.7,0.0,24.7,,,8481.7
 checks_rseq_plane_1,own checks on the routed partition,155.3,0.0,7.8,,,
 checks_rseq_top_place_1,own checks on the placed top,76.4,0.0,-12.9,,,
+rseq_top_route_1,detailed route,69.0,0.0,10.0,0,16,9574.1
+rseq_top_route_2,detailed route,55.1,0.0,0.1,0,0,9425.4
+rseq_top_route_3,detailed route,95.3,0.0,9.3,0,0,9694.8
+rseq_top_route_4,detailed route,90.7,0.0,2.3,0,0,9854.7

@@ -13,7 +13,13 @@ set_wire_rc -clock -layer $clock_wire_layer
 # The tree builder copies clock gates and muxes where that saves delay, so the cells of the
 # wrappers are kept as they are.
 set_dont_touch [get_cells $clock_cells]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+# A level with hardened blocks or memories builds its trees in a script of its own.
+set level_trees $::env(LEVEL_DIR)/clock_tree.tcl
+if {[file exists $level_trees]} {
+  source $level_trees
+} else {
+  clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+}
 
 # A clock of ten registers or fewer can be left without a tree, which sign-off fails at the port.
 set block [ord::get_db_block]

@@ -32,8 +32,9 @@ build/$(1)/synth/key: $$($(1)_MACRO_LEFS) $$($(1)_MACRO_LIBS) FORCE
 build/$(1)/synth/$$($(1)_TOP).v: build/$(1)/synth/key
 	$$(call flow_env,$(1)) SYNTH_DIR=build/$(1)/synth $$(call synthesize,build/$(1)/synth/synth.log)
 
-# floorplan: outline, pins, taps and grid. The level's back-end settings are left out of the key.
-$(1)_SCRIPTS := $$(filter-out flow/$(1)/backend.tcl,$$(wildcard flow/$(1)/*.tcl))
+# floorplan: outline, pins, taps and grid. The level's back-end settings and clock trees are left
+# out of the key.
+$(1)_SCRIPTS := $$(filter-out flow/$(1)/backend.tcl flow/$(1)/clock_tree.tcl,$$(wildcard flow/$(1)/*.tcl))
 build/$(1)/floorplan/key: build/$(1)/synth/key FORCE
 	$$(call stamp,$$< $$(PNR_COMMON) flow/common/floorplan.tcl $$($(1)_SCRIPTS) $$($(1)_SDC))
 

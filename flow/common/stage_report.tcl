@@ -30,14 +30,15 @@ proc cell_figures {} {
 }
 
 # Insertion and skew come from the timer's clock latency report, with the SDC's derates, so the
-# skew holds the early and late derates' spread too.
+# skew holds the early and late derates' spread too. A hardened block's sinks count with the
+# insertion that its timing view gives inside it.
 proc clock_tree_figures {} {
   set figures {}
   foreach corner $::env(CORNERS) {
     foreach clock [all_clocks] {
       set name [get_name $clock]
       with_output_to_variable text {
-        report_clock_latency -clocks $clock -scenes $corner -digits 1
+        report_clock_latency -clocks $clock -scenes $corner -include_internal_latency -digits 1
       }
       set latest 0.0
       set earliest 1e9

@@ -1,11 +1,36 @@
 # rseq_top back-end settings by stage
 
-# clock tree: the trunk runs on M6 and M7 to the die centre, skew in ps
+# clock tree
 set clock_wire_layer M6
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_cells {*.u_gate *.u_mux}
-set clock_skew_limit 80
+
+# The stage's skew takes the late derate against the early one, about 50 ps at the top's 500 ps
+# of insertion, and counts the partitions' flops through their views. Its bound is the 100 ps
+# allowed across the levels plus that spread.
+set clock_skew_limit 150
+
+# Every clock net above the registers and macros, the trunk from the south-west corner among
+# them, runs on M6 and M7. Nets into clock pins keep the signal layers.
+set clock_layers M6-M7
+
+# trunk, partition H and memory taps: steps between buffers in um, a tap stage's estimated
+# delay and the tolerance on every target in ps, and the tree nets tried for each memory
+set trunk_buffer BUFx16f_ASAP7_75t_L
+set trunk_step 110
+set tap_step 100
+set tap_buffer BUFx8_ASAP7_75t_L
+set delay_buffer BUFx2_ASAP7_75t_L
+set tap_delay 70
+set tap_tries 20
+set hang_tolerance 8
+set memory_lead 40
+
+# The balance goes by global-route estimates, which price the register tree's leaf wires higher
+# than extraction does. Extracted, the partitions' flops came 21 ps behind the top's registers
+# against 9 ps at the balance, so the partitions are aimed this much ahead of them, in ps.
+set partition_lead 12
 
 # timing repair: margins in ps, SLVT share in percent
 set setup_margin 20

@@ -50,7 +50,10 @@ for {set plane 0} {$plane < 4} {incr plane} {
 # Slice column k holds row k of all four planes as a 2 x 2 cluster. The west
 # pair is mirrored so that every pin edge faces the channel, and the lower row
 # is flipped upside down so that all four macros' read pins lie together in
-# the middle of the channel, beside the plane mux.
+# the middle of the channel, beside the plane mux. Macros that abut break the
+# router's M4 spacing between one macro's supply pins and the other's
+# obstruction, so each pair stands half a macro gap in from its column's edges
+# and the upper row a macro gap above the lower one.
 set buffers {}
 foreach inst [macros_of fakeram7_64x256] {
     dict set buffers [list [name_part $inst {g_slice\[(\d)\]}] [name_part $inst {g_plane\[(\d)\]}]] $inst
@@ -63,11 +66,11 @@ dict for {key inst} $buffers {
     lassign $key slice plane
     set side [expr {$plane < 2 ? "west" : "east"}]
     set row [expr {$plane % 2 ? "lower" : "upper"}]
-    set x [expr {$slice * $slice_width + ($slice >= 2 ? $island : 0)}]
+    set x [expr {$slice * $slice_width + ($slice >= 2 ? $island : 0) + $macro_gap / 2}]
     if {$side eq "east"} {
-        set x [expr {$x + $buffer_width + $channel}]
+        set x [expr {$x + $buffer_width + $channel - $macro_gap}]
     }
-    set y [expr {$row eq "upper" ? $egress_band + $buffer_height : $egress_band}]
+    set y [expr {$row eq "upper" ? $egress_band + $buffer_height + $macro_gap : $egress_band}]
     place_at $inst $x $y [dict get $orientations $side,$row]
 }
 

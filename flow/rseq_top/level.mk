@@ -15,6 +15,9 @@ rseq_top_MACRO_LIBS := $(foreach memory,$(rseq_top_MEMORIES),$(LIB_DIR)/$(memory
 # Sign-off times the top at every corner, so it also reads the partition's other views.
 rseq_top_SIGNOFF_VIEWS := $(rseq_top_PLANE_VIEWS)/rseq_plane_fast.lib $(rseq_top_PLANE_VIEWS)/rseq_plane_typical.lib
 
+# The top's GDS takes in the routed partition's.
+rseq_top_MACRO_GDS := build/rseq_plane/final/rseq_plane.gds
+
 # equivalence: every clock, scan held off, and the outputs that stitching adds
 rseq_top_CLOCKS := core_clk $(foreach lane,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,rx_lclk$(lane)) scan_clk
 rseq_top_CONSTANTS := scan_en:0 scan_mode:0

@@ -8,6 +8,7 @@ set row_band 50.0
 set north_band 6.0
 set plane_gap 12.0
 set macro_halo 2.0
+set macro_gap 0.2
 set hold_strip 4.0
 
 # floorplan targets of the placed design
