@@ -180,10 +180,15 @@ with their views.
 Not signed off yet
 ------------------
 
-* Sign-off of the partition and of the top, in both modes at both corners.
-* The report of each Gray pointer bus's delay and bit spread from the routed
-  database at both corners, and the testbench run with random lane skew and
-  ppm offsets.
-* Timing through the memories, which rests on typical-only views.
-* The top's IR drop, which rests on the bump positions assumed above.
-* Scan capture, which is not timed.
+The partition passes the whole sign-off. At the top these are still open:
+
+* The whole sign-off run of the top. Its timing groups (setup, hold, slew,
+  capacitance, clocks) pass in both modes at both corners, and its layout
+  checks pass except the IR drop below.
+* The top's static IR drop: 6.50% on VDD and 5.77% on VSS against the top's
+  share of 2.0%, at the control island's macros, with each bump taken as a
+  point on its M9 strap.
+* Flat timing across the levels, and the scan-shift and Vt checks on the
+  final top.
+* Timing through the memories rests on the kit's typical-only views.
+* Scan capture is not timed.
