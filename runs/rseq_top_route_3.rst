@@ -30,6 +30,7 @@ the mean insertion of their view):
 ====================================== ============== ==============
 Figure (ps)                            route_3        route_4
 ====================================== ============== ==============
+top's registers, mean                  484.9          498.6
 partition pins, mean                   354.7          354.9
 partitions' flops behind the registers 20.5           7.0
 ====================================== ============== ==============
@@ -37,6 +38,10 @@ partitions' flops behind the registers 20.5           7.0
 The global-route estimate prices the register tree's leaf wires higher than
 extraction does, and the H to the partitions holds few leaf wires. The
 partitions are now aimed 12 ps ahead of the registers (``partition_lead``).
+Not all of the gain is the lead's: in ``rseq_top_route_4`` the pins stayed
+where they were and the registers came 14 ps later. The west pair of pins
+came 18 ps after its target on the fresh route and was left there, because
+the balance only adds delay.
 The project's flat clock check then gave ``clocks: 44 rows judged, all within
 their limits``; the figures are in the floorplan document (Clock structure).
 
@@ -90,8 +95,14 @@ to the GDS: 3.1 for the clock trees, 1.1 for global routing, 0.9 for detailed
 routing, 0.2 for the final files and 1.4 for the GDS. Sign-off's three timing
 groups ran side by side for 55.5 minutes, which was the clocks group's time.
 
+The partition's flow rebuilt its back end after the common clock-tree script
+changed, and left its GDS older than its final DEF. Written again from that
+DEF by the new GDS script, the partition's GDS came out byte for byte the
+same, so the top merges a current one. The scripts as committed, run again
+from the placed top, gave the same final DEF and netlist as
+``rseq_top_route_4`` byte for byte.
+
 Not run or not checked: sign-off's other groups (layout, grid, IR drop, DRC
 and LVS), flat setup and hold across the levels, and the Gray bus report. The
 worst hold at the fast corner is thin (2.3 ps) and rests on sign-off's own
-extraction. The partition's GDS (written before its final database was last
-rebuilt) was merged as it stood, which LVS has not yet held to its views.
+extraction.
