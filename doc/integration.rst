@@ -188,7 +188,7 @@ The partition passes the whole sign-off. At the top these are still open:
 * The top's static IR drop: 6.50% on VDD and 5.77% on VSS against the top's
   share of 2.0%, at the control island's macros, with each bump taken as a
   point on its M9 strap.
-* Flat timing across the levels, and the scan-shift and Vt checks on the
-  final top.
+* Flat timing across the levels, which misses hold in shift mode (up to
+  165 ps) and at one lane-clock endpoint in functional mode (2.4 ps).
 * Timing through the memories rests on the kit's typical-only views.
 * Scan capture is not timed.
