@@ -95,21 +95,22 @@ Wire format
 
 A lane carries 64b/66b blocks. ``rx_data`` is not aligned to block
 boundaries: the receiver finds them. In an aligned block, bits 1:0 are the
-sync header (bit 0 first) and bits 65:2 the payload, payload bit i being
-block bit i+2.
+sync header and bits 65:2 the payload, payload bit i being block bit i+2.
+Block bit 0 is the first on the line, as in IEEE 802.3 clause 49.
 
-===================== ========= ==============================================
-Block                 Bits 1:0  Payload
-===================== ========= ==============================================
-Data                  ``01``    64 bits of a row, scrambled
-Alignment marker (AM) ``10``    Not scrambled. Bits 55:0 are
-                                ``56'hA5C3_9669_3C5A_F0``, bits 57:56 the lane
-                                number within the plane, 63:58 zero
-Idle                  ``10``    Scrambled. Descrambled, bits 7:0 are ``8'h1E``
-                                and bits 63:8 zero
-===================== ========= ==============================================
+===================== ============ ============================================
+Block                 Bit 0, bit 1 Payload
+===================== ============ ============================================
+Data                  0, 1         64 bits of a row, scrambled
+Alignment marker (AM) 1, 0         Not scrambled. Bits 55:0 are
+                                   ``56'hA5C3_9669_3C5A_F0``, bits 57:56 the
+                                   lane number within the plane, 63:58 zero
+Idle                  1, 0         Scrambled. Descrambled, bits 7:0 are
+                                   ``8'h1E`` and bits 63:8 zero
+===================== ============ ============================================
 
-The sync header is given as block bits 1:0, so a data block has bit 0 set.
+So a data block has bit 1 set and a control block bit 0, which is the
+clause's header of 01 for data and 10 for control in line order.
 
 The payload of data and idle blocks is scrambled with the self-synchronous
 scrambler of IEEE 802.3 clause 49 (x^58 + x^39 + 1), payload bit 0 first. The

@@ -130,7 +130,7 @@ package rseq_tb_pkg;
       else begin
         payload = scramble(block.payload);
       end
-      coded = {payload, block.kind == BLOCK_DATA ? 2'b01 : 2'b10};
+      coded = {payload, block.kind == BLOCK_DATA ? 2'b10 : 2'b01};
 
       if (block.bad_header)
         coded[1:0] = 2'b11;

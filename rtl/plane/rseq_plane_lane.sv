@@ -17,7 +17,9 @@ module rseq_plane_lane #(
 
   import rseq_pkg::AM_PATTERN;
 
-  localparam logic [1:0] HEADER_CONTROL = 2'b10;
+  // Clause 49 sends the sync header bit 0 first, 01 for data and 10 for control, so a control
+  // block has bit 0 set.
+  localparam logic [1:0] HEADER_CONTROL = 2'b01;
 
   // The offset runs from 1 to 66, so every block ends in the newer word and all lanes have the
   // same latency from pin to buffer.
