@@ -103,10 +103,11 @@ dict for {side stack} $stacks {
         lassign [size_of [[$inst getMaster] getName]] width height
         set y [expr {$top - $height - 0.1}]
 
-        # A macro under 10 um tall can miss one rail's M6 straps (10 um pitch,
-        # the two rails 5 um apart), so its centre is put halfway between them.
+        # The M6 straps alternate between the rails every 2.5 um. A macro
+        # under 10 um tall is centred halfway between two of them, so that
+        # both rails cross it 1.25 um from its middle, clear of its edge rows.
         if {$height < 10.0} {
-            set centre [expr {floor(($y + $height / 2 - 2.5) / 5.0) * 5.0 + 2.5}]
+            set centre [expr {floor(($y + $height / 2 - 1.25) / 2.5) * 2.5 + 1.25}]
             set y [expr {$centre - $height / 2}]
         }
 
