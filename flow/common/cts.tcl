@@ -46,6 +46,13 @@ read_modes
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 
+# A level whose clocks must agree with its blocks' in the shift mode too balances them here.
+set level_scan_clock $::env(LEVEL_DIR)/scan_clock.tcl
+if {[file exists $level_scan_clock]} {
+  source $level_scan_clock
+  estimate_parasitics -placement
+}
+
 # skew bound
 # The tree builder trades skew for slack unless it is given a limit, which OpenROAD's command
 # can't take, so the stage stops on a tree over the limit.

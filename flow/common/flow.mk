@@ -34,7 +34,7 @@ build/$(1)/synth/$$($(1)_TOP).v: build/$(1)/synth/key
 
 # floorplan: outline, pins, taps and grid. The level's back-end settings and clock trees are left
 # out of the key.
-$(1)_SCRIPTS := $$(filter-out flow/$(1)/backend.tcl flow/$(1)/clock_tree.tcl,$$(wildcard flow/$(1)/*.tcl))
+$(1)_SCRIPTS := $$(filter-out flow/$(1)/backend.tcl flow/$(1)/clock_tree.tcl flow/$(1)/scan_clock.tcl,$$(wildcard flow/$(1)/*.tcl))
 build/$(1)/floorplan/key: build/$(1)/synth/key FORCE
 	$$(call stamp,$$< $$(PNR_COMMON) flow/common/floorplan.tcl $$($(1)_SCRIPTS) $$($(1)_SDC))
 
