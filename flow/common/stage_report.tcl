@@ -43,7 +43,16 @@ proc clock_tree_figures {} {
       set latest 0.0
       set earliest 1e9
       set skew 0.0
+      # Every register and memory takes the rising edge, so the falling edge's section, whose
+      # view latencies run 20 ps longer at a partition, is left out.
+      set edge ""
       foreach line [split $text \n] {
+        if {[regexp {^(rise|fall) -> (rise|fall)$} $line -> edge]} {
+          continue
+        }
+        if {$edge ne "rise"} {
+          continue
+        }
         if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency$} $line -> low high]} {
           set earliest [expr {min($earliest, $low)}]
           set latest [expr {max($latest, $high)}]
