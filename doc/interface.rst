@@ -124,9 +124,10 @@ alignment. An invalid header on an idle block therefore adds a block to its
 lane, and the plane loses its cells until the next AM realigns it.
 
 AMs appear on the four lanes of a plane at the same row, after every
-``AM_ROWS`` data rows. A transmitter starts a plane with an AM. The first data
-row after an AM starts a cell, and cells follow back to back until the next
-AM.
+``AM_ROWS`` data rows. A transmitter starts a plane with an AM, and one that
+restarts begins again with an AM row at a cell boundary. The first data row
+after an AM starts a cell, and cells follow back to back until the next AM.
+The block aligns on any AM row and does not count ``AM_ROWS`` itself.
 
 Cell
 ~~~~
@@ -337,6 +338,5 @@ cell until a plane has aligned and delivered one.
 
 After ``core_rst_n`` is released the top spends its first 64 core cycles
 writing its tables (every seed to s + 1). A row that arrives in that time is
-dropped and its cell counted in status word 10. Because every source is
-disabled after core reset, no traffic cell can be lost this way, only a
-configuration cell.
+dropped and not counted. Because every source is disabled after core reset,
+no traffic cell can be lost this way, only a configuration cell.

@@ -18,7 +18,10 @@ module rseq_tb;
   localparam int EGRESS_ENTRIES = 5;
   localparam int WINDOW_CYCLES = 4000;
   localparam int RECOVERY_CYCLES = 800;
-  localparam real STALE_RELEASE_PERIODS = 2.5;
+  localparam real STALE_RELEASE_PERIODS = 3.5;
+  localparam real SCAN_NS = 10.0;
+  // up to 65 slips of about three blocks each, then 64 good headers
+  localparam int RELOCK_BLOCKS = 400;
 
   // run settings
   string test_name;
@@ -27,7 +30,7 @@ module rseq_tb;
   bench_random random;
 
   // ports
-  logic core_clk;
+  logic core_oscillator;
   logic [LANE_COUNT-1:0] rx_lclk;
 
   logic core_rst_n;
@@ -42,9 +45,19 @@ module rseq_tb;
   logic [TOP_CHAINS-1:0] scan_in;
   logic [TOP_CHAINS-1:0] scan_out;
 
+  // In capture mode (scan_mode high, scan_en low) every domain runs on scan_clk. The functional
+  // clocks keep running and must reach no domain, and the bench follows the clock that each
+  // domain runs on.
+  bit capture = 0;
+  logic core_clk;
+  int unsigned cells_in_reset = 0;
+
+  assign core_clk = capture ? scan_clk : core_oscillator;
+
   // lanes and planes
   real lane_period [LANE_COUNT];
   real lane_phase [LANE_COUNT];
+  real lane_edge [LANE_COUNT];
   int unsigned slowest [PLANES];
   plane_transmitter planes [PLANES];
   bit setup_done = 0;
@@ -105,6 +118,7 @@ module rseq_tb;
   int unsigned count_config_refused;
   int unsigned count_align_losses [PLANES];
   bit [31:0] block_drop_mask [PLANES];
+  bit [31:0] block_drops [PLANES];
 
   // slots held per plane, in arrival order
   typedef struct {
@@ -168,7 +182,7 @@ module rseq_tb;
     .rx_data9(lane[9].data), .rx_data10(lane[10].data), .rx_data11(lane[11].data),
     .rx_data12(lane[12].data), .rx_data13(lane[13].data), .rx_data14(lane[14].data),
     .rx_data15(lane[15].data),
-    .core_clk(core_clk),
+    .core_clk(core_oscillator),
     .core_rst_n(core_rst_n),
     .eg_valid(eg_valid),
     .eg_ready(eg_ready),
@@ -191,9 +205,11 @@ module rseq_tb;
   // lane clocks and transmitters
   for (genvar n = 0; n < LANE_COUNT; n++) begin : lane
     logic clock = 0;
+    logic transmit_clock;
     logic [65:0] data = '0;
 
     assign rx_lclk[n] = clock;
+    assign transmit_clock = capture ? scan_clk : clock;
 
     initial begin
       wait (setup_done);
@@ -201,26 +217,40 @@ module rseq_tb;
       forever begin
         #(lane_period[n] / 2.0);
         clock = ~clock;
+        if (clock)
+          lane_edge[n] = $realtime;
       end
     end
 
-    always @(posedge clock) begin
+    always @(posedge transmit_clock) begin
       if (slowest[n / LANES] == n) begin
         if (planes[n / LANES].wants_cell())
           feed(n / LANES);
         planes[n / LANES].row_tick($realtime);
       end
-      data <= planes[n / LANES].lanes[n % LANES].next_word($realtime, lane_period[n] / 2.0);
+      data <= planes[n / LANES].lanes[n % LANES].next_word($realtime,
+                                                           capture ? SCAN_NS / 2.0
+                                                                   : lane_period[n] / 2.0);
     end
   end
 
   // core clock
   initial begin
-    core_clk = 0;
+    core_oscillator = 0;
     wait (setup_done);
     forever begin
       #(core_period / 2.0);
-      core_clk = ~core_clk;
+      core_oscillator = ~core_oscillator;
+    end
+  end
+
+  // The scan clock runs only in capture mode and stops low.
+  initial begin
+    scan_clk = 0;
+    forever begin
+      #(SCAN_NS / 2.0);
+      if (capture || scan_clk)
+        scan_clk = ~scan_clk;
     end
   end
 
@@ -477,7 +507,9 @@ module rseq_tb;
   // egress monitor
   always @(posedge core_clk) begin
     cycle <= cycle + 1;
-    if (core_rst_n !== 1'b1) begin
+    if (scan_mode === 1'b1 && core_rst_n !== 1'b1 && eg_valid === 1'b1 && eg_ready === 1'b1)
+      cells_in_reset++;
+    if (core_rst_n !== 1'b1 && scan_mode !== 1'b1) begin
       reset_edges++;
       if (reset_edges >= 2)
         reset_acted = 1;
@@ -632,8 +664,11 @@ module rseq_tb;
       mask[w] = '1;
     end
     high[WORD_DROP_SOURCE] += count_drop_source_uncertain;
-    for (int p = 0; p < PLANES; p++)
+    for (int p = 0; p < PLANES; p++) begin
+      low[WORD_BLOCK_DROPS + p] = block_drops[p];
+      high[WORD_BLOCK_DROPS + p] = block_drops[p];
       mask[WORD_BLOCK_DROPS + p] = block_drop_mask[p];
+    end
   endfunction
 
   // A status cell taken in mid-traffic is held to its fixed words, and its
@@ -899,16 +934,99 @@ module rseq_tb;
     #(phase);
     block_plane(plane);
     rx_rst_n[lane_index] = 0;
+    block_drops[plane][8 * (lane_index % LANES) +: 8] = '0;
     #(RESET_NS);
     rx_rst_n[lane_index] = 1;
   endtask
 
-  task automatic resume_after_marker(int unsigned plane);
-    int unsigned markers;
-    #(40.0);
-    markers = planes[plane].markers;
-    planes[plane].mode = TX_FILLER;
-    wait_markers(plane, markers + 1);
+  // marker rows
+  function automatic real next_edge(int unsigned lane_index, real after);
+    real edge_time;
+    edge_time = lane_edge[lane_index];
+    while (edge_time <= after)
+      edge_time += lane_period[lane_index];
+    return edge_time;
+  endfunction
+
+  // A plane that has lost alignment gets a marker row as soon as its lanes can have locked again,
+  // as a transmitter that restarts would send it. The partition aligns on any marker row.
+  task automatic restart_planes(bit [PLANES-1:0] which);
+    int unsigned markers [PLANES];
+    for (int p = 0; p < PLANES; p++) begin
+      markers[p] = planes[p].markers;
+      if (which[p])
+        planes[p].restart();
+    end
+    for (int p = 0; p < PLANES; p++)
+      if (which[p])
+        wait_markers(p, markers[p] + 1);
+    #(20.0);
+  endtask
+
+  // Every plane stops at its next cell boundary with its marker row due.
+  task automatic hold_markers();
+    bit ready;
+    for (int p = 0; p < PLANES; p++) begin
+      planes[p].started = 0;
+      planes[p].marker_held = 1;
+    end
+    do begin
+      @(posedge core_clk);
+      ready = 1;
+      for (int p = 0; p < PLANES; p++)
+        if (!planes[p].marker_waiting || !planes[p].lanes_empty())
+          ready = 0;
+    end while (!ready);
+  endtask
+
+  // Each lane's marker leaves at the time given.
+  function automatic void place_markers(real due [PLANES][LANES], int unsigned idle_rows = 8);
+    real row [LANES];
+    for (int p = 0; p < PLANES; p++) begin
+      row = due[p];
+      planes[p].place_marker(row, idle_rows);
+    end
+  endfunction
+
+  task automatic check_markers(real due [PLANES][LANES]);
+    bit sent;
+    do begin
+      @(posedge core_clk);
+      sent = 1;
+      for (int p = 0; p < PLANES; p++)
+        if (!planes[p].lanes_empty())
+          sent = 0;
+    end while (!sent);
+    for (int p = 0; p < PLANES; p++)
+      for (int l = 0; l < LANES; l++)
+        if (planes[p].lanes[l].marker_sent_at < due[p][l] - 0.001
+            || planes[p].lanes[l].marker_sent_at > due[p][l] + 0.001)
+          fail($sformatf("marker of lane %0d left at %0.3f ns instead of %0.3f ns",
+                         LANES * p + l, planes[p].lanes[l].marker_sent_at, due[p][l]));
+  endtask
+
+  // The late lane's marker leaves 6.5 core cycles after the early lane's, and the other two lanes'
+  // markers between them. The plane must align on that row, because a marker goes stale only
+  // after 8 cycles at the front, and the same pipeline on every lane turns the skew into 6 or 7
+  // cycles there. A lane sends only on its own clock edges, so this needs the clocks of
+  // stale_marker, whose phases step by a quarter period from lane to lane.
+  task automatic late_markers(int unsigned early, int unsigned late);
+    real due [PLANES][LANES];
+    real behind;
+    hold_markers();
+    for (int p = 0; p < PLANES; p++) begin
+      due[p][early] = next_edge(LANES * p + early, $realtime + LANE_NOMINAL_NS);
+      for (int l = 0; l < LANES; l++)
+        if (l != early && l != late)
+          due[p][l] = next_edge(LANES * p + l, due[p][early] - 0.001);
+      due[p][late] = next_edge(LANES * p + late,
+                               due[p][early] + 5.0 * lane_period[LANES * p + late]);
+      behind = (due[p][late] - due[p][early]) / core_period;
+      if (behind < 6.05 || behind > 6.95)
+        fail($sformatf("the late marker of plane %0d is %0.2f core cycles behind", p, behind));
+    end
+    place_markers(due);
+    check_markers(due);
   endtask
 
   // core reset
@@ -934,6 +1052,7 @@ module rseq_tb;
       holders[p].delete();
       count_align_losses[p] = 0;
       block_drop_mask[p] = '1;
+      block_drops[p] = '0;
     end
     frame_cells = DEFAULT_FRAME_CELLS;
     skip_cycles = DEFAULT_SKIP_CYCLES;
@@ -955,8 +1074,7 @@ module rseq_tb;
     #(20.0);
   endtask
 
-  // Plane 0 has three lanes behind lane 3, so that three markers go stale at once. The other
-  // planes have lane 0 behind lanes 1 to 3.
+  // Plane 0 has three lanes behind lane 3, and the other planes lane 0 behind lanes 1 to 3.
   function automatic bit lagging(int unsigned plane, int unsigned lane);
     return plane == 0 ? lane != 3 : lane == 0;
   endfunction
@@ -964,6 +1082,8 @@ module rseq_tb;
   // setup
   function automatic void setup();
     real slowest_period;
+    real clock_period;
+    real first_phase;
     bit [63:0] name_hash;
     bit [1023:0] filler;
     test_name = "workload";
@@ -984,6 +1104,16 @@ module rseq_tb;
       lane_period[n] = LANE_NOMINAL_NS / (1.0 + (random.uniform() * 200.0 - 100.0) * 1.0e-6);
       lane_phase[n] = random.uniform() * lane_period[n];
     end
+
+    // Lane l of every plane shares one clock, a quarter period after lane l - 1.
+    if (test_name == "stale_marker") begin
+      clock_period = lane_period[0];
+      first_phase = lane_phase[0] / LANES;
+      for (int n = 0; n < LANE_COUNT; n++) begin
+        lane_period[n] = clock_period;
+        lane_phase[n] = first_phase + (n % LANES) * clock_period / LANES;
+      end
+    end
     for (int p = 0; p < PLANES; p++) begin
       slowest[p] = LANES * p;
       for (int l = 1; l < LANES; l++)
@@ -999,7 +1129,7 @@ module rseq_tb;
       // Lagging lanes are 2.7 blocks behind the others, with one bit offset in the plane, so the
       // skew stays within three blocks. The workload then passes its second AMs with the
       // leading markers waiting several cycles for the lagging ones.
-      if (test_name == "stale_marker" || test_name == "workload") begin
+      if (test_name == "workload") begin
         for (int l = 0; l < LANES; l++) begin
           planes[p].lanes[l].offset = planes[p].lanes[0].offset;
           planes[p].lanes[l].delay = lagging(p, l) ? 2.7 * slowest_period : 0.0;
@@ -1042,7 +1172,6 @@ module rseq_tb;
     core_rst_n = 1;
     rx_rst_n = '1;
     eg_ready = 0;
-    scan_clk = 0;
     scan_mode = 0;
     scan_en = 0;
     scan_in = '0;
@@ -1110,12 +1239,57 @@ module rseq_tb;
     wait_cycles(100);
   endtask
 
+  // Capture mode: scan_mode high and scan_en low. The domains switch clocks while scan_clk is
+  // low, and the bench's transmitters and monitor switch with them.
+  task automatic capture_mode();
+    for (int p = 0; p < PLANES; p++)
+      planes[p].fill_idle_rows = 0;
+    drain_traffic(2000);
+    @(negedge core_oscillator);
+    $display("%0.1f ns: capture mode", $realtime);
+    scan_mode = 1;
+    capture = 1;
+    traffic_rate = 0.6;
+    traffic_on = 1;
+    wait_cycles(100);
+
+    // The reset synchronizers hold every domain released in scan mode, so no reset pin acts.
+    $display("%0.1f ns: every reset asserted in capture mode", $realtime);
+    cells_in_reset = 0;
+    core_rst_n = 0;
+    rx_rst_n = '0;
+    wait_cycles(10);
+    core_rst_n = 1;
+    rx_rst_n = '1;
+    if (cells_in_reset == 0)
+      fail("no cell left while the resets were asserted in capture mode");
+    wait_cycles(50);
+    drain_traffic(2000);
+    request_status(8'hC5, 1);
+    for (int waited = 0; status_requests.size() > 0; waited++) begin
+      @(posedge core_clk);
+      if (waited > 400)
+        fail("no status cell in capture mode");
+    end
+
+    @(negedge scan_clk);
+    capture = 0;
+    scan_mode = 0;
+    $display("%0.1f ns: functional mode again", $realtime);
+    for (int p = 0; p < PLANES; p++)
+      planes[p].fill_idle_rows = 1;
+    traffic_rate = 1.0;
+    traffic_on = 1;
+  endtask
+
   task automatic run_core_reset();
     int unsigned sources [$];
     int unsigned markers [PLANES];
     for (int p = 0; p < PLANES; p++)
       planes[p].fill_idle_rows = 1;
     startup(16);
+    wait_cycles(300);
+    capture_mode();
     wait_rows_to_marker(250, 700);
     @(posedge core_clk);
     #(random.uniform() * core_period);
@@ -1141,19 +1315,84 @@ module rseq_tb;
     startup(16);
     lane_index = random.below(LANE_COUNT);
     plane = lane_index / LANES;
-    wait_rows_to_marker(500, 800);
+    wait_cycles(800);
     $display("%0.1f ns: reset of lane %0d", $realtime, lane_index);
     lane_reset(lane_index, random.uniform() * lane_period[lane_index]);
     count_align_losses[plane]++;
-    resume_after_marker(plane);
+    #(RELOCK_BLOCKS * LANE_NOMINAL_NS);
+    restart_planes(PLANES'(1) << plane);
+    wait_cycles(400);
+
+    overflow_buffers();
     wait_cycles(RECOVERY_CYCLES);
+  endtask
+
+  task automatic wait_lanes_empty();
+    bit empty;
+    do begin
+      @(posedge core_clk);
+      empty = 1;
+      for (int p = 0; p < PLANES; p++)
+        if (planes[p].busy || !planes[p].lanes_empty())
+          empty = 0;
+    end while (!empty);
+    wait_cycles(30);
+  endtask
+
+  // Lane l of every plane sends blocks back to back, the first ten of them its part of rows 0 to
+  // 9 of filler cells.
+  function automatic void extra_blocks(int unsigned lane, int unsigned count);
+    bit [63:0] payload;
+    for (int p = 0; p < PLANES; p++) begin
+      for (int i = 0; i < int'(count); i++) begin
+        payload = i < 10 ? planes[p].filler[256 * (i % 4) + 64 * lane +: 64]
+                         : {random.next(), random.next()};
+        planes[p].lanes[lane].push(BLOCK_DATA, payload, $realtime);
+      end
+    end
+  endfunction
+
+  // A buffer that no row pops holds its eight entries and both head registers, and drops every
+  // block after those ten. While lane 0 is silent, lanes 1 to 3 of every plane are sent more than
+  // ten. Lane 0 then gets its own, of which the first ten pop as rows with the ten held by each
+  // partner (two filler cells and half of a third), and of the rest it holds ten and drops the
+  // others. Markers on lanes 1 to 3 alone make a mixed row, so the search empties lane 0 and the
+  // drop counts stay exact. Lane 3's count wraps.
+  task automatic overflow_buffers();
+    int unsigned drops [LANES];
+    drops = '{165, 90, 195, 284};
+    for (int p = 0; p < PLANES; p++)
+      planes[p].fill_idle_rows = 0;
+    drain_traffic(2000);
+    for (int p = 0; p < PLANES; p++)
+      planes[p].mode = TX_BLOCKED;
+    wait_lanes_empty();
+    $display("%0.1f ns: elastic buffers overflow on every plane", $realtime);
+    for (int l = 1; l < LANES; l++)
+      extra_blocks(l, 10 + drops[l]);
+    wait_lanes_empty();
+    extra_blocks(0, 20 + drops[0]);
+    wait_lanes_empty();
+    for (int p = 0; p < PLANES; p++)
+      planes[p].push_marker($realtime, 0, 4'b1110);
+    wait_lanes_empty();
+    for (int p = 0; p < PLANES; p++) begin
+      for (int l = 0; l < LANES; l++)
+        block_drops[p][8 * l +: 8] += 8'(drops[l]);
+      count_align_losses[p]++;
+      count_drop_source += 2;
+      count_drop_source_uncertain++;
+    end
+    restart_planes('1);
+    for (int p = 0; p < PLANES; p++)
+      planes[p].fill_idle_rows = 1;
+    traffic_on = 1;
   endtask
 
   // Invalid sync headers go on data blocks only, which a locked lane keeps as data.
   task automatic run_lock_loss();
     int unsigned lane_index;
     int unsigned plane;
-    real since;
     for (int p = 0; p < PLANES; p++)
       planes[p].fill_idle_rows = 1;
     startup(16);
@@ -1181,19 +1420,47 @@ module rseq_tb;
     // cell from here on, and takes none once the lane has certainly dropped.
     lane_index = random.below(LANE_COUNT);
     plane = lane_index / LANES;
-    wait_rows_to_marker(500, 800);
     $display("%0.1f ns: 16 invalid sync headers in 64 on lane %0d", $realtime, lane_index);
-    since = $realtime - UNCERTAIN_NS;
-    planes[plane].bad_spacing = 0;
-    planes[plane].bad_cells = 0;
-    planes[plane].bad_lanes[lane_index % LANES] = 1;
-    #(140.0 * lane_period[lane_index]);
-    block_plane(plane, since);
-    planes[plane].bad_lanes = '0;
-    block_drop_mask[plane][8 * (lane_index % LANES) +: 8] = '0;
-    count_align_losses[plane]++;
-    resume_after_marker(plane);
+    lose_lock(PLANES'(1) << plane, lane_index % LANES);
+    wait_cycles(300);
+
+    // Then each lane of every plane in turn, with only fillers on the planes, so that the plane
+    // drops only if that lane lost lock by itself.
+    for (int p = 0; p < PLANES; p++)
+      planes[p].fill_idle_rows = 0;
+    drain_traffic(3000);
+    for (int p = 0; p < PLANES; p++)
+      planes[p].fill_idle_rows = 1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      $display("%0.1f ns: 16 invalid sync headers in 64 on lane %0d of every plane", $realtime,
+               lane);
+      lose_lock('1, lane);
+    end
+    traffic_on = 1;
     wait_cycles(RECOVERY_CYCLES);
+  endtask
+
+  task automatic lose_lock(bit [PLANES-1:0] which, int unsigned lane);
+    real since;
+    since = $realtime - UNCERTAIN_NS;
+    for (int p = 0; p < PLANES; p++) begin
+      if (which[p]) begin
+        planes[p].bad_spacing = 0;
+        planes[p].bad_cells = 0;
+        planes[p].bad_lanes[lane] = 1;
+      end
+    end
+    #(140.0 * LANE_NOMINAL_NS * 1.0001);
+    for (int p = 0; p < PLANES; p++) begin
+      if (which[p]) begin
+        block_plane(p, since);
+        planes[p].bad_lanes = '0;
+        block_drop_mask[p][8 * lane +: 8] = '0;
+        count_align_losses[p]++;
+      end
+    end
+    #(RELOCK_BLOCKS * LANE_NOMINAL_NS);
+    restart_planes(which);
   endtask
 
   // reset sweeps
@@ -1484,50 +1751,60 @@ module rseq_tb;
       fail($sformatf("only %0d cells checked for round-robin order", order_checked));
   endtask
 
-  // Lagging lanes show their first AM after the core reset is released and the others before it.
-  // The release is placed between the two from the times at which the AMs left the transmitters.
-  task automatic run_stale_marker();
-    real leading_first;
-    real leading_last;
+  // One round holds the core reset while lane `early` of every plane sends its marker. The marker
+  // starts on the wire at lane edge k, is complete in the word of edge k + 1, is registered at
+  // k + 2 and is written into the buffer at k + 5. The release at k + 3.5 lets the write side out
+  // of reset only after edge k + 5, two edges later, so the marker is lost with half a lane period
+  // to spare either way. The other lanes' markers follow 2.5 periods or more later and go stale.
+  // The idle rows after them outlast the top's table writing after reset, and the fillers that
+  // come next must not be delivered. Last comes a marker row with one lane late, on which the
+  // plane must align.
+  task automatic stale_round(int unsigned early);
+    real due [PLANES][LANES];
     real release_time;
-    real sent;
-    int unsigned sources [$];
     for (int p = 0; p < PLANES; p++)
       planes[p].mode = TX_FILLER;
-    leading_first = 0.0;
-    leading_last = 0.0;
+    hold_markers();
     for (int p = 0; p < PLANES; p++) begin
-      for (int l = 0; l < LANES; l++) begin
-        if (lagging(p, l)) begin
-          block_drop_mask[p][8 * l +: 8] = '0;
-        end
-        else begin
-          while (planes[p].lanes[l].marker_sent_at == 0.0)
-            @(posedge rx_lclk[LANES * p + l]);
-          sent = planes[p].lanes[l].marker_sent_at;
-          if (leading_first == 0.0 || sent < leading_first)
-            leading_first = sent;
-          if (sent > leading_last)
-            leading_last = sent;
-        end
-      end
+      due[p][early] = next_edge(LANES * p + early, $realtime + LANE_NOMINAL_NS);
+      if (due[p][early] > due[0][early] + 0.001 || due[p][early] < due[0][early] - 0.001)
+        fail("the leading lanes of the planes do not share a clock");
+      for (int l = 0; l < LANES; l++)
+        if (l != early)
+          due[p][l] = next_edge(LANES * p + l, due[p][early] + 2.5 * lane_period[LANES * p + l]);
     end
-    release_time = (leading_last + leading_first + 2.7 * LANE_NOMINAL_NS) / 2.0
-                   + STALE_RELEASE_PERIODS * LANE_NOMINAL_NS;
-    if (release_time > $realtime)
-      #(release_time - $realtime);
+    place_markers(due, 80);
+    for (int p = 0; p < PLANES; p++)
+      planes[p].mode = TX_FILLER;
+    release_time = due[0][early] + STALE_RELEASE_PERIODS * lane_period[early];
+    #(release_time - $realtime);
     core_rst_n = 1;
-    $display("%0.1f ns: core reset released, leading AMs sent from %0.1f to %0.1f ns", $realtime,
-             leading_first, leading_last);
+    $display("%0.1f ns: core reset released, lane %0d of every plane sent its marker at %0.3f ns",
+             $realtime, early, due[0][early]);
+    check_markers(due);
+    wait_cycles(140);
 
-    // fillers until the next AM, which every plane must align on
-    for (int p = 0; p < PLANES; p++) begin
-      wait_markers(p, 1);
-      planes[p].mode = TX_FILLER;
+    late_markers(early, (early + 2) % LANES);
+    wait_cycles(40);
+    request_status(8'h60 + 8'(early), 1);
+    for (int waited = 0; status_requests.size() > 0; waited++) begin
+      @(posedge core_clk);
+      if (waited > 400)
+        fail($sformatf("no status cell after the stale markers of lane %0d", early));
     end
-    for (int p = 0; p < PLANES; p++)
-      wait_markers(p, 2);
-    #(20.0);
+  endtask
+
+  // The core reset is held from the start. Each round moves the lost marker to the next lane.
+  task automatic run_stale_marker();
+    int unsigned sources [$];
+    for (int early = 0; early < LANES; early++) begin
+      if (early > 0) begin
+        core_rst_n = 0;
+        core_cleared();
+        #(RESET_NS);
+      end
+      stale_round(early);
+    end
     for (int s = 0; s < 16; s++)
       sources.push_back(s);
     enable_sources(sources);

@@ -96,11 +96,15 @@ package rseq_tb_pkg;
     endfunction
 
     function void push(block_kind_t kind, bit [63:0] payload, real now, bit bad_header = 0);
+      push_at(kind, payload, now + delay, bad_header);
+    endfunction
+
+    function void push_at(block_kind_t kind, bit [63:0] payload, real due, bit bad_header = 0);
       block_t block;
       block.kind = kind;
       block.payload = payload;
       block.bad_header = bad_header;
-      block.due = now + delay;
+      block.due = due;
       queue.push_back(block);
     endfunction
 
@@ -124,8 +128,7 @@ package rseq_tb_pkg;
       // was seen to call it twice from inside a concatenation.
       if (block.kind == BLOCK_MARKER) begin
         payload = block.payload;
-        if (marker_sent_at == 0.0)
-          marker_sent_at = now;
+        marker_sent_at = now;
       end
       else begin
         payload = scramble(block.payload);
@@ -168,6 +171,9 @@ package rseq_tb_pkg;
     bit foreign_marker;
     int unsigned marker_pause;
     int unsigned paused_rows;
+    bit marker_held;
+    bit marker_waiting;
+    int unsigned quiet_rows;
 
     function new(int unsigned plane, int unsigned preamble, bit [1023:0] filler);
       this.plane = plane;
@@ -188,6 +194,9 @@ package rseq_tb_pkg;
       foreign_marker = 0;
       marker_pause = 0;
       paused_rows = 0;
+      marker_held = 0;
+      marker_waiting = 0;
+      quiet_rows = 0;
     endfunction
 
     function longint unsigned cell_key(tx_cell_t entry);
@@ -208,12 +217,46 @@ package rseq_tb_pkg;
     endfunction
 
     // A shift other than 0 gives each lane the number of another lane.
-    function void push_marker(real now, int unsigned shift = 0);
+    function void push_marker(real now, int unsigned shift = 0, bit [LANES-1:0] which = '1);
       bit [63:0] payload;
       for (int l = 0; l < LANES; l++) begin
         payload = {6'b0, 2'(l + shift), AM_PATTERN};
-        lanes[l].push(BLOCK_MARKER, payload, now);
+        if (which[l])
+          lanes[l].push(BLOCK_MARKER, payload, now);
       end
+    endfunction
+
+    function void marker_pushed();
+      started = 1;
+      rows_since_marker = 0;
+      markers++;
+      if (mode == TX_FILLER)
+        mode = TX_NORMAL;
+    endfunction
+
+    // The bench gives each lane's marker its own time. Idle rows follow, at
+    // least enough that a late marker has no rows queued behind it.
+    function void place_marker(real due [LANES], int unsigned idle_rows);
+      for (int l = 0; l < LANES; l++)
+        lanes[l].push_at(BLOCK_MARKER, {6'b0, 2'(l), AM_PATTERN}, due[l]);
+      marker_held = 0;
+      marker_waiting = 0;
+      quiet_rows = idle_rows;
+      marker_pushed();
+    endfunction
+
+    // A transmitter that restarts sends its marker row at the next cell boundary.
+    function void restart();
+      started = 0;
+      if (mode == TX_BLOCKED)
+        mode = TX_FILLER;
+    endfunction
+
+    function bit lanes_empty();
+      for (int l = 0; l < LANES; l++)
+        if (lanes[l].queue.size() > 0)
+          return 0;
+      return 1;
     endfunction
 
     function tx_cell_t filler_cell();
@@ -233,17 +276,22 @@ package rseq_tb_pkg;
 
       // Idle rows before a marker let the leading lanes' markers wait at empty partners.
       if (marker_due()) begin
+        if (marker_held) begin
+          marker_waiting = 1;
+          return;
+        end
         if (paused_rows < marker_pause) begin
           paused_rows++;
           return;
         end
         paused_rows = 0;
         push_marker(now);
-        started = 1;
-        rows_since_marker = 0;
-        markers++;
-        if (mode == TX_FILLER)
-          mode = TX_NORMAL;
+        marker_pushed();
+        return;
+      end
+
+      if (quiet_rows > 0 && !busy) begin
+        quiet_rows--;
         return;
       end
 
