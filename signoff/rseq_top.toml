@@ -67,7 +67,7 @@ output_ns = [0.0, 4.0]
 [power]
 mode = "func"
 sources.VDD = [["M9", 25.0, 25.0], ["M9", 75.0, 25.0], ["M9", 125.0, 25.0], ["M9", 175.0, 25.0], ["M9", 225.0, 25.0], ["M9", 275.0, 25.0], ["M9", 325.0, 25.0], ["M9", 375.0, 25.0], ["M9", 425.0, 25.0], ["M9", 25.0, 75.0], ["M9", 75.0, 75.0], ["M9", 125.0, 75.0], ["M9", 175.0, 75.0], ["M9", 225.0, 75.0], ["M9", 275.0, 75.0], ["M9", 325.0, 75.0], ["M9", 375.0, 75.0], ["M9", 425.0, 75.0], ["M9", 25.0, 125.0], ["M9", 75.0, 125.0], ["M9", 125.0, 125.0], ["M9", 175.0, 125.0], ["M9", 225.0, 125.0], ["M9", 275.0, 125.0], ["M9", 325.0, 125.0], ["M9", 375.0, 125.0], ["M9", 425.0, 125.0], ["M9", 25.0, 175.0], ["M9", 75.0, 175.0], ["M9", 125.0, 175.0], ["M9", 175.0, 175.0], ["M9", 225.0, 175.0], ["M9", 275.0, 175.0], ["M9", 325.0, 175.0], ["M9", 375.0, 175.0], ["M9", 425.0, 175.0]]
-sources.VSS = [["M9", 50.0, 50.0], ["M9", 100.0, 50.0], ["M9", 150.0, 50.0], ["M9", 200.0, 50.0], ["M9", 250.0, 50.0], ["M9", 300.0, 50.0], ["M9", 350.0, 50.0], ["M9", 400.0, 50.0], ["M9", 50.0, 100.0], ["M9", 100.0, 100.0], ["M9", 150.0, 100.0], ["M9", 200.0, 100.0], ["M9", 250.0, 100.0], ["M9", 300.0, 100.0], ["M9", 350.0, 100.0], ["M9", 400.0, 100.0], ["M9", 50.0, 150.0], ["M9", 100.0, 150.0], ["M9", 150.0, 150.0], ["M9", 200.0, 150.0], ["M9", 250.0, 150.0], ["M9", 300.0, 150.0], ["M9", 350.0, 150.0], ["M9", 400.0, 150.0], ["M9", 50.0, 200.0], ["M9", 100.0, 200.0], ["M9", 150.0, 200.0], ["M9", 200.0, 200.0], ["M9", 250.0, 200.0], ["M9", 300.0, 200.0], ["M9", 350.0, 200.0], ["M9", 400.0, 200.0]]
+sources.VSS = [["M9", 50.0, 30.0], ["M9", 100.0, 30.0], ["M9", 150.0, 30.0], ["M9", 200.0, 30.0], ["M9", 250.0, 30.0], ["M9", 300.0, 30.0], ["M9", 350.0, 30.0], ["M9", 400.0, 30.0], ["M9", 50.0, 80.0], ["M9", 100.0, 80.0], ["M9", 150.0, 80.0], ["M9", 200.0, 80.0], ["M9", 250.0, 80.0], ["M9", 300.0, 80.0], ["M9", 350.0, 80.0], ["M9", 400.0, 80.0], ["M9", 50.0, 130.0], ["M9", 100.0, 130.0], ["M9", 150.0, 130.0], ["M9", 200.0, 130.0], ["M9", 250.0, 130.0], ["M9", 300.0, 130.0], ["M9", 350.0, 130.0], ["M9", 400.0, 130.0], ["M9", 50.0, 180.0], ["M9", 100.0, 180.0], ["M9", 150.0, 180.0], ["M9", 200.0, 180.0], ["M9", 250.0, 180.0], ["M9", 300.0, 180.0], ["M9", 350.0, 180.0], ["M9", 400.0, 180.0]]
 
 # crossings at the top: the partitions hold every lane-to-core crossing
 [[crossing]]

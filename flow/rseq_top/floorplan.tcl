@@ -103,11 +103,15 @@ dict for {side stack} $stacks {
         lassign [size_of [[$inst getMaster] getName]] width height
         set y [expr {$top - $height - 0.1}]
 
-        # The M6 straps alternate between the rails every 2.5 um. A macro
-        # under 10 um tall is centred halfway between two of them, so that
-        # both rails cross it 1.25 um from its middle, clear of its edge rows.
+        # The M6 straps alternate between the rails every 2.5 um, with VSS on
+        # multiples of 5 um from the core's lower edge. A macro under 10 um
+        # tall is centred on a VSS strap, so that two VDD straps cross it
+        # 2.5 um from its middle. Centred between two straps, the seed table
+        # took all of its VDD current through one strap and dropped 9 mV more
+        # than the grid beside it.
         if {$height < 10.0} {
-            set centre [expr {floor(($y + $height / 2 - 1.25) / 2.5) * 2.5 + 1.25}]
+            set grid_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+            set centre [expr {$grid_y + floor(($y + $height / 2 - $grid_y) / 5.0) * 5.0}]
             set y [expr {$centre - $height / 2}]
         }
 

@@ -10,17 +10,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # repeat every 10 um with VDD at 5 um and VSS at 0 um in the pitch, so every
 # bump of either rail lands on a strap of its own net. Offsets give the
 # centre line of the first (VDD) strap.
-# M6 repeats every 5 um, a strap of either rail each 2.5 um, so that every
-# small memory of the control island is crossed by both rails away from its
-# edge rows. With 10 um, each rail met the seed and link macros at one edge
-# only, where few of the macro grid's M5 straps reached it, and their current
-# ran along the macros' M4 pins (45 mV of drop at the seed table).
+# M6 and M7 repeat every 5 um, a strap of either rail each 2.5 um, so that
+# every small memory of the control island is crossed by both rails away from
+# its edge rows, and its current runs at most 2.5 um along M6 to an M7 strap.
+# With 10 um, each rail met the seed and link macros at one edge only, where
+# few of the macro grid's M5 straps reached it, and their current ran along
+# the macros' M4 pins (45 mV of drop at the seed table). With M6 alone at
+# 5 um, the seed table still dropped 21 mV, most of it along M6.
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 2.212 -pitch 5.0 -offset 2.5
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.456 -pitch 10.0 -offset 5.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 1.956 -pitch 5.0 -offset 2.5
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -24,8 +24,12 @@ set die_width [expr {4 * $slice_width + $island}]
 set die_height [expr {$egress_band + 2 * $buffer_height + $row_band + $plane_height + $north_band}]
 set die_width [expr {ceil($die_width / $site_width) * $site_width}]
 set die_height [expr {ceil($die_height / $row_height) * $row_height}]
+# The rows stop one row short of the south and north edges. A VSS rail on the
+# die's edge gets no vias from the grid generator, so the row along the south
+# edge, which holds egress registers, was fed only along its M1 and M2 rails
+# and dropped 5.4% on VSS.
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list 0 $row_height $die_width [expr {$die_height - $row_height}]]
 puts [format "floorplan: top %.3f x %.3f um, slice column %.2f um, island %.2f um" \
     $die_width $die_height $slice_width $island]
