@@ -37,9 +37,9 @@ latency:
 # the project's own sign-off scripts
 -include checks/checks.mk
 
-# function checks of sign-off at both levels: lock, design, bench and mutants
+# function checks of sign-off at both levels: lock, design, bench, coverage and mutants
 function-rseq_top function-rseq_plane: function-%:
-	$(PIN) signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-function/$*
+	$(PIN) signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function/$*
 .PHONY: function-rseq_plane function-rseq_top
 
 # what CI runs on every landing
