@@ -38,7 +38,11 @@ Top outline
 
 The width is four slice columns of 2 x 33.25 + 25 = 91.5 um and the 74 um
 island, 440.0 um, rounded up to 8,149 sites of 0.054 um. The height is the sum
-of the bands, rounded up to 814 rows of 0.27 um:
+of the bands, rounded up to 814 rows of 0.27 um. The core leaves out the
+first and the last of them. A supply rail on the die's edge gets no vias
+from the grid generator, so the row along the south edge, whose egress
+registers switch every cycle, was fed along its M1 and M2 rails alone and
+dropped 5.4% on VSS (run ``rseq_top_route_7``).
 
 ======================= =========== ===========================================
 Band, from the south    Height (um) Holds
@@ -107,9 +111,9 @@ the east stack, its address path ran 290 um and missed setup by 26 ps after
 repair, and it was moved (see the run record "rseq_top, placement with the
 partition's views").
 
-A macro shorter than 10 um can miss one rail's M6 straps, which are 10 um
-apart for each rail. The seed table (6 um) is therefore centred halfway
-between a VDD and a VSS strap.
+The M6 straps alternate between VDD and VSS every 2.5 um, with VSS on
+multiples of 5 um from the core's lower edge. A macro shorter than 10 um is centred on a VSS strap, so
+that two VDD straps cross the seed table (6 um) 2.5 um from its middle.
 
 Partitions
 ----------
@@ -166,24 +170,38 @@ Layer Dir     Width (um)  Pitch (um)             Use
 ===== ======= =========== ====================== ===========================
 M1    H       0.018       0.54                   Rails over the rows
 M2    H       0.018       0.54                   Rails over the rows
-M5    V       0.12        5.4 (2.16 over memory) Rails to M6; memory pins
-M6    H       0.288       10                     Crosses the partitions' M5
+M5    V       0.12        5.4 (2.16 over buffer  Rails to M6; memory pins
+                          macros, 1.08 over
+                          control macros)
+M6    H       0.288       5                      Crosses the partitions' M5
                                                  pins and the memory straps
-M7    V       0.544       10
+M7    V       0.544       5
 M8    H       1.6         10
 M9    V       1.6         10                     Block power pins
 ===== ======= =========== ====================== ===========================
 
-On M6 to M9 each 10 um pitch holds a VDD strap centred at 5 um and a VSS
-strap centred at 0 um, measured from the die's lower-left corner. The chip
-feeds the block from a bump array with each rail's bumps 50 um apart on M9,
-and we assume VDD bumps at (25 + 50i, 25 + 50j) um and VSS bumps at
-(50 + 50i, 50 + 50j) um in block coordinates. Each bump then lands where an
-M9 strap and an M8 strap of its own rail cross. :doc:`integration` (Power)
-gives the pitch that the chip must keep.
+On M8 and M9 each 10 um pitch holds a VDD strap centred at 5 um and a VSS
+strap centred at 0 um, measured from the core's lower-left corner, which
+lies one row (0.27 um) above the die's. M6 and M7 have twice as many, VDD at
+2.5 and 7.5 um and VSS at 0 and 5 um. The chip feeds the block from a bump
+array with each rail's bumps 50 um apart on M9, and we assume VDD bumps at
+(25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 30 + 50j) um in block
+coordinates. Each bump then sits where an M9 strap and an M8 strap of its own
+rail cross, so that its current leaves through the via array under it. A
+bump between two M8 straps fed its strap along M9 alone, which tripled the
+mean drop on VSS (14.2 mV against 4.7 mV on the layout of
+``rseq_top_route_8``). With the VSS rows at
+(50 + 50i, 50 + 50j) um, the egress band along the south edge lay 50 um from
+its nearest VSS bump. :doc:`integration` (Power) gives the pitch and rows
+that the chip must keep.
 
 The memories' supply pins are M4 stripes across the whole macro, which the
-M5 straps over each macro join. A partition brings M1 and M2 rails and M5
+M5 straps over each macro join. With M6 at a 10 um pitch, each rail crossed
+the seed and link macros at one edge only, few of their M5 straps reached
+it, and the macros' current ran along their own M4 pins: sign-off read 6.5%
+of drop at the seed table against 1.0 to 1.8% around it (run
+``rseq_top_route_4``). The denser M6 and the control macros' denser M5 straps
+give every strap a via to both rails near the macro's middle. A partition brings M1 and M2 rails and M5
 straps with its supply pins on M5, and the top's M6 straps cross those pins.
 The V6 and V8 arrays use cut pitches of 0.34 x 0.08 um and 0.114 um, since the
 generator's default arrays break the kit's cut spacing.
@@ -242,6 +260,28 @@ and made the taps up to 30 ps slower than a fresh route does.
 
 Each lane clock pin stands straight above its partition pin and drives one
 BUFx16f in the north band, so the lane trees are built inside the partitions.
+
+In shift mode the scan clock reaches a partition twice: through the core mux
+and the H at its ``core_clk`` pin, and at its ``scan_clk`` pin, which feeds
+its lane domains through the lane muxes. The partition is built with both
+pins switching together, and its lane-to-core paths (the Gray pointers, the
+buffer entries and the lane-up flags) hold only if the top keeps them so.
+Fed straight from the port, the ``scan_clk`` pins came 130 to 225 ps ahead of
+the ``core_clk`` pins, and flat timing missed hold in shift mode by up to
+165 ps at about 2,000 endpoints (run ``checks_rseq_top_route_4``).
+
+Once the shift mode's constraints are read, the clock tree stage gives each
+``scan_clk`` pin a trunk of its own: BUFx16f from the port's input buffer,
+110 um apart, in place of the BUFx2 string that placement's repair had left
+on what the functional mode sees as a plain input. Extraction found that
+string up to 170 ps slower than the global-route estimate. BUFx2 delay
+buffers then go in front of each pin, one at a time, each legalized and read
+on a fresh global route, until the mean gap over the two corners is under
+12 ps. The feed to the eastern partitions is mostly wire, which is no faster
+at the fast corner, hence the mean. The bias leaves the lanes slightly early,
+because the read pointers' synchronizer inputs, which a late lane clock
+squeezes, hold less margin inside the partition. Plane 0, nearest the port,
+takes 14 delay buffers and plane 3 takes 6.
 
 The table gives the clocks of the routed top with its extracted parasitics,
 flat with the partitions' own netlists and parasitics, as the project's clock
