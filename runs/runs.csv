@@ -15,3 +15,9 @@ rseq_top_route_1,detailed route,69.0,0.0,10.0,0,16,9574.1
 rseq_top_route_2,detailed route,55.1,0.0,0.1,0,0,9425.4
 rseq_top_route_3,detailed route,95.3,0.0,9.3,0,0,9694.8
 rseq_top_route_4,detailed route,90.7,0.0,2.3,0,0,9854.7
+rseq_plane_route_4,detailed route,135.3,0.0,5.6,0,0,3262.7
+rseq_top_route_5,detailed route,102.9,0.0,0.9,0,0,9614.8
+rseq_top_route_7,detailed route,70.7,0.0,0.3,0,0,9536.2
+rseq_top_route_8,detailed route,52.0,0.0,,0,0,9583.5
+rseq_top_route_9,detailed route,78.9,0.0,,0,0,9537.3
+rseq_top_route_10,detailed route,89.2,0.0,7.2,0,0,9533.1
