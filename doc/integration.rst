@@ -180,15 +180,15 @@ with their views.
 Not signed off yet
 ------------------
 
-The partition passes the whole sign-off. At the top these are still open:
+The partition passes the whole sign-off. The top's whole run passes every
+check but one:
 
-* The whole sign-off run of the top. Its timing groups (setup, hold, slew,
-  capacitance, clocks) pass in both modes at both corners, and its layout
-  checks pass except the IR drop below.
-* The top's static IR drop: 6.50% on VDD and 5.77% on VSS against the top's
-  share of 2.0%, at the control island's macros, with each bump taken as a
-  point on its M9 strap.
-* Flat timing across the levels, which misses hold in shift mode (up to
-  165 ps) and at one lane-clock endpoint in functional mode (2.4 ps).
+* The top's static IR drop: 2.35% on VDD and 3.21% on VSS against the top's
+  share of 2.0%, at six and five of the control island's memories. Every
+  standard cell is within 1.71% and 1.83%. Sign-off counts each memory at the
+  clock energy of the kit's view plus the specification's power figure, so
+  the 25 memories draw 131.6 mW there against the specification's 53.4 mW.
+  With the chip's real memories, the drop must be run again with their
+  power.
 * Timing through the memories rests on the kit's typical-only views.
 * Scan capture is not timed.
