@@ -283,32 +283,32 @@ because the read pointers' synchronizer inputs, which a late lane clock
 squeezes, hold less margin inside the partition. Plane 0, nearest the port,
 takes 14 delay buffers and plane 3 takes 6.
 
-The table gives the clocks of the routed top with its extracted parasitics,
-flat with the partitions' own netlists and parasitics, as the project's clock
-check measures them: the late arrival at every flop and memory clock pin,
-with the 5% derate.
+The table gives the clocks of the routed top of ``rseq_top_route_10`` with
+its extracted parasitics, flat with the partitions' own netlists and
+parasitics, as the project's clock check measures them: the late arrival at
+every flop and memory clock pin, with the 5% derate.
 
 ========== ====== ============ ============ ====== =============== ==============
 Clock      Corner Level        Insertion    Skew   Insertion limit Skew limit
-                               (ps)         (ps)   (ps)            (ps)
 ========== ====== ============ ============ ====== =============== ==============
-CORE_CLK   slow   all          522.4        77.8   600             100
-CORE_CLK   slow   top          519.5        74.9   600             80
-CORE_CLK   slow   partition    522.4        21.5   600             80
-CORE_CLK   fast   all          327.0        42.0   600             100
-CORE_CLK   fast   top          326.8        41.8   600             80
-CORE_CLK   fast   partition    327.0        13.1   600             80
-RX_LCLK    slow   partition    265.6        7.4    350             80
-RX_LCLK    fast   partition    158.7        6.3    350             80
+CORE_CLK   slow   all          540.0        79.1   600             100
+CORE_CLK   slow   top          540.0        79.1   600             80
+CORE_CLK   slow   partition    529.1        21.2   600             80
+CORE_CLK   fast   all          338.3        47.2   600             100
+CORE_CLK   fast   top          338.3        47.2   600             80
+CORE_CLK   fast   partition    330.5        15.0   600             80
+RX_LCLK    slow   partition    293.1        10.2   350             80
+RX_LCLK    fast   partition    174.3        8.4    350             80
 ========== ====== ============ ============ ====== =============== ==============
 
 The partition rows give the worst of the four copies and the lane rows the
-worst of the 16 lane clocks. The top's memories are its earliest sinks, at
-444.6 ps, and its registers end at 519.5 ps. On the mean the buffer macros
-lead the registers by 37 ps at the slow corner but by only 17 ps at the fast
-one, most likely because their taps hold more wire than the register tree and
-wire delay does not shrink with the cells'. The write data therefore still
-takes hold buffers at the fast corner.
+worst of the 16 lane clocks. The top's own skew at the slow corner is within
+1 ps of its limit. On ``rseq_top_route_4`` it was 74.9 ps, with the memories
+as the earliest sinks (444.6 ps) and the registers ending at 519.5 ps. The
+buffer macros led the registers by 37 ps at the slow corner there but by only
+17 ps at the fast one, most likely because their taps hold more wire than the
+register tree and wire delay does not shrink with the cells'. The write data
+therefore still takes hold buffers at the fast corner.
 
 Placement
 ---------
