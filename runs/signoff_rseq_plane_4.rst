@@ -41,3 +41,7 @@ mutants, all / control   26 of 30          30 of 30 / 20 of 20
 The worst setup path is an output budget (``u_cells.row_data[227]`` to the
 ``row_data[227]`` pin), and the worst hold is 5.6 ps. The full list of check
 lines is in ``runs/reports/rseq_plane_signoff.txt``.
+
+``make signoff`` at commit b34539f ran the partition again without
+``--record`` on the same layout and bench and gave ``SIGNOFF PASS
+rseq_plane: 27 passed``, the record now compared and within 2%.

@@ -55,3 +55,14 @@ can see it) and bit 8 of the arbiter's position, which no run of the bench sets.
 
 Sign-off's DRC deck ran on 198 of the die's 990 windows, which it draws at
 random, and found nothing there. The other 792 windows were not checked.
+
+Second run
+----------
+
+``make signoff`` at commit b34539f, with nothing rebuilt, ran both levels
+again without ``--record`` (67 minutes on eight cores). The partition gave
+``SIGNOFF PASS rseq_plane: 27 passed``, its record now compared, and the top
+``SIGNOFF OPEN rseq_top (not signed off): 29 passed; open: ir``, with its
+figures within 2% of the recorded ones and the same IR drop. The project's
+own checks that follow in the same target all passed again (scan, four-state,
+Vt, clocks, flat timing and Gray buses).
