@@ -13,6 +13,10 @@ GRAY_DELAY_PS := 700
 GRAY_SPREAD_PS := 150
 BUFFER_DATA_PS := 900
 
+# elastic buffers, four lanes in each partition copy
+rseq_plane_ELASTIC_BUFFERS := 4
+rseq_top_ELASTIC_BUFFERS := 16
+
 # clock limits: insertion, skew within one level, skew across the levels
 CORE_CLOCK_LIMITS_PS := 600 80 100
 LANE_CLOCK_LIMITS_PS := 350 80 80
@@ -136,13 +140,15 @@ check-flat: $(filter $(CHECKS)/%,$($(CHECK_FLAT_LEVEL)_CHECK_NETLISTS))
 	done; done
 	tclsh checks/summary.tcl flat $(foreach mode,func shift,$(foreach corner,slow fast,$(CHECKS)/flat/$(mode).$(corner).tsv))
 
-# Gray pointer buses and buffer data, on the routed partition
-check-gray: $(filter $(CHECKS)/%,$(rseq_plane_CHECK_NETLISTS))
+# Gray pointer buses and buffer data, flat from the level down, so that the top reads each
+# partition copy with its own parasitics and the top's clock arrivals
+check-gray: $(filter $(CHECKS)/%,$($(CHECK_FLAT_LEVEL)_CHECK_NETLISTS))
 	@mkdir -p $(CHECKS)/gray
 	rm -f $(CHECKS)/gray/*.tsv
 	for corner in slow fast; do \
-	  $(call flat_env,rseq_plane) CLOCKS=$(CHECK_CLOCKS) MODE=func CORNER=$$corner GRAY_DELAY_PS=$(GRAY_DELAY_PS) \
-	    GRAY_SPREAD_PS=$(GRAY_SPREAD_PS) BUFFER_DATA_PS=$(BUFFER_DATA_PS) RESULT=$(CHECKS)/gray/$$corner.tsv \
+	  $(call flat_env,$(CHECK_FLAT_LEVEL)) CLOCKS=$(CHECK_CLOCKS) MODE=func CORNER=$$corner \
+	    ELASTIC_BUFFERS=$($(CHECK_FLAT_LEVEL)_ELASTIC_BUFFERS) GRAY_DELAY_PS=$(GRAY_DELAY_PS) GRAY_SPREAD_PS=$(GRAY_SPREAD_PS) \
+	    BUFFER_DATA_PS=$(BUFFER_DATA_PS) RESULT=$(CHECKS)/gray/$$corner.tsv \
 	    $(call pnr,checks/gray_bus.tcl,$(CHECKS)/gray/$$corner.log) || true; \
 	done
 	tclsh checks/summary.tcl gray $(CHECKS)/gray/slow.tsv $(CHECKS)/gray/fast.tsv
