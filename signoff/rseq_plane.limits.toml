@@ -1,10 +1,12 @@
 # Abeokuta-RSEQ plane partition: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 48000
+# planned size: the first synthesis count, which the specification takes as the plan
+cells = 14000
 
 [limits]
-ir_drop_pct = 1.0
+# 3% per rail shared between the levels, whose drops add
+ir_drop_pct = 0.5
 
 [timing]
 max_delay_ns = 0.9
@@ -29,3 +31,8 @@ uncertainty_ns = [0.008, 0.032]
 
 [routing]
 top_layer = "M5"
+
+# outline at the specification's 58% utilization, frozen with the RTL (88.614 x 59.940 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5312

@@ -1,10 +1,12 @@
 # Abeokuta-RSEQ top: the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 36000
+# planned size: the first synthesis count, which the specification takes as the plan
+cells = 43000
 
 [limits]
-ir_drop_pct = 2.0
+# 3% per rail shared between the levels, whose drops add
+ir_drop_pct = 2.5
 
 [[timing.clock]]
 name = "CORE_CLK"
@@ -50,11 +52,12 @@ name = "eg_valid"
 modes = ["func"]
 output_ns = [0.0, 0.47]
 
+# The specification gives 3.0 mW for a 64x256 memory and 0.6 mW for a smaller
+# one. Sign-off adds this figure to the kit views' clock energy, 2.55 mW a clock
+# pin at 948.66 MHz on an ungated clock, so a 64x256 memory gets the rest of its
+# 3.0 mW here. The smaller memories' views already exceed 0.6 mW and get nothing.
 [power.macro_mw]
-fakeram7_64x256 = 3.0
-fakeram7_64x21 = 0.6
-fakeregfile_64x64 = 0.6
-fakeram7_64x28 = 0.6
+fakeram7_64x256 = 0.45
 
 [routing]
 top_layer = "M7"
@@ -62,3 +65,8 @@ top_layer = "M7"
 [[goal]]
 figure = "bench_min_egress_cells_per_cycle"
 min = 0.845
+
+# outline of the top, frozen with the RTL (440.046 x 219.780 um)
+[[goal]]
+figure = "die_area_um2"
+max = 96714
