@@ -31,6 +31,16 @@ latency:
 	tclsh tests/cases/latency/run_latency.tcl
 .PHONY: latency
 
+# directed test of a run of CRC-32 failures on one plane
+crc-errors:
+	tclsh tests/cases/crc_errors/run_crc_errors.tcl
+.PHONY: crc-errors
+
+# the bench's errors run over seeds 1 and 1000 to 1099, outside CI
+errors-seeds:
+	tests/cases/errors_seeds/run_errors_seeds.sh
+.PHONY: errors-seeds
+
 # Murphi models of the ordering rule, outside CI
 -include model/murphi/model.mk
 
@@ -43,7 +53,7 @@ function-rseq_top function-rseq_plane: function-%:
 .PHONY: function-rseq_plane function-rseq_top
 
 # what CI runs on every landing
-ci: function-rseq_top function-rseq_plane rseq_plane-ci-flow rseq_plane-early rseq_top-early latency
+ci: function-rseq_top function-rseq_plane rseq_plane-ci-flow rseq_plane-early rseq_top-early latency crc-errors
 .PHONY: ci
 
 # Both levels from a clean checkout to GDS, then sign-off and the project's own checks. Every step
