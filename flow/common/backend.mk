@@ -29,7 +29,7 @@ $(1)_VIEWS_FROM ?= final
 # clock tree and timing repair. The other corners' views of a hardened block are built first and
 # their content is in the key, as the slow one's is in synthesis's.
 build/$(1)/cts/key: build/$(1)/place/key $$($(1)_FAST_MACRO_LIBS) $$($(1)_TYPICAL_MACRO_LIBS) FORCE
-	$$(call stamp,$$< $$(BACKEND_COMMON) flow/common/cts.tcl flow/$(1)/backend.tcl $$(wildcard flow/$(1)/clock_tree.tcl flow/$(1)/scan_clock.tcl) $$($(1)_FAST_MACRO_LIBS) $$($(1)_TYPICAL_MACRO_LIBS),$$(FAST_LIBS) $$(TYPICAL_LIBS))
+	$$(call stamp,$$< $$(BACKEND_COMMON) flow/common/cts.tcl flow/$(1)/backend.tcl $$(wildcard flow/$(1)/clock_tree.tcl flow/$(1)/scan_clock.tcl tools/hooks/*.tcl) $$($(1)_FAST_MACRO_LIBS) $$($(1)_TYPICAL_MACRO_LIBS),$$(FAST_LIBS) $$(TYPICAL_LIBS))
 
 build/$(1)/cts/$(1).odb: build/$(1)/cts/key build/$(1)/place/$(1).odb
 	$$(call backend_env,$(1)) CORNERS='slow fast' $$(call pnr,flow/common/cts.tcl,build/$(1)/cts/cts.log)
@@ -48,11 +48,19 @@ build/$(1)/route/key: build/$(1)/route/global.key FORCE
 build/$(1)/route/$(1).odb: build/$(1)/route/key build/$(1)/route/global.odb
 	$$(call backend_env,$(1)) CORNERS='slow fast' $$(call pnr,flow/common/detail_route.tcl,build/$(1)/route/detail.log)
 
+# ECO on the extracted routes: sizing, buffers and incremental routing where a miss is left,
+# else the routed database as it is
+build/$(1)/eco/key: build/$(1)/route/key FORCE
+	$$(call stamp,$$< flow/common/eco.tcl,$$(RCX_RULES))
+
+build/$(1)/eco/$(1).odb: build/$(1)/eco/key build/$(1)/route/$(1).odb
+	$$(call backend_env,$(1)) CORNERS='slow fast' $$(call pnr,flow/common/eco.tcl,build/$(1)/eco/eco.log)
+
 # final database, DEF, netlist and parasitics
-build/$(1)/final/key: build/$(1)/route/key FORCE
+build/$(1)/final/key: build/$(1)/eco/key FORCE
 	$$(call stamp,$$< flow/common/finish.tcl,$$(RCX_RULES))
 
-build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).v build/$(1)/final/$(1).spef &: build/$(1)/final/key build/$(1)/route/$(1).odb
+build/$(1)/final/$(1).odb build/$(1)/final/$(1).def build/$(1)/final/$(1).v build/$(1)/final/$(1).spef &: build/$(1)/final/key build/$(1)/eco/$(1).odb
 	$$(call backend_env,$(1)) CORNERS='slow fast' $$(call pnr,flow/common/finish.tcl,build/$(1)/final/finish.log)
 
 # GDS from the DEF and the cells' and macros' own layouts
@@ -95,11 +103,12 @@ doc/images/$(1)_routed.png: build/$(1)/final/$(1).png
 
 $(1)-cts: build/$(1)/cts/$(1).odb
 $(1)-route: build/$(1)/route/$(1).odb
+$(1)-eco: build/$(1)/eco/$(1).odb
 $(1)-final: build/$(1)/final/$(1).odb
 $(1)-gds: build/$(1)/final/$(1).gds
 $(1)-views: build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_fast.lib build/$(1)/views/$(1)_typical.lib
 $(1)-routed-picture: doc/images/$(1)_routed.png
-.PHONY: $(1)-cts $(1)-route $(1)-final $(1)-gds $(1)-views $(1)-routed-picture
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-views $(1)-routed-picture
 
 endef
 

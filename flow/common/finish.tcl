@@ -1,7 +1,7 @@
-# final database, DEF, netlist and parasitics of the routed level
+# final database, DEF, netlist and parasitics of the routed level after its ECO
 source flow/common/read_scenes.tcl
 source flow/common/stage_report.tcl
-read_db $::env(BUILD)/route/$::env(TOP).odb
+read_db $::env(BUILD)/eco/$::env(TOP).odb
 set ::clock_tree_built 1
 read_modes
 

@@ -1,0 +1,254 @@
+# ECO on the routed database: sizing and buffering against the last timing and electrical misses
+source flow/common/read_scenes.tcl
+source flow/common/stage_report.tcl
+read_db $::env(BUILD)/route/$::env(TOP).odb
+set ::clock_tree_built 1
+read_modes
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+proc read_parasitics {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach scene $::scenes {
+    read_spef -corner $scene $spef
+  }
+}
+
+# Setup and hold count the endpoints under zero slack, and slew and capacitance the pins over
+# their limits, in each scene, as sign-off does. The level's margins only set how far a repair
+# goes once it runs.
+proc limit_violations {check scene} {
+  with_output_to_variable text {
+    report_check_types -$check -violators -scenes $scene
+  }
+  regexp -all {\(VIOLATED\)} $text
+}
+
+proc count_violations {} {
+  set counts [dict create setup 0 hold 0 slew 0 capacitance 0]
+  set names {max setup min hold}
+  foreach scene $::scenes {
+    dict for {key values} [slack_figures $scene] {
+      lassign $key clock delay
+      lassign $values worst total failing
+      if {$failing} {
+        dict incr counts [dict get $names $delay] $failing
+        puts [format "eco: %s %s misses at %d endpoints in %s, worst %.1f ps" \
+          $clock [dict get $names $delay] $failing $scene $worst]
+      }
+    }
+    foreach {kind check} {slew max_slew capacitance max_capacitance} {
+      set pins [limit_violations $check $scene]
+      if {$pins} {
+        dict incr counts $kind $pins
+        puts "eco: $kind over the limit at $pins pins in $scene"
+      }
+    }
+  }
+  puts "eco: [join [lmap {kind count} $counts {format {%s %d} $kind $count}] {, }]"
+  return $counts
+}
+
+proc total {counts} {
+  tcl::mathop::+ {*}[dict values $counts]
+}
+
+proc append_report {file lines} {
+  set report [open $file a]
+  puts $report ""
+  puts $report [join $lines \n]
+  close $report
+}
+
+# pins of a net, by cell and pin name
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {
+    format %s/%s [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+  }]
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  lsort $pins
+}
+
+# misses on the routes
+read_parasitics $::env(BUILD)/eco/before.spef
+set before [count_violations]
+write_stage_report $::env(BUILD)/eco/before.rpt
+append_report $::env(BUILD)/eco/before.rpt \
+  [lmap {kind count} $before {format "violations, %s: %d" $kind $count}]
+
+if {![total $before]} {
+  puts "eco: no violations, database unchanged"
+  file copy -force $::env(BUILD)/eco/before.rpt $::env(BUILD)/eco/timing.rpt
+  append_report $::env(BUILD)/eco/timing.rpt \
+    {"no violations: the routed database is written unchanged"}
+
+  # The routed database is copied byte for byte. The copy keeps its source's date, which would
+  # leave it older than the stage key, so it gets the present one.
+  set database $::env(BUILD)/eco/$::env(TOP).odb
+  file copy -force $::env(BUILD)/route/$::env(TOP).odb $database
+  file mtime $database [clock seconds]
+} else {
+  # A round can leave a few misses that only the extracted routes show, for example slew behind
+  # a buffer that hold repair turned into a delay cell. Rounds go on while misses remain and the
+  # last round changed a cell, up to this count.
+  set last_round 3
+  set round 0
+  set changed 1
+  set violations $before
+  set rounds {}
+  while {[total $violations] && $changed && $round < $last_round} {
+    incr round
+    remove_fillers
+
+    # cells and net pins ahead of the repair
+    set cells [dict create]
+    foreach inst [$block getInsts] {
+      dict set cells [$inst getName] \
+        [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    set pins [dict create]
+    foreach net [$block getNets] {
+      dict set pins [$net getName] [net_pins $net]
+    }
+
+    # repair: electrical, setup, then hold in every scene
+    # Timing repair runs only for the kind of miss that is left. Hold repair pads endpoints that
+    # already meet the margin as well, so a round for slew alone would otherwise add hundreds of
+    # buffers.
+    global_route -start_incremental
+    repair_design
+    if {[dict get $violations setup]} {
+      repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+    }
+    if {[dict get $violations hold]} {
+      unset_dont_use $hold_cells
+      repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+    }
+
+    # Every cell that the repair left as it was is locked, so legalizing moves only new and resized
+    # cells around them.
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[dict exists $cells $name] && [$inst getPlacementStatus] eq "PLACED"
+          && [lindex [dict get $cells $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+
+    # changed cells and nets
+    set added 0
+    set resized 0
+    set moved 0
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $cells $name]} {
+        incr added
+      } elseif {[lindex [dict get $cells $name] 0] ne [[$inst getMaster] getName]} {
+        incr resized
+      } elseif {[lrange [dict get $cells $name] 1 2]
+                ne [list [$inst getLocation] [$inst getOrient]]} {
+        incr moved
+      } else {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set touched [$net getName] 1
+        }
+      }
+    }
+    set removed [expr {[dict size $cells] + $added - [llength [$block getInsts]]}]
+    set changed [expr {$added + $resized + $moved + $removed}]
+    foreach net [$block getNets] {
+      set name [$net getName]
+      if {[$net isSpecial]} {
+        continue
+      }
+      if {![dict exists $pins $name] || [dict get $pins $name] ne [net_pins $net]} {
+        dict set touched $name 1
+      }
+    }
+    puts "eco: round $round, $added cells added, $resized resized, $moved moved, $removed removed,\
+      [dict size $touched] nets rerouted"
+
+    # wires of the changed nets
+    foreach name [dict keys $touched] {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+
+    set congestion $::env(BUILD)/eco/congestion.rpt
+    file delete -force $congestion
+    global_route -end_incremental -congestion_report_file $congestion
+    if {[file exists $congestion] && [file size $congestion]} {
+      error "eco: global route overflow, see $congestion"
+    }
+
+    # The router can stop on a pin without an access point (DRT-1231) on a net that the repair did
+    # not touch. That net loses its wires too, and the route runs again.
+    set drc $::env(BUILD)/eco/drc.rpt
+    set tries 1
+    while {[catch {detailed_route -output_drc $drc -verbose 1} message]} {
+      set access {DRT-1231.*Pin (\S+)/[^/\s]+ does not have access point}
+      if {![regexp $access $message -> cell] || $tries >= 3} {
+        error $message
+      }
+      incr tries
+      puts "eco: no access to a pin of $cell, its nets are routed again"
+      foreach iterm [[$block findInst $cell] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    set file [open $drc]
+    set markers [regexp -all -line {^violation type} [read $file]]
+    close $file
+    puts "eco: $markers router violations after $tries detailed routes"
+
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+
+    set share [dict get [cell_figures] slvt]
+    if {$share > $slvt_limit} {
+      error "eco: SLVT is $share% of the cells, over $slvt_limit%"
+    }
+
+    # Extraction comes after the database is written, as in the final stage. The database takes
+    # its name only once the report is written, so a stage that stops leaves none behind for make
+    # to take as built.
+    write_db $::env(BUILD)/eco/next.odb
+
+    # misses after the round
+    read_parasitics $::env(BUILD)/eco/after.spef
+    set violations [count_violations]
+    lappend rounds [format "round %d: %d cells added, %d resized, %d moved, %d removed,\
+      %d nets rerouted, %d router violations, then %s" \
+      $round $added $resized $moved $removed [dict size $touched] $markers \
+      [join [lmap {kind count} $violations {format {%s %d} $kind $count}] {, }]]
+  }
+
+  write_stage_report $::env(BUILD)/eco/timing.rpt
+  append_report $::env(BUILD)/eco/timing.rpt [concat \
+    [lmap {kind count} $before {format "violations before, %s: %d" $kind $count}] $rounds]
+  if {[total $violations]} {
+    puts "eco: [total $violations] violations remain after $round rounds"
+  }
+  file rename -force $::env(BUILD)/eco/next.odb $::env(BUILD)/eco/$::env(TOP).odb
+}
