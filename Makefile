@@ -26,6 +26,11 @@ doc/images/rseq_plane_placed.png: build/rseq_plane/place/rseq_plane.png
 # back end: clock trees, routing, GDS and views
 -include flow/common/backend.mk
 
+# hand-off views of both levels for chip integration, under build/handoff/
+include flow/common/handoff.mk
+handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-$(level))
+.PHONY: handoff
+
 # directed cell-latency test at the top's input register
 latency:
 	tclsh tests/cases/latency/run_latency.tcl
