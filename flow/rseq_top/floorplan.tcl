@@ -104,15 +104,22 @@ dict for {side stack} $stacks {
         set y [expr {$top - $height - 0.1}]
 
         # The M6 straps alternate between the rails every 2.5 um, with VSS on
-        # multiples of 5 um from the core's lower edge. A macro under 10 um
-        # tall is centred on a VSS strap, so that two VDD straps cross it
-        # 2.5 um from its middle. Centred between two straps, the seed table
-        # took all of its VDD current through one strap and dropped 9 mV more
-        # than the grid beside it.
+        # multiples of 5 um from the core's lower edge. The seed table, under
+        # 10 um tall, is centred on a VSS strap, so that two VDD straps cross
+        # it 2.5 um from its middle. Centred between two straps, it took all
+        # of its VDD current through one strap and dropped 9 mV more than the
+        # grid beside it. The macro grid's M5 straps span about 8.5 um of a
+        # link table's middle, so that a link table centred on a strap met
+        # two straps of one rail and one of the other, whose current then took
+        # half the vias (18.1 mV on VSS against 12.7 mV on VDD at plane 0). A
+        # link table is centred a quarter pitch from a strap, where each rail
+        # has one strap 1.25 um and one 3.75 um from its middle.
+        set grid_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
+        set centre [expr {$y + $height / 2 - $grid_y}]
         if {$height < 10.0} {
-            set grid_y [ord::dbu_to_microns [[$block getCoreArea] yMin]]
-            set centre [expr {$grid_y + floor(($y + $height / 2 - $grid_y) / 5.0) * 5.0}]
-            set y [expr {$centre - $height / 2}]
+            set y [expr {$grid_y + floor($centre / 5.0) * 5.0 - $height / 2}]
+        } elseif {$height < 12.0} {
+            set y [expr {$grid_y + floor(($centre - 1.25) / 2.5) * 2.5 + 1.25 - $height / 2}]
         }
 
         if {$side eq "west"} {
