@@ -11,6 +11,9 @@ set clock_cells {*.u_gate *.u_mux}
 # allowed across the levels plus that spread.
 set clock_skew_limit 150
 
+# The register tree's own skew, which leaves room for the memories' lead inside the top's 80 ps
+set register_tree_skew 20
+
 # Every clock net above the registers and macros, the trunk from the south-west corner among
 # them, runs on M6 and M7. Nets into clock pins keep the signal layers.
 set clock_layers M6-M7
@@ -26,6 +29,12 @@ set tap_delay 70
 set tap_tries 20
 set hang_tolerance 8
 set memory_lead 40
+
+# The memories' lead counts in the top's skew. A memory is aimed no further than this ahead of the
+# latest register on global-route estimates, in ps. Without the bound the earliest memory came
+# 57 ps ahead of the registers' mean and the latest register 24 ps behind it (81 ps of skew).
+# Extracted, the skew comes out about 6 ps over the bound (55 ps gave 60.7 ps).
+set memory_skew_room 60
 
 # The balance goes by global-route estimates, which price the register tree's leaf wires higher
 # than extraction does. Extracted, the partitions' flops came 21 ps behind the top's registers

@@ -172,8 +172,11 @@ set centre_net [get_nets -of_objects [lindex $loads 0]]
 puts "clock tree: trunk of [llength $trunk_points] buffers to ([join $centre {, }])"
 
 # Register tree
+# Unbounded, the tree builder spends skew on slack. Its bound is an option of the router's own,
+# which tools/ holds.
 set_dont_touch [get_cells [concat $clock_cells trunk*]]
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
+source tools/hooks/tree_options.tcl
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$tree_options
 unset_dont_touch [get_cells $clock_cells]
 set register_roots [lmap pin [get_pins -of_objects $centre_net -filter "direction == input"] { get_full_name $pin }]
 set_propagated_clock [all_clocks]
@@ -307,12 +310,27 @@ foreach pin $partition_pins {
 # Memory taps
 # Each memory is clocked about 40 ps ahead of the registers that feed its inputs (write data,
 # address and enables), which takes that much off the 50 ps hold of every input and spares most
-# hold buffers. Its read paths gain the same. Its target comes from those registers alone.
+# hold buffers. Its read paths gain the same. Its target comes from those registers alone, but
+# never lies further than the skew room ahead of the latest register, since the memories are
+# sinks of the top's tree and their lead counts in its skew.
+proc latest_arrival {pins} {
+  set latest -1e9
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set latest [expr {max($latest, $arrival)}]
+    }
+  }
+  return $latest
+}
+estimate_parasitics -global_routing
+set latest_register [latest_arrival $registers]
+
 proc memory_target {pin} {
   set inputs [get_pins -of_objects [get_cells -of_objects [get_pins $pin]] -filter "direction == input && is_clock == 0"]
   set starts [get_fanin -to $inputs -startpoints_only -flat]
   set clock_pins [get_pins -quiet -of_objects [get_cells -quiet -of_objects $starts] -filter "is_clock == 1"]
-  expr {[mean_arrival $clock_pins] - $::memory_lead}
+  expr {max([mean_arrival $clock_pins] - $::memory_lead, $::latest_register - $::memory_skew_room)}
 }
 
 # Register tree nets above the clock gates, found from its root buffers through its buffers, with
@@ -410,8 +428,8 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 set_dont_touch [get_cells -quiet [concat $clock_cells scan_enable* trunk* partition_tree* register_delay* partition_delay* memory_tap* memory_delay*]]
 
-puts [format "clock tree: %d registers, mean late arrival %.1f ps, %d buffers at their root" \
-  [llength $registers] [mean_arrival $registers] $root_delays]
+puts [format "clock tree: %d registers, mean late arrival %.1f ps, latest %.1f ps, %d buffers at their root" \
+  [llength $registers] [mean_arrival $registers] [latest_arrival $registers] $root_delays]
 foreach pin [concat $partition_pins $memory_pins] {
   set target [expr {$pin in $partition_pins ? [partition_target $pin] : [memory_target $pin]}]
   puts [format "clock tree: %s at %.1f ps for %.1f ps" $pin [arrival_of $pin] $target]
