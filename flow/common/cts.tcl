@@ -64,6 +64,10 @@ dict for {clock corners} [clock_tree_figures] {
   }
 }
 
+# scan chains in the order of the clock arrivals
+source flow/common/scan_reorder.tcl
+estimate_parasitics -placement
+
 # setup, then hold in every scene
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_dont_use $hold_cells

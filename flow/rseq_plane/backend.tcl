@@ -7,16 +7,32 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_cells {*.u_gate *.u_mux}
 set clock_skew_limit 80
 
+# lane trees: cells of the root, of the buffer behind each gate and of the middle and leaf
+# buffers, and the most loads of a leaf and of a middle buffer
+set lane_root_buffer BUFx16f_ASAP7_75t_L
+set gate_buffer BUFx16f_ASAP7_75t_L
+set leaf_buffer BUFx12_ASAP7_75t_L
+set leaf_size 30
+set middle_size 4
+
+# lane input registers: lead on the lane's mean arrival, tolerance behind it, in ps, and cells
+# The stage reads skew with the 5% derates, which add about 30 ps to a lane's spread at the slow
+# corner, so a lead of 35 ps keeps that skew under its 80 ps limit. Sign-off holds port
+# registers within 62 ps of the mean.
+set input_lead 35
+set input_tolerance 5
+set tap_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set delay_buffer BUFx2_ASAP7_75t_L
+
 # timing repair: margins in ps, SLVT share in percent
 set setup_margin 20
 set hold_margin 10
 set slvt_limit 35.0
 
 # The platform's dont-use list bars the HB delay cells with the thin cells, so they are freed for
-# hold repair alone. Lane data and scan hops take about a fifth of the cells as hold buffers,
-# which is over the repair's default cap.
+# hold repair alone. Lane data takes most of the hold buffers, about 6% of the cells.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set hold_buffer_percent 40
+set hold_buffer_percent 20
 
 # routing: detailed routing starts only with setup and hold above this slack, in ps
 set route_slack_floor -10
