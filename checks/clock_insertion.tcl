@@ -54,28 +54,28 @@ foreach {pattern clock_limits} $limits {
       if {![string is double -strict $arrival]} {
         error "clocks: no rising arrival of $name at [get_full_name $pin] ($arrival)"
       }
-      dict lappend arrivals [level_of $pin] $arrival
-      dict lappend arrivals all $arrival
+      dict lappend arrivals [level_of $pin] [list $arrival [get_full_name $pin]]
+      dict lappend arrivals all [list $arrival [get_full_name $pin]]
     }
 
     # one row a level, and one across the levels where there are several
     foreach level [lsort [dict keys $arrivals]] {
       if {$level eq "all" && [dict size $arrivals] == 2} continue
-      set values [dict get $arrivals $level]
-      set latest [tcl::mathfunc::max {*}$values]
-      set earliest [tcl::mathfunc::min {*}$values]
+      set values [lsort -real -index 0 [dict get $arrivals $level]]
+      lassign [lindex $values end] latest latest_sink
+      lassign [lindex $values 0] earliest earliest_sink
       set skew [expr {$latest - $earliest}]
       set skew_limit [expr {$level eq "all" ? $across_limit : $within_limit}]
       set pass [expr {$latest <= $insertion_limit && $skew <= $skew_limit}]
       lappend rows [list $corner $name $level [llength $values] [format %.1f $latest] [format %.1f $earliest] \
-        [format %.1f $skew] $insertion_limit $skew_limit [expr {$pass ? "pass" : "FAIL"}]]
+        [format %.1f $skew] $latest_sink $earliest_sink $insertion_limit $skew_limit [expr {$pass ? "pass" : "FAIL"}]]
     }
   }
 }
 
 # rows for the summary
 set table [open $::env(RESULT).next w]
-puts $table [join {corner clock level sinks latest_ps earliest_ps skew_ps insertion_limit skew_limit result} \t]
+puts $table [join {corner clock level sinks latest_ps earliest_ps skew_ps latest_sink earliest_sink insertion_limit skew_limit result} \t]
 foreach row $rows {
   puts $table [join $row \t]
 }

@@ -2,7 +2,10 @@
 source checks/read_flat.tcl
 
 # worst path of every endpoint
-# Recovery checks count with setup and removal checks with hold.
+# Recovery checks count with setup and removal checks with hold. Paths from or to a port are
+# counted apart and shown without a verdict: their budgets count from the mean clock arrival,
+# which the flat netlist takes over the partitions' registers too, while sign-off judges each
+# level's ports against its own mean, as chip integration uses them.
 set rows {}
 foreach {delay check} {max setup min hold} {
   set worst {}
@@ -12,6 +15,9 @@ foreach {delay check} {max setup min hold} {
   foreach end [find_timing_paths -path_delay $delay -group_path_count 100000000 -endpoint_path_count 1 -slack_max 1e30] {
     set clock [$end target_clk]
     set clock [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
+    set start [[[$end path] start_path] pin]
+    set paths [expr {[sta::Pin_is_top_level_port [$end pin]] || [sta::Pin_is_top_level_port $start] ? "ports" : "registers"}]
+    set clock [list $clock $paths]
     set slack [expr {[$end slack] * 1e12}]
     if {![dict exists $worst $clock]} {
       dict set worst $clock $slack
@@ -30,14 +36,15 @@ foreach {delay check} {max setup min hold} {
   }
   foreach clock [lsort [dict keys $count]] {
     set wns [dict get $worst $clock]
-    lappend rows [list $mode $corner $clock $check [dict get $count $clock] [dict get $failing $clock] \
-      [format %.1f $wns] [format %.1f [dict get $total $clock]] [expr {$wns < 0 ? "FAIL" : "pass"}]]
+    set result [expr {[lindex $clock 1] eq "ports" ? "-" : $wns < 0 ? "FAIL" : "pass"}]
+    lappend rows [list $mode $corner {*}$clock $check [dict get $count $clock] [dict get $failing $clock] \
+      [format %.1f $wns] [format %.1f [dict get $total $clock]] $result]
   }
 }
 
 # rows for the summary
 set table [open $::env(RESULT).next w]
-puts $table [join {mode corner clock check endpoints failing wns_ps tns_ps result} \t]
+puts $table [join {mode corner clock paths check endpoints failing wns_ps tns_ps result} \t]
 foreach row $rows {
   puts $table [join $row \t]
 }
