@@ -62,12 +62,14 @@ ci: function-rseq_top function-rseq_plane rseq_plane-ci-flow rseq_plane-early rs
 .PHONY: ci
 
 # Both levels from a clean checkout to GDS, then sign-off and the project's own checks. Every step
-# runs, and the target fails at the end if any of them failed.
+# runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS passes --release or
+# --record to both sign-off runs.
+SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) rseq_plane-final rseq_plane-gds rseq_plane-views rseq_top-final rseq_top-gds
 	status=0; \
-	$(PIN) signoff run signoff/rseq_plane.toml -j $(THREADS) --out build/signoff/rseq_plane || status=1; \
-	$(PIN) signoff run signoff/rseq_top.toml -j $(THREADS) --out build/signoff/rseq_top || status=1; \
+	$(PIN) signoff run signoff/rseq_plane.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rseq_plane || status=1; \
+	$(PIN) signoff run signoff/rseq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rseq_top || status=1; \
 	$(MAKE) -k checks || status=1; \
 	exit $$status
 .PHONY: signoff
