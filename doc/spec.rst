@@ -592,12 +592,20 @@ IR drop
 
 Each rail may drop 3% of the supply from the bumps to any cell. The drops of
 the two levels add, because a partition's cells see the top's drop at their
-M5 power pins as well as their own. We give 1.0% to the partition and 2.0% to
-the top, which at 0.70 V is 7 mV and 14 mV. The top's main straps are on M8
-and M9. Its sources are the chip's bumps, each rail's 50 um apart on M9,
-which puts about 40 bumps of each rail over the block. The memories draw
-16 x 3.0 mW + 9 x 0.6 mW = 53.4 mW, about 76 mA at 0.70 V. The current of
-the logic comes from the activity of the workload run.
+M5 power pins as well as their own. We give 0.5% to the partition and 2.5% to
+the top, which at 0.70 V is 3.5 mV and 17.5 mV. The partition holds no memory
+and draws about 10 mW, so a small share serves it. The top's main straps are
+on M8 and M9. Its sources are the chip's bumps, each rail's 50 um apart on M9,
+which puts about 40 bumps of each rail over the block.
+
+The memories draw 3.0 mW for a 64x256 macro and 0.6 mW for a smaller one. The
+kit's memory views already charge 1.345 pJ on every clock edge, 2.55 mW a
+clock pin at 948.66 MHz, which sign-off counts toward that figure: a 64x256
+macro gets another 0.45 mW to reach 3.0 mW, and a smaller macro gets nothing,
+since its view alone is over 0.6 mW. The 25 memories then count 16 x 3.0 mW
++ 5 x 2.55 mW + 4 x 5.1 mW (the queue tables have two clock pins) = 81.2 mW,
+about 116 mA at 0.70 V. The current of the logic comes from the activity of
+the workload run.
 
 Vt mix
 ~~~~~~
