@@ -52,6 +52,9 @@ errors-seeds:
 # the project's own sign-off scripts
 -include checks/checks.mk
 
+# testbench runs outside sign-off's list
+-include tb/bench.mk
+
 # function checks of sign-off at both levels: lock, design, bench, coverage and mutants
 function-rseq_top function-rseq_plane: function-%:
 	$(PIN) signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function/$*
@@ -61,9 +64,9 @@ function-rseq_top function-rseq_plane: function-%:
 ci: function-rseq_top function-rseq_plane rseq_plane-ci-flow rseq_plane-early rseq_top-early latency crc-errors
 .PHONY: ci
 
-# Both levels from a clean checkout to GDS, then sign-off and the project's own checks. Every step
-# runs, and the target fails at the end if any of them failed. SIGNOFF_FLAGS passes --release or
-# --record to both sign-off runs.
+# Both levels from a clean checkout to GDS, then sign-off, the project's own checks and the bench
+# runs outside sign-off's list. Every step runs, and the target fails at the end if any of them
+# failed. SIGNOFF_FLAGS passes --release or --record to both sign-off runs.
 SIGNOFF_FLAGS ?=
 signoff:
 	$(MAKE) rseq_plane-final rseq_plane-gds rseq_plane-views rseq_top-final rseq_top-gds
@@ -71,5 +74,6 @@ signoff:
 	$(PIN) signoff run signoff/rseq_plane.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rseq_plane || status=1; \
 	$(PIN) signoff run signoff/rseq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rseq_top || status=1; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k bench-own || status=1; \
 	exit $$status
 .PHONY: signoff

@@ -22,6 +22,9 @@ module rseq_tb;
   localparam real SCAN_NS = 10.0;
   // up to 65 slips of about three blocks each, then 64 good headers
   localparam int RELOCK_BLOCKS = 400;
+  // 28,000 core cycles are 23,750 lane periods, in which lanes 200 ppm apart slip 4.75 blocks
+  localparam int SKEW_PPM_CYCLES = 28000;
+  localparam int SKEW_PPM_SLIPS = 3;
 
   // run settings
   string test_name;
@@ -56,6 +59,7 @@ module rseq_tb;
 
   // lanes and planes
   real lane_period [LANE_COUNT];
+  real lane_ppm [LANE_COUNT];
   real lane_phase [LANE_COUNT];
   real lane_edge [LANE_COUNT];
   int unsigned slowest [PLANES];
@@ -79,6 +83,12 @@ module rseq_tb;
   int unsigned skip_cycles;
   int unsigned salt;
   int trace_source = -1;
+  real watchdog_ns = 25000.0;
+
+  // skew_ppm: the plane with the +100 and -100 ppm lanes and three blocks of skew
+  int unsigned ppm_plane;
+  int unsigned fast_lane;
+  int unsigned slow_lane;
 
   // frame of a mid-frame loss, plus 1, or 0 for none
   int unsigned loose_frame [NUM_SOURCES];
@@ -163,6 +173,30 @@ module rseq_tb;
   int unsigned order_skip = 0;
   int unsigned midframe_losses = 0;
 
+  // Bound checkers, which only the project's own builds of the bench add, count their failures
+  // and the buffer fill here.
+  int unsigned macro_faults = 0;
+  bit fill_watch = 0;
+  bit fill_seen [LANE_COUNT];
+  int fill_low [LANE_COUNT];
+  int fill_high [LANE_COUNT];
+
+  // per-source tally of skew_ppm, which reports losses and reordering instead of stopping
+  bit tally = 0;
+  int unsigned tally_sent [NUM_SOURCES];
+  int unsigned tally_received [NUM_SOURCES];
+  int unsigned tally_out_of_order [NUM_SOURCES];
+  int unsigned tally_next [NUM_SOURCES];
+  int unsigned mismatches = 0;
+  string first_mismatch = "";
+
+  // highest k seen on the egress per source
+  int unsigned top_k [NUM_SOURCES];
+
+  // frame ends seen on the egress while watched
+  bit watch_frame_ends = 0;
+  int unsigned frame_end_cells = 0;
+
   // design under test
   rseq_top dut (
     .rx_lclk0(rx_lclk[0]), .rx_lclk1(rx_lclk[1]), .rx_lclk2(rx_lclk[2]), .rx_lclk3(rx_lclk[3]),
@@ -227,6 +261,8 @@ module rseq_tb;
         if (planes[n / LANES].wants_cell())
           feed(n / LANES);
         planes[n / LANES].row_tick($realtime);
+        if (planes[n / LANES].lanes[0].measuring)
+          planes[n / LANES].collect_skew(lane_period[n]);
       end
       data <= planes[n / LANES].lanes[n % LANES].next_word($realtime,
                                                            capture ? SCAN_NS / 2.0
@@ -413,6 +449,8 @@ module rseq_tb;
       loss_since[source] = $realtime;
 
     expected[source].push(position);
+    if (tally)
+      tally_sent[source]++;
     push_cell(plane, CELL_TRAFFIC, wire_data, source, position.serial);
     if (position.fate == SENT) begin
       holder.source = source;
@@ -562,9 +600,21 @@ module rseq_tb;
     if (int'(source) == trace_source)
       $display("%0.1f ns: source %0d emits serial %0d with header %08h", $realtime, source,
                eg_data[63:32], eg_header);
+    if (tally)
+      count_arrival(source, eg_data[63:32]);
+    if (eg_header[22:11] > top_k[source])
+      top_k[source] = eg_header[22:11];
+    if (watch_frame_ends && eg_header[22:11] == frame_cells - 1)
+      frame_end_cells++;
     message = expected[source].match(eg_data, eg_header);
-    if (message != "")
+    if (message != "" && tally) begin
+      if (mismatches == 0)
+        first_mismatch = message;
+      mismatches++;
+    end
+    else if (message != "") begin
       fail(message);
+    end
     count_emitted++;
     if (window_open)
       window_cells++;
@@ -573,6 +623,16 @@ module rseq_tb;
     if (probe_state[source] == PROBE_WATCH && eg_data[63:32] == probe_serial[source])
       check_probe(source);
     remove_holder(source, eg_data[63:32], eg_header[8:7]);
+  endfunction
+
+  // A cell that arrives after a later one of its source is out of order. Cells that never arrive
+  // are lost, counted at the end as sent less received.
+  function automatic void count_arrival(int unsigned source, int unsigned serial);
+    tally_received[source]++;
+    if (serial < tally_next[source])
+      tally_out_of_order[source]++;
+    else
+      tally_next[source] = serial + 1;
   endfunction
 
   function automatic void remove_holder(int unsigned source, int unsigned serial,
@@ -862,6 +922,8 @@ module rseq_tb;
       if (waited > 400)
         fail("no status cell for the final request");
     end
+    if (macro_faults > 0)
+      fail($sformatf("%0d macro enables while core_rst_n was asserted", macro_faults));
     wait_cycles(20);
     $display("cells emitted %0d, cycles %0d", count_emitted, cycle);
     $display("BENCH PASS");
@@ -1101,8 +1163,21 @@ module rseq_tb;
     filler = traffic_cell(INVALID_SOURCE, 254, 0, 0, 1, salt);
 
     for (int n = 0; n < LANE_COUNT; n++) begin
-      lane_period[n] = LANE_NOMINAL_NS / (1.0 + (random.uniform() * 200.0 - 100.0) * 1.0e-6);
+      lane_ppm[n] = random.uniform() * 200.0 - 100.0;
+      lane_period[n] = LANE_NOMINAL_NS / (1.0 + lane_ppm[n] * 1.0e-6);
       lane_phase[n] = random.uniform() * lane_period[n];
+    end
+
+    // One plane gets a lane at +100 ppm and one at -100 ppm
+    if (test_name == "skew_ppm") begin
+      ppm_plane = random.below(PLANES);
+      fast_lane = LANES * ppm_plane + random.below(LANES);
+      slow_lane = LANES * ppm_plane + (fast_lane + 1 + random.below(LANES - 1)) % LANES;
+      lane_ppm[fast_lane] = 100.0;
+      lane_ppm[slow_lane] = -100.0;
+      for (int n = LANES * ppm_plane; n < LANES * (ppm_plane + 1); n++)
+        lane_period[n] = LANE_NOMINAL_NS / (1.0 + lane_ppm[n] * 1.0e-6);
+      watchdog_ns = 60000.0;
     end
 
     // Lane l of every plane shares one clock, a quarter period after lane l - 1.
@@ -1135,10 +1210,30 @@ module rseq_tb;
           planes[p].lanes[l].delay = lagging(p, l) ? 2.7 * slowest_period : 0.0;
         end
       end
+
+      // The -100 ppm lane clocks the rows of its plane, so its blocks leave exactly three of its
+      // periods after each row starts. The +100 ppm lane's leave within half a period of half a
+      // period after it, and its edges sweep that window every 5,000 blocks, so the skew between
+      // the two reaches three blocks and never passes it. The other two lanes stay between them.
+      if (test_name == "skew_ppm") begin
+        if (p == int'(ppm_plane)) begin
+          for (int l = 0; l < LANES; l++)
+            planes[p].lanes[l].delay = (1.0 + 1.5 * random.uniform()) * slowest_period;
+          planes[p].lanes[fast_lane % LANES].delay = 0.5 * slowest_period;
+          planes[p].lanes[slow_lane % LANES].delay = 3.0 * slowest_period;
+        end
+        for (int l = 0; l < LANES; l++)
+          planes[p].lanes[l].measuring = 1;
+      end
     end
     for (int s = 0; s < NUM_SOURCES; s++) begin
       plans[s] = new(s);
       expected[s] = new(s);
+      tally_sent[s] = 0;
+      tally_received[s] = 0;
+      tally_out_of_order[s] = 0;
+      tally_next[s] = 0;
+      top_k[s] = 0;
       tx_enabled[s] = 0;
       tx_start[s] = 0.0;
       dut_enabled[s] = 0;
@@ -1155,6 +1250,11 @@ module rseq_tb;
     end
     for (int w = 0; w < 32; w++)
       last_status[w] = 0;
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      fill_seen[n] = 0;
+      fill_low[n] = 0;
+      fill_high[n] = 0;
+    end
     core_cleared();
     for (int p = 0; p < PLANES; p++)
       planes[p].mode = TX_NORMAL;
@@ -1163,7 +1263,8 @@ module rseq_tb;
 
   // watchdog, well past the longest run
   initial begin
-    #(25000.0);
+    wait (setup_done);
+    #(watchdog_ns);
     fail("watchdog");
   end
 
@@ -1203,6 +1304,7 @@ module rseq_tb;
       "backpressure": run_backpressure();
       "stale_marker": run_stale_marker();
       "one_plane": run_one_plane();
+      "skew_ppm": run_skew_ppm();
       default: fail({"unknown test ", test_name});
     endcase
     finish_run();
@@ -1303,6 +1405,46 @@ module rseq_tb;
     wait_all_markers(markers);
     for (int s = 0; s < 16; s++)
       sources.push_back(s);
+    enable_sources(sources);
+    wait_cycles(RECOVERY_CYCLES);
+
+    reset_at_frame_ends();
+  endtask
+
+  // Every source sends in rounds with frames of 16 cells, so that all 32 frames end within one
+  // round and the seed engine steps one source after another, one read and one write each. The
+  // core reset is asserted once the egress has shown eight of those last cells, with the steps
+  // still queued, so that it meets a seed table access in its first cycle.
+  task automatic reset_at_frame_ends();
+    int unsigned sources [$];
+    for (int p = 0; p < PLANES; p++)
+      planes[p].fill_idle_rows = 0;
+    drain_traffic(2000);
+    disable_all();
+    set_frame(16, DEFAULT_SKIP_CYCLES);
+    for (int s = 0; s < NUM_SOURCES; s++)
+      sources.push_back(s);
+    lockstep = 1;
+    frame_end_cells = 0;
+    watch_frame_ends = 1;
+    enable_sources(sources);
+    for (int waited = 0; frame_end_cells < 8; waited++) begin
+      @(posedge core_clk);
+      if (waited > 3000)
+        fail($sformatf("%0d frame ends seen on the egress", frame_end_cells));
+    end
+    watch_frame_ends = 0;
+    #(random.uniform() * core_period);
+    $display("%0.1f ns: core reset at the frame ends of every source", $realtime);
+    core_rst_n = 0;
+    core_cleared();
+    lockstep = 0;
+    #(RESET_NS);
+    core_rst_n = 1;
+
+    // The top writes its tables for 64 cycles, after which every plane is sent a marker row.
+    wait_cycles(100);
+    restart_planes('1);
     enable_sources(sources);
     wait_cycles(RECOVERY_CYCLES);
   endtask
@@ -1707,7 +1849,28 @@ module rseq_tb;
     sources.push_back(0);
     enable_sources(sources);
     wait_cycles(2600);
+
+    // Every other source joins and runs past k = 256, so that every source's k has bit 8 set.
+    sources.delete();
+    for (int s = 1; s < NUM_SOURCES; s++)
+      sources.push_back(s);
+    enable_sources(sources);
+    for (int waited = 0; lowest_k() < 260; waited++) begin
+      @(posedge core_clk);
+      if (waited > 14000)
+        fail($sformatf("k reached only %0d on every source after %0d cycles", lowest_k(), waited));
+    end
+    $display("%0.1f ns: every source past k = %0d", $realtime, lowest_k());
   endtask
+
+  function automatic int unsigned lowest_k();
+    int unsigned lowest;
+    lowest = top_k[0];
+    for (int s = 1; s < NUM_SOURCES; s++)
+      if (top_k[s] < lowest)
+        lowest = top_k[s];
+    return lowest;
+  endfunction
 
   task automatic run_backpressure();
     real start;
@@ -1810,6 +1973,117 @@ module rseq_tb;
     enable_sources(sources);
     wait_cycles(RECOVERY_CYCLES);
   endtask
+
+  // Every source at line rate for SKEW_PPM_CYCLES. Each lane runs at its own rate within
+  // +/-100 ppm with up to three blocks of skew, and one plane has a lane at each end of the range
+  // and the full three blocks. The run counts every source's cells and fails only at the end, so
+  // that a loss or a reordering is reported with the rest.
+  task automatic run_skew_ppm();
+    real start;
+    real rate;
+    int unsigned lost;
+    int unsigned missing;
+    int unsigned reordered;
+    int slips;
+    int base;
+    int unsigned waited;
+    plane_transmitter plane;
+
+    $display("plane %0d: lane %0d at +100 ppm leads, lane %0d at -100 ppm lags by up to three blocks",
+             ppm_plane, fast_lane, slow_lane);
+    tally = 1;
+    startup(NUM_SOURCES);
+    wait_cycles(300);
+    for (int p = 0; p < PLANES; p++)
+      for (int l = 0; l < LANES; l++)
+        planes[p].lanes[l].counting = 1;
+    fill_watch = 1;
+    window_cells = 0;
+    window_open = 1;
+    start = $realtime;
+    wait_cycles(SKEW_PPM_CYCLES);
+    window_open = 0;
+    fill_watch = 0;
+    for (int p = 0; p < PLANES; p++)
+      for (int l = 0; l < LANES; l++)
+        planes[p].lanes[l].counting = 0;
+    rate = window_cells / (($realtime - start) / core_period);
+
+    // wait for every cell, without stopping at the first one missing
+    traffic_on = 0;
+    waited = 0;
+    while (!all_emitted() && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+
+    // lanes
+    $display("lane  plane  ppm      delay  slips  fill low  fill high (delay in lane periods)");
+    for (int n = 0; n < LANE_COUNT; n++) begin
+      plane = planes[n / LANES];
+      base = int'(plane.lanes[slowest[n / LANES] % LANES].words);
+      if (fill_seen[n])
+        $display("%4d  %5d  %7.2f  %5.2f  %5d  %8d  %9d", n, n / LANES, lane_ppm[n],
+                 plane.lanes[n % LANES].delay / LANE_NOMINAL_NS,
+                 int'(plane.lanes[n % LANES].words) - base, fill_low[n], fill_high[n]);
+      else
+        $display("%4d  %5d  %7.2f  %5.2f  %5d  not read  not read", n, n / LANES, lane_ppm[n],
+                 plane.lanes[n % LANES].delay / LANE_NOMINAL_NS,
+                 int'(plane.lanes[n % LANES].words) - base);
+    end
+
+    // planes
+    $display("plane  rows   skew low  skew high (periods of the slowest lane, at the pins)");
+    for (int p = 0; p < PLANES; p++)
+      $display("%5d  %5d  %8.4f  %9.4f", p, planes[p].skew_rows, planes[p].skew_low,
+               planes[p].skew_high);
+
+    // sources
+    $display("source  sent  received  lost  out of order");
+    lost = 0;
+    reordered = 0;
+    for (int s = 0; s < NUM_SOURCES; s++) begin
+      missing = tally_sent[s] > tally_received[s] ? tally_sent[s] - tally_received[s] : 0;
+      $display("%6d  %4d  %8d  %4d  %12d", s, tally_sent[s], tally_received[s], missing,
+               tally_out_of_order[s]);
+      lost += missing;
+      reordered += tally_out_of_order[s];
+    end
+
+    plane = planes[ppm_plane];
+    slips = int'(plane.lanes[fast_lane % LANES].words) - int'(plane.lanes[slow_lane % LANES].words);
+    $display("slips of lane %0d against lane %0d: %0d blocks in %0d lane periods", fast_lane,
+             slow_lane, slips, plane.lanes[slow_lane % LANES].words);
+    $display("throughput %0.4f cells per cycle over %0d cycles", rate, SKEW_PPM_CYCLES);
+    $display("cells sent %0d, lost %0d, out of order %0d, other mismatches %0d", count_sent(),
+             lost, reordered, mismatches);
+
+    if (lost > 0 || reordered > 0)
+      fail($sformatf("%0d cells lost and %0d out of order", lost, reordered));
+    if (mismatches > 0)
+      fail($sformatf("%0d cells not as expected, the first: %s", mismatches, first_mismatch));
+    if (slips < SKEW_PPM_SLIPS)
+      fail($sformatf("only %0d slips between the lanes at +100 and -100 ppm", slips));
+    if (rate < 0.845)
+      fail($sformatf("%0.4f cells a cycle at line rate", rate));
+    if (planes[ppm_plane].skew_high < 2.99)
+      fail($sformatf("plane %0d reached only %0.4f lane periods of skew", ppm_plane,
+                     planes[ppm_plane].skew_high));
+    // A pin time is a lane edge plus that lane's own period, so lanes 200 ppm apart can show
+    // 0.0002 periods more than their edges.
+    for (int p = 0; p < PLANES; p++)
+      if (planes[p].skew_high > 3.001)
+        fail($sformatf("plane %0d reached %0.4f lane periods of skew", p, planes[p].skew_high));
+    tally = 0;
+  endtask
+
+  function automatic int unsigned count_sent();
+    int unsigned total;
+    total = 0;
+    for (int s = 0; s < NUM_SOURCES; s++)
+      total += tally_sent[s];
+    return total;
+  endfunction
 
   // Every source has the same seed, so each round of cells lands on one plane, and after each
   // gap in eg_ready the arbiter reads mostly that plane while its rows keep arriving.

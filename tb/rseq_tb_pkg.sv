@@ -14,6 +14,7 @@ package rseq_tb_pkg;
     bit [63:0] payload;
     bit bad_header;
     real due;
+    int unsigned row;
   } block_t;
 
   typedef enum bit [1:0] {
@@ -78,12 +79,22 @@ package rseq_tb_pkg;
     real delay;
     real marker_sent_at;
 
+    // words sent while counting, and the pin time of each row's block while measuring
+    bit counting;
+    bit measuring;
+    int unsigned words;
+    int unsigned sent_row [$];
+    real sent_time [$];
+
     function new(int unsigned offset, real delay, bit [63:0] history);
       this.offset = offset;
       this.delay = delay;
       this.history = history;
       previous = '0;
       marker_sent_at = 0.0;
+      counting = 0;
+      measuring = 0;
+      words = 0;
     endfunction
 
     function bit [63:0] scramble(bit [63:0] payload);
@@ -95,16 +106,19 @@ package rseq_tb_pkg;
       return result;
     endfunction
 
-    function void push(block_kind_t kind, bit [63:0] payload, real now, bit bad_header = 0);
-      push_at(kind, payload, now + delay, bad_header);
+    function void push(block_kind_t kind, bit [63:0] payload, real now, bit bad_header = 0,
+                       int unsigned row = 0);
+      push_at(kind, payload, now + delay, bad_header, row);
     endfunction
 
-    function void push_at(block_kind_t kind, bit [63:0] payload, real due, bit bad_header = 0);
+    function void push_at(block_kind_t kind, bit [63:0] payload, real due, bit bad_header = 0,
+                          int unsigned row = 0);
       block_t block;
       block.kind = kind;
       block.payload = payload;
       block.bad_header = bad_header;
       block.due = due;
+      block.row = row;
       queue.push_back(block);
     endfunction
 
@@ -122,6 +136,15 @@ package rseq_tb_pkg;
         block.kind = BLOCK_IDLE;
         block.payload = 64'h1E;
         block.bad_header = 0;
+      end
+
+      if (counting)
+        words++;
+
+      // The last bit of a block reaches the pin in the word of the next edge, whatever the offset.
+      if (measuring && block.kind != BLOCK_IDLE) begin
+        sent_row.push_back(block.row);
+        sent_time.push_back(now + 2.0 * half_period);
       end
 
       // The scrambler steps in a statement of its own, because one simulator
@@ -175,6 +198,12 @@ package rseq_tb_pkg;
     bit marker_waiting;
     int unsigned quiet_rows;
 
+    // lane skew at the pins, in lane periods
+    int unsigned row_serial;
+    int unsigned skew_rows;
+    real skew_low;
+    real skew_high;
+
     function new(int unsigned plane, int unsigned preamble, bit [1023:0] filler);
       this.plane = plane;
       this.preamble = preamble;
@@ -197,6 +226,10 @@ package rseq_tb_pkg;
       marker_held = 0;
       marker_waiting = 0;
       quiet_rows = 0;
+      row_serial = 0;
+      skew_rows = 0;
+      skew_low = 1.0e9;
+      skew_high = 0.0;
     endfunction
 
     function longint unsigned cell_key(tx_cell_t entry);
@@ -222,8 +255,9 @@ package rseq_tb_pkg;
       for (int l = 0; l < LANES; l++) begin
         payload = {6'b0, 2'(l + shift), AM_PATTERN};
         if (which[l])
-          lanes[l].push(BLOCK_MARKER, payload, now);
+          lanes[l].push(BLOCK_MARKER, payload, now, 0, row_serial);
       end
+      row_serial++;
     endfunction
 
     function void marker_pushed();
@@ -238,7 +272,8 @@ package rseq_tb_pkg;
     // least enough that a late marker has no rows queued behind it.
     function void place_marker(real due [LANES], int unsigned idle_rows);
       for (int l = 0; l < LANES; l++)
-        lanes[l].push_at(BLOCK_MARKER, {6'b0, 2'(l), AM_PATTERN}, due[l]);
+        lanes[l].push_at(BLOCK_MARKER, {6'b0, 2'(l), AM_PATTERN}, due[l], 0, row_serial);
+      row_serial++;
       marker_held = 0;
       marker_waiting = 0;
       quiet_rows = idle_rows;
@@ -266,6 +301,51 @@ package rseq_tb_pkg;
       entry.source = -1;
       entry.serial = 0;
       return entry;
+    endfunction
+
+    // Each row whose block has reached the pins of all four lanes gives one skew figure, the
+    // spread of the four pin times in lane periods.
+    function void collect_skew(real period);
+      int unsigned newest;
+      real first;
+      real last;
+      bit ready;
+      forever begin
+        ready = 1;
+        newest = 0;
+        for (int l = 0; l < LANES; l++) begin
+          if (lanes[l].sent_row.size() == 0)
+            ready = 0;
+          else if (lanes[l].sent_row[0] > newest)
+            newest = lanes[l].sent_row[0];
+        end
+        if (!ready)
+          return;
+        for (int l = 0; l < LANES; l++) begin
+          if (lanes[l].sent_row[0] != newest) begin
+            void'(lanes[l].sent_row.pop_front());
+            void'(lanes[l].sent_time.pop_front());
+            ready = 0;
+          end
+        end
+        if (!ready)
+          continue;
+        first = lanes[0].sent_time[0];
+        last = first;
+        for (int l = 0; l < LANES; l++) begin
+          if (lanes[l].sent_time[0] < first)
+            first = lanes[l].sent_time[0];
+          if (lanes[l].sent_time[0] > last)
+            last = lanes[l].sent_time[0];
+          void'(lanes[l].sent_row.pop_front());
+          void'(lanes[l].sent_time.pop_front());
+        end
+        if ((last - first) / period > skew_high)
+          skew_high = (last - first) / period;
+        if ((last - first) / period < skew_low)
+          skew_low = (last - first) / period;
+        skew_rows++;
+      end
     endfunction
 
     function void row_tick(real now);
@@ -326,7 +406,9 @@ package rseq_tb_pkg;
         bad_cells++;
       for (int l = 0; l < LANES; l++)
         lanes[l].push(BLOCK_DATA, current.data[256*row + 64*l +: 64], now,
-                      row == 1 && bad_lanes[l] && (bad_spacing == 0 || bad_cells % bad_spacing != 0));
+                      row == 1 && bad_lanes[l] && (bad_spacing == 0 || bad_cells % bad_spacing != 0),
+                      row_serial);
+      row_serial++;
       row++;
       rows_since_marker++;
 
