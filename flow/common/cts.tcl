@@ -73,6 +73,12 @@ repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
+# A level whose crossings need hold beyond the repair's margin adds it here.
+set level_crossings $::env(LEVEL_DIR)/crossing_hold.tcl
+if {[file exists $level_crossings]} {
+  source $level_crossings
+}
+
 detailed_placement
 check_placement -verbose
 

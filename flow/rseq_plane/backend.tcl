@@ -34,6 +34,11 @@ set slvt_limit 35.0
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_buffer_percent 20
 
+# a hold cell in front of every synchronizer input (crossing_hold.tcl), about 22 ps at the slow
+# corner, and about 45 ps in front of the read pointers'
+set crossing_hold_cell HB1xp67_ASAP7_75t_L
+set read_pointer_hold_cell HB3xp67_ASAP7_75t_L
+
 # routing: detailed routing starts only with setup and hold above this slack, in ps
 set route_slack_floor -10
 
