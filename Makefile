@@ -66,13 +66,19 @@ ci: function-rseq_top function-rseq_plane rseq_plane-ci-flow rseq_plane-early rs
 
 # Both levels from a clean checkout to GDS, then sign-off, the project's own checks and the bench
 # runs outside sign-off's list. Every step runs, and the target fails at the end if any of them
-# failed. SIGNOFF_FLAGS passes --release or --record to both sign-off runs.
+# failed. The two sign-off runs go side by side, each on SIGNOFF_THREADS cores. SIGNOFF_FLAGS
+# passes --release or --record to both.
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= $(THREADS)
 signoff:
 	$(MAKE) rseq_plane-final rseq_plane-gds rseq_plane-views rseq_top-final rseq_top-gds
+	@mkdir -p build/signoff
 	status=0; \
-	$(PIN) signoff run signoff/rseq_plane.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rseq_plane || status=1; \
-	$(PIN) signoff run signoff/rseq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rseq_top || status=1; \
+	$(PIN) signoff run signoff/rseq_plane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rseq_plane \
+	  > build/signoff/rseq_plane.log 2>&1 & plane=$$!; \
+	$(PIN) signoff run signoff/rseq_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rseq_top || status=1; \
+	wait $$plane || status=1; \
+	cat build/signoff/rseq_plane.log; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k bench-own || status=1; \
 	exit $$status
