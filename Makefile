@@ -67,7 +67,8 @@ ci: function-rseq_top function-rseq_plane rseq_plane-ci-flow rseq_plane-early rs
 # Both levels from a clean checkout to GDS, then sign-off, the project's own checks and the bench
 # runs outside sign-off's list. Every step runs, and the target fails at the end if any of them
 # failed. The two sign-off runs go side by side, each on SIGNOFF_THREADS cores. SIGNOFF_FLAGS
-# passes --release or --record to both.
+# passes --release or --record to both. Sign-off takes --record only in a run of its own, since a
+# release compares the figures with the record.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(THREADS)
 signoff:
