@@ -112,8 +112,14 @@ repair, and it was moved (see the run record "rseq_top, placement with the
 partition's views").
 
 The M6 straps alternate between VDD and VSS every 2.5 um, with VSS on
-multiples of 5 um from the core's lower edge. A macro shorter than 10 um is centred on a VSS strap, so
-that two VDD straps cross the seed table (6 um) 2.5 um from its middle.
+multiples of 5 um from the core's lower edge. The seed table (6 um) is
+centred on a VSS strap, so that two VDD straps cross it 2.5 um from its
+middle. The macro grid's M5 straps cover about 8.5 um of a link table's
+middle (11.2 um), so a link table is centred a quarter pitch from a strap,
+where each rail has one strap 1.25 um and one 3.75 um from its middle and
+takes 8 of the V5 vias. Centred on a strap, the link table of plane 0 met
+one VSS strap against two of VDD and dropped 18.1 mV on VSS (run
+``rseq_top_route_16``).
 
 Partitions
 ----------
@@ -220,7 +226,9 @@ Every clock net above the registers and macros is routed on M6 and M7. The
 nets into clock pins use the signal layers.
 
 From the centre the tree builder builds the tree of the top's 13,050
-registers, 9,216 of them behind the 36 clock gates (256 registers each).
+registers, 9,216 of them behind the 36 clock gates (256 registers each). It
+gets a skew bound of 20 ps, an option of the router's own, since unbounded it
+spends skew on slack and the registers spread over 33 ps.
 Placement leaves each gate beside the logic of its enable, 106 um from the
 middle of its registers on the mean and up to 182 um, so each gate is first
 moved there. Its branch is then short, and the ungated tree comes near every
@@ -249,7 +257,11 @@ in front of each leg's last buffer bring a pin up to its target.
 Each memory is clocked about 40 ps ahead of the registers that feed its
 inputs (write data, address and enables). That takes 40 ps off the 50 ps hold
 of every input at the slow corner and gives the read paths the same time (see
-:doc:`spec`, Memory hold). A memory's clock pin hangs on the register tree
+:doc:`spec`, Memory hold). The memories are sinks of the top's tree, though,
+and their lead counts in its 80 ps skew. So a memory is aimed no further than
+60 ps ahead of the latest register on the estimate, and that bound sets most
+targets. The memories then lead the registers' mean by about 25 ps, and the
+top's skew comes out about 6 ps over the room once extracted. A memory's clock pin hangs on the register tree
 through BUFx8 taps, the first beside the driver of the tree net, so that the
 tree takes no long wire, and one every 100 um towards the pin. The script
 tries the tree nets in order of the arrival that they promise, takes back a
@@ -260,6 +272,20 @@ and made the taps up to 30 ps slower than a fresh route does.
 
 Each lane clock pin stands straight above its partition pin and drives one
 BUFx16f in the north band, so the lane trees are built inside the partitions.
+The partition builds each lane tree itself under the lane's clock mux: a root
+buffer, each entry clock gate moved to the middle of its registers with one
+buffer for them, and middle and leaf buffers for the rest. The lane's input
+registers (``word`` and ``previous_word``) get a branch of their own, aimed
+about 35 ps ahead of the lane's mean arrival, so that the 60 ps of hold that
+the lane data has at the pins needs fewer delay cells. The tree builder's own
+lane trees were 7 to 8 levels deep and 225 to 270 ps long.
+
+Once the trees stand, each domain's scan chains are ordered again by clock
+branch, the latest branch first and the nearest flop next within a branch
+(``flow/common/scan_reorder.tcl``), and cut into the same chains. A hop then
+goes from a later clock to an earlier or equal one, and scan hold needs
+almost no delay cells: 68 in the partition and 80 at the top, against 2,125
+and 7,762 with chains in location order.
 
 In shift mode the scan clock reaches a partition twice: through the core mux
 and the H at its ``core_clk`` pin, and at its ``scan_clk`` pin, which feeds
@@ -278,12 +304,16 @@ string up to 170 ps slower than the global-route estimate. BUFx2 delay
 buffers then go in front of each pin, one at a time, each legalized and read
 on a fresh global route, until the mean gap over the two corners is under
 12 ps. The feed to the eastern partitions is mostly wire, which is no faster
-at the fast corner, hence the mean. The bias leaves the lanes slightly early,
-because the read pointers' synchronizer inputs, which a late lane clock
-squeezes, hold less margin inside the partition. Plane 0, nearest the port,
-takes 14 delay buffers and plane 3 takes 6.
+at the fast corner, hence the mean. Plane 0, nearest the port, takes 16 delay
+buffers and plane 3 takes 6. One delay buffer moves the gap by 14 to 30 ps on
+the estimate, so a pin may end up to one of them late. The partition
+therefore puts a hold cell in front of every synchronizer input of its
+buffers, HB1xp67 on the pointers and flags into the core and HB3xp67 on the
+read pointers out of it, the same on every bit of a bus. Without them flat
+timing missed hold by 2.6 ps into the core where a pin came early and by up
+to 19.2 ps out of it where a pin came late.
 
-The table gives the clocks of the routed top of ``rseq_top_route_10`` with
+The table gives the clocks of the routed top of ``rseq_top_route_16`` with
 its extracted parasitics, flat with the partitions' own netlists and
 parasitics, as the project's clock check measures them: the late arrival at
 every flop and memory clock pin, with the 5% derate.
@@ -291,24 +321,23 @@ every flop and memory clock pin, with the 5% derate.
 ========== ====== ============ ============ ====== =============== ==============
 Clock      Corner Level        Insertion    Skew   Insertion limit Skew limit
 ========== ====== ============ ============ ====== =============== ==============
-CORE_CLK   slow   all          540.0        79.1   600             100
-CORE_CLK   slow   top          540.0        79.1   600             80
-CORE_CLK   slow   partition    529.1        21.2   600             80
-CORE_CLK   fast   all          338.3        47.2   600             100
-CORE_CLK   fast   top          338.3        47.2   600             80
-CORE_CLK   fast   partition    330.5        15.0   600             80
-RX_LCLK    slow   partition    293.1        10.2   350             80
-RX_LCLK    fast   partition    174.3        8.4    350             80
+CORE_CLK   slow   all          542.0        71.0   600             100
+CORE_CLK   slow   top          541.4        70.4   600             80
+CORE_CLK   slow   partition    542.0        19.6   600             80
+CORE_CLK   fast   all          344.2        41.5   600             100
+CORE_CLK   fast   top          344.2        41.5   600             80
+CORE_CLK   fast   partition    338.2        14.5   600             80
+RX_LCLK    slow   partition    231.5        45.8   350             80
+RX_LCLK    fast   partition    133.8        32.2   350             80
 ========== ====== ============ ============ ====== =============== ==============
 
 The partition rows give the worst of the four copies and the lane rows the
-worst of the 16 lane clocks. The top's own skew at the slow corner is within
-1 ps of its limit. On ``rseq_top_route_4`` it was 74.9 ps, with the memories
-as the earliest sinks (444.6 ps) and the registers ending at 519.5 ps. The
-buffer macros led the registers by 37 ps at the slow corner there but by only
-17 ps at the fast one, most likely because their taps hold more wire than the
-register tree and wire delay does not shrink with the cells'. The write data
-therefore still takes hold buffers at the fast corner.
+worst of the 16 lane clocks. The top's skew at the slow corner runs from the
+write clock of plane 1's queue table (the earliest sink) to the egress entry
+registers of slice 1 (the latest). The lane skew is mostly the input
+registers' own early branch. The memories lead by less at the fast corner
+than at the slow one, since their taps hold more wire than the register tree,
+so the write data still takes hold buffers at the fast corner.
 
 Placement
 ---------

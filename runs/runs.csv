@@ -21,3 +21,5 @@ rseq_top_route_7,detailed route,70.7,0.0,0.3,0,0,9536.2
 rseq_top_route_8,detailed route,52.0,0.0,,0,0,9583.5
 rseq_top_route_9,detailed route,78.9,0.0,,0,0,9537.3
 rseq_top_route_10,detailed route,89.2,0.0,7.2,0,0,9533.1
+rseq_top_route_16,detailed route,77.1,0.0,32.4,0,0,9324.5
+rseq_plane_route_5,detailed route,286.8,0.0,24.1,0,0,2984.9
