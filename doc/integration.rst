@@ -13,8 +13,9 @@ floorplan in :doc:`floorplan` and the derivation of the port budgets in
 :doc:`spec` (Port timing).
 
 Figures below name the run that made them, with its record in ``runs/``. The
-layout is the routed top of ``rseq_top_route_10`` with the partition of
-``rseq_plane_route_4``.
+layout is the routed top of ``rseq_top_route_16`` with the partition of
+``rseq_plane_route_5``, which the closure run ``signoff_closure_1`` signed
+off. Figures from earlier layouts name their run.
 
 Pins
 ----
@@ -120,13 +121,13 @@ Clocks
    * - ``core_clk``
      - Core PLL
      - 948.66 MHz
-     - 540.0 / 338.3
-     - 79.1 / 47.2
+     - 542.0 / 344.2
+     - 71.0 / 41.5
    * - ``rx_lclk<n>``
      - CDR of lane n in the PHY
      - 804.92 MHz +/-100 ppm
-     - 293.1 / 174.3
-     - 10.2 / 8.4
+     - 231.5 / 133.8
+     - 45.8 / 32.2
    * - ``scan_clk``
      - Test clock
      - 100 MHz
@@ -135,16 +136,15 @@ Clocks
 
 Insertion is the latest arrival at any flop or memory clock pin inside the
 block, across both levels, with the 5% derate, and skew is the spread of
-those arrivals (``checks_rseq_top_route_10``). The lane row gives the worst
+those arrivals (``signoff_closure_1``). The lane row gives the worst
 of the 16 lane clocks. The limits are 600 ps and 100 ps for the core clock,
 350 ps and 80 ps for each lane clock.
 
 The chip's core clock tree must treat the ``core_clk`` pin as a sink whose
-registers take the clock 489.3 ps after the pin at the slow corner, 373.7 ps
-at the typical and 308.3 ps at the fast one. That is the mean arrival at the
-1,088 egress port registers, against which the egress budgets below are
-written, and those registers lie within 16.2 ps of it
-(``signoff_rseq_top_1``, second run). The packet processor's registers that
+registers take the clock 494.5 ps after the pin at the slow corner, 380.9 ps
+at the typical and 316.6 ps at the fast one. That is the mean arrival at the
+1,114 port registers, against which the egress budgets below are written,
+and those registers lie within 15.3 ps of it (``signoff_closure_1``). The packet processor's registers that
 exchange ``eg_valid``, ``eg_data``, ``eg_header`` and ``eg_ready`` with the
 block must be clocked at that arrival. A tester clock on ``scan_clk`` sees the
 same arrival within 2 ps at the port registers in shift mode.
@@ -243,11 +243,15 @@ Ports                             Mode  Slow (ps)   Fast (ps)
 ``scan_out``                      shift 146.1       73.7
 ================================= ===== =========== ===========
 
-Sign-off gives 83.9 and 38.9 ps at the egress outputs for the same layout
-(``signoff_rseq_top_1``, second run). The lane inputs are not timed in shift
-mode at this level, since the partitions' timing views know the functional
-mode alone. Flat timing across both levels covers them (+1.9 ps of hold at
-the fast corner over the whole shift mode, ``checks_rseq_top_route_10``).
+The table comes from the layout of ``rseq_top_route_10``. On the closure
+layout sign-off gives 82.6 and 39.1 ps of hold at the egress outputs (slow
+and fast), and 8.6 ps in the partition and 9.0 ps at the top as the worst
+hold of any path, on scan hops and on the hop from a ``scan_in`` port to its
+chain's first flop (``signoff_closure_1``). The lane inputs are not timed in
+shift mode at this level, since the partitions' timing views know the
+functional mode alone. Flat timing across both levels covers them (+8.7 ps of
+hold at the fast corner over the paths between registers of the shift mode,
+``signoff_closure_1``).
 
 Resets
 ------
@@ -304,11 +308,13 @@ Chains                   Count   Domain
 ======================== ======= ============================
 
 A chain holds at most 500 flops and stays within one clock domain, so the
-chains need no lockup latches, and the reset synchronizers are not on them. In shift mode ``scan_mode`` and
+chains need no lockup latches, and the reset synchronizers are not on them.
+After the clock tree each domain's chains are ordered by clock branch, the
+latest branch first, so their order differs from placement's. In shift mode ``scan_mode`` and
 ``scan_en`` are both 1, ``scan_clk`` reaches every domain through its root
 mux, and the lane clock pins are held low. All 104 chains of the top and the
 18 of the partition shift in simulation of the routed netlists
-(``checks_rseq_top_route_10``). Only shift is a timed mode. Capture runs all
+(``signoff_closure_1``). Only shift is a timed mode. Capture runs all
 domains on ``scan_clk``, and the paths between domains are not timed for it.
 
 Power
@@ -344,17 +350,18 @@ top.
 ========== ================== ============== ==========================
 Level      Share              Measured       Run
 ========== ================== ============== ==========================
-Partition  0.5%               0.18%          ``signoff_rseq_plane_4``
-Top        2.5%               2.35% VDD,     ``signoff_rseq_top_1``
-                              3.21% VSS
+Partition  0.5%               0.21% VDD,     ``signoff_closure_1``
+                              0.25% VSS
+Top        2.5%               1.96% VDD,     ``signoff_closure_1``
+                              1.91% VSS
 ========== ================== ============== ==========================
 
-The top's worst drop lies at the control island's memories. Every standard
-cell of the top is within 1.71% on VDD and 1.83% on VSS. That run counted the
-25 memories at 131.6 mW, the kit views' clock energy plus the
-specification's 3.0 mW for each 64x256 macro and 0.6 mW for each smaller one,
-where the specification gives 53.4 mW for all of them. With the chip's real
-memories the drop must be run again with their power.
+The top's worst drop lies at the seed table on both rails (13.7 mV and
+13.4 mV). Sign-off counts each memory at its view's clock energy (2.55 mW a
+clock pin) plus 0.45 mW for a 64x256 macro, which gives the specification's
+3.0 mW for those and more than its 0.6 mW for the smaller ones, 85.4 mW for
+the 25 memories and 154.2 mW for the block with its partitions. With the
+chip's real memories the drop must be run again with their power.
 
 Macros
 ------
@@ -440,16 +447,15 @@ partition's hand-off Liberty, the top's hand-off netlist, SPEF and SDC give
 in functional mode, against +89.2 and +7.2 ps at sign-off (run ``handoff_1``).
 Every net with a load is annotated.
 
-Not signed off yet
-------------------
+Sign-off status
+---------------
 
-The partition passes the whole sign-off (``signoff_rseq_plane_4``). The top's
-whole run passes every check but its static IR drop
-(``signoff_rseq_top_1``). The chip should take the following into account:
+The partition passes the whole sign-off as a release run. The top passes 29
+checks of its release run, every one of timing, clocks, electrical, IR drop,
+power, DRC, LVS and routing, and fails only the comparison of its power with
+the record, which a partial run had written without the partitions' power
+(``signoff_closure_1``). The chip should take the following into account:
 
-* The top's static IR drop is 3.21% on VSS against its 2.5% share, at the
-  control island's memories, with sign-off's power for the memories (see
-  Power).
 * Timing through the memories rests on the kit's typical-only views, so the
   top's Liberty files and every figure on paths through a memory are
   estimates.
