@@ -92,18 +92,18 @@ on the final netlists (5 slips, 0 lost, 0 out of order, 0.8481 cells a
 cycle). Its second netlist run, ``core_reset``, was still running when this
 record was written.
 
-========================================= ============ ============ ==========
-Own check                                 Slow         Fast         Limit
-========================================= ============ ============ ==========
-flat setup / hold, func, registers        +77.1 / +25.5 +403.6 / +8.7 0
-flat hold, shift, registers               +16.5        +8.7         0
-CORE_CLK insertion / skew, all levels     542.0 / 71.0 344.2 / 41.5 600 / 100
-CORE_CLK skew, top / partition            70.4 / 19.6  41.5 / 14.5  80
-RX_LCLK insertion / skew                  231.5 / 45.8 133.8 / 32.2 350 / 80
-Gray bus delay / spread                   338.5 / 28.2 171.4 / 15.1 700 / 150
-buffer data on CORE_CLK                   289.1        148.8        900
-SLVT share, all levels                    2.1%                      35%
-========================================= ============ ============ ==========
+========================================= ============= ============== ==========
+Own check                                 Slow          Fast           Limit
+========================================= ============= ============== ==========
+flat setup / hold, func, registers        +77.1 / +25.5 +403.6 / +8.7  0
+flat hold, shift, registers               +16.5         +8.7           0
+CORE_CLK insertion / skew, all levels     542.0 / 71.0  344.2 / 41.5   600 / 100
+CORE_CLK skew, top / partition            70.4 / 19.6   41.5 / 14.5    80
+RX_LCLK insertion / skew                  231.5 / 45.8  133.8 / 32.2   350 / 80
+Gray bus delay / spread                   338.5 / 28.2  171.4 / 15.1   700 / 150
+buffer data on CORE_CLK                   289.1         148.8          900
+SLVT share, all levels                    2.1%                         35%
+========================================= ============= ============== ==========
 
 The flat check lists paths from or to a port without a verdict. In shift
 mode the egress data outputs read -30.5 ps (slow) and -18.3 ps (fast)
