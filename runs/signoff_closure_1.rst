@@ -89,8 +89,17 @@ them. Every check passed::
 ``make bench-own`` passed the skew and ppm run and the twelve runs of
 sign-off's list on the RTL with the bound checkers, and the skew and ppm run
 on the final netlists (5 slips, 0 lost, 0 out of order, 0.8481 cells a
-cycle). Its second netlist run, ``core_reset``, was still running when this
-record was written.
+cycle), and ``core_reset`` on the final netlists with the memory checker.
+
+Hand-off views
+--------------
+
+``make handoff THREADS=2`` then ran on the same build folder at 09c15d0 and
+wrote every view of both levels under ``build/handoff/`` without building
+anything else again: GDS (205 MB and 25 MB), LEF, Liberty at the three
+corners, netlist, SPEF (one extraction linked to the three corner names) and
+the SDC of both modes, with the top's Liberty files marked as estimates over
+the typical-only memory views.
 
 ========================================= ============= ============== ==========
 Own check                                 Slow          Fast           Limit
