@@ -22,7 +22,7 @@ rseq_top,exceptions,9
 rseq_top,hold_slack_ns,0.009045
 rseq_top,max_delays_ns,1
 rseq_top,period_ns,1.054
-rseq_top,power_mw,116.317
+rseq_top,power_mw,154.156
 rseq_top,setup_slack_ns,0.075538
 rseq_top,synth_cells,41511
 rseq_top,timed_endpoints,64826
