@@ -31,8 +31,8 @@ whole run the ``levels`` check gives sign-off the partitions' own power
 (4 x 9.46 mW), which it adds to the top's, while the ``--only`` run that
 wrote the record left ``levels`` out and counted the partitions at nothing
 (116.32 + 4 x 9.46 = 154.16 mW). A record run of ``power`` and ``levels``
-was started on the same layout after this run, to write the right figure;
-a new release run of the top is needed to close it. Every check line is in
+on the same layout after this run wrote 154.16 mW (committed as a60993d). A
+new release run of the top against it is needed to close the top. Every check line is in
 ``runs/reports/rseq_plane_signoff.txt`` and ``runs/reports/rseq_top_signoff.txt``.
 
 An earlier attempt at 45c6506 passed ``--release`` and ``--record``
