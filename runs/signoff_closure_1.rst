@@ -75,7 +75,9 @@ The project's own checks and the bench runs outside sign-off's list ran on
 the same build folder and commit beside the sign-off runs, to gain time
 (``make -k checks bench-own CHECKS=build/checks-pre
 BENCH_OWN=build/bench-own-pre``), and again inside ``make signoff`` after
-them. Every check passed::
+them, where every check and bench run passed once more. The whole target
+took 121.6 minutes and exited non-zero, on the top's verdict alone. Every
+check passed::
 
     scan-rseq_plane: 18 rows judged, all within their limits
     scan-rseq_top: 104 rows judged, all within their limits
