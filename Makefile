@@ -66,21 +66,21 @@ ci: function-rseq_top function-rseq_plane rseq_plane-ci-flow rseq_plane-early rs
 
 # Both levels from a clean checkout to GDS, then sign-off, the project's own checks and the bench
 # runs outside sign-off's list. Every step runs, and the target fails at the end if any of them
-# failed. The two sign-off runs go side by side, each on SIGNOFF_THREADS cores. SIGNOFF_FLAGS
-# passes --release or --record to both. Sign-off takes --record only in a run of its own, since a
-# release compares the figures with the record.
+# failed. The top's sign-off starts only once the partition's has ended, because its levels check
+# and its power read the partition's own run, and a top run beside it judged both before it ended.
+# The own checks and bench runs go beside the partition's run. Each sign-off run takes
+# SIGNOFF_THREADS cores. SIGNOFF_FLAGS passes --release or --record to both. Sign-off takes
+# --record only in a run of its own, since a release compares the figures with the record.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(THREADS)
 signoff:
 	$(MAKE) rseq_plane-final rseq_plane-gds rseq_plane-views rseq_top-final rseq_top-gds
 	@mkdir -p build/signoff
 	status=0; \
-	$(PIN) signoff run signoff/rseq_plane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rseq_plane \
-	  > build/signoff/rseq_plane.log 2>&1 & plane=$$!; \
+	( $(MAKE) -k checks; result=$$?; $(MAKE) -k bench-own || result=1; exit $$result ) > build/signoff/own.log 2>&1 & own=$$!; \
+	$(PIN) signoff run signoff/rseq_plane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rseq_plane || status=1; \
 	$(PIN) signoff run signoff/rseq_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rseq_top || status=1; \
-	wait $$plane || status=1; \
-	cat build/signoff/rseq_plane.log; \
-	$(MAKE) -k checks || status=1; \
-	$(MAKE) -k bench-own || status=1; \
+	wait $$own || status=1; \
+	cat build/signoff/own.log; \
 	exit $$status
 .PHONY: signoff
