@@ -450,11 +450,9 @@ Every net with a load is annotated.
 Sign-off status
 ---------------
 
-The partition passes the whole sign-off as a release run. The top passes 29
-checks of its release run, every one of timing, clocks, electrical, IR drop,
-power, DRC, LVS and routing, and fails only the comparison of its power with
-the record, which a partial run had written without the partitions' power
-(``signoff_closure_1``). The chip should take the following into account:
+Both levels pass the whole sign-off as release runs, the partition with 28
+checks and the top with 30 (``signoff_release_2``). The chip should take the
+following into account:
 
 * Timing through the memories rests on the kit's typical-only views, so the
   top's Liberty files and every figure on paths through a memory are
