@@ -191,8 +191,11 @@ P /= f mod 2, F = 0   any k                     Stale cell of an earlier frame: 
 A position is also skipped when the expected plane's queue of the source has
 held neither a cell nor a hole for a time-out, while another plane's queue of
 the same source holds a cell. The time-out is at least ``SKIP_CYCLES`` + 1
-and at most ``SKIP_CYCLES`` + ``SKIP_CYCLES``/8 + 8 core cycles (257 to 288
-for the default of 256); the plan explains the counter behind it.
+and at most 9 x ceil(``SKIP_CYCLES``/8) core cycles, which never exceeds
+``SKIP_CYCLES`` + ``SKIP_CYCLES``/8 + 8 (257 to 288 for the default of 256);
+the plan explains the counter behind it. The skip is then due, and it waits
+for the arbiter's round robin like any other request, so the next cell can
+leave up to one round of the sources later.
 ``SKIP_CYCLES`` must exceed the largest skew between the planes.
 
 Without sequence numbers, a cell lost without a

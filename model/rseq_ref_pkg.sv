@@ -293,17 +293,31 @@ package rseq_ref_pkg;
     function string match(logic [1023:0] data, logic [31:0] header);
       logic skipped;
       logic after_loose;
+      int unsigned leading_holes;
       position_t due;
       skipped = 0;
       after_loose = 0;
 
       // loose window
-      foreach (queue[i]) begin
+      // Holes are skipped in place without delay, so a hole just before the
+      // lost position has been passed by the time the loose window opens.
+      // Only holes are looked past: a cell before the window must leave first.
+      leading_holes = 0;
+      while (leading_holes < queue.size() && !queue[leading_holes].loose
+             && queue[leading_holes].fate inside {HOLE, HOLE_OR_SENT})
+        leading_holes++;
+      for (int i = leading_holes; i < queue.size(); i++) begin
         if (!queue[i].loose)
           break;
         if (queue[i].fate inside {SENT, UNCERTAIN} && queue[i].data == data) begin
           due = queue[i];
           queue.delete(i);
+          repeat (leading_holes) begin
+            if (queue[0].fate == HOLE_OR_SENT)
+              full_skipped++;
+            holes_skipped++;
+            void'(queue.pop_front());
+          end
           if (header[8:0] != {2'(due.plane), 7'(source)} || header[31:23] != 9'h000)
             return $sformatf("source %0d serial %0d header %08h after a loss in mid-frame",
                              source, due.serial, header);

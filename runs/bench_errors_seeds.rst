@@ -168,3 +168,191 @@ sweep ran with all four mended. The refill was traced on all five of its
 seeds, the loose window on both of its seeds and the probe's start time on
 its one seed. The directed test runs in Verilator only, and the sweeps ran
 once.
+
+The four faults mended
+----------------------
+
+The bench now mends all four faults, and a failed run exits non-zero. The
+RTL is the frozen RTL of 44bf729, unchanged. The figures below come from
+the bench of the commit that adds this section, run in Verilator with three
+threads while other work loaded the machine. The ``errors`` sweep of 401
+seeds and the ``skew_ppm`` sweep of 100 were run once more on the committed
+files with four threads, with the same verdicts (401 of 401 in 2.8 minutes,
+and 100 of 100 in 2.4 minutes).
+
+Header losses now count in their plane's run of CRC-32 failures. The
+time-out probe, the losses at frame edges and the mid-frame losses each
+need ``crc_run[plane]`` below three and add one to it, as the CRC-32 holes
+do, so no plane gets more than three failures in a row from the bench.
+Seeds 1047 and 1060 pass.
+
+After the full buffers the generator waits for the backlog. About 170
+holes are queued then (168 to 175 over the sweep), and each takes an
+arbiter grant (Losses are kept in place). The bench resumes line-rate
+traffic only once every cell it sent has left and a status cell shows holes
+skipped (word 7) equal to the CRC-32 and full-buffer drops (words 12 and 13)
+and 64 free slots on every plane. It asks for another status cell until
+both hold. The status cell is how a controller reads the block, so the bench
+still looks at nothing inside the design. The expectation stays strict: no
+cell may be lost while ``eg_ready`` is high at line rate. The wait took 470
+to 539 cycles and one to three status cells (105, 286 and 10 seeds).
+
+The model's loose window now opens behind the holes that lead its queue.
+The search starts past the leading holes (``HOLE`` and ``HOLE_OR_SENT``),
+and when a loose cell matches, those holes are counted as skipped, since
+the block skips a hole in place before it reaches the lost position. Only
+holes are looked past: a cell before the lost position must still leave
+first, and the next frame may still not pass the window.
+
+The probe's time-out counts from the later of two instants (Abeokuta-RSEQ
+interface, Ordering rule): the cycle after the grant of the source's cell
+before the lost position, and the arrival of the source's first later cell
+on another plane. The first is exact, because that cell left four cycles
+after its grant with ``eg_ready`` high. The second is seen only at the pins.
+The bound stays as the interface gives it, ``SKIP_CYCLES`` + 1 to
+``SKIP_CYCLES`` + ``SKIP_CYCLES``/8 + 8 (201 to 233 cycles here). The bench
+adds only what lies between the skip and the ports. At the earliest the
+next cell leaves 5 cycles after the skip (its own grant, then the four-cycle
+pipeline). At the latest it allows 20 cycles from the pins to the queue and
+two rounds of the 32 sources for the two grants. The source's next cell on
+the lost plane now waits until the cell after the lost position has left,
+instead of ``SKIP_CYCLES`` + 150 cycles from that cell's generation, which
+a late start could outrun.
+
+``fail()`` ends the run with ``$fatal(1)`` instead of ``$finish``, so the
+simulator exits with 1 after ``BENCH FAIL``. ``tb/run_bench.sh`` passes that
+status on and also fails a run without ``BENCH PASS``, and
+``run_errors_seeds.sh`` judges each seed by its exit status and its verdict
+line together.
+
+The sweep, before at 44bf729 and after::
+
+    THREADS=3 tests/cases/errors_seeds/run_errors_seeds.sh 1 $(seq 1000 1099) $(seq 2000 2299)
+    make -j 3 THREADS=3 bench-seeds
+
+================================ ================================ =================
+Run                              Before (44bf729)                 After
+================================ ================================ =================
+``errors``, seeds 1, 1000-1099   99 of 101 (1047, 1060)           101 of 101
+``errors``, seeds 2000-2299      292 of 300 (2002, 2022, 2053,    300 of 300
+                                 2077, 2129, 2183, 2262, 2297)
+``skew_ppm``, seeds 1-100        100 of 100 (9845577)             100 of 100
+Sweep of 401 seeds, wall time    8.0 min                          7.4 min
+``errors`` seed 7, wall time     2.5 s                            3.0 s
+================================ ================================ =================
+
+The wall times depend on the load that other work put on the machine. The
+seed 7 pair ran back to back: the backlog wait makes the run about 500
+cycles longer.
+
+Each mend was also taken out alone, with the other three in place, in a
+scratch copy of the bench:
+
+============================== ===================================================
+Mend taken out                 Outcome
+============================== ===================================================
+Backlog wait (old: resume at   9 of 401 seeds fail (1079, 1085, 1086, 2019, 2049,
+32 cells a plane)              2063, 2129, 2181, 2227), each on a cell of plane 0
+                               or 3 turned into a hole with ``eg_ready`` high
+Loose window (old model)       2022 and 2129 fail as before: expected k = 9, got
+                               k = 12
+Probe timer (old start, 30     401 of 401 pass, but a timer one tick early passes
+cycles under and 120 over)     too (below)
+Header-loss count              not run alone; the before column's 1047 and 1060
+                               are its misses
+============================== ===================================================
+
+In the sweep the probe check's earliest limit was met with 0 to 16 cycles to
+spare and the latest with 32 or more. Copies of ``rtl/top/rseq_arbiter.sv``
+(not committed) made the skip due at another age than 9. One tick is 25
+cycles at ``SKIP_CYCLES`` = 200. Seeds 7, 1000, 1001, 1002, 2077 and 2078:
+
+================ ============== ======================================== ==================
+Skip due at age  Skip moves by  This bench                               Old probe check
+================ ============== ======================================== ==================
+8                25 cycles      6 of 6 fail, next cell at 188 to 202     3 of 3 pass
+                 early          cycles, allowed from 206                 (7, 1000, 2077)
+10               25 cycles late 6 of 6 pass                              not run
+11               50 cycles late 3 of 6 fail, next cell at 304 to 307,    not run
+                                allowed to 302
+12               75 cycles late 6 of 6 fail                              3 of 3 fail
+================ ============== ======================================== ==================
+
+A scratch test of the model (not committed) took five orders of one
+source's cells. With a hole at k = 7 and a header loss at k = 8, k = 12
+sent as k = 8 is accepted, and the old model refused it. A loose cell ahead
+of a cell before the hole, the next frame ahead of a loose cell, k = 9 ahead
+of k = 8 with no loss, and a loose cell ahead of a cell that follows a hole
+are refused by both.
+
+A scratch copy of the bench with ``+corrupt=5``, which flips one bit of the
+expected cell 5 of source 0 but not of the sent cell, failed
+``tb/run_bench.sh +test=workload +seed=1 +corrupt=5``::
+
+    931.2 ns cycle 883: source 0 expected serial 5 (frame 0 k 5 plane 2), got source 0 serial 5 frame 0 epoch 1 F 0 P 0, header 00002900
+    BENCH FAIL
+    [931000000] %Fatal: rseq_tb.sv:249: Assertion failed in rseq_tb.fail: bench failed
+
+with exit status 1. The same build without the plusarg gave ``BENCH PASS``
+and 0.
+
+A copy of ``rtl/top/rseq_status.sv`` (not committed) that never counts a
+skipped hole in word 7 failed the backlog wait on seeds 7 and 2002::
+
+    9683.6 ns cycle 9187: the backlog of cells and holes has not drained after 4000 cycles
+
+Sign-off and CI
+~~~~~~~~~~~~~~~
+
+Sign-off's function checks ran on this bench with the frozen RTL, four
+threads a level, side by side::
+
+    make function-rseq_plane function-rseq_top
+
+================ ========================= =========================
+Check            Partition                 Top
+================ ========================= =========================
+lock, design     pass                      pass
+bench            20 of 20 items, 102 s     32 of 32 items, 77 s
+coverage         100% / 100%               99.2% / 97.5%
+                 (lines / branches)
+mutants          30 of 30 / 20 of 20       28 of 30 / 20 of 20
+                 (design / control)        (design / control)
+================ ========================= =========================
+
+Every figure equals the one on the old bench (``signoff_closure_1``); the
+same two top mutants survive, the seed table's enable during core reset and
+bit 8 of the arbiter's position. The release runs recorded in
+``signoff_release_2`` ran the bench of 44bf729.
+
+Not checked
+~~~~~~~~~~~
+
+The late side of the probe check is loose. A timer one tick late (25
+cycles) passed on six seeds of six, and one two ticks late was caught on
+three of six. The bench sees the skip only through the next cell, behind
+two arbitrations that the interface bounds by no figure, and the 20 cycles
+from the pins to the queue rest on the RTL (12 to 18 cycles, read in an
+instrumented copy of the bench), since the interface gives no receive
+latency. The earliest limit is exact when the cell before the lost
+position sets the start, and 12 to 18 cycles loose when the arrival does.
+
+In that instrumented copy (seeds 1, 7, 1000 to 1099 and 2077, 3,296
+probes) the skip became due 201 to 225 cycles after the start and was
+granted 0 to 13 cycles after it became due, 201 to 233 cycles after the
+start. The interface's upper bound of ``SKIP_CYCLES`` + ``SKIP_CYCLES``/8 + 8
+read against its own example for 256 (288 cycles, not 296) and did not say
+whether the skip's wait for its grant counts. Top level and resequencer core
+(Arbiter) makes the skip due after 8T + 1 to 9T cycles and then lets it wait
+for the round robin, and Abeokuta-RSEQ specification (Buffer slots and skip
+time-out) gives up to 2 x ``SKIP_CYCLES``. The interface (Ordering rule) now
+says so: the time-out is at most 9 x ceil(``SKIP_CYCLES``/8), which never
+exceeds the old bound, and the skip then waits for its grant. The bench takes
+that bound as the instant the skip is due and allows the wait separately.
+
+The backlog wait counts on no drain having run, because holes that a drain
+removes are not counted in word 7. The ``errors`` run no longer reaches
+eight CRC-32 failures in a row on a plane, which the directed test
+``tests/cases/crc_errors`` still covers. The header-loss count was not
+taken out alone on the mended bench. The sweeps ran once, in Verilator
+only, and no sweep ran on a netlist.

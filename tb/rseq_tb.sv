@@ -16,6 +16,11 @@ module rseq_tb;
   localparam int INVALID_SOURCE = 126;
   localparam int FINAL_TAG = 8'hEE;
   localparam int EGRESS_ENTRIES = 5;
+  // a cell leaves four cycles after its grant while eg_ready is high (top pipeline G to G+4)
+  localparam int GRANT_TO_EGRESS = 4;
+  // allowance from the pins to the cell's queue, which the ports do not show (12 to 18 cycles
+  // in the RTL)
+  localparam int RECEIVE_CYCLES = 20;
   localparam int WINDOW_CYCLES = 4000;
   localparam int RECOVERY_CYCLES = 800;
   localparam real STALE_RELEASE_PERIODS = 3.5;
@@ -74,8 +79,6 @@ module rseq_tb;
   bit dut_enabled [NUM_SOURCES];
   int unsigned epoch [NUM_SOURCES];
   int unsigned header_rest [NUM_SOURCES];
-  int hold_plane [NUM_SOURCES];
-  real hold_until [NUM_SOURCES];
   int unsigned loss_frame [NUM_SOURCES][PLANES];
   int unsigned loss_count [NUM_SOURCES][PLANES];
   real loss_since [NUM_SOURCES];
@@ -114,8 +117,17 @@ module rseq_tb;
   probe_state_t probe_state [NUM_SOURCES];
   int unsigned probe_plane [NUM_SOURCES];
   int unsigned probe_serial [NUM_SOURCES];
-  int unsigned probe_cell_plane [NUM_SOURCES];
   int unsigned probes_done = 0;
+  real probe_early_margin = 1.0e9;
+  real probe_late_margin = 1.0e9;
+
+  // the source's cells after the lost position, whose first arrival can start the time-out
+  typedef struct {
+    int unsigned plane;
+    int unsigned serial;
+  } later_cell_t;
+  later_cell_t probe_later [NUM_SOURCES][$];
+  real last_departure [NUM_SOURCES];
 
   // expected counters, cleared with the core
   int unsigned count_emitted;
@@ -230,10 +242,11 @@ module rseq_tb;
   );
 
   // failure
+  // $fatal rather than $finish, so that the simulator exits non-zero
   function automatic void fail(string message);
     $display("%0.1f ns cycle %0d: %s", $realtime, cycle, message);
     $display("BENCH FAIL");
-    $finish;
+    $fatal(1, "bench failed");
   endfunction
 
   // lane clocks and transmitters
@@ -298,7 +311,7 @@ module rseq_tb;
     plane = plans[source].next_plane();
     if (planes[plane].mode != TX_NORMAL)
       return 0;
-    if (hold_plane[source] == int'(plane) && $realtime < hold_until[source])
+    if (probe_state[source] == PROBE_WATCH && plane == probe_plane[source])
       return 0;
     if (loss_count[source][plane] > 0 && plans[source].frame == loss_frame[source][plane]) begin
       if (loss_since[source] == 0.0)
@@ -382,43 +395,54 @@ module rseq_tb;
     position.loose = loose_frame[source] == position.frame + 1;
     wire_data = position.data;
 
-    // The source's next cell on the lost plane waits until the time-out
-    // has certainly run.
+    // The source's next cell on the lost plane waits until the cell after the
+    // lost position has left, which is after the skip. Every cell sent until
+    // then is watched, since the first to arrive can start the time-out.
     if (probe_state[source] == PROBE_LOST) begin
       probe_serial[source] = position.serial;
-      probe_cell_plane[source] = plane;
-      planes[plane].watched[{32'(source), 32'(position.serial)}] = 0.0;
-      hold_plane[source] = probe_plane[source];
-      hold_until[source] = $realtime + (skip_cycles + 150) * core_period;
+      probe_later[source].delete();
       probe_state[source] = PROBE_WATCH;
+    end
+    if (probe_state[source] == PROBE_WATCH) begin
+      planes[plane].watched[{32'(source), 32'(position.serial)}] = 0.0;
+      probe_later[source].push_back('{plane: plane, serial: position.serial});
     end
 
     // Losses are injected only where the outcome is exact. A hole on the
     // plane of a header loss, before the loss is resolved, would be taken for
     // the lost position, so no loss of any kind follows one for eight cells.
+    // A flipped header bit fails the CRC-32 too, so every loss counts in the
+    // plane's run of CRC-32 failures, which stays below three. Eight in a row
+    // would drop the plane's delineation and the cell after them. A probe's
+    // time-out can count from the grant of the position before it, so that
+    // position must be a cell that leaves.
     if (header_rest[source] > 0)
       header_rest[source]--;
     if (probe_state[source] == PROBE_ARMED && position.k >= frame_cells - 4
-        && header_rest[source] == 0
+        && header_rest[source] == 0 && crc_run[plane] < 3
+        && (expected[source].queue.size() == 0 || expected[source].queue[$].fate == SENT)
         && cell_plane(lfsr_next(plans[source].frame_state), 0) != plane) begin
       position.fate = LOST;
       flip = random.below(32);
       wire_data[flip] = ~wire_data[flip];
       count_drop_header++;
+      crc_run[plane]++;
       header_rest[source] = 8;
       probe_state[source] = PROBE_LOST;
       probe_plane[source] = plane;
     end
-    else if (header_rest[source] == 0 && (position.k < 4 || position.k >= frame_cells - 4)
+    else if (header_rest[source] == 0 && crc_run[plane] < 3
+             && (position.k < 4 || position.k >= frame_cells - 4)
              && random.chance(chance_header)) begin
       position.fate = LOST;
       flip = random.below(32);
       wire_data[flip] = ~wire_data[flip];
       count_drop_header++;
+      crc_run[plane]++;
       header_rest[source] = 8;
     end
-    else if (header_rest[source] == 0 && position.k >= 4 && position.k + 4 < frame_cells
-             && random.chance(chance_midframe)) begin
+    else if (header_rest[source] == 0 && crc_run[plane] < 3 && position.k >= 4
+             && position.k + 4 < frame_cells && random.chance(chance_midframe)) begin
       position.fate = LOST;
       position.loose = 1;
       loose_frame[source] = position.frame + 1;
@@ -426,6 +450,7 @@ module rseq_tb;
       flip = random.below(32);
       wire_data[flip] = ~wire_data[flip];
       count_drop_header++;
+      crc_run[plane]++;
       header_rest[source] = frame_cells - position.k + 8;
     end
     else if (header_rest[source] == 0 && crc_run[plane] < 3 && random.chance(chance_crc)) begin
@@ -622,6 +647,7 @@ module rseq_tb;
       check_order(source);
     if (probe_state[source] == PROBE_WATCH && eg_data[63:32] == probe_serial[source])
       check_probe(source);
+    last_departure[source] = $realtime;
     remove_holder(source, eg_data[63:32], eg_header[8:7]);
   endfunction
 
@@ -677,16 +703,53 @@ module rseq_tb;
     order_previous = source;
   endfunction
 
-  // time-out timing
+  // Time-out timing. The time-out counts from the later of two instants: the
+  // cycle after the grant of the source's cell before the lost position, and
+  // the arrival of its first later cell on another plane (Abeokuta-RSEQ
+  // interface, Ordering rule). The first is exact, since that cell left
+  // GRANT_TO_EGRESS cycles after its grant with eg_ready high. The second is
+  // seen only at the pins, so the earliest limit takes the pins and the
+  // latest adds RECEIVE_CYCLES. The skip shows when the cell after the lost
+  // position leaves, at least its own grant and the pipeline later, and the
+  // two grants together may wait two rounds of the sources.
   function automatic void check_probe(int unsigned source);
-    real waited;
+    real granted;
+    real pins;
+    real delay;
+    real start;
+    real earliest;
+    real latest;
     longint unsigned key;
-    key = {32'(source), 32'(probe_serial[source])};
-    waited = ($realtime - planes[probe_cell_plane[source]].watched[key]) / core_period;
-    if (waited < skip_cycles - 30 || waited > skip_cycles + 120)
-      fail($sformatf("time-out skip of source %0d after %0.1f cycles, SKIP_CYCLES is %0d",
-                     source, waited, skip_cycles));
-    planes[probe_cell_plane[source]].watched.delete(key);
+
+    granted = last_departure[source] - (GRANT_TO_EGRESS - 1) * core_period;
+    pins = 1.0e12;
+    foreach (probe_later[source][i]) begin
+      key = {32'(source), 32'(probe_later[source][i].serial)};
+      delay = 0.0;
+      for (int l = 0; l < LANES; l++)
+        if (planes[probe_later[source][i].plane].lanes[l].delay > delay)
+          delay = planes[probe_later[source][i].plane].lanes[l].delay;
+      if (planes[probe_later[source][i].plane].watched[key] > 0.0
+          && planes[probe_later[source][i].plane].watched[key] + delay < pins)
+        pins = planes[probe_later[source][i].plane].watched[key] + delay;
+      planes[probe_later[source][i].plane].watched.delete(key);
+    end
+    probe_later[source].delete();
+
+    start = granted > pins ? granted : pins;
+    earliest = start + (skip_cycles + 1 + 1 + GRANT_TO_EGRESS) * core_period;
+    latest = (granted > pins + RECEIVE_CYCLES * core_period ? granted
+                                                            : pins + RECEIVE_CYCLES * core_period)
+             + (skip_cycles + skip_cycles / 8 + 8 + 2 * NUM_SOURCES + 1 + GRANT_TO_EGRESS)
+               * core_period;
+    if ($realtime < earliest - 0.01 || $realtime > latest + 0.01)
+      fail($sformatf("time-out of source %0d: next cell at %0.1f cycles, allowed %0.1f to %0.1f",
+                     source, ($realtime - start) / core_period,
+                     (earliest - start) / core_period, (latest - start) / core_period));
+    if (($realtime - earliest) / core_period < probe_early_margin)
+      probe_early_margin = ($realtime - earliest) / core_period;
+    if ((latest - $realtime) / core_period < probe_late_margin)
+      probe_late_margin = (latest - $realtime) / core_period;
     probe_state[source] = PROBE_IDLE;
     probes_done++;
   endfunction
@@ -1101,7 +1164,6 @@ module rseq_tb;
       tx_enabled[s] = 0;
       dut_enabled[s] = 0;
       plans[s].seed = 16'(s + 1);
-      hold_plane[s] = -1;
       loose_frame[s] = 0;
       for (int p = 0; p < PLANES; p++)
         loss_count[s][p] = 0;
@@ -1239,8 +1301,7 @@ module rseq_tb;
       dut_enabled[s] = 0;
       epoch[s] = 0;
       header_rest[s] = 0;
-      hold_plane[s] = -1;
-      hold_until[s] = 0.0;
+      last_departure[s] = 0.0;
       probe_state[s] = PROBE_IDLE;
       for (int p = 0; p < PLANES; p++) begin
         loss_frame[s][p] = 0;
@@ -1689,7 +1750,8 @@ module rseq_tb;
       if (waited > 4000)
         fail($sformatf("%0d of %0d time-out probes done", probes_done, NUM_SOURCES));
     end
-    $display("%0.1f ns: every source skipped by time-out in time", $realtime);
+    $display("%0.1f ns: every source skipped by time-out in time, margins %0.1f and %0.1f cycles",
+             $realtime, probe_early_margin, probe_late_margin);
     chance_invalid = 0.0;
     chance_disabled = 0.0;
     wait_cycles(300);
@@ -1717,12 +1779,43 @@ module rseq_tb;
       end
     end
     $display("%0.1f ns: %0d cells found a full buffer", $realtime, count_drop_full);
+
+    // Every queued hole takes a grant of its own, so the egress stays well
+    // below line rate while the holes of the full buffers wait, and the
+    // planes would fill again. Line-rate traffic resumes once they have gone.
     ready_mode = READY_ALWAYS;
-    for (int p = 0; p < PLANES; p++)
-      while (holders[p].size() > SLOTS / 2)
-        @(posedge core_clk);
+    wait_backlog(8'h40);
     traffic_on = 1;
     wait_cycles(600);
+  endtask
+
+  // The bench sees the backlog at the ports alone: every cell it sent has
+  // left, and a status cell shows every hole skipped (holes skipped equal to
+  // the CRC-32 and full-buffer drops, no drain having run) and every slot
+  // free.
+  task automatic wait_backlog(bit [7:0] tag);
+    longint unsigned limit;
+    bit drained;
+    limit = cycle + 4000;
+    do begin
+      while (!all_emitted() || status_requests.size() > 0) begin
+        @(posedge core_clk);
+        if (cycle > limit)
+          fail("the backlog of cells and holes has not drained after 4000 cycles");
+      end
+      request_status(tag, 0);
+      tag++;
+      while (status_requests.size() > 0)
+        @(posedge core_clk);
+      drained = last_status[WORD_HOLES]
+                == last_status[WORD_DROP_CRC] + last_status[WORD_DROP_FULL];
+      for (int p = 0; p < PLANES; p++)
+        if (last_status[WORD_FREE_SLOTS + p] != SLOTS)
+          drained = 0;
+      if (!drained && cycle > limit)
+        fail("the backlog of cells and holes has not drained after 4000 cycles");
+    end while (!drained);
+    $display("%0.1f ns: backlog drained, %0d holes skipped", $realtime, last_status[WORD_HOLES]);
   endtask
 
   task automatic run_config();

@@ -1,6 +1,6 @@
-#!/bin/sh
+#!/bin/bash
 # Builds the testbench in Verilator under build/bench/, or $BENCH_BUILD, and runs it once.
-set -e
+set -eo pipefail
 cd "$(dirname "$0")/.."
 
 # The kit models only its RVT cells, and the RTL instantiates LVT ones.
@@ -13,10 +13,12 @@ for group in SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020; do
 done
 
 rtl=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-verilator --binary --timing -j 4 --timescale 1ns/1fs -O2 \
+verilator --binary --timing -j ${THREADS:-4} --timescale 1ns/1fs -O2 \
   -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD \
   --top-module rseq_tb -Mdir $build/obj -o rseq_tb \
   $rtl tb/macros/*.sv $kit/lvt_*.v model/rseq_ref_pkg.sv tb/rseq_tb_pkg.sv tb/rseq_tb.sv \
   > $build/build.log
 
-$build/obj/rseq_tb "$@" +period_ns=1.054
+# The bench exits non-zero after BENCH FAIL. A run that ends without BENCH PASS fails too.
+$build/obj/rseq_tb "$@" +period_ns=1.054 | tee $build/run.log
+grep -qx 'BENCH PASS' $build/run.log && ! grep -q '^BENCH FAIL' $build/run.log

@@ -21,24 +21,26 @@ verilator --binary --timing -j $threads --timescale 1ns/1fs -O2 \
   $rtl tb/macros/*.sv $kit/lvt_*.v model/rseq_ref_pkg.sv tb/rseq_tb_pkg.sv tb/rseq_tb.sv \
   > $build/build.log 2>&1
 
-# The bench exits 0 after BENCH FAIL too, so each run is judged by its last lines. A run that ends
-# without a verdict fails.
+# A run passes on its exit status and its BENCH PASS line together, so a run that ends without a
+# verdict fails.
 export build
 printf '%s\n' $seeds | xargs -P $threads -I{} sh -c \
-  'timeout 600 $build/obj/rseq_tb +test=errors +seed={} +period_ns=1.054 > $build/logs/seed_{}.log 2>&1 || true'
+  'timeout 600 $build/obj/rseq_tb +test=errors +seed={} +period_ns=1.054 > $build/logs/seed_{}.log 2>&1; \
+   echo $? > $build/logs/seed_{}.status'
 
 passed=0
 total=0
 for seed in $seeds; do
   total=$((total + 1))
   log=$build/logs/seed_$seed.log
-  if grep -q '^BENCH PASS' $log && ! grep -q '^BENCH FAIL' $log; then
+  if [ "$(cat $build/logs/seed_$seed.status)" = 0 ] && grep -q '^BENCH PASS' $log \
+     && ! grep -q '^BENCH FAIL' $log; then
     passed=$((passed + 1))
     echo "seed $seed PASS"
   elif grep -q '^BENCH FAIL' $log; then
     echo "seed $seed FAIL $(grep -B1 '^BENCH FAIL' $log | head -1)"
   else
-    echo "seed $seed FAIL no verdict, see $log"
+    echo "seed $seed FAIL with exit status $(cat $build/logs/seed_$seed.status) and no BENCH FAIL line, see $log"
   fi
 done
 echo "errors: $passed of $total seeds pass"
