@@ -51,7 +51,7 @@ build/$(1)/route/$(1).odb: build/$(1)/route/key build/$(1)/route/global.odb
 # ECO on the extracted routes: sizing, buffers and incremental routing where a miss is left,
 # else the routed database as it is
 build/$(1)/eco/key: build/$(1)/route/key FORCE
-	$$(call stamp,$$< flow/common/eco.tcl,$$(RCX_RULES))
+	$$(call stamp,$$< flow/common/eco.tcl $$(wildcard flow/$(1)/eco.tcl),$$(RCX_RULES))
 
 build/$(1)/eco/$(1).odb: build/$(1)/eco/key build/$(1)/route/$(1).odb
 	$$(call backend_env,$(1)) CORNERS='slow fast' $$(call pnr,flow/common/eco.tcl,build/$(1)/eco/eco.log)

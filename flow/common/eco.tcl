@@ -8,6 +8,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
+# A level's own ECO settings, where it has any
+if {[file exists $::env(LEVEL_DIR)/eco.tcl]} {
+  source $::env(LEVEL_DIR)/eco.tcl
+}
+
 proc read_parasitics {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -26,8 +31,64 @@ proc limit_violations {check scene} {
   regexp -all {\(VIOLATED\)} $text
 }
 
+# Memory lead on the extracted routes
+# The clock tree stage aims each memory's clock pin at most a skew room ahead of the level's
+# latest register, but judges it on global-route estimates, and a pin can land further ahead.
+# A level that sets memory_skew_room bounds the lead again on the extracted routes: each memory
+# clock pin of memory_skew_clock that lies further ahead of the latest register takes a delay
+# buffer in front of it, one a round. A later clock at a memory costs hold on the inputs that it
+# captures, one for one, so a round that delays a memory repairs hold as well, to the level's
+# margin on the extracted routes.
+proc memory_lead_misses {} {
+  if {![info exists ::memory_skew_room]} {
+    return {}
+  }
+  set clock [get_clocks $::memory_skew_clock]
+  set latest -1e9
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {![get_property $cell is_macro] && ![get_property $cell is_memory]} {
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+        set latest [expr {max($latest, $arrival)}]
+      }
+    }
+  }
+  set misses {}
+  foreach macro [get_cells -hierarchical -filter "is_memory == 1"] {
+    foreach pin [get_pins -of_objects $macro -filter "is_clock == 1"] {
+      if {[get_name $clock] ni [lmap each [get_property $pin clocks] { get_name $each }]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {$latest - $arrival > $::memory_skew_room} {
+        puts [format "eco: %s at %.1f ps, %.1f ps ahead of the latest register at %.1f ps" \
+          [get_full_name $pin] $arrival [expr {$latest - $arrival}] $latest]
+        lappend misses [get_full_name $pin]
+      }
+    }
+  }
+  return $misses
+}
+
+# A delay buffer beside the pin, in front of it alone. The pin's driver is a kept tree cell,
+# which is released while the buffer goes in, and the buffer is kept too.
+proc delay_memory_clock {pin} {
+  set net [get_nets -of_objects [get_pins $pin]]
+  set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
+  set box [[$inst findITerm [get_property [get_pins $pin] lib_pin_name]] getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  unset_dont_touch $driver
+  set buffer [insert_buffer -buffer_cell $::memory_skew_buffer -load_pins [get_pins $pin] \
+    -location $location -buffer_name memory_skew -net_name memory_skew]
+  set_dont_touch [get_cells [list [get_full_name $driver] [get_full_name $buffer]]]
+  puts "eco: [get_full_name $buffer] in front of $pin"
+}
+
 proc count_violations {} {
-  set counts [dict create setup 0 hold 0 slew 0 capacitance 0]
+  set counts [dict create setup 0 hold 0 slew 0 capacitance 0 skew 0]
   set names {max setup min hold}
   foreach scene $::scenes {
     dict for {key values} [slack_figures $scene] {
@@ -47,6 +108,8 @@ proc count_violations {} {
       }
     }
   }
+  set ::memory_lead_pins [memory_lead_misses]
+  dict set counts skew [llength $::memory_lead_pins]
   puts "eco: [join [lmap {kind count} $counts {format {%s %d} $kind $count}] {, }]"
   return $counts
 }
@@ -120,11 +183,14 @@ if {![total $before]} {
     # already meet the margin as well, so a round for slew alone would otherwise add hundreds of
     # buffers.
     global_route -start_incremental
+    foreach pin $::memory_lead_pins {
+      delay_memory_clock $pin
+    }
     repair_design
     if {[dict get $violations setup]} {
       repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
     }
-    if {[dict get $violations hold]} {
+    if {[dict get $violations hold] || [llength $::memory_lead_pins]} {
       unset_dont_use $hold_cells
       repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
     }
