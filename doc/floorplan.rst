@@ -313,19 +313,19 @@ read pointers out of it, the same on every bit of a bus. Without them flat
 timing missed hold by 2.6 ps into the core where a pin came early and by up
 to 19.2 ps out of it where a pin came late.
 
-The table gives the clocks of the routed top of ``rseq_top_route_16`` with
-its extracted parasitics, flat with the partitions' own netlists and
+The table gives the clocks of the routed top of the release run
+``signoff_release_3`` (commit a840551) with its extracted parasitics, flat with the partitions' own netlists and
 parasitics, as the project's clock check measures them: the late arrival at
 every flop and memory clock pin, with the 5% derate.
 
 ========== ====== ============ ============ ====== =============== ==============
 Clock      Corner Level        Insertion    Skew   Insertion limit Skew limit
 ========== ====== ============ ============ ====== =============== ==============
-CORE_CLK   slow   all          542.0        71.0   600             100
-CORE_CLK   slow   top          541.4        70.4   600             80
+CORE_CLK   slow   all          542.0        62.9   600             100
+CORE_CLK   slow   top          541.4        62.2   600             80
 CORE_CLK   slow   partition    542.0        19.6   600             80
-CORE_CLK   fast   all          344.2        41.5   600             100
-CORE_CLK   fast   top          344.2        41.5   600             80
+CORE_CLK   fast   all          344.2        38.6   600             100
+CORE_CLK   fast   top          344.2        38.6   600             80
 CORE_CLK   fast   partition    338.2        14.5   600             80
 RX_LCLK    slow   partition    231.5        45.8   350             80
 RX_LCLK    fast   partition    133.8        32.2   350             80
@@ -333,8 +333,12 @@ RX_LCLK    fast   partition    133.8        32.2   350             80
 
 The partition rows give the worst of the four copies and the lane rows the
 worst of the 16 lane clocks. The top's skew at the slow corner runs from the
-write clock of plane 1's queue table (the earliest sink) to the egress entry
-registers of slice 1 (the latest). The lane skew is mostly the input
+read clock of plane 0's queue table (the earliest sink) to the egress entry
+registers of slice 1 (the latest). On the closure layout the write clock of
+plane 1's queue table lay 8.2 ps ahead of every other sink and set 70.4 ps;
+the ECO stage now puts a delay buffer in front of any memory clock pin that
+the extracted routes show more than 64 ps ahead of the latest register
+(``flow/rseq_top/eco.tcl``, record ``skew_eco_1``). The lane skew is mostly the input
 registers' own early branch. The memories lead by less at the fast corner
 than at the slow one, since their taps hold more wire than the register tree,
 so the write data still takes hold buffers at the fast corner.

@@ -122,7 +122,7 @@ Clocks
      - Core PLL
      - 948.66 MHz
      - 542.0 / 344.2
-     - 71.0 / 41.5
+     - 62.9 / 38.6
    * - ``rx_lclk<n>``
      - CDR of lane n in the PHY
      - 804.92 MHz +/-100 ppm
@@ -136,7 +136,7 @@ Clocks
 
 Insertion is the latest arrival at any flop or memory clock pin inside the
 block, across both levels, with the 5% derate, and skew is the spread of
-those arrivals (``signoff_closure_1``). The lane row gives the worst
+those arrivals (``signoff_release_3``). The lane row gives the worst
 of the 16 lane clocks. The limits are 600 ps and 100 ps for the core clock,
 350 ps and 80 ps for each lane clock.
 
@@ -245,9 +245,9 @@ Ports                             Mode  Slow (ps)   Fast (ps)
 
 The table comes from the layout of ``rseq_top_route_10``. On the closure
 layout sign-off gives 82.6 and 39.1 ps of hold at the egress outputs (slow
-and fast), and 8.6 ps in the partition and 9.0 ps at the top as the worst
-hold of any path, on scan hops and on the hop from a ``scan_in`` port to its
-chain's first flop (``signoff_closure_1``). The lane inputs are not timed in
+and fast) (``signoff_closure_1``). On the release layout the worst hold of
+any path is 8.6 ps in the partition and 12.5 ps at the top, both on scan
+hops at the fast corner (``signoff_release_3``). The lane inputs are not timed in
 shift mode at this level, since the partitions' timing views know the
 functional mode alone. Flat timing across both levels covers them (+8.7 ps of
 hold at the fast corner over the paths between registers of the shift mode,
@@ -451,15 +451,18 @@ Sign-off status
 ---------------
 
 Both levels pass the whole sign-off as release runs, the partition with 28
-checks and the top with 30 (``signoff_release_2``). The chip should take the
+checks and the top with 30, in one ``make signoff`` from an empty build
+folder at commit a840551 (``signoff_release_3``). The chip should take the
 following into account:
 
 * Timing through the memories rests on the kit's typical-only views, so the
   top's Liberty files and every figure on paths through a memory are
   estimates.
-* Sign-off's DRC deck ran on a random fifth of the top's windows (198 of
-  990) and found nothing there. The other 792 windows were not checked. The
-  partition was checked whole.
+* Sign-off's DRC deck runs on a random share of each level's windows (198
+  of the top's 990 and 36 of the partition's 54). With four extra draws at
+  each level it reached about 410 of the top's windows and about 52 of the
+  partition's, and found nothing (``signoff_release_3``). The other windows
+  were not checked.
 * The memories have no layout, so the GDS holds them as empty cells and LVS
   and DRC do not see their insides.
 * The SPEF files come from the flow's extraction, which reads 6 to 12% more

@@ -57,7 +57,7 @@ power, workload at TT          9.46 mW                154.16 mW (85.4 mW in
 IR drop, VDD / VSS             0.21% / 0.25%          1.96% / 1.91%          0.5% / 2.5%
 lines / branches covered       100% / 100%            99.2% / 97.5%          90%
 mutants caught, all / control  30 of 30 / 20 of 20    28 of 30 / 20 of 20    85% / 70%
-DRC                            whole die              198 of 990 windows
+DRC                            36 of 54 windows       198 of 990 windows
 ============================== ====================== ====================== ==========
 
 The worst setup path of the top runs from the ``eg_ready`` input, which the
@@ -66,7 +66,10 @@ the egress entry registers of slice 1. The partition's worst hold is the hop
 from ``scan_in[17]`` to its chain's first flop. The top's worst IR drop is at
 the seed table on both rails (13.7 mV and 13.4 mV), under the 2.2% aimed at.
 Sign-off's DRC deck ran on 198 of the top's 990 windows, which it draws at
-random, and found nothing. The other windows were not checked.
+random, and found nothing. The other windows were not checked. (Corrected
+later: this table first gave the partition's DRC as the whole die. The
+partition's release runs on the same layout report 36 of its 54 windows,
+``signoff_release_2``.)
 
 Own checks and bench runs
 -------------------------

@@ -80,6 +80,8 @@ loaded in each. The views differ as they should, for example the clock to
 Not checked
 -----------
 
-Sign-off's DRC deck ran on 198 of the top's 990 windows. The rerun of the
-whole target with the reordered sign-off runs is recorded below once it
-ends.
+Sign-off's DRC deck ran on 198 of the top's 990 windows and on 36 of the
+partition's 54. A rerun of the whole target with the reordered sign-off runs
+at 7d6bdbe had passed the partition and was in the top's run when the
+machine shut down, and it left no verdict. The next runs of the whole target
+are recorded in ``signoff_release_3``.
