@@ -82,6 +82,11 @@ four-state, Vt (2.1% SLVT over all levels), clocks (44 rows), flat timing
 fast corner), Gray buses (128 rows, figures equal to the closure run's) and
 ``make bench-own`` (13 runs on the RTL and 2 on the final netlists).
 
+``make handoff`` then ran on the same build and wrote each level's GDS, LEF,
+netlist, SDC of both modes, and Liberty and SPEF of the three corners under
+``build/handoff/`` in 38 seconds. The hand-off views were not read back in
+OpenSTA on this layout; ``handoff_1`` did that on an earlier one.
+
 DRC draws
 ---------
 
