@@ -55,6 +55,9 @@ errors-seeds:
 # testbench runs outside sign-off's list
 -include tb/bench.mk
 
+# ECO 1 on release 1.1's top
+include eco/eco.mk
+
 # function checks of sign-off at both levels: lock, design, bench, coverage and mutants
 function-rseq_top function-rseq_plane: function-%:
 	$(PIN) signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function/$*
