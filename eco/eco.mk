@@ -13,7 +13,7 @@ build/eco1/src.key: $(ECO1_PATCHES) FORCE
 build/eco1/design.json: build/eco1/src.key
 	rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
 	cp -r --parents $(ECO1_COPIED) $(ECO1_SRC)
-	for patch in $(ECO1_PATCHES); do patch -s -p1 -d $(ECO1_SRC) < $$patch; done
+	for patch in $(ECO1_PATCHES); do test -s $$patch || continue; patch -s -p1 -d $(ECO1_SRC) < $$patch; done
 	sed -E 's#"((rtl|model|tb)/[^"]*)"#"$(ECO1_SRC)/\1"#' design.json > $@
 
 eco1-source: build/eco1/design.json
