@@ -16,15 +16,20 @@ pnr = $(PIN) laypnr -threads $(THREADS) -no_splash -exit -log $(2) $(1) > /dev/n
 picture = QT_QPA_PLATFORM=offscreen $(PIN) openroad -no_splash -exit -log $(2) $(1) > /dev/null
 
 # $(call equivalence,LEVEL): the stitched netlist against the RTL, scan held off and its outputs
-# taken off both. The checker refuses links and inputs in its own folder, so it runs in the real
-# folder with its inputs one below, and reads every library by its real path.
-define equivalence
-rm -rf build/$(1)/equivalence/inputs && mkdir -p build/$(1)/equivalence/inputs
+# taken off both.
+equivalence = $(call equivalence_of,$(1),build/$(1)/equivalence,build/$(1)/place/stitched.v,$($(1)_RTL),build/$(1)/synth)
+
+# $(call equivalence_of,LEVEL,FOLDER,NETLIST,RTL,SYNTH_DIR): a netlist of the level against the RTL,
+# with the synthesis stages of SYNTH_DIR as hints. The checker refuses links and inputs in its own
+# folder, so it runs in the real folder with its inputs one below, and reads every library by its
+# real path.
+define equivalence_of
+rm -rf $(2)/inputs && mkdir -p $(2)/inputs
 $(PIN) gatesyn ref --top $($(1)_TOP) $(addprefix --lib ,$(SLOW_LIBS) $($(1)_MACRO_LIBS)) -I rtl \
-  $(addprefix --remove-port ,$($(1)_REMOVED_PORTS)) --findings build/$(1)/equivalence/inputs/reference.findings \
-  -o build/$(1)/equivalence/inputs/reference.v $($(1)_RTL) > build/$(1)/equivalence/reference.log 2>&1
-tclsh tools/remove_ports.tcl build/$(1)/place/stitched.v build/$(1)/equivalence/inputs/netlist.v '$($(1)_REMOVED_PORTS)'
-boxes=$$(test -f build/$(1)/equivalence/inputs/reference.v.boxes && echo ", 'inputs/reference.v.boxes'"); \
+  $(addprefix --remove-port ,$($(1)_REMOVED_PORTS)) --findings $(2)/inputs/reference.findings \
+  -o $(2)/inputs/reference.v $(4) > $(2)/reference.log 2>&1
+tclsh tools/remove_ports.tcl $(3) $(2)/inputs/netlist.v '$($(1)_REMOVED_PORTS)'
+boxes=$$(test -f $(2)/inputs/reference.v.boxes && echo ", 'inputs/reference.v.boxes'"); \
 { echo "input_paths:"; \
   echo "  - ['inputs/reference.v'$$boxes]"; \
   echo "  - ['inputs/netlist.v'$$boxes]"; \
@@ -37,11 +42,11 @@ boxes=$$(test -f build/$(1)/equivalence/inputs/reference.v.boxes && echo ", 'inp
   echo "clock: [$(call quoted,$($(1)_CLOCKS))]"; \
   echo "constants: {$(subst :,: ,$(subst $(space),$(comma) ,$(strip $($(1)_CONSTANTS))))}"; \
   echo "control_rule: off"; \
-  echo "hints: ['$(realpath build/$(1)/synth)/stages']"; \
+  echo "hints: ['$(realpath $(5))/stages']"; \
   echo "threads: $(THREADS)"; \
   echo "budget_wall_s: 1800"; \
-  echo "report_json: 'report.json'"; } > build/$(1)/equivalence/job.yaml
-cd $(realpath build/$(1)/equivalence) && $(PIN) eqcheck --config job.yaml > eqcheck.log 2>&1
+  echo "report_json: 'report.json'"; } > $(2)/job.yaml
+cd $(realpath $(2)) && $(PIN) eqcheck --config job.yaml > eqcheck.log 2>&1
 endef
 
 comma := ,
