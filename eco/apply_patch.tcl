@@ -54,10 +54,32 @@ proc net_pins {net} {
   lsort $pins
 }
 
+# clock arrival at each leaf net of the routed database, the latest of its registers, on the
+# release's own extraction
+foreach scene $::scenes {
+  read_spef -corner $scene $::env(START_SPEF)
+}
+set leaf_arrival [dict create]
+set latest_register -1e9
+foreach pin [all_registers -clock [get_clocks $eco_clock] -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_memory] || [get_property $cell is_macro]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e6} continue
+  set net [get_full_name [get_nets -of_objects $pin]]
+  if {![dict exists $leaf_arrival $net] || [dict get $leaf_arrival $net] < $arrival} {
+    dict set leaf_arrival $net $arrival
+  }
+  set latest_register [expr {max($latest_register, $arrival)}]
+}
+puts [format "eco: latest %s register at %.1f ps" $eco_clock $latest_register]
+
 # start state: places of the cells and pins of the nets
 set start_places [dict create]
+set start_masters [dict create]
 foreach inst [$block getInsts] {
   dict set start_places [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
 }
 set start_pins [dict create]
 foreach net [$block getNets] {
@@ -136,7 +158,11 @@ proc resolve {reference near} {
       set best ""
       foreach candidate $value {
         lassign $candidate name pin
-        set inst [find_inst $name]
+        set inst [$::block findInst [database_name $name]]
+        if {$inst eq "NULL"} {
+          set inst [$::block findInst $name]
+        }
+        if {$inst eq "NULL"} continue
         set net [[$inst findITerm $pin] getNet]
         if {$net eq "NULL"} continue
         set gap [expr {$near eq "" ? 0 : [distance [centre $inst] $near]}]
@@ -234,72 +260,6 @@ foreach inst $created {
   }
 }
 
-# The spring places can lie in a crowded part of the die, which legalization alone would pack
-# full. Each new cell moves to the nearest bin whose cells, old and new, stay under a density,
-# in the order of the cells' sizes, the largest first.
-set bin [ord::microns_to_dbu $eco_bin_size]
-set bin_area [expr {$bin * $bin}]
-set used [dict create]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^FILLER} [$master getName]] || [dict exists $created_names [$inst getName]]} continue
-  set box [$inst getBBox]
-  if {[$master isBlock]} {
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
-        dict set used "$x $y" $bin_area
-      }
-    }
-    continue
-  }
-  lassign [centre $inst] x y
-  dict incr used "[expr {$x / $bin}] [expr {$y / $bin}]" [expr {[$box getDX] * [$box getDY]}]
-}
-set die [$block getCoreArea]
-set limit [expr {$eco_bin_density * $bin_area}]
-set sized [lsort -integer -decreasing -index 1 [lmap inst $created {
-  list $inst [expr {([[$inst getMaster] getWidth] + 2 * $eco_padding * 54) * [[$inst getMaster] getHeight]}]
-}]]
-set moved_to_room 0
-foreach entry $sized {
-  lassign $entry inst area
-  lassign [dict get $positions $inst] x y
-  set column [expr {$x / $bin}]
-  set row [expr {$y / $bin}]
-  set found 0
-  for {set ring 0} {$ring < 40 && !$found} {incr ring} {
-    set best ""
-    for {set dx -$ring} {$dx <= $ring} {incr dx} {
-      foreach dy [lsort -unique [list [expr {$ring - abs($dx)}] [expr {abs($dx) - $ring}]]] {
-        set key "[expr {$column + $dx}] [expr {$row + $dy}]"
-        set bx [expr {($column + $dx) * $bin + $bin / 2}]
-        set by [expr {($row + $dy) * $bin + $bin / 2}]
-        if {$bx < [$die xMin] || $bx > [$die xMax] || $by < [$die yMin] || $by > [$die yMax]} continue
-        set taken [expr {[dict exists $used $key] ? [dict get $used $key] : 0}]
-        if {$taken + $area > $limit} continue
-        set gap [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$best eq "" || $gap < $best_gap} {
-          set best $key
-          set best_gap $gap
-          set best_place [list $bx $by]
-        }
-      }
-    }
-    if {$best ne ""} {
-      set found 1
-      dict incr used $best $area
-      if {$ring} {
-        dict set positions $inst $best_place
-        incr moved_to_room
-      }
-    }
-  }
-  if {!$found} {
-    error "eco: no bin with room near [$inst getName]"
-  }
-}
-puts "eco: $moved_to_room new cells moved out of crowded bins"
-
 # Loads now take their nearest candidates.
 connect_all 1
 
@@ -326,37 +286,168 @@ proc unloaded {inst} {
 }
 
 set removed {}
-while {[llength $orphans]} {
-  set name [lindex $orphans end]
-  set orphans [lrange $orphans 0 end-1]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL" || [dict exists $created_names $name]} continue
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$inst isDoNotTouch]} continue
-  if {[regexp {^(DFF|SDF|ICG|TAPCELL|FILLER|DECAP)} [$master getName]]} continue
-  if {![unloaded $inst]} continue
-  set outputs {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    if {[$iterm isOutputSignal]} {
-      lappend outputs $net
-    } else {
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL"} {
-        lappend orphans [[$driver getInst] getName]
+proc sweep_dead {} {
+  while {[llength $::orphans]} {
+    set name [lindex $::orphans end]
+    set ::orphans [lrange $::orphans 0 end-1]
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL" || [dict exists $::created_names $name]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isDoNotTouch]} continue
+    if {[regexp {^(DFF|SDF|ICG|TAPCELL|FILLER|DECAP)} [$master getName]]} continue
+    if {![unloaded $inst]} continue
+    set outputs {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[$iterm isOutputSignal]} {
+        lappend outputs $net
+      } else {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+          lappend ::orphans [[$driver getInst] getName]
+        }
+      }
+    }
+    lappend ::removed $name
+    odb::dbInst_destroy $inst
+    foreach net $outputs {
+      if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
+        odb::dbNet_destroy $net
       }
     }
   }
-  lappend removed $name
-  odb::dbInst_destroy $inst
-  foreach net $outputs {
-    if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-      odb::dbNet_destroy $net
+}
+sweep_dead
+
+# cell area of the routed database in square bins, macros counted in full, for the room around a
+# leaf buffer
+set bin [ord::microns_to_dbu $eco_bin_size]
+set used [dict create]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[regexp {^FILLER} [$master getName]] || [dict exists $created_names [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {[$master isBlock]} {
+    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
+      for {set y [expr {[$box yMin] / $bin}]} {$y <= [$box yMax] / $bin} {incr y} {
+        dict set used "$x $y" [expr {$bin * $bin}]
+      }
+    }
+    continue
+  }
+  lassign [centre $inst] x y
+  dict incr used "[expr {$x / $bin}] [expr {$y / $bin}]" [expr {[$box getDX] * [$box getDY]}]
+}
+proc density_around {place} {
+  lassign $place x y
+  set column [expr {$x / $::bin}]
+  set row [expr {$y / $::bin}]
+  set area 0
+  set bins 0
+  for {set dx -$::eco_leaf_bins} {$dx <= $::eco_leaf_bins} {incr dx} {
+    for {set dy -$::eco_leaf_bins} {$dy <= $::eco_leaf_bins} {incr dy} {
+      set key "[expr {$column + $dx}] [expr {$row + $dy}]"
+      if {[dict exists $::used $key]} {
+        incr area [dict get $::used $key]
+      }
+      incr bins
     }
   }
+  expr {double($area) / ($bins * $::bin * $::bin)}
 }
-puts "eco: [llength $created] cells added, [llength $removed] dead gates swept"
+
+# clocks
+# A new register hangs on a leaf net of the registers on its clock, and is placed beside that
+# leaf's buffer, so its clock wire stays short. It takes the leaf whose buffer is nearest to its
+# spring place among leaves with room for more loads and that arrive a margin ahead of the latest
+# register, since new loads make a leaf later. Leaves in crowded rows are passed over, so that the
+# registers and the logic between them find free sites near each other, and so are leaves outside
+# the ECO's register region where it sets one. Registers go in the order of their names, so that
+# the bits of one count share leaves.
+set leaf_added [dict create]
+foreach {registers peers} $patch_clock_peers {
+  set leaves [dict create]
+  foreach peer $peers {
+    set net [[[find_inst $peer] findITerm CLK] getNet]
+    if {[dict exists $leaves $net] || ![dict exists $leaf_arrival [$net getName]]} continue
+    if {[dict get $leaf_arrival [$net getName]] > $latest_register - $eco_leaf_margin} continue
+    set driver [centre [[$net getFirstOutput] getInst]]
+    if {[density_around $driver] > $eco_leaf_density} continue
+    if {[info exists eco_register_region]} {
+      lassign [lmap value $eco_register_region { ord::microns_to_dbu $value }] x1 y1 x2 y2
+      lassign $driver x y
+      if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} continue
+    }
+    dict set leaves $net $driver
+  }
+  puts "eco: [dict size $leaves] leaf nets within the margin for [llength $registers] registers"
+  foreach name [lsort -dictionary $registers] {
+    set inst [find_inst $name]
+    set place [centre $inst]
+    set best ""
+    dict for {net driver} $leaves {
+      if {[dict exists $leaf_added $net] && [dict get $leaf_added $net] >= $eco_leaf_loads} continue
+      set gap [distance $driver $place]
+      if {$best eq "" || $gap < $best_gap} {
+        set best $net
+        set best_gap $gap
+      }
+    }
+    if {$best eq ""} {
+      error "eco: no leaf net with room for $name"
+    }
+    [$inst findITerm CLK] connect $best
+    dict incr leaf_added $best
+    dict set positions $inst [dict get $leaves $best]
+  }
+}
+
+# legal places, old cells locked
+# Fill comes out of every row and goes back after routing. Fill cells are named by row and site,
+# so where no new cell lands they come back under the same names. Global placement then moves the
+# new cells alone from their spring places, for short wires within the density of the rows
+# around them, and legalization puts them on free sites.
+remove_fillers
+foreach inst $created {
+  lassign [dict get $positions $inst] x y
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $created_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+# The new registers stay beside their leaf buffers while the logic between them is placed.
+foreach inst $created {
+  if {[$inst findITerm CLK] ne "NULL"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+global_placement -incremental -density $eco_density -keep_resize_below_overflow 0
+foreach inst $created {
+  $inst setPlacementStatus PLACED
+}
+foreach inst $created {
+  dict set positions $inst [centre $inst]
+}
+set_placement_padding -instances [get_cells [lmap inst $created { string map {\\ {}} [$inst getName] }]] \
+  -left $eco_padding -right $eco_padding
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set_placement_padding -instances [get_cells [lmap inst $created { string map {\\ {}} [$inst getName] }]] \
+  -left 0 -right 0
+set positions [dict create]
+
+# Loads take their nearest candidates again, from the legal places.
+connect_all 1
+sweep_dead
 
 # scan chains
 # Each chain is traced back from its scan output. A new register goes into the chain of the
@@ -419,72 +510,78 @@ foreach chain [lsort -integer [dict keys $chain_added]] {
 }
 puts "eco: [join $chain_report "\neco: "]"
 
-# clocks
-# A new register hangs on the leaf net of the nearest register on the same clock, with a bounded
-# number of new loads on each leaf.
-set leaf_added [dict create]
-foreach {registers peers} $patch_clock_peers {
-  set leaves {}
-  foreach peer $peers {
-    set other [find_inst $peer]
-    lappend leaves [list [[$other findITerm CLK] getNet] [centre $other]]
-  }
-  foreach name $registers {
-    set inst [find_inst $name]
-    set place [centre $inst]
-    set best ""
-    foreach leaf $leaves {
-      lassign $leaf net other
-      if {[dict exists $leaf_added $net] && [dict get $leaf_added $net] >= $eco_leaf_loads} continue
-      set gap [distance $other $place]
-      if {$best eq "" || $gap < $best_gap} {
-        set best $net
-        set best_gap $gap
-      }
-    }
-    if {$best eq ""} {
-      error "eco: no leaf net with room for $name"
-    }
-    [$inst findITerm CLK] connect $best
-    dict incr leaf_added $best
-  }
-}
 set leaf_report {}
 dict for {net count} $leaf_added {
   lappend leaf_report "[$net getName] +$count"
 }
 puts "eco: clock leaves [join $leaf_report {, }]"
 
-# legal places, old cells locked
-# Fill comes out of every row and goes back after routing. Fill cells are named by row and site,
-# so where no new cell lands they come back under the same names.
-remove_fillers
-foreach inst $created {
-  lassign [dict get $positions $inst] x y
-  set master [$inst getMaster]
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
+# electrical and setup repair of the patch on placement parasitics
+# The old cells are kept as they are: the repair buffers nets and sizes the new cells alone.
+set kept {}
+foreach inst [$block getInsts] {
+  if {![dict exists $created_names [$inst getName]] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend kept $inst
+  }
 }
-# New cells keep free sites beside them, since the patch's registers and adders pull together.
-set_placement_padding -instances [get_cells [lmap inst $created { string map {\\ {}} [$inst getName] }]] \
-  -left $eco_padding -right $eco_padding
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_cell_moves -skip_placing_again
+foreach inst $kept {
+  $inst setDoNotTouch 0
+}
+
+# Buffers that the repair puts in can push old neighbours aside. Those go back to their places,
+# and legalization moves the new cells around them.
+set restored 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_places $name]} continue
+  lassign [dict get $start_places $name] location orient
+  if {[list [$inst getLocation] [$inst getOrient]] ne [list $location $orient]} {
+    $inst setLocation {*}$location
+    $inst setOrient $orient
+    incr restored
+  }
+}
+puts "eco: $restored old cells put back after the repair"
+set repaired 0
 set locked {}
 foreach inst [$block getInsts] {
-  if {![dict exists $created_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+  if {[dict exists $start_places [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  } elseif {![dict exists $created_names [$inst getName]]} {
+    dict set created_names [$inst getName] 1
+    lappend created $inst
+    incr repaired
   }
 }
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-set_placement_padding -instances [get_cells [lmap inst $created { string map {\\ {}} [$inst getName] }]] \
-  -left 0 -right 0
+puts "eco: repair of the patch added $repaired cells"
+
+puts "eco: [llength $created] cells added, [llength $removed] dead gates swept"
 global_connect
 check_placement -verbose
 
-# moved old cells, which the locks should leave at none
+# resized and moved old cells, which the locks and the kept cells should leave at none
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $start_masters $name] && [dict get $start_masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+    puts "eco: $name resized"
+  }
+}
+if {$resized} {
+  error "eco: $resized cells of the routed database resized"
+}
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -513,11 +610,88 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $touched] nets routed again"
 
+# Where the changed nets overflow, the new cells on the crowded edges move a few rows up or down,
+# in turn, get more free sites beside them and are legalized again, with every other cell locked,
+# and their nets are routed again, for a few rounds.
 set congestion $out/congestion.rpt
 file delete -force $congestion
 global_route -end_incremental -congestion_report_file $congestion
-if {[file exists $congestion] && [file size $congestion]} {
-  error "eco: global route overflow, see $congestion"
+# After the last round, an overflow on a few edges that only the capacity held back by the
+# layer adjustments sees, with tracks free on every one (usage within capacity in the report), is
+# left to the detailed router, as the global router itself accepts it. Any other stops the stage.
+proc reserve_only {congestion} {
+  set file [open $congestion]
+  set text [read $file]
+  close $file
+  set edges [regexp -all -inline {capacity:(\d+) usage:(\d+)} $text]
+  foreach {match capacity usage} $edges {
+    if {$usage > $capacity} {
+      return -1
+    }
+  }
+  expr {[llength $edges] / 3}
+}
+set reserve_edges 0
+for {set round 1} {[file exists $congestion] && [file size $congestion]} {incr round} {
+  if {$round > $eco_route_rounds} {
+    set reserve_edges [reserve_only $congestion]
+    if {$reserve_edges < 0 || $reserve_edges > $eco_reserve_edges} {
+      error "eco: global route overflow after $eco_route_rounds rounds, see $congestion"
+    }
+    puts "eco: $reserve_edges edges over the adjusted capacity with free tracks, left to the detailed router"
+    break
+  }
+  set file [open $congestion]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+  close $file
+  set crowded [dict create]
+  foreach name $names {
+    set net [$block findNet [string range $name 4 end]]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[dict exists $created_names [$inst getName]]} {
+        dict set crowded $inst 1
+      }
+    }
+  }
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $crowded $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set cells [get_cells [lmap inst [dict keys $crowded] { string map {\\ {}} [$inst getName] }]]
+  set_placement_padding -instances $cells -left [expr {$eco_padding + $round}] -right [expr {$eco_padding + $round}]
+  set index 0
+  foreach inst [dict keys $crowded] {
+    set step [expr {($index % 2 ? -1 : 1) * $round * $eco_route_step * [[$inst getMaster] getHeight]}]
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {$y + $step}]
+    incr index
+  }
+  detailed_placement
+  set_placement_padding -instances $cells -left 0 -right 0
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  foreach inst [dict keys $crowded] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {[lsearch -exact $touched $net] < 0} {
+        lappend touched $net
+      }
+    }
+  }
+  puts "eco: overflow, round $round, [dict size $crowded] new cells on the crowded edges placed again"
+  file delete -force $congestion
+  global_route -end_incremental -congestion_report_file $congestion
 }
 detailed_route -output_drc $out/drc.rpt -verbose 1
 filler_placement $fill_cells
@@ -526,9 +700,10 @@ check_placement -verbose
 
 # record of the patch
 set report [open $out/patch.rpt w]
-puts $report "cells added: [llength $created]"
+puts $report "cells added: [llength $created], $repaired of them by the repair of the patch"
 puts $report "dead gates removed: [llength $removed]"
 puts $report "nets routed again: [llength $touched]"
+puts $report "global route edges over the adjusted capacity, with free tracks: $reserve_edges"
 puts $report [join $chain_report \n]
 puts $report "clock leaves: [join $leaf_report {, }]"
 close $report

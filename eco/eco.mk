@@ -55,10 +55,10 @@ $(ECO1)/patch/patch.tcl: $(ECO1)/patch/key $(ECO1)/synth/rseq_top.v build/rseq_t
 $(ECO1)/route/key: $(ECO1)/patch/key FORCE
 	$(call stamp,$< $(BACKEND_COMMON) eco/apply_patch.tcl eco/eco1/settings.tcl)
 
-$(ECO1)/route/rseq_top.odb: $(ECO1)/route/key $(ECO1)/patch/patch.tcl build/rseq_top/final/rseq_top.odb
+$(ECO1)/route/rseq_top.odb: $(ECO1)/route/key $(ECO1)/patch/patch.tcl build/rseq_top/final/rseq_top.odb build/rseq_top/final/rseq_top.spef
 	@mkdir -p $(@D)
 	$(call backend_env,rseq_top) BUILD=$(ECO1) CORNERS='slow fast' START=build/rseq_top/final/rseq_top.odb \
-	  PATCH=$(ECO1)/patch/patch.tcl ECO_SETTINGS=eco/eco1/settings.tcl OUT=$(@D) \
+	  START_SPEF=build/rseq_top/final/rseq_top.spef PATCH=$(ECO1)/patch/patch.tcl ECO_SETTINGS=eco/eco1/settings.tcl OUT=$(@D) \
 	  $(call pnr,eco/apply_patch.tcl,$(@D)/apply.log)
 
 eco1-patch: $(ECO1)/patch/patch.tcl
@@ -166,3 +166,8 @@ $(ECO1)/equivalence/pass: $(ECO1)/handoff/rseq_top.v $(ECO1)/synth/rseq_top.v to
 
 eco1-equivalence: $(ECO1)/equivalence/pass
 .PHONY: eco1-equivalence
+
+# any script on the ECO's databases, with the level's libraries and settings: make eco1-script SCRIPT=...
+eco1-script:
+	$(call backend_env,rseq_top) BUILD=$(ECO1) CORNERS='slow fast' $(call pnr,$(SCRIPT),$(ECO1)/$(notdir $(SCRIPT)).log)
+.PHONY: eco1-script

@@ -432,7 +432,7 @@ def main():
         for clock, registers in sorted(clocks.items()):
             peers = sorted(name for name, (m, p) in new.instances.items()
                            if name in routed.instances and p.get("CLK") == clock
-                           and not new.is_gate(name))
+                           and "D" in p and not new.is_gate(name))
             out.write(f"  {{{' '.join(tcl(register) for register in registers)}}}\n")
             out.write(f"  {{{' '.join(tcl(peer) for peer in peers)}}}\n")
         out.write("}\n")
