@@ -158,9 +158,12 @@ handoff-rseq_top_eco1: $(ECO1_HANDOFF_FILES) $(ECO1_HANDOFF)/README.txt
 handoff: handoff-rseq_top_eco1
 .PHONY: handoff-rseq_top_eco1
 
-# equivalence of the patched top's final netlist with the patched RTL
-$(ECO1)/equivalence/pass: $(ECO1)/handoff/rseq_top.v $(ECO1)/synth/rseq_top.v tools/tools.mk tools/remove_ports.tcl
-	@mkdir -p $(@D)
+# equivalence of the patched top's final netlist with the patched RTL. The checker runs in the real
+# folder, which the key's stamp makes before the check's commands are expanded.
+$(ECO1)/equivalence/key: $(ECO1)/final/key FORCE
+	$(call stamp,$< tools/tools.mk tools/remove_ports.tcl,$(rseq_top_CLOCKS) $(rseq_top_CONSTANTS) $(rseq_top_REMOVED_PORTS))
+
+$(ECO1)/equivalence/pass: $(ECO1)/equivalence/key $(ECO1)/handoff/rseq_top.v $(ECO1)/synth/rseq_top.v
 	$(call equivalence_of,rseq_top,$(@D),$(ECO1)/handoff/rseq_top.v,$(ECO1_RTL),$(ECO1)/synth)
 	touch $@
 
@@ -171,3 +174,7 @@ eco1-equivalence: $(ECO1)/equivalence/pass
 eco1-script:
 	$(call backend_env,rseq_top) BUILD=$(ECO1) CORNERS='slow fast' $(call pnr,$(SCRIPT),$(ECO1)/$(notdir $(SCRIPT)).log)
 .PHONY: eco1-script
+
+# sign-off's [frozen] table, which sign-off itself compares with the committed copy
+$(ECO1)/final/frozen.toml: $(ECO1)/final/rseq_top.def eco/frozen_table.py
+	python3 eco/frozen_table.py build/rseq_top/final/rseq_top.def $< $@ 'u_core.u_status.full_drop_*'

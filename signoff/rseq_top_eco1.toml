@@ -1,4 +1,4 @@
-include = "signoff/rseq_top.limits.toml"
+include = ["signoff/rseq_top.limits.toml", "eco/eco1/frozen.toml"]
 name = "rseq_top-eco1"
 design = "build/eco1/design.json"
 patience = 3
@@ -88,3 +88,51 @@ reason = "the core reset is released through the top's reset synchronizer; the p
 what = "constant_output"
 names = ["eg_header[23]", "eg_header[24]", "eg_header[25]", "eg_header[26]", "eg_header[27]", "eg_header[28]", "eg_header[29]", "eg_header[30]", "eg_header[31]"]
 reason = "eg_header bits 31:23 are zero by the interface"
+
+# The [frozen] table lists the gates that the patch swept by name. It is written by
+# eco/frozen_table.py after the ECO's layout, and sign-off holds the committed copy to it.
+[[rebuilt]]
+committed = "eco/eco1/frozen.toml"
+built = "build/rseq_top_eco1/final/frozen.toml"
+
+# ECO 1's own targets, set from the patch before its first sign-off run (README, Release 1.2).
+# The patched synthesis adds 726 cells, 132 of them registers. The cones copied into the layout
+# replace about 420 gates of release 1.1, and the words that the new counts send to the egress
+# need buffers on the way, so about 2,000 cells come in.
+[[goal]]
+figure = "cells_added"
+max = 2400
+
+[[goal]]
+figure = "cells_removed"
+max = 500
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# release 1.1's figures kept: slack not negative, the top's skew and insertion within their aims,
+# and the drop within its aim
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 0.070
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 0.600
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 2.2
