@@ -311,10 +311,12 @@ Word   Content
 16-19  Plane 0 to 3 ``stat_block_drops``
 20-23  Plane 0 to 3 alignment losses
 24-27  Plane 0 to 3 free slots (64 when the plane holds no cell)
-28-31  Zero
+28-31  Plane 0 to 3 cells dropped because the plane buffer was full
 ====== ===================================================================
 
-Counters are 32 bits, wrap, and clear at core reset.
+Counters are 32 bits, wrap, and clear at core reset. Words 28 to 31 count
+exactly the drops of word 13, split by plane, so in every status cell they
+sum to word 13 modulo 2^32. They read zero in release 1.1 and earlier.
 
 Resets
 ------

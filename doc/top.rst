@@ -166,8 +166,9 @@ arbiter's grant of cycle c-1 for this plane (EMT, DSC or SKH), else the
 head record of the completion queue (ENQ or HOL), else the drain's request
 for this plane made in c-1 (DRN). A record whose source is disabled in its
 Q1 cycle is dropped there: its slot is freed and it is counted (word 10),
-and it goes no further. A hole of a full plane is counted in word 13 and a
-CRC-32 hole in word 12 at Q1, and the CRC-32 hole's slot is freed there.
+and it goes no further. A hole of a full plane is counted in word 13 and in
+its plane's word 28 + p, and a CRC-32 hole in word 12, at Q1. The CRC-32
+hole's slot is freed there.
 
 **Stages.**
 
@@ -500,6 +501,9 @@ after they happen. Cells emitted
 count SKH grants, skipped positions (8) count skips, and discards (9) count
 DSC grants and cells removed by a drain. Holes removed by a drain are not
 counted. Alignment losses (words 20 to 23) count ``stat_align_loss`` pulses.
+Each plane also has its own count of holes made because its buffer was full
+(words 28 to 31). It takes the plane's event of word 13 with the same
+one-cycle delay, so the four counts sum to word 13 in every status cell.
 The status inputs come straight from the partitions' registers.
 
 Reset and initialization
