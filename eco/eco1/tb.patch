@@ -31,21 +31,32 @@
  
  In the round-robin phase of ``backpressure`` every cell has arrived and no row
  is being written, so every source with a cell on its expected plane can be
-@@ -113,8 +118,11 @@
+@@ -113,13 +118,17 @@
  core_reset     First a capture phase: traffic at part load on ``scan_clk``, then
                 every reset pin low for 100 ns, which must change nothing. Cells
                 must leave during it, and a status cell after the drain must
 -               match exactly. Back in functional mode, ``core_rst_n`` alone for
 -               24 ns in mid-traffic, ``eg_ready`` high throughout. Nothing leaves
+-               in reset, the planes realign, the sources are enabled again and
+-               traffic resumes. Last, every source sends in rounds with
+-               ``FRAME_CELLS`` = 16, so that all 32 frames end within one round,
+-               and ``core_rst_n`` falls once eight of those last cells have
+-               left, while the seed table still steps the others
 +               match exactly. Back in functional mode, ``eg_ready`` low for 400
 +               cycles at line rate, so that every plane drops cells with its
-+               buffer full, and then ``core_rst_n`` alone for 24 ns, which must
-+               clear words 28 to 31 with the other counters. ``eg_ready`` is
-+               high from the reset on. Nothing leaves
-                in reset, the planes realign, the sources are enabled again and
-                traffic resumes. Last, every source sends in rounds with
-                ``FRAME_CELLS`` = 16, so that all 32 frames end within one round,
-@@ -156,7 +164,11 @@
++               buffer full, and then ``core_rst_n`` alone for 24 ns, with
++               ``eg_ready`` high from the reset on. Nothing leaves in reset,
++               the planes realign, the sources are enabled again and traffic
++               resumes. Once it has drained, a status cell must match exactly,
++               words 28 to 31 at zero included. Last, every source sends in
++               rounds with ``FRAME_CELLS`` = 16, so that all 32 frames end
++               within one round, and ``core_rst_n`` falls once eight of those
++               last cells have left, while the seed table still steps the
++               others
+ lane_reset     One lane's reset alone for 24 ns in mid-traffic. Losses only on
+                its plane and only around the event, one alignment loss counted.
+                Then the elastic buffers of every plane overflow with the traffic
+@@ -156,7 +165,11 @@
  backpressure   Random ``eg_ready`` at part load. Then ``eg_ready`` low one cycle
                 in ten at line rate, with no cell lost and at least 0.845 cells
                 a cycle over 2,500 cycles. Then 150 cycles of ``eg_ready`` low,
@@ -58,7 +69,7 @@
  stale_marker   Four rounds, one for each lane l. The core reset is held while
                 lane l of every plane sends its AM, and is released 3.5 lane
                 periods later, which loses that AM by half a period. The other
-@@ -193,7 +205,8 @@
+@@ -193,7 +206,8 @@
  hole skipped (word 7 equal to words 12 and 13 together) and 64 free slots on
  every plane. It asks for a status cell again until both hold. The status
  cell is how a controller reads the block, so the bench looks at nothing
@@ -68,7 +79,7 @@
  
  In ``stale_marker`` lane l of every plane shares one clock, a quarter period
  after lane l - 1, so that AMs can be placed to a fraction of a lane period.
-@@ -315,6 +328,9 @@
+@@ -315,6 +329,9 @@
  in 64, and relock (R7)
  AMs of other lanes deleted                        lock_loss
  Holes, header losses, time-out, full buffers (R6) errors
@@ -78,7 +89,7 @@
  Acceptance of commands, drain, plane 0 only       config
  (R4, R8)
  Frame end on the plane just used (R3)             frame_ends
-@@ -355,6 +371,11 @@
+@@ -355,6 +372,11 @@
  high) is left to the scan shift simulation, because the flow stitches the
  chains after placement.
  
