@@ -31,10 +31,10 @@ function-rseq_top_eco1: build/eco1/design.json
 ECO1 := build/rseq_top_eco1
 ECO1_RTL := $(addprefix $(ECO1_SRC)/,$(rseq_top_RTL))
 
-$(ECO1)/synth/key: build/eco1/src.key build/rseq_top/synth/key FORCE
-	$(call stamp,$< build/rseq_top/synth/key)
+$(ECO1)/synth/key: build/rseq_top/synth/key FORCE
+	$(call stamp,$< eco/eco1/rtl.patch $(rseq_top_RTL))
 
-$(ECO1)/synth/rseq_top.v: $(ECO1)/synth/key build/eco1/design.json
+$(ECO1)/synth/rseq_top.v: $(ECO1)/synth/key | build/eco1/design.json
 	$(call flow_env,rseq_top) RTL='$(ECO1_RTL)' SYNTH_DIR=$(@D) $(call synthesize,$(@D)/synth.log)
 
 eco1-synth: $(ECO1)/synth/rseq_top.v
@@ -178,3 +178,15 @@ eco1-script:
 # sign-off's [frozen] table, which sign-off itself compares with the committed copy
 $(ECO1)/final/frozen.toml: $(ECO1)/final/rseq_top.def eco/frozen_table.py
 	python3 eco/frozen_table.py build/rseq_top/final/rseq_top.def $< $@ 'u_core.u_status.full_drop_*'
+
+# The project's own checks on the patched top, in a folder of their own: scan shift through every
+# chain with the new registers, four states on the patched RTL, clocks against the top's aims
+# (600 ps insertion, 70 ps within the top, 90 ps across the levels), flat timing and Gray buses.
+ECO1_CHECKS := build/checks-eco1
+ECO1_CHECK_TARGETS := check-scan-rseq_top check-xstate check-vt-rseq_top check-clocks check-flat check-gray
+checks-eco1: $(ECO1)/final/rseq_top.v $(ECO1)/final/rseq_top.spef $(ECO1)/final/rseq_top.def
+	$(MAKE) -k $(ECO1_CHECK_TARGETS) CHECKS=$(ECO1_CHECKS) \
+	  rseq_top_CHECK_NETLIST=$(ECO1)/final/rseq_top.v rseq_top_CHECK_SPEF=$(ECO1)/final/rseq_top.spef \
+	  rseq_top_CHECK_DEF=$(ECO1)/final/rseq_top.def CORE_CLOCK_LIMITS_PS='600 70 90' \
+	  XSTATE_FILES='$(subst $(CHECKS)/,$(ECO1_CHECKS)/,$(foreach file,$(XSTATE_FILES),$(if $(filter rtl/% model/% tb/%,$(file)),$(ECO1_SRC)/$(file),$(file))))'
+.PHONY: checks-eco1
