@@ -190,3 +190,11 @@ checks-eco1: $(ECO1)/final/rseq_top.v $(ECO1)/final/rseq_top.spef $(ECO1)/final/
 	  rseq_top_CHECK_DEF=$(ECO1)/final/rseq_top.def CORE_CLOCK_LIMITS_PS='600 70 90' \
 	  XSTATE_FILES='$(subst $(CHECKS)/,$(ECO1_CHECKS)/,$(foreach file,$(XSTATE_FILES),$(if $(filter rtl/% model/% tb/%,$(file)),$(ECO1_SRC)/$(file),$(file))))'
 .PHONY: checks-eco1
+
+# picture of the region that the patch changed: the ECO's cells red, removed cells blue
+ECO1_PICTURE_LEFS = $(CELL_LEFS) $(rseq_top_MACRO_LEFS)
+doc/images/rseq_top_eco1_region.png: build/rseq_top/final/rseq_top.def $(ECO1)/final/rseq_top.def eco/picture.py
+	python3 eco/picture.py build/rseq_top/final/rseq_top.def $(ECO1)/final/rseq_top.def $@ \
+	  '^(eco1_|u_core\.u_status\.full_drop)' 900 $(ECO1_PICTURE_LEFS)
+eco1-picture: doc/images/rseq_top_eco1_region.png
+.PHONY: eco1-picture
