@@ -27,3 +27,17 @@ rseq_top,setup_slack_ns,0.075538
 rseq_top,synth_cells,41511
 rseq_top,timed_endpoints,64826
 rseq_top,wire_length_um,1.21197e+06
+rseq_top-eco1,bench_egress_cells_per_cycle,0.848
+rseq_top-eco1,cell_area_um2,9544.83
+rseq_top-eco1,core_area_um2,96475.7
+rseq_top-eco1,die_area_um2,96713.3
+rseq_top-eco1,excepted_endpoints,88
+rseq_top-eco1,exceptions,9
+rseq_top-eco1,hold_slack_ns,0.012541
+rseq_top-eco1,max_delays_ns,1
+rseq_top-eco1,period_ns,1.054
+rseq_top-eco1,power_mw,154.593
+rseq_top-eco1,setup_slack_ns,0.025881
+rseq_top-eco1,synth_cells,42237
+rseq_top-eco1,timed_endpoints,65354
+rseq_top-eco1,wire_length_um,1.27376e+06
