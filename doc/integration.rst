@@ -17,6 +17,52 @@ layout is the routed top of ``rseq_top_route_16`` with the partition of
 ``rseq_plane_route_5``, which the closure run ``signoff_closure_1`` signed
 off. Figures from earlier layouts name their run.
 
+Releases
+--------
+
+The chip should take release 1.2, whose views ``make handoff`` writes under
+``build/handoff/rseq_top_eco1/`` (with the partition's under
+``build/handoff/rseq_plane/``). Release 1.2 is release 1.1 with ECO 1, a
+functional ECO on the routed top, and the figures below hold for both unless
+this section says otherwise.
+
+ECO 1 adds each plane's count of cells dropped because its buffer was full to
+the status cell:
+
+====== ===================================================================
+Word   Content from release 1.2 on
+====== ===================================================================
+28     Plane 0 cells dropped because its buffer was full
+29     Plane 1, as word 28
+30     Plane 2, as word 28
+31     Plane 3, as word 28
+====== ===================================================================
+
+The counts are 32 bits, wrap, clear at core reset and sum to word 13 modulo
+2^32 in every status cell (:doc:`interface`, Status cell). In release 1.1 and
+earlier these words read zero. Pins, pin order, outline, power pins, clocks,
+resets, port budgets and the partition are unchanged, and none of release
+1.1's cells moved. For the chip, the ECO changes these figures
+(``signoff_release_4``, ``runs/eco1_1.rst``):
+
+=================================== ================ ================
+Figure                              Release 1.1      Release 1.2
+=================================== ================ ================
+Top setup slack, sign-off (SS)      +75.5 ps         +25.9 ps
+Top hold slack, sign-off (FF)       +12.5 ps         +12.5 ps
+CORE_CLK skew, top / all levels     62.2 / 62.9 ps   62.0 / 62.9 ps
+CORE_CLK insertion (SS)             542.0 ps         542.3 ps
+Power, workload                     154.19 mW        154.59 mW
+IR drop, VDD / VSS                  1.96% / 1.91%    1.97% / 1.91%
+Placed cells, top                   62,024           63,530
+Scan flops on the 104 chains        32,124           32,256
+Longest of chains 72 to 103         408              428
+=================================== ================ ================
+
+The new registers sit on chains 78 to 82, 84 and 90 to 92, which grow by 2
+to 20 flops. The tighter setup slack is on the new counts' carry chains and
+does not reach the ports.
+
 Pins
 ----
 
@@ -452,8 +498,10 @@ Sign-off status
 
 Both levels pass the whole sign-off as release runs, the partition with 28
 checks and the top with 30, in one ``make signoff`` from an empty build
-folder at commit a840551 (``signoff_release_3``). The chip should take the
-following into account:
+folder at commit a840551 (``signoff_release_3``). Release 1.2's top
+(``rseq_top-eco1``) passes it with 32 checks, beside release 1.1's top and
+after the partition, in one such run at commit fc243d1
+(``signoff_release_4``). The chip should take the following into account:
 
 * Timing through the memories rests on the kit's typical-only views, so the
   top's Liberty files and every figure on paths through a memory are
