@@ -62,6 +62,11 @@ the RTL and 2 on the final netlists (release 1.1's bench).
 Peak memory with the two tops' sign-off runs side by side was about 31 GB of
 the machine's 47.
 
+``make handoff`` then ran on the same build in 67 seconds and wrote the views
+of ``rseq_plane``, of release 1.1's ``rseq_top`` and of release 1.2's top
+(``build/handoff/rseq_top_eco1/``, the same twelve files). The hand-off views
+were not read back in OpenSTA on this layout.
+
 Not checked
 -----------
 
