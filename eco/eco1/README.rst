@@ -20,12 +20,14 @@ Patch            What it touches
 ================ =========================================================
 
 The RTL patch applies to the frozen RTL of release 1.1 (commit e672154), the
-other two to ``model/`` and ``tb/`` as they stand. ``make eco1-source``
-applies all three to a copy under ``build/eco1/src`` and writes sign-off's
-design file for it. ``rtl/``, ``model/`` and ``tb/`` themselves do not change,
-so make still rebuilds release 1.1 exactly.
+other two to ``model/`` and ``tb/`` of release 1.2. At release 1.2's commit
+(fc243d1), ``make eco1-source`` applied all three to a copy under
+``build/eco1/src`` and wrote sign-off's design file for it, so that make
+rebuilt release 1.1 exactly beside the ECO. From release 1.3 on, the three
+changes stand in ``rtl/``, ``model/`` and ``tb/`` themselves, and the patches
+are kept here as the record of release 1.2.
 
-The layout side is described in ``eco/README.rst``, and the settings of this
+The layout side is described in ``eco/README.rst``, and its make rules in ``eco/eco.mk`` of fc243d1, and the settings of this
 ECO's patch stage are in ``settings.tcl``. ``frozen.toml`` is written by
 ``eco/frozen_table.py`` after the ECO's layout; sign-off holds the committed
 copy to the one just built.
