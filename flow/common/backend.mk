@@ -29,7 +29,7 @@ $(1)_VIEWS_FROM ?= final
 # clock tree and timing repair. The other corners' views of a hardened block are built first and
 # their content is in the key, as the slow one's is in synthesis's.
 build/$(1)/cts/key: build/$(1)/place/key $$($(1)_FAST_MACRO_LIBS) $$($(1)_TYPICAL_MACRO_LIBS) FORCE
-	$$(call stamp,$$< $$(BACKEND_COMMON) flow/common/cts.tcl flow/common/scan_reorder.tcl flow/$(1)/backend.tcl $$(wildcard flow/$(1)/clock_tree.tcl flow/$(1)/scan_clock.tcl flow/$(1)/crossing_hold.tcl tools/hooks/*.tcl) $$($(1)_FAST_MACRO_LIBS) $$($(1)_TYPICAL_MACRO_LIBS),$$(FAST_LIBS) $$(TYPICAL_LIBS))
+	$$(call stamp,$$< $$(BACKEND_COMMON) flow/common/cts.tcl flow/common/scan_reorder.tcl flow/common/hold_classes.tcl flow/$(1)/backend.tcl $$(wildcard flow/$(1)/clock_tree.tcl flow/$(1)/scan_clock.tcl flow/$(1)/crossing_hold.tcl tools/hooks/*.tcl) $$($(1)_FAST_MACRO_LIBS) $$($(1)_TYPICAL_MACRO_LIBS),$$(FAST_LIBS) $$(TYPICAL_LIBS))
 
 build/$(1)/cts/$(1).odb: build/$(1)/cts/key build/$(1)/place/$(1).odb
 	$$(call backend_env,$(1)) CORNERS='slow fast' $$(call pnr,flow/common/cts.tcl,build/$(1)/cts/cts.log)

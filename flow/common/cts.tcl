@@ -66,12 +66,28 @@ dict for {clock corners} [clock_tree_figures] {
 
 # scan chains in the order of the clock arrivals
 source flow/common/scan_reorder.tcl
-estimate_parasitics -placement
+
+# Repairs on the tree's own estimate
+# A level whose tree is balanced on global routes repairs on them too. At the top, placement
+# estimates price the last wire into each memory clock pin at about twice its extracted delay,
+# and a hold repair on them saw the memories' clocks some 20 ps late and padded almost every
+# write-data pin.
+if {$repair_estimate eq "global_routing"} {
+  global_route
+  global_route -start_incremental
+}
+estimate_parasitics -$repair_estimate
 
 # setup, then hold in every scene
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+# The setup repair mends hold on the paths that it changes, so the delay cells are freed before
+# it. With them barred it strung buffers where one delay cell serves.
+source flow/common/hold_classes.tcl
 unset_dont_use $hold_cells
+report_hold_before_repair $::env(BUILD)/cts/hold_before_setup.rpt $hold_margin
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+report_hold_before_repair $::env(BUILD)/cts/hold_before.rpt $hold_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+report_hold_cells $::env(BUILD)/cts/hold_cells.rpt $hold_margin
 
 # A level whose crossings need hold beyond the repair's margin adds it here.
 set level_crossings $::env(LEVEL_DIR)/crossing_hold.tcl
@@ -80,6 +96,9 @@ if {[file exists $level_crossings]} {
 }
 
 detailed_placement
+if {$repair_estimate eq "global_routing"} {
+  global_route -end_incremental
+}
 check_placement -verbose
 
 set share [dict get [cell_figures] slvt]

@@ -368,6 +368,10 @@ proc memory_leads {} {
 }
 
 proc write_memory_leads {report {cells_by_memory {}} {slack_by_memory {}}} {
+  if {![llength [get_cells -quiet -hierarchical -filter "is_memory == 1"]]} {
+    puts $report "memories: none"
+    return
+  }
   lassign [memory_leads] registers leads
   lassign $registers mean_late latest mean_early latest_early
   puts $report [format "registers: slow late mean %.1f ps, latest %.1f ps; fast early mean %.1f ps, latest %.1f ps" \

@@ -24,6 +24,9 @@ set input_tolerance 5
 set tap_cells {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set delay_buffer BUFx2_ASAP7_75t_L
 
+# timing repair: the estimate that the trees were balanced on
+set repair_estimate placement
+
 # timing repair: margins in ps, SLVT share in percent
 set setup_margin 20
 set hold_margin 10

@@ -41,6 +41,9 @@ set memory_skew_room 60
 # against 9 ps at the balance, so the partitions are aimed this much ahead of them, in ps.
 set partition_lead 12
 
+# timing repair: the estimate that the trees were balanced on
+set repair_estimate global_routing
+
 # timing repair: margins in ps, SLVT share in percent
 set setup_margin 20
 set hold_margin 10
