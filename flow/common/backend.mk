@@ -16,7 +16,7 @@ backend_env = $(call flow_env,$(1)) \
   LIBS_typical='$(TYPICAL_LIBS) $($(1)_TYPICAL_MACRO_LIBS)' \
   RCX_RULES=$(RCX_RULES)
 
-BACKEND_COMMON := flow/common/read_scenes.tcl flow/common/stage_report.tcl
+BACKEND_COMMON := flow/common/read_scenes.tcl flow/common/stage_report.tcl flow/common/spare_check.tcl
 
 define backend_rules
 

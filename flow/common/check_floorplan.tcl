@@ -141,8 +141,15 @@ for {set index $scan_first_chain} {$index < $scan_first_chain + $planned} {incr 
     lappend faults "chain $index has $length flops"
   }
 }
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[regexp {^SDF} [[$inst getMaster] getName]] && ![dict exists $chained $inst]} {
+  if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    if {[dict exists $chained $inst]} {
+      lappend faults "spare [$inst getName] is on chain [dict get $chained $inst]"
+    }
+  } elseif {![dict exists $chained $inst]} {
     lappend faults "[$inst getName] is on no chain"
   }
 }
@@ -156,7 +163,16 @@ dict for {clock count} $scan_chains {
   }
 }
 result chains [expr {![llength $faults]}] \
-  "$planned chains, [dict size $chained] flops, longest [tcl::mathfunc::max {*}$lengths] [lrange $faults 0 4]"
+  "$planned chains, [dict size $chained] flops, $spare_flops spare flops off them, longest [tcl::mathfunc::max {*}$lengths] [lrange $faults 0 4]"
+
+# spares: as the floorplan listed them, tied and fixed
+source flow/common/spare_check.tcl
+set spare_fault ""
+if {[catch {check_spares} listed]} {
+  set spare_fault $listed
+  set listed 0
+}
+result spares [expr {$spare_fault eq ""}] "[spare_figures], $listed as listed $spare_fault"
 
 # The partitions' chains lie below the level's own, and their ports stay wired to the partition
 # pins through port buffers alone.

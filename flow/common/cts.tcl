@@ -21,6 +21,9 @@ if {[file exists $level_trees]} {
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 }
 
+# spare flops kept once the trees hold them
+set_dont_touch [get_cells spare_*_flop_*]
+
 # A clock of ten registers or fewer can be left without a tree, which sign-off fails at the port.
 set block [ord::get_db_block]
 foreach clock [all_clocks] {

@@ -51,4 +51,7 @@ tapcell -distance $tap_distance \
 # grid
 source $::env(LEVEL_DIR)/grid.tcl
 
+# spare cells
+source flow/common/spares.tcl
+
 write_db $::env(BUILD)/floorplan/$::env(TOP).odb

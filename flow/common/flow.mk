@@ -36,7 +36,7 @@ build/$(1)/synth/$$($(1)_TOP).v: build/$(1)/synth/key
 # out of the key.
 $(1)_SCRIPTS := $$(filter-out flow/$(1)/backend.tcl flow/$(1)/clock_tree.tcl flow/$(1)/scan_clock.tcl,$$(wildcard flow/$(1)/*.tcl))
 build/$(1)/floorplan/key: build/$(1)/synth/key FORCE
-	$$(call stamp,$$< $$(PNR_COMMON) flow/common/floorplan.tcl $$($(1)_SCRIPTS) $$($(1)_SDC))
+	$$(call stamp,$$< $$(PNR_COMMON) flow/common/floorplan.tcl flow/common/spares.tcl flow/common/spare_check.tcl $$($(1)_SCRIPTS) $$($(1)_SDC))
 
 build/$(1)/floorplan/$(1).odb: build/$(1)/floorplan/key build/$(1)/synth/$$($(1)_TOP).v
 	$$(call flow_env,$(1)) $$(call pnr,flow/common/floorplan.tcl,build/$(1)/floorplan/floorplan.log)
@@ -71,10 +71,10 @@ build/$(1)/place/$(1).odb: build/$(1)/place/key build/$(1)/place/stitched.odb
 
 # floorplan and scan targets, on the stitched and on the placed design
 build/$(1)/place/stitched.targets.key: build/$(1)/place/stitched.key FORCE
-	$$(call stamp,$$< flow/common/check_floorplan.tcl)
+	$$(call stamp,$$< flow/common/check_floorplan.tcl flow/common/spare_check.tcl)
 
 build/$(1)/place/$(1).targets.key: build/$(1)/place/key FORCE
-	$$(call stamp,$$< flow/common/check_floorplan.tcl)
+	$$(call stamp,$$< flow/common/check_floorplan.tcl flow/common/spare_check.tcl)
 
 build/$(1)/place/%.targets: build/$(1)/place/%.targets.key build/$(1)/place/%.odb
 	$$(call flow_env,$(1)) DATABASE=build/$(1)/place/$$*.odb REPORT=$$@.next $$(call pnr,flow/common/check_floorplan.tcl,$$@.log)

@@ -55,7 +55,7 @@ set domain {}
 foreach clock [all_clocks] {
   foreach pin [all_registers -clock $clock -clock_pins] {
     set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst eq "NULL" || [$inst findITerm SI] eq "NULL"} continue
+    if {$inst eq "NULL" || [$inst findITerm SI] eq "NULL" || [string match spare_* [$inst getName]]} continue
     dict set arrival $inst [get_property $pin arrival_max_rise]
     dict set domain $inst [get_name $clock]
     set nets {}

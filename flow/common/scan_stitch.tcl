@@ -6,11 +6,13 @@ source flow/common/constraints.tcl
 set block [ord::get_db_block]
 
 # scan flops by functional clock
+# Spare flops stay off the chains, with their scan inputs tied, so that an ECO can take one
+# without cutting a chain.
 set domains {}
 foreach clock [all_clocks] {
   foreach cell [all_registers -clock $clock -cells] {
     set inst [$block findInst [get_full_name $cell]]
-    if {[regexp {^SDF} [[$inst getMaster] getName]]} {
+    if {[regexp {^SDF} [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       dict lappend domains $inst [get_name $clock]
     }
   }

@@ -1,4 +1,5 @@
 # figures of a back-end stage: cells, clock trees, and slack per clock in each scene
+source flow/common/spare_check.tcl
 
 proc cell_figures {} {
   set block [ord::get_db_block]
@@ -93,11 +94,14 @@ proc slack_figures {scene} {
   return $figures
 }
 
+# Every back-end stage ends here, so the spares are held to the floorplan's list here too.
 proc write_stage_report {file} {
+  check_spares
   set report [open $file w]
   set cells [cell_figures]
   puts $report [format "cells %d, area %.1f um2, SLVT %.1f%%, utilization %.1f%%" \
     [dict get $cells cells] [dict get $cells area] [dict get $cells slvt] [dict get $cells utilization]]
+  puts $report "[spare_figures], as the floorplan placed them"
 
   puts $report ""
   puts $report [format "%-10s %-6s %13s %13s %10s" clock corner "earliest (ps)" "latest (ps)" "skew (ps)"]
