@@ -99,11 +99,16 @@ build/$(1)/equivalence/pass: build/$(1)/equivalence/key build/$(1)/place/stitche
 $(1)-early: build/$(1)/place/stitched.odb $$($(1)_SIGNOFF_VIEWS)
 	$(PIN) signoff run signoff/$(1).toml -j $(THREADS) --early build/$(1)/place/stitched.def --out build/$(1)/signoff-early
 
+# the spare check seen to fail on bad copies of the placed database
+$(1)-spares-test: build/$(1)/place/$(1).odb
+	$$(call flow_env,$(1)) DATABASE=$$< $$(call pnr,tests/cases/spares/bad_spares.tcl,build/$(1)/place/spares_test.log)
+	grep '^spares' build/$(1)/place/spares_test.log
+
 $(1)-synth: build/$(1)/synth/$$($(1)_TOP).v
 $(1)-floorplan: build/$(1)/floorplan/scan.odb
 $(1)-place: build/$(1)/place/$(1).odb build/$(1)/place/$(1).targets
 $(1)-picture: build/$(1)/place/$(1).png
 $(1)-ci-flow: build/$(1)/place/stitched.targets build/$(1)/equivalence/pass
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-picture $(1)-ci-flow $(1)-early
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-picture $(1)-ci-flow $(1)-early $(1)-spares-test
 
 endef

@@ -1,0 +1,46 @@
+# The spare check on a placed database, then on bad copies of it in memory, each of which must fail
+source flow/common/read.tcl
+read_db $::env(DATABASE)
+source flow/common/spare_check.tcl
+
+set block [ord::get_db_block]
+puts "spares test: [check_spares] spares as listed"
+
+proc expect_fault {case} {
+  if {![catch {check_spares} message]} {
+    error "spares test: $case passed the check"
+  }
+  puts "spares test: $case fails with '$message'"
+}
+
+# A fixed cell can't be moved, so the gate is freed, moved by one site and fixed again.
+proc move_to {inst x y} {
+  $inst setPlacementStatus PLACED
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+set gate [lindex [lsearch -all -inline -glob [lmap inst [spare_insts] { $inst getName }] *_nand2_0] 0]
+set inst [$block findInst $gate]
+lassign [$inst getLocation] x y
+move_to $inst [expr {$x + 54}] $y
+expect_fault "$gate moved by a site"
+move_to $inst $x $y
+check_spares
+
+# a flop's scan enable off its tie
+set flop [$block findInst [string map {_nand2_0 _flop_0} $gate]]
+set enable [$flop findITerm SE]
+set tie [$enable getNet]
+$tie setDoNotTouch 0
+$enable disconnect
+expect_fault "[$flop getName]/SE untied"
+$enable connect $tie
+$tie setDoNotTouch 1
+check_spares
+
+# a spare that the list does not hold
+set extra [odb::dbInst_create $block [$inst getMaster] spare_extra_nand2_0]
+expect_fault "an unlisted spare"
+odb::dbInst_destroy $extra
+check_spares
+puts "spares test: every bad copy failed"
