@@ -67,7 +67,7 @@ proc check_spares {} {
       set net [$iterm getNet]
       if {[$iterm isOutputSignal]} {
         set tie [string match *_tie_* $name]
-        if {$tie != ($net ne "NULL") || ($tie && [$net getName] ne $name)} {
+        if {$tie != ($net ne "NULL") || ($tie && [$net getName] ne "${name}_net")} {
           lappend faults "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
         }
       } elseif {[$iterm isInputSignal]} {

@@ -161,7 +161,6 @@ for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitc
 # Every input is tied low and every output left open. The gates and ties are kept from here on,
 # while the flops stay free until the tree is built, since the tree builder cannot reconnect the
 # clock pin of a kept cell. The supplies are connected before anything is kept.
-set power_nets [lmap name {VDD VSS} { $block findNet $name }]
 set index 0
 set spares {}
 foreach place $places {
@@ -180,7 +179,7 @@ foreach place $places {
     lappend spares $inst
 
     if {$tie eq ""} {
-      set net [odb::dbNet_create $block ${prefix}_$kind]
+      set net [odb::dbNet_create $block ${prefix}_${kind}_net]
       [$inst findITerm L] connect $net
       dict set ties $kind $net
       continue
