@@ -115,15 +115,21 @@ proc free_spans {row} {
 }
 
 # grid
-# Each grid point takes the free span nearest to it, within a quarter pitch, on a site of its
-# row. A point without one gets no group.
+# The grid is centred on the core, with as many points across each side as the pitch fits
+# best. Each grid point takes the free span nearest to it, within a quarter pitch, on a site of
+# its row. A point without one gets no group.
 set pitch [expr {round($spare_pitch * $micron)}]
 set reach [expr {$pitch / 4}]
 set core [$block getCoreArea]
+proc grid_points {low high pitch} {
+  set count [expr {max(1, round(double($high - $low) / $pitch))}]
+  set first [expr {($low + $high - ($count - 1) * $pitch) / 2}]
+  lmap i [lsearch -all [lrepeat $count 0] 0] { expr {$first + $i * $pitch} }
+}
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set places {}
-for {set y [expr {[$core yMin] + $pitch / 2}]} {$y < [$core yMax]} {incr y $pitch} {
-  for {set x [expr {[$core xMin] + $pitch / 2}]} {$x < [$core xMax]} {incr x $pitch} {
+foreach y [grid_points [$core yMin] [$core yMax] $pitch] {
+  foreach x [grid_points [$core xMin] [$core xMax] $pitch] {
     set best ""
     set best_distance [expr {2 * $reach + 1}]
     foreach row [$block getRows] {
