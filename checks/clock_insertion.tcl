@@ -15,6 +15,7 @@ proc level_of {pin} {
 }
 
 set rows {}
+set spare_sinks {}
 foreach {pattern clock_limits} $limits {
   lassign $clock_limits insertion_limit within_limit across_limit
   foreach clock [get_clocks $pattern] {
@@ -47,6 +48,13 @@ foreach {pattern clock_limits} $limits {
       error "clocks: $name reaches no flop or macro"
     }
 
+    # Spare flops hang on the core tree like any register, so they count among its sinks.
+    foreach pin $sinks {
+      if {[regexp {(^|/)spare_g\d+_flop_} [get_full_name [get_cells -of_objects $pin]]]} {
+        dict incr spare_sinks $name
+      }
+    }
+
     # arrivals, late and derated
     set arrivals {}
     foreach pin $sinks {
@@ -71,6 +79,14 @@ foreach {pattern clock_limits} $limits {
         [format %.1f $skew] $latest_sink $earliest_sink $insertion_limit $skew_limit [expr {$pass ? "pass" : "FAIL"}]]
     }
   }
+}
+
+# Every spare flop must be a sink of the core clock.
+set spare_flops [llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *spare_g*_flop_*]]
+set core_spares [expr {[dict exists $spare_sinks CORE_CLK] ? [dict get $spare_sinks CORE_CLK] : 0}]
+puts "clocks: $core_spares of $spare_flops spare flops are CORE_CLK sinks, [dict size $spare_sinks] clocks reach spares"
+if {$core_spares != $spare_flops || [dict size $spare_sinks] > 1} {
+  error "clocks: spare flops off the core clock ($spare_sinks)"
 }
 
 # rows for the summary

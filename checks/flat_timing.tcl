@@ -7,12 +7,16 @@ source checks/read_flat.tcl
 # which the flat netlist takes over the partitions' registers too, while sign-off judges each
 # level's ports against its own mean, as chip integration uses them.
 set rows {}
+set spare_ends 0
 foreach {delay check} {max setup min hold} {
   set worst {}
   set total {}
   set count {}
   set failing {}
   foreach end [find_timing_paths -path_delay $delay -group_path_count 100000000 -endpoint_path_count 1 -slack_max 1e30] {
+    if {[regexp {(^|/)spare_g\d+_} [get_full_name [$end pin]]]} {
+      incr spare_ends
+    }
     set clock [$end target_clk]
     set clock [expr {$clock eq "NULL" ? "unclocked" : [get_name $clock]}]
     set start [[[$end path] start_path] pin]
@@ -40,6 +44,12 @@ foreach {delay check} {max setup min hold} {
     lappend rows [list $mode $corner {*}$clock $check [dict get $count $clock] [dict get $failing $clock] \
       [format %.1f $wns] [format %.1f [dict get $total $clock]] $result]
   }
+}
+
+# The spares' inputs are tied, so the timer holds them constant and no path may end there.
+puts "flat: $spare_ends timed paths end at spare cells"
+if {$spare_ends} {
+  error "flat: $spare_ends timed paths end at spare cells, whose inputs are tied"
 }
 
 # rows for the summary

@@ -36,9 +36,14 @@ if {$chain_count == 0} {
 # trace
 # Each chain is followed from its scan_out back to its scan_in. Buffers and delay cells pass,
 # inverters and the scan flops' QN outputs invert, and anything else ends the trace.
+# Spare flops (spare_ in any level) are counted apart, since no chain may reach them.
 set scan_flops 0
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] findMTerm SI] ne "NULL"} {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} continue
+  if {[regexp {(^|/)spare_g\d+_} [$inst getName]]} {
+    lappend spare_flops $inst
+  } else {
     incr scan_flops
   }
 }
@@ -98,6 +103,29 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend inversions [expr {$inverted % 2}]
 }
 
+# Each spare flop lies on no chain, its D, SI and SE on a tie-low cell and its QN open.
+foreach inst $spare_flops {
+  set name [$inst getName]
+  if {[dict exists $visited $name]} {
+    puts "scan: spare $name lies on chain [dict get $visited $name]"
+    set visited [dict remove $visited $name]
+    incr faults
+  }
+  foreach pin {D SI SE} {
+    set net [[$inst findITerm $pin] getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+      puts "scan: spare $name/$pin is not tied low"
+      incr faults
+    }
+  }
+  set output [[$inst findITerm QN] getNet]
+  if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} {
+    puts "scan: spare $name/QN drives [$output getName]"
+    incr faults
+  }
+}
+
 set traced [dict size $visited]
 if {$traced != $scan_flops} {
   puts "scan: $traced of $scan_flops scan flops lie on a chain"
@@ -109,7 +137,7 @@ puts [format "%-6s %8s %9s" chain flops inverts]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts [format "%-6d %8d %9s" $chain [lindex $lengths $chain] [expr {[lindex $inversions $chain] ? "yes" : "no"}]]
 }
-puts "scan: $chain_count chains, $traced flops traced, $scan_flops scan flops in the netlist"
+puts "scan: $chain_count chains, $traced flops traced, $scan_flops scan flops in the netlist, [llength $spare_flops] spare flops off the chains and tied"
 if {$faults} {
   error "scan: $faults faults in the chains"
 }
