@@ -76,3 +76,58 @@ extraction:
 
 The flow's own ECO stage follows on the extracted routes, and repairs what it
 finds as it does for every level.
+
+Metal-only ECOs on the spare cells
+----------------------------------
+
+ECO 1 placed new cells. A later change that fits in a few gates can instead be
+made in the metal layers alone, on the spare groups that every level carries
+from its floorplan (``flow/README.rst``, Spare cells). The base layers then
+stay as they are, and no cell is added, removed or moved. No such ECO has been
+made yet, and this section gives the method that its script would follow.
+
+The change is mapped onto the spare masters first: the cone of each changed
+pin is written in NAND2, NOR2, INV, AOI22, OAI22 and XOR2 gates, ICG for a new
+clock gate and SDFH for a new register. Each gate then takes a spare of its
+master from the group nearest to the mean place of its drivers and loads,
+which ``build/LEVEL/floorplan/spares.txt`` lists with every cell's place. A
+group's cells are used before the next group's, so that the new wires stay
+short, and a group more than one grid pitch away is taken only when the
+nearer ones have run out of that master.
+
+The connections change as follows:
+
+* The used cells and their group's tie net lose dont_touch, since the
+  database refuses to disconnect a pin of a kept cell or net.
+* Each used input comes off its tie and goes onto its new net. An output gets
+  its loads. The old driver of a changed pin is disconnected from it.
+* A spare flop needs no clock work, because it already hangs on a leaf of the
+  core tree. Its ``D`` goes onto the new logic, while ``SI`` and ``SE`` stay
+  tied, so it stays off the scan chains.
+* A tie that is left without a load stays in place, since removing it would
+  change the base layers.
+* Every touched net (new, cut or reconnected, tie nets included) loses its
+  routed wires and is routed again incrementally: global routing is started
+  incrementally, the wires are destroyed, global routing is ended and detailed
+  routing follows. The used cells get dont_touch again.
+
+The ECO writes the names of the spares that it uses into a list of its own,
+and the spare checks hold only the unused spares to their ties. The used cells
+keep their names, places and masters, which sign-off's frozen placement
+compares.
+
+Sign-off of such an ECO gets its own configuration with the level's limits and
+a ``[frozen]`` table that starts from the release's final DEF:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build/rseq_top/final/rseq_top.def"
+   keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "outline"]
+
+``placement`` fails on any start cell that moved or was removed, and
+``base_layers`` on any cell, fill included, that is not the same cell in the
+same place, so together they hold the ECO to the metal layers. ``clock_tree``
+holds, since the spare flops were sinks of the tree from the start. The ECO's
+targets are 0 cells added, 0 moved and 0 resized, with the release's timing
+figures held.
