@@ -137,7 +137,7 @@ puts [format "%-6s %8s %9s" chain flops inverts]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts [format "%-6d %8d %9s" $chain [lindex $lengths $chain] [expr {[lindex $inversions $chain] ? "yes" : "no"}]]
 }
-puts "scan: $chain_count chains, $traced flops traced, $scan_flops scan flops in the netlist, [llength $spare_flops] spare flops off the chains and tied"
+puts "scan: $chain_count chains, $traced flops traced, $scan_flops scan flops in the netlist, [llength $spare_flops] spare flops counted apart"
 if {$faults} {
   error "scan: $faults faults in the chains"
 }
