@@ -4,7 +4,7 @@ Spare cells at both levels: first build
 Both levels now place spare-cell groups at the end of the floorplan
 (``flow/common/spares.tcl``), and every later stage is held to the list that
 the floorplan writes. The partition was built to its final database and signed
-off on logic, timing and layout. The top was built through its clock trees.
+off on logic, timing and layout. The top was built to its final database and was not signed off.
 
 The first sign-off run of the partition stopped in equiv, because each tie net
 had the name of its tie cell, and the written netlist then declares a wire and
@@ -25,12 +25,12 @@ Figure                          rseq_plane     rseq_plane     rseq_top
 =============================== ============== ============== ===============
 Spare pitch                     -              20 um          30 um
 Groups / cells                  -              12 / 168       51 / 714
-Share of the cells (stage)      -              1.00% (final)  1.19% (cts)
+Share of the final cells        -              1.00%          1.17%
 Utilization, placed             57.7%          58.2%          58.2%
-Utilization, final              60.2%          60.6%          not built
-CORE_CLK skew, slow (final)     43.3 ps        39.0 ps        121.3 ps (cts)
-CORE_CLK setup / hold, slow     286.8 / 24.1   277.9 / 20.9   23.6 / 27.1
-(final, ps)                                                   (cts)
+Utilization, final              60.2%          60.6%          9.8% (rows)
+CORE_CLK skew, slow (final)     43.3 ps        39.0 ps        127.1 ps
+CORE_CLK setup / hold, slow     286.8 / 24.1   277.9 / 20.9   77.2 / 38.0
+(final, ps)
 =============================== ============== ============== ===============
 
 Release 1.2's partition comes from the same synthesized netlist (13,752 cells,
@@ -38,8 +38,9 @@ Release 1.2's partition comes from the same synthesized netlist (13,752 cells,
 2.03 um2 of rows, so the spares take 0.49 points of the partition's core and
 0.11 points of the top's. The top's RTL has changed since release 1.2, so the
 top has no column without spares. Its CORE_CLK skew in the stage report counts
-the partitions' own insertion, as release 1.2's did (121.1 ps at the same
-stage).
+the partitions' own insertion, as release 1.2's did (121.1 ps at the clock
+trees, against 121.3 ps now). The top's utilization in its stage report is
+cells over the whole core, partitions and memories left out.
 
 Sign-off on the final partition (``--only logic,timing,layout``) passed 18
 checks and raised nothing about the spares, in structure, equiv, rtl,
@@ -65,4 +66,5 @@ The scan check failed on a copy of the final partition netlist in which
 
 Not checked: the spare rules of the clock and flat timing checks were not seen
 to fail, because a changed netlist no longer matches its parasitics and the
-flat read stops first. The top was not signed off, and no ECO used a spare.
+flat read stops first. Sign-off of the final top (``--only timing,logic``) and the top's scan check
+were not run, and no ECO used a spare.
