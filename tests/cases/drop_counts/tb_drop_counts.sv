@@ -515,7 +515,7 @@ module tb_drop_counts;
     end
     reset_core(30);
     start();
-    check_settled($sformatf("reset %0d cycles after a drop", offset));
+    check_settled($sformatf("reset at drop + %0d", offset));
   endtask
 
   task automatic run_reset_drop();
