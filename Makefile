@@ -41,6 +41,16 @@ crc-errors:
 	tclsh tests/cases/crc_errors/run_crc_errors.tcl
 .PHONY: crc-errors
 
+# directed tests of the per-plane full-buffer drop counts, status words 28 to 31
+drop-counts:
+	THREADS=$(THREADS) $(PIN) tclsh tests/cases/drop_counts/run_drop_counts.tcl
+.PHONY: drop-counts
+
+# the drop-count tests on copies of the RTL with each hand-made fault, outside CI
+drop-counts-faults:
+	THREADS=$(THREADS) $(PIN) tclsh tests/cases/drop_counts/run_drop_counts.tcl --fault all
+.PHONY: drop-counts-faults
+
 # the bench's errors run over seeds 1 and 1000 to 1099, outside CI
 errors-seeds:
 	tests/cases/errors_seeds/run_errors_seeds.sh
@@ -61,7 +71,7 @@ function-rseq_top function-rseq_plane: function-%:
 .PHONY: function-rseq_plane function-rseq_top
 
 # what CI runs on every landing
-ci: function-rseq_top function-rseq_plane rseq_plane-ci-flow rseq_plane-early rseq_top-early latency crc-errors
+ci: function-rseq_top function-rseq_plane rseq_plane-ci-flow rseq_plane-early rseq_top-early latency crc-errors drop-counts
 .PHONY: ci
 
 # Both levels from a clean checkout to GDS, then sign-off, the project's own checks and the bench

@@ -152,3 +152,13 @@ check-gray: $(filter $(CHECKS)/%,$($(CHECK_FLAT_LEVEL)_CHECK_NETLISTS))
 	    $(call pnr,checks/gray_bus.tcl,$(CHECKS)/gray/$$corner.log) || true; \
 	done
 	tclsh checks/summary.tcl gray $(CHECKS)/gray/slow.tsv $(CHECKS)/gray/fast.tsv
+
+# hold cells of the top's final layout by class, with the slack and clock arrivals behind each
+hold-cells:
+	@mkdir -p $(CHECKS)/hold
+	rm -f $(CHECKS)/hold/hold_cells.rpt
+	$(call backend_env,rseq_top) CORNERS='slow fast' DATABASE=build/rseq_top/final/rseq_top.odb \
+	  SPEF=build/rseq_top/final/rseq_top.spef REPORT=$(CHECKS)/hold/hold_cells.rpt \
+	  $(call pnr,checks/hold_cells.tcl,$(CHECKS)/hold/hold_cells.log) \
+	  || { grep -E '^(hold|Error)' $(CHECKS)/hold/hold_cells.log; exit 1; }
+.PHONY: hold-cells
