@@ -81,12 +81,11 @@ foreach {pattern clock_limits} $limits {
   }
 }
 
-# Every spare flop must be a sink of the core clock.
+# The spare flops stay off every clock tree, their clock pins tied low.
 set spare_flops [llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *spare_g*_flop_*]]
-set core_spares [expr {[dict exists $spare_sinks CORE_CLK] ? [dict get $spare_sinks CORE_CLK] : 0}]
-puts "clocks: $core_spares of $spare_flops spare flops are CORE_CLK sinks, [dict size $spare_sinks] clocks reach spares"
-if {$core_spares != $spare_flops || [dict size $spare_sinks] > 1} {
-  error "clocks: spare flops off the core clock ($spare_sinks)"
+puts "clocks: $spare_flops spare flops, [dict size $spare_sinks] clocks reach spares"
+if {[dict size $spare_sinks]} {
+  error "clocks: spare flops on a clock ($spare_sinks)"
 }
 
 # rows for the summary

@@ -103,7 +103,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend inversions [expr {$inverted % 2}]
 }
 
-# Each spare flop lies on no chain, its D, SI and SE on a tie-low cell and its QN open.
+# Each spare flop lies on no chain, its D, SI, SE and clock on a tie-low cell and its QN open.
 foreach inst $spare_flops {
   set name [$inst getName]
   if {[dict exists $visited $name]} {
@@ -111,7 +111,7 @@ foreach inst $spare_flops {
     set visited [dict remove $visited $name]
     incr faults
   }
-  foreach pin {D SI SE} {
+  foreach pin {D SI SE CLK} {
     set net [[$inst findITerm $pin] getNet]
     set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
     if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {

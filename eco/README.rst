@@ -101,9 +101,10 @@ The connections change as follows:
   database refuses to disconnect a pin of a kept cell or net.
 * Each used input comes off its tie and goes onto its new net. An output gets
   its loads. The old driver of a changed pin is disconnected from it.
-* A spare flop needs no clock work, because it already hangs on a leaf of the
-  core tree. Its ``D`` goes onto the new logic, while ``SI`` and ``SE`` stay
-  tied, so it stays off the scan chains.
+* A spare flop's clock pin comes off its tie and goes onto the leaf net of
+  the nearest ungated register of the core tree, which adds one pin to that
+  net. Its ``D`` goes onto the new logic, while ``SI`` and ``SE`` stay tied,
+  so it stays off the scan chains.
 * A tie that is left without a load stays in place, since removing it would
   change the base layers.
 * Every touched net (new, cut or reconnected, tie nets included) loses its
@@ -128,6 +129,7 @@ a ``[frozen]`` table that starts from the release's final DEF:
 ``placement`` fails on any start cell that moved or was removed, and
 ``base_layers`` on any cell, fill included, that is not the same cell in the
 same place, so together they hold the ECO to the metal layers. ``clock_tree``
-holds, since the spare flops were sinks of the tree from the start. The ECO's
+is left out of ``keep`` when a spare flop is used, since the flop joins a leaf
+net, and the ECO's own clock figures hold that leaf instead. The ECO's
 targets are 0 cells added, 0 moved and 0 resized, with the release's timing
 figures held.

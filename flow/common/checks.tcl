@@ -3,11 +3,31 @@ set failures {}
 
 # unconstrained endpoints
 with_output_to_variable setup_report {
-  check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
+  check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks
 }
 if {[string trim $setup_report] ne ""} {
   puts $setup_report
   lappend failures "the constraints leave paths open"
+}
+
+# unclocked registers
+# The spare flops' clock pins are tied low until a fix uses them, so they are the only register
+# pins that may go without a clock.
+with_output_to_variable clock_report {
+  check_setup -verbose -no_clock
+}
+set unclocked {}
+foreach line [split $clock_report \n] {
+  set text [string trim $line]
+  if {$text eq "" || [regexp {^Warning: There (is|are) \d+ unclocked register/latch pins?\.$} $text]
+      || [regexp {^spare_g\d+_flop_\d+/CLK$} $text]} {
+    continue
+  }
+  lappend unclocked $text
+}
+if {[llength $unclocked]} {
+  puts $clock_report
+  lappend failures "registers without a clock: [lrange $unclocked 0 4]"
 }
 
 # Each macro lies inside the core, on the manufacturing grid, fixed and upright or mirrored, and overlaps no other.

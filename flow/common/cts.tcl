@@ -21,9 +21,6 @@ if {[file exists $level_trees]} {
   clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 }
 
-# spare flops kept once the trees hold them
-set_dont_touch [get_cells spare_*_flop_*]
-
 # A clock of ten registers or fewer can be left without a tree, which sign-off fails at the port.
 set block [ord::get_db_block]
 foreach clock [all_clocks] {
@@ -87,9 +84,9 @@ estimate_parasitics -$repair_estimate
 source flow/common/hold_classes.tcl
 unset_dont_use $hold_cells
 report_hold_before_repair $::env(BUILD)/cts/hold_before_setup.rpt $hold_margin
-repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap {*}$setup_repair_options
 report_hold_before_repair $::env(BUILD)/cts/hold_before.rpt $hold_margin
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 report_hold_cells $::env(BUILD)/cts/hold_cells.rpt $hold_margin
 
 # A level whose crossings need hold beyond the repair's margin adds it here.

@@ -54,6 +54,7 @@ proc memory_lead_misses {} {
       }
     }
   }
+  set ::latest_register $latest
   set misses {}
   foreach macro [get_cells -hierarchical -filter "is_memory == 1"] {
     foreach pin [get_pins -of_objects $macro -filter "is_clock == 1"] {
@@ -71,20 +72,54 @@ proc memory_lead_misses {} {
   return $misses
 }
 
-# A delay buffer beside the pin, in front of it alone. The pin's driver is a kept tree cell,
-# which is released while the buffer goes in, and the buffer is kept too.
+# A pin is brought back within the room by the smallest delay that does it. Its driver, the last
+# cell of its own tap, is made weaker one size at a time, which adds a few ps a step. A delay
+# buffer in front of the pin added some 65 ps where 1 to 8 were missing, and the memory's inputs
+# then took hundreds of hold cells, so it is the last resort. The driver is a kept tree cell,
+# which is released while it changes, and every new cell is kept too.
 proc delay_memory_clock {pin} {
   set net [get_nets -of_objects [get_pins $pin]]
   set driver [get_cells -of_objects [get_pins -of_objects $net -filter "direction == output"]]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  unset_dont_touch $driver
+  set master [get_property $driver ref_name]
+  set weaker [lrange $::memory_skew_sizes [expr {[lsearch -exact $::memory_skew_sizes $master] + 1}] end]
+  if {[llength $loads] == 1 && [lsearch -exact $::memory_skew_sizes $master] >= 0} {
+    foreach size $weaker {
+      replace_cell $driver $size
+      set lead [expr {$::latest_register - [get_property [get_pins $pin] arrival_max_rise]}]
+      if {$lead <= $::memory_skew_room} {
+        set_dont_touch $driver
+        puts [format "eco: %s from %s to %s, %s %.1f ps ahead of the latest register" \
+          [get_full_name $driver] $master $size $pin $lead]
+        return
+      }
+    }
+  }
+
   set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects [get_pins $pin]]]]
   set box [[$inst findITerm [get_property [get_pins $pin] lib_pin_name]] getBBox]
   set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
     [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  unset_dont_touch $driver
   set buffer [insert_buffer -buffer_cell $::memory_skew_buffer -load_pins [get_pins $pin] \
     -location $location -buffer_name memory_skew -net_name memory_skew]
   set_dont_touch [get_cells [list [get_full_name $driver] [get_full_name $buffer]]]
   puts "eco: [get_full_name $buffer] in front of $pin"
+}
+
+# Hold ends of a clock under the stage's own margin. On the extracted routes, which sign-off's
+# extraction follows within a few ps, the ECO holds hold to a margin smaller than the earlier
+# stages' margin on estimates, and repairs only the ends under it.
+proc hold_under {scene clock margin} {
+  set count 0
+  foreach end [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 \
+                 -endpoint_path_count 1 -slack_max $margin] {
+    set target [$end target_clk]
+    if {$target ne "NULL" && [get_name $target] eq $clock} {
+      incr count
+    }
+  }
+  return $count
 }
 
 proc count_violations {} {
@@ -94,6 +129,9 @@ proc count_violations {} {
     dict for {key values} [slack_figures $scene] {
       lassign $key clock delay
       lassign $values worst total failing
+      if {$delay eq "min"} {
+        set failing [hold_under $scene $clock $::eco_hold_margin]
+      }
       if {$failing} {
         dict incr counts [dict get $names $delay] $failing
         puts [format "eco: %s %s misses at %d endpoints in %s, worst %.1f ps" \
@@ -192,7 +230,7 @@ if {![total $before]} {
     }
     if {[dict get $violations hold] || [llength $::memory_lead_pins]} {
       unset_dont_use $hold_cells
-      repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+      repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
     }
 
     # Every cell that the repair left as it was is locked, so legalizing moves only new and resized
@@ -257,11 +295,21 @@ if {![total $before]} {
       }
     }
 
+    # The router writes the congestion report for every edge over its adjusted capacity. Edges that
+    # still have free tracks, up to eco_reserve_edges of them, are left to the detailed router.
     set congestion $::env(BUILD)/eco/congestion.rpt
     file delete -force $congestion
     global_route -end_incremental -congestion_report_file $congestion
     if {[file exists $congestion] && [file size $congestion]} {
-      error "eco: global route overflow, see $congestion"
+      set file [open $congestion]
+      set edges [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $file]]
+      close $file
+      set full [llength [lmap {match capacity usage} $edges { expr {$usage > $capacity ? 1 : [continue]} }]]
+      set count [expr {[llength $edges] / 3}]
+      if {$full || !$count || $count > $eco_reserve_edges} {
+        error "eco: global route overflow, see $congestion"
+      }
+      puts "eco: $count edges over the adjusted capacity with free tracks, left to the detailed router"
     }
 
     # The router can stop on a pin without an access point (DRT-1231) on a net that the repair did

@@ -26,7 +26,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $congestion
 stop_on_overflow $congestion

@@ -14,6 +14,7 @@ set_dont_use $::env(DONT_USE)
 
 source $::env(LEVEL_DIR)/settings.tcl
 source $::env(LEVEL_DIR)/backend.tcl
+source tools/hooks/repair_options.tcl
 
 # Every mode of SDC_MODES is timed at every corner, so repair sees the shift paths too. The
 # flow's own mode, the first, keeps the corners' scenes, and each other mode gets a scene named

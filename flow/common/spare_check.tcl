@@ -56,10 +56,8 @@ proc check_spares {} {
     if {[$inst getPlacementStatus] ne "FIRM"} {
       lappend faults "$name is [$inst getPlacementStatus]"
     }
-    set flop [string match *_flop_* $name]
-    set kept [expr {!$flop || [info exists ::clock_tree_built]}]
-    if {[$inst isDoNotTouch] != $kept} {
-      lappend faults "$name is [expr {[$inst isDoNotTouch] ? {} : {not }}]dont_touch"
+    if {![$inst isDoNotTouch]} {
+      lappend faults "$name is not dont_touch"
     }
     regexp {^(spare_g\d+)_} $name -> prefix
     foreach iterm [$inst getITerms] {
@@ -71,11 +69,7 @@ proc check_spares {} {
           lappend faults "$name/$pin is on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
         }
       } elseif {[$iterm isInputSignal]} {
-        if {$flop && $pin eq "CLK"} {
-          if {$net eq "NULL" || [string match spare_* [$net getName]]} {
-            lappend faults "$name/CLK is off the clock"
-          }
-        } elseif {$net eq "NULL" || ![string match ${prefix}_tie_* [$net getName]]
+        if {$net eq "NULL" || ![string match ${prefix}_tie_* [$net getName]]
                   || ![string match TIELO* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
           lappend faults "$name/$pin is not tied low in its group"
         }

@@ -46,21 +46,6 @@ foreach {kind master_name tie} $group {
   incr group_width [$master getWidth]
 }
 
-# core clock root
-# The spare flops hang on the net that the tree builder starts from, the one behind the core
-# clock mux where a level has one, so the tree clusters them with the registers.
-set clock_port [$block findBTerm [get_full_name [get_property [get_clocks $spare_clock] sources]]]
-set clock_net [$clock_port getNet]
-while {1} {
-  set loads [lmap iterm [$clock_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
-  set sinks [lmap inst $loads { expr {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock] ? $inst : [continue]} }]
-  if {[llength $sinks]} break
-  if {[llength $loads] != 1} {
-    error "spares: [$clock_net getName] of $spare_clock reaches no register"
-  }
-  set clock_net [[lindex [lmap iterm [[lindex $loads 0] getITerms] { expr {[$iterm isOutputSignal] ? $iterm : [continue]} }] 0] getNet]
-}
-
 # Keep-outs: macros with their halos, and placement blockages, soft ones too
 set keep_outs {}
 foreach inst [$block getInsts] {
@@ -164,9 +149,11 @@ foreach y [grid_points [$core yMin] [$core yMax] $pitch] {
 }
 
 # groups
-# Every input is tied low and every output left open. The gates and ties are kept from here on,
-# while the flops stay free until the tree is built, since the tree builder cannot reconnect the
-# clock pin of a kept cell. The supplies are connected before anything is kept.
+# Every input is tied low, the flops' clock pins too, and every output left open. The spare flops
+# stay off the clock tree, since the tree builder took them for sinks at every grid point and
+# made the top's register tree 35 ps later; a metal fix that uses one joins its clock pin to the
+# nearest ungated leaf. Every spare is kept from here on. The supplies are connected before
+# anything is kept.
 set index 0
 set spares {}
 foreach place $places {
@@ -191,10 +178,7 @@ foreach place $places {
       continue
     }
     foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} continue
-      if {[[$iterm getMTerm] getName] eq "CLK" && [string match flop_* $kind]} {
-        $iterm connect $clock_net
-      } else {
+      if {[$iterm isInputSignal]} {
         $iterm connect [dict get $ties $tie]
       }
     }
@@ -203,9 +187,7 @@ foreach place $places {
 }
 global_connect
 foreach inst $spares {
-  if {![string match *_flop_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
+  $inst setDoNotTouch 1
 }
 foreach net [$block getNets] {
   if {[string match spare_* [$net getName]]} {
@@ -215,4 +197,4 @@ foreach net [$block getNets] {
 
 # list for the later stages
 write_spares $::env(BUILD)/floorplan/spares.txt
-puts "[spare_figures] in the netlist, flops $spare_flop, pitch $spare_pitch um, clock net [$clock_net getName]"
+puts "[spare_figures] in the netlist, flops $spare_flop, pitch $spare_pitch um"

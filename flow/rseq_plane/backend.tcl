@@ -47,3 +47,8 @@ set route_slack_floor -10
 
 # fill
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO: hold margin on the extracted routes in ps, and global route edges over the adjusted
+# capacity, with free tracks, left to the detailed router
+set eco_hold_margin 5
+set eco_reserve_edges 2

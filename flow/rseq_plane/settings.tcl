@@ -25,10 +25,9 @@ lappend pin_sides * south 0 1
 # taps
 set tap_distance 25
 
-# spares: groups on a grid of this pitch in um, about 1% of the placed cells, with their
-# flops on the core clock, in row pieces no narrower than the minimum width in um
+# spares: groups on a grid of this pitch in um, about 1% of the placed cells, in row pieces
+# no narrower than the minimum width in um
 set spare_pitch 20
-set spare_clock CORE_CLK
 set spare_row_min_width 14.0
 
 # routing

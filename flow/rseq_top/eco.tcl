@@ -8,3 +8,8 @@
 set memory_skew_clock CORE_CLK
 set memory_skew_room 64
 set memory_skew_buffer BUFx2_ASAP7_75t_L
+
+# driver sizes of a memory's last tap cell, strongest first, which the stage steps down through
+# before it adds a delay buffer
+set memory_skew_sizes {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}

@@ -37,10 +37,9 @@ lappend pin_sides scan_in* west 0.47 1 scan_out* west 0.47 1 scan_* west 0 0.05
 # taps
 set tap_distance 25
 
-# spares: groups on a grid of this pitch in um, about 1% of the placed cells, with their
-# flops on the core clock, in row pieces no narrower than the minimum width in um
+# spares: groups on a grid of this pitch in um, about 1% of the placed cells, in row pieces
+# no narrower than the minimum width in um
 set spare_pitch 30
-set spare_clock CORE_CLK
 set spare_row_min_width 14.0
 
 # routing: M8 and M9 carry power only

@@ -32,9 +32,13 @@ set flop [$block findInst [string map {_nand2_0 _flop_0} $gate]]
 set enable [$flop findITerm SE]
 set tie [$enable getNet]
 $tie setDoNotTouch 0
+$flop setDoNotTouch 0
 $enable disconnect
+$flop setDoNotTouch 1
 expect_fault "[$flop getName]/SE untied"
+$flop setDoNotTouch 0
 $enable connect $tie
+$flop setDoNotTouch 1
 $tie setDoNotTouch 1
 check_spares
 
@@ -43,4 +47,16 @@ set extra [odb::dbInst_create $block [$inst getMaster] spare_extra_nand2_0]
 expect_fault "an unlisted spare"
 odb::dbInst_destroy $extra
 check_spares
+
+# a register without a clock beside the spare flops, which the flow's checks must stop on
+source flow/common/constraints.tcl
+set register [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {
+  expr {[string match *DF* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] ? [$inst getName] : [continue]}
+}] *] 0]
+set clock [[$block findInst $register] findITerm CLK]
+$clock disconnect
+if {![catch {source flow/common/checks.tcl} message]} {
+  error "spares test: $register without a clock passed the flow's checks"
+}
+puts "spares test: $register without a clock fails the flow's checks with '$message'"
 puts "spares test: every bad copy failed"
