@@ -429,6 +429,23 @@ constraints derate them by 10% where other cells get 5%. The chip must replace t
 real memories of the same footprint, pins and timing, and time the block
 again with their views.
 
+Spare cells
+-----------
+
+From release 1.3 both levels carry spare-cell groups for a fix in the metal
+layers alone: 51 groups (714 cells) in the top on a 30 um grid, and 12
+groups (168 cells) in each partition on a 20 um grid, so that every gate
+has a group within about a grid pitch. Each group holds two SDFHx1 flops,
+two each of NAND2x1, NOR2x1 and INVx1, one each of AOI22x1, OAI22x1, XOR2x1
+and ICGx1, and two TIELOx1 ties. Every input is tied low, the flops' clock
+pins included, and every output is open. The cells are named
+``spare_gNNN_KIND_I`` (for example ``spare_g012_nand2_0``) and are fixed and
+dont_touch. The chip's flow should keep them as they are: no repair,
+resizing, removal or move. They are in the hand-off netlist and GDS, and the
+spare flops are on no clock tree and no scan chain, so they appear as
+unclocked registers with constant inputs. ``eco/README.rst`` (Metal-only
+ECOs on the spare cells) gives the method of a fix that uses them.
+
 Hand-off views
 --------------
 

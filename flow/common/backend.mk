@@ -101,6 +101,10 @@ build/$(1)/final/$(1).png: build/$(1)/final/picture.key build/$(1)/final/$(1).de
 doc/images/$(1)_routed.png: build/$(1)/final/$(1).png
 	convert $$< -colors 8 $$@
 
+# the routed level's cells with its spare groups marked, drawn from the final DEF
+doc/images/$(1)_spares.png: build/$(1)/final/$(1).def eco/picture.py
+	python3 eco/picture.py $$< $$< $$@ '^spare_' 900 $$(CELL_LEFS) $$($(1)_MACRO_LEFS)
+
 $(1)-cts: build/$(1)/cts/$(1).odb
 $(1)-route: build/$(1)/route/$(1).odb
 $(1)-eco: build/$(1)/eco/$(1).odb
@@ -108,7 +112,8 @@ $(1)-final: build/$(1)/final/$(1).odb
 $(1)-gds: build/$(1)/final/$(1).gds
 $(1)-views: build/$(1)/views/$(1)_slow.lib build/$(1)/views/$(1)_fast.lib build/$(1)/views/$(1)_typical.lib
 $(1)-routed-picture: doc/images/$(1)_routed.png
-.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-views $(1)-routed-picture
+$(1)-spares-picture: doc/images/$(1)_spares.png
+.PHONY: $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-gds $(1)-views $(1)-routed-picture $(1)-spares-picture
 
 endef
 
