@@ -8,13 +8,18 @@ patches in ``eco/NAME/``, and its layout is a script on the release's final
 top database. Each stage writes under ``build/rseq_top_NAME`` and starts again
 only when the content of its inputs changes, as the flow's stages do.
 
+ECO 1 (``eco/eco1/``) is the one functional ECO so far, and release 1.2 is
+its result. Its make rules stand in ``eco/eco.mk`` of release 1.2's commit
+(fc243d1), from which it is rebuilt. Release 1.3 carries its change in the
+RTL, so main applies no ECO, and the scripts below stay for the next one.
+
 Stages
 ------
 
 ================ ==================================== ==========================================
 Stage            Script                               Result
 ================ ==================================== ==========================================
-source           ``eco.mk``                           patched copy of ``rtl/``, ``model/`` and
+source           ``eco.mk`` (fc243d1)                 patched copy of ``rtl/``, ``model/`` and
                                                       ``tb/`` and sign-off's design file for it
 synthesis        the flow's synthesis script          netlist of the patched RTL
 patch            ``netlist_patch.py``                 cells, registers and connections to add

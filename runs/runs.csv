@@ -25,3 +25,4 @@ rseq_top_route_16,detailed route,77.1,0.0,32.4,0,0,9324.5
 rseq_plane_route_5,detailed route,286.8,0.0,24.1,0,0,2984.9
 skew_eco_1,ECO,77.1,0.0,13.3,0,0,9353.1
 eco1_1,ECO 1 patch and ECO stage,10.4,0.0,13.3,0,0,9527.2
+hold_spares_1,ECO (top; partition 258.1 / 9.6 / 3014.7),52.3,0.0,5.3,0,0,8826.7

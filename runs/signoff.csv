@@ -1,18 +1,18 @@
 name,figure,value
 rseq_plane,bench_egress_cells_per_cycle,0.848
-rseq_plane,cell_area_um2,2992.6
+rseq_plane,cell_area_um2,3023.44
 rseq_plane,core_area_um2,4995.31
 rseq_plane,die_area_um2,5311.52
 rseq_plane,excepted_endpoints,1280
 rseq_plane,exceptions,18
-rseq_plane,hold_slack_ns,0.00855
+rseq_plane,hold_slack_ns,0.000352
 rseq_plane,max_delays_ns,2.1
 rseq_plane,period_ns,1.054
-rseq_plane,power_mw,9.45954
-rseq_plane,setup_slack_ns,0.292129
+rseq_plane,power_mw,9.44989
+rseq_plane,setup_slack_ns,0.265703
 rseq_plane,synth_cells,13752
 rseq_plane,timed_endpoints,20278
-rseq_plane,wire_length_um,80389
+rseq_plane,wire_length_um,76741.8
 rseq_top,bench_egress_cells_per_cycle,0.848
 rseq_top,cell_area_um2,9342.11
 rseq_top,core_area_um2,96475.7
