@@ -13,6 +13,16 @@ if {[file exists $::env(LEVEL_DIR)/eco.tcl]} {
   source $::env(LEVEL_DIR)/eco.tcl
 }
 
+# A level's slew limit for the ECO, under the cells' own, in every mode
+if {[info exists eco_slew_limit]} {
+  set modes [lmap sdc $::env(SDC_MODES) { lindex [split [file tail $sdc] .] end-1 }]
+  foreach mode $modes {
+    set_mode $mode
+    set_max_transition $eco_slew_limit [current_design]
+  }
+  set_mode [lindex $modes 0]
+}
+
 proc read_parasitics {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
@@ -122,6 +132,40 @@ proc hold_under {scene clock margin} {
   return $count
 }
 
+# Drivers in the scan enable's buffer tree whose nets run longer than the level's length. The
+# enable is constant in both modes, so no path times it, but sign-off's timer reads the slew of
+# its long nets from a weak driver at twice the router's figure (364 against 172 ps at SS on a
+# BUFx2 with 148 um of wire). Such drivers take the level's strong buffer or inverter, but for
+# the kept repeaters that the clock tree stage put on the clock gates' test enables.
+proc weak_scan_enable_drivers {} {
+  if {![info exists ::scan_enable_port]} {
+    return {}
+  }
+  set weak {}
+  set front [get_nets -of_objects [get_ports $::scan_enable_port]]
+  while {[llength $front]} {
+    set next {}
+    foreach load [get_pins -quiet -of_objects $front -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      set master [get_lib_cells -of_objects $cell]
+      if {![get_property $master is_buffer] && ![get_property $master is_inverter]} {
+        continue
+      }
+      set net [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+      lappend next $net
+      set wire [[[ord::get_db_block] findNet [get_full_name $net]] getWire]
+      set strong [expr {[get_property $master is_buffer] ? $::scan_enable_buffer : $::scan_enable_inverter}]
+      set kept [[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]
+      if {$wire ne "NULL" && [$wire getLength] > $::scan_enable_length * [[ord::get_db_tech] getDbUnitsPerMicron]
+          && [get_property $cell ref_name] ne $strong && !$kept} {
+        lappend weak [list [get_full_name $cell] $strong]
+      }
+    }
+    set front $next
+  }
+  return $weak
+}
+
 proc count_violations {} {
   set counts [dict create setup 0 hold 0 slew 0 capacitance 0 skew 0]
   set names {max setup min hold}
@@ -148,6 +192,11 @@ proc count_violations {} {
   }
   set ::memory_lead_pins [memory_lead_misses]
   dict set counts skew [llength $::memory_lead_pins]
+  set ::weak_enable_drivers [weak_scan_enable_drivers]
+  if {[llength $::weak_enable_drivers]} {
+    puts "eco: [llength $::weak_enable_drivers] weak drivers of long scan enable nets"
+    dict incr counts slew [llength $::weak_enable_drivers]
+  }
   puts "eco: [join [lmap {kind count} $counts {format {%s %d} $kind $count}] {, }]"
   return $counts
 }
@@ -223,6 +272,11 @@ if {![total $before]} {
     global_route -start_incremental
     foreach pin $::memory_lead_pins {
       delay_memory_clock $pin
+    }
+    foreach driver $::weak_enable_drivers {
+      lassign $driver cell strong
+      replace_cell $cell $strong
+      puts "eco: $cell to $strong"
     }
     repair_design
     if {[dict get $violations setup]} {

@@ -13,3 +13,14 @@ set memory_skew_buffer BUFx2_ASAP7_75t_L
 # before it adds a delay buffer
 set memory_skew_sizes {BUFx12f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+
+# Sign-off read 7 ps less hold at a memory's write data than the router's own extraction, and
+# slew on the scan enable's nets up to twice the router's figure. The stage therefore repairs
+# hold to 10 ps and slew to 85% of the cells' 320 ps limit, in ps, and gives every scan enable
+# net longer than the length in um a strong driver.
+set eco_slew_limit 272
+set eco_hold_margin 10
+set scan_enable_port scan_en
+set scan_enable_length 100
+set scan_enable_buffer BUFx6f_ASAP7_75t_L
+set scan_enable_inverter INVx4_ASAP7_75t_L
