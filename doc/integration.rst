@@ -20,14 +20,12 @@ off. Figures from earlier layouts name their run.
 Releases
 --------
 
-The chip should take release 1.2, whose views ``make handoff`` writes under
-``build/handoff/rseq_top_eco1/`` (with the partition's under
-``build/handoff/rseq_plane/``). Release 1.2 is release 1.1 with ECO 1, a
-functional ECO on the routed top, and the figures below hold for both unless
-this section says otherwise.
-
-ECO 1 adds each plane's count of cells dropped because its buffer was full to
-the status cell:
+The chip should take release 1.3, whose views ``make handoff`` writes under
+``build/handoff/rseq_top/`` and ``build/handoff/rseq_plane/``. Release 1.3
+is a new database of both levels, built from the RTL. Its function is
+release 1.2's: ECO 1 gave the status cell each plane's count of cells
+dropped because its buffer was full, and release 1.3 carries that change in
+the RTL, laid out with the rest of the logic.
 
 ====== ===================================================================
 Word   Content from release 1.2 on
@@ -41,27 +39,26 @@ Word   Content from release 1.2 on
 The counts are 32 bits, wrap, clear at core reset and sum to word 13 modulo
 2^32 in every status cell (:doc:`interface`, Status cell). In release 1.1 and
 earlier these words read zero. Pins, pin order, outline, power pins, clocks,
-resets, port budgets and the partition are unchanged, and none of release
-1.1's cells moved. For the chip, the ECO changes these figures
-(``signoff_release_4``, ``runs/eco1_1.rst``):
+resets and port budgets are those of release 1.2. Both levels carry spare
+cells from release 1.3 on (see Spare cells). For the chip, these figures
+change (``signoff_release_4``, ``signoff_record_5``):
 
 =================================== ================ ================
-Figure                              Release 1.1      Release 1.2
+Figure                              Release 1.2      Release 1.3
 =================================== ================ ================
-Top setup slack, sign-off (SS)      +75.5 ps         +25.9 ps
-Top hold slack, sign-off (FF)       +12.5 ps         +12.5 ps
-CORE_CLK skew, top / all levels     62.2 / 62.9 ps   62.0 / 62.9 ps
-CORE_CLK insertion (SS)             542.0 ps         542.3 ps
-Power, workload                     154.19 mW        154.59 mW
-IR drop, VDD / VSS                  1.96% / 1.91%    1.97% / 1.91%
-Placed cells, top                   62,024           63,530
-Scan flops on the 104 chains        32,124           32,256
-Longest of chains 72 to 103         408              428
+Top setup slack, sign-off (SS)      +25.9 ps         +49.0 ps
+Top hold slack, sign-off (FF)       +12.5 ps         +4.1 ps
+Partition hold slack, sign-off (FF) +8.6 ps          +0.4 ps
+CORE_CLK skew, top / all levels     62.0 / 62.9 ps   62.6 / 62.6 ps
+CORE_CLK insertion (SS)             542.3 ps         557.0 ps
+Power, workload                     154.59 mW        152.99 mW
+Placed cells, top                   63,530           58,347
+Hold cells, top                     9,419            3,242
 =================================== ================ ================
 
-The new registers sit on chains 78 to 82, 84 and 90 to 92, which grow by 2
-to 20 flops. The tighter setup slack is on the new counts' carry chains and
-does not reach the ports.
+The other figures below name the run that made them, most of them on
+release 1.1's layout, and were not measured again for release 1.3 unless
+this section gives them.
 
 Pins
 ----
