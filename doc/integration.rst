@@ -41,7 +41,7 @@ The counts are 32 bits, wrap, clear at core reset and sum to word 13 modulo
 earlier these words read zero. Pins, pin order, outline, power pins, clocks,
 resets and port budgets are those of release 1.2. Both levels carry spare
 cells from release 1.3 on (see Spare cells). For the chip, these figures
-change (``signoff_release_4``, ``signoff_record_5``):
+change (``signoff_release_4``, ``signoff_release_5``):
 
 =================================== ================ ================
 Figure                              Release 1.2      Release 1.3
@@ -510,9 +510,11 @@ Every net with a load is annotated.
 Sign-off status
 ---------------
 
-Both levels pass the whole sign-off as release runs, the partition with 28
+Release 1.3 passes the whole sign-off at both levels, the partition with 28
 checks and the top with 30, in one ``make signoff`` from an empty build
-folder at commit a840551 (``signoff_release_3``). Release 1.2's top
+folder at commit cd4173d (``signoff_release_5``), with the spare cells in.
+Before it, both levels of release 1.1 passed as release runs at commit
+a840551 (``signoff_release_3``). Release 1.2's top
 (``rseq_top-eco1``) passes it with 32 checks, beside release 1.1's top and
 after the partition, in one such run at commit fc243d1
 (``signoff_release_4``). The chip should take the following into account:
