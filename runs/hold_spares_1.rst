@@ -33,6 +33,8 @@ ECO stage steps the tap driver down            \-           5,610        yes
 Hold repair only under its margin, setup       2,878        3,090        yes
 repair on failing paths
 ECO stage's own hold margin (5 ps, extracted)  2,826        3,095        yes
+Top ECO stage at 10 ps, strong scan enable     2,826        3,242        yes
+drivers (after the first sign-off run)
 ============================================== ============ ============ =================
 
 **Estimate of the repair.** The tree stage balances the top's memory taps on
@@ -173,9 +175,14 @@ Top cells, area                   63,530,           57,690,
 Spare groups / cells (top)        0 / 0             51 / 714
 ================================= ================= =================
 
-Sign-off's figures of this layout, power, IR drop, flat timing, skew,
-insertion, wire length and the longest chain among them, are compared with
-release 1.2's in ``signoff_release_5``.
+The first whole sign-off run of this layout then failed the top's hold at a
+memory write-data pin (-1.4 ps) and slew on one scan enable net, where the
+router's timer had passed both. The top's ECO stage now repairs hold to
+10 ps and gives the scan enable's long nets strong drivers, which took the
+top to 3,242 hold cells (``signoff_record_5``). Sign-off's figures of the
+final layout, power, IR drop, flat timing, skew, insertion, wire length and
+the longest chain among them, are compared with release 1.2's in
+``signoff_release_5``.
 
 Not checked
 -----------
