@@ -41,7 +41,8 @@ The counts are 32 bits, wrap, clear at core reset and sum to word 13 modulo
 earlier these words read zero. Pins, pin order, outline, power pins, clocks,
 resets and port budgets are those of release 1.2. Both levels carry spare
 cells from release 1.3 on (see Spare cells). For the chip, these figures
-change (``signoff_release_4``, ``signoff_release_5``):
+change (``signoff_release_4``, ``signoff_release_5``, and ``signoff_release_6``
+for the clock rows):
 
 =================================== ================ ================
 Figure                              Release 1.2      Release 1.3
@@ -49,8 +50,8 @@ Figure                              Release 1.2      Release 1.3
 Top setup slack, sign-off (SS)      +25.9 ps         +49.0 ps
 Top hold slack, sign-off (FF)       +12.5 ps         +4.1 ps
 Partition hold slack, sign-off (FF) +8.6 ps          +0.4 ps
-CORE_CLK skew, top / all levels     62.0 / 62.9 ps   62.6 / 62.6 ps
-CORE_CLK insertion (SS)             542.3 ps         557.0 ps
+CORE_CLK skew, top / all levels     62.0 / 62.9 ps   62.4 / 62.4 ps
+CORE_CLK insertion (SS)             542.3 ps         556.8 ps
 Power, workload                     154.59 mW        152.99 mW
 Placed cells, top                   63,530           58,347
 Hold cells, top                     9,419            3,242

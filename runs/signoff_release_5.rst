@@ -34,10 +34,10 @@ verdict, partition / top           PASS (28) / (32)   PASS (28) / (30)
 top setup slack (SS)               +25.9 ps           +49.0 ps
 top hold slack (FF)                +12.5 ps           +4.1 ps
 partition setup / hold             +292.1 / +8.6 ps   +265.7 / +0.4 ps
-flat setup / hold, func (own)      +10.4 / +8.7 ps    +102.2 / +5.3 ps
+flat setup / hold, func (own)      +10.4 / +8.7 ps    +102.6 / +9.6 ps
 flat hold, shift, FF (own)         +8.7 ps            +1.0 ps
-CORE_CLK skew, top / all (own, SS) 62.0 / 62.9 ps     62.6 / 62.6 ps
-CORE_CLK insertion (own, SS)       542.3 ps           557.0 ps
+CORE_CLK skew, top / all (own, SS) 62.0 / 62.9 ps     62.4 / 62.4 ps
+CORE_CLK insertion (own, SS)       542.3 ps           556.8 ps
 power, workload, top               154.59 mW          152.99 mW
 IR drop, top, VDD / VSS            1.97% / 1.91%      1.95% / 1.90%
 IR drop, partition, VDD / VSS      0.21% / 0.25%      0.24% / 0.26%
@@ -55,7 +55,12 @@ wire length, top                   1,273,760 um       1,203,535 um
 longest of the top's chains        428                412
 ================================== ================== ==================
 
-The clock rows come from the project's clock check on the same build, and
+The flat timing and clock rows of release 1.3 come from the log of
+``signoff_release_6``, the same command at the same commit, since this run's
+own log was not kept. They had first been filled in with +102.2 / +5.3 ps,
+62.6 ps and 557.0 ps, figures that no kept record of the own checks holds and that
+``signoff_release_6`` does not reproduce on the same layouts. The clock rows
+come from the project's clock check, and
 the hold cells are the instances named ``hold*`` in the final netlists (the
 class script, ``make hold-cells``, counts 3,285 at the top, port buffers
 that a repair made into delay cells among them). Release 1.2's column is
