@@ -15,6 +15,7 @@ proc level_of {pin} {
 }
 
 set rows {}
+source checks/spares_used.tcl
 set spare_sinks {}
 foreach {pattern clock_limits} $limits {
   lassign $clock_limits insertion_limit within_limit across_limit
@@ -48,9 +49,11 @@ foreach {pattern clock_limits} $limits {
       error "clocks: $name reaches no flop or macro"
     }
 
-    # Spare flops hang on the core tree like any register, so they count among its sinks.
+    # Spare flops hang on the core tree like any register, so they count among its sinks. The
+    # flops that a metal-only change uses belong there.
     foreach pin $sinks {
-      if {[regexp {(^|/)spare_g\d+_flop_} [get_full_name [get_cells -of_objects $pin]]]} {
+      set cell [get_full_name [get_cells -of_objects $pin]]
+      if {[regexp {(^|/)spare_g\d+_flop_} $cell] && ![used_spare $cell]} {
         dict incr spare_sinks $name
       }
     }
@@ -81,9 +84,10 @@ foreach {pattern clock_limits} $limits {
   }
 }
 
-# The spare flops stay off every clock tree, their clock pins tied low.
+# The spare flops stay off every clock tree, their clock pins tied low, except those that a
+# metal-only change uses.
 set spare_flops [llength [get_cells -quiet -hierarchical -filter "ref_name =~ SDF*" *spare_g*_flop_*]]
-puts "clocks: $spare_flops spare flops, [dict size $spare_sinks] clocks reach spares"
+puts "clocks: $spare_flops spare flops, [llength [lsearch -all [dict keys $::used_spares] *_flop_*]] used by a change, [dict size $spare_sinks] clocks reach unused spares"
 if {[dict size $spare_sinks]} {
   error "clocks: spare flops on a clock ($spare_sinks)"
 }

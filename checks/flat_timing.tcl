@@ -7,6 +7,7 @@ source checks/read_flat.tcl
 # which the flat netlist takes over the partitions' registers too, while sign-off judges each
 # level's ports against its own mean, as chip integration uses them.
 set rows {}
+source checks/spares_used.tcl
 set spare_ends 0
 foreach {delay check} {max setup min hold} {
   set worst {}
@@ -14,7 +15,7 @@ foreach {delay check} {max setup min hold} {
   set count {}
   set failing {}
   foreach end [find_timing_paths -path_delay $delay -group_path_count 100000000 -endpoint_path_count 1 -slack_max 1e30] {
-    if {[regexp {(^|/)spare_g\d+_} [get_full_name [$end pin]]]} {
+    if {[regexp {(^|/)spare_g\d+_} [get_full_name [$end pin]]] && ![used_spare [get_full_name [$end pin]]]} {
       incr spare_ends
     }
     set clock [$end target_clk]
@@ -46,8 +47,9 @@ foreach {delay check} {max setup min hold} {
   }
 }
 
-# The spares' inputs are tied, so the timer holds them constant and no path may end there.
-puts "flat: $spare_ends timed paths end at spare cells"
+# The spares' inputs are tied, so the timer holds them constant and no path may end there, except
+# at the spares that a metal-only change uses.
+puts "flat: $spare_ends timed paths end at unused spare cells"
 if {$spare_ends} {
   error "flat: $spare_ends timed paths end at spare cells, whose inputs are tied"
 }

@@ -103,15 +103,20 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend inversions [expr {$inverted % 2}]
 }
 
-# Each spare flop lies on no chain, its D, SI, SE and clock on a tie-low cell and its QN open.
+# Each spare flop lies on no chain, its D, SI, SE and clock on a tie-low cell and its QN open. A
+# flop that a metal-only change uses keeps SI and SE tied alone.
+source checks/spares_used.tcl
+set used_flops 0
 foreach inst $spare_flops {
   set name [$inst getName]
+  set used [used_spare $name]
+  incr used_flops $used
   if {[dict exists $visited $name]} {
     puts "scan: spare $name lies on chain [dict get $visited $name]"
     set visited [dict remove $visited $name]
     incr faults
   }
-  foreach pin {D SI SE CLK} {
+  foreach pin [expr {$used ? {SI SE} : {D SI SE CLK}}] {
     set net [[$inst findITerm $pin] getNet]
     set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
     if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
@@ -120,7 +125,7 @@ foreach inst $spare_flops {
     }
   }
   set output [[$inst findITerm QN] getNet]
-  if {$output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} {
+  if {!$used && $output ne "NULL" && [llength [$output getITerms]] + [llength [$output getBTerms]] > 1} {
     puts "scan: spare $name/QN drives [$output getName]"
     incr faults
   }
@@ -137,7 +142,7 @@ puts [format "%-6s %8s %9s" chain flops inverts]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   puts [format "%-6d %8d %9s" $chain [lindex $lengths $chain] [expr {[lindex $inversions $chain] ? "yes" : "no"}]]
 }
-puts "scan: $chain_count chains, $traced flops traced, $scan_flops scan flops in the netlist, [llength $spare_flops] spare flops counted apart"
+puts "scan: $chain_count chains, $traced flops traced, $scan_flops scan flops in the netlist, [llength $spare_flops] spare flops counted apart ($used_flops used by a change)"
 if {$faults} {
   error "scan: $faults faults in the chains"
 }

@@ -8,10 +8,12 @@ patches in ``eco/NAME/``, and its layout is a script on the release's final
 top database. Each stage writes under ``build/rseq_top_NAME`` and starts again
 only when the content of its inputs changes, as the flow's stages do.
 
-ECO 1 (``eco/eco1/``) is the one functional ECO so far, and release 1.2 is
-its result. Its make rules stand in ``eco/eco.mk`` of release 1.2's commit
-(fc243d1), from which it is rebuilt. Release 1.3 carries its change in the
-RTL, so main applies no ECO, and the scripts below stay for the next one.
+ECO 1 (``eco/eco1/``) placed new cells on release 1.1's top, and release 1.2
+is its result. Its make rules stand in ``eco/eco.mk`` of release 1.2's commit
+(fc243d1), from which it is rebuilt, and release 1.3 carries its change in
+the RTL. ECO 2 (``eco/eco2/``) is made in the metal layers alone, on release
+1.3's spare cells, and release 1.4 is its result. ``eco/eco.mk`` holds its
+rules.
 
 Stages
 ------
@@ -19,13 +21,17 @@ Stages
 ================ ==================================== ==========================================
 Stage            Script                               Result
 ================ ==================================== ==========================================
-source           ``eco.mk`` (fc243d1)                 patched copy of ``rtl/``, ``model/`` and
+source           ``eco.mk``                           patched copy of ``rtl/``, ``model/`` and
                                                       ``tb/`` and sign-off's design file for it
-synthesis        the flow's synthesis script          netlist of the patched RTL
-patch            ``netlist_patch.py``                 cells, registers and connections to add
-route            ``apply_patch.tcl``                  the patch in the release's final database,
+synthesis        the flow's synthesis script          netlist of the patched RTL, the reference
+                                                      of the equivalence check
+patch (ECO 1)    ``netlist_patch.py``                 cells, registers and connections to add
+route (ECO 1)    ``apply_patch.tcl``                  the patch in the release's final database,
                                                       placed, repaired and routed
-eco              ``flow/common/eco.tcl``              the flow's ECO stage on the extracted routes
+route (ECO 2)    ``spare_patch.tcl``                  the change on the spares of the release's
+                                                      final database, routed
+eco              ``flow/common/eco.tcl``              the flow's ECO stage on the extracted
+                                                      routes, which a metal-only change skips
 final, GDS       ``flow/common/finish.tcl``,          database, DEF, netlist, parasitics, GDS
                  ``flow/common/gds.py``
 equivalence      the flow's equivalence rule          final netlist against the patched RTL
@@ -85,56 +91,64 @@ finds as it does for every level.
 Metal-only ECOs on the spare cells
 ----------------------------------
 
-ECO 1 placed new cells. A later change that fits in a few gates can instead be
-made in the metal layers alone, on the spare groups that every level carries
-from its floorplan (``flow/README.rst``, Spare cells). The base layers then
-stay as they are, and no cell is added, removed or moved. No such ECO has been
-made yet, and this section gives the method that its script would follow.
+A change that fits in a few gates can be made in the metal layers alone, on
+the spare groups that every level carries from its floorplan
+(``flow/README.rst``, Spare cells). The base layers then stay as they are,
+and no cell is added, removed, moved or resized. ECO 2 is the first such
+change, and ``spare_patch.tcl`` makes it from a description of its own
+(``eco/NAME/change.tcl``):
 
-The change is mapped onto the spare masters first: the cone of each changed
-pin is written in NAND2, NOR2, INV, AOI22, OAI22 and XOR2 gates, ICG for a new
-clock gate and SDFH for a new register. Each gate then takes a spare of its
-master from the group nearest to the mean place of its drivers and loads,
-which ``build/LEVEL/floorplan/spares.txt`` lists with every cell's place. A
-group's cells are used before the next group's, so that the new wires stay
-short, and a group more than one grid pitch away is taken only when the
-nearer ones have run out of that master.
+* The gates are written in the spare masters (NAND2, NOR2, INV, AOI22,
+  OAI22, XOR2, ICG and the scan flop), each with the signal on every pin.
+* Anchors are the nets of named pins in the release's final netlist. A tree
+  anchor also stands for the nets behind its buffers, and an inverted tree
+  for those behind an odd number of inverters, and each gate reads the one
+  nearest to it.
+* A cut moves a gate's output onto a net of its own, and the change drives
+  the old net, whose loads stay as they are.
+* Gates go in clusters, and each cluster takes the group nearest to the
+  cells that it joins by pin anchors and cuts, among the groups with a free
+  spare of every master that it needs. A cluster on a long path (a repeater,
+  say) stands at a set share of the way between two other places instead.
 
-The connections change as follows:
+``spare_patch.tcl`` then works on the release's final database:
 
-* The used cells and their group's tie net lose dont_touch, since the
-  database refuses to disconnect a pin of a kept cell or net.
-* Each used input comes off its tie and goes onto its new net. An output gets
-  its loads. The old driver of a changed pin is disconnected from it.
-* A spare flop's clock pin comes off its tie and goes onto the leaf net of
-  the nearest ungated register of the core tree, which adds one pin to that
-  net. Its ``D`` goes onto the new logic, while ``SI`` and ``SE`` stay tied,
-  so it stays off the scan chains.
+* The used cells and their group's tie nets lose dont_touch, since the
+  database refuses to disconnect a pin of a kept cell or net, and get it back
+  once routed.
+* Each used input comes off its tie and goes onto its net, and each output
+  onto its new net. A flop's ``SI`` and ``SE`` stay tied, so it stays off the
+  scan chains. Its clock pin goes onto the nearest ungated leaf net of the
+  core clock that arrives within a set window of a named register, on the
+  release's extraction, so that its short paths keep the skew of the logic
+  around it.
 * A tie that is left without a load stays in place, since removing it would
   change the base layers.
-* Every touched net (new, cut or reconnected, tie nets included) loses its
-  routed wires and is routed again incrementally: global routing is started
-  incrementally, the wires are destroyed, global routing is ended and detailed
-  routing follows. The used cells get dont_touch again.
+* The stage stops if any cell was added, removed, moved or resized.
+* Every net whose pins changed, tie nets and the clock leaves included, loses
+  its wires and is routed again incrementally. An overflow beyond the
+  capacity that the layer adjustments hold back stops the stage, since no
+  cell may move to relieve it. A few edges over the adjusted capacity, with
+  tracks free on each, are left to the detailed router.
 
-The ECO writes the names of the spares that it uses into a list of its own,
-and the spare checks hold only the unused spares to their ties. The used cells
-keep their names, places and masters, which sign-off's frozen placement
-compares.
+The flow's ECO stage sizes cells and adds buffers, so a metal-only change
+skips it, and the final stage reports its timing. The stage writes the used
+spares to ``spares_used.txt``, and the spare checks take that list
+(``SPARES_USED``) and hold the used spares to their places alone.
 
-Sign-off of such an ECO gets its own configuration with the level's limits and
+Sign-off of the change has its own configuration with the level's limits and
 a ``[frozen]`` table that starts from the release's final DEF:
 
 .. code-block:: toml
 
    [frozen]
    start = "build/rseq_top/final/rseq_top.def"
-   keep = ["placement", "base_layers", "clock_tree", "ports", "pins", "outline"]
+   keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
 
 ``placement`` fails on any start cell that moved or was removed, and
 ``base_layers`` on any cell, fill included, that is not the same cell in the
-same place, so together they hold the ECO to the metal layers. ``clock_tree``
-is left out of ``keep`` when a spare flop is used, since the flop joins a leaf
-net, and the ECO's own clock figures hold that leaf instead. The ECO's
-targets are 0 cells added, 0 moved and 0 resized, with the release's timing
-figures held.
+same place, so together they hold the change to the metal layers. The spare
+flops that the change clocks join leaf nets, so they are listed under
+``except``, which ``frozen_table.py --metal`` writes. The ECO's targets are 0
+cells added, removed, moved and resized, with the release's timing, clock and
+drop figures held.

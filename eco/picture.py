@@ -4,7 +4,8 @@
 usage: picture.py START.def FINAL.def OUT.png PATTERN WIDTH LEF...
 
 Cells of the start layout are grey, the ECO's cells (names that match PATTERN, a regular
-expression, or cells that the start lacks) red, the places of removed cells blue and macros dark.
+expression, or cells that the start lacks) red and at least five pixels wide, the places of
+removed cells blue and macros dark.
 The region is the box of the changed cells with a margin.
 """
 
@@ -91,7 +92,7 @@ def main():
     height = max(1, int((y1 - y0) * scale))
     pixels = bytearray(BACK * (width * height))
 
-    def box(cell, colour, outline=False):
+    def box(cell, colour, outline=False, least=1):
         master, x, y, orient = cell
         if master not in sizes:
             return
@@ -99,9 +100,9 @@ def main():
         if orient in ("E", "W", "FE", "FW"):
             w, h = h, w
         left = int((x - x0) * scale)
-        right = max(left + 1, int((x + w - x0) * scale))
+        right = max(left + least, int((x + w - x0) * scale))
         top = int((y1 - y - h) * scale)
-        bottom = max(top + 1, int((y1 - y) * scale))
+        bottom = max(top + least, int((y1 - y) * scale))
         for row in range(max(0, top), min(height, bottom)):
             for column in range(max(0, left), min(width, right)):
                 if outline and top < row < bottom - 1 and left < column < right - 1:
@@ -116,10 +117,11 @@ def main():
         box(cell, DARK if big else GREY, outline=big)
     for name in removed:
         box(start[name], BLUE)
+    # The ECO's cells are drawn at least five pixels wide, so that single cells show on a whole die.
     for name in added:
-        box(final[name], RED)
+        box(final[name], RED, least=5)
     write_png(out, width, height, pixels)
-    print(f"picture: {len(added)} cells added, {len(removed)} removed, region "
+    print(f"picture: {len(added)} cells of the change, {len(removed)} removed, region "
           f"({x0:.1f}, {y0:.1f}) to ({x1:.1f}, {y1:.1f}) um")
 
 

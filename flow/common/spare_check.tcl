@@ -22,11 +22,26 @@ proc write_spares {file} {
 # The database against the floorplan's list of spares
 # Every spare keeps its master, place, orientation and fixed status, and no spare comes or
 # goes. Every input stays on its group's tie, a flop's clock pin aside, and every output stays
-# open. Gates and ties are kept throughout, and the flops from the clock tree on.
+# open. Gates and ties are kept throughout, and the flops from the clock tree on. A metal-only
+# ECO names its list in SPARE_LIST and the spares that it used in SPARES_USED, and the used ones
+# are held to their places alone.
 proc check_spares {} {
   set file $::env(BUILD)/floorplan/spares.txt
+  if {[info exists ::env(SPARE_LIST)]} {
+    set file $::env(SPARE_LIST)
+  }
   if {![file exists $file]} {
     error "spares: no list $file"
+  }
+  set used {}
+  if {[info exists ::env(SPARES_USED)]} {
+    set list [open $::env(SPARES_USED)]
+    foreach line [split [read $list] \n] {
+      if {$line ne "" && [string index $line 0] ne "#"} {
+        dict set used [lindex $line 0] 1
+      }
+    }
+    close $list
   }
   set list [open $file]
   set listed {}
@@ -59,6 +74,7 @@ proc check_spares {} {
     if {![$inst isDoNotTouch]} {
       lappend faults "$name is not dont_touch"
     }
+    if {[dict exists $used $name]} continue
     regexp {^(spare_g\d+)_} $name -> prefix
     foreach iterm [$inst getITerms] {
       set pin [[$iterm getMTerm] getName]
@@ -79,6 +95,11 @@ proc check_spares {} {
   dict for {name values} $listed {
     if {![dict exists $present $name]} {
       lappend faults "$name is gone"
+    }
+  }
+  dict for {name values} $used {
+    if {![dict exists $listed $name]} {
+      lappend faults "$name is used but not listed"
     }
   }
   if {[llength $faults]} {

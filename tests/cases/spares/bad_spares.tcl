@@ -48,6 +48,35 @@ expect_fault "an unlisted spare"
 odb::dbInst_destroy $extra
 check_spares
 
+# A metal-only change's used spares are held to their places alone: an untied input passes, a
+# moved used spare and a used name that the list lacks fail.
+set used_file $::env(BUILD)/place/spares_test_used.txt
+set file [open $used_file w]
+puts $file "$gate change_gate"
+close $file
+set ::env(SPARES_USED) $used_file
+set input [$inst findITerm A]
+set tie [$input getNet]
+$tie setDoNotTouch 0
+$inst setDoNotTouch 0
+$input disconnect
+$inst setDoNotTouch 1
+puts "spares test: [check_spares] spares as listed, $gate used with its input untied"
+move_to $inst [expr {$x + 54}] $y
+expect_fault "used $gate moved by a site"
+move_to $inst $x $y
+set file [open $used_file w]
+puts $file "spare_g999_nand2_0 change_gate"
+close $file
+expect_fault "a used spare that the list does not hold"
+unset ::env(SPARES_USED)
+expect_fault "$gate untied and not listed as used"
+$inst setDoNotTouch 0
+$input connect $tie
+$inst setDoNotTouch 1
+$tie setDoNotTouch 1
+check_spares
+
 # a register without a clock beside the spare flops, which the flow's checks must stop on
 source flow/common/constraints.tcl
 set register [lindex [lsearch -all -inline -glob [lmap inst [$block getInsts] {
