@@ -293,7 +293,8 @@ traffic cell granted later. Its 32 words (word w in bytes 4w to 4w+3) are:
 ====== ===================================================================
 Word   Content
 ====== ===================================================================
-0      Bits 6:0 = 127, bits 15:8 = the request's tag, other bits zero
+0      Bits 6:0 = 127, bits 15:8 = the request's tag, bits 19:16 = plane 0
+       to 3 buffer-full flags (release 1.4), other bits zero
 1, 2   Enabled sources 31:0 and 63:32 (sources of ``NUM_SOURCES`` or more read 0)
 3, 4   Draining sources 31:0 and 63:32
 5      ``FRAME_CELLS`` in bits 12:0, ``SKIP_CYCLES`` in bits 31:16
@@ -317,6 +318,14 @@ Word   Content
 Counters are 32 bits, wrap, and clear at core reset. Words 28 to 31 count
 exactly the drops of word 13, split by plane, so in every status cell they
 sum to word 13 modulo 2^32. They read zero in release 1.1 and earlier.
+
+Bit 16 + p of word 0 is plane p's buffer-full flag. In every status cell it
+is 1 exactly when word 28 + p has counted a drop since the previous status
+cell, or since core reset for the first cell after it. Software that polls
+status cells can then see which planes dropped cells since its last poll
+without keeping the counts. A drop counted by the edge that captures a status
+cell shows in the next cell, in its flag and its count alike (:doc:`top`,
+Status cell). The flags read zero in release 1.3 and earlier.
 
 Resets
 ------

@@ -491,9 +491,21 @@ dropped at Q1.
 egress entry and travels the emission pipeline with no engine operation. Its
 tag travels with it, so a later request cannot change it. In its G+3 the
 status words (:doc:`interface`) are sampled into the egress queue in place of
-buffer data, so the counters are those of that cycle, with the events up to
-the cycle before. Its header carries
-source 127 and zeros elsewhere.
+buffer data, at the edge that ends that cycle (cycle S). Each counter takes an
+event of cycle n at the edge that ends cycle n + 1, so the cell holds the
+events of cycles up to S - 2, and an event of cycle S - 1, which its counter
+takes at the capturing edge itself, shows in the next status cell. Its header
+carries source 127 and zeros elsewhere.
+
+**Buffer-full flags.** Plane p's flag (word 0, bit 16 + p) is set at the edge
+at which word 28 + p takes a drop, and cleared at the edge that captures a
+status cell. A drop taken at that same edge sets it again, since set wins
+over clear, and core reset clears it. In each status cell the flag is
+therefore 1 exactly when word 28 + p has moved since the cell before, or
+since core reset. The flags came
+with release 1.4 as a change in the metal layers (``eco/eco2/README.rst``),
+so each flag register stands half way between the counts and slice 0 of the
+egress.
 
 **Counters.** Each counter adds all of its events of a cycle, one cycle
 after they happen. Cells emitted
