@@ -202,8 +202,10 @@ eco2-picture: doc/images/rseq_top_eco2_spares.png
 .PHONY: eco2-picture
 
 # The bench runs outside sign-off's list on the patched copy, with the checkers bound in, and on
-# the ECO's final netlist.
+# the ECO's final netlist. The netlist also takes the backpressure run, the shortest that fills the
+# planes, so that the flags are set and cleared in the layout's own gates.
 bench-own-eco2: build/eco2/design.json $(ECO2)/final/rseq_top.v
 	$(MAKE) -k bench-own BENCH_OWN=build/bench-own-eco2 rseq_top_RTL='$(ECO2_RTL)' \
-	  BENCH_SOURCES='$(addprefix $(ECO2_SRC)/,$(BENCH_SOURCES))' rseq_top_CHECK_NETLIST=$(ECO2)/final/rseq_top.v
+	  BENCH_SOURCES='$(addprefix $(ECO2_SRC)/,$(BENCH_SOURCES))' rseq_top_CHECK_NETLIST=$(ECO2)/final/rseq_top.v \
+	  BENCH_NETLIST_RUNS='$(BENCH_NETLIST_RUNS) test=backpressure$(comma)seed=10'
 .PHONY: bench-own-eco2
