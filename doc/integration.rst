@@ -20,9 +20,40 @@ off. Figures from earlier layouts name their run.
 Releases
 --------
 
-The chip should take release 1.3, whose views ``make handoff`` writes under
-``build/handoff/rseq_top/`` and ``build/handoff/rseq_plane/``. Release 1.3
-is a new database of both levels, built from the RTL. Its function is
+Release 1.4 is release 1.3's layout with ECO 2, a change in the metal layers
+of the top alone: bits 19:16 of status word 0 give each plane's buffer-full
+flag (:doc:`interface`, Status cell). The partition, the base layers of the
+top, its pins, outline, power pins, clocks, resets and port budgets are
+those of release 1.3. ``make handoff`` writes the top's views under
+``build/handoff/rseq_top_eco2/``, and the partition's stay those of
+``build/handoff/rseq_plane/``.
+
+====== ===================================================================
+Word   Content from release 1.4 on
+====== ===================================================================
+0      Bits 6:0 = 127, bits 15:8 = the request's tag, bit 16 + p = plane
+       p's buffer-full flag, 1 exactly when word 28 + p has moved since the
+       previous status cell or since core reset, other bits zero
+====== ===================================================================
+
+In release 1.3 and earlier bits 19:16 of word 0 read zero. ECO 2 uses 48
+of the top's 714 spare cells, in 20 groups, and changes no cell, so a chip
+that has taken release 1.3's base masks can take release 1.4 with new metal
+masks alone. Its sign-off figures against release 1.3's (``rseq_top-eco2``
+in ``runs/signoff_record_6.rst``):
+
+=================================== ================ ================
+Figure                              Release 1.3      Release 1.4
+=================================== ================ ================
+Top setup slack, sign-off (SS)      +49.0 ps         +49.0 ps
+Top hold slack, sign-off (FF)       +4.1 ps          +3.8 ps
+Power, workload                     152.99 mW        153.00 mW
+Wire length, top                    1,203,535 um     1,205,851 um
+Cells added, removed, moved,        -                0, 0, 0, 0
+resized
+=================================== ================ ================
+
+Release 1.3 is a new database of both levels, built from the RTL. Its function is
 release 1.2's: ECO 1 gave the status cell each plane's count of cells
 dropped because its buffer was full, and release 1.3 carries that change in
 the RTL, laid out with the rest of the logic.
@@ -443,6 +474,12 @@ resizing, removal or move. They are in the hand-off netlist and GDS, and the
 spare flops are on no clock tree and no scan chain, so they appear as
 unclocked registers with constant inputs. ``eco/README.rst`` (Metal-only
 ECOs on the spare cells) gives the method of a fix that uses them.
+
+Release 1.4's ECO 2 used 48 of the top's spares in 20 groups, among them
+four flops, which take leaf nets of the core clock tree, so 666 remain. The
+used cells keep their names, places and masters, and
+``build/rseq_top_eco2/route/spares_used.txt`` lists them with the gate of the
+change that each became. The partitions' spares are all unused.
 
 Hand-off views
 --------------
