@@ -20,8 +20,8 @@ off. Figures from earlier layouts name their run.
 Releases
 --------
 
-Release 1.4 is release 1.3's layout with ECO 2, a change in the metal layers
-of the top alone: bits 19:16 of status word 0 give each plane's buffer-full
+The chip should take release 1.4, which is release 1.3's layout with ECO 2,
+a change in the metal layers of the top alone: bits 19:16 of status word 0 give each plane's buffer-full
 flag (:doc:`interface`, Status cell). The partition, the base layers of the
 top, its pins, outline, power pins, clocks, resets and port budgets are
 those of release 1.3. ``make handoff`` writes the top's views under
@@ -40,7 +40,7 @@ In release 1.3 and earlier bits 19:16 of word 0 read zero. ECO 2 uses 48
 of the top's 714 spare cells, in 20 groups, and changes no cell, so a chip
 that has taken release 1.3's base masks can take release 1.4 with new metal
 masks alone. Its sign-off figures against release 1.3's (``rseq_top-eco2``
-in ``runs/signoff_record_6.rst``):
+in the release run ``signoff_release_7``):
 
 =================================== ================ ================
 Figure                              Release 1.3      Release 1.4

@@ -28,3 +28,4 @@ eco1_1,ECO 1 patch and ECO stage,10.4,0.0,13.3,0,0,9527.2
 hold_spares_1,ECO (top; partition 258.1 / 9.6 / 3014.7),52.3,0.0,5.3,0,0,8826.7
 signoff_release_5,sign-off (release run; partition 265.7 / 0.4 / 3023.4),49.0,0.0,4.1,0,0,8857.0
 signoff_release_6,sign-off (release run again at cd4173d; partition 265.7 / 0.4 / 3023.4),49.0,0.0,4.1,0,0,8857.0
+signoff_release_7,sign-off (release run; rseq_top-eco2; partition 265.7 / 0.4 / 3023.4),49.0,0.0,3.8,0,0,8857.0

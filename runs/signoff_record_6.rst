@@ -2,8 +2,9 @@ Sign-off record run of release 1.4's top (signoff_record_6)
 ===========================================================
 
 One ``signoff run signoff/rseq_top_eco2.toml -j 4 --record`` on ECO 2's
-build (``eco2_layout_1``), at the commit after 49c15fd, with the
-partition's own sign-off run of the same layout beside it. It wrote the
+build (``eco2_layout_1``), with the configuration and the ECO's sources as
+committed in 327b15b, and the partition's own sign-off run of the same
+layout (``signoff_release_6``) beside it. It wrote the
 fourteen rows of ``rseq_top-eco2`` in ``runs/signoff.csv``, which the release
 run compares with, and ran every check in 66 minutes::
 
