@@ -291,9 +291,12 @@ reference resolved. Every input is driven by a BUFx4 and every output drives
 Clocks). A lane's data must be valid 500 ps after ``rx_lclk<n>`` rises at the
 pin and held 60 ps after the next rise. The egress outputs are valid 470 ps
 before the next core edge at the port registers, and ``eg_ready`` must
-arrive 520 ps into the cycle. In functional mode the tester holds the scan
-inputs and ignores the scan outputs, and each chain gets a nominal 100 ps of
-the clock of its own domain. In shift mode the lane clock pins are held low.
+arrive 520 ps into the cycle. The fall of ``eg_valid`` at a core reset is
+outside that budget: it follows ``core_rst_n`` within the reset bound alone,
+at any point of the cycle, so the chip takes one of the choices under Resets.
+In functional mode the tester holds the scan inputs and ignores the scan
+outputs, and each chain gets a nominal 100 ps of the clock of its own domain.
+In shift mode the lane clock pins are held low.
 
 Hold at the ports
 ~~~~~~~~~~~~~~~~~
@@ -354,6 +357,12 @@ Reset             Pin          Minimum  What a reset of this domain alone does
 25 ns is 20 lane clock periods, which covers every synchronizer and pointer
 crossing that a reset must clear (:doc:`spec`, Levels, clocks, modes and
 resets). While a domain is in reset, no port accepts a transfer into it.
+``eg_valid`` is the output register's valid masked by the synchronized core
+reset, so it falls asynchronously when ``core_rst_n`` is asserted, at any point
+of the core cycle. The chip must therefore assert ``core_rst_n`` in step with
+``core_clk`` at the packet processor's registers, or hold the packet
+processor's receiving logic in reset with the block, or synchronize
+``eg_valid`` there.
 ``eg_valid`` stays low from core reset until a plane has aligned and
 delivered a cell, and every source is disabled after core reset until
 configured (:doc:`interface`, Resets). The reset pins are timed only by a

@@ -70,8 +70,9 @@ Port                       Dir   Clock     Meaning
 ``row_data[255:0]``        out   core      Lane 0 payload in bits 63:0 .. lane 3 in 255:192
 ``stat_lane_up[3:0]``      out   core      Lane l is locked, aligned and out of reset
 ``stat_aligned``           out   core      The plane is aligned and delineating cells
-``stat_align_loss``        out   core      High in the first cycle in which
-                                           ``stat_aligned`` is low, whatever the cause
+``stat_align_loss``        out   core      High for one cycle after ``stat_aligned``
+                                           falls, whatever the cause, and cleared by
+                                           core reset
 ``stat_block_drops[31:0]`` out   core      Lane l's count of blocks dropped by a full
                                            elastic buffer in bits 8l+7:8l, wrapping,
                                            cleared by the lane's reset or core reset
@@ -211,8 +212,8 @@ Egress
 
 A cell is transferred on each ``core_clk`` edge with ``eg_valid`` and
 ``eg_ready`` both high. Once ``eg_valid`` is high, it stays high and
-``eg_data`` and ``eg_header`` stay unchanged until the transfer. ``eg_ready``
-may change in any cycle.
+``eg_data`` and ``eg_header`` stay unchanged until the transfer or a core
+reset (see Resets). ``eg_ready`` may change in any cycle.
 
 ============ ===========================================================================
 Bits         ``eg_header`` field
@@ -221,6 +222,7 @@ Bits         ``eg_header`` field
 8:7          Plane the cell arrived on (0 for a status cell)
 9            First cell of its frame (k = 0)
 10           Loss: a position of this source was skipped since its previous emitted cell
+             of the same enable
 22:11        k, the cell's position in its frame
 31:23        Zero
 ============ ===========================================================================
@@ -263,11 +265,12 @@ C[7:0] Command                 Fields and acceptance
 0x06   Request status          C[23:16] tag, echoed in the status cell
 ====== ======================= ===================================================
 
-A command that is refused, an unknown command or a source number of
-``NUM_SOURCES`` or more changes nothing and is counted as refused. So is a
-status request while an earlier one has not yet been emitted. Enable of an
-enabled source and disable of a disabled one change nothing and are not
-counted.
+C[15:8] is ignored by 0x01, 0x02 and 0x06. A command that is refused, an
+unknown command or a source number of ``NUM_SOURCES`` or more changes nothing
+and is counted as refused. So is a status request while an earlier one has
+not yet taken its egress entry (its status cell may still wait in the egress
+queue). Enable of an enabled source and disable of a disabled one change
+nothing and are not counted.
 
 After core reset every source is disabled, ``FRAME_CELLS`` is 256,
 ``SKIP_CYCLES`` is 256 and each source's seed is s + 1.
@@ -283,6 +286,14 @@ controller must keep to this order: disable a source only once it has stopped
 sending, and enable it again only once its last cell has left the fabric.
 The source then starts at frame 0. A cell of the earlier enable that arrives
 after the new enable is taken as a cell of the new frame 0.
+
+An enable takes effect at most N = 4 core cycles after its cell's row 3
+reaches the top (the cycle after it is on plane 0's row interface); cells of
+the source that complete before then can be dropped and counted in word 10,
+so a source starts sending only after that. N holds while no enable waits for
+a drain, the only case in which two restarts meet: restarts go lowest source
+first, and each one served first adds 2 cycles and each command applied
+meanwhile 1 (:doc:`top`, Enable to traffic).
 
 Status cell
 ~~~~~~~~~~~
@@ -306,7 +317,8 @@ Word   Content
 10     Cells dropped: disabled or invalid source
 11     Cells dropped: header CRC-8 failed
 12     Cells dropped: CRC-32 failed
-13     Cells dropped: plane buffer full
+13     Cells dropped: plane buffer full; a cell that finds its plane full counts
+       here, whatever its CRC-32
 14     Configuration cells refused or dropped
 15     Plane p's ``stat_aligned`` in bit 5p+4 and ``stat_lane_up`` in 5p+3:5p
 16-19  Plane 0 to 3 ``stat_block_drops``
@@ -346,9 +358,13 @@ Reset             Minimum  Clears
 
 25 ns is 20 lane clock periods (24.8 ns), which covers every synchronizer that
 a reset must pass, with margin. While a domain is in reset, nothing is
-transferred into it. The first core cycle after ``core_rst_n`` is released
-may see ``eg_ready`` high: ``eg_valid`` is low then, and the egress takes no
-cell until a plane has aligned and delivered one.
+transferred into it. ``eg_valid`` is masked by the synchronized core reset, so
+it falls asynchronously when ``core_rst_n`` is asserted. The chip must assert
+``core_rst_n`` in step with ``core_clk`` at the packet processor's registers,
+or hold the packet processor's receiving logic in reset with the block, or
+synchronize ``eg_valid`` there. The first core cycle after ``core_rst_n`` is
+released may see ``eg_ready`` high: ``eg_valid`` is low then, and the egress
+takes no cell until a plane has aligned and delivered one.
 
 After ``core_rst_n`` is released the top spends its first 64 core cycles
 writing its tables (every seed to s + 1). A row that arrives in that time is

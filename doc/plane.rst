@@ -254,9 +254,9 @@ Status
      - The plane is aligned and delineating. It rises in the cycle after
        the marker row is popped.
    * - ``stat_align_loss``
-     - High for one cycle, the first in which ``stat_aligned`` is low,
-       whatever the cause (a lane down, a mixed marker row or eight CRC-32
-       failures)
+     - High for one cycle after ``stat_aligned`` falls, whatever the cause
+       (a lane down, a mixed marker row or eight CRC-32 failures), and
+       cleared by core reset
    * - ``stat_block_drops``
      - Lane l's drop count in bits 8l+7:8l. It clears at the lane's own
        reset and at core reset.

@@ -34,9 +34,11 @@ Port                             Dir   Meaning
 ``stat_aligned[3:0]``            in
 ``stat_align_loss[3:0]``         in
 ``stat_block_drops[3:0][31:0]``  in
-``eg_valid``                     out   Egress, straight from registers
-``eg_ready``                     in
-``eg_data[1023:0]``              out
+``eg_valid``                     out   Egress valid, from a flop masked by the core reset,
+                                       so it falls asynchronously when ``core_rst_n`` is
+                                       asserted
+``eg_ready``                     in    Egress ready
+``eg_data[1023:0]``              out   Egress, straight from flops
 ``eg_header[31:0]``              out
 ================================ ===== ====================================================
 
@@ -341,9 +343,11 @@ keeps one grant a cycle. It is held off only when a frame's next start
 plane is one of the three planes it used in the last three cycles.
 
 **Egress queue.** The egress holds five cells: the output register
-(``eg_valid``, ``eg_data``, ``eg_header``, all straight from flops) and four
-backing entries used as a ring. Every arriving cell is written into the
-backing entry at the ring's tail, and the output register takes the oldest
+(``eg_data`` and ``eg_header`` straight from flops, and ``eg_valid`` from a
+flop masked by the core reset, so it falls asynchronously when
+``core_rst_n`` is asserted) and four backing entries used as a ring. Every
+arriving cell is written into the backing entry at the ring's tail, and the
+output register takes the oldest
 cell that it does not yet hold: the backing entry at the head, or the
 arriving cell when the ring is otherwise empty. Only the output register's
 load enable and the ring pointers depend on ``eg_ready``, which arrives late
@@ -471,6 +475,22 @@ Refused and unknown commands and sources of ``NUM_SOURCES`` or more are
 counted in word 14. An enable of an enabled source and a disable of a
 disabled one change nothing and are not counted.
 
+**Enable to traffic.** Row 3 of an enable cell is captured at the end of A
+and is in its write register in A+1. The cell takes no slot, so it
+completes in A+1 and its command enters the command register at the end of
+A+1 (K = A+2). The seed engine may start a step or a restart in A+1, and its
+write then moves the command to K+1. The restart is requested at the end of
+the cycle in which the command is applied. The seed engine starts nothing
+while the command waits, and the next command completes in A+5 at the
+earliest, so the engine reads the source's entry in the next cycle, A+4 at
+the latest, and writes it in A+5, at whose end the source is enabled. A
+record enters Q1 at least one cycle after its cell completes, so every cell
+of the source that completes in A+5 or later is kept: the enable takes effect
+N = 4 cycles after A+1. Restarts go lowest source first, and two restarts
+meet only when an enable has waited for a drain. Each restart of a
+lower-numbered source served first then adds 2 cycles, and each command
+applied meanwhile 1.
+
 **Drain.** The drain takes the draining sources one at a time, lowest
 number first. It waits four cycles after the source's enable was cleared, so
 that every grant of the source and every ENQ or HOL issued before the disable
@@ -494,8 +514,10 @@ status words (:doc:`interface`) are sampled into the egress queue in place of
 buffer data, at the edge that ends that cycle (cycle S). Each counter takes an
 event of cycle n at the edge that ends cycle n + 1, so the cell holds the
 events of cycles up to S - 2, and an event of cycle S - 1, which its counter
-takes at the capturing edge itself, shows in the next status cell. Its header
-carries source 127 and zeros elsewhere.
+takes at the capturing edge itself, shows in the next status cell. A transfer
+counts as an event of the cycle after its edge, so word 6 holds the transfers
+up to the edge that ends S - 3. Its header carries source 127 and zeros
+elsewhere.
 
 **Buffer-full flags.** Plane p's flag (word 0, bit 16 + p) is set at the edge
 at which word 28 + p takes a drop, and cleared at the edge that captures a
