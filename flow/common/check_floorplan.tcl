@@ -93,6 +93,30 @@ foreach macro $macros {
 }
 result macros [expr {![llength $turned]}] "[llength $macros] macros, [llength $turned] turned [lrange $turned 0 4]"
 
+# channels: the plain gap between each two neighbouring partitions of a row
+set partitions {}
+foreach macro $macros {
+  if {[[$macro getMaster] getName] in $partition_masters} {
+    set box [$macro getBBox]
+    lappend partitions [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$macro getName]]
+  }
+}
+set partitions [lsort -integer -index 0 $partitions]
+set channels {}
+set wide {}
+foreach west [lrange $partitions 0 end-1] east [lrange $partitions 1 end] {
+  lassign $west -> west_y0 west_x1 west_y1 west_name
+  lassign $east east_x0 east_y0 -> east_y1 east_name
+  if {$east_y0 >= $west_y1 || $west_y0 >= $east_y1} continue
+  set gap [expr {double($east_x0 - $west_x1) / $micron}]
+  lappend channels [format %.3f $gap]
+  if {$gap > $channel_limit + 1e-6} {
+    lappend wide "$west_name-$east_name [format %.3f $gap]"
+  }
+}
+result channels [expr {![llength $wide]}] \
+  "[llength $partitions] partitions, channels [join $channels {, }] um, limit $channel_limit [lrange $wide 0 4]"
+
 # chains: traced from each scan output back to its scan input
 set domain {}
 foreach clock [all_clocks] {

@@ -4,6 +4,8 @@
 set utilization 0.58
 set utilization_tolerance 0.02
 set aspect_ratio 1.5
+set partition_masters {}
+set channel_limit 12.0
 set core_margin 1.08
 set macro_orientations {R0}
 

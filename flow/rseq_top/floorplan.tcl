@@ -31,19 +31,20 @@ proc place_at {inst x y orientation} {
 }
 
 # Partitions
-# Plane 0 to 3 from west to east, centred, on the pin and site grid.
+# Plane 0 to 3 from west to east, centred, on the pin and site grid. The pitch
+# is rounded down to the grid once, so no channel grows past the plane gap.
 set plane_y [expr {$die_height - $north_band - $plane_height}]
 set plane_y [expr {floor($plane_y / $row_height) * $row_height}]
-set row_x [expr {($die_width - 4 * $plane_width - 3 * $plane_gap) / 2}]
 set grid [expr {8 * $site_width}]
+set plane_pitch [expr {floor(($plane_width + $plane_gap) / $grid) * $grid}]
+set row_x [expr {($die_width - 3 * $plane_pitch - $plane_width) / 2}]
+set row_x [expr {round($row_x / $grid) * $grid}]
 for {set plane 0} {$plane < 4} {incr plane} {
     set inst [$block findInst u_plane$plane]
     if {$inst eq "NULL"} {
         error "floorplan: no partition u_plane$plane"
     }
-    set x [expr {$row_x + $plane * ($plane_width + $plane_gap)}]
-    set x [expr {round($x / $grid) * $grid}]
-    place_at $inst $x $plane_y R0
+    place_at $inst [expr {$row_x + $plane * $plane_pitch}] $plane_y R0
 }
 
 # Cell buffers by slice

@@ -16,6 +16,8 @@ set utilization 0.60
 set utilization_tolerance 0.03
 set aspect_ratio 2.0
 set macro_orientations {R0 MX MY R180}
+set partition_masters {rseq_plane}
+set channel_limit 12.0
 
 # pins: each lane's pins within its plane's quarter of the north edge, give or
 # take 2%, egress data under the slices, egress control under the island, core
