@@ -85,6 +85,7 @@
       "rtl/top/rseq_core.sv",
       "rtl/top/rseq_drain.sv",
       "rtl/top/rseq_egress.sv",
+      "rtl/top/rseq_frames.sv",
       "rtl/top/rseq_prefix_or.sv",
       "rtl/top/rseq_queue_engine.sv",
       "rtl/top/rseq_round_robin.sv",

@@ -34,7 +34,12 @@ package rseq_pkg;
   localparam int DEFAULT_SKIP_CYCLES = 256;
 
   // resequencer core
-  localparam int HOLE_BITS = 13;
+  localparam int HOLE_BITS = 20;
+  localparam int LINK_HOLE_BITS = 8;
+  localparam int FRAME_BITS = 6;
+  localparam int BACKLOG_BITS = 19;
+  localparam int BACKLOG_FRAMES = 59;
+  localparam int LEVEL_BITS = 4;
   localparam int EGRESS_CELLS = 5;
 
   // completion kinds

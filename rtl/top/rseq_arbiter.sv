@@ -1,8 +1,11 @@
-// Source arbiter: replays every source's plane rotation and picks one source a cycle, round robin.
-// Each source compares the head of its queue on the expected plane with its position in the frame
-// and asks to emit, discard, skip a hole or skip the position. The state of a granted source is
-// written one cycle late: in the next cycle the eligibility uses the advanced values straight from
-// its registers, so a source can win back to back, and the stage-1 outputs read the grant's state.
+// Source arbiter: replays every source's plane rotation and picks one source a cycle, round robin,
+// to emit, discard or skip a position. Each source compares the frame number and first flag of its
+// queue head on the expected plane with its own frame and position. The state of a granted source
+// is written one cycle late: in the next cycle the eligibility uses the advanced values straight
+// from its registers, so a source can win back to back, and the stage-1 outputs read the grant's
+// state. A lone head hole is skipped by the first round robin. A second round robin takes the
+// sources whose head is a run of holes or a cell of a later frame, so their positions are passed
+// beside the first one's grants, a whole run over the four planes in one grant.
 module rseq_arbiter
   import rseq_pkg::*;
 (
@@ -25,16 +28,17 @@ module rseq_arbiter
   input  logic [3:0]                       set_valid,
   input  logic [3:0][SOURCE_BITS-1:0]      set_source,
   input  logic [3:0]                       set_hole,
+  input  logic [3:0][LEVEL_BITS-1:0]       set_holes,
   input  logic [3:0]                       set_first,
-  input  logic [3:0]                       set_parity,
+  input  logic [3:0][FRAME_BITS-1:0]       set_frame,
   input  logic [3:0]                       update_valid,
   input  logic [3:0][SOURCE_BITS-1:0]      update_source,
   input  logic [3:0]                       update_cells_valid,
   input  logic [3:0]                       update_cells,
-  input  logic [3:0]                       update_hole,
+  input  logic [3:0][LEVEL_BITS-1:0]       update_holes,
   input  logic [3:0]                       update_head_valid,
   input  logic [3:0]                       update_first,
-  input  logic [3:0]                       update_parity,
+  input  logic [3:0][FRAME_BITS-1:0]       update_frame,
   output logic [3:0][NUM_SOURCES-1:0]      nonempty,
   output logic [3:0][NUM_SOURCES-1:0]      hole,
 
@@ -47,13 +51,15 @@ module rseq_arbiter
   output logic                             status_taken,
 
   output logic [3:0][2:0]                  engine_op,
-  output logic [SOURCE_BITS-1:0]           grant_source,
+  output logic [3:0][SOURCE_BITS-1:0]      engine_source,
+  output logic [3:0][LEVEL_BITS-1:0]       engine_holes,
+  output logic [NUM_SOURCES-1:0]           frame_done,
   output logic                             grant_cell,
   output logic                             grant_status,
   output logic [1:0]                       grant_plane,
   output logic [22:0]                      grant_header,
-  output logic                             event_skip_hole,
-  output logic                             event_skip,
+  output logic [5:0]                       event_skip_hole,
+  output logic [6:0]                       event_skip,
   output logic                             event_discard
 );
 
@@ -64,21 +70,23 @@ module rseq_arbiter
   logic [N-1:0][11:0] position;
   logic [N-1:0] frame_end;
   logic [N-1:0] frame_end_next;
-  logic [N-1:0] parity;
+  logic [N-1:0][FRAME_BITS-1:0] frame;
   logic [N-1:0][1:0] next_start;
   logic [N-1:0] next_known;
   logic [N-1:0] loss;
   logic [N-1:0][3:0] age;
 
   // per-queue flags
+  // A queue's hole level is its head holes up to 15.
   logic [3:0][N-1:0] head_first;
-  logic [3:0][N-1:0] head_parity;
+  logic [3:0][N-1:0][FRAME_BITS-1:0] head_frame;
+  logic [3:0][N-1:0][LEVEL_BITS-1:0] hole_level;
 
   // grants of the last three cycles
   logic [N-1:0] granted_emit;
   logic [N-1:0] granted_discard;
-  logic [N-1:0] granted_hole;
   logic [N-1:0] granted_skip;
+  logic [N-1:0] granted_hole;
   logic granted_status;
   logic [N-1:0] granted_engine;
   logic [N-1:0] granted_any;
@@ -90,11 +98,24 @@ module rseq_arbiter
   logic stage2_cell;
   logic stage3_cell;
 
+  // hole grants of the last four cycles and the planes whose engines they take
+  logic [N-1:0] hole_granted;
+  logic hole_granted_run;
+  logic [N-1:0] hole_stage2;
+  logic [N-1:0] hole_stage3;
+  logic [N-1:0] hole_stage4;
+  logic [N-1:0] hole_stage5;
+  logic [3:0] hole_stage2_planes;
+  logic [3:0] hole_stage3_planes;
+  logic [3:0] hole_stage4_planes;
+  logic [3:0] hole_stage5_planes;
+
   assign granted_engine = granted_emit | granted_discard | granted_hole;
   assign granted_any = granted_engine | granted_skip;
   assign granted_advance = granted_emit | granted_hole | granted_skip;
 
   // previous cycle's grant (stage 1)
+  logic [SOURCE_BITS-1:0] grant_source;
   logic [1:0] stage1_plane;
   logic [11:0] stage1_position;
   logic stage1_frame_end;
@@ -142,24 +163,216 @@ module rseq_arbiter
   assign advanced_position = stage1_frame_end ? 12'd0 : stage1_position + 12'd1;
   assign advanced_frame_end_next = !stage1_frame_end & !stage1_frame_end_next & (stage1_position == frame_last_but_two);
 
-  for (genvar p = 0; p < 4; p++) begin : g_engine_op
-    assign engine_op[p] = (stage1_plane == 2'(p)) ? stage1_op : OP_NONE;
+  // hole run, stage 1
+  // The run starts at the granted source's position on its own plane and goes on over the planes in
+  // turn while each has a head hole left, or holds a cell of a later frame, whose plane has lost
+  // the rest of this frame. So it is the least of 4 x level + offset over the planes with holes. It
+  // stops at the frame's last position, and it crosses a frame end only as a run of one. A plane
+  // with an operation of the source in flight, a record kept out of Q1 or a drain claim takes no
+  // part.
+  // A later-frame skip passes only planes that hold later frames, since it takes no engine.
+  logic [SOURCE_BITS-1:0] hole_source;
+  logic [1:0] hole_plane;
+  logic [11:0] hole_position;
+  logic hole_frame_end;
+  logic [1:0] hole_next_start;
+  logic [3:0][LEVEL_BITS-1:0] hole_levels;
+  logic [3:0] hole_cells;
+  logic [3:0][FRAME_BITS-1:0] hole_head_frames;
+  logic [FRAME_BITS-1:0] hole_frame;
+  logic [3:0] hole_later;
+  logic [3:0] hole_in_flight;
+  logic [3:0][5:0] hole_reach;
+  logic [5:0] hole_run;
+  logic [11:0] hole_room;
+  logic [5:0] hole_length;
+  logic [3:0] hole_planes;
+
+  always_comb begin
+    hole_source = '0;
+    hole_plane = '0;
+    hole_position = '0;
+    hole_frame_end = 1'b0;
+    hole_next_start = '0;
+    hole_levels = '0;
+    hole_cells = '0;
+    hole_head_frames = '0;
+    hole_frame = '0;
+    hole_in_flight = '0;
+    for (int s = 0; s < N; s++) begin
+      if (hole_granted[s]) begin
+        hole_source = hole_source | SOURCE_BITS'(s);
+        hole_plane = hole_plane | plane[s];
+        hole_position = hole_position | position[s];
+        hole_frame_end = hole_frame_end | frame_end[s];
+        hole_next_start = hole_next_start | next_start[s];
+        hole_frame = hole_frame | frame[s];
+        for (int p = 0; p < 4; p++) begin
+          hole_levels[p] = hole_levels[p] | hole_level[p][s];
+          hole_cells[p] = hole_cells[p] | nonempty[p][s];
+          hole_head_frames[p] = hole_head_frames[p] | head_frame[p][s];
+        end
+        hole_in_flight = hole_in_flight | ({4{stage2_engine[s]}} & (4'd1 << stage2_plane)) | ({4{stage3_engine[s]}} & (4'd1 << stage3_plane));
+      end
+    end
   end
+
+  // The source's earlier run may still be in its engines, and the levels take its holes only once
+  // its SKH has written the flags, so they are taken off here.
+  logic [3:0][LEVEL_BITS-1:0] hole_pending;
+  logic [3:0][LEVEL_BITS-1:0] hole_left;
+  logic [3:0][LEVEL_BITS-1:0] hole_stage4_counts;
+  logic [3:0][LEVEL_BITS-1:0] hole_stage5_counts;
+
+  for (genvar p = 0; p < 4; p++) begin : g_hole_left
+    assign hole_pending[p] = ((|(hole_granted & hole_stage3)) ? hole_stage3_counts[p] : '0) + ((|(hole_granted & hole_stage4)) ? hole_stage4_counts[p] : '0)
+      + ((|(hole_granted & hole_stage5)) ? hole_stage5_counts[p] : '0);
+    assign hole_left[p] = (hole_levels[p] > hole_pending[p]) ? hole_levels[p] - hole_pending[p] : '0;
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_hole_later
+    logic [FRAME_BITS-1:0] offset;
+
+    assign offset = hole_head_frames[p] - hole_frame;
+    assign hole_later[p] = hole_cells[p] & (hole_levels[p] == '0) & (offset != '0) & !(&offset[FRAME_BITS-1:1]);
+  end
+
+  always_comb begin
+    hole_run = 6'd63;
+    for (int offset = 0; offset < 4; offset++) begin
+      logic [1:0] target;
+      logic [LEVEL_BITS-1:0] level;
+      logic free;
+      target = hole_plane + 2'(offset);
+      level = hole_left[target];
+      free = offset == 0 || !(hole_in_flight[target] || completion_blocked[target] || drain_claim[target]);
+      if (!free || !hole_granted_run) begin
+        level = '0;
+      end
+      if (free && hole_later[target]) begin
+        hole_reach[offset] = 6'd63;
+      end else begin
+        hole_reach[offset] = 6'({level, 2'(offset)});
+      end
+      if (hole_reach[offset] < hole_run) begin
+        hole_run = hole_reach[offset];
+      end
+    end
+  end
+
+  assign hole_room = 12'(frame_cells - 13'd1) - hole_position;
+  assign hole_length = hole_frame_end ? 6'd1 : ((12'(hole_run) < hole_room) ? hole_run : 6'(hole_room));
+  for (genvar p = 0; p < 4; p++) begin : g_hole_planes
+    logic [1:0] offset;
+
+    assign offset = 2'(p) - hole_plane;
+    assign hole_planes[p] = hole_granted_run & (hole_left[p] != '0) & (hole_length > 6'(offset));
+  end
+
+  // hole run, stage 2: the source's new state, and the yield of the run's planes
+  // The run's length and planes are registered first, and its arithmetic follows here.
+  logic [SOURCE_BITS-1:0] hole_stage2_source;
+  logic [1:0] hole_stage2_old_plane;
+  logic [11:0] hole_stage2_old_position;
+  logic hole_stage2_crossing;
+  logic [1:0] hole_stage2_next_start;
+  logic [5:0] hole_stage2_length;
+  logic [1:0] hole_stage2_plane;
+  logic [11:0] hole_stage2_position;
+  logic hole_stage2_frame_end;
+  logic hole_stage2_frame_end_next;
+  logic [5:0] hole_stage2_holes;
+  logic [5:0] hole_stage2_skips;
+  logic [3:0][LEVEL_BITS-1:0] hole_stage2_counts;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hole_stage2_source <= '0;
+      hole_stage2_old_plane <= '0;
+      hole_stage2_old_position <= '0;
+      hole_stage2_crossing <= 1'b0;
+      hole_stage2_next_start <= '0;
+      hole_stage2_length <= '0;
+    end else begin
+      hole_stage2_source <= hole_source;
+      hole_stage2_old_plane <= hole_plane;
+      hole_stage2_old_position <= hole_position;
+      hole_stage2_crossing <= hole_frame_end;
+      hole_stage2_next_start <= hole_next_start;
+      hole_stage2_length <= (|hole_granted) ? hole_length : 6'd0;
+    end
+  end
+
+  assign hole_stage2_plane = hole_stage2_crossing ? hole_stage2_next_start : hole_stage2_old_plane + 2'(hole_stage2_length);
+  assign hole_stage2_position = hole_stage2_crossing ? 12'd0 : hole_stage2_old_position + 12'(hole_stage2_length);
+  assign hole_stage2_frame_end = !hole_stage2_crossing & (hole_stage2_position == 12'(frame_cells - 13'd1));
+  assign hole_stage2_frame_end_next = !hole_stage2_crossing & (hole_stage2_position == 12'(frame_cells - 13'd2));
+
+  always_comb begin
+    hole_stage2_counts = '0;
+    hole_stage2_holes = '0;
+    for (int p = 0; p < 4; p++) begin
+      logic [1:0] offset;
+      offset = 2'(p) - hole_stage2_old_plane;
+      if (hole_stage2_planes[p]) begin
+        hole_stage2_counts[p] = LEVEL_BITS'(((hole_stage2_length - 6'(offset) - 6'd1) >> 2) + 6'd1);
+      end
+      hole_stage2_holes = hole_stage2_holes + 6'(hole_stage2_counts[p]);
+    end
+  end
+
+  assign hole_stage2_skips = hole_stage2_length - hole_stage2_holes;
+
+  // hole run, stage 3: the run's SKH operations
+  // The main grant yields the run's planes in its stage 2, so they never meet an EMT or DSC in an
+  // engine.
+  logic [SOURCE_BITS-1:0] hole_stage3_source;
+  logic [3:0][LEVEL_BITS-1:0] hole_stage3_counts;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      hole_stage3_source <= '0;
+      hole_stage3_counts <= '0;
+      hole_stage4_counts <= '0;
+      hole_stage5_counts <= '0;
+    end else begin
+      hole_stage3_source <= hole_stage2_source;
+      hole_stage3_counts <= hole_stage2_counts;
+      hole_stage4_counts <= hole_stage3_counts;
+      hole_stage5_counts <= hole_stage4_counts;
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_engine_op
+    logic hole_here;
+
+    assign hole_here = hole_stage3_planes[p];
+    assign engine_op[p] = hole_here ? OP_SKIP_HOLE : ((stage1_plane == 2'(p)) ? stage1_op : OP_NONE);
+    assign engine_source[p] = hole_here ? hole_stage3_source : grant_source;
+    assign engine_holes[p] = hole_here ? hole_stage3_counts[p] : LEVEL_BITS'(1);
+  end
+
+  assign frame_done = (granted_advance & frame_end) | (hole_stage2 & {N{hole_stage2_crossing}});
 
   assign grant_cell = |granted_emit;
   assign grant_status = granted_status;
   assign grant_plane = stage1_plane;
   assign grant_header = {stage1_position, stage1_loss, stage1_position == 12'd0, stage1_plane, 7'(grant_source)};
-  assign event_skip_hole = |granted_hole;
-  assign event_skip = |granted_skip;
+  assign event_skip_hole = hole_stage2_holes + 6'(|granted_hole);
+  assign event_skip = 7'(|granted_skip) + 7'(hole_stage2_skips);
   assign event_discard = |granted_discard;
 
   // plane resources
   logic [3:0] engine_yield;
   logic [3:0] emit_blocked;
 
-  assign engine_yield = completion_blocked | drain_claim;
+  logic [3:0] hole_blocked;
+
+  assign engine_yield = completion_blocked | drain_claim | hole_stage2_planes;
   assign emit_blocked = engine_yield | write_yield;
+
+  // A run's SKH can keep a waiting record out of Q1 once, and the record then makes the run yield.
+  assign hole_blocked = completion_blocked | drain_claim;
 
   // egress room
   logic [3:0] cells_held;
@@ -190,9 +403,12 @@ module rseq_arbiter
 
   // eligibility
   logic [N-1:0] request;
+  logic [N-1:0] hole_request;
   logic [N-1:0] wants_emit;
   logic [N-1:0] wants_discard;
   logic [N-1:0] wants_hole;
+  logic [N-1:0] wants_single;
+  logic [N-1:0] wants_later;
   logic [N-1:0] wants_skip;
   logic [N-1:0] waiting;
   logic [N-1:0][1:0] advanced_plane;
@@ -203,13 +419,15 @@ module rseq_arbiter
     logic [1:0] expected;
     logic first_four;
     logic last;
-    logic frame_parity;
+    logic [FRAME_BITS-1:0] frame_now;
     logic known;
     logic head_cell;
     logic hole_head;
     logic flag_first;
-    logic flag_parity;
-    logic parity_match;
+    logic [FRAME_BITS-1:0] head_offset;
+    logic same_frame;
+    logic earlier_frame;
+    logic later_frame;
     logic busy;
     logic ready;
     logic advance_ok;
@@ -223,29 +441,44 @@ module rseq_arbiter
     assign expected = advance ? advanced_plane[s] : plane[s];
     assign first_four = advance ? (frame_end[s] | (position[s] < 12'd3)) : (position[s] < 12'd4);
     assign last = advance ? frame_end_next[s] : frame_end[s];
-    assign frame_parity = parity[s] ^ (advance & frame_end[s]);
+    assign frame_now = frame[s] + FRAME_BITS'(advance & frame_end[s]);
     assign known = next_known[s] & !(advance & frame_end[s]);
 
     assign head_cell = nonempty[expected][s];
-    assign hole_head = hole[expected][s];
+    assign hole_head = hole_level[expected][s] != '0;
     assign flag_first = head_first[expected][s];
-    assign flag_parity = head_parity[expected][s];
-    assign parity_match = flag_parity == frame_parity;
 
-    assign busy = (granted_engine[s] & (plane[s] == expected)) | (stage2_engine[s] & (stage2_plane == expected)) | (stage3_engine[s] & (stage3_plane == expected));
+    // The head's frame less the expected one, modulo 64: 0 is this frame, 62 and 63 are the two
+    // before it and 1 to 61 are later frames.
+    assign head_offset = head_frame[expected][s] - frame_now;
+    assign same_frame = head_offset == '0;
+    assign earlier_frame = &head_offset[FRAME_BITS-1:1];
+    assign later_frame = !same_frame & !earlier_frame;
+
+    // A source in a hole run's first two stages waits, since its state is written at the end of
+    // the second.
+    assign busy = (granted_engine[s] & (plane[s] == expected)) | (stage2_engine[s] & (stage2_plane == expected)) | (stage3_engine[s] & (stage3_plane == expected))
+      | hole_granted[s] | hole_stage2[s] | (hole_stage3[s] & hole_stage3_planes[expected]) | (hole_stage4[s] & hole_stage4_planes[expected])
+      | (hole_stage5[s] & hole_stage5_planes[expected]);
     assign ready = enabled[s] & !busy;
     assign advance_ok = !last | known;
-    assign others_hold = (nonempty[0][s] & (expected != 2'd0)) | (nonempty[1][s] & (expected != 2'd1)) | (nonempty[2][s] & (expected != 2'd2)) | (nonempty[3][s] & (expected != 2'd3));
+    assign others_hold = ((nonempty[0][s] | hole[0][s]) & (expected != 2'd0)) | ((nonempty[1][s] | hole[1][s]) & (expected != 2'd1))
+      | ((nonempty[2][s] | hole[2][s]) & (expected != 2'd2)) | ((nonempty[3][s] | hole[3][s]) & (expected != 2'd3));
 
-    assign act_emit = !hole_head & head_cell & parity_match & (flag_first == first_four);
-    assign act_discard = !hole_head & head_cell & ((parity_match & flag_first & !first_four) | (!parity_match & !flag_first));
-    assign act_skip = !hole_head & ((head_cell & ((parity_match & !flag_first & first_four) | (!parity_match & flag_first))) | (!head_cell & waiting[s] & (age[s] == 4'd9)));
+    assign act_emit = !hole_head & head_cell & same_frame & (flag_first == first_four);
+    assign act_discard = !hole_head & head_cell & ((same_frame & flag_first & !first_four) | earlier_frame);
+    assign act_skip = !hole_head & ((head_cell & same_frame & !flag_first & first_four) | (!head_cell & waiting[s] & (age[s] == 4'd9)));
 
-    assign wants_hole[s] = ready & hole_head & !engine_yield[expected] & advance_ok;
+    // A lone hole goes back to back with the source's cells, so a source whose holes and cells
+    // alternate keeps one position a cycle.
+    assign wants_single[s] = ready & (hole_level[expected][s] == LEVEL_BITS'(1)) & !engine_yield[expected] & advance_ok;
+    assign wants_hole[s] = ready & hole_head & (hole_level[expected][s] != LEVEL_BITS'(1)) & !hole_blocked[expected] & advance_ok;
+    assign wants_later[s] = ready & !hole_head & head_cell & later_frame & advance_ok;
     assign wants_emit[s] = ready & act_emit & !emit_blocked[expected] & entry_free & advance_ok;
     assign wants_discard[s] = ready & act_discard & !engine_yield[expected];
     assign wants_skip[s] = ready & act_skip & advance_ok;
-    assign request[s] = (wants_hole[s] | wants_emit[s] | wants_discard[s] | wants_skip[s]) & !status_go;
+    assign request[s] = (wants_emit[s] | wants_discard[s] | wants_single[s] | wants_skip[s]) & !status_go;
+    assign hole_request[s] = wants_hole[s] | wants_later[s];
     assign waiting[s] = ready & !head_cell & !hole_head & others_hold;
   end
 
@@ -261,13 +494,36 @@ module rseq_arbiter
     .grant(grant)
   );
 
+  // round robin of hole runs and later-frame skips
+  logic [N-1:0] hole_pointer;
+  logic [N-1:0] hole_grant;
+
+  rseq_round_robin #(
+    .WIDTH(N)
+  ) u_hole_round_robin (
+    .request(hole_request),
+    .pointer(hole_pointer),
+    .grant(hole_grant)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pointer <= N'(1);
+      hole_pointer <= N'(1);
+      hole_granted_run <= 1'b0;
       granted_emit <= '0;
       granted_discard <= '0;
-      granted_hole <= '0;
       granted_skip <= '0;
+      granted_hole <= '0;
+      hole_granted <= '0;
+      hole_stage2 <= '0;
+      hole_stage3 <= '0;
+      hole_stage4 <= '0;
+      hole_stage5 <= '0;
+      hole_stage2_planes <= '0;
+      hole_stage3_planes <= '0;
+      hole_stage4_planes <= '0;
+      hole_stage5_planes <= '0;
       granted_status <= 1'b0;
       stage2_engine <= '0;
       stage3_engine <= '0;
@@ -279,10 +535,23 @@ module rseq_arbiter
       if (|request) begin
         pointer <= {grant[N-2:0], grant[N-1]};
       end
+      if (|hole_request) begin
+        hole_pointer <= {hole_grant[N-2:0], hole_grant[N-1]};
+      end
       granted_emit <= grant & wants_emit;
       granted_discard <= grant & wants_discard;
-      granted_hole <= grant & wants_hole;
       granted_skip <= grant & wants_skip;
+      granted_hole <= grant & wants_single;
+      hole_granted <= hole_grant;
+      hole_granted_run <= |(hole_grant & wants_hole);
+      hole_stage2 <= hole_granted;
+      hole_stage3 <= hole_stage2;
+      hole_stage4 <= hole_stage3;
+      hole_stage5 <= hole_stage4;
+      hole_stage2_planes <= hole_planes & {4{|hole_granted}};
+      hole_stage3_planes <= hole_stage2_planes;
+      hole_stage4_planes <= hole_stage3_planes;
+      hole_stage5_planes <= hole_stage4_planes;
       granted_status <= status_go;
       stage2_engine <= granted_engine;
       stage3_engine <= stage2_engine;
@@ -300,7 +569,7 @@ module rseq_arbiter
       position <= '0;
       frame_end <= '0;
       frame_end_next <= '0;
-      parity <= '0;
+      frame <= '0;
       next_start <= '0;
       next_known <= '0;
       loss <= '0;
@@ -313,14 +582,23 @@ module rseq_arbiter
           position[s] <= advanced_position;
           frame_end[s] <= frame_end_next[s];
           frame_end_next[s] <= advanced_frame_end_next;
-          parity[s] <= parity[s] ^ frame_end[s];
+          frame[s] <= frame[s] + FRAME_BITS'(frame_end[s]);
           next_known[s] <= next_known[s] & !frame_end[s];
           step_request[s] <= step_request[s] | frame_end[s];
+        end
+        if (hole_stage2[s]) begin
+          plane[s] <= hole_stage2_plane;
+          position[s] <= hole_stage2_position;
+          frame_end[s] <= hole_stage2_frame_end;
+          frame_end_next[s] <= hole_stage2_frame_end_next;
+          frame[s] <= frame[s] + FRAME_BITS'(hole_stage2_crossing);
+          next_known[s] <= next_known[s] & !hole_stage2_crossing;
+          step_request[s] <= step_request[s] | hole_stage2_crossing;
         end
         if (granted_emit[s]) begin
           loss[s] <= 1'b0;
         end
-        if (granted_hole[s] | granted_skip[s]) begin
+        if (hole_stage2[s] | granted_hole[s] | granted_skip[s]) begin
           loss[s] <= 1'b1;
         end
         if (step_valid && step_source == SOURCE_BITS'(s)) begin
@@ -333,7 +611,7 @@ module rseq_arbiter
           position[s] <= '0;
           frame_end[s] <= 1'b0;
           frame_end_next[s] <= 1'b0;
-          parity[s] <= 1'b0;
+          frame[s] <= '0;
           next_start[s] <= restart_next;
           next_known[s] <= 1'b1;
           loss[s] <= 1'b0;
@@ -352,9 +630,9 @@ module rseq_arbiter
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       nonempty <= '0;
-      hole <= '0;
+      hole_level <= '0;
       head_first <= '0;
-      head_parity <= '0;
+      head_frame <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         for (int s = 0; s < N; s++) begin
@@ -362,20 +640,20 @@ module rseq_arbiter
             if (update_cells_valid[p]) begin
               nonempty[p][s] <= update_cells[p];
             end
-            hole[p][s] <= update_hole[p];
+            hole_level[p][s] <= update_holes[p];
             if (update_head_valid[p]) begin
               head_first[p][s] <= update_first[p];
-              head_parity[p][s] <= update_parity[p];
+              head_frame[p][s] <= update_frame[p];
             end
           end
           // The engine's Q2 set comes from the later operation, so it wins at a shared edge.
           if (set_valid[p] && set_source[p] == SOURCE_BITS'(s)) begin
             if (set_hole[p]) begin
-              hole[p][s] <= 1'b1;
+              hole_level[p][s] <= set_holes[p];
             end else begin
               nonempty[p][s] <= 1'b1;
               head_first[p][s] <= set_first[p];
-              head_parity[p][s] <= set_parity[p];
+              head_frame[p][s] <= set_frame[p];
             end
           end
         end
@@ -383,12 +661,24 @@ module rseq_arbiter
     end
   end
 
+  for (genvar p = 0; p < 4; p++) begin : g_hole_flag
+    for (genvar s = 0; s < N; s++) begin : g_source
+      assign hole[p][s] = hole_level[p][s] != '0;
+    end
+  end
+
   // arbiter checks
   one_grant: assert property (@(posedge clk) disable iff (!rst_n) $onehot0({granted_any, granted_status}))
     else $error("more than one grant in a cycle");
+  one_hole_run: assert property (@(posedge clk) disable iff (!rst_n) $onehot0(hole_granted) && (hole_granted & granted_any) == '0)
+    else $error("a hole run met another grant of its source");
+  hole_engines_free: assert property (@(posedge clk) disable iff (!rst_n) stage1_op != OP_NONE |-> !hole_stage3_planes[stage1_plane])
+    else $error("a hole run met a grant in the engine of plane %0d", stage1_plane);
+  hole_run_length: assert property (@(posedge clk) disable iff (!rst_n) (|hole_granted) |-> hole_length != '0)
+    else $error("a hole run of no position");
   egress_bounded: assert property (@(posedge clk) disable iff (!rst_n) cells_held <= 4'(EGRESS_CELLS))
     else $error("egress holds more than %0d cells", EGRESS_CELLS);
-  frame_end_known: assert property (@(posedge clk) disable iff (!rst_n) (granted_advance & frame_end & ~next_known) == '0)
+  frame_end_known: assert property (@(posedge clk) disable iff (!rst_n) (((granted_advance | hole_granted) & frame_end & ~next_known) == '0))
     else $error("a frame ended before its next start plane was known");
 
 endmodule

@@ -1,7 +1,7 @@
 // Resequencer core: everything of the top but the plane partitions and the core clock mux.
-// Rows are written into per-plane cell buffers, completed cells are linked into per-(source, plane)
-// queues by each plane's queue engine, the arbiter replays each source's rotation and the granted
-// cells reach the egress three cycles after their grant.
+// Rows are written into per-plane cell buffers, completed cells are numbered with their frame and
+// linked into per-(source, plane) queues by each plane's queue engine, the arbiter replays each
+// source's rotation and the granted cells reach the egress three cycles after their grant.
 module rseq_core
   import rseq_pkg::*;
 (
@@ -66,26 +66,37 @@ module rseq_core
   logic [3:0] set_valid;
   logic [3:0][SOURCE_BITS-1:0] set_source;
   logic [3:0] set_hole;
+  logic [3:0][LEVEL_BITS-1:0] set_holes;
   logic [3:0] set_first;
-  logic [3:0] set_parity;
+  logic [3:0][FRAME_BITS-1:0] set_frame;
   logic [3:0] update_valid;
   logic [3:0][SOURCE_BITS-1:0] update_source;
   logic [3:0] update_cells_valid;
   logic [3:0] update_cells;
-  logic [3:0] update_hole;
+  logic [3:0][LEVEL_BITS-1:0] update_holes;
   logic [3:0] update_head_valid;
   logic [3:0] update_first;
-  logic [3:0] update_parity;
+  logic [3:0][FRAME_BITS-1:0] update_frame;
   logic [3:0] drop_disabled;
   logic [3:0] crc_hole;
   logic [3:0] full_hole;
+  logic [3:0] kept_hole;
   logic [3:0] drained_cell;
+  logic [3:0] numbered;
+  logic [3:0][SOURCE_BITS-1:0] numbered_source;
+  logic [3:0][1:0] numbered_ahead;
+  logic [3:0][NUM_SOURCES-1:0] stale;
+  logic [3:0][NUM_SOURCES-1:0] fresh;
 
   // arbiter and drain signals
   logic [3:0][NUM_SOURCES-1:0] nonempty;
   logic [3:0][NUM_SOURCES-1:0] hole;
   logic [3:0][2:0] engine_op;
-  logic [SOURCE_BITS-1:0] grant_source;
+  logic [3:0][SOURCE_BITS-1:0] engine_source;
+  logic [3:0][LEVEL_BITS-1:0] engine_holes;
+  logic [NUM_SOURCES-1:0] frame_done;
+  logic [NUM_SOURCES-1:0][FRAME_BITS-1:0] arrival_frame;
+  logic [NUM_SOURCES-1:0] backlog_short;
   logic grant_cell;
   logic grant_status;
   logic [1:0] grant_plane;
@@ -145,25 +156,34 @@ module rseq_core
       .done_kind(done_kind[p]),
       .completion_blocked(completion_blocked[p]),
       .grant_op(engine_op[p]),
-      .grant_source(grant_source),
+      .grant_source(engine_source[p]),
+      .grant_holes(engine_holes[p]),
       .drain_request(drain_request[p]),
       .drain_source(drain_source),
       .drain_issued(drain_issued[p]),
       .enabled(enabled),
       .nonempty(nonempty[p]),
+      .arrival_frame(arrival_frame),
+      .backlog_short(backlog_short),
+      .stale(stale[p]),
+      .fresh(fresh[p]),
+      .numbered(numbered[p]),
+      .numbered_source(numbered_source[p]),
+      .numbered_ahead(numbered_ahead[p]),
       .set_valid(set_valid[p]),
       .set_source(set_source[p]),
       .set_hole(set_hole[p]),
+      .set_holes(set_holes[p]),
       .set_first(set_first[p]),
-      .set_parity(set_parity[p]),
+      .set_frame(set_frame[p]),
       .update_valid(update_valid[p]),
       .update_source(update_source[p]),
       .update_cells_valid(update_cells_valid[p]),
       .update_cells(update_cells[p]),
-      .update_hole(update_hole[p]),
+      .update_holes(update_holes[p]),
       .update_head_valid(update_head_valid[p]),
       .update_first(update_first[p]),
-      .update_parity(update_parity[p]),
+      .update_frame(update_frame[p]),
       .read_enable(buffer_read[p]),
       .read_slot(buffer_read_slot[p]),
       .engine_free(engine_free[p]),
@@ -173,6 +193,7 @@ module rseq_core
       .drop_disabled(drop_disabled[p]),
       .crc_hole(crc_hole[p]),
       .full_hole(full_hole[p]),
+      .kept_hole(kept_hole[p]),
       .drained_cell(drained_cell[p])
     );
   end
@@ -212,6 +233,23 @@ module rseq_core
     .step_valid(step_valid),
     .step_source(step_source),
     .step_next(step_next)
+  );
+
+  // arrival frames
+  rseq_frames u_frames (
+    .clk(clk),
+    .rst_n(rst_n),
+    .restart_valid(restart_valid),
+    .restart_source(restart_source),
+    .stat_aligned(stat_aligned),
+    .numbered(numbered),
+    .numbered_source(numbered_source),
+    .numbered_ahead(numbered_ahead),
+    .frame_done(frame_done),
+    .arrival_frame(arrival_frame),
+    .backlog_short(backlog_short),
+    .stale(stale),
+    .fresh(fresh)
   );
 
   // configuration
@@ -261,8 +299,8 @@ module rseq_core
   // arbiter
   logic output_valid;
   logic [2:0] backing_count;
-  logic event_skip_hole;
-  logic event_skip;
+  logic [5:0] event_skip_hole;
+  logic [6:0] event_skip;
   logic event_discard;
 
   rseq_arbiter u_arbiter (
@@ -282,16 +320,17 @@ module rseq_core
     .set_valid(set_valid),
     .set_source(set_source),
     .set_hole(set_hole),
+    .set_holes(set_holes),
     .set_first(set_first),
-    .set_parity(set_parity),
+    .set_frame(set_frame),
     .update_valid(update_valid),
     .update_source(update_source),
     .update_cells_valid(update_cells_valid),
     .update_cells(update_cells),
-    .update_hole(update_hole),
+    .update_holes(update_holes),
     .update_head_valid(update_head_valid),
     .update_first(update_first),
-    .update_parity(update_parity),
+    .update_frame(update_frame),
     .nonempty(nonempty),
     .hole(hole),
     .write_yield(write_yield),
@@ -302,7 +341,9 @@ module rseq_core
     .status_request(status_request),
     .status_taken(status_taken),
     .engine_op(engine_op),
-    .grant_source(grant_source),
+    .engine_source(engine_source),
+    .engine_holes(engine_holes),
+    .frame_done(frame_done),
     .grant_cell(grant_cell),
     .grant_status(grant_status),
     .grant_plane(grant_plane),
@@ -367,6 +408,7 @@ module rseq_core
     .drop_header(drop_header),
     .crc_hole(crc_hole),
     .full_hole(full_hole),
+    .kept_hole(kept_hole),
     .drop_config(drop_config),
     .refused(refused),
     .stat_lane_up(stat_lane_up),
@@ -379,6 +421,7 @@ module rseq_core
     .skip_cycles(skip_cycles),
     .free_count(free_count),
     .tag(stage3_tag),
+    .capture(stage3_status),
     .words(status_words)
   );
 

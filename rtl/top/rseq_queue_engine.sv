@@ -2,7 +2,9 @@
 // Each operation reads its source's queue entry in Q1, uses the link macro (and, to emit, the cell
 // buffers) in Q2 and writes the whole entry back in Q3. The Q2 operation takes its entry from the
 // Q3 write of this cycle or of the previous one when they hit the same source, so back-to-back
-// operations on one queue see each other without stalls.
+// operations on one queue see each other without stalls. Every arriving cell and hole is numbered
+// with its frame in Q2, and a cell that could not be compared with its source's expected frame, or
+// whose holes would not fit its link word, is kept as a hole.
 module rseq_queue_engine
   import rseq_pkg::*;
 #(
@@ -23,26 +25,35 @@ module rseq_queue_engine
 
   input  logic [2:0]             grant_op,
   input  logic [SOURCE_BITS-1:0] grant_source,
+  input  logic [LEVEL_BITS-1:0]  grant_holes,
   input  logic                   drain_request,
   input  logic [SOURCE_BITS-1:0] drain_source,
   output logic                   drain_issued,
 
   input  logic [NUM_SOURCES-1:0] enabled,
   input  logic [NUM_SOURCES-1:0] nonempty,
+  input  logic [NUM_SOURCES-1:0][FRAME_BITS-1:0] arrival_frame,
+  input  logic [NUM_SOURCES-1:0] backlog_short,
+  input  logic [NUM_SOURCES-1:0] stale,
+  input  logic [NUM_SOURCES-1:0] fresh,
+  output logic                   numbered,
+  output logic [SOURCE_BITS-1:0] numbered_source,
+  output logic [1:0]             numbered_ahead,
 
   output logic                   set_valid,
   output logic [SOURCE_BITS-1:0] set_source,
   output logic                   set_hole,
+  output logic [LEVEL_BITS-1:0]  set_holes,
   output logic                   set_first,
-  output logic                   set_parity,
+  output logic [FRAME_BITS-1:0]  set_frame,
   output logic                   update_valid,
   output logic [SOURCE_BITS-1:0] update_source,
   output logic                   update_cells_valid,
   output logic                   update_cells,
-  output logic                   update_hole,
+  output logic [LEVEL_BITS-1:0]  update_holes,
   output logic                   update_head_valid,
   output logic                   update_first,
-  output logic                   update_parity,
+  output logic [FRAME_BITS-1:0]  update_frame,
 
   output logic                   read_enable,
   output logic [SLOT_BITS-1:0]   read_slot,
@@ -54,21 +65,23 @@ module rseq_queue_engine
   output logic                   drop_disabled,
   output logic                   crc_hole,
   output logic                   full_hole,
+  output logic                   kept_hole,
   output logic                   drained_cell
 );
 
   typedef struct packed {
-    logic [HOLE_BITS-1:0] tail_holes;
-    logic [HOLE_BITS-1:0] head_holes;
-    logic [SLOT_BITS-1:0] tail;
-    logic [SLOT_BITS-1:0] head;
+    logic [FRAME_BITS-1:0] tail_frame;
+    logic [HOLE_BITS-1:0]  tail_holes;
+    logic [HOLE_BITS-1:0]  head_holes;
+    logic [SLOT_BITS-1:0]  tail;
+    logic [SLOT_BITS-1:0]  head;
   } entry_t;
 
   typedef struct packed {
-    logic [HOLE_BITS-1:0] holes;
-    logic                 parity;
-    logic                 first;
-    logic [SLOT_BITS-1:0] next;
+    logic [LINK_HOLE_BITS-1:0] holes;
+    logic [FRAME_BITS-1:0]     frame;
+    logic                      first;
+    logic [SLOT_BITS-1:0]      next;
   } link_t;
 
   localparam int ENTRY_BITS = $bits(entry_t);
@@ -175,6 +188,7 @@ module rseq_queue_engine
   // Q2 stage
   logic [2:0] q2_op;
   logic [SOURCE_BITS-1:0] q2_source;
+  logic [LEVEL_BITS-1:0] q2_holes;
   logic [SLOT_BITS-1:0] q2_slot;
   logic q2_first;
   logic q2_parity;
@@ -183,12 +197,14 @@ module rseq_queue_engine
     if (!rst_n) begin
       q2_op <= OP_NONE;
       q2_source <= '0;
+      q2_holes <= '0;
       q2_slot <= '0;
       q2_first <= 1'b0;
       q2_parity <= 1'b0;
     end else begin
       q2_op <= q1_op;
       q2_source <= q1_source;
+      q2_holes <= grant_holes;
       q2_slot <= record[0].slot;
       q2_first <= record[0].first;
       q2_parity <= record[0].parity;
@@ -198,6 +214,7 @@ module rseq_queue_engine
   // Q3 and Q4 stage registers
   logic [2:0] q3_op;
   logic [SOURCE_BITS-1:0] q3_source;
+  logic [LEVEL_BITS-1:0] q3_holes;
   logic [SLOT_BITS-1:0] q3_slot;
   logic q3_cells;
   logic q3_last;
@@ -205,6 +222,8 @@ module rseq_queue_engine
   entry_t q3_entry;
   entry_t q3_written;
   logic q3_empties;
+  logic q3_kept;
+  logic [FRAME_BITS-1:0] q3_frame;
   logic q4_valid;
   logic [SOURCE_BITS-1:0] q4_source;
   entry_t q4_entry;
@@ -235,6 +254,55 @@ module rseq_queue_engine
   assign cells = nonempty[q2_source] & !(q3_hit & q3_empties);
   assign last = head_address == entry.tail;
 
+  // Q2 frame of an arriving cell or hole
+  // A plane delivers in order, so an arrival of the other parity is in the frame after the queue's
+  // last arrival, and a first cell of the same parity two frames after it. After a restart the
+  // last arrival counts as frame -1. After an alignment loss it is stale, and the arrival takes its
+  // frame from the source's arrival frame, which the other planes carry on: the planes' skew is far
+  // below a frame there, so a first cell of the other parity opens the next frame and a later cell
+  // is late from the one before.
+  logic arriving_op;
+  logic [FRAME_BITS-1:0] current_frame;
+  logic [FRAME_BITS-1:0] last_frame;
+  logic [FRAME_BITS-1:0] local_frame;
+  logic [FRAME_BITS-1:0] seat_frame;
+  logic [FRAME_BITS-1:0] q2_frame;
+  logic [FRAME_BITS-1:0] frame_ahead;
+  logic keep;
+  logic [2:0] q2_done_op;
+
+  assign arriving_op = (q2_op == OP_ENQUEUE) | (q2_op == OP_HOLE);
+  assign current_frame = arrival_frame[q2_source];
+  assign last_frame = fresh[q2_source] ? '1 : entry.tail_frame;
+
+  always_comb begin
+    if (q2_parity != last_frame[0]) begin
+      local_frame = last_frame + FRAME_BITS'(1);
+    end else if (q2_first) begin
+      local_frame = last_frame + FRAME_BITS'(2);
+    end else begin
+      local_frame = last_frame;
+    end
+    if (q2_parity == current_frame[0]) begin
+      seat_frame = current_frame;
+    end else if (q2_first) begin
+      seat_frame = current_frame + FRAME_BITS'(1);
+    end else begin
+      seat_frame = current_frame - FRAME_BITS'(1);
+    end
+  end
+
+  assign q2_frame = stale[q2_source] ? seat_frame : local_frame;
+  assign frame_ahead = q2_frame - current_frame;
+  assign numbered = arriving_op;
+  assign numbered_source = q2_source;
+  assign numbered_ahead = frame_ahead[FRAME_BITS-1] ? 2'd0 : 2'(frame_ahead);
+
+  // A cell is kept as a hole while its source's backlog is too long for its frame number, or when
+  // the holes behind the queue's last cell would not fit its link word.
+  assign keep = backlog_short[q2_source] & (!cells | (entry.tail_holes < HOLE_BITS'(1 << LINK_HOLE_BITS)));
+  assign q2_done_op = ((q2_op == OP_ENQUEUE) & !keep) ? OP_HOLE : q2_op;
+
   // Q2 link macro and buffers
   logic link_read;
   logic link_write;
@@ -242,8 +310,8 @@ module rseq_queue_engine
   link_t link_read_word;
 
   assign link_read = (q2_op == OP_EMIT) | (q2_op == OP_DISCARD) | ((q2_op == OP_DRAIN) & cells);
-  assign link_write = (q2_op == OP_ENQUEUE) & cells;
-  assign link_write_word = '{holes: entry.tail_holes, parity: q2_parity, first: q2_first, next: q2_slot};
+  assign link_write = (q2_done_op == OP_ENQUEUE) & cells;
+  assign link_write_word = '{holes: LINK_HOLE_BITS'(entry.tail_holes), frame: q2_frame, first: q2_first, next: q2_slot};
 
   rseq_ram_64x21 u_link (
     .clk(clk),
@@ -260,31 +328,38 @@ module rseq_queue_engine
   assign read_slot = head_address;
 
   // Q2 flags of an empty queue
-  assign set_valid = ((q2_op == OP_ENQUEUE) | (q2_op == OP_HOLE)) & !cells;
+  assign set_valid = arriving_op & !cells;
   assign set_source = q2_source;
-  assign set_hole = q2_op == OP_HOLE;
+  assign set_hole = q2_done_op == OP_HOLE;
+  assign set_holes = (entry.head_holes >= HOLE_BITS'(15)) ? '1 : LEVEL_BITS'(entry.head_holes) + LEVEL_BITS'(1);
   assign set_first = q2_first;
-  assign set_parity = q2_parity;
+  assign set_frame = q2_frame;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       q3_op <= OP_NONE;
       q3_source <= '0;
+      q3_holes <= '0;
       q3_slot <= '0;
       q3_cells <= 1'b0;
       q3_last <= 1'b0;
       q3_removed <= '0;
       q3_entry <= '0;
       q3_empties <= 1'b0;
+      q3_kept <= 1'b0;
+      q3_frame <= '0;
     end else begin
-      q3_op <= q2_op;
+      q3_op <= q2_done_op;
       q3_source <= q2_source;
+      q3_holes <= q2_holes;
       q3_slot <= q2_slot;
       q3_cells <= cells;
       q3_last <= last;
       q3_removed <= head_address;
       q3_entry <= entry;
       q3_empties <= ((q2_op == OP_EMIT) | (q2_op == OP_DISCARD) | (q2_op == OP_DRAIN)) & cells & last;
+      q3_kept <= (q2_op == OP_ENQUEUE) & !keep;
+      q3_frame <= q2_frame;
     end
   end
 
@@ -294,7 +369,7 @@ module rseq_queue_engine
   logic q3_takes_link;
 
   assign holes_plus = q3_cells ? q3_entry.tail_holes : q3_entry.head_holes;
-  assign holes_minus = q3_entry.head_holes - HOLE_BITS'(1);
+  assign holes_minus = q3_entry.head_holes - HOLE_BITS'(q3_holes);
   assign q3_takes_link = ((q3_op == OP_EMIT) | (q3_op == OP_DISCARD) | (q3_op == OP_DRAIN)) & q3_cells & !q3_last;
 
   always_comb begin
@@ -306,7 +381,7 @@ module rseq_queue_engine
           q3_written.tail_holes = '0;
         end else begin
           q3_written.head = link_read_word.next;
-          q3_written.head_holes = link_read_word.holes;
+          q3_written.head_holes = HOLE_BITS'(link_read_word.holes);
         end
       end
       OP_DRAIN: begin
@@ -323,11 +398,13 @@ module rseq_queue_engine
       OP_ENQUEUE: begin
         q3_written.tail = q3_slot;
         q3_written.tail_holes = '0;
+        q3_written.tail_frame = q3_frame;
         if (!q3_cells) begin
           q3_written.head = q3_slot;
         end
       end
       OP_HOLE: begin
+        q3_written.tail_frame = q3_frame;
         if (q3_cells) begin
           q3_written.tail_holes = (&holes_plus) ? holes_plus : holes_plus + HOLE_BITS'(1);
         end else begin
@@ -361,13 +438,15 @@ module rseq_queue_engine
   assign update_source = q3_source;
   assign update_cells_valid = (q3_op != OP_SKIP_HOLE);
   assign update_cells = q3_takes_link;
-  assign update_hole = q3_written.head_holes != '0;
+  assign update_holes = (q3_written.head_holes >= HOLE_BITS'(15)) ? '1 : LEVEL_BITS'(q3_written.head_holes);
   assign update_head_valid = q3_takes_link;
   assign update_first = link_read_word.first;
-  assign update_parity = link_read_word.parity;
+  assign update_frame = link_read_word.frame;
 
-  assign engine_free = ((q3_op == OP_EMIT) | (q3_op == OP_DISCARD) | (q3_op == OP_DRAIN)) & q3_cells;
-  assign engine_free_slot = q3_removed;
+  // A cell kept as a hole gives its slot back in Q3, where no dequeue frees one.
+  assign engine_free = (((q3_op == OP_EMIT) | (q3_op == OP_DISCARD) | (q3_op == OP_DRAIN)) & q3_cells) | q3_kept;
+  assign engine_free_slot = q3_kept ? q3_slot : q3_removed;
+  assign kept_hole = q3_kept;
   assign drained_cell = (q3_op == OP_DRAIN) & q3_cells;
 
   // pipeline checks
@@ -375,8 +454,8 @@ module rseq_queue_engine
     else $error("plane %0d dequeues source %0d twice within four cycles", PLANE, q2_source);
   dequeue_has_cell: assert property (@(posedge clk) disable iff (!rst_n) (q2_op == OP_EMIT || q2_op == OP_DISCARD) |-> cells)
     else $error("plane %0d dequeues an empty queue of source %0d", PLANE, q2_source);
-  skip_has_hole: assert property (@(posedge clk) disable iff (!rst_n) q2_op == OP_SKIP_HOLE |-> entry.head_holes != '0)
-    else $error("plane %0d skips a hole that source %0d does not have", PLANE, q2_source);
+  skip_has_hole: assert property (@(posedge clk) disable iff (!rst_n) q2_op == OP_SKIP_HOLE |-> q2_holes != '0 && entry.head_holes >= HOLE_BITS'(q2_holes))
+    else $error("plane %0d skips %0d holes of source %0d, which has %0d", PLANE, q2_holes, q2_source, entry.head_holes);
   records_fit: assert property (@(posedge clk) disable iff (!rst_n) done_valid && record_count == 2'd2 |-> take_record)
     else $error("plane %0d completion queue overflows", PLANE);
   init_alone: assert property (@(posedge clk) disable iff (!rst_n) init_write |-> q3_op == OP_NONE && q1_op == OP_NONE)
