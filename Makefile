@@ -51,15 +51,26 @@ drop-counts-faults:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/drop_counts/run_drop_counts.tcl --fault all
 .PHONY: drop-counts-faults
 
-# directed tests of the buffer-full flags, status word 0 bits 19:16, on ECO 2's patched RTL
-drop-flags: build/eco2/design.json
+# directed tests of the buffer-full flags, status word 0 bits 19:16
+drop-flags:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/drop_flags/run_drop_flags.tcl
 .PHONY: drop-flags
 
-# the flag tests on copies of the patched RTL with each hand-made fault, outside CI
-drop-flags-faults: build/eco2/design.json
+# the flag tests on copies of the RTL with each hand-made fault, outside CI
+drop-flags-faults:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/drop_flags/run_drop_flags.tcl --fault all
 .PHONY: drop-flags-faults
+
+# directed tests of the ordering rule and of hole skips: losses without trace across frame ends,
+# an eg_ready stall at line rate and hole counts past 8,191
+ordering:
+	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl
+.PHONY: ordering
+
+# the same tests on release 1.4's RTL, where every one of them must fail, outside CI
+ordering-release14:
+	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --release 1.4
+.PHONY: ordering-release14
 
 # the bench's errors run over seeds 1 and 1000 to 1099, outside CI
 errors-seeds:
@@ -75,43 +86,34 @@ errors-seeds:
 # testbench runs outside sign-off's list
 -include tb/bench.mk
 
-# ECO 2 on release 1.3's top, in the metal layers alone on its spare cells
-include eco/eco.mk
+# the testbench with its patch for the buffer-full flags
+include tests/bench/bench.mk
 
 # function checks of sign-off at both levels: lock, design, bench, coverage and mutants
-function-rseq_top function-rseq_plane: function-%:
+function-rseq_top function-rseq_plane: function-%: bench-source
 	$(PIN) signoff run signoff/$*.toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function/$*
 .PHONY: function-rseq_plane function-rseq_top
 
 # what CI runs on every landing
 ci: function-rseq_top function-rseq_plane rseq_plane-ci-flow rseq_plane-early rseq_top-early latency crc-errors drop-counts \
-  drop-flags eco2-ci
+  drop-flags ordering
 .PHONY: ci
 
-# Both levels of release 1.3 from a clean checkout to GDS, ECO 2 on its top, then sign-off, the
-# project's own checks and the bench runs outside sign-off's list. Every step runs, and the target
-# fails at the end if any of them failed. The tops' sign-off runs start only once the partition's
-# has ended, because their levels check and power read the partition's own run, and a top run
-# beside it judged both before it ended. Release 1.3's top and the ECO's top are signed off side
-# by side. The own checks of both tops, the ECO's equivalence check and the bench runs go beside
-# the partition's run. Each sign-off run takes SIGNOFF_THREADS cores. SIGNOFF_FLAGS passes
-# --release or --record to all three. Sign-off takes --record only in a run of its own, since a
-# release compares the figures with the record.
+# Both levels from a clean checkout to GDS, then sign-off, the project's own checks and the bench
+# runs outside sign-off's list. Every step runs, and the target fails at the end if any of them
+# failed. The top's sign-off run starts only once the partition's has ended, because its levels
+# check and power read the partition's own run, and a top run beside it judged both before it
+# ended. The own checks and the bench runs go beside the partition's run. Each sign-off run takes
+# SIGNOFF_THREADS cores. SIGNOFF_FLAGS passes --release or --record to both.
 SIGNOFF_FLAGS ?=
 SIGNOFF_THREADS ?= $(THREADS)
 signoff:
-	$(MAKE) rseq_plane-final rseq_plane-gds rseq_plane-views rseq_top-final rseq_top-gds eco2-gds eco2-synth \
-	  build/rseq_top_eco2/final/frozen.toml
+	$(MAKE) rseq_plane-final rseq_plane-gds rseq_plane-views rseq_top-final rseq_top-gds bench-source
 	@mkdir -p build/signoff
 	status=0; \
-	( $(MAKE) -k checks; result=$$?; $(MAKE) -k checks-eco2 || result=1; $(MAKE) eco2-equivalence || result=1; \
-	  $(MAKE) -k bench-own || result=1; $(MAKE) -k bench-own-eco2 || result=1; exit $$result ) > build/signoff/own.log 2>&1 & own=$$!; \
+	( $(MAKE) -k checks; result=$$?; $(MAKE) -k bench-own-patched || result=1; exit $$result ) > build/signoff/own.log 2>&1 & own=$$!; \
 	$(PIN) signoff run signoff/rseq_plane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rseq_plane || status=1; \
-	$(PIN) signoff run signoff/rseq_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rseq_top \
-	  > build/signoff/rseq_top.log 2>&1 & top=$$!; \
-	$(PIN) signoff run signoff/rseq_top_eco2.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rseq_top_eco2 || status=1; \
-	wait $$top || status=1; \
-	cat build/signoff/rseq_top.log; \
+	$(PIN) signoff run signoff/rseq_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rseq_top || status=1; \
 	wait $$own || status=1; \
 	cat build/signoff/own.log; \
 	exit $$status

@@ -1,5 +1,5 @@
 include = "signoff/rseq_plane.limits.toml"
-design = "designs/rseq_plane.json"
+design = "build/bench/rseq_plane.json"
 
 [files]
 synth = "build/rseq_plane/synth/rseq_plane.v"

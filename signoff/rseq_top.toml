@@ -1,5 +1,5 @@
 include = "signoff/rseq_top.limits.toml"
-design = "design.json"
+design = "build/bench/design.json"
 patience = 3
 
 [vars]

@@ -1,12 +1,12 @@
-# Runs the buffer-full flag tests on ECO 2's patched RTL: tclsh run_drop_flags.tcl [--fault NAME|all]
+# Runs the buffer-full flag tests: tclsh run_drop_flags.tcl [--fault NAME|all]
 set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname [file dirname $here]]]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set tests {capture_edge back_to_back reset_between all_planes}
-set source $root/build/eco2/src
+set source $root
 set work $root/build/drop_flags
 
-# hand-made faults of the patched rseq_status.sv: the test that must catch each, the text and its
+# hand-made faults of rseq_status.sv: the test that must catch each, the text and its
 # replacement
 set flag_line "      full_drop_flag <= full_drop_held | (full_drop_flag & {4{!capture}});"
 set word_line "    words\[0\] = {12'd0, full_drop_flag, tag, 1'b0, CONFIG_SOURCE};"
@@ -40,7 +40,7 @@ if {$argc == 2 && [lindex $argv 0] eq "--fault"} {
 }
 
 if {![file exists $source/rtl/top/rseq_status.sv]} {
-  puts "DROP_FLAGS FAIL: no patched RTL in $source, which make eco2-source writes"
+  puts "DROP_FLAGS FAIL: no RTL in $source"
   exit 1
 }
 
@@ -99,7 +99,7 @@ proc run_test {name test} {
   return crash
 }
 
-# patched RTL
+# the RTL
 if {$fault_names eq {}} {
   if {[build rtl $source/rtl]} {
     exit 1
@@ -122,7 +122,7 @@ if {$fault_names eq {}} {
   exit 0
 }
 
-# Each fault goes into a copy of the patched rtl/ under build/drop_flags, and every test runs on it.
+# Each fault goes into a copy of rtl/ under build/drop_flags, and every test runs on it.
 # The fault counts as caught only when its own test fails with a message of its own, not a build
 # failure or a crash.
 set escaped 0
