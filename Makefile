@@ -67,10 +67,15 @@ ordering:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl
 .PHONY: ordering
 
-# the same tests on release 1.4's RTL, where every one of them must fail, outside CI
+# the same tests on release 1.4's RTL, where each test of the three faults must fail, outside CI
 ordering-release14:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --release 1.4
 .PHONY: ordering-release14
+
+# the stall test held to no loss 64 cycles after eg_ready rises, a listed miss, outside CI
+ordering-strict:
+	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --strict
+.PHONY: ordering-strict
 
 # the bench's errors run over seeds 1 and 1000 to 1099, outside CI
 errors-seeds:

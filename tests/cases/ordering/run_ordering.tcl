@@ -1,0 +1,193 @@
+# Builds the ordering tests in the simulator and runs them: tclsh run_ordering.tcl [--strict | --release 1.4]
+set here [file dirname [file normalize [info script]]]
+set root [file dirname [file dirname [file dirname $here]]]
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes}
+
+set release ""
+set strict 0
+if {$argc == 2 && [lindex $argv 0] eq "--release" && [lindex $argv 1] eq "1.4"} {
+  set release 1.4
+} elseif {$argc == 1 && [lindex $argv 0] eq "--strict"} {
+  set strict 1
+} elseif {$argc != 0} {
+  puts "ORDERING FAIL: the only arguments are --strict and --release 1.4"
+  exit 1
+}
+
+# The clock gates are LVT kit cells. The PDK models only the RVT cells, so we model them with a
+# run-time copy of those, renamed.
+set work $root/build/ordering
+file mkdir $work
+set kit [open $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v]
+set models [string map {_ASAP7_75t_R _ASAP7_75t_L} [read $kit]]
+close $kit
+set cells $work/cells_lvt.v
+set copy [open $cells w]
+puts -nonewline $copy $models
+close $copy
+
+# Builds the testbench on the RTL under rtl_root into build/ordering/NAME, and returns the build's
+# status.
+proc build {name rtl_root} {
+  global root here cells threads work
+  set build $work/$name
+  file delete -force $build/obj
+  file mkdir $build
+  set rtl [list $rtl_root/rseq_pkg.sv]
+  lappend rtl {*}[lsort [glob $rtl_root/common/*.sv]]
+  foreach file [lsort [glob $rtl_root/top/*.sv]] {
+    if {[file tail $file] ne "rseq_top.sv"} {
+      lappend rtl $file
+    }
+  }
+  lappend rtl {*}[lsort [glob $root/tb/macros/*.sv]] $cells $here/tb_ordering.sv
+  set status [catch {exec verilator --binary --timing --assert -j $threads --timescale 1ns/1fs -O2 \
+    -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN -Wno-TIMESCALEMOD --top-module tb_ordering \
+    -Mdir $build/obj -o tb_ordering {*}$rtl > $build/build.log 2>@1}]
+  if {$status || ![file executable $build/obj/tb_ordering]} {
+    puts "ORDERING FAIL: the build of $name failed, see $build/build.log"
+    return 1
+  }
+  return 0
+}
+
+# Runs one test and returns pass, the failure line that the test printed, or what ended it
+# otherwise. Each test gets ten minutes.
+proc run_test {name test} {
+  global work
+  set build $work/$name
+  set log $build/$test.log
+  set start [clock seconds]
+  set status [catch {exec timeout 600 $build/obj/tb_ordering +test=$test > $log 2>@1} result options]
+  set seconds [expr {[clock seconds] - $start}]
+  set channel [open $log]
+  set output [read $channel]
+  close $channel
+  puts "ORDERING $test: $seconds s, log $log"
+  if {!$status && [string match "*ORDERING $test PASS*" $output]} {
+    return pass
+  }
+  foreach line [split $output \n] {
+    if {[string match "ORDERING FAIL:*" $line]} {
+      return $line
+    }
+  }
+  if {$status && [lindex [dict get $options -errorcode] 0] eq "CHILDSTATUS"
+      && [lindex [dict get $options -errorcode] 2] == 124} {
+    return "ORDERING $test TIME-OUT after $seconds s"
+  }
+  return "ORDERING $test CRASH, see $log"
+}
+
+# Two listed misses of the current RTL run on request alone, each printing every variant's figures
+# and failures: the strict stall test allows no loss later than 64 cycles after eg_ready rises, and
+# the short-frame test holds a lone source with FRAME_CELLS 16 after long stalls to the drain bound.
+if {$strict} {
+  if {[build rtl $root/rtl]} {
+    exit 1
+  }
+  set failed 0
+  foreach test {egress_stall_strict egress_stall_short_frames} {
+    set verdict [run_test rtl $test]
+    set channel [open $work/rtl/$test.log]
+    set output [read $channel]
+    close $channel
+    foreach line [split $output \n] {
+      if {[string match "$test (*, bound *" $line] || [string match "$test (*): lost*" $line] || [string match "ORDERING FAIL:*" $line]} {
+        puts $line
+      }
+    }
+    if {$verdict eq "pass"} {
+      puts "ORDERING $test PASS"
+    } else {
+      if {![string match "ORDERING FAIL:*" $verdict]} {
+        puts $verdict
+      }
+      set failed 1
+    }
+  }
+  if {$failed} {
+    puts "ORDERING FAIL"
+    exit 1
+  }
+  exit 0
+}
+
+# current RTL
+if {$release eq ""} {
+  if {[build rtl $root/rtl]} {
+    exit 1
+  }
+  set failed 0
+  foreach test $tests {
+    set verdict [run_test rtl $test]
+    if {$verdict eq "pass"} {
+      puts "ORDERING $test PASS"
+    } else {
+      puts $verdict
+      set failed 1
+    }
+  }
+  if {$failed} {
+    puts "ORDERING FAIL"
+    exit 1
+  }
+  puts "ORDERING PASS"
+  exit 0
+}
+
+# Release 1.4 is release 1.3's RTL at f231cd6 with ECO 2's patch. Every test but the exempt ones
+# must fail there with a failure line of its own. A crash, a time-out or a failed build does not
+# count, for an exempt test either.
+set tree $work/release_1_4
+file delete -force $tree
+file mkdir $tree
+exec git -C $root archive f231cd6 rtl eco/eco2/rtl.patch | tar -x -C $tree
+exec patch -p1 -d $tree < $tree/eco/eco2/rtl.patch
+if {[build release_1_4 $tree/rtl]} {
+  exit 1
+}
+
+# plane_skew checks the frame numbering against plane skew, which release 1.4 already meets.
+set exempt {plane_skew}
+set escaped 0
+foreach test $tests {
+  set verdict [run_test release_1_4 $test]
+  set own [string match "ORDERING FAIL:*" $verdict]
+  if {$verdict eq "pass"} {
+    set verdict "ORDERING $test PASS"
+    set own [expr {$test in $exempt}]
+  }
+  if {$test in $exempt} {
+    set verdict "$verdict, exempt on release 1.4"
+  }
+  set verdicts($test) $verdict
+  if {$own} {
+    puts $verdict
+  } else {
+    puts "$verdict, not a failure of the test's own"
+    set escaped 1
+  }
+}
+
+# The one-source stall variants fail on release 1.4 as well, so we also require the two stalls
+# with many sources to fail egress_stall's bound for cells that find their plane full.
+set channel [open $work/release_1_4/egress_stall.log]
+set lines [split [read $channel] \n]
+close $channel
+foreach sources {9 26} {
+  set line [lsearch -inline -glob $lines "ORDERING FAIL: egress_stall ($sources sources,*found their plane full more than*"]
+  if {$line eq ""} {
+    puts "ORDERING FAIL: egress_stall with $sources sources keeps within the full-plane bound on release 1.4"
+    set escaped 1
+  } elseif {$line ne $verdicts(egress_stall)} {
+    puts $line
+  }
+}
+if {$escaped} {
+  puts "ORDERING FAIL: not every test gives its expected result on release 1.4"
+  exit 1
+}
+puts "ORDERING PASS: every test but [join $exempt ", "] fails on release 1.4"
+exit 0

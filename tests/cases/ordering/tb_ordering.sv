@@ -1,0 +1,1635 @@
+// Ordering and hole rules of the resequencer core, seen from its row interface and its egress
+`timescale 1ns/1ps
+module tb_ordering;
+
+  localparam int CONFIG_SOURCE = 127;
+  localparam int SOURCES = 32;
+  localparam int PLANE_SLOTS = 64;
+
+  localparam logic [7:0] WRITE_FRAME_CELLS = 8'h01;
+  localparam logic [7:0] WRITE_SKIP_CYCLES = 8'h02;
+  localparam logic [7:0] WRITE_SEED = 8'h03;
+  localparam logic [7:0] ENABLE = 8'h04;
+  localparam logic [7:0] REQUEST_STATUS = 8'h06;
+
+  // A lane delivers 56 blocks in 66 core cycles, so a plane at line rate gives a row in 28 of
+  // every 33 cycles.
+  localparam int ROW_CREDIT = 28;
+  localparam int ROW_PERIOD = 33;
+
+  // Cells waiting in the fabric for each plane. Two keep every plane busy and the planes within
+  // about ten cycles of each other.
+  localparam int FABRIC_DEPTH = 2;
+
+  // cell fates set by the test
+  localparam int DELIVERED = 0;
+  localparam int HEADER_BAD = 1;
+  localparam int CUT_OFF = 2;
+  localparam int UNALIGNED = 3;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic [3:0] row_valid = '0;
+  logic [3:0] row_first = '0;
+  logic [3:0] row_last = '0;
+  logic [3:0] row_crc_ok = '0;
+  logic [3:0][255:0] row_data = '0;
+  logic [3:0][3:0] lane_up = '1;
+  logic [3:0] aligned = '1;
+  logic [3:0] align_loss = '0;
+  logic eg_valid;
+  logic eg_ready = 1'b1;
+  logic [1023:0] eg_data;
+  logic [31:0] eg_header;
+
+  always #0.527 clk = ~clk;
+
+  rseq_core dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(1'b0),
+    .row_valid(row_valid),
+    .row_first(row_first),
+    .row_last(row_last),
+    .row_crc_ok(row_crc_ok),
+    .row_data(row_data),
+    .stat_lane_up(lane_up),
+    .stat_aligned(aligned),
+    .stat_align_loss(align_loss),
+    .stat_block_drops('0),
+    .eg_valid(eg_valid),
+    .eg_ready(eg_ready),
+    .eg_data(eg_data),
+    .eg_header(eg_header)
+  );
+
+  // cycle count
+  // Cycle n runs from core edge n to edge n + 1. The test changes eg_ready 0.1 ns after an edge and
+  // drives rows and samples the egress at the falling edge, so neither races the design.
+  int cycle = 0;
+  int cycle_limit = 100000;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  string test;
+  string variant = "";
+  bit trace = 1'b0;
+
+  function automatic void fail(string message);
+    $display("ORDERING FAIL: %s%s: cycle %0d: %s", test, variant, cycle, message);
+    $fatal(1, "ORDERING FAIL");
+  endfunction
+
+  // A miss of a listed limit is printed as a failure and the test goes on, so that every variant
+  // gives its figures. The test fails at its end.
+  int misses = 0;
+
+  function automatic void miss(string message);
+    $display("ORDERING FAIL: %s%s: cycle %0d: %s", test, variant, cycle, message);
+    misses++;
+  endfunction
+
+  task automatic step(int cycles = 1);
+    repeat (cycles) begin
+      @(posedge clk);
+      #0.1;
+    end
+  endtask
+
+  // random numbers of the test's own, so that a run repeats with its seed
+  logic [31:0] random_state = 32'h1;
+
+  function automatic int unsigned random_below(int unsigned limit);
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state % limit;
+  endfunction
+
+  function automatic logic [15:0] lfsr_step(logic [15:0] state);
+    return {state[14:0], state[15] ^ state[13] ^ state[12] ^ state[10]};
+  endfunction
+
+  // cells sent, in serial order
+  typedef struct {
+    int source;
+    int frame;
+    int k;
+    int plane;
+    int fate;
+    bit header_bad;
+    int created;
+    int arrival;
+    bit emitted;
+    int emit_cycle;
+    int header_k;
+    bit header_loss;
+  } cell_t;
+
+  cell_t cells [$];
+  int sent_order [SOURCES][$];
+  int emit_order [SOURCES][$];
+  int last_frame_out [SOURCES];
+  int emitted_total = 0;
+  int arrived_total = 0;
+
+  // sources
+  typedef struct {
+    bit active;
+    logic [15:0] seed;
+    logic [15:0] lfsr;
+    int frame;
+    int k;
+    int last_frame;
+  } source_t;
+
+  source_t sources [SOURCES];
+  int source_list [$];
+  int frame_cells = 256;
+  int skip_cycles = 256;
+  bit traffic = 1'b0;
+
+  // header faults to inject, as source, frame and k
+  int header_faults [$][3];
+
+  // plane model: fabric queue, row driver, skew line and the partition's alignment
+  typedef struct {
+    bit configuration;
+    int serial;
+    logic [63:0] command;
+  } entry_t;
+
+  typedef struct {
+    bit valid;
+    entry_t entry;
+    int r;
+  } row_t;
+
+  entry_t fabric [4][$];
+  entry_t commands [$];
+  entry_t current [4];
+  bit busy [4];
+  int row_index [4];
+  int row_credit [4];
+  row_t skew_line [4][$];
+  int skew [4] = '{0, 0, 0, 0};
+  bit dark [4];
+  bit resume [4];
+  int align_losses [4];
+  int bus_row [4];
+
+  function automatic logic [7:0] crc8(logic [23:0] header);
+    logic [7:0] crc;
+
+    crc = '0;
+    for (int i = 0; i < 3; i++) begin
+      crc ^= header[8*i +: 8];
+      for (int b = 0; b < 8; b++) begin
+        crc = crc[7] ? {crc[6:0], 1'b0} ^ 8'h07 : {crc[6:0], 1'b0};
+      end
+    end
+    return crc;
+  endfunction
+
+  // Bytes 4 to 15 carry the serial, the frame and {source, plane, k}, and the rest a pattern of the
+  // serial, so that the checker finds the cell from eg_data alone.
+  function automatic logic [1023:0] cell_bits(int serial);
+    logic [1023:0] bits;
+    cell_t c;
+
+    c = cells[serial];
+    bits = '0;
+    bits[7:0] = {c.k < 4, 7'(c.source)};
+    bits[15:8] = {7'(serial), 1'(c.frame)};
+    bits[23:16] = 8'(serial >> 7);
+    bits[31:24] = crc8(bits[23:0]);
+    bits[63:32] = 32'(serial);
+    bits[95:64] = 32'(c.frame);
+    bits[127:96] = {8'(c.source), 8'(c.plane), 16'(c.k)};
+    for (int w = 4; w < 32; w++) begin
+      bits[32*w +: 32] = (32'(serial) * 32'h9E37_79B1) ^ (32'(w) * 32'h85EB_CA6B);
+    end
+    return bits;
+  endfunction
+
+  function automatic logic [255:0] row_bits(row_t row);
+    logic [1023:0] bits;
+
+    if (!row.valid) begin
+      return '0;
+    end
+    if (row.entry.configuration) begin
+      bits = '0;
+      bits[6:0] = 7'(CONFIG_SOURCE);
+      bits[31:24] = crc8({16'd0, 8'(CONFIG_SOURCE)});
+      bits[95:32] = row.entry.command;
+    end else begin
+      bits = cell_bits(row.entry.serial);
+    end
+    return bits[256*row.r +: 256];
+  endfunction
+
+  // traffic generation
+  function automatic int next_plane(int s);
+    return (int'(sources[s].lfsr[1:0]) + sources[s].k) % 4;
+  endfunction
+
+  function automatic void send_cell(int s);
+    cell_t c;
+    int serial;
+
+    c = '{source: s, frame: sources[s].frame, k: sources[s].k, plane: next_plane(s), fate: DELIVERED,
+          header_bad: 1'b0, created: cycle, arrival: -1, emitted: 1'b0, emit_cycle: -1, header_k: -1,
+          header_loss: 1'b0};
+    foreach (header_faults[i]) begin
+      if (header_faults[i][0] == s && header_faults[i][1] == c.frame && header_faults[i][2] == c.k) begin
+        c.header_bad = 1'b1;
+      end
+    end
+    serial = cells.size();
+    cells.push_back(c);
+    sent_order[s].push_back(serial);
+    fabric[c.plane].push_back('{configuration: 1'b0, serial: serial, command: '0});
+
+    sources[s].k++;
+    if (sources[s].k == frame_cells) begin
+      sources[s].k = 0;
+      sources[s].frame++;
+      sources[s].lfsr = lfsr_step(sources[s].lfsr);
+      if (sources[s].frame > sources[s].last_frame) begin
+        sources[s].active = 1'b0;
+      end
+    end
+  endfunction
+
+  // Each new cell goes to the emptiest plane that some active source sends to next, from a source
+  // picked in a random rotation, until every plane holds FABRIC_DEPTH cells.
+  function automatic void generate_cells();
+    for (int pushed = 0; pushed < 4; pushed++) begin
+      int best;
+      int first;
+
+      best = -1;
+      first = random_below(source_list.size());
+      for (int i = 0; i < source_list.size(); i++) begin
+        int s;
+        int p;
+
+        s = source_list[(first + i) % source_list.size()];
+        p = next_plane(s);
+        if (sources[s].active && fabric[p].size() < FABRIC_DEPTH
+            && (best < 0 || fabric[p].size() < fabric[next_plane(best)].size())) begin
+          best = s;
+        end
+      end
+      if (best < 0) begin
+        break;
+      end
+      send_cell(best);
+    end
+  endfunction
+
+  // Plane p's row for this cycle at line rate, through its skew line and the partition's alignment.
+  function automatic row_t plane_row(int p);
+    row_t row;
+    row_t out;
+
+    row = '{valid: 1'b0, entry: '{configuration: 1'b0, serial: 0, command: '0}, r: 0};
+    row_credit[p] += ROW_CREDIT;
+    if (row_credit[p] >= ROW_PERIOD) begin
+      row_credit[p] -= ROW_PERIOD;
+      if (!busy[p]) begin
+        if (p == 0 && commands.size() > 0) begin
+          current[p] = commands.pop_front();
+          busy[p] = 1'b1;
+        end else if (fabric[p].size() > 0) begin
+          current[p] = fabric[p].pop_front();
+          busy[p] = 1'b1;
+        end
+        row_index[p] = 0;
+      end
+      if (busy[p]) begin
+        row = '{valid: 1'b1, entry: current[p], r: row_index[p]};
+        row_index[p]++;
+        if (row_index[p] == 4) begin
+          busy[p] = 1'b0;
+        end
+      end
+    end
+
+    skew_line[p].push_back(row);
+    out = '{valid: 1'b0, entry: '{configuration: 1'b0, serial: 0, command: '0}, r: 0};
+    if (skew_line[p].size() > skew[p]) begin
+      out = skew_line[p].pop_front();
+    end
+
+    // A plane without alignment delivers nothing. After it realigns it starts at a cell boundary.
+    if (out.valid && !out.entry.configuration) begin
+      if (!dark[p] && resume[p] && out.r == 0) begin
+        resume[p] = 1'b0;
+      end
+      if (dark[p] || resume[p]) begin
+        if (out.r == 0) begin
+          cells[out.entry.serial].fate = UNALIGNED;
+        end else if (cells[out.entry.serial].fate != UNALIGNED) begin
+          cells[out.entry.serial].fate = CUT_OFF;
+        end
+        out.valid = 1'b0;
+      end else if (out.r == 0) begin
+        cells[out.entry.serial].arrival = cycle;
+        if (cells[out.entry.serial].header_bad) begin
+          cells[out.entry.serial].fate = HEADER_BAD;
+        end
+        arrived_total++;
+      end
+    end
+    return out;
+  endfunction
+
+  // egress monitor
+  logic [31:0] status [32];
+  int status_cells = 0;
+  logic [7:0] tags [$];
+  logic [7:0] next_tag = 8'd0;
+  bit held = 1'b0;
+  logic [1023:0] held_data;
+  logic [31:0] held_header;
+  int last_traffic_out = 0;
+
+  function automatic string position(int serial);
+    return $sformatf("(%0d,%0d)", cells[serial].frame, cells[serial].k);
+  endfunction
+
+  function automatic void take_status();
+    if (eg_header != 32'(CONFIG_SOURCE)) begin
+      fail($sformatf("status cell with header %08h", eg_header));
+    end
+    if (tags.size() == 0) begin
+      fail("a status cell left that was never requested");
+    end
+    if (eg_data[15:0] != {tags[0], 8'(CONFIG_SOURCE)} || eg_data[31:20] != '0) begin
+      fail($sformatf("status cell with word 0 %08h, expected tag %0d", eg_data[31:0], tags[0]));
+    end
+    void'(tags.pop_front());
+    for (int w = 0; w < 32; w++) begin
+      status[w] = eg_data[32*w +: 32];
+    end
+    status_cells++;
+  endfunction
+
+  function automatic void take_cell();
+    int serial;
+    int s;
+    int header_k;
+
+    serial = int'(eg_data[63:32]);
+    if (serial < 0 || serial >= cells.size() || eg_data != cell_bits(serial)) begin
+      fail($sformatf("a cell left that was never sent (header %08h, serial %0d)", eg_header, serial));
+    end
+    s = cells[serial].source;
+    header_k = int'(eg_header[22:11]);
+    if (cells[serial].emitted) begin
+      fail($sformatf("source %0d %0s left twice", s, position(serial)));
+    end
+    if (cells[serial].fate != DELIVERED) begin
+      fail($sformatf("source %0d %0s on plane %0d left, though its cell never reached the core whole",
+                     s, position(serial), cells[serial].plane));
+    end
+    if (int'(eg_header[6:0]) != s || int'(eg_header[8:7]) != cells[serial].plane || eg_header[31:23] != '0) begin
+      fail($sformatf("source %0d %0s of plane %0d left with header %08h", s, position(serial),
+                     cells[serial].plane, eg_header));
+    end
+    if (eg_header[9] != (header_k == 0)) begin
+      fail($sformatf("source %0d %0s left with k %0d and first flag %0d", s, position(serial), header_k,
+                     eg_header[9]));
+    end
+    if (cells[serial].frame < last_frame_out[s]) begin
+      fail($sformatf("source %0d %0s of plane %0d left after a cell of its frame %0d", s, position(serial),
+                     cells[serial].plane, last_frame_out[s]));
+    end
+    last_frame_out[s] = cells[serial].frame;
+    cells[serial].emitted = 1'b1;
+    cells[serial].emit_cycle = cycle;
+    cells[serial].header_k = header_k;
+    cells[serial].header_loss = eg_header[10];
+    emit_order[s].push_back(serial);
+    emitted_total++;
+    if (trace) begin
+      $display("out %0d source %0d plane %0d %0s k %0d loss %0d arrived %0d", cycle, s, cells[serial].plane,
+               position(serial), header_k, eg_header[10], cells[serial].arrival);
+    end
+    last_traffic_out = cycle;
+  endfunction
+
+  always @(negedge clk) begin
+    row_t row;
+
+    if (cycle > cycle_limit) begin
+      fail("time-out");
+    end
+
+    // Once eg_valid is high it holds its cell until the transfer.
+    if (rst_n && held && (eg_valid !== 1'b1 || eg_data !== held_data || eg_header !== held_header)) begin
+      fail("the egress changed its cell before the transfer");
+    end
+    held = rst_n && eg_valid === 1'b1 && !eg_ready;
+    held_data = eg_data;
+    held_header = eg_header;
+    if (rst_n && eg_valid === 1'b1 && eg_ready) begin
+      if (eg_header[6:0] == 7'(CONFIG_SOURCE)) begin
+        take_status();
+      end else begin
+        take_cell();
+      end
+    end
+
+    if (rst_n && traffic) begin
+      generate_cells();
+    end
+    for (int p = 0; p < 4; p++) begin
+      row = rst_n ? plane_row(p) : '{valid: 1'b0, entry: '{configuration: 1'b0, serial: 0, command: '0}, r: 0};
+      row_valid[p] <= row.valid;
+      row_first[p] <= row.valid && row.r == 0;
+      row_last[p] <= row.valid && row.r == 3;
+      row_crc_ok[p] <= row.valid && ((row.r == 0 && (row.entry.configuration || !cells[row.entry.serial].header_bad))
+                                     || row.r == 3);
+      row_data[p] <= row_bits(row);
+      bus_row[p] = row.valid ? row.r : -1;
+    end
+  end
+
+  // plane outages
+  task automatic lose_alignment(int p);
+    dark[p] = 1'b1;
+    aligned[p] = 1'b0;
+    align_loss[p] = 1'b1;
+    align_losses[p]++;
+  endtask
+
+  task automatic realign(int p);
+    dark[p] = 1'b0;
+    resume[p] = 1'b1;
+    aligned[p] = 1'b1;
+  endtask
+
+  // configuration
+  task automatic command(logic [7:0] code, int target, int value);
+    commands.push_back('{configuration: 1'b1, serial: 0, command: {32'd0, 16'(value), 8'(target), code}});
+  endtask
+
+  function automatic bit planes_idle();
+    for (int p = 0; p < 4; p++) begin
+      if (fabric[p].size() > 0 || busy[p]) begin
+        return 1'b0;
+      end
+      foreach (skew_line[p][i]) begin
+        if (skew_line[p][i].valid) begin
+          return 1'b0;
+        end
+      end
+    end
+    return commands.size() == 0;
+  endfunction
+
+  task automatic wait_planes_idle();
+    while (!planes_idle()) begin
+      step();
+    end
+    step(16);
+  endtask
+
+  task automatic request_status();
+    int earlier;
+
+    earlier = status_cells;
+    tags.push_back(next_tag);
+    command(REQUEST_STATUS, 0, int'(next_tag));
+    next_tag++;
+    for (int waited = 0; status_cells == earlier; waited++) begin
+      if (waited > 3000) begin
+        fail("a status cell never left");
+      end
+      step();
+    end
+  endtask
+
+  // Resets the core and the test's planes, and enables the sources with their seeds.
+  task automatic start(int cells_per_frame, int skip, int source_ids [$], logic [15:0] seeds [$], bit ready);
+    rst_n = 1'b0;
+    eg_ready = ready;
+    traffic = 1'b0;
+    step(30);
+    cells.delete();
+    for (int s = 0; s < SOURCES; s++) begin
+      sent_order[s].delete();
+      emit_order[s].delete();
+      last_frame_out[s] = 0;
+      sources[s] = '{active: 1'b0, seed: 16'(s + 1), lfsr: 16'(s + 1), frame: 0, k: 0, last_frame: 1 << 30};
+    end
+    for (int p = 0; p < 4; p++) begin
+      fabric[p].delete();
+      skew_line[p].delete();
+      busy[p] = 1'b0;
+      row_credit[p] = 0;
+      dark[p] = 1'b0;
+      resume[p] = 1'b0;
+      align_losses[p] = 0;
+    end
+    commands.delete();
+    tags.delete();
+    header_faults.delete();
+    source_list = source_ids;
+    frame_cells = cells_per_frame;
+    skip_cycles = skip;
+    emitted_total = 0;
+    arrived_total = 0;
+    status_cells = 0;
+    lane_up = '1;
+    aligned = '1;
+    rst_n = 1'b1;
+
+    // The core writes its tables in its first 64 cycles and drops rows meanwhile.
+    step(70);
+    command(WRITE_FRAME_CELLS, 0, cells_per_frame);
+    command(WRITE_SKIP_CYCLES, 0, skip);
+    foreach (source_ids[i]) begin
+      command(WRITE_SEED, source_ids[i], int'(seeds[i]));
+      command(ENABLE, source_ids[i], 0);
+      sources[source_ids[i]].seed = seeds[i];
+      sources[source_ids[i]].lfsr = seeds[i];
+    end
+    wait_planes_idle();
+    step(20);
+    foreach (source_ids[i]) begin
+      sources[source_ids[i]].active = 1'b1;
+    end
+  endtask
+
+  function automatic void pick_sources(int count, output int source_ids [$], output logic [15:0] seeds [$]);
+    int pool [$];
+
+    source_ids.delete();
+    seeds.delete();
+    for (int s = 0; s < SOURCES; s++) begin
+      pool.push_back(s);
+    end
+    for (int i = 0; i < count; i++) begin
+      int pick;
+
+      pick = random_below(pool.size());
+      source_ids.push_back(pool[pick]);
+      pool.delete(pick);
+      seeds.push_back(16'(1 + random_below(65535)));
+    end
+  endfunction
+
+  // Sources finish their current frame and stop.
+  task automatic finish_frames();
+    foreach (source_list[i]) begin
+      int s;
+
+      s = source_list[i];
+      if (sources[s].active) begin
+        sources[s].last_frame = sources[s].k == 0 ? sources[s].frame - 1 : sources[s].frame;
+        if (sources[s].k == 0) begin
+          sources[s].active = 1'b0;
+        end
+      end
+    end
+    while (sources_active()) begin
+      step();
+    end
+  endtask
+
+  function automatic bit sources_active();
+    foreach (source_list[i]) begin
+      if (sources[source_list[i]].active) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit same_counts(logic [31:0] earlier [32]);
+    for (int w = 6; w < 32; w++) begin
+      if ((w <= 13 || w >= 24) && status[w] != earlier[w]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // The block is quiet when no traffic cell has left for 1,000 cycles and two status cells 500
+  // cycles apart read the same counts.
+  task automatic wait_quiet(int limit);
+    logic [31:0] earlier [32];
+    int start_cycle;
+
+    start_cycle = cycle;
+    wait_planes_idle();
+    forever begin
+      if (cycle - start_cycle > limit) begin
+        fail($sformatf("the block was not quiet %0d cycles after the traffic stopped", limit));
+      end
+      if (cycle - last_traffic_out < 1000) begin
+        step(100);
+        continue;
+      end
+      request_status();
+      earlier = status;
+      step(500);
+      request_status();
+      if (same_counts(earlier) && cycle - last_traffic_out >= 1000) begin
+        break;
+      end
+    end
+  endtask
+
+  // counts of a quiet block
+  task automatic check_counts();
+    int undocumented;
+    int header_lost;
+    logic [31:0] sum;
+    logic [31:0] enabled;
+
+    header_lost = 0;
+    undocumented = 0;
+    foreach (cells[i]) begin
+      if (cells[i].fate == HEADER_BAD) begin
+        header_lost++;
+      end
+      if (cells[i].fate == DELIVERED && !cells[i].emitted) begin
+        undocumented++;
+      end
+    end
+    enabled = '0;
+    foreach (source_list[i]) begin
+      enabled[source_list[i]] = 1'b1;
+    end
+
+    $display("%0s%0s: %0d cells sent, %0d emitted, words 7 %0d, 8 %0d, 9 %0d, 11 %0d, 13 %0d, 28 to 31 %0d %0d %0d %0d",
+             test, variant, cells.size(), emitted_total, status[7], status[8], status[9], status[11], status[13],
+             status[28], status[29], status[30], status[31]);
+
+    if (status[6] != 32'(emitted_total)) begin
+      fail($sformatf("word 6 counts %0d cells emitted, %0d left", status[6], emitted_total));
+    end
+    if (status[11] != 32'(header_lost)) begin
+      fail($sformatf("word 11 counts %0d header failures, %0d were sent", status[11], header_lost));
+    end
+    if (status[10] != 0 || status[12] != 0 || status[14] != 0) begin
+      fail($sformatf("words 10, 12 and 14 read %0d, %0d and %0d, expected none", status[10], status[12],
+                     status[14]));
+    end
+    if (32'(undocumented) != status[9] + status[13]) begin
+      fail($sformatf("%0d cells that reached the core whole never left, against %0d discards (word 9) and %0d full drops (word 13)",
+                     undocumented, status[9], status[13]));
+    end
+    if (status[7] != status[13]) begin
+      fail($sformatf("word 7 counts %0d holes skipped, word 13 %0d cells that found their plane full",
+                     status[7], status[13]));
+    end
+    sum = status[28] + status[29] + status[30] + status[31];
+    if (sum != status[13]) begin
+      fail($sformatf("words 28 to 31 sum to %0d, word 13 is %0d", sum, status[13]));
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (status[24+p] != PLANE_SLOTS) begin
+        fail($sformatf("plane %0d has %0d free slots once quiet", p, status[24+p]));
+      end
+      if (status[20+p] != 32'(align_losses[p])) begin
+        fail($sformatf("word %0d counts %0d alignment losses of plane %0d, %0d were driven", 20 + p,
+                       status[20+p], p, align_losses[p]));
+      end
+    end
+    if (status[1] != enabled || status[5] != {16'(skip_cycles), 16'(frame_cells)}) begin
+      fail($sformatf("word 1 reads %08h and word 5 %08h, sources %08h were enabled with FRAME_CELLS %0d and SKIP_CYCLES %0d",
+                     status[1], status[5], enabled, frame_cells, skip_cycles));
+    end
+    if (status[15] != 32'hF_FFFF) begin
+      fail($sformatf("word 15 reads %08h once every plane is aligned", status[15]));
+    end
+  endtask
+
+  // Cells of source s from frame first on left in (f, k) order with their own k, and none is missing.
+  function automatic void check_exact(int s, int first, string rule);
+    int expected [$];
+    int got [$];
+
+    foreach (sent_order[s][i]) begin
+      if (cells[sent_order[s][i]].frame >= first) begin
+        expected.push_back(sent_order[s][i]);
+      end
+    end
+    foreach (emit_order[s][i]) begin
+      if (cells[emit_order[s][i]].frame >= first) begin
+        got.push_back(emit_order[s][i]);
+      end
+    end
+    foreach (expected[i]) begin
+      int serial;
+
+      serial = expected[i];
+      if (!cells[serial].emitted) begin
+        fail($sformatf("%0s: source %0d %0s on plane %0d, arrived in cycle %0d, never left", rule, s,
+                       position(serial), cells[serial].plane, cells[serial].arrival));
+      end
+      if (got[i] != serial) begin
+        fail($sformatf("%0s: source %0d %0s of plane %0d left in cycle %0d where %0s of plane %0d was due",
+                       rule, s, position(got[i]), cells[got[i]].plane, cells[got[i]].emit_cycle,
+                       position(serial), cells[serial].plane));
+      end
+      if (cells[serial].header_k != cells[serial].k) begin
+        fail($sformatf("%0s: source %0d %0s of plane %0d left in cycle %0d with k %0d", rule, s,
+                       position(serial), cells[serial].plane, cells[serial].emit_cycle,
+                       cells[serial].header_k));
+      end
+    end
+  endfunction
+
+  // Rule of order: every frame after the next complete one following the last loss is exact.
+  // The order of frames at each emission is checked as the cells leave.
+  function automatic void check_order();
+    int other_k;
+
+    other_k = 0;
+    foreach (source_list[i]) begin
+      int s;
+      int last_loss;
+
+      s = source_list[i];
+      last_loss = -2;
+      foreach (sent_order[s][j]) begin
+        if (!cells[sent_order[s][j]].emitted && cells[sent_order[s][j]].frame > last_loss) begin
+          last_loss = cells[sent_order[s][j]].frame;
+        end
+      end
+      check_exact(s, last_loss + 2, "order after the last loss");
+      foreach (emit_order[s][j]) begin
+        if (cells[emit_order[s][j]].header_k != cells[emit_order[s][j]].k) begin
+          other_k++;
+        end
+      end
+    end
+    $display("%0s%0s: %0d cells left with another k in eg_header", test, variant, other_k);
+  endfunction
+
+  // Cells lost and arrived in each window of 1,000 cycles from cycle first on
+  function automatic string loss_windows(int first, int windows);
+    int arrived [$];
+    int lost [$];
+    string counts;
+
+    for (int w = 0; w < windows; w++) begin
+      arrived.push_back(0);
+      lost.push_back(0);
+    end
+    foreach (cells[i]) begin
+      int window;
+
+      if (cells[i].arrival < first) begin
+        continue;
+      end
+      window = (cells[i].arrival - first) / 1000;
+      if (window >= windows) begin
+        window = windows - 1;
+      end
+      arrived[window]++;
+      lost[window] += !cells[i].emitted;
+    end
+    counts = "";
+    foreach (lost[w]) begin
+      counts = {counts, $sformatf(" %0d/%0d", lost[w], arrived[w])};
+    end
+    return counts;
+  endfunction
+
+  // Cells of plane p that arrived before cycle t and left after it. This is at least what the plane
+  // stores in cycle t, since a slot is freed before its cell leaves.
+  function automatic int stored_at(int p, int t);
+    int stored;
+
+    stored = 0;
+    foreach (cells[i]) begin
+      if (cells[i].plane == p && cells[i].arrival >= 0 && cells[i].arrival < t && cells[i].emitted
+          && cells[i].emit_cycle > t) begin
+        stored++;
+      end
+    end
+    return stored;
+  endfunction
+
+  // Cells lost although their plane stored at most 60 cells when they arrived. The margin covers the
+  // slots of cells still being written.
+  function automatic int lost_with_room(int plane, int after);
+    int lost;
+
+    lost = 0;
+    foreach (cells[i]) begin
+      if (cells[i].plane == plane && cells[i].arrival > after && !cells[i].emitted && cells[i].fate == DELIVERED) begin
+        lost += stored_at(plane, cells[i].arrival) <= PLANE_SLOTS - 4;
+      end
+    end
+    return lost;
+  endfunction
+
+  // test 1: header failures of (0,5) and (1,3), both on plane 2
+  task automatic run_header_losses();
+    int source_ids [$] = '{0};
+    logic [15:0] seeds [$] = '{16'hACE1};
+    int expected [$][4];
+    int got [$];
+
+    start(16, 256, source_ids, seeds, 1'b1);
+    header_faults.push_back('{0, 0, 5});
+    header_faults.push_back('{0, 1, 3});
+    sources[0].last_frame = 5;
+    traffic = 1'b1;
+    while (sources_active()) begin
+      step();
+    end
+    wait_quiet(20000);
+
+    foreach (cells[i]) begin
+      if (cells[i].header_bad && cells[i].plane != 2) begin
+        fail($sformatf("the rotation puts %0s on plane %0d, not plane 2", position(i), cells[i].plane));
+      end
+    end
+
+    // Plane 2's cells after a loss leave one rotation early within frame 0. Position (0,13) finds
+    // (1,7) at the head and is skipped, and position (1,3) is skipped as a lost first cell.
+    // Each row: frame, true k, k in eg_header, loss flag
+    for (int k = 0; k < 16; k++) begin
+      case (k)
+        5: expected.push_back('{0, 9, 5, 0});
+        9: expected.push_back('{0, 13, 9, 0});
+        13: ;
+        14: expected.push_back('{0, 14, 14, 1});
+        default: expected.push_back('{0, k, k, 0});
+      endcase
+    end
+    for (int f = 1; f <= 5; f++) begin
+      for (int k = 0; k < 16; k++) begin
+        if (f == 1 && k == 3) begin
+          continue;
+        end
+        expected.push_back('{f, k, k, f == 1 && k == 4});
+      end
+    end
+
+    got = emit_order[0];
+    foreach (expected[i]) begin
+      if (i >= got.size()) begin
+        fail($sformatf("only %0d cells left, expected %0d; (%0d,%0d) is missing", got.size(), expected.size(),
+                       expected[i][0], expected[i][1]));
+      end
+      if (cells[got[i]].frame != expected[i][0] || cells[got[i]].k != expected[i][1]
+          || cells[got[i]].header_k != expected[i][2] || cells[got[i]].header_loss != 1'(expected[i][3])) begin
+        fail($sformatf("cell %0d out was %0s as k %0d, loss %0d (cycle %0d); expected (%0d,%0d) as k %0d, loss %0d",
+                       i, position(got[i]), cells[got[i]].header_k, cells[got[i]].header_loss,
+                       cells[got[i]].emit_cycle, expected[i][0], expected[i][1], expected[i][2], expected[i][3]));
+      end
+    end
+    if (got.size() != expected.size()) begin
+      fail($sformatf("%0d cells left, expected %0d", got.size(), expected.size()));
+    end
+    check_order();
+    check_counts();
+    if (status[8] != 2 || status[9] != 0) begin
+      fail($sformatf("words 8 and 9 count %0d skips and %0d discards, expected 2 and 0", status[8], status[9]));
+    end
+  endtask
+
+  // test 2: a plane loses its alignment for about 1,000 of its cells and realigns
+  localparam int OUTAGE_CYCLES = 1000 * 4 * ROW_PERIOD / ROW_CREDIT;
+  localparam int RECOVERY_CYCLES = 2 * 256 * 16;
+
+  task automatic plane_outage(int count, int cells_per_frame, int plane, bit lane_reset, int plane_skew);
+    int source_ids [$];
+    logic [15:0] seeds [$];
+    int outage_start;
+    int realigned;
+    int cells_before;
+    int frames_ends [SOURCES];
+    int recovery_frame [SOURCES];
+    int recovery_cells;
+    int recovery_lost;
+    int first_lost;
+    int cut;
+    int stopped;
+    string counts;
+
+    variant = $sformatf(" (%0d sources, FRAME_CELLS %0d, plane %0d", count, cells_per_frame, plane);
+    variant = {variant, lane_reset ? ", lane reset)" : ")"};
+    pick_sources(count, source_ids, seeds);
+    start(cells_per_frame, 256, source_ids, seeds, 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      skew[p] = p == 0 ? 0 : int'(random_below(plane_skew + 1));
+    end
+    traffic = 1'b1;
+    step(3000);
+
+    // The plane drops alignment after row 1 of a cell, which is cut off.
+    cells_before = arrived_total;
+    while (bus_row[plane] != 1) begin
+      step();
+    end
+    outage_start = cycle;
+    lose_alignment(plane);
+    if (lane_reset) begin
+      lane_up[plane][1] = 1'b0;
+    end
+    step(1);
+    align_loss[plane] = 1'b0;
+    step(400);
+    lane_up[plane] = '1;
+    step(OUTAGE_CYCLES - 401);
+    realign(plane);
+    realigned = cycle;
+    $display("%0s%0s: line rate %.3f cells a cycle, plane %0d unaligned from cycle %0d to %0d", test, variant,
+             real'(cells_before) / 3000.0, plane, outage_start, realigned);
+
+    // Each source must start at least two frames while the plane is unaligned.
+    foreach (source_ids[i]) begin
+      frames_ends[source_ids[i]] = 0;
+    end
+    foreach (cells[i]) begin
+      if (cells[i].k == 0 && cells[i].created > outage_start && cells[i].created < realigned) begin
+        frames_ends[cells[i].source]++;
+      end
+    end
+    foreach (source_ids[i]) begin
+      if (frames_ends[source_ids[i]] < 2) begin
+        fail($sformatf("source %0d ended only %0d frames during the outage", source_ids[i],
+                       frames_ends[source_ids[i]]));
+      end
+    end
+
+    // Traffic runs on until every source has started at least two frames after the recovery time.
+    step(RECOVERY_CYCLES + 3 * cells_per_frame * count * ROW_PERIOD / ROW_CREDIT);
+    finish_frames();
+    stopped = cycle;
+    wait_quiet(20000);
+    counts = loss_windows(realigned, (stopped - realigned) / 1000 + 1);
+    cut = 0;
+    foreach (cells[i]) begin
+      cut += cells[i].fate == CUT_OFF;
+    end
+    if (cut != 1) begin
+      fail($sformatf("the outage cut off %0d cells, expected 1", cut));
+    end
+    $display("%0s%0s: lost/arrived per 1,000 cycles after the realignment:%0s", test, variant, counts);
+    check_order();
+
+    // Every frame that starts RECOVERY_CYCLES after the realignment leaves whole and in order.
+    recovery_cells = 0;
+    recovery_lost = 0;
+    first_lost = -1;
+    foreach (source_ids[i]) begin
+      int s;
+
+      s = source_ids[i];
+      recovery_frame[s] = -1;
+      foreach (sent_order[s][j]) begin
+        int serial;
+
+        serial = sent_order[s][j];
+        if (recovery_frame[s] < 0 && cells[serial].k == 0 && cells[serial].created >= realigned + RECOVERY_CYCLES) begin
+          recovery_frame[s] = cells[serial].frame;
+        end
+        if (recovery_frame[s] >= 0) begin
+          recovery_cells++;
+          if (!cells[serial].emitted) begin
+            recovery_lost++;
+            if (first_lost < 0 || cells[serial].arrival < cells[first_lost].arrival) begin
+              first_lost = serial;
+            end
+          end
+        end
+      end
+      if (recovery_frame[s] < 0 || recovery_frame[s] >= sources[s].frame - 1) begin
+        fail($sformatf("source %0d sent fewer than two frames after the recovery time", s));
+      end
+    end
+    if (recovery_lost > 0) begin
+      fail($sformatf("%0d of the %0d cells of the frames that started %0d cycles after the realignment in cycle %0d never left (lost/arrived per 1,000 cycles after it:%0s); the first to arrive is source %0d %0s on plane %0d, arrived in cycle %0d",
+                     recovery_lost, recovery_cells, RECOVERY_CYCLES, realigned, counts, cells[first_lost].source,
+                     position(first_lost), cells[first_lost].plane, cells[first_lost].arrival));
+    end
+    foreach (source_ids[i]) begin
+      check_exact(source_ids[i], recovery_frame[source_ids[i]],
+                  $sformatf("recovery from frame %0d", recovery_frame[source_ids[i]]));
+    end
+    check_counts();
+    variant = "";
+  endtask
+
+  // +only=N runs variant N alone, with the random numbers that it has in the whole test.
+  int only = 0;
+
+  task automatic run_plane_outage();
+    random_state = 32'h5EED_0002;
+    cycle_limit = cycle + 80000;
+    if (only == 0 || only == 1) begin
+      plane_outage(12, 16, 2, 1'b0, 0);
+    end
+    random_state = 32'h5EED_0012;
+    cycle_limit = cycle + 80000;
+    if (only == 0 || only == 2) begin
+      plane_outage(15, 44, 1, 1'b1, 24);
+    end
+    random_state = 32'h5EED_0022;
+    cycle_limit = cycle + 80000;
+    if (only == 0 || only == 3) begin
+      plane_outage(8, 27, 3, 1'b0, 12);
+    end
+
+    // Few sources with short frames run far ahead of a plane that waits out its time-outs.
+    random_state = 32'h5EED_0032;
+    cycle_limit = cycle + 80000;
+    if (only == 0 || only == 4) begin
+      plane_outage(4, 16, 1, 1'b1, 0);
+    end
+    random_state = 32'h5EED_0042;
+    cycle_limit = cycle + 80000;
+    if (only == 0 || only == 5) begin
+      plane_outage(1, 16, 2, 1'b0, 0);
+    end
+  endtask
+
+  // test 3: eg_ready low after 1,500 cells, then high for good
+  // A plane frees its first slot after the rise once a position on it is granted, within two rounds of the sources.
+  localparam int ARRIVAL_GRACE = 2 * SOURCES;
+  localparam int STALL_TRAFFIC = 8000;
+
+  // Holes pass without taking the egress, so after the rise only the stored cells (256 at most) stand before new arrivals, and at 0.152 a cycle they drain within 1,700 cycles.
+  localparam int DRAIN_FLOOR = 1700;
+
+  // A cell is stored only while its source's backlog is at most 59 frames and at most 255 holes
+  // stand behind its queue's last cell.
+  localparam int BACKLOG_FRAMES = 59;
+  localparam int LINK_HOLES = 255;
+
+  // Cells of source s left in the order sent, each with its own k. Every lost cell keeps its place
+  // as a hole, so this holds across the losses.
+  function automatic void check_sent_order(int s);
+    int previous;
+
+    previous = -1;
+    foreach (emit_order[s][i]) begin
+      int serial;
+
+      serial = emit_order[s][i];
+      if (serial < previous) begin
+        fail($sformatf("source %0d %0s of plane %0d left in cycle %0d after %0s of plane %0d", s, position(serial),
+                       cells[serial].plane, cells[serial].emit_cycle, position(previous), cells[previous].plane));
+      end
+      if (cells[serial].header_k != cells[serial].k) begin
+        fail($sformatf("source %0d %0s of plane %0d left in cycle %0d with k %0d", s, position(serial),
+                       cells[serial].plane, cells[serial].emit_cycle, cells[serial].header_k));
+      end
+      previous = serial;
+    end
+  endfunction
+
+  // Latest frame of source s to arrive by cycle t. Frames rise with the serial, so the last cell
+  // sent that has arrived carries it.
+  function automatic int arrived_frame(int s, int t);
+    for (int i = sent_order[s].size() - 1; i >= 0; i--) begin
+      if (cells[sent_order[s][i]].arrival >= 0 && cells[sent_order[s][i]].arrival <= t) begin
+        return cells[sent_order[s][i]].frame;
+      end
+    end
+    return 0;
+  endfunction
+
+  // Frame of the position after the last cell of source s to leave by cycle t
+  function automatic int passed_frame(int s, int t);
+    int last;
+
+    last = -1;
+    foreach (emit_order[s][i]) begin
+      if (cells[emit_order[s][i]].emit_cycle > t) begin
+        break;
+      end
+      last = emit_order[s][i];
+    end
+    if (last < 0) begin
+      return 0;
+    end
+    return cells[last].k == frame_cells - 1 ? cells[last].frame + 1 : cells[last].frame;
+  endfunction
+
+  // The backlog is counted high, never below the design's own: an arrival up to 16 cycles later may be numbered first, and a lost position is passed only once a later cell of its source has left.
+  function automatic int backlog_at(int serial);
+    int s;
+
+    s = cells[serial].source;
+    return arrived_frame(s, cells[serial].arrival + 16) - passed_frame(s, cells[serial].arrival);
+  endfunction
+
+  // Holes behind the last cell stored in the queue of the cell's source and plane when it arrived,
+  // or -1 when that queue held no cell. A stored cell counts until it leaves the egress.
+  function automatic int tail_holes(int serial);
+    int holes;
+
+    holes = 0;
+    for (int i = serial - 1; i >= 0; i--) begin
+      if (cells[i].source != cells[serial].source || cells[i].plane != cells[serial].plane || cells[i].arrival < 0) begin
+        continue;
+      end
+      if (cells[i].emitted) begin
+        return cells[i].emit_cycle > cells[serial].arrival ? holes : -1;
+      end
+      holes++;
+    end
+    return -1;
+  endfunction
+
+  function automatic string latest(int cycles);
+    return cycles < 0 ? "" : $sformatf("the latest %0d cycles after the rise, ", cycles);
+  endfunction
+
+  // A cell lost after the rise that found every slot of its plane taken, as stored_at counts them,
+  // must have arrived within DRAIN_FLOOR cycles of the rise. One that found room must have been
+  // kept as a hole for its source's backlog or for the holes behind its queue's last cell.
+  function automatic void check_stall_losses(int fall, int rise, int traffic_end, string counts);
+    int stall_lost;
+    int full_lost;
+    int kept_lost;
+    int full_latest;
+    int kept_latest;
+    int late;
+    int unkept;
+    int first_late;
+    int first_unkept;
+    int last_lost;
+    int holes;
+
+    stall_lost = 0;
+    full_lost = 0;
+    kept_lost = 0;
+    full_latest = -1;
+    kept_latest = -1;
+    late = 0;
+    unkept = 0;
+    first_late = -1;
+    first_unkept = -1;
+    last_lost = -1;
+    foreach (cells[i]) begin
+      if (cells[i].emitted || cells[i].arrival < 0) begin
+        continue;
+      end
+      if (last_lost < 0 || cells[i].arrival > cells[last_lost].arrival) begin
+        last_lost = i;
+      end
+      if (cells[i].arrival < rise) begin
+        stall_lost++;
+      end else if (stored_at(cells[i].plane, cells[i].arrival) >= PLANE_SLOTS) begin
+        full_lost++;
+        if (cells[i].arrival - rise > full_latest) begin
+          full_latest = cells[i].arrival - rise;
+        end
+        if (cells[i].arrival > rise + DRAIN_FLOOR) begin
+          late++;
+          if (first_late < 0) begin
+            first_late = i;
+          end
+        end
+      end else begin
+        kept_lost++;
+        if (cells[i].arrival - rise > kept_latest) begin
+          kept_latest = cells[i].arrival - rise;
+        end
+        if (backlog_at(i) <= BACKLOG_FRAMES && tail_holes(i) <= LINK_HOLES) begin
+          unkept++;
+          if (first_unkept < 0) begin
+            first_unkept = i;
+          end
+        end
+      end
+    end
+
+    $display("%0s%0s: eg_ready low from cycle %0d to %0d, lost %0d before the rise, %0d with the plane full (%0sbound %0d cycles after the rise), %0d kept as holes with free slots (%0sbound a backlog over %0d frames or over %0d holes behind the queue's last cell), lost/arrived per 1,000 cycles after the rise:%0s",
+             test, variant, fall, rise, stall_lost, full_lost, latest(full_latest), DRAIN_FLOOR, kept_lost,
+             latest(kept_latest), BACKLOG_FRAMES, LINK_HOLES, counts);
+    if (stall_lost == 0) begin
+      fail("no cell was lost during the stall");
+    end
+    if (late > 0) begin
+      miss($sformatf("%0d cells that found their plane full more than %0d cycles after eg_ready rose in cycle %0d never left (lost/arrived per 1,000 cycles:%0s); the first is source %0d %0s on plane %0d, arrived in cycle %0d, when the plane stored at most %0d cells",
+                     late, DRAIN_FLOOR, rise, counts, cells[first_late].source, position(first_late),
+                     cells[first_late].plane, cells[first_late].arrival,
+                     stored_at(cells[first_late].plane, cells[first_late].arrival)));
+    end
+    if (unkept > 0) begin
+      holes = tail_holes(first_unkept);
+      miss($sformatf("%0d cells that arrived after eg_ready rose in cycle %0d found room in their plane and never left, though their source's backlog was at most %0d frames and at most %0d holes stood behind their queue's last cell; the first is source %0d %0s on plane %0d, arrived in cycle %0d, when the plane stored at most %0d cells, with a backlog of at most %0d frames and %0s",
+                     unkept, rise, BACKLOG_FRAMES, LINK_HOLES, cells[first_unkept].source, position(first_unkept),
+                     cells[first_unkept].plane, cells[first_unkept].arrival,
+                     stored_at(cells[first_unkept].plane, cells[first_unkept].arrival), backlog_at(first_unkept),
+                     holes < 0 ? "no cell in its queue" : $sformatf("%0d holes behind the queue's last cell", holes)));
+    end
+
+    // The traffic must outlast the losses, or the rules above never see the recovery.
+    if (last_lost >= 0 && cells[last_lost].arrival > traffic_end - 1000) begin
+      miss($sformatf("source %0d %0s on plane %0d, arrived in cycle %0d, was lost within 1,000 cycles of the traffic's end in cycle %0d, so no recovery was seen",
+                     cells[last_lost].source, position(last_lost), cells[last_lost].plane, cells[last_lost].arrival,
+                     traffic_end));
+    end
+  endfunction
+
+  task automatic egress_stall(int count, int cells_per_frame, int stall, bit strict);
+    int source_ids [$];
+    logic [15:0] seeds [$];
+    int traffic_start;
+    int fall;
+    int rise;
+    int emitted_at_rise;
+    int backlog;
+    int bound;
+    int traffic_cycles;
+    int traffic_end;
+    int stall_lost;
+    int grace_lost;
+    int bound_lost;
+    int late_lost;
+    int first_missed;
+    int first_late;
+    string counts;
+
+    variant = $sformatf(" (%0d %0s, FRAME_CELLS %0d, eg_ready low %0d cycles)", count, count == 1 ? "source" : "sources",
+                        cells_per_frame, stall);
+    pick_sources(count, source_ids, seeds);
+    start(cells_per_frame, 256, source_ids, seeds, 1'b1);
+    traffic = 1'b1;
+    traffic_start = cycle;
+    while (arrived_total < 1500) begin
+      step();
+    end
+    fall = cycle;
+    eg_ready = 1'b0;
+    $display("%0s%0s: line rate %.3f cells a cycle", test, variant, real'(arrived_total) / real'(fall - traffic_start));
+    step(stall);
+    eg_ready = 1'b1;
+    rise = cycle;
+    emitted_at_rise = emitted_total;
+
+    // backlog of every source at the rise, stored cells and holes
+    // If every hole took the egress a cycle, n positions of backlog would drain within n / 0.152
+    // cycles. The strict test reports against this bound, and the traffic runs past it.
+    backlog = 0;
+    foreach (cells[i]) begin
+      backlog += cells[i].arrival >= 0 && !cells[i].emitted;
+    end
+    bound = backlog * ROW_PERIOD / (ROW_PERIOD - ROW_CREDIT);
+    if (bound < DRAIN_FLOOR) begin
+      bound = DRAIN_FLOOR;
+    end
+
+    // Traffic goes on for at least 1,000 cycles past the bound.
+    traffic_cycles = 1000 * ((bound + 1999) / 1000);
+    if (traffic_cycles < STALL_TRAFFIC) begin
+      traffic_cycles = STALL_TRAFFIC;
+    end
+    step(1000);
+    $display("%0s%0s: %0d cells left in the first 1,000 cycles after eg_ready rose", test, variant,
+             emitted_total - emitted_at_rise);
+    step(traffic_cycles - 1000);
+    traffic = 1'b0;
+    traffic_end = cycle;
+    wait_quiet(40000);
+    counts = loss_windows(rise, traffic_cycles / 1000);
+    if (strict) begin
+      // losses by arrival against the rise
+      stall_lost = 0;
+      grace_lost = 0;
+      bound_lost = 0;
+      late_lost = 0;
+      first_missed = -1;
+      first_late = -1;
+      foreach (cells[i]) begin
+        if (cells[i].emitted || cells[i].arrival < 0) begin
+          continue;
+        end
+        if (cells[i].arrival < rise) begin
+          stall_lost++;
+        end else if (cells[i].arrival <= rise + ARRIVAL_GRACE) begin
+          grace_lost++;
+        end else begin
+          if (first_missed < 0) begin
+            first_missed = i;
+          end
+          if (cells[i].arrival <= rise + bound) begin
+            bound_lost++;
+          end else begin
+            late_lost++;
+            if (first_late < 0) begin
+              first_late = i;
+            end
+          end
+        end
+      end
+      $display("%0s%0s: eg_ready low from cycle %0d to %0d, backlog %0d, bound %0d cycles, lost %0d before the rise, %0d in the %0d cycles after it, %0d from then to the bound, %0d after the bound, lost/arrived per 1,000 cycles after the rise:%0s",
+               test, variant, fall, rise, backlog, bound, stall_lost, grace_lost, ARRIVAL_GRACE, bound_lost, late_lost,
+               counts);
+      if (stall_lost == 0) begin
+        fail("no cell was lost during the stall");
+      end
+      if (first_missed >= 0) begin
+        miss($sformatf("%0d cells that arrived more than %0d cycles after eg_ready rose in cycle %0d never left (lost/arrived per 1,000 cycles:%0s); the first is source %0d %0s on plane %0d, arrived in cycle %0d, when the plane stored at most %0d cells",
+                       bound_lost + late_lost, ARRIVAL_GRACE, rise, counts, cells[first_missed].source,
+                       position(first_missed), cells[first_missed].plane, cells[first_missed].arrival,
+                       stored_at(cells[first_missed].plane, cells[first_missed].arrival)));
+      end
+      if (late_lost > 0) begin
+        fail($sformatf("%0d cells that arrived more than %0d cycles after eg_ready rose in cycle %0d, past the drain of a backlog of %0d, never left (lost/arrived per 1,000 cycles:%0s); the first is source %0d %0s on plane %0d, arrived in cycle %0d, when the plane stored at most %0d cells",
+                       late_lost, bound, rise, backlog, counts, cells[first_late].source, position(first_late),
+                       cells[first_late].plane, cells[first_late].arrival,
+                       stored_at(cells[first_late].plane, cells[first_late].arrival)));
+      end
+    end else begin
+      check_stall_losses(fall, rise, traffic_end, counts);
+    end
+    foreach (source_ids[i]) begin
+      check_sent_order(source_ids[i]);
+    end
+    check_order();
+    check_counts();
+    variant = "";
+  endtask
+
+  // The strict test holds every variant to the grace alone. A lone source with FRAME_CELLS 16 after
+  // 1,500 or 4,500 cycles low misses the drain bound, since each of its hole runs stops at a frame
+  // end: those two variants are a listed miss of their own, and the CI test leaves them out.
+  task automatic run_egress_stall(bit strict, bit short_frames);
+    int variant_frames [6] = '{16, 16, 16, 256, 256, 256};
+    int variant_stalls [6] = '{300, 1500, 4500, 300, 1500, 4500};
+
+    random_state = 32'h5EED_0003;
+    cycle_limit = cycle + 80000;
+    if (!short_frames && (only == 0 || only == 1)) begin
+      egress_stall(9, 256, 931, strict);
+    end
+    random_state = 32'h5EED_0013;
+    cycle_limit = cycle + 80000;
+    if (!short_frames && (only == 0 || only == 2)) begin
+      egress_stall(26, 256, 1350, strict);
+    end
+
+    // one source at line rate
+    foreach (variant_frames[i]) begin
+      bit listed;
+      listed = variant_frames[i] == 16 && variant_stalls[i] > 300;
+      random_state = 32'h5EED_0023 + 32'(i << 4);
+      cycle_limit = cycle + 80000;
+      if ((only == 0 || only == 3 + i) && (strict || listed == short_frames)) begin
+        egress_stall(1, variant_frames[i], variant_stalls[i], strict);
+      end
+    end
+  endtask
+
+  // test 4: eg_ready low from core reset while about 34,000 cells of one source arrive
+  task automatic run_long_stall();
+    int source_ids [$] = '{0};
+    logic [15:0] seeds [$] = '{16'h1D2F};
+    int last_stalled;
+    int quiet_at;
+
+    random_state = 32'h5EED_0004;
+    cycle_limit = 400000;
+    start(256, 256, source_ids, seeds, 1'b0);
+    sources[0].last_frame = 132;
+    traffic = 1'b1;
+    while (sources_active()) begin
+      step();
+    end
+    wait_planes_idle();
+    last_stalled = cells.size();
+    $display("%0s: %0d cells arrived with eg_ready low by cycle %0d", test, arrived_total, cycle);
+    eg_ready = 1'b1;
+    wait_quiet(200000);
+    quiet_at = cycle;
+    check_counts();
+    for (int p = 0; p < 4; p++) begin
+      if (status[28+p] <= 8191) begin
+        fail($sformatf("plane %0d made only %0d holes", p, status[28+p]));
+      end
+    end
+
+    // three more frames, every cell in order with its own k
+    sources[0].last_frame = 135;
+    sources[0].active = 1'b1;
+    while (sources_active()) begin
+      step();
+    end
+    wait_quiet(20000);
+    for (int i = last_stalled; i < cells.size(); i++) begin
+      if (!cells[i].emitted) begin
+        fail($sformatf("source 0 %0s on plane %0d, sent after the block was quiet, never left", position(i),
+                       cells[i].plane));
+      end
+    end
+    check_exact(0, 133, "the frames after the stall");
+    check_counts();
+    check_order();
+    $display("%0s: quiet in cycle %0d, the 768 cells after it left in order", test, quiet_at);
+  endtask
+
+  // test 5: one plane's rows late against the other three's by a fixed number of cycles
+  localparam int SKEWED_PLANE = 2;
+
+  task automatic plane_skew(int count, int delay, int skip, int cycles);
+    int source_ids [$];
+    logic [15:0] seeds [$];
+    int traffic_start;
+
+    variant = $sformatf(" (%0d %0s, plane %0d %0d cycles late, SKIP_CYCLES %0d)", count, count == 1 ? "source" : "sources",
+                        SKEWED_PLANE, delay, skip);
+    if (count == 1) begin
+      source_ids = '{0};
+      seeds = '{16'hACE1};
+    end else begin
+      pick_sources(count, source_ids, seeds);
+    end
+    start(16, skip, source_ids, seeds, 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      skew[p] = p == SKEWED_PLANE ? delay : 0;
+    end
+    traffic = 1'b1;
+    traffic_start = cycle;
+    step(cycles);
+    $display("%0s%0s: line rate %.3f cells a cycle", test, variant, real'(arrived_total) / real'(cycle - traffic_start));
+    finish_frames();
+    wait_quiet(20000);
+
+    // No cell may be lost, and every source leaves whole in (f, k) order with its own k.
+    foreach (source_ids[i]) begin
+      if (sources[source_ids[i]].frame < 64) begin
+        fail($sformatf("source %0d sent only %0d frames, fewer than the 64 frame numbers", source_ids[i],
+                       sources[source_ids[i]].frame));
+      end
+      check_exact(source_ids[i], 0, "every frame");
+    end
+    check_order();
+    check_counts();
+    for (int p = 0; p < 4; p++) begin
+      skew[p] = 0;
+    end
+    variant = "";
+  endtask
+
+  // SKIP_CYCLES must exceed the skew, or the late plane's positions are skipped by the time-out.
+  task automatic run_plane_skew();
+    random_state = 32'h5EED_0005;
+    cycle_limit = cycle + 80000;
+    if (only == 0 || only == 1) begin
+      plane_skew(1, 25, 256, 5000);
+    end
+    cycle_limit = cycle + 80000;
+    if (only == 0 || only == 2) begin
+      plane_skew(1, 200, 512, 5000);
+    end
+    random_state = 32'h5EED_0015;
+    cycle_limit = cycle + 80000;
+    if (only == 0 || only == 3) begin
+      plane_skew(12, 25, 256, 20000);
+    end
+    random_state = 32'h5EED_0025;
+    cycle_limit = cycle + 80000;
+    if (only == 0 || only == 4) begin
+      plane_skew(12, 200, 512, 20000);
+    end
+  endtask
+
+  // test 6: cells kept as holes for their source's backlog or for their queue's tail holes
+  // Traffic runs on KEPT_TRAFFIC cycles after eg_ready rises, and no cell that arrives in their second
+  // half may be lost.
+  localparam int KEPT_TRAFFIC = 12000;
+
+  task automatic kept_holes(int cells_per_frame, int stall_cells, string rule);
+    int source_ids [$];
+    logic [15:0] seeds [$];
+    int rise;
+    int last_lost;
+    int lost [4];
+    int kept [4];
+    int kept_total;
+    int stalled_frames;
+    int recovery_frame;
+    string counts;
+
+    variant = $sformatf(" (FRAME_CELLS %0d, %0d cells with eg_ready low)", cells_per_frame, stall_cells);
+    pick_sources(1, source_ids, seeds);
+    start(cells_per_frame, 256, source_ids, seeds, 1'b0);
+    traffic = 1'b1;
+    while (arrived_total < stall_cells) begin
+      step();
+    end
+    eg_ready = 1'b1;
+    rise = cycle;
+    step(KEPT_TRAFFIC);
+    finish_frames();
+    wait_quiet(40000);
+    counts = loss_windows(rise, KEPT_TRAFFIC / 1000);
+    stalled_frames = 0;
+    foreach (cells[i]) begin
+      if (cells[i].arrival >= 0 && cells[i].arrival < rise && cells[i].frame >= stalled_frames) begin
+        stalled_frames = cells[i].frame + 1;
+      end
+    end
+    $display("%0s%0s: %0d frames arrived with eg_ready low, which rose in cycle %0d, lost/arrived per 1,000 cycles after it:%0s",
+             test, variant, stalled_frames, rise, counts);
+    check_counts();
+
+    // Every cell that never left is counted on its plane.
+    last_lost = -1;
+    kept_total = 0;
+    for (int p = 0; p < 4; p++) begin
+      lost[p] = 0;
+    end
+    foreach (cells[i]) begin
+      if (!cells[i].emitted) begin
+        lost[cells[i].plane]++;
+        if (last_lost < 0 || cells[i].arrival > cells[last_lost].arrival) begin
+          last_lost = i;
+        end
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (status[28+p] != 32'(lost[p])) begin
+        fail($sformatf("word %0d counts %0d cells of plane %0d that found it full, %0d never left", 28 + p,
+                       status[28+p], p, lost[p]));
+      end
+    end
+    if (last_lost < 0) begin
+      fail("no cell was lost");
+    end
+    $display("%0s%0s: the last cell lost is %0s on plane %0d, arrived in cycle %0d", test, variant,
+             position(last_lost), cells[last_lost].plane, cells[last_lost].arrival);
+    if (cells[last_lost].arrival > rise + KEPT_TRAFFIC / 2) begin
+      fail($sformatf("source %0d %0s on plane %0d, arrived in cycle %0d, more than %0d cycles after eg_ready rose in cycle %0d, never left, when the plane stored at most %0d cells (lost/arrived per 1,000 cycles:%0s)",
+                     cells[last_lost].source, position(last_lost), cells[last_lost].plane, cells[last_lost].arrival,
+                     KEPT_TRAFFIC / 2, rise, stored_at(cells[last_lost].plane, cells[last_lost].arrival), counts));
+    end
+    check_order();
+
+    // Every frame that starts after the last loss leaves whole and in order.
+    recovery_frame = cells[last_lost].frame + 1;
+    check_exact(source_ids[0], recovery_frame, $sformatf("recovery from frame %0d", recovery_frame));
+
+    // The rule under test must have kept cells while their plane had room.
+    for (int p = 0; p < 4; p++) begin
+      kept[p] = lost_with_room(p, rise);
+      kept_total += kept[p];
+    end
+    $display("%0s%0s: cells lost on a plane with free slots, planes 0 to 3: %0d %0d %0d %0d", test, variant,
+             kept[0], kept[1], kept[2], kept[3]);
+    if (kept_total == 0) begin
+      fail($sformatf("no cell was kept as a hole for %0s while its plane had free slots", rule));
+    end
+    variant = "";
+  endtask
+
+  task automatic run_kept_holes();
+    random_state = 32'h5EED_0006;
+    cycle_limit = cycle + 80000;
+    if (only == 0 || only == 1) begin
+      kept_holes(16, 80 * 16, "its source's backlog");
+    end
+    // about 300 holes a plane behind the 64 cells that each plane stores
+    random_state = 32'h5EED_0016;
+    cycle_limit = cycle + 80000;
+    if (only == 0 || only == 2) begin
+      kept_holes(256, 4 * (PLANE_SLOTS + 300), "its queue's tail holes");
+    end
+  endtask
+
+  initial begin
+    trace = $test$plusargs("trace");
+    void'($value$plusargs("only=%d", only));
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "header_losses";
+    end
+    case (test)
+      "header_losses": run_header_losses();
+      "plane_outage": run_plane_outage();
+      "egress_stall": run_egress_stall(1'b0, 1'b0);
+      "egress_stall_strict": run_egress_stall(1'b1, 1'b0);
+      "egress_stall_short_frames": run_egress_stall(1'b0, 1'b1);
+      "long_stall": run_long_stall();
+      "plane_skew": run_plane_skew();
+      "kept_holes": run_kept_holes();
+      default: fail("unknown test");
+    endcase
+    if (misses > 0) begin
+      fail($sformatf("%0d of the variants failed", misses));
+    end
+    $display("%0s: %0d cycles", test, cycle);
+    $display("ORDERING %0s PASS", test);
+    $finish;
+  end
+
+endmodule
