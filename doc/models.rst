@@ -2,11 +2,12 @@ Murphi models
 =============
 
 Two Murphi models check the ordering rule of :doc:`interface` and the queue
-pipeline of :doc:`top` before the resequencer's RTL is written. The message
-model follows one source's cells over the four planes into the resequencer,
-with losses, skips and configuration, and treats every message as an atomic
-step. The pipeline model steps the top's core one clock cycle per rule firing,
-with its macros, queue engines, arbiter, seed engine, drain and egress queue.
+pipeline of :doc:`top`. The message model follows one source's cells over the
+four planes into the resequencer, with losses, skips, frame numbers and
+configuration, and treats every message as an atomic step. The pipeline model
+steps the top's core one clock cycle per rule firing, with its macros, queue
+engines, both round robins of the arbiter, arrival frames, seed engine, drain
+and egress queue.
 
 ``make model`` runs both, outside CI. It needs Debian's ``rumur`` package,
 compiles the generated checker with ``cc -O2 -mcx16`` and runs it on two
@@ -17,26 +18,30 @@ of time fails.
 ============== ========== ============ ============= ====== ============================
 Model          State      States       Rules fired   Time   Result
 ============== ========== ============ ============= ====== ============================
-messages.m     205 bits   18,419,056   87,056,166    162 s  No error, every cover reached
-pipeline.m     1,603 bits 5,339,932    8,739,160     147 s  No error, every cover reached
+messages.m     287 bits   14,684,110   27,650,472    145 s  No error, every cover reached
+pipeline.m     2,023 bits 2,575,235    4,087,096     86 s   No error, every cover reached
 ============== ========== ============ ============= ====== ============================
 
 Each of these broken copies of the models was seen to fail.
 
-=========== ========================================================= ==================================
+=========== ========================================================= ==========================================
 Model       Change                                                    Failure
-=========== ========================================================= ==================================
-messages.m  Time-out while the expected cell is still in flight       Order within one rotation
+=========== ========================================================= ==========================================
+messages.m  Release 1.4's rule: F and P compared, no cell kept as a   A cell left at a position of another frame
+            hole, time-out only with a cell on another plane          (see Findings)
+messages.m  No stale flag after an alignment loss                     Arrival numbered with another frame
+messages.m  Time-out while the expected cell is still in flight       Position skipped two frames after the loss
 messages.m  Enable sent while a cell of the source is in flight       Cell of an earlier enable arrives
 messages.m  Configuration cells applied on every plane                Cell of an earlier enable arrives
 messages.m  Drain that does not return its slots                      Slot ownership
 messages.m  No rule for the quiescent end                             Deadlock
+pipeline.m  Cell kept as a hole that keeps its slot                   Slot held after the traffic
 pipeline.m  Previous-cycle forwarding as written in :doc:`top`        Read of unknown queue entry
-pipeline.m  No hold-off after a dequeue grant                         Hole skipped on a queue without one
+pipeline.m  No hold-off after a dequeue grant                         Dequeue from an empty queue
 pipeline.m  Q3 flag write wins over the Q2 set                        Slot held after the traffic
 pipeline.m  Seed step that never marks the next start known           Deadlock
 pipeline.m  Egress count without the grants in flight                 Egress queue overflow
-=========== ========================================================= ==================================
+=========== ========================================================= ==========================================
 
 Message model
 -------------
@@ -45,40 +50,74 @@ Source 0 is modelled in full. Its cells go out in rotation over four planes,
 and each plane is a channel that carries one cell at a time. At most two
 messages are in flight over all planes, so a late cell is overtaken on the
 other planes until the source needs its plane again. Each plane has two slots.
-The other sources appear only as a load that takes one slot of plane 3 at any
-time while source 0 has traffic and gives it back at any time. With two full
-sources the model ran far past five minutes, and sources meet only in the
-slots, so one source against an arbitrary load covers the collisions.
+Other sources meet this one only in the slots and the round robins, which the
+pipeline model covers, so they are left out, and the planes fill from this
+source's own lead.
 
-We use ``FRAME_CELLS`` = 12. A header loss misorders cells only when a later
-F = 0 cell of the same frame sits on the same plane, which needs at least two
-F = 0 cells per plane and frame. At 8 every plane holds one cell of each kind,
-and the model never reaches the early emission of :doc:`spec`. At the minimum of 16 a plane holds one more F = 0 cell, which only
-repeats the same step. After its first enable the source sends frame 0 and the
-first rotation of frame 1, so the model crosses a frame end with both parities.
-After its second enable it sends one rotation.
+We use ``FRAME_CELLS`` = 8, so every plane carries one cell with F = 1 and one
+with F = 0 in each frame. That is the least at which losses without trace
+across a frame end can leave a plane's queue a whole number of frames off.
+After its first enable the source sends frames 0 to 3, and after its second
+one rotation. The losses start in frames 0 and 1, so frame 3 is the first
+frame that must leave exactly when they end there.
 
 The LFSR becomes a start plane drawn freely for each frame when either end
-first needs it. Frame 0 starts on plane 1, where the reset seed puts it. Turning
-the planes maps one start onto another except for plane 0, and the
+first needs it. Frame 0 starts on plane 1, where the reset seed puts it.
+Turning the planes maps one start onto another except for plane 0, and the
 configuration cells on plane 0 race the traffic at every offset anyway.
 
-One cell of a run may be corrupted, either with a hole (CRC-32) or without
-(header). Full planes make further holes. The skip time-out may fire when the
-expected queue holds neither a cell nor a hole, another queue of the source
-holds a cell, and no cell of the source is still on its way over the expected
-plane. That last condition is the specification's requirement that
-``SKIP_CYCLES`` exceed the skew between planes.
+The queue engine numbers each arrival as :doc:`interface` (Ordering rule)
+gives: from its queue's last arrival, from frame -1 after an enable, and from
+the source's arrival frame after an alignment loss. The model keeps the last
+arrival, the stale and fresh flags, the arrival frame and the exact backlog as
+the design does, at a smaller scale:
 
-The controller enables source 0, disables it and enables it again, on plane 0.
-It also sends one enable on plane 2 at any time, which must be dropped. We had
-to decide how a controller and a source use these commands, because
-:doc:`interface` does not say. The model's controller and source follow these
-rules.
+==================================== ============ ==========
+Quantity                             Design       Model
+==================================== ============ ==========
+Frame number modulus                 64           6
+Backlog above which a cell is kept   59 frames    1 frame
+Holes in a link word                 255          1
+==================================== ============ ==========
 
-* The disable goes out once the source has stopped. Its cells still in flight
-  race it. A source that kept sending would only add cells that are dropped on
-  arrival.
+In both, the backlog limit plus two is the last frame that the arbiter takes
+for a later one, so a stored cell can never be mistaken for an earlier frame.
+A cell that arrives while the backlog is over the limit, or behind more tail
+holes than a link word holds, is kept as a hole.
+
+The arbiter serves the expected plane as soon as it can, and every other step
+waits for it, since the states of an arbiter that idles for no reason would
+swamp the run. The arbiter lags
+the source only while it waits for a cell, for a time-out or for the egress.
+The source runs at most 13 positions ahead of the expected position, the least
+at which release 1.4's rule lets a cell leave two frames early (see Findings).
+That lead also takes the backlog past its limit. The time-out may fire when
+the expected queue holds neither a cell nor a hole, another queue of the
+source holds a cell or a hole, and no cell of the source is still on its way
+over the expected plane. That last condition is the specification's
+requirement that ``SKIP_CYCLES`` exceed the skew between planes. Hole runs of
+the arbiter are steps of one position here, which passes the same positions.
+
+Each run meets one of these disturbances, or none:
+
+* ``eg_ready`` low once, for any time. The arbiter then skips holes and
+  positions but emits nothing.
+* One cell of frame 0 or 1 fails its CRC-32, which leaves a hole.
+* Up to two cells of frames 0 and 1 on one plane fail their header check and
+  leave no trace. This includes the request's case of an F = 0 cell of one
+  frame and the F = 1 cell of the next.
+* Plane 1, 2 or 3 loses its alignment in frame 0 and loses every cell until it
+  is aligned again, after at least three of its cells (more than a frame) or
+  never.
+
+Full planes add holes in every run. The controller enables source 0, disables
+it and enables it again, on plane 0, and sends one enable on plane 2 at any
+time after the disable, which must be dropped. We had to decide how a
+controller and a source use these commands, because :doc:`interface` does not
+say. The model's controller and source follow these rules.
+
+* The disable goes out once the source has sent its last cell. Its cells still
+  in flight race it.
 * The enable goes out only when the source is silent and none of its cells is
   left in the fabric.
 * The source starts again at frame 0 only once its enable has taken effect.
@@ -88,38 +127,62 @@ The model checks these properties.
 ==================================== =============================================
 Property                             Check
 ==================================== =============================================
-Order                                Every emitted cell is less than one rotation
-                                     (four positions) behind the latest cell
-                                     emitted before it (invariant)
-No duplicate                         No position is emitted twice
+Numbering                            Every cell and hole gets the number of its
+                                     own frame
+Order                                Every cell leaves at a position of its own
+                                     frame, so never after a cell of a later frame
+Recovery                             From the frame after the next whole frame
+                                     that follows the last loss (a cell lost
+                                     without trace, a hole or a cell kept as a
+                                     hole), every position is emitted with its
+                                     own cell, and no cell of such a frame is
+                                     discarded
 Disabled source                      No cell of an earlier enable is emitted, and
                                      none arrives at an enabled source
-Slot ownership                       Free slots, queued cells and the other
-                                     sources' slot add up to the plane's slots
+Slot ownership                       Free slots and queued cells add up to the
+                                     plane's slots
 Deadlock                             Every state without an enabled rule is
                                      quiescent (no cell queued or in flight)
-Table rows                           Cover points for the hole skip, emission,
-                                     out-of-order emission, both skips of the
-                                     realignment table, the time-out, the full
-                                     plane, the drain and the waiting enable
+Cases                                Cover points for numbering after an
+                                     alignment loss and two frames after the
+                                     queue's last arrival, the full plane, both
+                                     kept holes, the hole skip, emission, the
+                                     skip of a lost first cell, the skip for a
+                                     later frame, the time-out, header losses
+                                     across a frame end and an outage of more
+                                     than a frame each followed by a frame that
+                                     leaves exactly, the drain and the waiting
+                                     enable
 ==================================== =============================================
 
-Under the skew assumption the model never reaches the two discard rows of the
-realignment table (a stale first cell, a stale cell of an earlier frame), so
-they carry no cover point.
+At this skew no queue ever holds a cell of an earlier frame or a stale first
+cell at its head, so the two discard rows of the comparison carry no cover
+point.
 
 Pipeline model
 --------------
 
 Every firing of the rule ``core cycle`` is one core clock. The model holds the
 per-plane slice write registers, completion queues, free maps, buffer slots,
-link words, queue tables, the Q2 and Q3 stages, the arbiter's flags, the
-grants of the last three cycles, the per-source state, the seed engine, the
-configuration unit, the drain and the five-entry egress queue. Each macro
-returns read data in the cycle after the read and only then. A queue table read
-that meets a write of the same entry in the same cycle returns unknown data,
-and so do link words and slots that were freed. Murphi stops on any use of
-such a value, so every bypass the design needs must be present.
+link words, queue tables, the Q2 and Q3 stages, the arbiter's flags with their
+hole levels and frame numbers, the grants of the last three cycles, the hole
+runs of the last five, the per-source state with its arrival frame, backlog
+and fresh flags, the seed engine, the configuration unit, the drain and the
+five-entry egress queue. Each macro returns read data in the cycle after the
+read and only then. A queue table read that meets a write of the same entry in
+the same cycle returns unknown data, and so do link words and slots that were
+freed. Murphi stops on any use of such a value, so every bypass the design
+needs must be present.
+
+The first round robin grants emissions, discards, lone hole skips and skips.
+The second grants hole runs and later-frame skips beside it, works the run out
+in the next cycle, writes the source's state in the cycle after, and puts one
+SKH a plane into Q1 three cycles after the grant. The model yields the run's
+planes, keeps the source busy in the run's first two stages and each plane of
+the run until its SKH has written the flags, and takes the holes of runs still
+in flight off the levels, as :doc:`top` states. Q2 numbers every ENQ and HOL
+and turns an ENQ into a HOL when the cell is kept, and the kept cell's slot is
+freed in Q3.
 
 ============================== ==================================================
 Size                           Value
@@ -128,23 +191,30 @@ Sources                        3
 Planes                         4
 Slots per plane                2
 ``FRAME_CELLS``                2
-Source 0                       3 cells
+Source 0                       4 cells
 Source 1                       2 cells, disabled at any time, enabled again once
                                its cells have left the row buses, then 2 cells
 Source 2                       1 cell
 ``eg_ready`` low               5 cycles at most, counted while the egress holds
                                a cell
-Idle cycles                    2 at most in which a cell could start and none
+Idle cycles                    1 at most in which a cell could start and none
                                does
+Frame numbers                  Modulo 4, cells kept above a backlog of 0 frames
+                               or behind more than 1 tail hole
 ============================== ==================================================
 
 A plane sends the four rows of a cell on consecutive cycles, and one new cell
 starts per cycle over all planes. With ``FRAME_CELLS`` = 2 every second cell
 ends a frame, so the frame end, the seed engine's step and the hold-off of a
 queue whose next start plane was just used come up as often as they can. Source
-2 gives a plane another queue to grant, which is what delays a record and a
-dequeue of one queue into adjacent cycles. Start planes are drawn as in the
-message model, and only for frames that hold cells.
+0's fourth cell is the least that can be kept as a hole for the backlog, since
+it must arrive after the arrival frame has moved past a frame that the arbiter
+has not finished. Source 2 gives a plane another queue to grant, which is what
+delays a record and a dequeue of one queue into adjacent cycles. Start planes
+are drawn as in the message model, and only for frames that hold cells. A
+queue takes at most one cell a frame here, so an arrival is at most one frame
+past the arrival frame, and a modulus of 4 still tells it apart from the
+expected frame.
 
 The model checks these properties.
 
@@ -158,20 +228,27 @@ Slot ownership                       A slot is taken only from the free map, a
 Data                                 An emission's buffer read returns the cell
                                      that owns the head slot, with all four rows
                                      written
+Numbering                            Every ENQ and HOL gets the number of its
+                                     own frame
 Order                                Each source's cells leave the egress in
                                      order, and the only missing ones are holes
+                                     and cells kept as holes
 Write guarantee                      Every row is written within four cycles and
                                      never overwritten before that
 Overflow                             The completion and egress queues never
                                      overflow
+Hole skips                           An SKH never takes more holes than its
+                                     queue holds
 Deadlock                             A state that no cycle can change is the end
                                      of the traffic
 Cases                                Cover points for the forwarding cases of
                                      :doc:`top` (all but two enqueues of one
                                      queue), a read that meets a write, a record
                                      dropped for a disabled source, the drain, the
-                                     full plane, the full egress, the hold-off
-                                     after a dequeue and the waiting enable
+                                     full plane, the cell kept for the backlog,
+                                     the lone hole skip, the full egress, the
+                                     hold-off after a dequeue and the waiting
+                                     enable
 ==================================== =============================================
 
 What the models leave out
@@ -179,24 +256,64 @@ What the models leave out
 
 The message model leaves out a second full source, writes of ``FRAME_CELLS``,
 ``SKIP_CYCLES`` and seeds (start planes are free anyway), status cells,
-corrupted configuration cells and more than one corrupted cell per run. A cell
-that arrives later than the time-out is checked only in the runs of the
-findings below.
+corrupted configuration cells, more than one disturbance per run, losses after
+frame 1, header losses on two planes, an outage of plane 0 and of several
+planes at once (which :doc:`interface` leaves to a disable and an enable), and
+a source more than 13 positions ahead, so it never reaches the backlog at
+which an empty queue is skipped at once (more than 30 frames in the design).
+The plane outage with a source far ahead that this skip mends is tested by
+``plane_outage`` in ``tests/cases/ordering``. A cell that arrives later than the
+time-out is checked only in the runs of the findings below. With eight cells a
+frame no plane carries two cells with F = 0 in one frame, so the early
+emission of a cell within its frame after a header loss is not reached.
 
 The pipeline model leaves out header failures and the time-out, so the
 realignment skips and discards are built but never reached. It also leaves out
 CRC-32 failures, whose hole differs from a full plane's only in the slot that
-Q1 frees, and status cells, seed commands, abandoned cells and table
-initialization. With two slots a plane holds at most two cells, so it is read
-at most twice in a row. A row then waits at most two cycles, and the write
-yield never has to hold a grant off. Two enqueues of one queue in consecutive
-cycles are not reached either, since they need a row 3 whose write three reads
-have held off. The runs we tried with three slots did not reach the write yield
-either, and a CRC-32 failure at this size took the run past five minutes. These
-cases are left to the testbench.
+Q1 frees, alignment losses and the stale flags, and status cells, seed
+commands, abandoned cells and table initialization. At this size no queue
+gathers two head holes before the arbiter reaches it and no head holds a cell
+of a later frame, so the second round robin never grants and the hole runs
+are built but not reached. No queue holds two tail holes either, so the kept
+hole behind a full link word is not reached. With two slots a plane holds at
+most two cells, so it is read at most twice in a row. A row then waits at most
+two cycles, and the write yield never has to hold a grant off. Two enqueues of
+one queue in consecutive cycles are not reached either, since they need a row
+3 whose write three reads have held off. The runs we tried with three slots
+did not reach the write yield either, and a CRC-32 failure at this size took
+the run past five minutes. These cases are left to the testbench and to the
+directed tests of :doc:`top`.
 
 Findings
 --------
+
+Release 1.4's rule across a frame end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The message model with release 1.4's comparison (F and P, the table that
+:doc:`interface` gave then), no kept holes and its time-out fails within
+seconds. With the header losses alone it gives the request's failure. Two
+header losses on one plane, an F = 0 cell of one frame and the F = 1 cell of
+the next, leave the plane's queue two frames ahead of the others:
+
+#. Frame 0 starts on plane 1, and frames 1 and 2 start on plane 0.
+#. Plane 0 loses the headers of (0, 7), F = 0, and of (1, 0), F = 1.
+#. At (0, 7) the head of plane 0 is (1, 4), F = 0 and P = 1. It is discarded
+   as a stale cell of an earlier frame.
+#. (2, 0) arrives, F = 1 and P = 0, and is discarded as a stale first cell.
+#. (2, 4) arrives, F = 0 and P = 0, and leaves as (0, 7), ahead of every cell
+   of frame 1.
+
+With every disturbance it first finds the other half of the failure: a plane
+that lost three cells across a frame end discards the first cell of frame 3
+in frame 1 as a stale first cell. With frame numbers,
+(1, 4) is numbered 1 from plane 0's last arrival (0, 3). Position (0, 7) is
+skipped for a later frame, position (1, 0) for the lost first cell, and (1, 4)
+leaves in its own place.
+
+Bench case: one source, the header of an F = 0 cell lost and then the header
+of the next frame's F = 1 cell on the same plane, with the scoreboard holding
+every cell to its own frame.
 
 Queue table forwarding
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -265,10 +265,11 @@ package rseq_ref_pkg;
 
   // One source's expected egress sequence. Holes and lost positions are
   // skipped by the block. An uncertain position may be emitted or lost, and
-  // a position that may have found a full buffer is emitted or skipped as a
-  // hole, but neither ever leaves out of order. Loose positions follow a cell
-  // lost without a hole in mid-frame: the rest of that frame may leave in any
-  // order, and all of it before the next frame.
+  // a position that may have found a full buffer, or been kept as a hole for
+  // its source's backlog, is emitted or skipped as a hole, but neither ever
+  // leaves out of order. Loose positions follow a cell lost without a hole in
+  // mid-frame: the rest of that frame may leave in any order, and all of it
+  // before the next frame, since no cell leaves after a cell of a later frame.
   class source_expectation;
     int unsigned source;
     position_t queue [$];
@@ -280,8 +281,20 @@ package rseq_ref_pkg;
       this.source = source;
     endfunction
 
+    // A cell that arrives while its source's backlog is over BACKLOG_FRAMES is kept as a hole.
+    // The frame due at the egress trails the arbiter's, and the arrival frame can lead a cell's own
+    // frame by two, so a cell this far past the first position still due may go either way.
     function void push(position_t position);
+      if (position.fate == SENT && position.frame + 2 > due_frame(position.frame) + BACKLOG_FRAMES)
+        position.fate = HOLE_OR_SENT;
       queue.push_back(position);
+    endfunction
+
+    function int unsigned due_frame(int unsigned newest);
+      foreach (queue[i])
+        if (queue[i].fate != LOST)
+          return queue[i].frame;
+      return newest;
     endfunction
 
     function void clear();

@@ -2,27 +2,41 @@
 
 const
   PLANES: 4;
-  FRAME_CELLS: 12;
-  FRAMES: 2;
-  CELLS: 16;
+  FRAME_CELLS: 8;
+  FRAMES: 4;
+  CELLS: FRAMES * FRAME_CELLS;
   LATER_CELLS: 4;
   IN_FLIGHT: 2;
   SLOTS: 2;
-  HOLE_LIMIT: 3;
-  LOSSES: 1;
-  COMMANDS: 3;
+  HOLE_LIMIT: 6;
+  HEADER_LOSSES: 2;
 
-  WINDOW: PLANES - 1;
+  -- The design numbers frames modulo 64, stores a cell only while its
+  -- source's backlog is at most 59 frames and keeps at most 255 holes in a
+  -- link word. The model scales these to 6, 1 and 1. As in the design, a
+  -- stored cell is at most two frames past the arrival frame, so at most
+  -- BACKLOG_LIMIT + 2 past the expected one, the last frame that the arbiter
+  -- still takes for a later one.
+  MODULUS: 6;
+  BACKLOG_LIMIT: 1;
+  LINK_HOLES: 1;
+
+  -- The source runs at most 13 positions ahead of the expected position,
+  -- the least at which release 1.4's rule lets a cell leave two frames early
+  LEAD: 13;
 
 type
   Plane: 0..PLANES-1;
   Frame: 0..FRAMES;
+  Exact: 0..FRAMES+2;
   Position: 0..FRAME_CELLS-1;
   Sequence: 0..CELLS-1;
-  Distance: 0..CELLS-1;
+  Number: 0..MODULUS-1;
+  Backlog: -2..BACKLOG_LIMIT+2;
   Holes: 0..HOLE_LIMIT;
   Epoch: 0..1;
   Kind: enum { Traffic, Enable, Disable };
+  Loss: enum { NoLoss, Stall, CrcLoss, HeaderLoss, Outage };
 
   -- Sequence and epoch are the model's own bookkeeping. The block sees only
   -- F and P, which follow from the sequence.
@@ -32,16 +46,23 @@ type
     epoch: Epoch;
   end;
 
+  -- number is the frame that the queue engine gave the cell on arrival
   Entry: record
     sequence: Sequence;
     epoch: Epoch;
+    number: Number;
     holesAfter: Holes;
   end;
 
+  -- tailFrame is the number of the queue's last arrival. It is stale after
+  -- an alignment loss of the plane and fresh after an enable.
   Queue: record
     headHoles: Holes;
     count: 0..SLOTS;
     entries: array [0..SLOTS-1] of Entry;
+    tailFrame: Number;
+    stale: boolean;
+    fresh: boolean;
   end;
 
   Sender: record
@@ -52,6 +73,7 @@ type
     last: Sequence;
   end;
 
+  -- exactFrom is two frames past the last loss
   Receiver: record
     enabled: boolean;
     draining: boolean;
@@ -59,22 +81,30 @@ type
     epoch: Epoch;
     frame: Frame;
     position: Position;
-    highest: Sequence;
-    recent: array [1..WINDOW] of boolean;
-    late: boolean;
+    arrivalFrame: Number;
+    backlog: Backlog;
+    exactFrom: Exact;
   end;
 
 var
   channel: array [Plane] of Message;
   freeSlots: array [Plane] of 0..SLOTS;
-  otherSlot: boolean;
   queue: array [Plane] of Queue;
   start: array [Frame] of Plane;
   sender: Sender;
   receiver: Receiver;
-  commandsSent: 0..COMMANDS;
+  commandsSent: 0..3;
   strayLeft: boolean;
-  lossesLeft: 0..LOSSES;
+
+  -- The run's disturbance. spans marks header losses across a frame end or
+  -- an outage of more than a frame.
+  loss: Loss;
+  lossPlane: Plane;
+  headerLosses: 0..HEADER_LOSSES;
+  down: boolean;
+  outageLosses: 0..3;
+  spans: boolean;
+  stalled: boolean;
 
 -- Header fields
 
@@ -127,6 +157,11 @@ begin
   return queue[p].count = 0 & queue[p].headHoles = 0;
 end;
 
+function TailHoles(p: Plane): Holes;
+begin
+  return queue[p].count = 0 ? queue[p].headHoles : queue[p].entries[queue[p].count - 1].holesAfter;
+end;
+
 function Running(): boolean;
 begin
   return receiver.enabled & !isundefined(start[receiver.frame]);
@@ -137,15 +172,34 @@ begin
   return (start[receiver.frame] + receiver.position) % PLANES;
 end;
 
-function OtherSlots(p: Plane): 0..1;
-begin
-  return (p = 3 & otherSlot) ? 1 : 0;
-end;
-
 function Quiescent(): boolean;
 begin
   return !receiver.draining & !sender.active
        & forall p: Plane do !Busy(p) & queue[p].count = 0 endforall;
+end;
+
+-- Head frame less the expected frame, modulo MODULUS
+function Offset(e: Entry): Number;
+begin
+  return (e.number + MODULUS - receiver.frame % MODULUS) % MODULUS;
+end;
+
+-- The head of the expected plane is emitted if served
+function WouldEmit(): boolean;
+var e: Entry;
+begin
+  if queue[ExpectedPlane()].headHoles > 0 | queue[ExpectedPlane()].count = 0 then
+    return false;
+  end;
+  e := queue[ExpectedPlane()].entries[0];
+  return Offset(e) = 0 & FirstFlag(e.sequence) = (receiver.position < PLANES);
+end;
+
+-- The arbiter serves the expected plane as soon as it can, but emits nothing
+-- while eg_ready is low. Every other step waits for it.
+function Idle(): boolean;
+begin
+  return !(Running() & !QueueEmpty(ExpectedPlane()) & !(stalled & WouldEmit()));
 end;
 
 -- Queues
@@ -153,22 +207,22 @@ end;
 procedure AddHole(p: Plane);
 begin
   alias q: queue[p] do
+    assert TailHoles(p) < HOLE_LIMIT "hole count past the model's limit";
     if q.count = 0 then
-      assert q.headHoles < HOLE_LIMIT "hole count past the model's limit";
       q.headHoles := q.headHoles + 1;
     else
-      assert q.entries[q.count - 1].holesAfter < HOLE_LIMIT "hole count past the model's limit";
       q.entries[q.count - 1].holesAfter := q.entries[q.count - 1].holesAfter + 1;
     end;
   end;
 end;
 
-procedure Enqueue(p: Plane; m: Message);
+procedure Enqueue(p: Plane; m: Message; n: Number);
 begin
   freeSlots[p] := freeSlots[p] - 1;
   alias q: queue[p] do
     q.entries[q.count].sequence := m.sequence;
     q.entries[q.count].epoch := m.epoch;
+    q.entries[q.count].number := n;
     q.entries[q.count].holesAfter := 0;
     q.count := q.count + 1;
   end;
@@ -190,17 +244,144 @@ begin
   end;
 end;
 
+-- Losses
+
+procedure Lose(x: Sequence);
+begin
+  alias r: receiver do
+    if r.enabled & r.exactFrom < FrameOf(x) + 2 then
+      r.exactFrom := FrameOf(x) + 2;
+    end;
+  end;
+end;
+
+-- Arrival frame
+
+-- Every cell and hole of the source gets a frame number from its queue's
+-- last arrival: the next frame for the other P, two frames on for the same P
+-- and F = 1, and the same frame for the same P and F = 0. A fresh queue's last
+-- arrival is frame -1. A stale queue's arrival is numbered from the source's
+-- arrival frame: the same frame for the same P, the next for F = 1 and the
+-- one before for F = 0.
+procedure NumberArrival(p: Plane; x: Sequence; var n: Number);
+var last: Number;
+    ahead: Number;
+begin
+  alias r: receiver; q: queue[p] do
+    if q.stale then
+      cover "an arrival after an alignment loss takes the arrival frame" true;
+      if FrameOf(x) % 2 = r.arrivalFrame % 2 then
+        n := r.arrivalFrame;
+      elsif FirstFlag(x) then
+        n := (r.arrivalFrame + 1) % MODULUS;
+      else
+        n := (r.arrivalFrame + MODULUS - 1) % MODULUS;
+      end;
+    else
+      last := q.fresh ? MODULUS - 1 : q.tailFrame;
+      if FrameOf(x) % 2 != last % 2 then
+        n := (last + 1) % MODULUS;
+      elsif FirstFlag(x) then
+        cover "an arrival two frames after the queue's last" true;
+        n := (last + 2) % MODULUS;
+      else
+        n := last;
+      end;
+    end;
+    assert n = FrameOf(x) % MODULUS "an arrival was numbered with another frame";
+
+    ahead := (n + MODULUS - r.arrivalFrame) % MODULUS;
+    assert ahead <= 2 | ahead >= MODULUS - 2 "an arrival was numbered far from the arrival frame";
+    if ahead = 1 | ahead = 2 then
+      r.arrivalFrame := n;
+      r.backlog := r.backlog + ahead;
+    end;
+    q.tailFrame := n;
+    q.stale := false;
+    q.fresh := false;
+  end;
+end;
+
+procedure Arrive(p: Plane; m: Message; crcError: boolean);
+var n: Number;
+    short: boolean;
+begin
+  alias r: receiver do
+    if m.epoch != r.epoch then
+      error "a cell of an earlier enable arrived after the source was enabled again";
+    end;
+    short := r.backlog <= BACKLOG_LIMIT;
+    NumberArrival(p, m.sequence, n);
+
+    if crcError then
+      AddHole(p);
+      Lose(m.sequence);
+    elsif freeSlots[p] = 0 then
+      cover "hole of a full plane" true;
+      AddHole(p);
+      Lose(m.sequence);
+    elsif !short then
+      cover "cell kept as a hole for the backlog" true;
+      AddHole(p);
+      Lose(m.sequence);
+    elsif queue[p].count > 0 & TailHoles(p) > LINK_HOLES then
+      cover "cell kept as a hole behind the link's holes" true;
+      AddHole(p);
+      Lose(m.sequence);
+    else
+      Enqueue(p, m, n);
+    end;
+  end;
+end;
+
 -- Receiver
 
 procedure Advance();
 begin
   alias r: receiver do
     if r.position = FRAME_CELLS - 1 then
-      assert r.frame < FRAMES "the receiver ran two frames past the source";
+      assert r.frame < FRAMES "the receiver ran past the source's frames";
       r.frame := r.frame + 1;
       r.position := 0;
+      r.backlog := r.backlog - 1;
     else
       r.position := r.position + 1;
+    end;
+  end;
+end;
+
+procedure Skip();
+begin
+  if receiver.frame >= receiver.exactFrom then
+    error "a position was skipped two frames after the last loss";
+  end;
+  Advance();
+end;
+
+procedure Discard(p: Plane);
+begin
+  if FrameOf(queue[p].entries[0].sequence) >= receiver.exactFrom then
+    error "a cell was discarded two frames after the last loss";
+  end;
+  PopHead(p);
+end;
+
+procedure Emit(e: Entry);
+begin
+  alias r: receiver do
+    if !r.enabled | e.epoch != r.epoch then
+      error "a cell of a disabled source was emitted";
+    end;
+    if FrameOf(e.sequence) != r.frame then
+      error "a cell left at a position of another frame";
+    end;
+    if r.frame >= r.exactFrom & e.sequence != r.frame * FRAME_CELLS + r.position then
+      error "a cell left out of place two frames after the last loss";
+    end;
+
+    if spans & r.frame = r.exactFrom & PositionOf(e.sequence) = FRAME_CELLS - 1 then
+      cover "a frame leaves exactly after two header losses across a frame end" loss = HeaderLoss;
+      cover "a frame leaves exactly after an outage of more than a frame" loss = Outage;
     end;
   end;
 end;
@@ -213,9 +394,14 @@ begin
     r.epoch := 1 - r.epoch;
     r.frame := 0;
     r.position := 0;
-    undefine r.highest;
-    undefine r.recent;
-    r.late := false;
+    r.arrivalFrame := 0;
+    r.backlog := 0;
+    r.exactFrom := 0;
+  end;
+  for p: Plane do
+    undefine queue[p].tailFrame;
+    queue[p].fresh := true;
+    queue[p].stale := down & lossPlane = p;
   end;
   undefine start;
   sender.mayStart := true;
@@ -229,50 +415,18 @@ begin
       r.draining := true;
       undefine r.frame;
       undefine r.position;
+      undefine r.arrivalFrame;
+      undefine r.backlog;
+      undefine r.exactFrom;
+      for p: Plane do
+        undefine queue[p].tailFrame;
+        undefine queue[p].stale;
+        undefine queue[p].fresh;
+      end;
     end;
     r.enablePending := false;
   end;
   sender.mayStart := false;
-end;
-
-procedure Emit(e: Entry);
-var d: Distance;
-begin
-  alias r: receiver do
-    if !r.enabled | e.epoch != r.epoch then
-      error "a cell of a disabled source was emitted";
-    end;
-
-    if isundefined(r.highest) then
-      r.highest := e.sequence;
-      for i: 1..WINDOW do
-        r.recent[i] := false;
-      end;
-    elsif e.sequence > r.highest then
-      d := e.sequence - r.highest;
-      for i := WINDOW to 1 by -1 do
-        if i > d then
-          r.recent[i] := r.recent[i - d];
-        else
-          r.recent[i] := i = d;
-        end;
-      end;
-      r.highest := e.sequence;
-    else
-      d := r.highest - e.sequence;
-      if d = 0 then
-        error "a cell was emitted twice";
-      end;
-      if d <= WINDOW then
-        if r.recent[d] then
-          error "a cell was emitted twice";
-        end;
-        r.recent[d] := true;
-      else
-        r.late := true;
-      end;
-    end;
-  end;
 end;
 
 -- Start state: core reset
@@ -281,12 +435,14 @@ startstate "reset"
 begin
   undefine channel;
   undefine start;
-  otherSlot := false;
   for p: Plane do
     freeSlots[p] := SLOTS;
     queue[p].headHoles := 0;
     queue[p].count := 0;
     undefine queue[p].entries;
+    undefine queue[p].tailFrame;
+    undefine queue[p].stale;
+    undefine queue[p].fresh;
   end;
 
   sender.active := false;
@@ -295,19 +451,21 @@ begin
   undefine sender.next;
   undefine sender.last;
 
+  undefine receiver;
   receiver.enabled := false;
   receiver.draining := false;
   receiver.enablePending := false;
   receiver.epoch := 0;
-  undefine receiver.frame;
-  undefine receiver.position;
-  undefine receiver.highest;
-  undefine receiver.recent;
-  receiver.late := false;
 
   commandsSent := 0;
   strayLeft := true;
-  lossesLeft := LOSSES;
+  loss := NoLoss;
+  undefine lossPlane;
+  headerLosses := 0;
+  down := false;
+  outageLosses := 0;
+  spans := false;
+  stalled := false;
 end;
 
 -- Seed abstraction
@@ -318,7 +476,7 @@ end;
 -- 0's configuration cells, and those race the traffic at every offset anyway.
 ruleset f: Frame; p: Plane do
   rule "draw start plane"
-    isundefined(start[f])
+    Idle() & isundefined(start[f])
     & (f = 0 -> p = 1)
     & ((sender.active & FrameOf(sender.next) = f)
        | (receiver.enabled & receiver.frame = f
@@ -332,7 +490,7 @@ end;
 -- Source
 
 rule "source starts at frame 0"
-  sender.mayStart
+  Idle() & sender.mayStart
 ==>
 begin
   sender.active := true;
@@ -342,8 +500,11 @@ begin
   sender.last := commandsSent = 1 ? CELLS - 1 : LATER_CELLS - 1;
 end;
 
+-- The lead is bounded, or an arbiter that never moves would let the hole
+-- counts grow without end.
 rule "source sends a cell"
-  sender.active
+  Idle() & sender.active
+  & (receiver.enabled -> sender.next <= receiver.frame * FRAME_CELLS + receiver.position + LEAD)
   & !isundefined(start[FrameOf(sender.next)])
   & Room(PlaneOf(sender.next))
 ==>
@@ -364,48 +525,16 @@ begin
   end;
 end;
 
-rule "source stops"
-  sender.active
-==>
-begin
-  sender.active := false;
-  undefine sender.epoch;
-  undefine sender.next;
-  undefine sender.last;
-end;
-
--- Other sources
-
--- The other sources share the plane buffers. On plane 3 they hold one slot
--- or none, taken at any time while source 0 has traffic and returned at any
--- time. Letting them use every plane makes the model run far past its time.
-rule "another source takes a slot"
-  !otherSlot & freeSlots[3] > 0
-  & (sender.active | exists p: Plane do InFlight(p) endexists)
-==>
-begin
-  freeSlots[3] := freeSlots[3] - 1;
-  otherSlot := true;
-end;
-
-rule "another source returns its slot"
-  otherSlot
-==>
-begin
-  freeSlots[3] := freeSlots[3] + 1;
-  otherSlot := false;
-end;
-
 -- Configuration
 
--- The source is enabled, disabled and enabled again. It sends a frame and the
--- first rotation of the next after the first enable, and one rotation after
--- the second. An enable goes out only when the source is silent and none of
--- its cells is in the fabric, because a cell of the earlier enable that
--- arrived after the new one would be taken as a frame 0 cell. A disable goes
--- out once the source has stopped, and its cells still in flight race it.
+-- The source is enabled, disabled and enabled again. It sends four frames
+-- after the first enable and one rotation after the second. An enable goes
+-- out only when the source is silent and none of its cells is in the fabric,
+-- because a cell of the earlier enable that arrived after the new one would
+-- be taken as a frame 0 cell. A disable goes out once the source has stopped,
+-- and its cells still in flight race it.
 rule "controller sends enable"
-  commandsSent < COMMANDS
+  Idle() & commandsSent < 3
   & commandsSent % 2 = 0
   & Room(0)
   & !sender.active
@@ -417,7 +546,7 @@ begin
 end;
 
 rule "controller sends disable"
-  commandsSent < COMMANDS
+  Idle() & commandsSent < 3
   & commandsSent % 2 = 1
   & Room(0)
   & !sender.active
@@ -427,51 +556,110 @@ begin
   commandsSent := commandsSent + 1;
 end;
 
--- An enable sent on plane 2 goes out at any time and must be dropped.
--- Applied, it could restart the source while cells of its earlier enable are
--- still in flight. Planes 1 to 3 take the same path.
+-- An enable sent on plane 2 goes out at any time after the disable and must
+-- be dropped. Applied, it could restart the source while cells of its earlier
+-- enable are still in flight. Planes 1 to 3 take the same path.
 rule "controller sends enable on plane 2"
-  strayLeft & Room(2)
+  Idle() & strayLeft & commandsSent >= 2 & Room(2)
 ==>
 begin
   channel[2].kind := Enable;
   strayLeft := false;
 end;
 
+-- Disturbances
+
+-- A run meets one kind of disturbance: a stall, a CRC-32 failure, two header
+-- failures on one plane or an outage of one plane. The losses start in frames
+-- 0 and 1, so that frame 3 can be the frame that must leave exactly after
+-- them.
+
+-- eg_ready falls once, for as long as it likes. Other sources and a full
+-- egress queue hold the arbiter off the same way.
+rule "eg_ready falls"
+  Idle() & loss = NoLoss & receiver.enabled
+==>
+begin
+  loss := Stall;
+  stalled := true;
+end;
+
+rule "eg_ready rises"
+  Idle() & stalled
+==>
+begin
+  stalled := false;
+end;
+
+-- One plane of 1 to 3 loses its alignment in frame 0 and every cell on it
+-- until it is aligned again, at the earliest after three of them, or never.
+-- Plane 0 stays up so that the configuration cells arrive. The plane goes
+-- down and comes up just before the source sends its next cell there, which
+-- loses the same cells as any other moment.
+ruleset p: 1..PLANES-1 do
+  rule "plane loses its alignment"
+    Idle() & loss = NoLoss & receiver.enabled
+    & sender.active & FrameOf(sender.next) = 0
+    & !isundefined(start[0]) & PlaneOf(sender.next) = p
+  ==>
+  begin
+    loss := Outage;
+    lossPlane := p;
+    down := true;
+    queue[p].stale := true;
+  end;
+end;
+
+rule "plane is aligned again"
+  Idle() & down & outageLosses = 3
+  & sender.active & !isundefined(start[FrameOf(sender.next)])
+  & PlaneOf(sender.next) = lossPlane
+==>
+begin
+  down := false;
+end;
+
 -- Plane arrivals
 
 ruleset p: Plane do
   rule "cell arrives"
-    Busy(p)
+    Idle() & Busy(p)
   ==>
   begin
     alias m: channel[p]; r: receiver do
-      switch m.kind
-      case Enable:
-        if p = 0 then
-          if r.draining then
-            cover "enable waits for the drain" true;
-            r.enablePending := true;
-          elsif !r.enabled then
-            Restart();
+      if down & lossPlane = p then
+        if m.kind = Traffic then
+          if outageLosses < 3 then
+            outageLosses := outageLosses + 1;
+          end;
+          if outageLosses = 3 then
+            cover "an outage loses cells of more than one frame" true;
+            spans := true;
+          end;
+          if r.enabled then
+            Lose(m.sequence);
           end;
         end;
-
-      case Disable:
-        if p = 0 then
-          StopSource();
-        end;
-
-      case Traffic:
-        if r.enabled then
-          if m.epoch != r.epoch then
-            error "a cell of an earlier enable arrived after the source was enabled again";
+      else
+        switch m.kind
+        case Enable:
+          if p = 0 then
+            if r.draining then
+              cover "enable waits for the drain" true;
+              r.enablePending := true;
+            elsif !r.enabled then
+              Restart();
+            end;
           end;
-          if freeSlots[p] > 0 then
-            Enqueue(p, m);
-          else
-            cover "hole of a full plane" true;
-            AddHole(p);
+
+        case Disable:
+          if p = 0 then
+            StopSource();
+          end;
+
+        case Traffic:
+          if r.enabled then
+            Arrive(p, m, false);
           end;
         end;
       end;
@@ -480,38 +668,44 @@ ruleset p: Plane do
   end;
 
   rule "cell arrives with a CRC-32 error"
-    InFlight(p) & lossesLeft > 0
+    Idle() & InFlight(p) & FrameOf(channel[p].sequence) <= 1 & loss = NoLoss
   ==>
   begin
-    alias m: channel[p]; r: receiver do
-      if r.enabled then
-        if m.epoch != r.epoch then
-          error "a cell of an earlier enable arrived after the source was enabled again";
-        end;
-        AddHole(p);
-      end;
+    if receiver.enabled then
+      Arrive(p, channel[p], true);
     end;
-    lossesLeft := lossesLeft - 1;
+    loss := CrcLoss;
     undefine channel[p];
   end;
 
+  -- Two header losses on one plane can span a frame end
   rule "cell arrives with a header error"
-    InFlight(p) & lossesLeft > 0
+    Idle() & InFlight(p) & FrameOf(channel[p].sequence) <= 1
+    & (loss = NoLoss | (loss = HeaderLoss & lossPlane = p & headerLosses < HEADER_LOSSES))
   ==>
   begin
-    lossesLeft := lossesLeft - 1;
+    if headerLosses = 1 & receiver.enabled
+       & FrameOf(channel[p].sequence) + 2 != receiver.exactFrom then
+      cover "two header losses span a frame end" true;
+      spans := true;
+    end;
+    loss := HeaderLoss;
+    lossPlane := p;
+    headerLosses := headerLosses + 1;
+    Lose(channel[p].sequence);
     undefine channel[p];
   end;
 end;
 
 -- Arbiter
 
+-- A head of the expected frame follows the F rules. A head one or two frames
+-- before it is discarded, and one of a later frame skips the position.
 rule "arbiter serves the expected plane"
-  Running() & !QueueEmpty(ExpectedPlane())
+  !Idle()
 ==>
 var p: Plane;
     e: Entry;
-    sameParity: boolean;
     expectFirst: boolean;
 begin
   p := ExpectedPlane();
@@ -519,28 +713,28 @@ begin
     if q.headHoles > 0 then
       cover "hole skipped" true;
       q.headHoles := q.headHoles - 1;
-      Advance();
+      Skip();
     else
       e := q.entries[0];
-      sameParity := FrameOf(e.sequence) % 2 = r.frame % 2;
       expectFirst := r.position < PLANES;
 
-      if sameParity & FirstFlag(e.sequence) = expectFirst then
-        cover "cell emitted" true;
-        cover "cell emitted out of order" e.sequence != r.frame * FRAME_CELLS + r.position;
-        Emit(e);
-        PopHead(p);
-        Advance();
-      elsif sameParity & FirstFlag(e.sequence) then
-        PopHead(p);
-      elsif sameParity then
-        cover "position of a lost first cell skipped" true;
-        Advance();
-      elsif FirstFlag(e.sequence) then
-        cover "position skipped for the next frame" true;
-        Advance();
+      if Offset(e) = 0 then
+        if FirstFlag(e.sequence) = expectFirst then
+          cover "cell emitted" true;
+          Emit(e);
+          PopHead(p);
+          Advance();
+        elsif FirstFlag(e.sequence) then
+          Discard(p);
+        else
+          cover "position of a lost first cell skipped" true;
+          Skip();
+        end;
+      elsif Offset(e) >= MODULUS - 2 then
+        Discard(p);
       else
-        PopHead(p);
+        cover "position skipped for a later frame" true;
+        Skip();
       end;
     end;
   end;
@@ -549,21 +743,21 @@ end;
 -- The time-out is longer than the skew between planes, so it never fires
 -- while a cell of the source is still on its way over the expected plane.
 rule "skip time-out"
-  Running()
+  Idle() & Running()
   & QueueEmpty(ExpectedPlane())
   & !InFlight(ExpectedPlane())
-  & exists o: Plane do queue[o].count > 0 endexists
+  & exists o: Plane do !QueueEmpty(o) endexists
 ==>
 begin
   cover "position skipped by time-out" true;
-  Advance();
+  Skip();
 end;
 
 -- Drain
 
 ruleset p: Plane do
   rule "drain empties a queue"
-    receiver.draining & !QueueEmpty(p)
+    Idle() & receiver.draining & !QueueEmpty(p)
   ==>
   begin
     cover "drain discards a cell" queue[p].count > 0;
@@ -575,7 +769,7 @@ ruleset p: Plane do
 end;
 
 rule "drain ends"
-  receiver.draining
+  Idle() & receiver.draining
   & forall p: Plane do QueueEmpty(p) endforall
 ==>
 begin
@@ -588,17 +782,14 @@ end;
 -- End of traffic
 
 rule "quiescent"
-  Quiescent()
+  Idle() & Quiescent()
 ==>
 begin
 end;
 
 -- Properties
 
-invariant "order within one rotation"
-  !receiver.late;
-
 invariant "slot ownership"
   forall p: Plane do
-    freeSlots[p] + queue[p].count + OtherSlots(p) = SLOTS
+    freeSlots[p] + queue[p].count = SLOTS
   endforall;

@@ -6,15 +6,26 @@ const
   SLOTS: 2;
   ROWS: 4;
   FRAME_CELLS: 2;
-  SOURCE0_CELLS: 3;
+  SOURCE0_CELLS: 4;
   SOURCE1_CELLS: 2;
   SOURCE2_CELLS: 1;
   EGRESS: 5;
   COMPLETIONS: 2;
   HOLE_LIMIT: 2;
   STALLS: 5;
-  GAPS: 2;
+  GAPS: 1;
   DRAIN_WAIT: 4;
+
+  -- The design numbers frames modulo 64, stores a cell while its source's
+  -- backlog is at most 59 frames and keeps at most 255 holes in a link word.
+  -- Here these are 4, 0 and 1, so that source 0's fourth cell can be kept as
+  -- a hole while its first frame is still waiting. A queue takes at most one
+  -- cell a frame here, so an arrival is at most one frame past the arrival
+  -- frame, and 4 still tells it apart from the expected frame.
+  MODULUS: 4;
+  BACKLOG_LIMIT: 0;
+  LINK_HOLES: 1;
+  RUN_STAGES: 5;
 
   CELLS: SOURCE0_CELLS;
   FRAMES: (CELLS + FRAME_CELLS - 1) / FRAME_CELLS + 1;
@@ -29,14 +40,17 @@ type
   Frame: 0..FRAMES;
   Holes: 0..HOLE_LIMIT;
   Epoch: 0..1;
+  Number: 0..MODULUS-1;
+  Backlog: -1..FRAMES;
 
   Command: enum { Enable, Disable };
   RecordKind: enum { Append, FullHole };
   OpKind: enum { EMT, DSC, SKH, ENQ, HOL, DRN };
-  GrantKind: enum { Emit, Discard, SkipHole, Skip };
+  GrantKind: enum { Emit, Discard, SkipHole, Skip, HoleRun, LaterRun };
 
   -- The model's own name for a cell. The block carries only its source,
-  -- F and P, which follow from the sequence.
+  -- F and P, which follow from the sequence, and numbers its frame on
+  -- arrival.
   Cell: record
     source: Source;
     sequence: Sequence;
@@ -92,7 +106,7 @@ type
   Link: record
     next: Slot;
     first: boolean;
-    parity: 0..1;
+    frame: Number;
     holes: Holes;
   end;
 
@@ -101,16 +115,18 @@ type
     head: Slot;
     tail: Slot;
     first: boolean;
-    parity: 0..1;
+    frame: Number;
     headHoles: Holes;
     tailHoles: Holes;
+    tailFrame: Number;
   end;
 
+  -- level is the head holes, which the design keeps up to 15
   Flags: record
     nonEmpty: boolean;
-    hole: boolean;
+    level: Holes;
     first: boolean;
-    parity: 0..1;
+    frame: Number;
   end;
 
   Op: record
@@ -123,6 +139,9 @@ type
     hadCells: boolean;
     headWasTail: boolean;
     data: Cell;
+    number: Number;
+    kept: boolean;
+    count: Holes;
   end;
 
   -- q2 and q3 are the operations in Q2 and Q3 this cycle. The Q1 operation
@@ -140,12 +159,14 @@ type
     drainSource: Source;
   end;
 
+  -- ends marks a grant that moves its source past a frame end
   Grant: record
     valid: boolean;
     kind: GrantKind;
     source: Source;
     plane: Plane;
     epoch: Epoch;
+    ends: boolean;
   end;
 
   SourceState: record
@@ -156,12 +177,28 @@ type
     drainWait: 0..DRAIN_WAIT;
     plane: Plane;
     position: Position;
-    parity: 0..1;
     nextStart: Plane;
     nextKnown: boolean;
     stepPending: boolean;
     frame: Frame;
     epoch: Epoch;
+    arrivalFrame: Number;
+    backlog: Backlog;
+    fresh: array [Plane] of boolean;
+  end;
+
+  -- A run of the second round robin. Its stage-1 cycle works out the run from
+  -- the flags, the second writes the source's state, and the third puts one
+  -- SKH a plane into Q1.
+  Run: record
+    valid: boolean;
+    source: Source;
+    epoch: Epoch;
+    holes: boolean;
+    counts: array [Plane] of Holes;
+    plane: Plane;
+    position: Position;
+    crossing: boolean;
   end;
 
   Sender: record
@@ -197,6 +234,8 @@ var
   engine: array [Plane] of Engine;
   grants: array [1..3] of Grant;
   lastWinner: Source;
+  runs: array [1..RUN_STAGES] of Run;
+  lastRunWinner: Source;
   egress: array [0..EGRESS-1] of Cell;
   egressCount: 0..EGRESS;
   source: array [Source] of SourceState;
@@ -295,17 +334,43 @@ begin
   return g.valid & g.plane = p & g.kind != Skip;
 end;
 
-function EngineYield(p: Plane; drainPlane: Plane; drainAsks: boolean): boolean;
+function RunTakes(i: 1..RUN_STAGES; p: Plane): boolean;
 begin
-  return (completions[p].count > 0 & GrantUsesEngine(grants[1], p))
-       | (drainAsks & drainPlane = p);
+  return runs[i].valid & runs[i].counts[p] > 0;
 end;
 
+-- A record waits when Q1 is taken by a grant or a run's SKH
+function RecordBlocked(p: Plane): boolean;
+begin
+  return completions[p].count > 0 & (GrantUsesEngine(grants[1], p) | RunTakes(3, p));
+end;
+
+function EngineYield(p: Plane; drainPlane: Plane; drainAsks: boolean): boolean;
+begin
+  return RecordBlocked(p) | (drainAsks & drainPlane = p) | RunTakes(2, p);
+end;
+
+function RunBlocked(p: Plane; drainPlane: Plane; drainAsks: boolean): boolean;
+begin
+  return RecordBlocked(p) | (drainAsks & drainPlane = p);
+end;
+
+-- An EMT, DSC or SKH of the first round robin in flight on the queue
 function RecentlyDequeued(s: Source; p: Plane): boolean;
 begin
   return exists i: 1..3 do
     grants[i].valid & grants[i].source = s & grants[i].plane = p & grants[i].kind != Skip
   endexists;
+end;
+
+-- The source waits in a run's first two stages, and each plane of the run
+-- until its SKH has written the flags
+function Busy(s: Source; p: Plane): boolean;
+begin
+  return RecentlyDequeued(s, p)
+       | exists i: 1..RUN_STAGES do
+           runs[i].valid & runs[i].source = s & (i <= 2 | runs[i].counts[p] > 0)
+         endexists;
 end;
 
 function EgressFree(): boolean;
@@ -320,37 +385,48 @@ begin
   return held < EGRESS;
 end;
 
+-- Head frame less the source's expected frame, modulo MODULUS
+function Offset(s: Source; f: Flags): Number;
+begin
+  return (f.frame + MODULUS - source[s].frame % MODULUS) % MODULUS;
+end;
+
 -- The grant a source would get on its expected plane, from the flags alone
 function Classify(s: Source; var kind: GrantKind): boolean;
 var f: Flags;
-    sameParity: boolean;
     expectFirst: boolean;
 begin
   f := flags[source[s].plane][s];
-  if f.hole then
+  if f.level = 1 then
     kind := SkipHole;
+    return true;
+  end;
+  if f.level > 1 then
+    kind := HoleRun;
     return true;
   end;
   if !f.nonEmpty then
     return false;
   end;
 
-  sameParity := f.parity = source[s].parity;
   expectFirst := source[s].position < PLANES;
-  if sameParity & f.first = expectFirst then
-    kind := Emit;
-  elsif sameParity & f.first then
+  if Offset(s, f) = 0 then
+    if f.first = expectFirst then
+      kind := Emit;
+    elsif f.first then
+      kind := Discard;
+    else
+      kind := Skip;
+    end;
+  elsif Offset(s, f) >= MODULUS - 2 then
     kind := Discard;
-  elsif sameParity then
-    kind := Skip;
-  elsif f.first then
-    kind := Skip;
   else
-    kind := Discard;
+    kind := LaterRun;
   end;
   return true;
 end;
 
+-- The grant of either round robin, if the source may have it
 function Eligible(s: Source; drainPlane: Plane; drainAsks: boolean; var kind: GrantKind): boolean;
 var p: Plane;
 begin
@@ -362,7 +438,7 @@ begin
   end;
 
   p := source[s].plane;
-  if RecentlyDequeued(s, p) then
+  if Busy(s, p) then
     return false;
   end;
   if kind != Discard & source[s].position = FRAME_CELLS - 1 & !source[s].nextKnown then
@@ -374,8 +450,88 @@ begin
     return !WriteYield(p) & !EngineYield(p, drainPlane, drainAsks) & EgressFree();
   case Discard, SkipHole:
     return !EngineYield(p, drainPlane, drainAsks);
+  case HoleRun:
+    return !RunBlocked(p, drainPlane, drainAsks);
   else
     return true;
+  end;
+end;
+
+function SecondRound(kind: GrantKind): boolean;
+begin
+  return kind = HoleRun | kind = LaterRun;
+end;
+
+-- Stage 1 of a run: it goes on over the planes in turn while each has a head
+-- hole left or holds a cell of a later frame, and stops at the frame's last
+-- position. A plane with a grant of the source in flight, a blocked record
+-- or a drain claim takes no part, and the holes of the source's earlier runs
+-- still in the engines are taken off the levels.
+procedure WorkOutRun(var r: Run; drainPlane: Plane; drainAsks: boolean);
+var target: Plane;
+    level: 0..HOLE_LIMIT;
+    pending: 0..3 * HOLE_LIMIT;
+    free: boolean;
+    later: boolean;
+    reach: 0..4 * HOLE_LIMIT + PLANES;
+    run: 0..4 * HOLE_LIMIT + PLANES;
+    length: 0..4 * HOLE_LIMIT + PLANES;
+    left: array [Plane] of 0..HOLE_LIMIT;
+begin
+  alias x: source[r.source] do
+    run := 4 * HOLE_LIMIT + PLANES;
+    for offset: 0..PLANES-1 do
+      target := (x.plane + offset) % PLANES;
+      pending := 0;
+      for i: 3..RUN_STAGES do
+        if runs[i].valid & runs[i].source = r.source then
+          pending := pending + runs[i].counts[target];
+        end;
+      end;
+      left[target] := flags[target][r.source].level > pending ? flags[target][r.source].level - pending : 0;
+      free := offset = 0
+            | !((exists i: 2..3 do GrantUsesEngine(grants[i], target) & grants[i].source = r.source endexists)
+                | RecordBlocked(target) | (drainAsks & drainPlane = target));
+      later := flags[target][r.source].nonEmpty & flags[target][r.source].level = 0
+             & Offset(r.source, flags[target][r.source]) != 0
+             & Offset(r.source, flags[target][r.source]) < MODULUS - 2;
+      level := (free & r.holes) ? left[target] : 0;
+      if free & later then
+        reach := 4 * HOLE_LIMIT + PLANES;
+      else
+        reach := 4 * level + offset;
+      end;
+      if reach < run then
+        run := reach;
+      end;
+    end;
+
+    if x.position = FRAME_CELLS - 1 then
+      length := 1;
+    elsif run < FRAME_CELLS - 1 - x.position then
+      length := run;
+    else
+      length := FRAME_CELLS - 1 - x.position;
+    end;
+    assert length > 0 "a hole run of no position";
+
+    for offset: 0..PLANES-1 do
+      target := (x.plane + offset) % PLANES;
+      if left[target] != 0 & r.holes & length > offset then
+        r.counts[target] := (length - offset - 1) / 4 + 1;
+      else
+        r.counts[target] := 0;
+      end;
+    end;
+    r.crossing := x.position = FRAME_CELLS - 1;
+    if r.crossing then
+      assert x.nextKnown "frame end without its start plane";
+      r.plane := x.nextStart;
+      r.position := 0;
+    else
+      r.plane := (x.plane + length) % PLANES;
+      r.position := x.position + length;
+    end;
   end;
 end;
 
@@ -394,7 +550,7 @@ end;
 
 function QueueHolds(s: Source; p: Plane): boolean;
 begin
-  return flags[p][s].nonEmpty | flags[p][s].hole;
+  return flags[p][s].nonEmpty | flags[p][s].level > 0;
 end;
 
 function DrainInFlight(s: Source): boolean;
@@ -411,6 +567,7 @@ end;
 function Done(): boolean;
 begin
   return commandsSent = 2 & !commandValid & !seed.valid & egressCount = 0
+       & (forall i: 1..RUN_STAGES do !runs[i].valid endforall)
        & (forall s: Source do
             !sender[s].active & !sender[s].mayStart
             & !source[s].draining & !source[s].restarting & !source[s].stepPending
@@ -511,7 +668,6 @@ begin
       assert r.nextKnown "frame end without its start plane";
       r.position := 0;
       r.plane := r.nextStart;
-      r.parity := 1 - r.parity;
       r.frame := r.frame + 1;
       r.nextKnown := false;
       undefine r.nextStart;
@@ -533,7 +689,6 @@ begin
     r.stepPending := false;
     undefine r.plane;
     undefine r.position;
-    undefine r.parity;
     undefine r.nextStart;
     r.nextKnown := false;
     undefine r.frame;
@@ -548,11 +703,15 @@ begin
     r.restarting := false;
     r.plane := start[s][0];
     r.position := 0;
-    r.parity := 0;
     r.nextStart := StartOf(s, 1);
     r.nextKnown := true;
     r.frame := 0;
     r.epoch := 1 - r.epoch;
+    r.arrivalFrame := 0;
+    r.backlog := 0;
+    for p: Plane do
+      r.fresh[p] := true;
+    end;
   end;
   alias e: expected[s][source[s].epoch] do
     e.next := 0;
@@ -600,10 +759,11 @@ begin
       undefine table[p][s];
       table[p][s].headHoles := 0;
       table[p][s].tailHoles := 0;
+      table[p][s].tailFrame := 0;
       flags[p][s].nonEmpty := false;
-      flags[p][s].hole := false;
+      flags[p][s].level := 0;
       undefine flags[p][s].first;
-      undefine flags[p][s].parity;
+      undefine flags[p][s].frame;
     end;
     undefine engine[p];
     engine[p].q2.valid := false;
@@ -618,8 +778,14 @@ begin
     undefine grants[i].source;
     undefine grants[i].plane;
     undefine grants[i].epoch;
+    undefine grants[i].ends;
   end;
   lastWinner := SOURCES - 1;
+  for i: 1..RUN_STAGES do
+    undefine runs[i];
+    runs[i].valid := false;
+  end;
+  lastRunWinner := SOURCES - 1;
   undefine egress;
   egressCount := 0;
 
@@ -637,9 +803,13 @@ begin
     source[s].nextKnown := false;
     source[s].plane := start[s][0];
     source[s].position := 0;
-    source[s].parity := 0;
     source[s].frame := 0;
     source[s].epoch := 0;
+    source[s].arrivalFrame := 0;
+    source[s].backlog := 0;
+    for p: Plane do
+      source[s].fresh[p] := true;
+    end;
 
     sender[s].active := true;
     sender[s].mayStart := false;
@@ -695,9 +865,10 @@ begin
   if !isundefined(w.head) then e.head := w.head; end;
   if !isundefined(w.tail) then e.tail := w.tail; end;
   if !isundefined(w.first) then e.first := w.first; end;
-  if !isundefined(w.parity) then e.parity := w.parity; end;
+  if !isundefined(w.frame) then e.frame := w.frame; end;
   if !isundefined(w.headHoles) then e.headHoles := w.headHoles; end;
   if !isundefined(w.tailHoles) then e.tailHoles := w.tailHoles; end;
+  if !isundefined(w.tailFrame) then e.tailFrame := w.tailFrame; end;
 end;
 
 -- Q3: queue table write, flags and slot return. The fields EMT, DSC and DRN
@@ -717,17 +888,17 @@ begin
         w := engine[p].linkRead;
         written.head := w.next;
         written.first := w.first;
-        written.parity := w.parity;
+        written.frame := w.frame;
         if op.kind = DRN then
           written.headHoles := 0;
           forward.headHoles := 0;
-          setFlags.hole := false;
+          setFlags.level := 0;
         else
           written.headHoles := w.holes;
-          setFlags.hole := w.holes > 0;
+          setFlags.level := w.holes;
         end;
         setFlags.first := w.first;
-        setFlags.parity := w.parity;
+        setFlags.frame := w.frame;
       else
         if op.kind = DRN then
           written.headHoles := 0;
@@ -738,7 +909,7 @@ begin
         forward.headHoles := written.headHoles;
         forward.tailHoles := 0;
         setFlags.nonEmpty := false;
-        setFlags.hole := written.headHoles > 0;
+        setFlags.level := written.headHoles;
       end;
       if op.hadCells then
         cover "drain removes a cell" op.kind = DRN;
@@ -749,10 +920,10 @@ begin
       end;
 
     case SKH:
-      assert e.headHoles > 0 "hole skipped on a queue without one";
-      written.headHoles := e.headHoles - 1;
+      assert op.count > 0 & e.headHoles >= op.count "hole skipped on a queue without one";
+      written.headHoles := e.headHoles - op.count;
       forward.headHoles := written.headHoles;
-      setFlags.hole := written.headHoles > 0;
+      setFlags.level := written.headHoles;
 
     case ENQ:
       if op.hadCells then
@@ -761,13 +932,18 @@ begin
       else
         written.head := op.slot;
         written.first := FirstFlag(op.cell.sequence);
-        written.parity := ParityOf(op.cell.sequence);
+        written.frame := op.number;
         written.tail := op.slot;
         written.tailHoles := 0;
       end;
+      written.tailFrame := op.number;
       forward := written;
 
     case HOL:
+      written.tailFrame := op.number;
+      if op.kept then
+        FreeSlot(p, op.slot);
+      end;
       if op.hadCells then
         assert e.tailHoles < HOLE_LIMIT "hole count past the model's limit";
         written.tailHoles := e.tailHoles + 1;
@@ -783,17 +959,19 @@ begin
       undefine table[p][op.source].head;
       undefine table[p][op.source].tail;
       undefine table[p][op.source].first;
-      undefine table[p][op.source].parity;
+      undefine table[p][op.source].frame;
     end;
   end;
 end;
 
 -- Q2: entry after forwarding, link and buffer access
 procedure StageTwo(p: Plane; forward: Entry; forwardValid: boolean; forwardSource: Source;
-                   lastDequeued: boolean; var setFlags: Flags);
+                   lastDequeued: boolean; var setFlags: Flags; var steps: array [Source] of 0..2);
 var e: Entry;
     hadCells: boolean;
     n: Slot;
+    last: Number;
+    ahead: Number;
 begin
   undefine setFlags;
   alias op: engine[p].q2 do
@@ -841,21 +1019,56 @@ begin
         end;
       end;
 
+    else
+    end;
+
+    -- Arrival frame: from the queue's last arrival, or frame -1 after a
+    -- restart. The design stores a cell only while its source's backlog is
+    -- short and its link word can take the holes before it.
+    if op.kind = ENQ | op.kind = HOL then
+      alias x: source[op.source]; c: op.cell.sequence do
+        last := x.fresh[p] ? MODULUS - 1 : e.tailFrame;
+        if ParityOf(c) != last % 2 then
+          op.number := (last + 1) % MODULUS;
+        elsif FirstFlag(c) then
+          op.number := (last + 2) % MODULUS;
+        else
+          op.number := last;
+        end;
+        assert op.number = FrameOf(c) % MODULUS "an arrival was numbered with another frame";
+        x.fresh[p] := false;
+        ahead := (op.number + MODULUS - x.arrivalFrame) % MODULUS;
+        if (ahead = 1 | ahead = 2) & ahead > steps[op.source] then
+          steps[op.source] := ahead;
+        end;
+
+        op.kept := op.kind = ENQ
+                 & !(x.backlog <= BACKLOG_LIMIT & (!hadCells | e.tailHoles <= LINK_HOLES));
+        if op.kept then
+          cover "cell kept as a hole for the backlog" x.backlog > BACKLOG_LIMIT;
+          op.kind := HOL;
+          MarkLost(op.cell);
+        end;
+      end;
+    end;
+
+    switch op.kind
     case ENQ:
       if hadCells then
         link[p][e.tail].next := op.slot;
         link[p][e.tail].first := FirstFlag(op.cell.sequence);
-        link[p][e.tail].parity := ParityOf(op.cell.sequence);
+        link[p][e.tail].frame := op.number;
         link[p][e.tail].holes := e.tailHoles;
       else
         setFlags.nonEmpty := true;
         setFlags.first := FirstFlag(op.cell.sequence);
-        setFlags.parity := ParityOf(op.cell.sequence);
+        setFlags.frame := op.number;
       end;
 
     case HOL:
       if !hadCells then
-        setFlags.hole := true;
+        assert e.headHoles < HOLE_LIMIT "hole count past the model's limit";
+        setFlags.level := e.headHoles + 1;
       end;
 
     else
@@ -867,12 +1080,12 @@ end;
 procedure SetFlags(var f: Flags; w: Flags);
 begin
   if !isundefined(w.nonEmpty) then f.nonEmpty := w.nonEmpty; end;
-  if !isundefined(w.hole) then f.hole := w.hole; end;
+  if !isundefined(w.level) then f.level := w.level; end;
   if !isundefined(w.first) then f.first := w.first; end;
-  if !isundefined(w.parity) then f.parity := w.parity; end;
+  if !isundefined(w.frame) then f.frame := w.frame; end;
   if !f.nonEmpty then
     undefine f.first;
-    undefine f.parity;
+    undefine f.frame;
   end;
 end;
 
@@ -883,7 +1096,16 @@ begin
   undefine issued;
   issued.valid := false;
 
-  if GrantUsesEngine(grants[1], p) then
+  if RunTakes(3, p) then
+    assert !GrantUsesEngine(grants[1], p) "a hole run met a grant in one engine";
+    issued.valid := true;
+    issued.kind := SKH;
+    issued.count := runs[3].counts[p];
+    issued.source := runs[3].source;
+    issued.cell.source := runs[3].source;
+    issued.cell.epoch := runs[3].epoch;
+
+  elsif GrantUsesEngine(grants[1], p) then
     issued.valid := true;
     switch grants[1].kind
     case Emit:
@@ -892,6 +1114,7 @@ begin
       issued.kind := DSC;
     else
       issued.kind := SKH;
+      issued.count := 1;
     end;
     issued.source := grants[1].source;
     issued.cell.source := grants[1].source;
@@ -1048,7 +1271,8 @@ begin
   if seed.valid | commandValid | egressCount > 0 then
     return true;
   end;
-  if exists i: 1..3 do grants[i].valid endexists then
+  if exists i: 1..3 do grants[i].valid endexists
+     | exists i: 1..RUN_STAGES do runs[i].valid endexists then
     return true;
   end;
   if exists a: 1..SOURCES + 1 do CanStart(a) endexists then
@@ -1090,7 +1314,10 @@ ruleset action: 0..SOURCES + 1; ready: boolean do
       drainPlane: Plane;
       kind: GrantKind;
       winner: Grant;
+      runWinner: Grant;
       s: Source;
+      steps: array [Source] of 0..2;
+      done: array [Source] of boolean;
       reads: array [Plane] of boolean;
       forward: Entry;
       whole: Entry;
@@ -1130,24 +1357,44 @@ ruleset action: 0..SOURCES + 1; ready: boolean do
       drainAsks := QueueHolds(drainer, drainPlane);
     end;
 
-    -- Arbiter
+    -- Arbiter: the first round robin, and the second one of hole runs and
+    -- later-frame skips
     undefine winner;
     winner.valid := false;
+    undefine runWinner;
+    runWinner.valid := false;
     for i := 1 to SOURCES do
       s := (lastWinner + i) % SOURCES;
       if !winner.valid then
-        if Eligible(s, drainPlane, drainAsks, kind) then
+        if Eligible(s, drainPlane, drainAsks, kind) & !SecondRound(kind) then
           winner.valid := true;
           winner.kind := kind;
           winner.source := s;
           winner.plane := source[s].plane;
           winner.epoch := source[s].epoch;
+          winner.ends := kind != Discard & source[s].position = FRAME_CELLS - 1;
+        end;
+      end;
+    end;
+    for i := 1 to SOURCES do
+      s := (lastRunWinner + i) % SOURCES;
+      if !runWinner.valid then
+        if Eligible(s, drainPlane, drainAsks, kind) & SecondRound(kind) then
+          runWinner.valid := true;
+          runWinner.kind := kind;
+          runWinner.source := s;
         end;
       end;
     end;
 
     if winner.valid then
-      cover "hole skipped" winner.kind = SkipHole;
+      cover "lone hole skipped by the first round robin" winner.kind = SkipHole;
+    end;
+
+    -- Run stage 1
+    if runs[1].valid then
+      assert source[runs[1].source].enabled "a source was disabled during its hole run";
+      WorkOutRun(runs[1], drainPlane, drainAsks);
     end;
     for s2: Source do
       if source[s2].enabled & Classify(s2, kind) then
@@ -1161,6 +1408,11 @@ ruleset action: 0..SOURCES + 1; ready: boolean do
 
     for p: Plane do
       reads[p] := PlaneRead(p);
+    end;
+
+    for s2: Source do
+      steps[s2] := 0;
+      done[s2] := false;
     end;
 
     -- Egress output register
@@ -1196,7 +1448,7 @@ ruleset action: 0..SOURCES + 1; ready: boolean do
       end;
 
       if engine[p].q2.valid then
-        StageTwo(p, forward, forwardValid, forwardSource, lastDequeued, set2);
+        StageTwo(p, forward, forwardValid, forwardSource, lastDequeued, set2, steps);
         SetFlags(flags[p][engine[p].q2.source], set2);
       end;
 
@@ -1228,10 +1480,38 @@ ruleset action: 0..SOURCES + 1; ready: boolean do
       undefine engine[p].drainSource;
     end;
 
+    -- Run stage 2 writes the source's state
+    if runs[2].valid then
+      alias r: runs[2]; x: source[runs[2].source] do
+        x.plane := r.plane;
+        x.position := r.position;
+        if r.crossing then
+          x.frame := x.frame + 1;
+          x.nextKnown := false;
+          undefine x.nextStart;
+          x.stepPending := true;
+          done[r.source] := true;
+        end;
+      end;
+    end;
+
+    -- Arrival frames and backlogs
+    if grants[1].valid then
+      if grants[1].ends then
+        done[grants[1].source] := true;
+      end;
+    end;
+    for s2: Source do
+      if source[s2].enabled | source[s2].draining then
+        source[s2].arrivalFrame := (source[s2].arrivalFrame + steps[s2]) % MODULUS;
+        source[s2].backlog := source[s2].backlog + steps[s2] - (done[s2] ? 1 : 0);
+      end;
+    end;
+
     -- Seed engine
     SeedCycle();
 
-    -- Grant
+    -- Grants
     grants[3] := grants[2];
     grants[2] := grants[1];
     grants[1] := winner;
@@ -1243,6 +1523,22 @@ ruleset action: 0..SOURCES + 1; ready: boolean do
     else
       undefine grants[1];
       grants[1].valid := false;
+    end;
+
+    for i := RUN_STAGES to 2 by -1 do
+      runs[i] := runs[i - 1];
+    end;
+    undefine runs[1];
+    runs[1].valid := runWinner.valid;
+    if runWinner.valid then
+      lastRunWinner := runWinner.source;
+      runs[1].source := runWinner.source;
+      runs[1].epoch := source[runWinner.source].epoch;
+      runs[1].holes := runWinner.kind = HoleRun;
+    end;
+    if !runs[RUN_STAGES].valid then
+      undefine runs[RUN_STAGES];
+      runs[RUN_STAGES].valid := false;
     end;
 
     -- Configuration command in its cycle K
