@@ -206,6 +206,128 @@ design as built, and every one held.
        line rate, and the full-rate runs' ``FIGURE egress_cells_per_cycle``
      - Held: 0.900 cells a cycle with no cell lost, and 0.848 at line rate
 
+Frame numbers and hole runs
+---------------------------
+
+The plan that replaced the parity comparison of R11 with frame numbers, and
+the arbiter's hole skips with a round robin of their own, was reviewed in the
+same way before its layout. The first form of the plan numbered every arrival
+from its source's latest frame on any plane, skipped one hole a grant, and
+kept a cell as a hole beyond 11 frames of backlog. The review showed the
+faults below in it, and the design was changed as the fixes say. The tests
+named are the directed tests ``tests/cases/ordering`` (``+test=...``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 27 27 20 13
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix taken
+     - Covered by
+     - Outcome
+   * - V1
+     - Serious
+     - One source at line rate after an ``eg_ready`` stall: with one hole a
+       grant and four cycles between two skips of one queue, the source
+       passes at most 0.8 positions a cycle against 0.848 arriving, so its
+       holes never clear.
+     - A hole run passes up to 60 positions of one source in one grant, and
+       a lone hole is skipped back to back with the source's cells by the
+       first round robin. The run takes the holes still in flight off the
+       levels, so one queue can take part in runs three cycles apart.
+     - ``egress_stall`` with one source, ``FRAME_CELLS`` 16 and 256, and
+       stalls of 300, 1,500 and 4,500 cycles; ``kept_holes``
+     - See the record ``ordering_1``
+   * - V2
+     - Serious
+     - Nine to 26 sources after a stall reach their holes together, and one
+       hole a cycle leaves the egress idle while the planes fill again.
+     - Hole runs as for V1, granted beside the first round robin's grant.
+     - ``egress_stall`` with 9 and 26 sources
+     - See the record ``ordering_1``
+   * - V3
+     - Serious
+     - A plane out of alignment for a few thousand cycles at ``FRAME_CELLS``
+       16 drove the backlog past 11 frames, every later cell became a hole,
+       and the time-out, which needed a cell on another plane, stopped the
+       source for good.
+     - Frame numbers modulo 64 and a backlog limit of 59 frames. The time-out
+       counts holes on the other planes too. A queue whose head is a cell of a
+       later frame is passed in runs by the second round robin, so the lost
+       positions of the plane go at once when its new cells arrive. An empty
+       expected queue is skipped at once while the source's backlog is more
+       than 30 frames, which no plane's lag reaches, so a long outage with
+       few sources and short frames cannot drive the backlog past 59 frames
+       (a case that the message model found with a 40-position lead).
+       Skipping every position of an unaligned plane at once was not taken:
+       a transmitter may hold a plane's next cell back until the plane is up
+       again, and it must then leave in order.
+     - ``plane_outage``: 12, 15, 8, 4 and 1 sources, about 1,000 of the
+       plane's cells
+     - See the record ``ordering_1``
+   * - V4
+     - Serious
+     - A plane 19 cycles late at ``FRAME_CELLS`` 16 with one source numbered
+       its first cells of frame 0 as frame 2, because the source's latest
+       frame had moved on twice.
+     - Each arrival is numbered from its own queue's last arrival, and after
+       a restart from frame -1. The source's latest frame numbers only the
+       first arrival of a queue whose plane has lost its alignment.
+     - ``plane_skew``: one and 12 sources, a plane 25 and 200 cycles late
+     - See the record ``ordering_1``
+   * - V5
+     - Serious
+     - After an outage spanning a multiple of 16 frames, the queue's last
+       arrival matched the new arrival's number by accident.
+     - A queue's last arrival goes stale when its plane loses alignment and
+       is not used then (V4).
+     - ``plane_outage``
+     - See the record ``ordering_1``
+   * - V6
+     - Serious
+     - A loss of all four planes at once for a whole number of frames leaves
+       the source's frames misnumbered.
+     - None. Without sequence numbers the frames lost on every plane cannot
+       be counted. The interface states it, and the source must be disabled
+       and enabled again.
+     - None
+     - Open, listed in the README
+   * - M1
+     - Minor
+     - The numbering's state after a restart was not stated.
+     - A restart numbers each queue's next arrival from frame -1, and the
+       interface states it.
+     - ``header_losses`` starts each source from an enable
+     - See the record ``ordering_1``
+   * - M2
+     - Minor
+     - The interface's "a plane stores 64 cells" while ``eg_ready`` is low
+       does not hold for a lone source with short frames.
+     - The interface states the backlog limit beside it.
+     - None
+     - Documented
+   * - M3
+     - Minor
+     - The specification's latest skip time-out disagreed with the
+       interface's.
+     - Both give 9 x ceil(``SKIP_CYCLES``/8).
+     - None
+     - Documented
+   * - M4
+     - Minor
+     - The hole limit assumed that holes grow only while ``eg_ready`` is low.
+     - Covered by V1 and V3.
+     - ``long_stall``
+     - See the record ``ordering_1``
+   * - M5
+     - Minor
+     - "Holes never take a grant from the cells" was not true of the yield.
+     - The specification says that a run takes only its planes' engines.
+     - None
+     - Documented
+
 Budgets recomputed
 ------------------
 

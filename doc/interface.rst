@@ -173,39 +173,81 @@ and no others:
 * A cell whose header check fails.
 * A cell whose CRC-32 fails, or that finds its plane's buffer full. Its place
   is kept as a hole, and the hole is skipped without delay.
+* A cell that arrives while its source's backlog is more than 59 frames, or
+  behind more than 255 holes after the last cell of its queue. It is kept as a
+  hole in the same way, and counted as a cell that found its plane full.
 * A cell of a disabled source, or of a source ID of ``NUM_SOURCES`` or more.
 * Cells that a realignment discards (below).
 
+The block numbers every cell and hole that arrives with its frame, modulo 64.
+A plane delivers a source's cells in order, so an arrival on plane p is
+numbered from the last arrival of the queue (s, p):
+
+============================== ==================================================
+Arrival on plane p             Frame number
+============================== ==================================================
+P other than the last          The frame after the last arrival's
+arrival's
+P the same, F = 1              Two frames after the last arrival's
+P the same, F = 0              The last arrival's frame
+============================== ==================================================
+
+The last arrival goes stale when plane p loses its alignment and when the
+source is enabled. The next arrival of the queue is then numbered from the
+source's arrival frame, the latest frame numbered on any plane, which the
+other planes carry on while p is down: the same parity is that frame, a first
+cell of the other parity the next frame, and a later cell of the other parity
+the frame before (a cell of a plane that lags). The source's backlog is its
+arrival frame less the frame it is expected in, counted exactly. While it is
+at most 59 frames, the number of every waiting cell tells its frame apart
+from the expected one.
+
 When the source's expected plane p holds cells, the head cell of the queue
-(s, p) is compared with the expected position:
+(s, p) is compared with the expected position (f, k). Its frame number less
+f, modulo 64, is 0 for frame f itself, 62 or 63 for the two frames before it,
+and 1 to 61 for a later frame:
 
 ===================== ========================= ==================================
-Head (F, P)           Expected                  Outcome
+Head                  Expected                  Outcome
 ===================== ========================= ==================================
-P = f mod 2, F = k<4  (f, k)                    Emitted as (f, k)
-P = f mod 2, F = 1    k >= 4                    Head is a stale first cell: discarded
-P = f mod 2, F = 0    k < 4                     The first cell was lost: position skipped
-P /= f mod 2, F = 1   any k                     Next frame's cell: position skipped
-P /= f mod 2, F = 0   any k                     Stale cell of an earlier frame: discarded
+Frame f, F = k<4      (f, k)                    Emitted as (f, k)
+Frame f, F = 1        k >= 4                    Head is a stale first cell: discarded
+Frame f, F = 0        k < 4                     The first cell was lost: position skipped
+A later frame         any k                     Position skipped
+An earlier frame      any k                     Stale cell: discarded
 ===================== ========================= ==================================
 
 A position is also skipped when the expected plane's queue of the source has
 held neither a cell nor a hole for a time-out, while another plane's queue of
-the same source holds a cell. The time-out is at least ``SKIP_CYCLES`` + 1
+the same source holds a cell or a hole. The time-out is at least ``SKIP_CYCLES`` + 1
 and at most 9 x ceil(``SKIP_CYCLES``/8) core cycles, which never exceeds
 ``SKIP_CYCLES`` + ``SKIP_CYCLES``/8 + 8 (257 to 288 for the default of 256);
 the plan explains the counter behind it. The skip is then due, and it waits
 for the arbiter's round robin like any other request, so the next cell can
 leave up to one round of the sources later.
-``SKIP_CYCLES`` must exceed the largest skew between the planes.
+``SKIP_CYCLES`` must exceed the largest skew between the planes. While the
+source's backlog is more than 30 frames, such a position is skipped at once,
+since no plane lags that far: a plane that lost its alignment then costs its
+sources no time-outs.
 
 Without sequence numbers, a cell lost without a
 hole in the middle of a frame cannot be seen until the frame's end: the
 source's later cells of that frame on that plane may then leave one rotation
 early, and the table above realigns the queue at the next frame. A cell that
 arrives after its position was skipped by the time-out, in the same frame as
-such a loss, can leave further out of order, but still within its frame.
-Every skip and discard is counted.
+such a loss, can leave further out of order, but still within its frame. A
+cell never leaves after a cell of a later frame of its source. Every skip and
+discard is counted.
+
+A queue (s, p) counts up to 1,048,575 holes, and ``eg_ready`` must not stay
+low long enough for one queue to gather more. That takes about 5 ms with one
+source sending at line rate, and 32 times as long when all 32 sources share
+the line. A plane whose alignment is lost is numbered again from the other
+planes, so its skew against them must stay well below a frame of the source
+at that moment, and the numbering needs an arrival on at least one plane in
+each frame of the source. A loss of all four planes at once can break that,
+and the queues then realign only once the source is disabled and enabled
+again.
 
 Egress
 ------
@@ -242,7 +284,9 @@ returned once the cell has been read into the egress queue (or has been
 discarded, drained or dropped), not when it leaves on the egress. While
 ``eg_ready`` is low, a plane therefore stores 64 cells, and up to the five
 cells after them are stored or become holes, depending on whether the
-egress queue still holds cells of that plane.
+egress queue still holds cells of that plane. A source whose backlog passes
+59 frames first (a lone source with ``FRAME_CELLS`` below 24) has its later
+cells kept as holes before the plane is full.
 
 Configuration
 -------------
@@ -318,7 +362,8 @@ Word   Content
 11     Cells dropped: header CRC-8 failed
 12     Cells dropped: CRC-32 failed
 13     Cells dropped: plane buffer full; a cell that finds its plane full counts
-       here, whatever its CRC-32
+       here, whatever its CRC-32, and so does a cell kept as a hole for its
+       source's backlog or its queue's holes
 14     Configuration cells refused or dropped
 15     Plane p's ``stat_aligned`` in bit 5p+4 and ``stat_lane_up`` in 5p+3:5p
 16-19  Plane 0 to 3 ``stat_block_drops``

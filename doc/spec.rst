@@ -147,20 +147,24 @@ abandons its partial cell, drains the four buffers and waits for four AMs.
 Slice k of plane p captures row k of each cell of plane p from the row bus and
 writes it into its buffer macro in the first cycle in which plane p is not
 read. A slot is taken from the plane's free list at row 0. When row 3 is
-written and the CRC-32 result is known, the cell is enqueued on its (source,
-plane) queue. Enqueue writes one link word at the old tail, or only the queue
+written and the CRC-32 result is known, the cell is numbered with its frame
+and enqueued on its (source, plane) queue. Enqueue writes one link word at the old tail, or only the queue
 table when the queue is empty, and sets the non-empty flag of the queue,
 which is kept in flops.
 
 **Resequencer.** A round robin over the sources picks one eligible source a
-cycle and compares the head of its expected queue with the expected position.
-The grant emits the head, discards it, consumes a hole or skips the position.
-A source is eligible when it is enabled, its expected queue has not been
-granted in the last three cycles, its next start plane is known at a frame
-end, and its grant finds what it needs (for an emission, a free egress entry
-and no waiting write on the plane). The grant and the update of the expected
-plane and the position in the frame close in one cycle. Everything this loop
-reads is therefore kept in flops.
+cycle and compares the head of its expected queue, by its frame number and
+F, with the expected frame and position. The grant emits the head, discards
+it or skips the position. Sources whose expected queue starts with a hole
+or with a cell of a later frame have a round robin of their own. One of its
+grants passes a whole run of such positions over the four planes beside the
+first one's grants, and takes only the engines of the run's planes. A source is
+eligible when it is enabled, its expected queue has no operation in flight,
+its next start plane is known at a frame end, and its grant finds what it
+needs (for an emission, a free egress entry and no waiting write on the
+plane). The grant and the update of the expected plane and the position in
+the frame close in one cycle. Everything this loop reads is therefore kept
+in flops.
 
 **Dequeue and egress.** A grant reads the head from the queue table, then the
 plane's four buffer macros and the link word at the head slot, and writes the
@@ -218,7 +222,7 @@ on plane 3 again. A lone source is granted k = 14 in cycle t and k = 15 in
 cycle t + 1. The queue on plane 3 can be granted again only in cycle t + 4,
 once its new head is written back, so the source waits two cycles at this
 frame end. Within a frame, any four consecutive cells use four different
-planes, and the hold-off can only arise at a frame end.
+planes, and the hold-off of an emission can only arise at a frame end.
 
 Losses
 ~~~~~~
@@ -239,18 +243,28 @@ The same source shows how each kind of loss is handled on plane 2.
      - The same hole
      - The same
    * - The header of (1,3) fails
-     - Expected (1,3), head (1,7) with F = 0 and P = 1
+     - Expected (1,3), head (1,7) of frame 1 with F = 0
      - Position 3 is skipped and (1,7) is emitted in order
    * - The header of (0,5) fails
-     - Expected (0,5), head (0,9) with F = 0 and P = 0, which looks right
+     - Expected (0,5), head (0,9) of frame 0 with F = 0, which looks right
      - (0,9) and (0,13) leave one rotation early as positions 5 and 9. At
-       expected (0,13) the head is (1,3) with P = 1 and F = 1, so position
-       13 is skipped and frame 1 is in order again.
+       expected (0,13) the head is (1,3) of frame 1, a later frame, so
+       position 13 is skipped and frame 1 is in order again.
+   * - The headers of (0,5) and (1,3) fail
+     - At expected (0,13), head (1,7) with F = 0 and P = 1. It is numbered
+       frame 1, because (1,0) to (1,2) on the other planes had already made
+       frame 1 the arrival frame
+     - (0,9) and (0,13) leave early as before. Position 13 is skipped as
+       the head's frame is later, position 3 of frame 1 as its F is 0, and
+       (1,7), (1,11) and (1,15) leave in order
 
-The last row is the case that sequence numbers would catch and the flags
-cannot. A cell lost without a hole in mid-frame is noticed only at the end of
-the frame. The misorder ends there, because the first cells of the next frame
-carry F = 1 and the other parity.
+The last two rows are the cases that sequence numbers would catch and the
+flags alone cannot. A cell lost without a hole in mid-frame is noticed only
+at the end of the frame. The misorder ends there, because every cell and
+hole is numbered with its frame as it arrives, from the frame that the
+source's other planes have reached. With P alone, the last row would leave
+plane 2 serving frame 2 while the others serve frame 0: (1,7) to (1,15) would
+be discarded as stale and (2,7) would leave as position 13 of frame 0.
 
 A header can also fail on the last cell of a plane before a pause. The
 expected queue then stays empty while another plane holds a later cell of the
@@ -286,14 +300,14 @@ in each pipeline stage are given in :doc:`top`.
    * - ``fakeram7_64x21``
      - 4
      - 5.51 x 11.20
-     - For each slot, the next slot, the next cell's F and P, and the holes
-       before the next cell
+     - For each slot, the next slot, the next cell's F and frame number, and
+       the holes before the next cell
      - One write at enqueue and one read at dequeue, in different cycles
    * - ``fakeregfile_64x64``
      - 4
      - 8.36 x 28.00
-     - For each source on the plane, the head, the tail, the head cell's F
-       and P, and the hole counts
+     - For each source on the plane, the head, the tail, the hole counts and
+       the frame number of the queue's last arrival
      - One read and one write port a cycle
    * - ``fakeram7_64x28``
      - 1
@@ -390,7 +404,7 @@ cells but keeps the order.
 
 The skip time-out must exceed the same skew, or a cell that is merely late is
 skipped. The resequencer skips between ``SKIP_CYCLES`` + 1 and
-2 x ``SKIP_CYCLES`` cycles after the expected queue ran empty (:doc:`top`),
+9 x ceil(``SKIP_CYCLES``/8) cycles after the expected queue ran empty (:doc:`top`),
 so ``SKIP_CYCLES`` must be at least the plane skew. The default of 256 covers
 a skew of up to 256 cycles (270 ns).
 
@@ -453,8 +467,14 @@ equal to the RTL register by register, which costs an inverter on most of
 the 13,074 flops. And the arbiter's per-source state and its one-cycle
 round robin took about 17,500 cells at 64 sources.
 
-The top's own 13,074 flops need at least 27 chains of 500, so the top has 32
-own chains (104 in all with the partitions' 72). Its port buffers serve
+The frame numbers and hole runs of release 1.5 (:doc:`top`, Arrival frames
+and Hole runs) take the top to 63,851 synthesized cells, of which 15,946
+flops. About 1,500 of the new flops hold the 128 queues' frame numbers,
+hole levels and stale and fresh flags, and the rest the backlog counts and
+the runs' stages. The
+synthesized count stays under 1.5 times the planned 43,000, and the 15,946
+flops fill the top's 32 own chains to 499 of their 500 (104 chains in all
+with the partitions' 72). Its port buffers serve
 16 x 68 lane pins and 1,058 egress pins. The plane mux takes two cells for
 each of the 1,024 egress bits. The flops of a partition by domain are given
 in :doc:`plane`.

@@ -51,19 +51,23 @@ Macro and wrapper                Count Word
 ``fakeram7_64x256``              16    Slice k of plane p: row k of the cell in slot n
 (``rseq_ram_64x256``)                  at address n
 ``fakeram7_64x21``               4     Link word of slot n of plane p: next slot [5:0],
-(``rseq_ram_64x21``)                   next cell's F [6] and P [7], holes before the
-                                       next cell [20:8]
+(``rseq_ram_64x21``)                   next cell's F [6] and frame number [12:7],
+                                       holes before the next cell [20:13]
 ``fakeregfile_64x64``            4     Queue entry of source s on plane p: head [5:0],
-(``rseq_regfile_64x64``)               tail [11:6], head holes [24:12], tail holes
-                                       [37:25], zero above. The head cell's F and P
-                                       live in the arbiter's flops alone
+(``rseq_regfile_64x64``)               tail [11:6], head holes [31:12], tail holes
+                                       [51:32], frame number of the last arrival
+                                       [57:52], zero above. The head cell's F and
+                                       frame number, and the head holes up to 15,
+                                       live in the arbiter's flops
 ``fakeram7_64x28``               1     Seed entry of source s: LFSR state of the next
 (``rseq_ram_64x28``)                   frame [15:0], seed bits 11:0 [27:16]
 ================================ ===== ================================================
 
 Head holes count the lost positions in front of the head cell (or in front
 of the next cell to arrive, when the queue holds none). Tail holes count the
-lost positions after the tail cell. Hole counts saturate at 8191.
+lost positions after the tail cell. Both hold up to 1,048,575. The link word
+holds up to 255, so a cell that arrives behind more tail holes than that is
+kept as a hole too (see Queue engine).
 
 The seed entry keeps the running LFSR state, so the configured seed would be
 lost after the first frame. We keep seed bits 11:0 in the entry and seed
@@ -157,20 +161,20 @@ Op   Meaning
 ==== ==================================================================================
 EMT  Dequeue the head cell for emission (granted by the arbiter)
 DSC  Dequeue the head cell and discard it (granted by the arbiter)
-SKH  Consume one head hole (granted by the arbiter)
+SKH  Consume up to 15 head holes (one plane's part of a hole run)
 ENQ  Append a completed cell (from the completion queue)
 HOL  Append a hole (from the completion queue)
 DRN  Remove the head cell, if any, and clear every hole (drain)
 ==== ==================================================================================
 
 **Issue.** The operation in Q1 of cycle c is, in this order of priority: the
-arbiter's grant of cycle c-1 for this plane (EMT, DSC or SKH), else the
-head record of the completion queue (ENQ or HOL), else the drain's request
-for this plane made in c-1 (DRN). A record whose source is disabled in its
-Q1 cycle is dropped there: its slot is freed and it is counted (word 10),
-and it goes no further. A hole of a full plane is counted in word 13 and in
-its plane's word 28 + p, and a CRC-32 hole in word 12, at Q1. The CRC-32
-hole's slot is freed there.
+arbiter's grant of cycle c-1 for this plane (EMT or DSC) or the SKH of a hole
+run granted in c-3, which never meet, else the head record of the completion
+queue (ENQ or HOL), else the drain's request for this plane made in c-1
+(DRN). A record whose source is disabled in its Q1 cycle is dropped there:
+its slot is freed and it is counted (word 10), and it goes no further. A hole
+of a full plane is counted in word 13 and in its plane's word 28 + p, and a
+CRC-32 hole in word 12, at Q1. The CRC-32 hole's slot is freed there.
 
 **Stages.**
 
@@ -179,14 +183,18 @@ Stage  Work
 ====== ==============================================================================
 Q1     Queue table read of the source's entry
 Q2     Entry fields, after forwarding (below). EMT, DSC and DRN with cells: link
-       read at the head, and EMT also reads the four buffer macros there. ENQ into
-       a queue with cells: link write at the tail, {new slot, F, P, tail holes}.
-       ENQ into an empty queue sets the non-empty flag and the head F and P flags at
-       the end of Q2, and HOL into an empty queue sets the hole flag there
+       read at the head, and EMT also reads the four buffer macros there. ENQ and
+       HOL take their frame number (Arrival frames, below), and an ENQ that must
+       be kept as a hole becomes a HOL. ENQ into a queue with cells: link write
+       at the tail, {new slot, F, frame number, tail holes}. ENQ into an empty
+       queue sets the non-empty flag and the head F and frame flags at the end of
+       Q2, and HOL into an empty queue sets the hole level there
 Q3     Queue table write of the whole entry. EMT, DSC and DRN take the new head,
-       its head holes from the link word (F and P go to the arbiter's flops), or mark the queue empty
-       when the head was also the tail. Their flags are written at the end of Q3
-       and their slot is freed. EMT's cell data reaches the egress queue then
+       its head holes from the link word (F and the frame number go to the
+       arbiter's flops), or mark the queue empty when the head was also the
+       tail. Their flags are written at the end of Q3 and their slot is freed.
+       EMT's cell data reaches the egress queue then. A cell kept as a hole frees
+       its slot here and is counted in word 13 and in word 28 + p
 ====== ==============================================================================
 
 The fields each operation changes in Q3:
@@ -196,14 +204,16 @@ Op    Fields changed in Q3
 ===== ============================================================================
 EMT,  Head was not the tail: head and head holes from the link word.
 DSC   Head was the tail: head holes take the tail holes and tail holes become 0.
-      The non-empty flag is cleared and the hole flag follows the new head holes
-SKH   Head holes minus 1. The hole flag is cleared when they reach 0
+      The non-empty flag is cleared and the hole level follows the new head holes
+SKH   Head holes minus the run's count for this plane. The hole level follows
+      the new head holes
 ENQ   Queue had cells: tail and tail holes 0. Queue empty: head, tail, and
-      tail holes 0 (head holes are kept)
-HOL   Queue had cells: tail holes plus 1. Queue empty: head holes plus 1
+      tail holes 0 (head holes are kept). Last arrival's frame number
+HOL   Queue had cells: tail holes plus 1. Queue empty: head holes plus 1. Last
+      arrival's frame number
 DRN   Head was not the tail: head from the link word, head holes 0.
       Otherwise head holes and tail holes 0 and the queue is marked empty. The hole
-      flag is cleared
+      level is cleared
 ===== ============================================================================
 
 **Forwarding.** The Q2 operation takes its whole entry from the newest of:
@@ -220,7 +230,7 @@ cell.
 
 **Flags.** When a Q2 set (ENQ or HOL into an empty queue) and a Q3 write
 (EMT, DSC, DRN or SKH) hit the same queue's flags at one clock edge, the Q2
-set of the non-empty and hole flags wins, because that operation is the later
+set of the non-empty flag and hole level wins, because that operation is the later
 one. Their other flag fields do not overlap.
 
 **Cases on one queue.**
@@ -239,53 +249,115 @@ one. Their other flag fields do not overlap.
 * Two dequeues of one queue (EMT, DSC, SKH) are never closer than four
   cycles, which the arbiter enforces. The DRN operations of one queue are also
   four cycles apart.
+* ENQ or HOL in Q2 while an ENQ or HOL of the queue is in Q3: the last
+  arrival's frame number is forwarded with the entry, so the second arrival
+  is numbered from the first.
+
+**Arrival frames.** Each source has an arrival frame number, modulo 64, and a
+backlog, and each queue a stale flag, all in flops (``rseq_frames``). ENQ and
+HOL number their cell or hole in Q2 from the queue's last arrival (the entry's
+last arrival frame, forwarded like the rest of the entry), or from the arrival
+frame when the queue is stale, by the tables of :doc:`interface` (Ordering
+rule), and clear the stale flag. An alignment loss of plane p sets the stale
+flags of all its queues for as long as ``stat_aligned`` is low, and a restart
+sets the source's four. An arrival numbered beyond the arrival frame moves it
+and the backlog on at the end of Q2, by the largest step of the cycle when
+several planes number the same source. The arbiter's frame end of the source
+(its expected frame stepping) takes 1 from the backlog. Holes are numbered
+like cells, so a plane whose buffer is full still carries its frames on. An
+ENQ is kept as a hole when the backlog is more than 59 frames, since a waiting
+cell's frame number must lie less than 62 frames ahead of the expected one
+and at most 2 behind, or when the queue holds cells and more than 255 tail
+holes, which its link word cannot hold. The backlog is 20 bits with its sign,
+which covers four queues' full hole counts.
 
 Arbiter
 -------
 
 The arbiter grants at most one source a cycle, round robin over the eligible
-sources starting after the last winner. The source's expected plane q is
-compared with the head of its queue on q as :doc:`interface` tabulates:
+sources starting after the last winner, and a second round robin grants at
+most one hole skip a cycle to another source. The source's expected plane q
+is compared with the head of its queue on q as :doc:`interface` tabulates.
+The head's frame number less the source's expected frame number, modulo 64,
+is 0 for this frame, 62 or 63 for an earlier frame and 1 to 61 for a later
+one:
 
 ========================================= =========== =======================
 Head of queue (s, q)                      Grant       Position
 ========================================= =========== =======================
-Head holes > 0                            SKH         advances, loss
-Cell, P = frame parity, F = (k < 4)       EMT         advances
-Cell, P = parity, F = 1, k >= 4           DSC         stays
-Cell, P = parity, F = 0, k < 4            skip        advances, loss
-Cell, P /= parity, F = 1                  skip        advances, loss
-Cell, P /= parity, F = 0                  DSC         stays
+Head holes = 1                            SKH         advances, loss
+Head holes > 1                            hole run    advances, loss
+Cell of this frame, F = (k < 4)           EMT         advances
+Cell of this frame, F = 1, k >= 4         DSC         stays
+Cell of this frame, F = 0, k < 4          skip        advances, loss
+Cell of a later frame                     hole run    advances, loss
+Cell of an earlier frame                  DSC         stays
 Empty, skip due                           skip        advances, loss
 ========================================= =========== =======================
 
 A skip uses no engine, no buffer and no egress entry. Advancing the
 position adds 1 to k and to q modulo 4. At the frame's last position
 (k = ``FRAME_CELLS`` - 1) it sets k to 0, q to the next frame's start plane
-and flips the frame parity, and it clears the "next start known" flag and
-asks the seed engine to step the LFSR. A source is eligible when it is
-enabled, its queue (s, q) has no EMT, DSC or SKH granted in the last three
-cycles, the next start is known if the grant would advance from the frame's
-last position, and its grant's resources are free:
+and adds 1 to the expected frame number, and it clears the "next start
+known" flag and asks the seed engine to step the LFSR. A source is eligible
+when it is enabled, its queue (s, q) has no EMT or DSC granted in the last
+three cycles and no SKH of a hole run in flight, it is not in the first two
+stages of a hole run, the next start is known if the grant would advance from
+the frame's last position, and its grant's resources are free:
 
 =========== =====================================================================
 Grant       Also needs
 =========== =====================================================================
 EMT         Plane q's write yield and engine yield low, an egress entry free
 DSC, SKH    Plane q's engine yield low
+hole run    No record kept out of plane q's Q1 and no drain claim
 skip        Nothing
 =========== =====================================================================
 
 The engine yield of plane p is high in cycle c when the head record of p's
-completion queue was kept out of Q1 by a grant in c-1, or when the drain
-claims plane p in c. So a record waits at most two cycles for Q1. An egress entry is free when the output register, the
-backing entries and the EMT and status grants of the last three cycles hold
-fewer than five cells. A pending status cell takes the grant of a cycle in
-which an entry is free, ahead of every source.
+completion queue was kept out of Q1 by a grant in c-1, when the drain claims
+plane p in c, or when a hole run in its second stage takes plane p, whose SKH
+takes Q1 in c+1. So a record waits at most three cycles for Q1. An egress entry is
+free when the output register, the backing entries and the EMT and status
+grants of the last three cycles hold fewer than five cells. A pending status
+cell takes the grant of a cycle in which an entry is free, ahead of every
+source.
+
+**Hole runs.** A lone head hole is skipped by the first round robin like a
+cell, back to back with the source's other grants, so a source whose holes
+and cells alternate still passes a position a cycle. The sources whose
+expected queue starts with more holes, or holds a cell of a later frame,
+never ask the first round robin. A second round robin grants one of them a
+cycle, beside the first one's grant, and the two never name the same source. The run starts at the source's position and goes
+on over the planes in turn while each plane's queue starts with a hole or
+holds a cell of a later frame, which means the plane has lost the rest of
+this frame. The arbiter keeps each queue's head holes up to 15 (its hole
+level), so the run is the least of 4 x level + offset over the planes with
+holes, and it stops at the frame's last position. A run from a later-frame
+cell passes only planes with later frames, since it takes no engine. A plane
+whose queue has an EMT, DSC or SKH of the first round robin in flight, a
+record kept out of Q1 or a drain claim takes no part. The holes of the
+source's earlier runs whose SKH has not yet written the flags are taken off
+the levels, so a queue can take part in runs three cycles apart. A run of up
+to 60 positions costs one grant:
+
+====== ==============================================================================
+Stage  Work
+====== ==============================================================================
+G      The second round robin grants the source
+G+1    The run's length and planes, from the source's state and flags
+G+2    The new position and plane and the holes to take from each plane. The
+       source's state is written. The first round robin yields the run's planes
+G+3    One SKH a plane, with its count of holes, in Q1 of each engine
+====== ==============================================================================
+
+The source waits in G+1 and G+2, and each plane of its run stays busy until
+its SKH has written the flags in G+5. Holes skipped count in word 7 and the
+later-frame positions in word 8.
 
 The grant updates, for use in the next cycle, the source's expected plane,
-k, parity, the "next start known" flag, the loss flag, the skip age and the
-round-robin pointer. The RTL writes a granted source's registers one cycle
+k, expected frame number, the "next start known" flag, the loss flag, the
+skip age and the round-robin pointer. The RTL writes a granted source's registers one cycle
 late: in the next cycle the arbiter takes the advanced values of that source
 straight from its registers, and the stage-1 logic (G+1) reads the grant's own
 values from them for the queue engine and the egress header. The position k
@@ -297,11 +369,13 @@ Everything the arbiter reads is a register:
 State                                        Registers
 ============================================ =========================================
 Per source                                   enable, expected plane, k, frame-end flags
-                                             (this position and the next), parity,
-                                             next start plane and its known flag,
-                                             loss, skip age
-Per (source, plane)                          non-empty, hole, head F, head P
-Grants of the last three cycles              source, kind and plane
+                                             (this position and the next), expected
+                                             frame number, next start plane and its
+                                             known flag, loss, skip age
+Per (source, plane)                          non-empty, hole level, head F, head
+                                             frame number
+Grants of the last three cycles              source, kind and plane, and the runs of
+(hole runs: five)                            the last five cycles
 Per plane                                    waiting rows and their age, blocked
                                              completion record, drain claim
 Egress                                       output valid, backing count
@@ -311,17 +385,18 @@ Status request                               pending flag
 **Skip time-out.** A shared counter ticks once every T cycles, with T the
 quotient ``SKIP_CYCLES``/8 rounded up. A source's skip age counts the ticks
 during which it is enabled, its expected queue holds neither a cell nor a
-hole, its queue on another plane holds a cell, and no operation of its
+hole, its queue on another plane holds a cell or a hole, and no operation of its
 expected queue is in flight. The age returns to 0 whenever that condition
 fails and whenever the source is granted. The skip is due when the age
 reaches 9, that is after the condition has held for at least 8T + 1 and at
 most 9T cycles (257 to 288 cycles for the default of 256), and it is then
-granted by the round robin like any other request. A cell of the skipped
+granted by the round robin like any other request. While the source's
+backlog is more than 30 frames the skip is due at once. A cell of the skipped
 position that arrives later is delivered one rotation late, as
 :doc:`interface` describes.
 
-**Loss flag.** SKH and skips set the source's loss flag. EMT copies it into
-the cell's header bit 10 and clears it. DSC leaves it.
+**Loss flag.** Hole runs and skips set the source's loss flag. EMT copies it
+into the cell's header bit 10 and clears it. DSC leaves it.
 
 Dequeue and egress pipeline
 ---------------------------
@@ -411,7 +486,10 @@ Queue's link word (ENQ writes the     One engine per plane orders them. The only
 tail's word, dequeue reads the        is caught in Q2 by the non-empty flag with the Q3
 head's)                               dequeue, and the tail by forwarding
 Arbiter's queue flags                 The queue is blocked for three cycles after its
-                                      dequeue grant, and Q2 sets win at a shared edge
+                                      dequeue grant (four after a hole grant), and Q2 sets
+                                      win at a shared edge
+Arrival frame and backlog of a        Stepped once when several planes open the same
+source                                frame in one cycle
 Source state at a frame end           The "next start known" flag blocks the next frame end
                                       until the seed engine has written
 Seed entry, read then written         One seed operation at a time
@@ -437,7 +515,7 @@ Operation Accesses                          Effect
 Init      write entry s in cycle s          State and seed bits set to s + 1
 Seed      one write                         State and seed bits 11:0 from the command.
                                             Seed bits 15:12 go into their flops
-Restart   read in c, write in c+1           L0 = seed. Expected plane L0[1:0], k 0, parity
+Restart   read in c, write in c+1           L0 = seed. Expected plane L0[1:0], k 0, frame
                                             0, loss 0. L1 = L0 stepped is written, and its
                                             bits 1:0 become the next start. The source is
                                             enabled at the end of c+1

@@ -12,8 +12,12 @@ ECO 1 (``eco/eco1/``) placed new cells on release 1.1's top, and release 1.2
 is its result. Its make rules stand in ``eco/eco.mk`` of release 1.2's commit
 (fc243d1), from which it is rebuilt, and release 1.3 carries its change in
 the RTL. ECO 2 (``eco/eco2/``) is made in the metal layers alone, on release
-1.3's spare cells, and release 1.4 is its result. ``eco/eco.mk`` holds its
-rules.
+1.3's spare cells, and release 1.4 is its result. Its rules are
+``eco/eco.mk``, which the Makefile of release 1.4's commit (f231cd6)
+includes, and release 1.5 carries its change in the RTL. On main the build
+and CI run no ECO: the patches, the change and the ECO scripts stay as the
+record of releases 1.2 and 1.4, and each runs from its own commit. The
+bench patch of ECO 2 stays in use, as ``tests/bench/status_flags.patch``.
 
 Stages
 ------

@@ -28,9 +28,10 @@ Patch            What it touches
 ================ =========================================================
 
 The patches apply to ``rtl/``, ``model/`` and ``tb/`` of release 1.3 (commit
-cd4173d), which main keeps until a later layout carries the change in the
-RTL. ``make eco2-source`` applies them to a copy under ``build/eco2/src`` and
-writes sign-off's design file for it.
+cd4173d). ``make eco2-source`` at release 1.4's commit (f231cd6) applies
+them to a copy under ``build/eco2/src`` and writes sign-off's design file for
+it. Release 1.5 carries the RTL and model patches in ``rtl/`` and ``model/``,
+and its bench takes the bench patch as ``tests/bench/status_flags.patch``.
 
 Layout
 ------
