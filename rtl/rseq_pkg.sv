@@ -39,6 +39,7 @@ package rseq_pkg;
   localparam int FRAME_BITS = 6;
   localparam int BACKLOG_BITS = 19;
   localparam int BACKLOG_FRAMES = 59;
+  localparam int BACKLOG_FAR = 30;
   localparam int LEVEL_BITS = 4;
   localparam int EGRESS_CELLS = 5;
 

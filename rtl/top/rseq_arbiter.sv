@@ -13,6 +13,7 @@ module rseq_arbiter
   input  logic                             rst_n,
 
   input  logic [NUM_SOURCES-1:0]           enabled,
+  input  logic [NUM_SOURCES-1:0]           backlog_far,
   input  logic [12:0]                      frame_cells,
   input  logic [15:0]                      skip_cycles,
 
@@ -467,7 +468,9 @@ module rseq_arbiter
 
     assign act_emit = !hole_head & head_cell & same_frame & (flag_first == first_four);
     assign act_discard = !hole_head & head_cell & ((same_frame & flag_first & !first_four) | earlier_frame);
-    assign act_skip = !hole_head & ((head_cell & same_frame & !flag_first & first_four) | (!head_cell & waiting[s] & (age[s] == 4'd9)));
+    // A source whose arrivals run more than 30 frames ahead has lost the cell of an empty expected
+    // queue, since no plane lags that far, so its position goes at once instead of at the time-out.
+    assign act_skip = !hole_head & ((head_cell & same_frame & !flag_first & first_four) | (!head_cell & waiting[s] & ((age[s] == 4'd9) | backlog_far[s])));
 
     // A lone hole goes back to back with the source's cells, so a source whose holes and cells
     // alternate keeps one position a cycle.

@@ -97,6 +97,7 @@ module rseq_core
   logic [NUM_SOURCES-1:0] frame_done;
   logic [NUM_SOURCES-1:0][FRAME_BITS-1:0] arrival_frame;
   logic [NUM_SOURCES-1:0] backlog_short;
+  logic [NUM_SOURCES-1:0] backlog_far;
   logic grant_cell;
   logic grant_status;
   logic [1:0] grant_plane;
@@ -248,6 +249,7 @@ module rseq_core
     .frame_done(frame_done),
     .arrival_frame(arrival_frame),
     .backlog_short(backlog_short),
+    .backlog_far(backlog_far),
     .stale(stale),
     .fresh(fresh)
   );
@@ -307,6 +309,7 @@ module rseq_core
     .clk(clk),
     .rst_n(rst_n),
     .enabled(enabled),
+    .backlog_far(backlog_far),
     .frame_cells(frame_cells),
     .skip_cycles(skip_cycles),
     .restart_valid(restart_valid),

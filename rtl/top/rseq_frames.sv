@@ -19,6 +19,7 @@ module rseq_frames
 
   output logic [NUM_SOURCES-1:0][FRAME_BITS-1:0] arrival_frame,
   output logic [NUM_SOURCES-1:0]                backlog_short,
+  output logic [NUM_SOURCES-1:0]                backlog_far,
   output logic [3:0][NUM_SOURCES-1:0]           stale,
   output logic [3:0][NUM_SOURCES-1:0]           fresh
 );
@@ -85,6 +86,7 @@ module rseq_frames
 
   for (genvar s = 0; s < N; s++) begin : g_short
     assign backlog_short[s] = $signed(backlog[s]) <= $signed(BACKLOG_BITS'(BACKLOG_FRAMES));
+    assign backlog_far[s] = $signed(backlog[s]) > $signed(BACKLOG_BITS'(BACKLOG_FAR));
 
     // frame check
     backlog_fits: assert property (@(posedge clk) disable iff (!rst_n) backlog[s] != {1'b0, {(BACKLOG_BITS-1){1'b1}}})
