@@ -1,9 +1,11 @@
-# The testbench that signs off the design: the locked bench under tb/ with the patch that checks
-# status word 0 bits 19:16, the buffer-full flags, which tb/ predates. The patch is applied to a
-# copy under build/bench/src, and sign-off's design files of both levels and the bench runs
-# outside sign-off's list take the copy.
+# The testbench that signs off the design: the locked bench under tb/ with two patches, applied in
+# turn to a copy under build/bench/src. status_flags.patch checks status word 0 bits 19:16, the
+# buffer-full flags, which tb/ predates. hole_runs.patch adds stalls to backpressure and
+# one_source whose hole runs meet a plane with fewer holes, and a lone source's runs over whole
+# frames. Sign-off's design files of both levels and the bench runs outside sign-off's list take
+# the copy.
 
-BENCH_PATCHES := tests/bench/status_flags.patch
+BENCH_PATCHES := tests/bench/status_flags.patch tests/bench/hole_runs.patch
 BENCH_SRC := build/bench/src
 BENCH_COPIED := $(sort $(shell find tb -type f))
 
