@@ -91,7 +91,7 @@ errors-seeds:
 # testbench runs outside sign-off's list
 -include tb/bench.mk
 
-# the testbench with its patch for the buffer-full flags
+# the testbench with its patches: the buffer-full flags and the hole runs
 include tests/bench/bench.mk
 
 # function checks of sign-off at both levels: lock, design, bench, coverage and mutants

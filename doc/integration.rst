@@ -12,21 +12,64 @@ west edge. The ports and their behaviour are in :doc:`interface`, the
 floorplan in :doc:`floorplan` and the derivation of the port budgets in
 :doc:`spec` (Port timing).
 
-Figures below name the run that made them, with its record in ``runs/``. The
-layout is the routed top of ``rseq_top_route_16`` with the partition of
-``rseq_plane_route_5``, which the closure run ``signoff_closure_1`` signed
-off. Figures from earlier layouts name their run.
+Figures below name the run that made them, with its record in ``runs/``.
+Release 1.5's layout is the top of ``release15_layout_1`` over the partition
+of release 1.3, which is byte for byte the one of ``signoff_release_5``.
+Figures from earlier layouts name their run.
 
 Releases
 --------
 
-The chip should take release 1.4, which is release 1.3's layout with ECO 2,
-a change in the metal layers of the top alone: bits 19:16 of status word 0 give each plane's buffer-full
-flag (:doc:`interface`, Status cell). The partition, the base layers of the
-top, its pins, outline, power pins, clocks, resets and port budgets are
-those of release 1.3. ``make handoff`` writes the top's views under
-``build/handoff/rseq_top_eco2/``, and the partition's stay those of
-``build/handoff/rseq_plane/``.
+The chip should take release 1.5, a new layout of the top over release
+1.3's partition. Its function is release 1.4's with three faults of the
+resequencer mended (:doc:`interface`, Ordering rule): every cell and hole
+is numbered with its frame as it arrives, so a queue that lost cells without
+trace realigns at the next frame; holes are passed in runs beside the cells'
+grants, so a stall of ``eg_ready`` no longer turns into a lasting loss; and
+a queue counts up to 1,048,575 holes. The pins, pin order, outline, power
+pins, clocks, resets and port budgets are those of release 1.4, and the
+partitions stand 11.610 um apart instead of 12.042 um. ``make handoff``
+writes both levels' views under ``build/handoff/``. For the chip these
+points change:
+
+* Word 13 and words 28 to 31 also count a cell kept as a hole because its
+  source's backlog passed 59 frames or its queue held more than 255 holes
+  behind its last cell (:doc:`interface`, Ordering rule).
+* ``eg_ready`` must not stay low long enough for one queue to gather
+  1,048,575 holes, about 5 ms with one source sending at line rate.
+* A plane that lost its alignment is numbered again from the other planes,
+  so its skew against them must stay well below a frame of the source then.
+  A loss of all four planes at once can leave a source's frames misnumbered
+  until it is disabled and enabled again.
+* Words 7 and 8 can grow by up to 60 in one cycle, a run of holes or of
+  positions of a plane that lost the rest of a frame.
+
+For the chip these figures change (release 1.4 from ``signoff_release_7``
+and ``signoff_release_6``, release 1.5 from the record run
+``signoff_record_7`` and the own checks of ``release15_layout_1``):
+
+=================================== ================ ================
+Figure                              Release 1.4      Release 1.5
+=================================== ================ ================
+Top setup slack, sign-off (SS)      +49.0 ps         +30.6 ps
+Top hold slack, sign-off (worst)    +3.8 ps (FF)     +4.8 ps (shift,
+                                                     SS; +4.8 FF)
+CORE_CLK skew, top / all levels     62.4 / 62.4 ps   62.7 / 62.7 ps
+CORE_CLK insertion (SS)             557.0 ps         565.7 ps
+Power, workload                     153.00 mW        162.45 mW
+IR drop, top (VDD)                  1.95%            2.00%
+Placed cells, top (router)          57,843           85,756
+Cell area, top (sign-off)           8,857.0 um2      12,774.0 um2
+Hold cells, top                     3,242            5,152
+Flat hold, shift, registers (FF)    +1.0 ps          -4.9 ps, a miss
+=================================== ================ ================
+
+The partition's layout, views and figures are release 1.3's.
+
+Release 1.4 is release 1.3's layout with ECO 2, a change in the metal
+layers of the top alone: bits 19:16 of status word 0 give each plane's
+buffer-full flag (:doc:`interface`, Status cell). ``make handoff`` at
+f231cd6 writes its top's views under ``build/handoff/rseq_top_eco2/``.
 
 ====== ===================================================================
 Word   Content from release 1.4 on
@@ -484,11 +527,9 @@ spare flops are on no clock tree and no scan chain, so they appear as
 unclocked registers with constant inputs. ``eco/README.rst`` (Metal-only
 ECOs on the spare cells) gives the method of a fix that uses them.
 
-Release 1.4's ECO 2 used 48 of the top's spares in 20 groups, among them
-four flops, which take leaf nets of the core clock tree, so 666 remain. The
-used cells keep their names, places and masters, and
-``build/rseq_top_eco2/route/spares_used.txt`` lists them with the gate of the
-change that each became. The partitions' spares are all unused.
+Release 1.5's top is a new layout with its 51 groups placed again, and
+every spare of both levels is unused. Release 1.4's ECO 2 had used 48 of
+release 1.3's top spares.
 
 Hand-off views
 --------------
@@ -557,6 +598,12 @@ Every net with a load is annotated.
 Sign-off status
 ---------------
 
+Release 1.5's two levels pass sign-off in its record runs on one build:
+the top with 29 checks (``signoff_record_7``) and the partition with 27,
+with the release 1.5 bench. Its release run, one ``make signoff`` from an
+empty build folder, had not ended when these notes were written, and the
+project's own flat timing fails on shift-mode hold (below).
+
 Release 1.3 passes the whole sign-off at both levels, the partition with 28
 checks and the top with 30, in one ``make signoff`` from an empty build
 folder at commit cd4173d (``signoff_release_5``), with the spare cells in.
@@ -579,3 +626,11 @@ after the partition, in one such run at commit fc243d1
 * The SPEF files come from the flow's extraction, which reads 6 to 12% more
   capacitance than sign-off's (see Hand-off views).
 * Scan capture is not timed.
+* On release 1.5's layout the project's flat timing reads a hold miss of
+  4.9 ps at the fast corner in shift mode on 50 register endpoints, the
+  worst in ``u_plane0``'s lane buffers, where a lane-clock flop feeds a
+  core-clock flop and the top's scan clock reaches the two through
+  different partition pins. Sign-off times each level at its own pins and
+  passes both. The chip's own flat shift-mode timing should look at these
+  paths; at the slow corner every register hold path in shift mode passes,
+  the worst by 27.7 ps.

@@ -17,7 +17,8 @@ the RTL. ECO 2 (``eco/eco2/``) is made in the metal layers alone, on release
 includes, and release 1.5 carries its change in the RTL. On main the build
 and CI run no ECO: the patches, the change and the ECO scripts stay as the
 record of releases 1.2 and 1.4, and each runs from its own commit. The
-bench patch of ECO 2 stays in use, as ``tests/bench/status_flags.patch``.
+bench patch of ECO 2 stays in use, as ``tests/bench/status_flags.patch``,
+beside release 1.5's ``tests/bench/hole_runs.patch``.
 
 Stages
 ------
