@@ -631,6 +631,10 @@ after the partition, in one such run at commit fc243d1
   worst in ``u_plane0``'s lane buffers, where a lane-clock flop feeds a
   core-clock flop and the top's scan clock reaches the two through
   different partition pins. Sign-off times each level at its own pins and
-  passes both. The chip's own flat shift-mode timing should look at these
-  paths; at the slow corner every register hold path in shift mode passes,
-  the worst by 27.7 ps.
+  passes both. The 50 endpoints are the data pins of the lane buffers'
+  back head registers, which shift does not capture (the scan enable
+  selects the scan input), but a scan capture cycle drives both clocks from
+  the scan clock in the same way, and capture is not timed. The chip's own
+  flat timing of scan capture should look at these paths; at the slow
+  corner every register hold path in shift mode passes, the worst by
+  27.7 ps.
