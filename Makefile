@@ -105,8 +105,9 @@ ci: function-rseq_top function-rseq_plane rseq_plane-ci-flow rseq_plane-early rs
 .PHONY: ci
 
 # Both levels from a clean checkout to GDS, then sign-off, the project's own checks and the bench
-# runs outside sign-off's list. Every step runs, and the target fails at the end if any of them
-# failed. The top's sign-off run starts only once the partition's has ended, because its levels
+# runs outside sign-off's list. Every step runs, the bench runs also after a failed own check (the
+# recipe's shell stops at the first failed command), and the target fails at the end if any of
+# them failed. The top's sign-off run starts only once the partition's has ended, because its levels
 # check and power read the partition's own run, and a top run beside it judged both before it
 # ended. The own checks and the bench runs go beside the partition's run. Each sign-off run takes
 # SIGNOFF_THREADS cores. SIGNOFF_FLAGS passes --release or --record to both.
@@ -116,7 +117,7 @@ signoff:
 	$(MAKE) rseq_plane-final rseq_plane-gds rseq_plane-views rseq_top-final rseq_top-gds bench-source
 	@mkdir -p build/signoff
 	status=0; \
-	( $(MAKE) -k checks; result=$$?; $(MAKE) -k bench-own-patched || result=1; exit $$result ) > build/signoff/own.log 2>&1 & own=$$!; \
+	( result=0; $(MAKE) -k checks || result=1; $(MAKE) -k bench-own-patched || result=1; exit $$result ) > build/signoff/own.log 2>&1 & own=$$!; \
 	$(PIN) signoff run signoff/rseq_plane.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rseq_plane || status=1; \
 	$(PIN) signoff run signoff/rseq_top.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/rseq_top || status=1; \
 	wait $$own || status=1; \
