@@ -592,17 +592,19 @@ affected.
 Read back in OpenSTA with the cells' Liberty, the memories' views and the
 partition's hand-off Liberty, the top's hand-off netlist, SPEF and SDC give
 +90.8 ps of setup at the slow corner and +7.9 ps of hold at the fast corner
-in functional mode, against +89.2 and +7.2 ps at sign-off (run ``handoff_1``).
-Every net with a load is annotated.
+in functional mode, against +89.2 and +7.2 ps at sign-off (run ``handoff_1``,
+on an earlier layout). Every net with a load is annotated. Release 1.5's
+hand-off views were written but not read back in this way.
 
 Sign-off status
 ---------------
 
-Release 1.5's two levels pass sign-off in its record runs on one build:
-the top with 29 checks (``signoff_record_7``) and the partition with 27,
-with the release 1.5 bench. Its release run, one ``make signoff`` from an
-empty build folder, had not ended when these notes were written, and the
-project's own flat timing fails on shift-mode hold (below).
+Release 1.5's two levels pass the whole sign-off in one ``make signoff``
+from an empty build folder at commit bc20171 (``signoff_release_8``): the
+partition with 28 checks and the top with 30, with the release 1.5 bench,
+and the same figures as the record runs (``signoff_record_7``). The
+project's own flat timing fails on shift-mode hold (below). ``make
+handoff`` at bc20171 writes both levels' views under ``build/handoff/``.
 
 Release 1.3 passes the whole sign-off at both levels, the partition with 28
 checks and the top with 30, in one ``make signoff`` from an empty build
