@@ -124,8 +124,9 @@ one VSS strap against two of VDD and dropped 18.1 mV on VSS (run
 Partitions
 ----------
 
-The partitions are centred in the width, 12 um apart, on a 0.432 um grid
-(eight sites, nine M5 tracks) so that their pins fall on the top's tracks.
+The partitions are centred in the width, 11.610 um apart (a pitch of 232 grid
+steps, under the 12 um limit), on a 0.432 um grid (eight sites, nine M5
+tracks) so that their pins fall on the top's tracks.
 The rows between two partitions are shorter than 14 um and would get no tap,
 so they are removed and the channels stay plain.
 
