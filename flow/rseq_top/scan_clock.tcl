@@ -1,37 +1,13 @@
 # Scan clock at the partitions
 # In shift mode a partition's core domain takes scan_clk through the core mux and the top's core
-# tree, while its lane domains take it at the partition's own scan_clk pin. The partition is built
-# with both pins switching together, so its lane-to-core paths hold only if the top keeps them so.
-# Fed straight from the port, the scan_clk pins came 130 to 225 ps ahead of the core_clk pins, and
-# flat timing missed hold in shift mode at about 2,000 endpoints behind the lane buffers.
-#
-# Placement's repair leaves scan_clk, a plain input in the functional mode, on a string of BUFx2
-# across the die, which extraction found up to 170 ps slower than the global-route estimate. So
-# each partition pin first gets a trunk of its own from the port's input buffer, of the core
-# trunk's buffers and steps, and then delay buffers in front of the pin, one at a time and each
-# legalized, until the mean gap over the corners, read on fresh global routes, is under one and a
-# half times the tolerance. The bias leaves the lanes a little early, because the read pointers'
-# synchronizer inputs, which a late lane clock squeezes, hold less margin in the partition than
-# the paths into its core domain.
-proc shift_arrival {pin corner} {
-  with_output_to_variable text {
-    report_arrival -scene shift_$corner $pin
-  }
-  if {![regexp {\(SCAN_CLK \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-    error "scan clock: no scan clock arrival at $pin in shift_$corner"
-  }
-  return $late
-}
-
-proc shift_gap {partition} {
-  detailed_placement
-  global_route
-  estimate_parasitics -global_routing
-  set gaps [lmap corner $::env(CORNERS) {
-    expr {[shift_arrival $partition/core_clk $corner] - [shift_arrival $partition/scan_clk $corner]}
-  }]
-  expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}
-}
+# tree, while its lane domains take it at the partition's own scan_clk pin. The partition is
+# closed with both pins switching together, so its lane-to-core and core-to-lane paths hold only
+# if the top keeps them so at every corner and under the timing derates. Each partition's
+# scan_clk pin therefore hangs on the net that drives its core_clk pin: in shift mode that net
+# carries scan_clk, the two pins share one clock path, and clock reconvergence takes the derates
+# of that path off the paths between the domains. In the functional mode the pin carries the
+# core clock to the lane clock muxes' unselected inputs, where scan_mode stops it, and the
+# partition's functional view has no arc from the pin.
 
 # Port buffer
 set port_net [get_nets -of_objects [get_ports scan_clk]]
@@ -40,21 +16,20 @@ if {[llength $port_buffer] != 1 || ![get_property [get_lib_cells -of_objects $po
   error "scan clock: scan_clk should drive one input buffer"
 }
 set feed_net [get_full_name [get_nets -of_objects [get_pins -of_objects $port_buffer -filter "direction == output"]]]
-set feed_start [location_of [get_full_name $port_buffer]]
 
-# Trunks
+# Each partition's scan_clk pin on the net of its core_clk pin
 set partitions [lmap cell [get_cells -filter "is_macro == 1"] { get_full_name $cell }]
 set old_nets {}
 foreach partition $partitions {
   set pin [get_pins $partition/scan_clk]
   set net [get_nets -of_objects $pin]
+  set core_net [get_full_name [get_nets -of_objects [get_pins $partition/core_clk]]]
   if {[get_full_name $net] ne $feed_net} {
     lappend old_nets [get_full_name $net]
   }
   disconnect_pin [get_full_name $net] $pin
-  connect_pin $feed_net $pin
-  set points [concat [list $feed_start] [path_points $feed_start [pin_location $partition/scan_clk] $trunk_step]]
-  chain [list $partition/scan_clk] $points $trunk_buffer scan_trunk
+  connect_pin $core_net $pin
+  puts "scan clock: $partition/scan_clk on $core_net, the net of $partition/core_clk"
 }
 
 # The buffers that fed the partitions before, once nothing is left behind them
@@ -81,21 +56,19 @@ while {[llength $front]} {
   }
   set front [lsort -unique $next]
 }
-puts "scan clock: trunks to [llength $partitions] partitions, $removed old feed buffers removed"
+puts "scan clock: [llength $partitions] partitions on their core clock nets, $removed old feed buffers removed"
 
-# Balance
+# The pins share the core pins' arrival in shift mode at every corner.
 foreach partition $partitions {
-  set delays 0
-  while {[set gap [shift_gap $partition]] > 1.5 * $hang_tolerance} {
-    if {[incr delays] > 24} {
-      error "scan clock: $partition/scan_clk still early after 24 delay buffers"
+  foreach corner $::env(CORNERS) {
+    with_output_to_variable text {
+      report_arrival -scene shift_$corner $partition/scan_clk
     }
-    insert_buffer -buffer_cell $delay_buffer -load_pins [get_pins $partition/scan_clk] \
-      -location [pin_location $partition/scan_clk] -buffer_name scan_delay -net_name scan_delay
+    if {![regexp {\(SCAN_CLK \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+      error "scan clock: no scan clock arrival at $partition/scan_clk in shift_$corner"
+    }
+    puts [format "scan clock: %s/scan_clk at %.1f ps in shift_%s" $partition $late $corner]
   }
-  puts [format "scan clock: %s/scan_clk %.1f ps ahead of core_clk, mean of the corners, after %d delay buffers" \
-    $partition $gap $delays]
 }
 
-set_dont_touch [get_cells -quiet {scan_trunk* scan_delay*}]
 set_dont_touch [get_cells $port_buffer]
