@@ -56,6 +56,5 @@ package rseq_pkg;
   localparam logic [2:0] OP_ENQUEUE = 3'd4;
   localparam logic [2:0] OP_HOLE = 3'd5;
   localparam logic [2:0] OP_DRAIN = 3'd6;
-  localparam logic [2:0] OP_REALIGN = 3'd7;
 
 endpackage

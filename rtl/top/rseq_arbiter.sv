@@ -1,5 +1,5 @@
 // Source arbiter: replays every source's plane rotation and picks one source a cycle, round robin,
-// to emit, discard or skip a position, or to realign a queue. Each source compares the frame number and first flag of its
+// to emit, discard or skip a position. Each source compares the frame number and first flag of its
 // queue head on the expected plane with its own frame and position. The state of a granted source
 // is written one cycle late: in the next cycle the eligibility uses the advanced values straight
 // from its registers, so a source can win back to back, and the stage-1 outputs read the grant's
@@ -55,6 +55,9 @@ module rseq_arbiter
   output logic [3:0][SOURCE_BITS-1:0]      engine_source,
   output logic [3:0][LEVEL_BITS-1:0]       engine_holes,
   output logic [NUM_SOURCES-1:0]           frame_done,
+  output logic                             timeout_valid,
+  output logic [SOURCE_BITS-1:0]           timeout_source,
+  output logic [1:0]                       timeout_plane,
   output logic                             grant_cell,
   output logic                             grant_status,
   output logic [1:0]                       grant_plane,
@@ -83,18 +86,13 @@ module rseq_arbiter
   logic [3:0][N-1:0][FRAME_BITS-1:0] head_frame;
   logic [3:0][N-1:0][LEVEL_BITS-1:0] hole_level;
 
-  // A queue whose expected position was skipped empty, by the time-out or at once, until its next
-  // dequeue: its next arrival may be the late cell of that position.
-  logic [3:0][N-1:0] late_possible;
-
   // grants of the last three cycles
   logic [N-1:0] granted_emit;
   logic [N-1:0] granted_discard;
   logic [N-1:0] granted_skip;
   logic [N-1:0] granted_hole;
-  logic [N-1:0] granted_realign;
-  logic [N-1:0] granted_timeout;
   logic granted_status;
+  logic granted_timeout;
   logic [N-1:0] granted_engine;
   logic [N-1:0] granted_any;
   logic [N-1:0] granted_advance;
@@ -117,7 +115,7 @@ module rseq_arbiter
   logic [3:0] hole_stage4_planes;
   logic [3:0] hole_stage5_planes;
 
-  assign granted_engine = granted_emit | granted_discard | granted_hole | granted_realign;
+  assign granted_engine = granted_emit | granted_discard | granted_hole;
   assign granted_any = granted_engine | granted_skip;
   assign granted_advance = granted_emit | granted_hole | granted_skip;
 
@@ -157,8 +155,6 @@ module rseq_arbiter
       stage1_op = OP_DISCARD;
     end else if (|granted_hole) begin
       stage1_op = OP_SKIP_HOLE;
-    end else if (|granted_realign) begin
-      stage1_op = OP_REALIGN;
     end
   end
 
@@ -363,6 +359,11 @@ module rseq_arbiter
 
   assign frame_done = (granted_advance & frame_end) | (hole_stage2 & {N{hole_stage2_crossing}});
 
+  // a position skipped with its expected queue empty
+  assign timeout_valid = granted_timeout;
+  assign timeout_source = grant_source;
+  assign timeout_plane = stage1_plane;
+
   assign grant_cell = |granted_emit;
   assign grant_status = granted_status;
   assign grant_plane = stage1_plane;
@@ -419,9 +420,8 @@ module rseq_arbiter
   logic [N-1:0] wants_single;
   logic [N-1:0] wants_later;
   logic [N-1:0] wants_skip;
-  logic [N-1:0] wants_realign;
-  logic [N-1:0] wants_timeout;
   logic [N-1:0] waiting;
+  logic [N-1:0] nonempty_expected;
   logic [N-1:0][1:0] advanced_plane;
 
 
@@ -446,8 +446,6 @@ module rseq_arbiter
     logic act_emit;
     logic act_discard;
     logic act_skip;
-    logic act_realign;
-    logic late;
 
     assign advance = granted_advance[s];
     assign advanced_plane[s] = frame_end[s] ? next_start[s] : plane[s] + 2'd1;
@@ -458,6 +456,7 @@ module rseq_arbiter
     assign known = next_known[s] & !(advance & frame_end[s]);
 
     assign head_cell = nonempty[expected][s];
+    assign nonempty_expected[s] = head_cell;
     assign hole_head = hole_level[expected][s] != '0;
     assign flag_first = head_first[expected][s];
 
@@ -479,13 +478,7 @@ module rseq_arbiter
       | ((nonempty[2][s] | hole[2][s]) & (expected != 2'd2)) | ((nonempty[3][s] | hole[3][s]) & (expected != 2'd3));
 
     assign act_emit = !hole_head & head_cell & same_frame & (flag_first == first_four);
-    // A head numbered before the expected frame is the late cell of a position that was skipped
-    // empty, when it is the queue's first arrival since that skip, and is discarded. Otherwise the
-    // queue lost a whole frame's cells without trace and is numbered two frames behind: its frame
-    // numbers are moved two frames on, and the head is compared again.
-    assign late = late_possible[expected][s];
-    assign act_discard = !hole_head & head_cell & ((same_frame & flag_first & !first_four) | (earlier_frame & late));
-    assign act_realign = !hole_head & head_cell & earlier_frame & !late;
+    assign act_discard = !hole_head & head_cell & ((same_frame & flag_first & !first_four) | earlier_frame);
     // A source whose arrivals run more than 30 frames ahead has lost the cell of an empty expected
     // queue, since no plane lags that far, so its position goes at once instead of at the time-out.
     assign act_skip = !hole_head & ((head_cell & same_frame & !flag_first & first_four) | (!head_cell & waiting[s] & ((age[s] == 4'd9) | backlog_far[s])));
@@ -498,9 +491,7 @@ module rseq_arbiter
     assign wants_emit[s] = ready & act_emit & !emit_blocked[expected] & entry_free & advance_ok;
     assign wants_discard[s] = ready & act_discard & !engine_yield[expected];
     assign wants_skip[s] = ready & act_skip & advance_ok;
-    assign wants_timeout[s] = wants_skip[s] & !head_cell;
-    assign wants_realign[s] = ready & act_realign & !engine_yield[expected];
-    assign request[s] = (wants_emit[s] | wants_discard[s] | wants_single[s] | wants_skip[s] | wants_realign[s]) & !status_go;
+    assign request[s] = (wants_emit[s] | wants_discard[s] | wants_single[s] | wants_skip[s]) & !status_go;
     assign hole_request[s] = wants_hole[s] | wants_later[s];
     assign waiting[s] = ready & !head_cell & !hole_head & others_hold;
   end
@@ -538,8 +529,6 @@ module rseq_arbiter
       granted_discard <= '0;
       granted_skip <= '0;
       granted_hole <= '0;
-      granted_realign <= '0;
-      granted_timeout <= '0;
       hole_granted <= '0;
       hole_stage2 <= '0;
       hole_stage3 <= '0;
@@ -550,6 +539,7 @@ module rseq_arbiter
       hole_stage4_planes <= '0;
       hole_stage5_planes <= '0;
       granted_status <= 1'b0;
+      granted_timeout <= 1'b0;
       stage2_engine <= '0;
       stage3_engine <= '0;
       stage2_plane <= '0;
@@ -567,8 +557,6 @@ module rseq_arbiter
       granted_discard <= grant & wants_discard;
       granted_skip <= grant & wants_skip;
       granted_hole <= grant & wants_single;
-      granted_realign <= grant & wants_realign;
-      granted_timeout <= grant & wants_timeout;
       hole_granted <= hole_grant;
       hole_granted_run <= |(hole_grant & wants_hole);
       hole_stage2 <= hole_granted;
@@ -580,6 +568,7 @@ module rseq_arbiter
       hole_stage4_planes <= hole_stage3_planes;
       hole_stage5_planes <= hole_stage4_planes;
       granted_status <= status_go;
+      granted_timeout <= |(grant & wants_skip & ~nonempty_expected);
       stage2_engine <= granted_engine;
       stage3_engine <= stage2_engine;
       stage2_plane <= stage1_plane;
@@ -660,18 +649,9 @@ module rseq_arbiter
       hole_level <= '0;
       head_first <= '0;
       head_frame <= '0;
-      late_possible <= '0;
     end else begin
       for (int p = 0; p < 4; p++) begin
         for (int s = 0; s < N; s++) begin
-          if (granted_realign[s] && stage1_plane == 2'(p)) begin
-            head_frame[p][s] <= head_frame[p][s] + FRAME_BITS'(2);
-          end
-          if (granted_timeout[s] && stage1_plane == 2'(p)) begin
-            late_possible[p][s] <= 1'b1;
-          end else if ((update_valid[p] && update_source[p] == SOURCE_BITS'(s)) || (restart_valid && restart_source == SOURCE_BITS'(s))) begin
-            late_possible[p][s] <= 1'b0;
-          end
           if (update_valid[p] && update_source[p] == SOURCE_BITS'(s)) begin
             if (update_cells_valid[p]) begin
               nonempty[p][s] <= update_cells[p];

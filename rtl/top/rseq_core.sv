@@ -98,6 +98,12 @@ module rseq_core
   logic [NUM_SOURCES-1:0][FRAME_BITS-1:0] arrival_frame;
   logic [NUM_SOURCES-1:0] backlog_short;
   logic [NUM_SOURCES-1:0] backlog_far;
+  logic [NUM_SOURCES-1:0] backlog_none;
+  logic [NUM_SOURCES-1:0] backlog_one;
+  logic [3:0][NUM_SOURCES-1:0] late;
+  logic timeout_valid;
+  logic [SOURCE_BITS-1:0] timeout_source;
+  logic [1:0] timeout_plane;
   logic grant_cell;
   logic grant_status;
   logic [1:0] grant_plane;
@@ -166,6 +172,9 @@ module rseq_core
       .nonempty(nonempty[p]),
       .arrival_frame(arrival_frame),
       .backlog_short(backlog_short),
+      .backlog_none(backlog_none),
+      .backlog_one(backlog_one),
+      .late(late[p]),
       .stale(stale[p]),
       .fresh(fresh[p]),
       .numbered(numbered[p]),
@@ -247,9 +256,15 @@ module rseq_core
     .numbered_source(numbered_source),
     .numbered_ahead(numbered_ahead),
     .frame_done(frame_done),
+    .timeout_valid(timeout_valid),
+    .timeout_source(timeout_source),
+    .timeout_plane(timeout_plane),
     .arrival_frame(arrival_frame),
     .backlog_short(backlog_short),
     .backlog_far(backlog_far),
+    .backlog_none(backlog_none),
+    .backlog_one(backlog_one),
+    .late(late),
     .stale(stale),
     .fresh(fresh)
   );
@@ -347,6 +362,9 @@ module rseq_core
     .engine_source(engine_source),
     .engine_holes(engine_holes),
     .frame_done(frame_done),
+    .timeout_valid(timeout_valid),
+    .timeout_source(timeout_source),
+    .timeout_plane(timeout_plane),
     .grant_cell(grant_cell),
     .grant_status(grant_status),
     .grant_plane(grant_plane),

@@ -34,6 +34,9 @@ module rseq_queue_engine
   input  logic [NUM_SOURCES-1:0] nonempty,
   input  logic [NUM_SOURCES-1:0][FRAME_BITS-1:0] arrival_frame,
   input  logic [NUM_SOURCES-1:0] backlog_short,
+  input  logic [NUM_SOURCES-1:0] backlog_none,
+  input  logic [NUM_SOURCES-1:0] backlog_one,
+  input  logic [NUM_SOURCES-1:0] late,
   input  logic [NUM_SOURCES-1:0] stale,
   input  logic [NUM_SOURCES-1:0] fresh,
   output logic                   numbered,
@@ -70,7 +73,6 @@ module rseq_queue_engine
 );
 
   typedef struct packed {
-    logic [FRAME_BITS-1:0] shift;
     logic [FRAME_BITS-1:0] tail_frame;
     logic [HOLE_BITS-1:0]  tail_holes;
     logic [HOLE_BITS-1:0]  head_holes;
@@ -225,7 +227,6 @@ module rseq_queue_engine
   logic q3_empties;
   logic q3_kept;
   logic [FRAME_BITS-1:0] q3_frame;
-  logic [FRAME_BITS-1:0] q3_shift;
   logic q4_valid;
   logic [SOURCE_BITS-1:0] q4_source;
   entry_t q4_entry;
@@ -263,10 +264,6 @@ module rseq_queue_engine
   // frame from the source's arrival frame, which the other planes carry on: the planes' skew is far
   // below a frame there, so a first cell of the other parity opens the next frame and a later cell
   // is late from the one before.
-  // The table and the link words hold frame numbers less the queue's shift, which a realignment
-  // (OP_REALIGN) moves two frames on when the arbiter finds the queue numbered behind its source.
-  // The flags and the arrival frames see each number with the shift added, and a queue's first
-  // arrival after a restart starts again from no shift.
   logic arriving_op;
   logic [FRAME_BITS-1:0] current_frame;
   logic [FRAME_BITS-1:0] last_frame;
@@ -274,15 +271,16 @@ module rseq_queue_engine
   logic [FRAME_BITS-1:0] seat_frame;
   logic [FRAME_BITS-1:0] q2_frame;
   logic [FRAME_BITS-1:0] frame_ahead;
-  logic [FRAME_BITS-1:0] entry_shift;
-  logic [FRAME_BITS-1:0] q2_number;
+  logic [FRAME_BITS-1:0] lag;
+  logic [FRAME_BITS-1:0] expected_frame;
+  logic [FRAME_BITS-1:0] realigned_frame;
+  logic behind;
   logic keep;
   logic [2:0] q2_done_op;
 
   assign arriving_op = (q2_op == OP_ENQUEUE) | (q2_op == OP_HOLE);
   assign current_frame = arrival_frame[q2_source];
   assign last_frame = fresh[q2_source] ? '1 : entry.tail_frame;
-  assign entry_shift = fresh[q2_source] ? '0 : entry.shift;
 
   always_comb begin
     if (q2_parity != last_frame[0]) begin
@@ -301,9 +299,33 @@ module rseq_queue_engine
     end
   end
 
-  assign q2_frame = stale[q2_source] ? seat_frame - entry_shift : local_frame;
-  assign q2_number = q2_frame + entry_shift;
-  assign frame_ahead = q2_number - current_frame;
+  // A queue that lost its plane's share of a whole frame and the next frame's first cell without
+  // trace numbers its next arrival two frames early. While the source's backlog is at most one
+  // frame, the arbiter's frame is the arrival frame less the backlog, and an arrival numbered before
+  // it can only be such a one, unless it is the plane's first arrival after its expected position
+  // was skipped empty (a late cell). It is numbered with the first frame of its parity from the
+  // arbiter's frame on, and the queue's later arrivals follow from it.
+  // The lag is taken from the queue's last arrival, which numbers this one the same, one or two
+  // frames later.
+  assign lag = current_frame - entry.tail_frame;
+  always_comb begin
+    behind = 1'b0;
+    if (!stale[q2_source] && !fresh[q2_source] && !late[q2_source] && !lag[FRAME_BITS-1]) begin
+      if (q2_parity != entry.tail_frame[0]) begin
+        // numbered last + 1
+        behind = (lag > FRAME_BITS'(2) && (backlog_none[q2_source] || backlog_one[q2_source])) || (lag == FRAME_BITS'(2) && backlog_none[q2_source]);
+      end else if (q2_first) begin
+        // numbered last + 2
+        behind = (lag > FRAME_BITS'(3) && (backlog_none[q2_source] || backlog_one[q2_source])) || (lag == FRAME_BITS'(3) && backlog_none[q2_source]);
+      end else begin
+        behind = (lag > FRAME_BITS'(1) && (backlog_none[q2_source] || backlog_one[q2_source])) || (lag == FRAME_BITS'(1) && backlog_none[q2_source]);
+      end
+    end
+  end
+  assign expected_frame = backlog_one[q2_source] ? current_frame - FRAME_BITS'(1) : current_frame;
+  assign realigned_frame = (q2_parity == expected_frame[0]) ? expected_frame : expected_frame + FRAME_BITS'(1);
+  assign q2_frame = stale[q2_source] ? seat_frame : (behind ? realigned_frame : local_frame);
+  assign frame_ahead = q2_frame - current_frame;
   assign numbered = arriving_op;
   assign numbered_source = q2_source;
   assign numbered_ahead = frame_ahead[FRAME_BITS-1] ? 2'd0 : 2'(frame_ahead);
@@ -343,7 +365,7 @@ module rseq_queue_engine
   assign set_hole = q2_done_op == OP_HOLE;
   assign set_holes = (entry.head_holes >= HOLE_BITS'(15)) ? '1 : LEVEL_BITS'(entry.head_holes) + LEVEL_BITS'(1);
   assign set_first = q2_first;
-  assign set_frame = q2_number;
+  assign set_frame = q2_frame;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -358,7 +380,6 @@ module rseq_queue_engine
       q3_empties <= 1'b0;
       q3_kept <= 1'b0;
       q3_frame <= '0;
-      q3_shift <= '0;
     end else begin
       q3_op <= q2_done_op;
       q3_source <= q2_source;
@@ -371,7 +392,6 @@ module rseq_queue_engine
       q3_empties <= ((q2_op == OP_EMIT) | (q2_op == OP_DISCARD) | (q2_op == OP_DRAIN)) & cells & last;
       q3_kept <= (q2_op == OP_ENQUEUE) & !keep;
       q3_frame <= q2_frame;
-      q3_shift <= entry_shift;
     end
   end
 
@@ -408,7 +428,6 @@ module rseq_queue_engine
         q3_written.head_holes = holes_minus;
       end
       OP_ENQUEUE: begin
-        q3_written.shift = q3_shift;
         q3_written.tail = q3_slot;
         q3_written.tail_holes = '0;
         q3_written.tail_frame = q3_frame;
@@ -417,16 +436,12 @@ module rseq_queue_engine
         end
       end
       OP_HOLE: begin
-        q3_written.shift = q3_shift;
         q3_written.tail_frame = q3_frame;
         if (q3_cells) begin
           q3_written.tail_holes = (&holes_plus) ? holes_plus : holes_plus + HOLE_BITS'(1);
         end else begin
           q3_written.head_holes = (&holes_plus) ? holes_plus : holes_plus + HOLE_BITS'(1);
         end
-      end
-      OP_REALIGN: begin
-        q3_written.shift = q3_entry.shift + FRAME_BITS'(2);
       end
       default: begin
         q3_written = q3_entry;
@@ -458,7 +473,7 @@ module rseq_queue_engine
   assign update_holes = (q3_written.head_holes >= HOLE_BITS'(15)) ? '1 : LEVEL_BITS'(q3_written.head_holes);
   assign update_head_valid = q3_takes_link;
   assign update_first = link_read_word.first;
-  assign update_frame = link_read_word.frame + q3_entry.shift;
+  assign update_frame = link_read_word.frame;
 
   // A cell kept as a hole gives its slot back in Q3, where no dequeue frees one.
   assign engine_free = (((q3_op == OP_EMIT) | (q3_op == OP_DISCARD) | (q3_op == OP_DRAIN)) & q3_cells) | q3_kept;
