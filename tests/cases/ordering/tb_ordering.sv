@@ -358,6 +358,12 @@ module tb_ordering;
   logic [31:0] held_header;
   int last_traffic_out = 0;
 
+  // A test that reports its misordered cells counts a cell that leaves after a cell of a later
+  // frame of its source instead of stopping there.
+  bit count_misorder = 1'b0;
+  int misordered = 0;
+  int first_misordered = -1;
+
   function automatic string position(int serial);
     return $sformatf("(%0d,%0d)", cells[serial].frame, cells[serial].k);
   endfunction
@@ -406,10 +412,17 @@ module tb_ordering;
                      eg_header[9]));
     end
     if (cells[serial].frame < last_frame_out[s]) begin
-      fail($sformatf("source %0d %0s of plane %0d left after a cell of its frame %0d", s, position(serial),
-                     cells[serial].plane, last_frame_out[s]));
+      if (!count_misorder) begin
+        fail($sformatf("source %0d %0s of plane %0d left after a cell of its frame %0d", s, position(serial),
+                       cells[serial].plane, last_frame_out[s]));
+      end
+      if (first_misordered < 0) begin
+        first_misordered = serial;
+      end
+      misordered++;
+    end else begin
+      last_frame_out[s] = cells[serial].frame;
     end
-    last_frame_out[s] = cells[serial].frame;
     cells[serial].emitted = 1'b1;
     cells[serial].emit_cycle = cycle;
     cells[serial].header_k = header_k;
@@ -546,6 +559,8 @@ module tb_ordering;
     emitted_total = 0;
     arrived_total = 0;
     status_cells = 0;
+    misordered = 0;
+    first_misordered = -1;
     lane_up = '1;
     aligned = '1;
     rst_n = 1'b1;
@@ -1607,6 +1622,149 @@ module tb_ordering;
     end
   endtask
 
+  // test 7: a source loses all its cells of one frame on one plane and the first cell of the next
+  // frame there, each by a header failure
+  // Positions k of frame f that fall on plane p for a source with this seed
+  function automatic void plane_positions(logic [15:0] seed, int f, int p, output int positions [$]);
+    logic [15:0] state;
+
+    state = seed;
+    positions.delete();
+    for (int i = 0; i < f; i++) begin
+      state = lfsr_step(state);
+    end
+    for (int k = 0; k < frame_cells; k++) begin
+      if ((int'(state[1:0]) + k) % 4 == p) begin
+        positions.push_back(k);
+      end
+    end
+  endfunction
+
+  localparam int REALIGN_LAST_FRAME = 9;
+
+  task automatic realign_after_loss(int plane, int frame, bit ready_low, int whole_from);
+    int source_ids [$] = '{0};
+    logic [15:0] seeds [$] = '{16'hACE1};
+    int positions [$];
+    int expected [$];
+    int got [$];
+    int other_k;
+    int first_other_k;
+    int broken;
+    int first_broken;
+    int earlier_misses;
+    string lost;
+
+    variant = $sformatf(" (plane %0d loses frame %0d and the first cell of frame %0d, eg_ready %0s)", plane, frame,
+                        frame + 1, ready_low ? "low while the frames arrive" : "high");
+    start(16, 256, source_ids, seeds, !ready_low);
+    count_misorder = 1'b1;
+    plane_positions(seeds[0], frame, plane, positions);
+    foreach (positions[i]) begin
+      header_faults.push_back('{0, frame, positions[i]});
+    end
+    plane_positions(seeds[0], frame + 1, plane, positions);
+    header_faults.push_back('{0, frame + 1, positions[0]});
+    lost = "";
+    foreach (header_faults[i]) begin
+      lost = {lost, $sformatf(" (%0d,%0d)", header_faults[i][1], header_faults[i][2])};
+    end
+    sources[0].last_frame = REALIGN_LAST_FRAME;
+    traffic = 1'b1;
+    while (sources_active()) begin
+      step();
+    end
+    if (ready_low) begin
+      wait_planes_idle();
+      eg_ready = 1'b1;
+    end
+    wait_quiet(20000);
+    foreach (cells[i]) begin
+      if (cells[i].header_bad && cells[i].plane != plane) begin
+        fail($sformatf("the rotation puts %0s on plane %0d, not plane %0d", position(i), cells[i].plane, plane));
+      end
+    end
+
+    // cells with another k, and the frames that must leave whole
+    other_k = 0;
+    first_other_k = -1;
+    foreach (emit_order[0][i]) begin
+      if (cells[emit_order[0][i]].header_k != cells[emit_order[0][i]].k) begin
+        other_k++;
+        if (first_other_k < 0) begin
+          first_other_k = emit_order[0][i];
+        end
+      end
+    end
+    foreach (sent_order[0][i]) begin
+      if (cells[sent_order[0][i]].frame >= whole_from) begin
+        expected.push_back(sent_order[0][i]);
+      end
+    end
+    foreach (emit_order[0][i]) begin
+      if (cells[emit_order[0][i]].frame >= whole_from) begin
+        got.push_back(emit_order[0][i]);
+      end
+    end
+    broken = 0;
+    first_broken = -1;
+    foreach (expected[i]) begin
+      if (i >= got.size() || got[i] != expected[i] || cells[expected[i]].header_k != cells[expected[i]].k) begin
+        broken++;
+        if (first_broken < 0) begin
+          first_broken = expected[i];
+        end
+      end
+    end
+    $display("%0s%0s: headers failed at%0s; %0d cells emitted, %0d after a cell of a later frame, %0d with another k, %0d of the %0d cells of frames %0d to %0d missing, out of place or with another k",
+             test, variant, lost, emitted_total, misordered, other_k, broken, expected.size(), whole_from,
+             REALIGN_LAST_FRAME);
+
+    earlier_misses = misses;
+    if (misordered > 0) begin
+      miss($sformatf("%0d cells left after a cell of a later frame of their source; the first is %0s of plane %0d as k %0d in cycle %0d",
+                     misordered, position(first_misordered), cells[first_misordered].plane,
+                     cells[first_misordered].header_k, cells[first_misordered].emit_cycle));
+    end
+    if (other_k > 0) begin
+      miss($sformatf("%0d cells left with another k in eg_header; the first is %0s of plane %0d as k %0d in cycle %0d",
+                     other_k, position(first_other_k), cells[first_other_k].plane, cells[first_other_k].header_k,
+                     cells[first_other_k].emit_cycle));
+    end
+    if (broken > 0) begin
+      miss($sformatf("frames %0d to %0d did not leave whole and in order: %0d of their %0d cells are missing, out of place or with another k, the first %0s of plane %0d",
+                     whole_from, REALIGN_LAST_FRAME, broken, expected.size(), position(first_broken),
+                     cells[first_broken].plane));
+    end
+
+    // The exact checks would only stop at the fault that the figures above already show.
+    if (misses == earlier_misses) begin
+      check_exact(0, whole_from, $sformatf("frames %0d to %0d", whole_from, REALIGN_LAST_FRAME));
+      check_order();
+    end
+    check_counts();
+    count_misorder = 1'b0;
+    variant = "";
+  endtask
+
+  // The given losses need frame 3 whole. The variants need every frame from two after the last
+  // loss on.
+  task automatic run_realign();
+    random_state = 32'h5EED_0007;
+    cycle_limit = cycle + 80000;
+    if (only == 0 || only == 1) begin
+      realign_after_loss(2, 1, 1'b0, 3);
+    end
+    cycle_limit = cycle + 80000;
+    if (only == 0 || only == 2) begin
+      realign_after_loss(2, 1, 1'b1, 4);
+    end
+    cycle_limit = cycle + 80000;
+    if (only == 0 || only == 3) begin
+      realign_after_loss(1, 4, 1'b0, 7);
+    end
+  endtask
+
   initial begin
     trace = $test$plusargs("trace");
     void'($value$plusargs("only=%d", only));
@@ -1622,6 +1780,7 @@ module tb_ordering;
       "long_stall": run_long_stall();
       "plane_skew": run_plane_skew();
       "kept_holes": run_kept_holes();
+      "realign": run_realign();
       default: fail("unknown test");
     endcase
     if (misses > 0) begin
