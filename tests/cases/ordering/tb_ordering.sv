@@ -1765,6 +1765,149 @@ module tb_ordering;
     end
   endtask
 
+  // Every cell that reached the core whole and never left is counted on its plane as one that
+  // found it full.
+  function automatic void check_full_drops();
+    int lost [4];
+
+    for (int p = 0; p < 4; p++) begin
+      lost[p] = 0;
+    end
+    foreach (cells[i]) begin
+      if (cells[i].fate == DELIVERED && !cells[i].emitted) begin
+        lost[cells[i].plane]++;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      if (status[28+p] != 32'(lost[p])) begin
+        fail($sformatf("word %0d counts %0d cells of plane %0d that found it full, %0d never left", 28 + p,
+                       status[28+p], p, lost[p]));
+      end
+    end
+  endfunction
+
+  // Cells lost within the bound and after it, from cycle from on
+  typedef struct {
+    int prior;
+    int draining;
+    int late;
+    int late_arrived;
+    int first_late;
+    int last_lost;
+  } losses_t;
+
+  function automatic losses_t count_losses(int from, int bound);
+    losses_t losses;
+
+    losses = '{prior: 0, draining: 0, late: 0, late_arrived: 0, first_late: -1, last_lost: -1};
+    foreach (cells[i]) begin
+      if (cells[i].arrival < 0 || cells[i].fate != DELIVERED) begin
+        continue;
+      end
+      if (cells[i].arrival > from + bound) begin
+        losses.late_arrived++;
+      end
+      if (cells[i].emitted) begin
+        continue;
+      end
+      if (losses.last_lost < 0 || cells[i].arrival > cells[losses.last_lost].arrival) begin
+        losses.last_lost = i;
+      end
+      if (cells[i].arrival < from) begin
+        losses.prior++;
+      end else if (cells[i].arrival <= from + bound) begin
+        losses.draining++;
+      end else begin
+        losses.late++;
+        if (losses.first_late < 0 || cells[i].arrival < cells[losses.first_late].arrival) begin
+          losses.first_late = i;
+        end
+      end
+    end
+    return losses;
+  endfunction
+
+  // The traffic must outlast the losses, or the bound is never seen to hold.
+  function automatic void check_recovery_seen(losses_t losses, int traffic_end);
+    if (losses.last_lost >= 0 && cells[losses.last_lost].arrival > traffic_end - 1000) begin
+      miss($sformatf("source %0d %0s on plane %0d, arrived in cycle %0d, was lost within 1,000 cycles of the traffic's end in cycle %0d, so no recovery was seen",
+                     cells[losses.last_lost].source, position(losses.last_lost), cells[losses.last_lost].plane,
+                     cells[losses.last_lost].arrival, traffic_end));
+    end
+  endfunction
+
+  // test 8: a lone source after a long eg_ready stall, with its backlog past 59 frames
+  // Traffic goes on for DRAIN_TRAFFIC cells after eg_ready rises, and no cell that arrives more
+  // than DRAIN_FLOOR cycles after the rise may be lost.
+  localparam int DRAIN_TRAFFIC = 14000;
+
+  task automatic stall_drain(int cells_per_frame, int stall);
+    int source_ids [$];
+    logic [15:0] seeds [$];
+    int fall;
+    int rise;
+    int arrived_at_rise;
+    int traffic_end;
+    losses_t losses;
+    string counts;
+
+    variant = $sformatf(" (1 source, FRAME_CELLS %0d, eg_ready low %0d cycles)", cells_per_frame, stall);
+    pick_sources(1, source_ids, seeds);
+    start(cells_per_frame, 256, source_ids, seeds, 1'b1);
+    traffic = 1'b1;
+    while (arrived_total < 1500) begin
+      step();
+    end
+    fall = cycle;
+    eg_ready = 1'b0;
+    step(stall);
+    eg_ready = 1'b1;
+    rise = cycle;
+    arrived_at_rise = arrived_total;
+    while (arrived_total < arrived_at_rise + DRAIN_TRAFFIC) begin
+      step();
+    end
+    finish_frames();
+    traffic_end = cycle;
+    wait_quiet(40000);
+
+    losses = count_losses(rise, DRAIN_FLOOR);
+    counts = loss_windows(rise, (traffic_end - rise) / 1000 + 1);
+    $display("%0s%0s: eg_ready low from cycle %0d to %0d, %0d frames behind at the rise, lost %0d before the rise, %0d within %0d cycles after it, %0d of the %0d arrivals after that (%0sword 13 %0d), lost/arrived per 1,000 cycles after the rise:%0s",
+             test, variant, fall, rise, arrived_frame(source_ids[0], rise) - passed_frame(source_ids[0], rise),
+             losses.prior, losses.draining, DRAIN_FLOOR, losses.late, losses.late_arrived,
+             losses.last_lost < 0 ? "" : latest(cells[losses.last_lost].arrival - rise), status[13], counts);
+    if (losses.prior == 0) begin
+      fail("no cell was lost during the stall");
+    end
+    if (losses.late > 0) begin
+      miss($sformatf("%0d of the %0d cells that arrived more than %0d cycles after eg_ready rose in cycle %0d never left, the last %0d cycles after the rise; the first is %0s on plane %0d, arrived in cycle %0d",
+                     losses.late, losses.late_arrived, DRAIN_FLOOR, rise, cells[losses.last_lost].arrival - rise,
+                     position(losses.first_late), cells[losses.first_late].plane, cells[losses.first_late].arrival));
+    end
+    check_recovery_seen(losses, traffic_end);
+    check_full_drops();
+    check_sent_order(source_ids[0]);
+    check_order();
+    check_counts();
+    variant = "";
+  endtask
+
+  // FRAME_CELLS 24 and more keep within 59 frames while the planes fill, and the stalls run the
+  // backlog to 100 frames and more.
+  task automatic run_stall_drain();
+    int variant_frames [5] = '{24, 28, 32, 36, 24};
+    int variant_stalls [5] = '{3375, 3998, 3686, 4310, 4310};
+
+    foreach (variant_frames[i]) begin
+      random_state = 32'h5EED_0008;
+      cycle_limit = cycle + 80000;
+      if (only == 0 || only == 1 + i) begin
+        stall_drain(variant_frames[i], variant_stalls[i]);
+      end
+    end
+  endtask
+
   initial begin
     trace = $test$plusargs("trace");
     void'($value$plusargs("only=%d", only));
@@ -1781,6 +1924,7 @@ module tb_ordering;
       "plane_skew": run_plane_skew();
       "kept_holes": run_kept_holes();
       "realign": run_realign();
+      "stall_drain": run_stall_drain();
       default: fail("unknown test");
     endcase
     if (misses > 0) begin
