@@ -2,7 +2,7 @@
 set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname [file dirname $here]]]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes realign stall_drain}
+set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes realign stall_drain outage_drain}
 
 set release ""
 set strict 0

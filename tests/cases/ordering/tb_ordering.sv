@@ -1908,6 +1908,104 @@ module tb_ordering;
     end
   endtask
 
+  // test 9: one lane of a plane in reset for 25 to 35 ns in mid-traffic
+  // The plane drops its alignment and its cells until its next marker row, about 3,000 cycles
+  // later. Traffic goes on for OUTAGE_TRAFFIC cells after the bound.
+  localparam int OUTAGE_TRAFFIC = 10560;
+
+  task automatic outage_drain(int count, int cells_per_frame, int plane, int lane, int reset_ns, int dark_cycles);
+    int source_ids [$];
+    logic [15:0] seeds [$];
+    int reset_cycles;
+    int outage_start;
+    int realigned;
+    int bound_arrivals;
+    int stopped;
+    int cut;
+    losses_t losses;
+    string counts;
+
+    reset_cycles = (reset_ns * 1000 + 1053) / 1054;
+    variant = $sformatf(" (%0d %0s, FRAME_CELLS %0d, plane %0d lane %0d in reset %0d ns, realigned %0d cycles later)",
+                        count, count == 1 ? "source" : "sources", cells_per_frame, plane, lane, reset_ns, dark_cycles);
+    pick_sources(count, source_ids, seeds);
+    start(cells_per_frame, 256, source_ids, seeds, 1'b1);
+    traffic = 1'b1;
+    while (arrived_total < 2000) begin
+      step();
+    end
+
+    // The reset takes the plane's alignment after row 1 of a cell, which is cut off.
+    while (bus_row[plane] != 1) begin
+      step();
+    end
+    outage_start = cycle;
+    lose_alignment(plane);
+    lane_up[plane][lane] = 1'b0;
+    step(1);
+    align_loss[plane] = 1'b0;
+    step(reset_cycles - 1);
+    lane_up[plane] = '1;
+    step(dark_cycles - reset_cycles);
+    realign(plane);
+    realigned = cycle;
+    step(DRAIN_FLOOR);
+    bound_arrivals = arrived_total;
+    while (arrived_total < bound_arrivals + OUTAGE_TRAFFIC) begin
+      step();
+    end
+    finish_frames();
+    stopped = cycle;
+    wait_quiet(40000);
+
+    cut = 0;
+    foreach (cells[i]) begin
+      cut += cells[i].fate == CUT_OFF;
+    end
+    if (cut != 1) begin
+      fail($sformatf("the outage cut off %0d cells, expected 1", cut));
+    end
+    losses = count_losses(realigned, DRAIN_FLOOR);
+    counts = loss_windows(realigned, (stopped - realigned) / 1000 + 1);
+    $display("%0s%0s: plane %0d unaligned from cycle %0d to %0d, lost %0d before the realignment, %0d within %0d cycles after it, %0d of the %0d arrivals after that (%0sword 13 %0d), lost/arrived per 1,000 cycles after the realignment:%0s",
+             test, variant, plane, outage_start, realigned, losses.prior, losses.draining, DRAIN_FLOOR, losses.late,
+             losses.late_arrived, losses.last_lost < 0 ? "" : $sformatf("the latest %0d cycles after the realignment, ",
+             cells[losses.last_lost].arrival - realigned), status[13], counts);
+    if (losses.late > 0) begin
+      miss($sformatf("%0d of the %0d cells that arrived more than %0d cycles after plane %0d realigned in cycle %0d never left, the last %0d cycles after the realignment; the first is source %0d %0s on plane %0d, arrived in cycle %0d",
+                     losses.late, losses.late_arrived, DRAIN_FLOOR, plane, realigned,
+                     cells[losses.last_lost].arrival - realigned, cells[losses.first_late].source,
+                     position(losses.first_late), cells[losses.first_late].plane, cells[losses.first_late].arrival));
+    end
+    check_recovery_seen(losses, stopped);
+    check_order();
+    check_counts();
+    variant = "";
+  endtask
+
+  task automatic run_outage_drain();
+    random_state = 32'h5EED_0009;
+    cycle_limit = cycle + 80000;
+    if (only == 0 || only == 1) begin
+      outage_drain(1, 20, 1, 0, 25, 2900);
+    end
+    random_state = 32'h5EED_0019;
+    cycle_limit = cycle + 80000;
+    if (only == 0 || only == 2) begin
+      outage_drain(1, 28, 2, 1, 30, 3000);
+    end
+    random_state = 32'h5EED_0029;
+    cycle_limit = cycle + 80000;
+    if (only == 0 || only == 3) begin
+      outage_drain(1, 36, 3, 3, 35, 3100);
+    end
+    random_state = 32'h5EED_0039;
+    cycle_limit = cycle + 80000;
+    if (only == 0 || only == 4) begin
+      outage_drain(14, 256, 2, 2, 30, 3000);
+    end
+  endtask
+
   initial begin
     trace = $test$plusargs("trace");
     void'($value$plusargs("only=%d", only));
@@ -1925,6 +2023,7 @@ module tb_ordering;
       "kept_holes": run_kept_holes();
       "realign": run_realign();
       "stall_drain": run_stall_drain();
+      "outage_drain": run_outage_drain();
       default: fail("unknown test");
     endcase
     if (misses > 0) begin
