@@ -2,7 +2,8 @@
 set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname [file dirname $here]]]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes realign stall_drain outage_drain}
+set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes realign stall_drain outage_drain
+  stall_room}
 
 set release ""
 set strict 0
@@ -150,7 +151,9 @@ if {[build release_1_4 $tree/rtl]} {
 }
 
 # plane_skew checks the frame numbering against plane skew, which release 1.4 already meets.
-set exempt {plane_skew}
+# stall_room checks for cells kept as holes while their plane has room. Release 1.4 keeps no such
+# holes, since it stores every cell that finds a free slot, and passes it.
+set exempt {plane_skew stall_room}
 set escaped 0
 foreach test $tests {
   set verdict [run_test release_1_4 $test]

@@ -2006,6 +2006,108 @@ module tb_ordering;
     end
   endtask
 
+  // test 10: cells that arrive after an eg_ready stall while their plane has room
+  // stored_at counts every cell of the plane that arrived before and left after, which is at
+  // least what the plane holds. The margin of lost_with_room covers the cells still being written.
+  task automatic stall_room(int stall);
+    int source_ids [$];
+    logic [15:0] seeds [$];
+    int fall;
+    int rise;
+    int traffic_end;
+    int lost;
+    int room [4];
+    int room_total;
+    int room_after_rise;
+    int first_room;
+    int latest_room;
+    int most_stored;
+    string counts;
+
+    variant = $sformatf(" (1 source, FRAME_CELLS 256, eg_ready low %0d cycles)", stall);
+    pick_sources(1, source_ids, seeds);
+    start(256, 256, source_ids, seeds, 1'b1);
+    traffic = 1'b1;
+    while (arrived_total < 1500) begin
+      step();
+    end
+    fall = cycle;
+    eg_ready = 1'b0;
+    step(stall);
+    eg_ready = 1'b1;
+    rise = cycle;
+    step(STALL_TRAFFIC);
+    finish_frames();
+    traffic_end = cycle;
+    wait_quiet(40000);
+
+    // every lost cell against its plane's occupancy at its arrival
+    lost = 0;
+    room_total = 0;
+    room_after_rise = 0;
+    first_room = -1;
+    latest_room = -1;
+    most_stored = 0;
+    for (int p = 0; p < 4; p++) begin
+      room[p] = lost_with_room(p, -1);
+      room_total += room[p];
+    end
+    foreach (cells[i]) begin
+      int stored;
+
+      if (cells[i].arrival < 0 || cells[i].fate != DELIVERED || cells[i].emitted) begin
+        continue;
+      end
+      lost++;
+      stored = stored_at(cells[i].plane, cells[i].arrival);
+      if (stored > PLANE_SLOTS - 4) begin
+        continue;
+      end
+      if (first_room < 0) begin
+        first_room = i;
+      end
+      if (stored > most_stored) begin
+        most_stored = stored;
+      end
+      if (cells[i].arrival >= rise) begin
+        room_after_rise++;
+        if (cells[i].arrival - rise > latest_room) begin
+          latest_room = cells[i].arrival - rise;
+        end
+      end
+    end
+    counts = loss_windows(rise, (traffic_end - rise) / 1000 + 1);
+    $display("%0s%0s: eg_ready low from cycle %0d to %0d, %0d cells lost (word 13 %0d), %0d of them while their plane stored at most %0d cells (planes 0 to 3: %0d %0d %0d %0d), %0d after the rise (%0sat most %0d stored), lost/arrived per 1,000 cycles after the rise:%0s",
+             test, variant, fall, rise, lost, status[13], room_total, PLANE_SLOTS - 4, room[0], room[1], room[2], room[3],
+             room_after_rise, latest(latest_room), most_stored, counts);
+    if (lost == 0) begin
+      fail("no cell was lost during the stall");
+    end
+    if (room_total > 0) begin
+      miss($sformatf("%0d cells never left, though their plane stored at most %0d cells when they arrived (planes 0 to 3: %0d %0d %0d %0d), %0d of them after eg_ready rose in cycle %0d; the first is %0s on plane %0d, arrived in cycle %0d, when the plane stored at most %0d cells",
+                     room_total, PLANE_SLOTS - 4, room[0], room[1], room[2], room[3], room_after_rise, rise,
+                     position(first_room), cells[first_room].plane, cells[first_room].arrival,
+                     stored_at(cells[first_room].plane, cells[first_room].arrival)));
+    end
+    check_full_drops();
+    check_sent_order(source_ids[0]);
+    check_order();
+    check_counts();
+    variant = "";
+  endtask
+
+  task automatic run_stall_room();
+    int variant_stalls [3] = '{2099, 2750, 3424};
+
+    foreach (variant_stalls[i]) begin
+      random_state = 32'h5EED_000A + 32'(i << 4);
+      cycle_limit = cycle + 80000;
+      if (only == 0 || only == 1 + i) begin
+        stall_room(variant_stalls[i]);
+      end
+    end
+  endtask
+
   initial begin
     trace = $test$plusargs("trace");
     void'($value$plusargs("only=%d", only));
@@ -2024,6 +2126,7 @@ module tb_ordering;
       "realign": run_realign();
       "stall_drain": run_stall_drain();
       "outage_drain": run_outage_drain();
+      "stall_room": run_stall_room();
       default: fail("unknown test");
     endcase
     if (misses > 0) begin
