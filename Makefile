@@ -61,8 +61,9 @@ drop-flags-faults:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/drop_flags/run_drop_flags.tcl --fault all
 .PHONY: drop-flags-faults
 
-# directed tests of the ordering rule and of hole skips: losses without trace across frame ends,
-# an eg_ready stall at line rate and hole counts past 8,191
+# directed tests of the ordering rule and of hole skips: losses without trace across frame ends and
+# of a whole frame on one plane, eg_ready stalls and a lane reset at line rate with the drain after
+# them, cells kept as holes while their plane had room, and hole counts past 8,191
 ordering:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl
 .PHONY: ordering
@@ -71,6 +72,12 @@ ordering:
 ordering-release14:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --release 1.4
 .PHONY: ordering-release14
+
+# the same tests on release 1.5's RTL, where the earlier tests must pass and each test of its four
+# faults must fail, outside CI
+ordering-release15:
+	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --release 1.5
+.PHONY: ordering-release15
 
 # the stall test held to no loss 64 cycles after eg_ready rises, a listed miss, outside CI
 ordering-strict:

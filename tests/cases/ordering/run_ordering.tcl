@@ -1,4 +1,4 @@
-# Builds the ordering tests in the simulator and runs them: tclsh run_ordering.tcl [--strict | --release 1.4]
+# Builds the ordering tests in the simulator and runs them: tclsh run_ordering.tcl [--strict | --release 1.4 | --release 1.5]
 set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname [file dirname $here]]]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
@@ -7,12 +7,12 @@ set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_ho
 
 set release ""
 set strict 0
-if {$argc == 2 && [lindex $argv 0] eq "--release" && [lindex $argv 1] eq "1.4"} {
-  set release 1.4
+if {$argc == 2 && [lindex $argv 0] eq "--release" && [lindex $argv 1] in {1.4 1.5}} {
+  set release [lindex $argv 1]
 } elseif {$argc == 1 && [lindex $argv 0] eq "--strict"} {
   set strict 1
 } elseif {$argc != 0} {
-  puts "ORDERING FAIL: the only arguments are --strict and --release 1.4"
+  puts "ORDERING FAIL: the only arguments are --strict, --release 1.4 and --release 1.5"
   exit 1
 }
 
@@ -135,6 +135,67 @@ if {$release eq ""} {
     exit 1
   }
   puts "ORDERING PASS"
+  exit 0
+}
+
+# Release 1.5 is the RTL of 2559983. The earlier tests must pass there, and each test of its four
+# faults must fail there in every variant with its rule's own failure line. A crash, a time-out or a
+# failed build does not count.
+if {$release eq "1.5"} {
+  set tree $work/release_1_5
+  file delete -force $tree
+  file mkdir $tree
+  exec git -C $root archive 2559983 rtl | tar -x -C $tree
+  if {[build release_1_5 $tree/rtl]} {
+    exit 1
+  }
+
+  # test, the failure line of its rule, and its variants
+  set later {
+    realign {{cells left after a cell of a later frame of their source} 3}
+    stall_drain {{cells that arrived more than 1700 cycles after eg_ready rose in cycle * never left} 5}
+    outage_drain {{cells that arrived more than 1700 cycles after plane * realigned in cycle * never left} 4}
+    stall_room {{never left, though their plane stored at most 60 cells when they arrived} 3}
+  }
+  set escaped 0
+  foreach test $tests {
+    set verdict [run_test release_1_5 $test]
+    if {![dict exists $later $test]} {
+      if {$verdict eq "pass"} {
+        puts "ORDERING $test PASS"
+      } else {
+        puts "$verdict, on release 1.5, where the test must pass"
+        set escaped 1
+      }
+      continue
+    }
+    if {$verdict eq "pass" || ![string match "ORDERING FAIL:*" $verdict]} {
+      if {$verdict eq "pass"} {
+        set verdict "ORDERING $test PASS"
+      }
+      puts "$verdict, not a failure of the test's own on release 1.5"
+      set escaped 1
+      continue
+    }
+    set channel [open $work/release_1_5/$test.log]
+    set lines [split [read $channel] \n]
+    close $channel
+    lassign [dict get $later $test] rule variants
+    set own [lsearch -all -inline -glob $lines "ORDERING FAIL: $test (*): cycle *: *$rule*"]
+    foreach line $own {
+      puts $line
+    }
+    if {[llength $own] != $variants} {
+      puts "ORDERING FAIL: $test gives its rule's failure in [llength $own] of its $variants variants on release 1.5"
+      set escaped 1
+    }
+  }
+  if {$escaped} {
+    puts "ORDERING FAIL: not every test gives its expected result on release 1.5"
+    exit 1
+  }
+  puts "ORDERING PASS: the earlier tests pass on release 1.5, and every variant of\
+    [join [dict keys $later] ", "] fails there"
   exit 0
 }
 
