@@ -57,7 +57,6 @@ module rseq_arbiter
   output logic [NUM_SOURCES-1:0]           frame_done,
   output logic                             timeout_valid,
   output logic [SOURCE_BITS-1:0]           timeout_source,
-  output logic [1:0]                       timeout_plane,
   output logic                             grant_cell,
   output logic                             grant_status,
   output logic [1:0]                       grant_plane,
@@ -362,7 +361,6 @@ module rseq_arbiter
   // a position skipped with its expected queue empty
   assign timeout_valid = granted_timeout;
   assign timeout_source = grant_source;
-  assign timeout_plane = stage1_plane;
 
   assign grant_cell = |granted_emit;
   assign grant_status = granted_status;

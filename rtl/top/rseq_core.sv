@@ -85,6 +85,7 @@ module rseq_core
   logic [3:0] numbered;
   logic [3:0][SOURCE_BITS-1:0] numbered_source;
   logic [3:0][1:0] numbered_ahead;
+  logic [3:0] numbered_behind;
   logic [3:0][NUM_SOURCES-1:0] stale;
   logic [3:0][NUM_SOURCES-1:0] fresh;
 
@@ -100,10 +101,9 @@ module rseq_core
   logic [NUM_SOURCES-1:0] backlog_far;
   logic [NUM_SOURCES-1:0] backlog_none;
   logic [NUM_SOURCES-1:0] backlog_one;
-  logic [3:0][NUM_SOURCES-1:0] late;
+  logic [NUM_SOURCES-1:0] late;
   logic timeout_valid;
   logic [SOURCE_BITS-1:0] timeout_source;
-  logic [1:0] timeout_plane;
   logic grant_cell;
   logic grant_status;
   logic [1:0] grant_plane;
@@ -174,12 +174,13 @@ module rseq_core
       .backlog_short(backlog_short),
       .backlog_none(backlog_none),
       .backlog_one(backlog_one),
-      .late(late[p]),
+      .late(late),
       .stale(stale[p]),
       .fresh(fresh[p]),
       .numbered(numbered[p]),
       .numbered_source(numbered_source[p]),
       .numbered_ahead(numbered_ahead[p]),
+      .numbered_behind(numbered_behind[p]),
       .set_valid(set_valid[p]),
       .set_source(set_source[p]),
       .set_hole(set_hole[p]),
@@ -258,7 +259,7 @@ module rseq_core
     .frame_done(frame_done),
     .timeout_valid(timeout_valid),
     .timeout_source(timeout_source),
-    .timeout_plane(timeout_plane),
+    .numbered_behind(numbered_behind),
     .arrival_frame(arrival_frame),
     .backlog_short(backlog_short),
     .backlog_far(backlog_far),
@@ -364,7 +365,6 @@ module rseq_core
     .frame_done(frame_done),
     .timeout_valid(timeout_valid),
     .timeout_source(timeout_source),
-    .timeout_plane(timeout_plane),
     .grant_cell(grant_cell),
     .grant_status(grant_status),
     .grant_plane(grant_plane),

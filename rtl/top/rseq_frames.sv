@@ -18,14 +18,14 @@ module rseq_frames
   input  logic [NUM_SOURCES-1:0]                frame_done,
   input  logic                                  timeout_valid,
   input  logic [SOURCE_BITS-1:0]                timeout_source,
-  input  logic [1:0]                            timeout_plane,
+  input  logic [3:0]                            numbered_behind,
 
   output logic [NUM_SOURCES-1:0][FRAME_BITS-1:0] arrival_frame,
   output logic [NUM_SOURCES-1:0]                backlog_short,
   output logic [NUM_SOURCES-1:0]                backlog_far,
   output logic [NUM_SOURCES-1:0]                backlog_none,
   output logic [NUM_SOURCES-1:0]                backlog_one,
-  output logic [3:0][NUM_SOURCES-1:0]           late,
+  output logic [NUM_SOURCES-1:0]                late,
   output logic [3:0][NUM_SOURCES-1:0]           stale,
   output logic [3:0][NUM_SOURCES-1:0]           fresh
 );
@@ -91,33 +91,24 @@ module rseq_frames
   end
 
   // late arrivals
-  // A plane whose expected position of a source was skipped empty by the time-out or at once may
-  // next deliver the late cell of that position, whose number lies behind the expected frame as a
-  // misnumbered arrival's does. That plane's next arrival of the source is therefore never
-  // realigned.
-  logic [N-1:0] late_pending;
-  logic [N-1:0][1:0] late_plane;
-
+  // After a source's expected position was skipped empty, by the time-out or at once, the late cell
+  // of that position may still arrive, numbered behind the expected frame as a misnumbered arrival
+  // is. So the source's first arrival numbered behind after such a skip is never realigned.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      late_pending <= '0;
-      late_plane <= '0;
+      late <= '0;
     end else begin
       for (int s = 0; s < N; s++) begin
         if (timeout_valid && timeout_source == SOURCE_BITS'(s)) begin
-          late_pending[s] <= 1'b1;
-          late_plane[s] <= timeout_plane;
-        end else if ((numbered[late_plane[s]] && numbered_source[late_plane[s]] == SOURCE_BITS'(s))
-                     || (restart_valid && restart_source == SOURCE_BITS'(s))) begin
-          late_pending[s] <= 1'b0;
+          late[s] <= 1'b1;
+        end else if ((restart_valid && restart_source == SOURCE_BITS'(s))
+                     || (numbered[0] && numbered_behind[0] && numbered_source[0] == SOURCE_BITS'(s))
+                     || (numbered[1] && numbered_behind[1] && numbered_source[1] == SOURCE_BITS'(s))
+                     || (numbered[2] && numbered_behind[2] && numbered_source[2] == SOURCE_BITS'(s))
+                     || (numbered[3] && numbered_behind[3] && numbered_source[3] == SOURCE_BITS'(s))) begin
+          late[s] <= 1'b0;
         end
       end
-    end
-  end
-
-  for (genvar p = 0; p < 4; p++) begin : g_late
-    for (genvar s = 0; s < N; s++) begin : g_source
-      assign late[p][s] = late_pending[s] & (late_plane[s] == 2'(p));
     end
   end
 

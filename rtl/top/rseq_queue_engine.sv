@@ -42,6 +42,7 @@ module rseq_queue_engine
   output logic                   numbered,
   output logic [SOURCE_BITS-1:0] numbered_source,
   output logic [1:0]             numbered_ahead,
+  output logic                   numbered_behind,
 
   output logic                   set_valid,
   output logic [SOURCE_BITS-1:0] set_source,
@@ -275,6 +276,7 @@ module rseq_queue_engine
   logic [FRAME_BITS-1:0] expected_frame;
   logic [FRAME_BITS-1:0] realigned_frame;
   logic behind;
+  logic lagging;
   logic keep;
   logic [2:0] q2_done_op;
 
@@ -302,26 +304,28 @@ module rseq_queue_engine
   // A queue that lost its plane's share of a whole frame and the next frame's first cell without
   // trace numbers its next arrival two frames early. While the source's backlog is at most one
   // frame, the arbiter's frame is the arrival frame less the backlog, and an arrival numbered before
-  // it can only be such a one, unless it is the plane's first arrival after its expected position
-  // was skipped empty (a late cell). It is numbered with the first frame of its parity from the
+  // it can only be such a one, unless it is the source's first such arrival after a position was
+  // skipped empty (a late cell). It is numbered with the first frame of its parity from the
   // arbiter's frame on, and the queue's later arrivals follow from it.
   // The lag is taken from the queue's last arrival, which numbers this one the same, one or two
   // frames later.
   assign lag = current_frame - entry.tail_frame;
   always_comb begin
-    behind = 1'b0;
-    if (!stale[q2_source] && !fresh[q2_source] && !late[q2_source] && !lag[FRAME_BITS-1]) begin
+    lagging = 1'b0;
+    if (!stale[q2_source] && !fresh[q2_source] && !lag[FRAME_BITS-1]) begin
       if (q2_parity != entry.tail_frame[0]) begin
         // numbered last + 1
-        behind = (lag > FRAME_BITS'(2) && (backlog_none[q2_source] || backlog_one[q2_source])) || (lag == FRAME_BITS'(2) && backlog_none[q2_source]);
+        lagging = (lag > FRAME_BITS'(2) && (backlog_none[q2_source] || backlog_one[q2_source])) || (lag == FRAME_BITS'(2) && backlog_none[q2_source]);
       end else if (q2_first) begin
         // numbered last + 2
-        behind = (lag > FRAME_BITS'(3) && (backlog_none[q2_source] || backlog_one[q2_source])) || (lag == FRAME_BITS'(3) && backlog_none[q2_source]);
+        lagging = (lag > FRAME_BITS'(3) && (backlog_none[q2_source] || backlog_one[q2_source])) || (lag == FRAME_BITS'(3) && backlog_none[q2_source]);
       end else begin
-        behind = (lag > FRAME_BITS'(1) && (backlog_none[q2_source] || backlog_one[q2_source])) || (lag == FRAME_BITS'(1) && backlog_none[q2_source]);
+        lagging = (lag > FRAME_BITS'(1) && (backlog_none[q2_source] || backlog_one[q2_source])) || (lag == FRAME_BITS'(1) && backlog_none[q2_source]);
       end
     end
   end
+  assign behind = lagging & !late[q2_source];
+  assign numbered_behind = lagging;
   assign expected_frame = backlog_one[q2_source] ? current_frame - FRAME_BITS'(1) : current_frame;
   assign realigned_frame = (q2_parity == expected_frame[0]) ? expected_frame : expected_frame + FRAME_BITS'(1);
   assign q2_frame = stale[q2_source] ? seat_frame : (behind ? realigned_frame : local_frame);
