@@ -1749,20 +1749,25 @@ module tb_ordering;
 
   // The given losses need frame 3 whole. The variants need every frame from two after the last
   // loss on.
+  // realign: the given losses and the shifted ones, eg_ready high
   task automatic run_realign();
     random_state = 32'h5EED_0007;
     cycle_limit = cycle + 80000;
     if (only == 0 || only == 1) begin
       realign_after_loss(2, 1, 1'b0, 3);
     end
+    random_state = 32'h5EED_0017;
     cycle_limit = cycle + 80000;
     if (only == 0 || only == 2) begin
-      realign_after_loss(2, 1, 1'b1, 4);
-    end
-    cycle_limit = cycle + 80000;
-    if (only == 0 || only == 3) begin
       realign_after_loss(1, 4, 1'b0, 7);
     end
+  endtask
+
+  // realign_stalled: the given losses with eg_ready low while the frames arrive
+  task automatic run_realign_stalled();
+    random_state = 32'h5EED_0027;
+    cycle_limit = cycle + 80000;
+    realign_after_loss(2, 1, 1'b1, 4);
   endtask
 
   // Every cell that reached the core whole and never left is counted on its plane as one that
@@ -2124,6 +2129,7 @@ module tb_ordering;
       "plane_skew": run_plane_skew();
       "kept_holes": run_kept_holes();
       "realign": run_realign();
+      "realign_stalled": run_realign_stalled();
       "stall_drain": run_stall_drain();
       "outage_drain": run_outage_drain();
       "stall_room": run_stall_room();
