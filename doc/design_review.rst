@@ -294,6 +294,20 @@ named are the directed tests ``tests/cases/ordering`` (``+test=...``).
        and enabled again.
      - None
      - Open, listed in the README
+   * - V7
+     - Serious
+     - A queue that lost its plane's share of a whole frame and the next
+       frame's first cell without trace, with its plane aligned, was numbered
+       two frames behind for good, and every later frame left mixed with the
+       frame two ahead.
+     - While the source's backlog is at most one frame, an arrival numbered
+       before the arbiter's frame is numbered from that frame, but for the
+       source's first one after an empty-position skip (a late cell). With a
+       longer backlog the queue is not told from a plane that lags, and the
+       interface states it.
+     - ``realign``; ``realign_stalled`` for the longer backlog
+     - Mended with the backlog at most one frame; open above it, listed in
+       the README
    * - M1
      - Minor
      - The numbering's state after a restart was not stated.

@@ -198,7 +198,22 @@ source's arrival frame, the latest frame numbered on any plane, which the
 other planes carry on while p is down: the same parity is that frame, a first
 cell of the other parity the next frame, and a later cell of the other parity
 the frame before (a cell of a plane that lags). The source's backlog is its
-arrival frame less the frame it is expected in, counted exactly. While it is
+arrival frame less the frame it is expected in, counted exactly.
+
+A queue that loses its plane's share of a whole frame and the next frame's
+first cell without trace numbers its next arrival two frames early. While the
+source's backlog is at most one frame, such an arrival is numbered before the
+frame that the source is expected in, which no cell within the skew bound
+can be, and it is numbered instead with the first frame of its own parity
+from the expected frame on; the queue's later arrivals follow from it. The
+one exception is the source's first arrival numbered so after one of its
+positions was skipped empty, which may be the late cell of that position: it
+keeps its number and is discarded as stale, and the next one realigns the
+queue. While the backlog is more than one frame (``eg_ready`` low, or the
+egress behind the arrivals), such a queue cannot be told apart from a plane
+that lags by two frames: its cells then leave two frames early, in the places
+of the frame two before their own, or are discarded as stale, until its first
+arrival once the backlog is back to one frame. While it is
 at most 59 frames, the number of every waiting cell tells its frame apart
 from the expected one.
 
@@ -235,8 +250,10 @@ hole in the middle of a frame cannot be seen until the frame's end: the
 source's later cells of that frame on that plane may then leave one rotation
 early, and the table above realigns the queue at the next frame. A cell that
 arrives after its position was skipped by the time-out, in the same frame as
-such a loss, can leave further out of order, but still within its frame. A
-cell never leaves after a cell of a later frame of its source. Every skip and
+such a loss, can leave further out of order, but still within its frame.
+Apart from the case of a queue numbered two frames early while the backlog is
+more than one frame (above), a cell never leaves after a cell of a later
+frame of its source. Every skip and
 discard is counted.
 
 A queue (s, p) counts up to 1,048,575 holes, and ``eg_ready`` must not stay

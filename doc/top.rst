@@ -258,7 +258,12 @@ backlog, and each queue a stale flag, all in flops (``rseq_frames``). ENQ and
 HOL number their cell or hole in Q2 from the queue's last arrival (the entry's
 last arrival frame, forwarded like the rest of the entry), or from the arrival
 frame when the queue is stale, by the tables of :doc:`interface` (Ordering
-rule), and clear the stale flag. An alignment loss of plane p sets the stale
+rule), and clear the stale flag. While the source's backlog is at most one
+frame, an arrival that this numbers before the arbiter's frame (the arrival
+frame less the backlog) is numbered with the first frame of its parity from
+the arbiter's frame on, unless the source's late flag is set. The arbiter sets
+that flag at each skip of an empty expected position, and the first arrival
+that numbers behind clears it. An alignment loss of plane p sets the stale
 flags of all its queues for as long as ``stat_aligned`` is low, and a restart
 sets the source's four. An arrival numbered beyond the arrival frame moves it
 and the backlog on at the end of Q2, by the largest step of the cycle when
@@ -268,7 +273,7 @@ like cells, so a plane whose buffer is full still carries its frames on. An
 ENQ is kept as a hole when the backlog is more than 59 frames, since a waiting
 cell's frame number must lie less than 62 frames ahead of the expected one
 and at most 2 behind, or when the queue holds cells and more than 255 tail
-holes, which its link word cannot hold. The backlog is 20 bits with its sign,
+holes, which its link word cannot hold. The backlog is 19 bits with its sign,
 which covers four queues' full hole counts.
 
 Arbiter

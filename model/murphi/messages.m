@@ -83,6 +83,7 @@ type
     position: Position;
     arrivalFrame: Number;
     backlog: Backlog;
+    late: boolean;
     exactFrom: Exact;
   end;
 
@@ -266,6 +267,7 @@ end;
 procedure NumberArrival(p: Plane; x: Sequence; var n: Number);
 var last: Number;
     ahead: Number;
+    behind: Number;
 begin
   alias r: receiver; q: queue[p] do
     if q.stale then
@@ -286,6 +288,17 @@ begin
         n := (last + 2) % MODULUS;
       else
         n := last;
+      end;
+      -- While the backlog is at most one frame, an arrival numbered before the
+      -- expected frame is numbered with the first frame of its parity from
+      -- there, but for the first one after an empty position was skipped.
+      behind := (r.frame % MODULUS + MODULUS - n) % MODULUS;
+      if r.backlog <= 1 & behind >= 1 & behind < MODULUS / 2 then
+        if r.late then
+          r.late := false;
+        else
+          n := (n + behind + behind % 2) % MODULUS;
+        end;
       end;
     end;
     assert n = FrameOf(x) % MODULUS "an arrival was numbered with another frame";
@@ -396,6 +409,7 @@ begin
     r.position := 0;
     r.arrivalFrame := 0;
     r.backlog := 0;
+    r.late := false;
     r.exactFrom := 0;
   end;
   for p: Plane do
@@ -417,6 +431,7 @@ begin
       undefine r.position;
       undefine r.arrivalFrame;
       undefine r.backlog;
+      undefine r.late;
       undefine r.exactFrom;
       for p: Plane do
         undefine queue[p].tailFrame;
@@ -750,6 +765,7 @@ rule "skip time-out"
 ==>
 begin
   cover "position skipped by time-out" true;
+  receiver.late := true;
   Skip();
 end;
 
