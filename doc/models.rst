@@ -68,9 +68,14 @@ configuration cells on plane 0 race the traffic at every offset anyway.
 
 The queue engine numbers each arrival as :doc:`interface` (Ordering rule)
 gives: from its queue's last arrival, from frame -1 after an enable, and from
-the source's arrival frame after an alignment loss. The model keeps the last
-arrival, the stale and fresh flags, the arrival frame and the exact backlog as
-the design does, at a smaller scale:
+the source's arrival frame after an alignment loss, and again from the
+expected frame when it falls before that frame while the backlog is at most
+one frame, but for the source's first such arrival after a time-out skip.
+None of the model's disturbances loses a plane's whole share of a frame, so
+that last rule never fires in its runs; the directed test ``realign``
+exercises it. The model keeps the last arrival, the stale and fresh flags,
+the late flag, the arrival frame and the exact backlog as the design does, at
+a smaller scale:
 
 ==================================== ============ ==========
 Quantity                             Design       Model
