@@ -57,5 +57,10 @@ size``), fails::
     FAIL  size         1 of 2 items passed, 58 s
             fail cells: 65603 cells (at most 64500), buffers and ties aside; 43000 planned
 
-No other sign-off check has judged this layout. The picture is
+Its slack check, run in the same call (``--only slack,size,clocks``), passes
+42 of 42 items, with the partition timed by its views; the run's path lists
+read setup +48.8 ps at SS and hold +5.7 ps at FF in the functional mode, and
+hold +25.2 / +5.7 ps (SS / FF) in shift mode. Its clocks check had not ended
+when this record was written, and no other sign-off check has judged this
+layout. The picture is
 ``doc/images/rseq_top_routed_16.png``.
