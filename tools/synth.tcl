@@ -24,7 +24,13 @@ set_design_rules -same_polarity -keep_macros
 read_rtl -top $top -include rtl {*}$::env(RTL)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
-synthesize -stages $out/stages
+# The top's cell count is bound by the size limit, so it is built at high effort, which gave 5%
+# fewer cells than the default on release 1.6's RTL for about four times the run time.
+set options {}
+if {$top eq "rseq_top"} {
+  set options {-effort high}
+}
+synthesize {*}$options -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
