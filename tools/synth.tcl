@@ -29,6 +29,7 @@ read_sdc -read_dir /opt/signoff $::env(SDC)
 set options {}
 if {$top eq "rseq_top"} {
   set options {-effort high}
+  set_layout_estimate -figures {derate 0.05}
 }
 synthesize {*}$options -stages $out/stages
 
