@@ -36,6 +36,14 @@ foreach {pattern clock_limits} $limits {
       }
     }
 
+    # The register query ignores case analysis, so it also lists the lane registers behind their
+    # clock muxes, whose scan inputs carry the core clock in the functional mode. A register counts
+    # only where the timer finds the clock at its pin.
+    set sinks [lmap pin $sinks {
+      if {$name ni [lmap each [get_property $pin clocks] { get_name $each }]} continue
+      set pin
+    }]
+
     # memory clock pins that the register query leaves out
     set names [lmap pin $sinks { get_full_name $pin }]
     foreach macro [get_cells -quiet -hierarchical -filter "is_memory == 1"] {
