@@ -483,10 +483,14 @@ The frame numbers and hole runs of release 1.5 (:doc:`top`, Arrival frames
 and Hole runs) take the top to 63,851 synthesized cells, of which 15,946
 flops. About 1,500 of the new flops hold the 128 queues' frame numbers,
 hole levels and stale and fresh flags, and the rest the backlog counts and
-the runs' stages. The
-synthesized count stays under 1.5 times the planned 43,000, and the 15,946
-flops fill the top's 32 own chains to 499 of their 500 (104 chains in all
-with the partitions' 72). Its port buffers serve
+the runs' stages. Release 1.6's
+realignment of a queue numbered behind (:doc:`top`, Arrival frames) adds
+33 flops, and at the synthesizer's default effort its logic and a new
+draw of the rest took the top to 66,124 cells. The top is therefore
+synthesized at high effort, to 62,387 cells with 15,979 flops. The
+synthesized count stays under 1.5 times the planned 43,000, and the 15,979
+flops fill the top's 32 own chains to 500 (104 chains in all with the
+partitions' 72). Its port buffers serve
 16 x 68 lane pins and 1,058 egress pins. The plane mux takes two cells for
 each of the 1,024 egress bits. The flops of a partition by domain are given
 in :doc:`plane`.

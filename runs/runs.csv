@@ -33,3 +33,4 @@ release15_layout_1,ECO stage (top; release 1.5),26.8,0.0,10.1,0,0,12755.7
 signoff_record_7,sign-off (record run; rseq_top; partition 265.7 / 0.4 / 3023.4),30.6,0.0,4.8,0,0,12774.0
 signoff_release_8,sign-off (release run at bc20171; partition 265.7 / 0.4 / 3023.4),30.6,0.0,4.8,0,0,12774.0
 release16_layout_1,ECO stage (top; release 1.6 candidate at 78c6882),34.8,0.0,10.2,0,0,12639.9
+release16_layout_2,ECO stage (top; release 1.6 at 895583e),56.6,0.0,10.2,0,0,12314.0
