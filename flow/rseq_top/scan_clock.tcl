@@ -2,8 +2,9 @@
 # In shift mode a partition's core domain takes scan_clk through the core mux and the top's core
 # tree, while its lane domains take it at the partition's own scan_clk pin. The partition is
 # closed with both pins switching together, so its lane-to-core and core-to-lane paths hold only
-# if the top keeps them so at every corner and under the timing derates. Each partition's
-# scan_clk pin therefore hangs on the net that drives its core_clk pin: in shift mode that net
+# if the top keeps them so at every corner and under the timing derates. The RTL feeds both
+# pins from the core clock mux, and after the tree each partition's scan_clk pin moves onto
+# the leaf net that drives its core_clk pin: in shift mode that net
 # carries scan_clk, the two pins share one clock path, and clock reconvergence takes the derates
 # of that path off the paths between the domains. In the functional mode the pin carries the
 # core clock to the lane clock muxes' unselected inputs, where scan_mode stops it, and the

@@ -86,6 +86,9 @@ module rseq_top
   );
 
   // planes
+  // Each partition's scan clock pin takes the core clock mux's output, so that in shift mode its lane
+  // and core domains share one clock path from the mux on. In the functional mode the pin carries
+  // the core clock to the lane clock muxes' unselected inputs.
   logic [3:0] row_valid;
   logic [3:0] row_first;
   logic [3:0] row_last;
@@ -120,7 +123,7 @@ module rseq_top
     .stat_aligned(stat_aligned[0]),
     .stat_align_loss(stat_align_loss[0]),
     .stat_block_drops(stat_block_drops[0]),
-    .scan_clk(scan_clk),
+    .scan_clk(clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[17:0]),
@@ -151,7 +154,7 @@ module rseq_top
     .stat_aligned(stat_aligned[1]),
     .stat_align_loss(stat_align_loss[1]),
     .stat_block_drops(stat_block_drops[1]),
-    .scan_clk(scan_clk),
+    .scan_clk(clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[35:18]),
@@ -182,7 +185,7 @@ module rseq_top
     .stat_aligned(stat_aligned[2]),
     .stat_align_loss(stat_align_loss[2]),
     .stat_block_drops(stat_block_drops[2]),
-    .scan_clk(scan_clk),
+    .scan_clk(clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[53:36]),
@@ -213,7 +216,7 @@ module rseq_top
     .stat_aligned(stat_aligned[3]),
     .stat_align_loss(stat_align_loss[3]),
     .stat_block_drops(stat_block_drops[3]),
-    .scan_clk(scan_clk),
+    .scan_clk(clk),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[71:54]),
