@@ -92,7 +92,9 @@ set partition_pins {}
 set memory_pins {}
 foreach pin [get_pins -of_objects $root -filter "direction == input"] {
   set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_macro]} {
+  if {[get_property $cell is_macro] && [string match */scan_clk [get_full_name $pin]]} {
+    # A partition's scan clock pin joins its core clock pin's net after the tree.
+  } elseif {[get_property $cell is_macro]} {
     lappend partition_pins [get_full_name $pin]
   } elseif {[get_property $cell is_memory]} {
     lappend memory_pins [get_full_name $pin]

@@ -23,12 +23,14 @@ set partitions [lmap cell [get_cells -filter "is_macro == 1"] { get_full_name $c
 set old_nets {}
 foreach partition $partitions {
   set pin [get_pins $partition/scan_clk]
-  set net [get_nets -of_objects $pin]
+  set net [get_nets -quiet -of_objects $pin]
   set core_net [get_full_name [get_nets -of_objects [get_pins $partition/core_clk]]]
-  if {[get_full_name $net] ne $feed_net} {
-    lappend old_nets [get_full_name $net]
+  if {[llength $net]} {
+    if {[get_full_name $net] ne $feed_net} {
+      lappend old_nets [get_full_name $net]
+    }
+    disconnect_pin [get_full_name $net] $pin
   }
-  disconnect_pin [get_full_name $net] $pin
   connect_pin $core_net $pin
   puts "scan clock: $partition/scan_clk on $core_net, the net of $partition/core_clk"
 }
