@@ -34,3 +34,4 @@ signoff_record_7,sign-off (record run; rseq_top; partition 265.7 / 0.4 / 3023.4)
 signoff_release_8,sign-off (release run at bc20171; partition 265.7 / 0.4 / 3023.4),30.6,0.0,4.8,0,0,12774.0
 release16_layout_1,ECO stage (top; release 1.6 candidate at 78c6882),34.8,0.0,10.2,0,0,12639.9
 release16_layout_2,ECO stage (top; release 1.6 at 895583e),56.6,0.0,10.2,0,0,12314.0
+signoff_record_8,sign-off (record run of release16_layout_2; top failed; partition 265.7 / 0.4 / 3023.4),60.7,0.0,5.1,0,0,12332.0
