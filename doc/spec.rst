@@ -487,7 +487,7 @@ the runs' stages. Release 1.6's
 realignment of a queue numbered behind (:doc:`top`, Arrival frames) adds
 33 flops, and at the synthesizer's default effort its logic and a new
 draw of the rest took the top to 66,124 cells. The top is therefore
-synthesized at high effort, to 62,387 cells with 15,979 flops. The
+synthesized at high effort, to 63,657 cells with 15,979 flops on the RTL of cabc91b. The
 synthesized count stays under 1.5 times the planned 43,000, and the 15,979
 flops fill the top's 32 own chains to 500 (104 chains in all with the
 partitions' 72). Its port buffers serve
