@@ -25,7 +25,9 @@ foreach partition $partitions {
   set pin [get_pins $partition/scan_clk]
   set net [get_nets -quiet -of_objects $pin]
   set core_net [get_full_name [get_nets -of_objects [get_pins $partition/core_clk]]]
-  if {[llength $net]} {
+
+  # The clock tree leaves the pin unconnected, for which the net query gives NULL.
+  if {[llength $net] && $net ne "NULL"} {
     if {[get_full_name $net] ne $feed_net} {
       lappend old_nets [get_full_name $net]
     }
