@@ -1,6 +1,6 @@
 include = "signoff/rseq_top.limits.toml"
 design = "build/bench/design.json"
-patience = 3
+patience = 5
 
 [vars]
 final = "build/rseq_top/final"
