@@ -291,28 +291,26 @@ and 7,762 with chains in location order.
 In shift mode the scan clock reaches a partition twice: through the core mux
 and the H at its ``core_clk`` pin, and at its ``scan_clk`` pin, which feeds
 its lane domains through the lane muxes. The partition is built with both
-pins switching together, and its lane-to-core paths (the Gray pointers, the
-buffer entries and the lane-up flags) hold only if the top keeps them so.
-Fed straight from the port, the ``scan_clk`` pins came 130 to 225 ps ahead of
-the ``core_clk`` pins, and flat timing missed hold in shift mode by up to
-165 ps at about 2,000 endpoints (run ``checks_rseq_top_route_4``).
+pins switching together, and its paths between the lane and core domains
+(the Gray pointers, the buffer entries and the lane-up flags) hold only if
+the top keeps them so under the timing derates. A separate trunk from the
+port shares no clock path with the H, so the derates apart from clock
+reconvergence left the ``scan_clk`` pins about 35 ps early at the fast
+corner, and flat timing missed hold by 4.9 ps on lane-to-core paths.
 
-Once the shift mode's constraints are read, the clock tree stage gives each
-``scan_clk`` pin a trunk of its own: BUFx16f from the port's input buffer,
-110 um apart, in place of the BUFx2 string that placement's repair had left
-on what the functional mode sees as a plain input. Extraction found that
-string up to 170 ps slower than the global-route estimate. BUFx2 delay
-buffers then go in front of each pin, one at a time, each legalized and read
-on a fresh global route, until the mean gap over the two corners is under
-12 ps. The feed to the eastern partitions is mostly wire, which is no faster
-at the fast corner, hence the mean. Plane 0, nearest the port, takes 16 delay
-buffers and plane 3 takes 6. One delay buffer moves the gap by 14 to 30 ps on
-the estimate, so a pin may end up to one of them late. The partition
-therefore puts a hold cell in front of every synchronizer input of its
-buffers, HB1xp67 on the pointers and flags into the core and HB3xp67 on the
-read pointers out of it, the same on every bit of a bus. Without them flat
-timing missed hold by 2.6 ps into the core where a pin came early and by up
-to 19.2 ps out of it where a pin came late.
+Each ``scan_clk`` pin is therefore fed from the core mux's output through a
+clock gate that opens in scan mode (``g_scan_clock[p].u_gate``), which also
+holds the pin low in the functional mode. The clock tree stage builds the H
+without the gates and then moves each gate beside the buffer that drives its
+partition's ``core_clk`` pin, on that buffer's input net
+(``flow/rseq_top/scan_clock.tcl``). The two pins then share the tree up to
+its last stage, and the ``scan_clk`` pin comes later by the difference
+between the gate and the buffer, about 30 ps at the slow corner and 14 ps at
+the fast one. The partition puts a hold cell in front of every synchronizer
+input of its buffers, HB1xp67 on the pointers and flags into the core and
+HB3xp67 on the read pointers out of it, the same on every bit of a bus,
+which covers that gap. The worst register hold in shift mode is then
++9.6 ps at the fast corner and +27.7 ps at the slow one (``release16_layout_3``).
 
 The table gives the clocks of the routed top of the release run
 ``signoff_release_3`` (commit a840551) with its extracted parasitics, flat with the partitions' own netlists and

@@ -80,7 +80,10 @@ shift  1             1           ``scan_clk``
 
 A clock mux at the root of each domain selects ``scan_clk`` while
 ``scan_mode`` is high. The core mux sits in the top beside the ``core_clk``
-pin, and the lane muxes sit in the partitions beside their lane pins. A scan
+pin, and the lane muxes sit in the partitions beside their lane pins. Each
+partition's ``scan_clk`` pin takes the core mux's output through a clock gate
+that opens in scan mode, so in shift mode a partition's lane and core domains
+share the core tree, and in the functional mode the pin stays low. A scan
 chain stays within one domain, and no lockup latch is needed. Clock gates take
 their test enable from ``scan_en``.
 

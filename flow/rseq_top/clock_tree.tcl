@@ -88,12 +88,23 @@ set root [get_nets -of_objects [get_pins -of_objects $mux -filter "direction == 
 # Left on the root net, the memories and the partitions go onto one macro tree of their own, which
 # the tree builder clocks hundreds of ps ahead of the registers and balances the register tree
 # against. They are taken off while the register tree is built and hung on again below.
+# The gates in front of the partitions' scan clock pins join their core clock pins' leaves after
+# the tree (scan_clock.tcl).
+set scan_gates {}
+foreach pin [get_pins -filter "direction == input" */scan_clk] {
+  if {![get_property [get_cells -of_objects $pin] is_macro]} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  lappend scan_gates [get_full_name [get_cells -of_objects $driver]]
+}
+
 set partition_pins {}
 set memory_pins {}
 foreach pin [get_pins -of_objects $root -filter "direction == input"] {
   set cell [get_cells -of_objects $pin]
-  if {[get_property $cell is_macro] && [string match */scan_clk [get_full_name $pin]]} {
-    # A partition's scan clock pin joins its core clock pin's net after the tree.
+  if {[get_full_name $cell] in $scan_gates} {
+    # joined again after the tree
   } elseif {[get_property $cell is_macro]} {
     lappend partition_pins [get_full_name $pin]
   } elseif {[get_property $cell is_memory]} {
@@ -103,7 +114,7 @@ foreach pin [get_pins -of_objects $root -filter "direction == input"] {
   }
   disconnect_pin [get_full_name $root] $pin
 }
-puts "clock tree: [llength $partition_pins] partition and [llength $memory_pins] memory clock pins held off"
+puts "clock tree: [llength $partition_pins] partition, [llength $memory_pins] memory and [llength $scan_gates] scan gate clock pins held off"
 
 # Clock gates
 # Placement leaves each clock gate beside the logic of its enable, 100 um from its 256 registers
@@ -112,7 +123,7 @@ puts "clock tree: [llength $partition_pins] partition and [llength $memory_pins]
 # there, which is where the memories are tapped.
 set moved_gates {}
 foreach gate [get_cells $clock_cells] {
-  if {[get_full_name $gate] eq [get_full_name $mux]} {
+  if {[get_full_name $gate] eq [get_full_name $mux] || [get_full_name $gate] in $scan_gates} {
     continue
   }
   set output [get_pins -of_objects $gate -filter "direction == output"]

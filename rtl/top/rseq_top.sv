@@ -85,10 +85,22 @@ module rseq_top
     .rst_n_out(rst_n)
   );
 
+  // partition scan clocks
+  // Each partition's scan clock pin takes the core clock mux's output through a gate that opens in
+  // scan mode, so that in shift mode its lane and core domains share one clock path from the mux
+  // on, and in the functional mode the pin stays low.
+  logic [3:0] plane_scan_clk;
+
+  for (genvar plane = 0; plane < 4; plane++) begin : g_scan_clock
+    rseq_clock_gate u_gate (
+      .clk(clk),
+      .enable(scan_mode),
+      .test_enable(scan_en),
+      .gated_clk(plane_scan_clk[plane])
+    );
+  end
+
   // planes
-  // Each partition's scan clock pin takes the core clock mux's output, so that in shift mode its lane
-  // and core domains share one clock path from the mux on. In the functional mode the pin carries
-  // the core clock to the lane clock muxes' unselected inputs.
   logic [3:0] row_valid;
   logic [3:0] row_first;
   logic [3:0] row_last;
@@ -123,7 +135,7 @@ module rseq_top
     .stat_aligned(stat_aligned[0]),
     .stat_align_loss(stat_align_loss[0]),
     .stat_block_drops(stat_block_drops[0]),
-    .scan_clk(clk),
+    .scan_clk(plane_scan_clk[0]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[17:0]),
@@ -154,7 +166,7 @@ module rseq_top
     .stat_aligned(stat_aligned[1]),
     .stat_align_loss(stat_align_loss[1]),
     .stat_block_drops(stat_block_drops[1]),
-    .scan_clk(clk),
+    .scan_clk(plane_scan_clk[1]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[35:18]),
@@ -185,7 +197,7 @@ module rseq_top
     .stat_aligned(stat_aligned[2]),
     .stat_align_loss(stat_align_loss[2]),
     .stat_block_drops(stat_block_drops[2]),
-    .scan_clk(clk),
+    .scan_clk(plane_scan_clk[2]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[53:36]),
@@ -216,7 +228,7 @@ module rseq_top
     .stat_aligned(stat_aligned[3]),
     .stat_align_loss(stat_align_loss[3]),
     .stat_block_drops(stat_block_drops[3]),
-    .scan_clk(clk),
+    .scan_clk(plane_scan_clk[3]),
     .scan_mode(scan_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[71:54]),
