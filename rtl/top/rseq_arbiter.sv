@@ -3,9 +3,11 @@
 // queue head on the expected plane with its own frame and position. The state of a granted source
 // is written one cycle late: in the next cycle the eligibility uses the advanced values straight
 // from its registers, so a source can win back to back, and the stage-1 outputs read the grant's
-// state. A lone head hole is skipped by the first round robin. A second round robin takes the
-// sources whose head is a run of holes or a cell of a later frame, so their positions are passed
-// beside the first one's grants, a whole run over the four planes in one grant.
+// state. A lone head hole is skipped by the first round robin, and while no other source asks it,
+// so is a longer hole or a later-frame position whose run could not reach round the four planes. A
+// second round robin takes the other sources whose head is a run of holes or a cell of a later
+// frame, so their positions are passed beside the first one's grants, a whole run over the four
+// planes in one grant.
 module rseq_arbiter
   import rseq_pkg::*;
 (
@@ -409,6 +411,11 @@ module rseq_arbiter
     end
   end
 
+  // first round robin's requests in the previous cycle
+  // A sole requester was granted, so its grant names it.
+  logic requests_none;
+  logic requests_solo;
+
   // eligibility
   logic [N-1:0] request;
   logic [N-1:0] hole_request;
@@ -441,6 +448,10 @@ module rseq_arbiter
     logic ready;
     logic advance_ok;
     logic others_hold;
+    logic [1:0] following;
+    logic short_run;
+    logic alone;
+    logic single;
     logic act_emit;
     logic act_discard;
     logic act_skip;
@@ -482,13 +493,22 @@ module rseq_arbiter
     assign act_skip = !hole_head & ((head_cell & same_frame & !flag_first & first_four) | (!head_cell & waiting[s] & ((age[s] == 4'd9) | backlog_far[s])));
 
     // A lone hole goes back to back with the source's cells, so a source whose holes and cells
-    // alternate keeps one position a cycle.
-    assign wants_single[s] = ready & (hole_level[expected][s] == LEVEL_BITS'(1)) & !engine_yield[expected] & advance_ok;
-    assign wants_hole[s] = ready & hole_head & (hole_level[expected][s] != LEVEL_BITS'(1)) & !hole_blocked[expected] & advance_ok;
-    assign wants_later[s] = ready & !hole_head & head_cell & later_frame & advance_ok;
+    // alternate keeps one position a cycle. A run holds its source for three cycles, and for six
+    // before it may come back to one of the run's planes, so a longer hole or a later-frame position
+    // also goes singly where not all three next planes hold head holes. It does so only while no
+    // other source asked the first round robin, since singles of many sources would take its
+    // emission slots. A frame end is no reason for a single, because a single's plane stays in
+    // flight while the next frame's run is sized, and the run stops short there.
+    assign following = expected + 2'd1;
+    assign short_run = !(hole[following][s] & hole[following + 2'd1][s] & hole[following + 2'd2][s]);
+    assign alone = requests_none | (requests_solo & granted_any[s]);
+    assign single = (hole_level[expected][s] == LEVEL_BITS'(1)) | (hole_head & short_run & alone);
+    assign wants_single[s] = ready & single & !engine_yield[expected] & advance_ok;
+    assign wants_hole[s] = ready & hole_head & !single & !hole_blocked[expected] & advance_ok;
+    assign wants_later[s] = ready & !hole_head & head_cell & later_frame & !(short_run & alone) & advance_ok;
     assign wants_emit[s] = ready & act_emit & !emit_blocked[expected] & entry_free & advance_ok;
     assign wants_discard[s] = ready & act_discard & !engine_yield[expected];
-    assign wants_skip[s] = ready & act_skip & advance_ok;
+    assign wants_skip[s] = ready & (act_skip | (!hole_head & head_cell & later_frame & short_run & alone)) & advance_ok;
     assign request[s] = (wants_emit[s] | wants_discard[s] | wants_single[s] | wants_skip[s]) & !status_go;
     assign hole_request[s] = wants_hole[s] | wants_later[s];
     assign waiting[s] = ready & !head_cell & !hole_head & others_hold;
@@ -522,6 +542,8 @@ module rseq_arbiter
     if (!rst_n) begin
       pointer <= N'(1);
       hole_pointer <= N'(1);
+      requests_none <= 1'b1;
+      requests_solo <= 1'b1;
       hole_granted_run <= 1'b0;
       granted_emit <= '0;
       granted_discard <= '0;
@@ -548,6 +570,8 @@ module rseq_arbiter
       if (|request) begin
         pointer <= {grant[N-2:0], grant[N-1]};
       end
+      requests_none <= request == '0;
+      requests_solo <= (request & (request - N'(1))) == '0;
       if (|hole_request) begin
         hole_pointer <= {hole_grant[N-2:0], hole_grant[N-1]};
       end
