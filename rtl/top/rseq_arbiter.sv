@@ -6,8 +6,8 @@
 // state. A lone head hole is skipped by the first round robin, and while no other source asks it,
 // so is a longer hole or a later-frame position whose run could not reach round the four planes. A
 // second round robin takes the other sources whose head is a run of holes or a cell of a later
-// frame, so their positions are passed beside the first one's grants, a whole run over the four
-// planes in one grant.
+// frame, so their positions are passed beside the first one's grants, up to 60 positions in one
+// grant and a grant every three cycles.
 module rseq_arbiter
   import rseq_pkg::*;
 (
@@ -101,12 +101,13 @@ module rseq_arbiter
   logic [N-1:0] stage3_engine;
   logic [1:0] stage2_plane;
   logic [1:0] stage3_plane;
+  logic stage2_single;
+  logic stage3_single;
   logic stage2_cell;
   logic stage3_cell;
 
   // hole grants of the last four cycles and the planes whose engines they take
   logic [N-1:0] hole_granted;
-  logic hole_granted_run;
   logic [N-1:0] hole_stage2;
   logic [N-1:0] hole_stage3;
   logic [N-1:0] hole_stage4;
@@ -173,52 +174,62 @@ module rseq_arbiter
   // The run starts at the granted source's position on its own plane and goes on over the planes in
   // turn while each has a head hole left, or holds a cell of a later frame, whose plane has lost
   // the rest of this frame. So it is the least of 4 x level + offset over the planes with holes. It
-  // stops at the frame's last position, and it crosses a frame end only as a run of one. A plane
-  // with an operation of the source in flight, a record kept out of Q1 or a drain claim takes no
-  // part.
-  // A later-frame skip passes only planes that hold later frames, since it takes no engine.
+  // goes up to the frame's last position and takes it too, crossing the frame end, when the next
+  // frame's start plane is known: a step of the seed engine written in this cycle counts, so a run
+  // granted as soon as the source's earlier run crossed finds the start it asked for. Otherwise it
+  // stops before the last position. It never goes into the next frame. A plane with an EMT or DSC
+  // of the source in flight, a record kept out of Q1 or a drain claim takes no part. A lone hole
+  // of the source in flight is taken off its plane's level like the holes of earlier runs.
+  logic [N-1:0] step_here;
   logic [SOURCE_BITS-1:0] hole_source;
   logic [1:0] hole_plane;
   logic [11:0] hole_position;
-  logic hole_frame_end;
-  logic [1:0] hole_next_start;
+  logic hole_known;
   logic [3:0][LEVEL_BITS-1:0] hole_levels;
   logic [3:0] hole_cells;
   logic [3:0][FRAME_BITS-1:0] hole_head_frames;
   logic [FRAME_BITS-1:0] hole_frame;
   logic [3:0] hole_later;
   logic [3:0] hole_in_flight;
+  logic [3:0] hole_single_flight;
   logic [3:0][5:0] hole_reach;
   logic [5:0] hole_run;
   logic [11:0] hole_room;
+  logic hole_crossing;
   logic [5:0] hole_length;
   logic [3:0] hole_planes;
+
+  for (genvar s = 0; s < N; s++) begin : g_step_here
+    assign step_here[s] = step_valid & (step_source == SOURCE_BITS'(s));
+  end
 
   always_comb begin
     hole_source = '0;
     hole_plane = '0;
     hole_position = '0;
-    hole_frame_end = 1'b0;
-    hole_next_start = '0;
+    hole_known = 1'b0;
     hole_levels = '0;
     hole_cells = '0;
     hole_head_frames = '0;
     hole_frame = '0;
     hole_in_flight = '0;
+    hole_single_flight = '0;
     for (int s = 0; s < N; s++) begin
       if (hole_granted[s]) begin
         hole_source = hole_source | SOURCE_BITS'(s);
         hole_plane = hole_plane | plane[s];
         hole_position = hole_position | position[s];
-        hole_frame_end = hole_frame_end | frame_end[s];
-        hole_next_start = hole_next_start | next_start[s];
+        hole_known = hole_known | next_known[s] | step_here[s];
         hole_frame = hole_frame | frame[s];
         for (int p = 0; p < 4; p++) begin
           hole_levels[p] = hole_levels[p] | hole_level[p][s];
           hole_cells[p] = hole_cells[p] | nonempty[p][s];
           hole_head_frames[p] = hole_head_frames[p] | head_frame[p][s];
         end
-        hole_in_flight = hole_in_flight | ({4{stage2_engine[s]}} & (4'd1 << stage2_plane)) | ({4{stage3_engine[s]}} & (4'd1 << stage3_plane));
+        hole_in_flight = hole_in_flight | ({4{stage2_engine[s] & !stage2_single}} & (4'd1 << stage2_plane))
+          | ({4{stage3_engine[s] & !stage3_single}} & (4'd1 << stage3_plane));
+        hole_single_flight = hole_single_flight | ({4{stage2_engine[s] & stage2_single}} & (4'd1 << stage2_plane))
+          | ({4{stage3_engine[s] & stage3_single}} & (4'd1 << stage3_plane));
       end
     end
   end
@@ -232,7 +243,7 @@ module rseq_arbiter
 
   for (genvar p = 0; p < 4; p++) begin : g_hole_left
     assign hole_pending[p] = ((|(hole_granted & hole_stage3)) ? hole_stage3_counts[p] : '0) + ((|(hole_granted & hole_stage4)) ? hole_stage4_counts[p] : '0)
-      + ((|(hole_granted & hole_stage5)) ? hole_stage5_counts[p] : '0);
+      + ((|(hole_granted & hole_stage5)) ? hole_stage5_counts[p] : '0) + LEVEL_BITS'(hole_single_flight[p]);
     assign hole_left[p] = (hole_levels[p] > hole_pending[p]) ? hole_levels[p] - hole_pending[p] : '0;
   end
 
@@ -252,7 +263,7 @@ module rseq_arbiter
       target = hole_plane + 2'(offset);
       level = hole_left[target];
       free = offset == 0 || !(hole_in_flight[target] || completion_blocked[target] || drain_claim[target]);
-      if (!free || !hole_granted_run) begin
+      if (!free) begin
         level = '0;
       end
       if (free && hole_later[target]) begin
@@ -266,13 +277,15 @@ module rseq_arbiter
     end
   end
 
+  // hole_room counts the positions after the source's own up to the frame's last.
   assign hole_room = 12'(frame_cells - 13'd1) - hole_position;
-  assign hole_length = hole_frame_end ? 6'd1 : ((12'(hole_run) < hole_room) ? hole_run : 6'(hole_room));
+  assign hole_crossing = hole_known & (12'(hole_run) > hole_room);
+  assign hole_length = (12'(hole_run) > hole_room) ? 6'(hole_room) + 6'(hole_known) : hole_run;
   for (genvar p = 0; p < 4; p++) begin : g_hole_planes
     logic [1:0] offset;
 
     assign offset = 2'(p) - hole_plane;
-    assign hole_planes[p] = hole_granted_run & (hole_left[p] != '0) & (hole_length > 6'(offset));
+    assign hole_planes[p] = (hole_left[p] != '0) & (hole_length > 6'(offset));
   end
 
   // hole run, stage 2: the source's new state, and the yield of the run's planes
@@ -290,6 +303,8 @@ module rseq_arbiter
   logic [5:0] hole_stage2_holes;
   logic [5:0] hole_stage2_skips;
   logic [3:0][LEVEL_BITS-1:0] hole_stage2_counts;
+  logic [3:0][LEVEL_BITS-1:0] hole_stage2_left;
+  logic [3:0] hole_stage2_spent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -297,15 +312,26 @@ module rseq_arbiter
       hole_stage2_old_plane <= '0;
       hole_stage2_old_position <= '0;
       hole_stage2_crossing <= 1'b0;
-      hole_stage2_next_start <= '0;
       hole_stage2_length <= '0;
+      hole_stage2_left <= '0;
     end else begin
       hole_stage2_source <= hole_source;
       hole_stage2_old_plane <= hole_plane;
       hole_stage2_old_position <= hole_position;
-      hole_stage2_crossing <= hole_frame_end;
-      hole_stage2_next_start <= hole_next_start;
+      hole_stage2_crossing <= hole_crossing;
       hole_stage2_length <= (|hole_granted) ? hole_length : 6'd0;
+      hole_stage2_left <= hole_left;
+    end
+  end
+
+  // A crossing run's start plane is the source's own register by now, since a step that stage 1
+  // counted has been written.
+  always_comb begin
+    hole_stage2_next_start = '0;
+    for (int s = 0; s < N; s++) begin
+      if (hole_stage2[s]) begin
+        hole_stage2_next_start = hole_stage2_next_start | next_start[s];
+      end
     end
   end
 
@@ -329,11 +355,21 @@ module rseq_arbiter
 
   assign hole_stage2_skips = hole_stage2_length - hole_stage2_holes;
 
+  // The run's planes whose head holes it takes to the last one, as far as stage 1 saw them. The
+  // source may come back for a new run while the SKH of this one is in flight, on every other
+  // plane of the run, since stage 1 takes the holes in flight off the levels.
+  for (genvar p = 0; p < 4; p++) begin : g_hole_spent
+    assign hole_stage2_spent[p] = hole_stage2_planes[p] & (hole_stage2_left[p] <= hole_stage2_counts[p]);
+  end
+
   // hole run, stage 3: the run's SKH operations
   // The main grant yields the run's planes in its stage 2, so they never meet an EMT or DSC in an
   // engine.
   logic [SOURCE_BITS-1:0] hole_stage3_source;
   logic [3:0][LEVEL_BITS-1:0] hole_stage3_counts;
+  logic [3:0] hole_stage3_spent;
+  logic [3:0] hole_stage4_spent;
+  logic [3:0] hole_stage5_spent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -341,11 +377,17 @@ module rseq_arbiter
       hole_stage3_counts <= '0;
       hole_stage4_counts <= '0;
       hole_stage5_counts <= '0;
+      hole_stage3_spent <= '0;
+      hole_stage4_spent <= '0;
+      hole_stage5_spent <= '0;
     end else begin
       hole_stage3_source <= hole_stage2_source;
       hole_stage3_counts <= hole_stage2_counts;
       hole_stage4_counts <= hole_stage3_counts;
       hole_stage5_counts <= hole_stage4_counts;
+      hole_stage3_spent <= hole_stage2_spent;
+      hole_stage4_spent <= hole_stage3_spent;
+      hole_stage5_spent <= hole_stage4_spent;
     end
   end
 
@@ -446,6 +488,8 @@ module rseq_arbiter
     logic later_frame;
     logic busy;
     logic ready;
+    logic busy_run;
+    logic ready_run;
     logic advance_ok;
     logic others_hold;
     logic [1:0] following;
@@ -477,11 +521,16 @@ module rseq_arbiter
     assign later_frame = !same_frame & !earlier_frame;
 
     // A source in a hole run's first two stages waits, since its state is written at the end of
-    // the second.
-    assign busy = (granted_engine[s] & (plane[s] == expected)) | (stage2_engine[s] & (stage2_plane == expected)) | (stage3_engine[s] & (stage3_plane == expected))
-      | hole_granted[s] | hole_stage2[s] | (hole_stage3[s] & hole_stage3_planes[expected]) | (hole_stage4[s] & hole_stage4_planes[expected])
+    // the second. A grant of the first round robin waits for the flags of a plane of the run, but
+    // a new run only where the run takes the plane's last head hole, since the run's stage 1 takes
+    // the holes in flight off the levels. So a source can pass a run every three cycles.
+    assign busy_run = (granted_engine[s] & (plane[s] == expected)) | (stage2_engine[s] & (stage2_plane == expected)) | (stage3_engine[s] & (stage3_plane == expected))
+      | hole_granted[s] | hole_stage2[s];
+    assign busy = busy_run | (hole_stage3[s] & hole_stage3_planes[expected]) | (hole_stage4[s] & hole_stage4_planes[expected])
       | (hole_stage5[s] & hole_stage5_planes[expected]);
     assign ready = enabled[s] & !busy;
+    assign ready_run = enabled[s] & !(busy_run | (hole_stage3[s] & hole_stage3_spent[expected]) | (hole_stage4[s] & hole_stage4_spent[expected])
+      | (hole_stage5[s] & hole_stage5_spent[expected]));
     assign advance_ok = !last | known;
     assign others_hold = ((nonempty[0][s] | hole[0][s]) & (expected != 2'd0)) | ((nonempty[1][s] | hole[1][s]) & (expected != 2'd1))
       | ((nonempty[2][s] | hole[2][s]) & (expected != 2'd2)) | ((nonempty[3][s] | hole[3][s]) & (expected != 2'd3));
@@ -504,8 +553,8 @@ module rseq_arbiter
     assign alone = requests_none | (requests_solo & granted_any[s]);
     assign single = (hole_level[expected][s] == LEVEL_BITS'(1)) | (hole_head & short_run & alone);
     assign wants_single[s] = ready & single & !engine_yield[expected] & advance_ok;
-    assign wants_hole[s] = ready & hole_head & !single & !hole_blocked[expected] & advance_ok;
-    assign wants_later[s] = ready & !hole_head & head_cell & later_frame & !(short_run & alone) & advance_ok;
+    assign wants_hole[s] = ready_run & hole_head & !single & !hole_blocked[expected] & advance_ok;
+    assign wants_later[s] = ready_run & !hole_head & head_cell & later_frame & !(short_run & alone) & advance_ok;
     assign wants_emit[s] = ready & act_emit & !emit_blocked[expected] & entry_free & advance_ok;
     assign wants_discard[s] = ready & act_discard & !engine_yield[expected];
     assign wants_skip[s] = ready & (act_skip | (!hole_head & head_cell & later_frame & short_run & alone)) & advance_ok;
@@ -544,7 +593,6 @@ module rseq_arbiter
       hole_pointer <= N'(1);
       requests_none <= 1'b1;
       requests_solo <= 1'b1;
-      hole_granted_run <= 1'b0;
       granted_emit <= '0;
       granted_discard <= '0;
       granted_skip <= '0;
@@ -564,6 +612,8 @@ module rseq_arbiter
       stage3_engine <= '0;
       stage2_plane <= '0;
       stage3_plane <= '0;
+      stage2_single <= 1'b0;
+      stage3_single <= 1'b0;
       stage2_cell <= 1'b0;
       stage3_cell <= 1'b0;
     end else begin
@@ -580,7 +630,6 @@ module rseq_arbiter
       granted_skip <= grant & wants_skip;
       granted_hole <= grant & wants_single;
       hole_granted <= hole_grant;
-      hole_granted_run <= |(hole_grant & wants_hole);
       hole_stage2 <= hole_granted;
       hole_stage3 <= hole_stage2;
       hole_stage4 <= hole_stage3;
@@ -595,6 +644,8 @@ module rseq_arbiter
       stage3_engine <= stage2_engine;
       stage2_plane <= stage1_plane;
       stage3_plane <= stage2_plane;
+      stage2_single <= |granted_hole;
+      stage3_single <= stage2_single;
       stage2_cell <= grant_cell | granted_status;
       stage3_cell <= stage2_cell;
     end
@@ -718,5 +769,7 @@ module rseq_arbiter
     else $error("egress holds more than %0d cells", EGRESS_CELLS);
   frame_end_known: assert property (@(posedge clk) disable iff (!rst_n) (((granted_advance | hole_granted) & frame_end & ~next_known) == '0))
     else $error("a frame ended before its next start plane was known");
+  run_crossing_known: assert property (@(posedge clk) disable iff (!rst_n) hole_stage2_crossing |-> (hole_stage2 & next_known) != '0)
+    else $error("a hole run crossed a frame end before its next start plane was known");
 
 endmodule

@@ -3,12 +3,12 @@
 set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname [file dirname $here]]]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes realign}
+set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes realign stall_drain}
 
 # Listed misses of the current RTL, run on request alone (--misses) and by the release mode: a queue
-# numbered behind while eg_ready is low, losses of a lone source after a stall or a plane's outage,
-# and cells kept as holes while their plane has room.
-set misses {realign_stalled stall_drain outage_drain stall_room}
+# numbered behind while eg_ready is low, losses after a plane's outage, and cells kept as holes while
+# their plane has room.
+set misses {realign_stalled outage_drain stall_room}
 
 set release ""
 set strict 0
