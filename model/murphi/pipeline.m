@@ -189,13 +189,14 @@ type
 
   -- A run of the second round robin. Its stage-1 cycle works out the run from
   -- the flags, the second writes the source's state, and the third puts one
-  -- SKH a plane into Q1.
+  -- SKH a plane into Q1. spent marks the planes whose last head hole the run
+  -- takes, as stage 1 saw them.
   Run: record
     valid: boolean;
     source: Source;
     epoch: Epoch;
-    holes: boolean;
     counts: array [Plane] of Holes;
+    spent: array [Plane] of boolean;
     plane: Plane;
     position: Position;
     crossing: boolean;
@@ -373,6 +374,16 @@ begin
          endexists;
 end;
 
+-- A new run waits only for a plane whose last head hole a run in flight takes,
+-- since stage 1 takes the holes in flight off the levels
+function RunBusy(s: Source; p: Plane): boolean;
+begin
+  return RecentlyDequeued(s, p)
+       | exists i: 1..RUN_STAGES do
+           runs[i].valid & runs[i].source = s & (i <= 2 | runs[i].spent[p])
+         endexists;
+end;
+
 function EgressFree(): boolean;
 var held: 0..EGRESS + 3;
 begin
@@ -426,6 +437,11 @@ begin
   return true;
 end;
 
+function SecondRound(kind: GrantKind): boolean;
+begin
+  return kind = HoleRun | kind = LaterRun;
+end;
+
 -- The grant of either round robin, if the source may have it
 function Eligible(s: Source; drainPlane: Plane; drainAsks: boolean; var kind: GrantKind): boolean;
 var p: Plane;
@@ -438,7 +454,7 @@ begin
   end;
 
   p := source[s].plane;
-  if Busy(s, p) then
+  if SecondRound(kind) ? RunBusy(s, p) : Busy(s, p) then
     return false;
   end;
   if kind != Discard & source[s].position = FRAME_CELLS - 1 & !source[s].nextKnown then
@@ -457,20 +473,19 @@ begin
   end;
 end;
 
-function SecondRound(kind: GrantKind): boolean;
-begin
-  return kind = HoleRun | kind = LaterRun;
-end;
-
 -- Stage 1 of a run: it goes on over the planes in turn while each has a head
--- hole left or holds a cell of a later frame, and stops at the frame's last
--- position. A plane with a grant of the source in flight, a blocked record
--- or a drain claim takes no part, and the holes of the source's earlier runs
--- still in the engines are taken off the levels.
+-- hole left or holds a cell of a later frame. It takes the frame's last
+-- position too, crossing the frame end, when the next start plane is known or
+-- the seed engine writes it in this cycle, and otherwise stops before it. A
+-- plane with an EMT or DSC of the source in flight, a blocked record or a
+-- drain claim takes no part. The holes of the source's earlier runs and lone
+-- holes still in the engines are taken off the levels.
 procedure WorkOutRun(var r: Run; drainPlane: Plane; drainAsks: boolean);
 var target: Plane;
     level: 0..HOLE_LIMIT;
-    pending: 0..3 * HOLE_LIMIT;
+    pending: 0..3 * HOLE_LIMIT + 1;
+    known: boolean;
+    room: 0..FRAME_CELLS - 1;
     free: boolean;
     later: boolean;
     reach: 0..4 * HOLE_LIMIT + PLANES;
@@ -488,14 +503,21 @@ begin
           pending := pending + runs[i].counts[target];
         end;
       end;
+      for i: 2..3 do
+        if GrantUsesEngine(grants[i], target) & grants[i].source = r.source & grants[i].kind = SkipHole then
+          pending := pending + 1;
+        end;
+      end;
       left[target] := flags[target][r.source].level > pending ? flags[target][r.source].level - pending : 0;
       free := offset = 0
-            | !((exists i: 2..3 do GrantUsesEngine(grants[i], target) & grants[i].source = r.source endexists)
+            | !((exists i: 2..3 do
+                   GrantUsesEngine(grants[i], target) & grants[i].source = r.source & grants[i].kind != SkipHole
+                 endexists)
                 | RecordBlocked(target) | (drainAsks & drainPlane = target));
       later := flags[target][r.source].nonEmpty & flags[target][r.source].level = 0
              & Offset(r.source, flags[target][r.source]) != 0
              & Offset(r.source, flags[target][r.source]) < MODULUS - 2;
-      level := (free & r.holes) ? left[target] : 0;
+      level := free ? left[target] : 0;
       if free & later then
         reach := 4 * HOLE_LIMIT + PLANES;
       else
@@ -506,27 +528,26 @@ begin
       end;
     end;
 
-    if x.position = FRAME_CELLS - 1 then
-      length := 1;
-    elsif run < FRAME_CELLS - 1 - x.position then
-      length := run;
+    known := x.nextKnown | (seed.valid & !seed.restart & seed.source = r.source);
+    room := FRAME_CELLS - 1 - x.position;
+    r.crossing := known & run > room;
+    if run > room then
+      length := known ? room + 1 : room;
     else
-      length := FRAME_CELLS - 1 - x.position;
+      length := run;
     end;
     assert length > 0 "a hole run of no position";
 
     for offset: 0..PLANES-1 do
       target := (x.plane + offset) % PLANES;
-      if left[target] != 0 & r.holes & length > offset then
+      if left[target] != 0 & length > offset then
         r.counts[target] := (length - offset - 1) / 4 + 1;
       else
         r.counts[target] := 0;
       end;
+      r.spent[target] := r.counts[target] > 0 & left[target] <= r.counts[target];
     end;
-    r.crossing := x.position = FRAME_CELLS - 1;
     if r.crossing then
-      assert x.nextKnown "frame end without its start plane";
-      r.plane := x.nextStart;
       r.position := 0;
     else
       r.plane := (x.plane + length) % PLANES;
@@ -1483,14 +1504,17 @@ ruleset action: 0..SOURCES + 1; ready: boolean do
     -- Run stage 2 writes the source's state
     if runs[2].valid then
       alias r: runs[2]; x: source[runs[2].source] do
-        x.plane := r.plane;
         x.position := r.position;
         if r.crossing then
+          assert x.nextKnown "a hole run crossed a frame end before its next start plane was known";
+          x.plane := x.nextStart;
           x.frame := x.frame + 1;
           x.nextKnown := false;
           undefine x.nextStart;
           x.stepPending := true;
           done[r.source] := true;
+        else
+          x.plane := r.plane;
         end;
       end;
     end;
@@ -1534,7 +1558,6 @@ ruleset action: 0..SOURCES + 1; ready: boolean do
       lastRunWinner := runWinner.source;
       runs[1].source := runWinner.source;
       runs[1].epoch := source[runWinner.source].epoch;
-      runs[1].holes := runWinner.kind = HoleRun;
     end;
     if !runs[RUN_STAGES].valid then
       undefine runs[RUN_STAGES];
