@@ -4,7 +4,6 @@
     "rtl/rseq_pkg.sv",
     "rtl/common/rseq_clock_gate.sv",
     "rtl/common/rseq_clock_mux.sv",
-    "rtl/common/rseq_ram_64x21.sv",
     "rtl/common/rseq_ram_64x256.sv",
     "rtl/common/rseq_ram_64x28.sv",
     "rtl/common/rseq_regfile_64x64.sv",

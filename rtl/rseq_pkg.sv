@@ -35,7 +35,7 @@ package rseq_pkg;
 
   // resequencer core
   localparam int HOLE_BITS = 20;
-  localparam int LINK_HOLE_BITS = 8;
+  localparam int LINK_HOLE_BITS = 15;
   localparam int FRAME_BITS = 6;
   localparam int BACKLOG_BITS = 19;
   localparam int BACKLOG_FRAMES = 59;

@@ -1,4 +1,4 @@
-// Seed table macro wrapper, one access a cycle
+// Seed table and link macro wrapper, one access a cycle
 module rseq_ram_64x28 (
   input  logic             clk,
   input  logic             rst_n,
