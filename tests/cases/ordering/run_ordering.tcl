@@ -3,12 +3,12 @@
 set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname [file dirname $here]]]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes realign}
+set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes realign stall_room}
 
 # Listed misses of the current RTL, run on request alone (--misses) and by the release mode: a queue
-# numbered behind while eg_ready is low, losses of a lone source after a stall or a plane's outage,
-# and cells kept as holes while their plane has room.
-set misses {realign_stalled stall_drain outage_drain stall_room}
+# numbered behind while eg_ready is low, and losses of a lone source after a stall or a plane's
+# outage.
+set misses {realign_stalled stall_drain outage_drain}
 
 set release ""
 set strict 0
@@ -146,9 +146,10 @@ if {$release eq ""} {
   exit 0
 }
 
-# Release 1.5 is the RTL of 2559983. The earlier tests must pass there, and each test of its four
-# faults must fail there in every variant with its rule's own failure line. A crash, a time-out or a
-# failed build does not count.
+# Release 1.5 is the RTL of 2559983. The earlier tests must pass there, and each test of its faults
+# must fail there in each variant that holds one with its rule's own failure line. kept_holes holds
+# one in its second variant, where release 1.5 keeps cells behind 255 holes. A crash, a time-out or
+# a failed build does not count.
 if {$release eq "1.5"} {
   set tree $work/release_1_5
   file delete -force $tree
@@ -161,7 +162,8 @@ if {$release eq "1.5"} {
   # test, the failure line of its rule, and its variants
   set later {
     realign {{cells left after a cell of a later frame of their source} 2}
-    realign_stalled {{cells left after a cell of a later frame of their source} 1}
+    realign_stalled {{cells left after a cell of a later frame of their source} 2}
+    kept_holes {{were kept as holes while their plane had free slots} 1}
     stall_drain {{cells that arrived more than 1700 cycles after eg_ready rose in cycle * never left} 5}
     outage_drain {{cells that arrived more than 1700 cycles after plane * realigned in cycle * never left} 4}
     stall_room {{never left, though their plane stored at most 60 cells when they arrived} 3}

@@ -1082,10 +1082,10 @@ module tb_ordering;
   // Holes pass without taking the egress, so after the rise only the stored cells (256 at most) stand before new arrivals, and at 0.152 a cycle they drain within 1,700 cycles.
   localparam int DRAIN_FLOOR = 1700;
 
-  // A cell is stored only while its source's backlog is at most 59 frames and at most 255 holes
+  // A cell is stored only while its source's backlog is at most 59 frames and at most 32,767 holes
   // stand behind its queue's last cell.
   localparam int BACKLOG_FRAMES = 59;
-  localparam int LINK_HOLES = 255;
+  localparam int LINK_HOLES = 32767;
 
   // Cells of source s left in the order sent, each with its own k. Every lost cell keeps its place
   // as a hole, so this holds across the losses.
@@ -1519,12 +1519,13 @@ module tb_ordering;
     end
   endtask
 
-  // test 6: cells kept as holes for their source's backlog or for their queue's tail holes
+  // test 6: cells kept as holes for their source's backlog, and hundreds of holes behind a queue's
+  // last cell, which no longer keep a cell that finds room
   // Traffic runs on KEPT_TRAFFIC cycles after eg_ready rises, and no cell that arrives in their second
   // half may be lost.
   localparam int KEPT_TRAFFIC = 12000;
 
-  task automatic kept_holes(int cells_per_frame, int stall_cells, string rule);
+  task automatic kept_holes(int cells_per_frame, int stall_cells, string rule, bit kept_expected);
     int source_ids [$];
     logic [15:0] seeds [$];
     int rise;
@@ -1595,15 +1596,19 @@ module tb_ordering;
     recovery_frame = cells[last_lost].frame + 1;
     check_exact(source_ids[0], recovery_frame, $sformatf("recovery from frame %0d", recovery_frame));
 
-    // The rule under test must have kept cells while their plane had room.
+    // The backlog rule must have kept cells while their plane had room, and the tail holes none.
     for (int p = 0; p < 4; p++) begin
       kept[p] = lost_with_room(p, rise);
       kept_total += kept[p];
     end
     $display("%0s%0s: cells lost on a plane with free slots, planes 0 to 3: %0d %0d %0d %0d", test, variant,
              kept[0], kept[1], kept[2], kept[3]);
-    if (kept_total == 0) begin
+    if (kept_expected && kept_total == 0) begin
       fail($sformatf("no cell was kept as a hole for %0s while its plane had free slots", rule));
+    end
+    if (!kept_expected && kept_total != 0) begin
+      fail($sformatf("%0d cells were kept as holes while their plane had free slots, though %0s allows none",
+                     kept_total, rule));
     end
     variant = "";
   endtask
@@ -1612,13 +1617,14 @@ module tb_ordering;
     random_state = 32'h5EED_0006;
     cycle_limit = cycle + 80000;
     if (only == 0 || only == 1) begin
-      kept_holes(16, 80 * 16, "its source's backlog");
+      kept_holes(16, 80 * 16, "its source's backlog", 1'b1);
     end
-    // about 300 holes a plane behind the 64 cells that each plane stores
+    // about 300 holes a plane behind the 64 cells that each plane stores, well within the 32,767 that
+    // a link word counts
     random_state = 32'h5EED_0016;
     cycle_limit = cycle + 80000;
     if (only == 0 || only == 2) begin
-      kept_holes(256, 4 * (PLANE_SLOTS + 300), "its queue's tail holes");
+      kept_holes(256, 4 * (PLANE_SLOTS + 300), "its queue's tail holes", 1'b0);
     end
   endtask
 
@@ -1642,7 +1648,7 @@ module tb_ordering;
 
   localparam int REALIGN_LAST_FRAME = 9;
 
-  task automatic realign_after_loss(int plane, int frame, bit ready_low, int whole_from);
+  task automatic realign_after_loss(int plane, int frame, bit ready_low, int whole_from, int second_frame = -1);
     int source_ids [$] = '{0};
     logic [15:0] seeds [$] = '{16'hACE1};
     int positions [$];
@@ -1655,8 +1661,9 @@ module tb_ordering;
     int earlier_misses;
     string lost;
 
-    variant = $sformatf(" (plane %0d loses frame %0d and the first cell of frame %0d, eg_ready %0s)", plane, frame,
-                        frame + 1, ready_low ? "low while the frames arrive" : "high");
+    variant = $sformatf(" (plane %0d loses frame %0d and the first cell of frame %0d%0s, eg_ready %0s)", plane, frame,
+                        frame + 1, second_frame < 0 ? "" : $sformatf(", then frame %0d and the first cell of frame %0d",
+                        second_frame, second_frame + 1), ready_low ? "low while the frames arrive" : "high");
     start(16, 256, source_ids, seeds, !ready_low);
     count_misorder = 1'b1;
     plane_positions(seeds[0], frame, plane, positions);
@@ -1665,6 +1672,14 @@ module tb_ordering;
     end
     plane_positions(seeds[0], frame + 1, plane, positions);
     header_faults.push_back('{0, frame + 1, positions[0]});
+    if (second_frame >= 0) begin
+      plane_positions(seeds[0], second_frame, plane, positions);
+      foreach (positions[i]) begin
+        header_faults.push_back('{0, second_frame, positions[i]});
+      end
+      plane_positions(seeds[0], second_frame + 1, plane, positions);
+      header_faults.push_back('{0, second_frame + 1, positions[0]});
+    end
     lost = "";
     foreach (header_faults[i]) begin
       lost = {lost, $sformatf(" (%0d,%0d)", header_faults[i][1], header_faults[i][2])};
@@ -1763,11 +1778,20 @@ module tb_ordering;
     end
   endtask
 
-  // realign_stalled: the given losses with eg_ready low while the frames arrive
+  // realign_stalled: the given losses with eg_ready low while the frames arrive, and the same plane
+  // losing frame 5 and the first cell of frame 6 as well, so that its queue is numbered four frames
+  // behind by the time it is served
   task automatic run_realign_stalled();
     random_state = 32'h5EED_0027;
     cycle_limit = cycle + 80000;
-    realign_after_loss(2, 1, 1'b1, 4);
+    if (only == 0 || only == 1) begin
+      realign_after_loss(2, 1, 1'b1, 3);
+    end
+    random_state = 32'h5EED_0037;
+    cycle_limit = cycle + 80000;
+    if (only == 0 || only == 2) begin
+      realign_after_loss(2, 1, 1'b1, 7, 5);
+    end
   endtask
 
   // Every cell that reached the core whole and never left is counted on its plane as one that
