@@ -12,7 +12,7 @@ const
   HEADER_LOSSES: 2;
 
   -- The design numbers frames modulo 64, stores a cell only while its
-  -- source's backlog is at most 59 frames and keeps at most 255 holes in a
+  -- source's backlog is at most 59 frames and keeps at most 32,767 holes in a
   -- link word. The model scales these to 6, 1 and 1. As in the design, a
   -- stored cell is at most two frames past the arrival frame, so at most
   -- BACKLOG_LIMIT + 2 past the expected one, the last frame that the arbiter
@@ -84,6 +84,7 @@ type
     arrivalFrame: Number;
     backlog: Backlog;
     late: boolean;
+    lateHead: boolean;
     exactFrom: Exact;
   end;
 
@@ -410,6 +411,7 @@ begin
     r.arrivalFrame := 0;
     r.backlog := 0;
     r.late := false;
+    r.lateHead := false;
     r.exactFrom := 0;
   end;
   for p: Plane do
@@ -432,6 +434,7 @@ begin
       undefine r.arrivalFrame;
       undefine r.backlog;
       undefine r.late;
+      undefine r.lateHead;
       undefine r.exactFrom;
       for p: Plane do
         undefine queue[p].tailFrame;
@@ -714,8 +717,14 @@ end;
 
 -- Arbiter
 
--- A head of the expected frame follows the F rules. A head one or two frames
--- before it is discarded, and one of a later frame skips the position.
+-- A head of the expected frame follows the F rules, and one of a later frame
+-- skips the position. A head one or two frames before it belongs to a queue
+-- that lost its plane's share of a whole frame and the next first cell
+-- without trace: every number of the queue moves two frames on, as the queue
+-- engine's shift does. After an empty position was skipped the source's next
+-- such head may be the late cell of that position instead, and it is
+-- discarded. No disturbance of this model loses three cells of one plane in a
+-- row, so it never numbers a queue behind.
 rule "arbiter serves the expected plane"
   !Idle()
 ==>
@@ -740,13 +749,22 @@ begin
           PopHead(p);
           Advance();
         elsif FirstFlag(e.sequence) then
+          r.lateHead := false;
           Discard(p);
         else
           cover "position of a lost first cell skipped" true;
           Skip();
         end;
-      elsif Offset(e) >= MODULUS - 2 then
+      elsif Offset(e) >= MODULUS - 2 & r.lateHead then
+        r.lateHead := false;
         Discard(p);
+      elsif Offset(e) >= MODULUS - 2 then
+        for i: 0..SLOTS-1 do
+          if i < q.count then
+            q.entries[i].number := (q.entries[i].number + 2) % MODULUS;
+          end;
+        end;
+        q.tailFrame := (q.tailFrame + 2) % MODULUS;
       else
         cover "position skipped for a later frame" true;
         Skip();
@@ -766,6 +784,7 @@ rule "skip time-out"
 begin
   cover "position skipped by time-out" true;
   receiver.late := true;
+  receiver.lateHead := true;
   Skip();
 end;
 

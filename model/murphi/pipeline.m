@@ -17,7 +17,7 @@ const
   DRAIN_WAIT: 4;
 
   -- The design numbers frames modulo 64, stores a cell while its source's
-  -- backlog is at most 59 frames and keeps at most 255 holes in a link word.
+  -- backlog is at most 59 frames and keeps at most 32,767 holes in a link word.
   -- Here these are 4, 0 and 1, so that source 0's fourth cell can be kept as
   -- a hole while its first frame is still waiting. A queue takes at most one
   -- cell a frame here, so an arrival is at most one frame past the arrival
