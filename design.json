@@ -242,10 +242,6 @@
       "model": "tb/macros/fakeram7_64x256.sv"
     },
     {
-      "name": "fakeram7_64x21",
-      "model": "tb/macros/fakeram7_64x21.sv"
-    },
-    {
       "name": "fakeregfile_64x64",
       "model": "tb/macros/fakeregfile_64x64.sv"
     },

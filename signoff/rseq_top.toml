@@ -23,10 +23,6 @@ name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
 
 [[macro]]
-name = "fakeram7_64x21"
-model = ["tb/macros/fakeram7_64x21.sv"]
-
-[[macro]]
 name = "fakeregfile_64x64"
 model = ["tb/macros/fakeregfile_64x64.sv"]
 

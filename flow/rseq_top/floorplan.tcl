@@ -86,10 +86,14 @@ dict for {key inst} $buffers {
 set island_west [expr {2 * $slice_width}]
 set island_east [expr {$island_west + $island}]
 set control {}
-foreach inst [concat [macros_of fakeregfile_64x64] [macros_of fakeram7_64x21]] {
+set seed {}
+foreach inst [concat [macros_of fakeregfile_64x64] [macros_of fakeram7_64x28]] {
+    if {[string match *u_seed_table* [$inst getName]]} {
+        lappend seed $inst
+        continue
+    }
     dict set control [list [name_part $inst {g_plane\[(\d)\]}] [name_part $inst {u_(queue_table|link)\.}]] $inst
 }
-set seed [macros_of fakeram7_64x28]
 if {[dict size $control] != 8 || [llength $seed] != 1} {
     error "floorplan: found [dict size $control] queue and link macros and [llength $seed] seed tables, expected 8 and 1"
 }

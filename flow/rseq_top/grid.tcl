@@ -50,7 +50,7 @@ add_pdn_stripe -grid buffer_memories -layer M5 -width 0.12 -spacing 0.072 -pitch
 add_pdn_connect -grid buffer_memories -layers {M4 M5}
 add_pdn_connect -grid buffer_memories -layers {M5 M6}
 
-define_pdn_grid -name control_memories -macro -cells {fakeram7_64x21 fakeram7_64x28 fakeregfile_64x64} -voltage_domains CORE -halo 1.0
+define_pdn_grid -name control_memories -macro -cells {fakeram7_64x28 fakeregfile_64x64} -voltage_domains CORE -halo 1.0
 add_pdn_stripe -grid control_memories -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid control_memories -layers {M4 M5}
 add_pdn_connect -grid control_memories -layers {M5 M6}

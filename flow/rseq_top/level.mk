@@ -6,7 +6,7 @@ rseq_top_SDC := sdc/rseq_top.func.sdc sdc/rseq_top.shift.sdc
 
 # The partition enters as its abstract and its slow timing view.
 rseq_top_PLANE_VIEWS ?= build/rseq_plane/views
-rseq_top_MEMORIES := fakeram7_64x256 fakeram7_64x21 fakeram7_64x28 fakeregfile_64x64
+rseq_top_MEMORIES := fakeram7_64x256 fakeram7_64x28 fakeregfile_64x64
 rseq_top_MACRO_LEFS := $(foreach memory,$(rseq_top_MEMORIES),$(PLATFORM_DIR)/lef/$(memory).lef) \
   $(rseq_top_PLANE_VIEWS)/rseq_plane.lef
 rseq_top_MACRO_LIBS := $(foreach memory,$(rseq_top_MEMORIES),$(LIB_DIR)/$(memory).lib) \
