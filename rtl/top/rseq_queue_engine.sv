@@ -227,19 +227,12 @@ module rseq_queue_engine
   entry_t q3_written;
   logic q3_empties;
   logic q3_kept;
-  logic [FRAME_BITS-2:0] q3_shift;
   logic q4_valid;
-  logic [FRAME_BITS-2:0] q4_shift;
   logic [SOURCE_BITS-1:0] q4_source;
   entry_t q4_entry;
 
   // Q2 entry with forwarding
-  // The queue's shift sits in the table's spare bits beside the entry and is forwarded with it.
   entry_t read_entry;
-  logic [FRAME_BITS-2:0] read_shift;
-  logic [FRAME_BITS-2:0] shift;
-  logic [FRAME_BITS-2:0] q3_written_shift;
-  logic q3_realign;
   entry_t entry;
   logic q3_hit;
   logic q4_hit;
@@ -250,19 +243,9 @@ module rseq_queue_engine
   logic last;
 
   assign read_entry = entry_t'(table_read_data[ENTRY_BITS-1:0]);
-  assign read_shift = table_read_data[ENTRY_BITS +: FRAME_BITS-1];
   assign q3_hit = (q3_op != OP_NONE) & (q3_source == q2_source);
   assign q4_hit = q4_valid & (q4_source == q2_source);
   assign entry = q3_hit ? q3_written : (q4_hit ? q4_entry : read_entry);
-  always_comb begin
-    if (q3_hit) begin
-      shift = q3_written_shift;
-    end else if (q4_hit) begin
-      shift = q4_shift;
-    end else begin
-      shift = read_shift;
-    end
-  end
 
   assign q2_dequeue = (q2_op == OP_EMIT) | (q2_op == OP_DISCARD) | (q2_op == OP_SKIP_HOLE) | (q2_op == OP_DRAIN);
   assign q3_dequeue = (q3_op == OP_EMIT) | (q3_op == OP_DISCARD) | (q3_op == OP_SKIP_HOLE) | (q3_op == OP_DRAIN);
@@ -281,11 +264,6 @@ module rseq_queue_engine
   // frame from the source's arrival frame, which the other planes carry on: the planes' skew is far
   // below a frame there, so a first cell of the other parity opens the next frame and a later cell
   // is late from the one before.
-  // A link word holds its cell's number less twice the queue's shift, which counts the times that
-  // the arbiter took the queue's head two frames later than its number (see the Q3 stage), and the
-  // shift is added back as the word is read. The queue's last arrival is held with the shift
-  // added, so the numbering here and the numbers that the arbiter sees never wait for an adder.
-  // The dequeue that empties a queue clears its shift, so a restarted queue starts from none.
   logic arriving_op;
   logic [FRAME_BITS-1:0] current_frame;
   logic [FRAME_BITS-1:0] last_frame;
@@ -327,9 +305,8 @@ module rseq_queue_engine
   // frame, the arbiter's frame is the arrival frame less the backlog, and an arrival numbered before
   // it can only be such a one, unless it is the source's first such arrival after a position was
   // skipped empty (a late cell). It is numbered with the first frame of its parity from the
-  // arbiter's frame on, and the queue's later arrivals follow from it. An arrival behind a stored
-  // cell keeps its number, since the cells before it belong to the same run and the arbiter moves
-  // the whole queue on when it finds the first of them behind.
+  // arbiter's frame on, and the queue's later arrivals follow from it. An arrival into a queue
+  // that holds a cell keeps the number that the queue's last arrival gives it.
   // The lag is taken from the queue's last arrival, which numbers this one the same, one or two
   // frames later.
   assign lag = current_frame - entry.tail_frame;
@@ -370,7 +347,7 @@ module rseq_queue_engine
 
   assign link_read = (q2_op == OP_EMIT) | (q2_op == OP_DISCARD) | ((q2_op == OP_DRAIN) & cells);
   assign link_write = (q2_done_op == OP_ENQUEUE) & cells;
-  assign link_write_word = '{holes: LINK_HOLE_BITS'(entry.tail_holes), frame: q2_frame - {shift, 1'b0}, first: q2_first, next: q2_slot};
+  assign link_write_word = '{holes: LINK_HOLE_BITS'(entry.tail_holes), frame: q2_frame, first: q2_first, next: q2_slot};
 
   rseq_ram_64x28 u_link (
     .clk(clk),
@@ -406,7 +383,6 @@ module rseq_queue_engine
       q3_entry <= '0;
       q3_empties <= 1'b0;
       q3_kept <= 1'b0;
-      q3_shift <= '0;
     end else begin
       q3_op <= q2_done_op;
       q3_source <= q2_source;
@@ -421,22 +397,13 @@ module rseq_queue_engine
       end
       q3_empties <= ((q2_op == OP_EMIT) | (q2_op == OP_DISCARD) | (q2_op == OP_DRAIN)) & cells & last;
       q3_kept <= (q2_op == OP_ENQUEUE) & !keep;
-      q3_shift <= shift;
     end
   end
 
   // Q3 new entry
-  // An EMT or DSC with two in its hole count is a grant of a head that the arbiter took two frames
-  // later than its number, since a head numbered one or two frames before the expected frame is a
-  // queue that lost its plane's share of a whole frame and the next first cell without trace (or
-  // the late cell of an empty position, which the arbiter discards). Its shift moves two frames on,
-  // so the next head and every later arrival are numbered as the arbiter took this one.
   logic [HOLE_BITS-1:0] holes_plus;
   logic [HOLE_BITS-1:0] holes_minus;
   logic q3_takes_link;
-
-  assign q3_realign = ((q3_op == OP_EMIT) | (q3_op == OP_DISCARD)) & (q3_holes == LEVEL_BITS'(2));
-  assign q3_written_shift = q3_empties ? '0 : q3_shift + (FRAME_BITS-1)'(q3_realign);
 
   assign holes_plus = q3_cells ? q3_entry.tail_holes : q3_entry.head_holes;
   assign holes_minus = q3_entry.head_holes - HOLE_BITS'(q3_holes);
@@ -446,9 +413,6 @@ module rseq_queue_engine
     q3_written = q3_entry;
     case (q3_op)
       OP_EMIT, OP_DISCARD: begin
-        if (q3_realign) begin
-          q3_written.tail_frame = q3_entry.tail_frame + FRAME_BITS'(2);
-        end
         if (q3_last) begin
           q3_written.head_holes = q3_entry.tail_holes;
           q3_written.tail_holes = '0;
@@ -490,17 +454,15 @@ module rseq_queue_engine
 
   assign table_write = init_write | (q3_op != OP_NONE);
   assign table_write_address = init_write ? init_index : 6'(q3_source);
-  assign table_write_data = init_write ? 64'd0 : 64'({q3_written_shift, q3_written});
+  assign table_write_data = init_write ? 64'd0 : 64'(q3_written);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       q4_valid <= 1'b0;
-      q4_shift <= '0;
       q4_source <= '0;
       q4_entry <= '0;
     end else begin
       q4_valid <= q3_op != OP_NONE;
-      q4_shift <= q3_written_shift;
       q4_source <= q3_source;
       q4_entry <= q3_written;
     end
@@ -514,7 +476,7 @@ module rseq_queue_engine
   assign update_holes = (q3_written.head_holes >= HOLE_BITS'(15)) ? '1 : LEVEL_BITS'(q3_written.head_holes);
   assign update_head_valid = q3_takes_link;
   assign update_first = link_read_word.first;
-  assign update_frame = link_read_word.frame + {q3_written_shift, 1'b0};
+  assign update_frame = link_read_word.frame;
 
   // A cell kept as a hole gives its slot back in Q3, where no dequeue frees one.
   assign engine_free = (((q3_op == OP_EMIT) | (q3_op == OP_DISCARD) | (q3_op == OP_DRAIN)) & q3_cells) | q3_kept;
