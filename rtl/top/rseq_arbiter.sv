@@ -198,6 +198,7 @@ module rseq_arbiter
   logic hole_crossing;
   logic [5:0] hole_length;
   logic [3:0] hole_planes;
+  logic [3:0] hole_spent;
 
   for (genvar s = 0; s < N; s++) begin : g_step_here
     assign step_here[s] = step_valid & (step_source == SOURCE_BITS'(s));
@@ -281,11 +282,16 @@ module rseq_arbiter
   assign hole_room = 12'(frame_cells - 13'd1) - hole_position;
   assign hole_crossing = hole_known & (12'(hole_run) > hole_room);
   assign hole_length = (12'(hole_run) > hole_room) ? 6'(hole_room) + 6'(hole_known) : hole_run;
+  // A plane is spent when the run takes its head holes to the last one, that is when the plane's
+  // first position after its holes, 4 x left + offset, lies within three positions after the run.
+  // The source may come back for a new run while the SKH of this one is in flight, on every other
+  // plane of the run, since stage 1 takes the holes in flight off the levels.
   for (genvar p = 0; p < 4; p++) begin : g_hole_planes
     logic [1:0] offset;
 
     assign offset = 2'(p) - hole_plane;
     assign hole_planes[p] = (hole_left[p] != '0) & (hole_length > 6'(offset));
+    assign hole_spent[p] = hole_planes[p] & (7'({hole_left[p], offset}) <= 7'(hole_length) + 7'd3);
   end
 
   // hole run, stage 2: the source's new state, and the yield of the run's planes
@@ -303,7 +309,6 @@ module rseq_arbiter
   logic [5:0] hole_stage2_holes;
   logic [5:0] hole_stage2_skips;
   logic [3:0][LEVEL_BITS-1:0] hole_stage2_counts;
-  logic [3:0][LEVEL_BITS-1:0] hole_stage2_left;
   logic [3:0] hole_stage2_spent;
 
   always_ff @(posedge clk) begin
@@ -313,14 +318,14 @@ module rseq_arbiter
       hole_stage2_old_position <= '0;
       hole_stage2_crossing <= 1'b0;
       hole_stage2_length <= '0;
-      hole_stage2_left <= '0;
+      hole_stage2_spent <= '0;
     end else begin
       hole_stage2_source <= hole_source;
       hole_stage2_old_plane <= hole_plane;
       hole_stage2_old_position <= hole_position;
       hole_stage2_crossing <= hole_crossing;
       hole_stage2_length <= (|hole_granted) ? hole_length : 6'd0;
-      hole_stage2_left <= hole_left;
+      hole_stage2_spent <= hole_spent & {4{|hole_granted}};
     end
   end
 
@@ -354,13 +359,6 @@ module rseq_arbiter
   end
 
   assign hole_stage2_skips = hole_stage2_length - hole_stage2_holes;
-
-  // The run's planes whose head holes it takes to the last one, as far as stage 1 saw them. The
-  // source may come back for a new run while the SKH of this one is in flight, on every other
-  // plane of the run, since stage 1 takes the holes in flight off the levels.
-  for (genvar p = 0; p < 4; p++) begin : g_hole_spent
-    assign hole_stage2_spent[p] = hole_stage2_planes[p] & (hole_stage2_left[p] <= hole_stage2_counts[p]);
-  end
 
   // hole run, stage 3: the run's SKH operations
   // The main grant yields the run's planes in its stage 2, so they never meet an EMT or DSC in an
