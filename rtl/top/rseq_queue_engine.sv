@@ -305,8 +305,7 @@ module rseq_queue_engine
   // frame, the arbiter's frame is the arrival frame less the backlog, and an arrival numbered before
   // it can only be such a one, unless it is the source's first such arrival after a position was
   // skipped empty (a late cell). It is numbered with the first frame of its parity from the
-  // arbiter's frame on, and the queue's later arrivals follow from it. An arrival into a queue
-  // that holds a cell keeps the number that the queue's last arrival gives it.
+  // arbiter's frame on, and the queue's later arrivals follow from it.
   // The lag is taken from the queue's last arrival, which numbers this one the same, one or two
   // frames later.
   assign lag = current_frame - entry.tail_frame;
@@ -324,7 +323,7 @@ module rseq_queue_engine
       end
     end
   end
-  assign behind = lagging & !late[q2_source] & !cells;
+  assign behind = lagging & !late[q2_source];
   assign numbered_behind = lagging;
   assign expected_frame = backlog_one[q2_source] ? current_frame - FRAME_BITS'(1) : current_frame;
   assign realigned_frame = (q2_parity == expected_frame[0]) ? expected_frame : expected_frame + FRAME_BITS'(1);
