@@ -305,6 +305,9 @@ egress queue still holds cells of that plane. A source whose backlog passes
 59 frames first (a lone source with ``FRAME_CELLS`` below 24) has its later
 cells kept as holes before the plane is full.
 
+Once ``eg_ready`` is high again, a lone source at line rate stores and
+delivers every cell that arrives more than 1,700 cycles after the rise.
+
 Configuration
 -------------
 

@@ -183,8 +183,11 @@ The first round robin grants emissions, discards, lone hole skips and skips.
 The second grants hole runs and later-frame skips beside it, works the run out
 in the next cycle, writes the source's state in the cycle after, and puts one
 SKH a plane into Q1 three cycles after the grant. The model yields the run's
-planes, keeps the source busy in the run's first two stages and each plane of
-the run until its SKH has written the flags, and takes the holes of runs still
+planes, keeps the source busy in the run's first two stages, keeps it from the
+first round robin on each plane of the run until its SKH has written the
+flags and from a new run only on a plane whose last head hole the run takes,
+lets a run cross its frame end when the next start plane is known, and takes
+the holes of runs still
 in flight off the levels, as :doc:`top` states. Q2 numbers every ENQ and HOL
 and turns an ENQ into a HOL when the cell is kept, and the kept cell's slot is
 freed in Q3.

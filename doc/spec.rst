@@ -160,8 +160,8 @@ cycle and compares the head of its expected queue, by its frame number and
 F, with the expected frame and position. The grant emits the head, discards
 it or skips the position. Sources whose expected queue starts with a hole
 or with a cell of a later frame have a round robin of their own. One of its
-grants passes a whole run of such positions over the four planes beside the
-first one's grants, and takes only the engines of the run's planes. A source is
+grants passes a run of such positions, up to 60 and across a frame end once
+the next start plane is known, beside the first one's grants, and takes only the engines of the run's planes. A source is
 eligible when it is enabled, its expected queue has no operation in flight,
 its next start plane is known at a frame end, and its grant finds what it
 needs (for an emission, a free egress entry and no waiting write on the

@@ -306,7 +306,8 @@ position adds 1 to k and to q modulo 4. At the frame's last position
 and adds 1 to the expected frame number, and it clears the "next start
 known" flag and asks the seed engine to step the LFSR. A source is eligible
 when it is enabled, its queue (s, q) has no EMT or DSC granted in the last
-three cycles and no SKH of a hole run in flight, it is not in the first two
+three cycles and no SKH of a hole run in flight (for a new hole run, no SKH in
+flight that takes the queue's last head hole), it is not in the first two
 stages of a hole run, the next start is known if the grant would advance from
 the frame's last position, and its grant's resources are free:
 
@@ -338,26 +339,40 @@ on over the planes in turn while each plane's queue starts with a hole or
 holds a cell of a later frame, which means the plane has lost the rest of
 this frame. The arbiter keeps each queue's head holes up to 15 (its hole
 level), so the run is the least of 4 x level + offset over the planes with
-holes, and it stops at the frame's last position. A run from a later-frame
-cell passes only planes with later frames, since it takes no engine. A plane
-whose queue has an EMT, DSC or SKH of the first round robin in flight, a
-record kept out of Q1 or a drain claim takes no part. The holes of the
-source's earlier runs whose SKH has not yet written the flags are taken off
-the levels, so a queue can take part in runs three cycles apart. A run of up
-to 60 positions costs one grant:
+holes. It takes the frame's last position too and crosses the frame end when
+the next frame's start plane is known, including a step that the seed engine
+writes in the run's G+1, and the source then stands at the next frame's first
+position. Otherwise it stops before the last position. A run takes no
+position of the next frame. A run from a
+later-frame cell takes the holes of the planes after it like any run. A plane
+whose queue has an EMT or DSC of the first round robin in flight, a record
+kept out of Q1 or a drain claim takes no part. The holes of the source's
+earlier runs whose SKH has not yet written the flags are taken off the
+levels, and so is a lone hole skip of the source still in flight, so a queue
+can take part in runs three cycles apart. A run of up to 60 positions costs
+one grant.
+
+While no other source asked the first round robin in the previous cycle, a
+head hole of level 2 or more, or a cell of a later frame, is passed by the
+first round robin as one position wherever the three planes after the
+expected one do not all hold head holes. A lone source then passes such
+positions back to back with its cells. The stages of a run:
 
 ====== ==============================================================================
 Stage  Work
 ====== ==============================================================================
 G      The second round robin grants the source
 G+1    The run's length and planes, from the source's state and flags
-G+2    The new position and plane and the holes to take from each plane. The
+G+2    The new position and plane (after a crossing, the next frame's start
+       plane) and the holes to take from each plane. The
        source's state is written. The first round robin yields the run's planes
 G+3    One SKH a plane, with its count of holes, in Q1 of each engine
 ====== ==============================================================================
 
-The source waits in G+1 and G+2, and each plane of its run stays busy until
-its SKH has written the flags in G+5. Holes skipped count in word 7 and the
+The source waits in G+1 and G+2. A grant of the first round robin on a plane
+of the run waits until the run's SKH has written the flags in G+5, and a new
+run waits only for a plane whose last head hole the run takes, so a source
+may be granted a run every three cycles. Holes skipped count in word 7 and the
 later-frame positions in word 8.
 
 The grant updates, for use in the next cycle, the source's expected plane,
@@ -379,8 +394,9 @@ Per source                                   enable, expected plane, k, frame-en
                                              known flag, loss, skip age
 Per (source, plane)                          non-empty, hole level, head F, head
                                              frame number
-Grants of the last three cycles              source, kind and plane, and the runs of
-(hole runs: five)                            the last five cycles
+Grants of the last three cycles              source, kind and plane, the runs of the
+(hole runs: five)                            last five cycles and the planes whose last
+                                             head hole each run takes
 Per plane                                    waiting rows and their age, blocked
                                              completion record, drain claim
 Egress                                       output valid, backing count
@@ -530,7 +546,9 @@ Step      read in c, write in c+1           The stored state is stepped once and
 
 A source asks for a step at each frame end. It cannot reach its next frame
 end before the step is written, because ``FRAME_CELLS`` is at least 16 and
-the source is not eligible at a frame end while its next start is unknown.
+the source is not eligible at a frame end while its next start is unknown. A
+hole run stops before the frame's last position unless the start is known
+or written in the run's G+1.
 
 Configuration, drain and status
 -------------------------------
