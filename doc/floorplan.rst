@@ -112,14 +112,9 @@ repair, and it was moved (see the run record "rseq_top, placement with the
 partition's views").
 
 The M6 straps alternate between VDD and VSS every 2.5 um, with VSS on
-multiples of 5 um from the core's lower edge. The seed table (6 um) is
-centred on a VSS strap, so that two VDD straps cross it 2.5 um from its
-middle. The macro grid's M5 straps cover about 8.5 um of a link table's
-middle (11.2 um), so a link table is centred a quarter pitch from a strap,
-where each rail has one strap 1.25 um and one 3.75 um from its middle and
-takes 8 of the V5 vias. Centred on a strap, the link table of plane 0 met
-one VSS strap against two of VDD and dropped 18.1 mV on VSS (run
-``rseq_top_route_16``).
+multiples of 5 um from the core's lower edge. The seed table and the four
+link tables, each 6 um tall, are centred on a VSS strap, so that two VDD
+straps cross each of them 2.5 um from its middle.
 
 Partitions
 ----------

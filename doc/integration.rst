@@ -33,7 +33,7 @@ writes both levels' views under ``build/handoff/``. For the chip these
 points change:
 
 * Word 13 and words 28 to 31 also count a cell kept as a hole because its
-  source's backlog passed 59 frames or its queue held more than 255 holes
+  source's backlog passed 59 frames or its queue held more than 32,767 holes
   behind its last cell (:doc:`interface`, Ordering rule).
 * ``eg_ready`` must not stay low long enough for one queue to gather
   1,048,575 holes, about 5 ms with one source sending at line rate.
@@ -498,7 +498,7 @@ Macro                 Count Use
 ===================== ===== =========================================================
 ``rseq_plane``        4     The plane partition, hardened once and placed four times
 ``fakeram7_64x256``   16    Cell buffer, one per slice and plane
-``fakeram7_64x21``    4     Link words and header fields, one per plane
+``fakeram7_64x28``    4     Link words and header fields, one per plane
 ``fakeregfile_64x64`` 4     Queue table, one per plane
 ``fakeram7_64x28``    1     Seed table
 ===================== ===== =========================================================

@@ -174,7 +174,7 @@ and no others:
 * A cell whose CRC-32 fails, or that finds its plane's buffer full. Its place
   is kept as a hole, and the hole is skipped without delay.
 * A cell that arrives while its source's backlog is more than 59 frames, or
-  behind more than 255 holes after the last cell of its queue. It is kept as a
+  behind more than 32,767 holes after the last cell of its queue. It is kept as a
   hole in the same way, and counted as a cell that found its plane full.
 * A cell of a disabled source, or of a source ID of ``NUM_SOURCES`` or more.
 * Cells that a realignment discards (below).

@@ -82,7 +82,7 @@ Quantity                             Design       Model
 ==================================== ============ ==========
 Frame number modulus                 64           6
 Backlog above which a cell is kept   59 frames    1 frame
-Holes in a link word                 255          1
+Holes in a link word                 32,767       1
 ==================================== ============ ==========
 
 In both, the backlog limit plus two is the last frame that the arbiter takes

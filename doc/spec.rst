@@ -312,11 +312,11 @@ in each pipeline stage are given in :doc:`top`.
      - Row k of each of the 64 cell slots of plane p (slice k of plane p)
      - The write of one row, or the read of all four slices of the plane at
        dequeue, not both in one cycle
-   * - ``fakeram7_64x21``
+   * - ``fakeram7_64x28``
      - 4
-     - 5.51 x 11.20
+     - 14.63 x 6.00
      - For each slot, the next slot, the next cell's F and frame number, and
-       the holes before the next cell
+       up to 32,767 holes before the next cell
      - One write at enqueue and one read at dequeue, in different cycles
    * - ``fakeregfile_64x64``
      - 4

@@ -50,9 +50,9 @@ Macro and wrapper                Count Word
 ================================ ===== ================================================
 ``fakeram7_64x256``              16    Slice k of plane p: row k of the cell in slot n
 (``rseq_ram_64x256``)                  at address n
-``fakeram7_64x21``               4     Link word of slot n of plane p: next slot [5:0],
-(``rseq_ram_64x21``)                   next cell's F [6] and frame number [12:7],
-                                       holes before the next cell [20:13]
+``fakeram7_64x28``               4     Link word of slot n of plane p: next slot [5:0],
+(``rseq_ram_64x28``)                   next cell's F [6] and frame number [12:7],
+                                       holes before the next cell [27:13]
 ``fakeregfile_64x64``            4     Queue entry of source s on plane p: head [5:0],
 (``rseq_regfile_64x64``)               tail [11:6], head holes [31:12], tail holes
                                        [51:32], frame number of the last arrival
@@ -66,7 +66,7 @@ Macro and wrapper                Count Word
 Head holes count the lost positions in front of the head cell (or in front
 of the next cell to arrive, when the queue holds none). Tail holes count the
 lost positions after the tail cell. Both hold up to 1,048,575. The link word
-holds up to 255, so a cell that arrives behind more tail holes than that is
+holds up to 32,767, so a cell that arrives behind more tail holes than that is
 kept as a hole too (see Queue engine).
 
 The seed entry keeps the running LFSR state, so the configured seed would be
@@ -272,7 +272,7 @@ several planes number the same source. The arbiter's frame end of the source
 like cells, so a plane whose buffer is full still carries its frames on. An
 ENQ is kept as a hole when the backlog is more than 59 frames, since a waiting
 cell's frame number must lie less than 62 frames ahead of the expected one
-and at most 2 behind, or when the queue holds cells and more than 255 tail
+and at most 2 behind, or when the queue holds cells and more than 32,767 tail
 holes, which its link word cannot hold. The backlog is 19 bits with its sign,
 which covers four queues' full hole counts.
 
@@ -362,7 +362,8 @@ positions back to back with its cells. The stages of a run:
 Stage  Work
 ====== ==============================================================================
 G      The second round robin grants the source
-G+1    The run's length and planes, from the source's state and flags
+G+1    The run's length and planes, from the source's state and flags, and
+       the planes whose last head hole the run takes
 G+2    The new position and plane (after a crossing, the next frame's start
        plane) and the holes to take from each plane. The
        source's state is written. The first round robin yields the run's planes
@@ -489,7 +490,7 @@ Macro (plane p)     Port         Users and why they never meet
 64x256 slice k      single       Q2 read by EMT on plane p, or the slice's write in a cycle
                                  without that read. The write waits, with the write yield
                                  as its bound
-64x21 link          single       Q2 only: EMT, DSC or DRN read, or ENQ write. One operation
+64x28 link          single       Q2 only: EMT, DSC or DRN read, or ENQ write. One operation
                                  per stage
 64x64 queue table   read         Q1 only, one operation per stage
 64x64 queue table   write        Q3 only, one operation per stage. Initialization writes
