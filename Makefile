@@ -63,13 +63,14 @@ drop-flags-faults:
 
 # directed tests of the ordering rule and of hole skips: losses without trace across frame ends and
 # of a whole frame on one plane with eg_ready high, eg_ready stalls and a lane reset at line rate,
-# and hole counts past 8,191
+# hole counts past 8,191, the drain of a lone source after a stall and cells stored behind holes
+# while their plane has room
 ordering:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl
 .PHONY: ordering
 
-# listed misses, outside CI: a whole frame lost on one plane while eg_ready is low, the drain of a
-# lone source after a stall or a plane's outage, and cells kept as holes while their plane had room
+# listed misses, outside CI: a whole frame lost on one plane while eg_ready is low, and the drain
+# after a plane's outage
 ordering-misses:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --misses
 .PHONY: ordering-misses
