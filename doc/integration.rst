@@ -20,6 +20,19 @@ Figures from earlier layouts name their run.
 Releases
 --------
 
+Release 1.6 is in progress and not signed off, and its layout does not
+close yet (see the README). Its pins, clocks, resets and port budgets are
+those of release 1.5. For the chip these points change against release 1.5:
+
+* A queue stores a cell behind up to 32,767 holes (255 in release 1.5), so
+  word 13 and words 28 to 31 count a kept hole only when the source's
+  backlog passed 59 frames or more holes than that stood behind the queue's
+  last cell.
+* A lone source at line rate stores and delivers every cell that arrives
+  more than 1,700 cycles after ``eg_ready`` rises (:doc:`interface`, Egress).
+* In shift mode the scan clock reaches the partitions through the core
+  clock tree, and their ``scan_clk`` pins stay low in the functional mode.
+
 The chip should take release 1.5, a new layout of the top over release
 1.3's partition. Its function is release 1.4's with three faults of the
 resequencer mended (:doc:`interface`, Ordering rule): every cell and hole
@@ -33,7 +46,7 @@ writes both levels' views under ``build/handoff/``. For the chip these
 points change:
 
 * Word 13 and words 28 to 31 also count a cell kept as a hole because its
-  source's backlog passed 59 frames or its queue held more than 32,767 holes
+  source's backlog passed 59 frames or its queue held more than 255 holes
   behind its last cell (:doc:`interface`, Ordering rule).
 * ``eg_ready`` must not stay low long enough for one queue to gather
   1,048,575 holes, about 5 ms with one source sending at line rate.

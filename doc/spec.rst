@@ -490,10 +490,12 @@ the runs' stages. Release 1.6's
 realignment of a queue numbered behind (:doc:`top`, Arrival frames) adds
 33 flops, and at the synthesizer's default effort its logic and a new
 draw of the rest took the top to 66,124 cells. The top is therefore
-synthesized at high effort, to 63,657 cells with 15,979 flops on the RTL of cabc91b. The
-synthesized count stays under 1.5 times the planned 43,000, and the 15,979
-flops fill the top's 32 own chains to 500 (104 chains in all with the
-partitions' 72). Its port buffers serve
+synthesized at high effort. With release 1.6's hole runs across frame ends
+and its link words of 32,767 holes it comes to 63,414 cells with 15,972
+flops on the RTL of 558fac9. The synthesized count stays under 1.5 times the
+planned 43,000, and the 15,972 flops fill the top's 32 own chains to 500
+(104 chains in all with the partitions' 72), so every further flop of the
+top needs one taken out. Its port buffers serve
 16 x 68 lane pins and 1,058 egress pins. The plane mux takes two cells for
 each of the 1,024 egress bits. The flops of a partition by domain are given
 in :doc:`plane`.

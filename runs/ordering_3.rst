@@ -1,5 +1,5 @@
 Release 1.6 resequencer: drain after a stall and holes behind a cell (ordering_3)
-================================================================================
+=================================================================================
 
 Two causes of cell loss with ``eg_ready`` high are mended in the RTL of
 558fac9, and two stay open. All figures come from the ordering bench as
@@ -62,21 +62,21 @@ Cells that arrived more than 1,700 cycles after the rise (``stall_drain``)
 or after the realignment (``outage_drain``) and never left, with the last
 such loss in cycles after:
 
-====================================== ============== ==============
-Case                                   Before (main)  558fac9
-====================================== ============== ==============
-stall_drain, FRAME_CELLS 24, 3,375 low 210            0
-stall_drain, FRAME_CELLS 28, 3,998 low 147            0
-stall_drain, FRAME_CELLS 32, 3,686 low 65             0
-stall_drain, FRAME_CELLS 36, 4,310 low 52             0
-stall_drain, FRAME_CELLS 24, 4,310 low 370            0
-outage_drain, 1 source, FRAME_CELLS 20 5,128          0
-outage_drain, 1 source, FRAME_CELLS 28 8,439          0
-outage_drain, 1 source, FRAME_CELLS 36 6,988          75 (2,484)
-outage_drain, 14 sources, 256          509            512 (3,263)
+====================================== ================ ==============
+Case                                   Before (main)    558fac9
+====================================== ================ ==============
+stall_drain, FRAME_CELLS 24, 3,375 low 210              0
+stall_drain, FRAME_CELLS 28, 3,998 low 147              0
+stall_drain, FRAME_CELLS 32, 3,686 low 65               0
+stall_drain, FRAME_CELLS 36, 4,310 low 52               0
+stall_drain, FRAME_CELLS 24, 4,310 low 370              0
+outage_drain, 1 source, FRAME_CELLS 20 5,128            0
+outage_drain, 1 source, FRAME_CELLS 28 8,439            0
+outage_drain, 1 source, FRAME_CELLS 36 6,988            75 (2,484)
+outage_drain, 14 sources, 256          509              512 (3,263)
 stall_room, cells lost while the plane 196 / 196 / 198  0 / 0 / 0
 stored 60 or fewer
-====================================== ============== ==============
+====================================== ================ ==============
 
 ``make ordering`` passes its nine tests, ``stall_drain`` and ``stall_room``
 now among them::

@@ -1,5 +1,5 @@
 Release 1.6 top layout with gated partition scan clocks (release16_layout_3)
-===========================================================================
+============================================================================
 
 Two layouts of the top, each one ``make rseq_top-final`` with four threads
 in a build folder under ``/var/cache`` over release 1.3's partition, which

@@ -1,5 +1,5 @@
 Release 1.6 top layout with the drain and link changes (release16_layout_4)
-==========================================================================
+===========================================================================
 
 One ``make rseq_top-final`` with four threads in a build folder under
 ``/var/cache``, on the RTL of 26fce78 with the realignment of f42cb65 (the
