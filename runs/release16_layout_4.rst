@@ -35,6 +35,15 @@ on every M4 track of their 6 um pin edge), which narrows the island's
 middle from 57 to 44.7 um. The global route's repair also left setup short
 by 0.73% of the period after its last step.
 
-Not tried: any change of the placement or floorplan for that corner. The
-next layout must thin the arbiter's cluster there or give the stacks more
-room, and meet setup after the clock stage.
+One change was tried on that corner: a partial placement blockage holding
+the cells to 40% over 30 x 30 um above the west stack, made in the floorplan
+after the taps. Detailed placement's check refused it, hard and soft alike,
+because 63 fixed tap and end cells lie under it::
+
+    [WARNING DPL-9532] 63 of them are fixed and lie under a placement blockage, first PHY_EDGE_ROW_389_5_Left_2234. Make the blockage -soft, or leave these cells out of it.
+    [ERROR DPL-0033] detailed placement checks failed during check placement.
+
+It was not committed. The next layout must thin the arbiter's cluster there
+(for example with the blockage made before the taps) or give the stacks more
+room, and meet setup after the clock stage, where the worst paths run from
+``eg_ready`` to the egress clock gates' enables (-34.1 and -25.7 ps).
