@@ -37,3 +37,4 @@ release16_layout_2,ECO stage (top; release 1.6 at 895583e),56.6,0.0,10.2,0,0,123
 signoff_record_8,sign-off (record run of release16_layout_2; top failed; partition 265.7 / 0.4 / 3023.4),60.7,0.0,5.1,0,0,12332.0
 release16_layout_3,ECO stage (top; release 1.6 at 04c7911),33.9,0.0,10.1,0,0,12368.7
 release16_layout_4,detailed route (top; release 1.6 at 558fac9; timing of the clock stage; router stopped with 262 violations after 21 passes),-34.1,-59.8,-2.2,4,262,
+signoff_record_9,sign-off (record run of release16_layout_3 at 04c7911; partition passed 265.7 / 0.4 / 3023.4; top stopped unfinished in its timing audit after 23 checks passed),,,,,,
