@@ -103,13 +103,16 @@ Control island
 
 The island holds two stacks of control macros against its side edges, every
 pin edge facing the arbiter's logic in the 57 um between them. The west stack
-has the seed table on top, then the queue tables and the link macros of planes
-0 and 1. The east stack has those of planes 2 and 3. The seed table tops the
-west stack because its engine sits with the configuration, which takes its
-commands from plane 0 in the north-west. With the seed table at the bottom of
-the east stack, its address path ran 290 um and missed setup by 26 ps after
-repair, and it was moved (see the run record "rseq_top, placement with the
-partition's views").
+has the queue tables and the link macros of planes 0 and 1, with the seed
+table at its foot. The east stack has those of planes 2 and 3. The north end
+of the island holds the arbiter's hole levels and their run logic, and the
+seed table's inputs each take a few hold buffers beside its pins, so the
+seed table stands at the south end, where no area of the global route asks
+for more than 115% of the tracks (run ``release16_layout_5``). It stays in
+the west stack, near its engine and the configuration: at the bottom of the
+east stack its address path ran 290 um and missed setup by 26 ps after
+repair (see the run record "rseq_top, placement with the partition's
+views").
 
 The M6 straps alternate between VDD and VSS every 2.5 um, with VSS on
 multiples of 5 um from the core's lower edge. The seed table and the four

@@ -38,3 +38,4 @@ signoff_record_8,sign-off (record run of release16_layout_2; top failed; partiti
 release16_layout_3,ECO stage (top; release 1.6 at 04c7911),33.9,0.0,10.1,0,0,12368.7
 release16_layout_4,detailed route (top; release 1.6 at 558fac9; timing of the clock stage; router stopped with 262 violations after 21 passes),-34.1,-59.8,-2.2,4,262,
 signoff_record_9,sign-off (record run of release16_layout_3 at 04c7911; partition passed 265.7 / 0.4 / 3023.4; top stopped unfinished in its timing audit after 23 checks passed),,,,,,
+release16_layout_5,final (top; 558fac9 RTL with the seed table at the foot of the west stack; 0 router violations; own checks pass),41.3,0.0,10.1,0,0,12507.8

@@ -78,9 +78,10 @@ dict for {key inst} $buffers {
 # Control island
 # The seed table, the queue tables and the link macros of planes 0 and 1 stand
 # against the west edge of the island, those of planes 2 and 3 against its
-# east edge, and all pins face the arbiter in the middle. The seed table tops
-# the west stack: its engine sits with the configuration, which takes the
-# commands that arrive on plane 0 in the north-west. Each macro stands 0.1 um
+# east edge, and all pins face the arbiter in the middle. The seed table ends
+# the west stack at its foot. At its top, the hold buffers of its inputs met
+# the arbiter's hole levels at the island's north-west corner, and detailed
+# routing did not converge there. Each macro stands 0.1 um
 # below the one above it, since placement moves a macro by up to half a track
 # to put its pins on the tracks.
 set island_west [expr {2 * $slice_width}]
@@ -98,8 +99,8 @@ if {[dict size $control] != 8 || [llength $seed] != 1} {
     error "floorplan: found [dict size $control] queue and link macros and [llength $seed] seed tables, expected 8 and 1"
 }
 set stacks [dict create \
-    west [list $seed [dict get $control {0 queue_table}] [dict get $control {1 queue_table}] \
-        [dict get $control {0 link}] [dict get $control {1 link}]] \
+    west [list [dict get $control {0 queue_table}] [dict get $control {1 queue_table}] \
+        [dict get $control {0 link}] [dict get $control {1 link}] $seed] \
     east [list [dict get $control {2 queue_table}] [dict get $control {3 queue_table}] \
         [dict get $control {2 link}] [dict get $control {3 link}]]]
 dict for {side stack} $stacks {
