@@ -1,6 +1,6 @@
 include = "signoff/rseq_top.limits.toml"
 design = "build/bench/design.json"
-patience = 5
+patience = 8
 
 [vars]
 final = "build/rseq_top/final"
