@@ -69,8 +69,9 @@ ordering:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl
 .PHONY: ordering
 
-# listed misses, outside CI: a whole frame lost on one plane while eg_ready is low, and the drain
-# after a plane's outage
+# listed misses, outside CI: a whole frame lost on one plane while eg_ready is low, the drain after
+# a plane's outage, and the drain of a lone source after stalls of up to 12,000 cycles and after
+# outages at FRAME_CELLS 20
 ordering-misses:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --misses
 .PHONY: ordering-misses
@@ -86,6 +87,12 @@ ordering-release14:
 ordering-release15:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --release 1.5
 .PHONY: ordering-release15
+
+# the drain tests of long stalls and of outages at FRAME_CELLS 20 on the RTL of e3d1153, where
+# each must fail, outside CI
+ordering-drain-before:
+	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --drain-before
+.PHONY: ordering-drain-before
 
 # the stall test held to no loss 64 cycles after eg_ready rises, a listed miss, outside CI
 ordering-strict:

@@ -1,25 +1,34 @@
 # Builds the ordering tests in the simulator and runs them:
-#   tclsh run_ordering.tcl [--strict | --misses | --release 1.4 | --release 1.5]
+#   tclsh run_ordering.tcl [--strict | --misses | --release 1.4 | --release 1.5 | --drain-before]
 set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname [file dirname $here]]]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes realign stall_drain stall_room}
 
 # Listed misses of the current RTL, run on request alone (--misses) and by the release mode: a queue
-# numbered behind while eg_ready is low, and losses after a plane's outage.
-set misses {realign_stalled outage_drain}
+# numbered behind while eg_ready is low, losses after a plane's outage, and the drain of a lone
+# source after long stalls and after outages at FRAME_CELLS 20.
+set misses {realign_stalled outage_drain stall_drain_long outage_seeds}
+
+# The drain tests of long stalls and of outages at FRAME_CELLS 20 must fail on the RTL of e3d1153,
+# whose hole runs pass a frame every three cycles at best (--drain-before).
+set drain_tests {stall_drain_long outage_seeds}
+set drain_before e3d1153
 
 set release ""
 set strict 0
 set run_misses 0
+set before 0
 if {$argc == 2 && [lindex $argv 0] eq "--release" && [lindex $argv 1] in {1.4 1.5}} {
   set release [lindex $argv 1]
 } elseif {$argc == 1 && [lindex $argv 0] eq "--misses"} {
   set run_misses 1
 } elseif {$argc == 1 && [lindex $argv 0] eq "--strict"} {
   set strict 1
+} elseif {$argc == 1 && [lindex $argv 0] eq "--drain-before"} {
+  set before 1
 } elseif {$argc != 0} {
-  puts "ORDERING FAIL: the only arguments are --strict, --misses, --release 1.4 and --release 1.5"
+  puts "ORDERING FAIL: the only arguments are --strict, --misses, --release 1.4, --release 1.5 and --drain-before"
   exit 1
 }
 
@@ -119,6 +128,41 @@ if {$strict} {
     puts "ORDERING FAIL"
     exit 1
   }
+  exit 0
+}
+
+# The drain tests on the RTL of e3d1153, where each must fail with a failure line of its own. A
+# crash, a time-out or a failed build does not count.
+if {$before} {
+  set tree $work/drain_before
+  file delete -force $tree
+  file mkdir $tree
+  exec git -C $root archive $drain_before rtl | tar -x -C $tree
+  if {[build drain_before $tree/rtl]} {
+    exit 1
+  }
+  set escaped 0
+  foreach test $drain_tests {
+    set verdict [run_test drain_before $test]
+    set channel [open $work/drain_before/$test.log]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach line [lsearch -all -inline -glob $lines "ORDERING FAIL: $test (*"] {
+      puts $line
+    }
+    if {![string match "ORDERING FAIL:*" $verdict]} {
+      if {$verdict eq "pass"} {
+        set verdict "ORDERING $test PASS"
+      }
+      puts "$verdict on $drain_before, where the test must fail"
+      set escaped 1
+    }
+  }
+  if {$escaped} {
+    puts "ORDERING FAIL: not every drain test fails on $drain_before"
+    exit 1
+  }
+  puts "ORDERING PASS: [join $drain_tests " and "] fail on $drain_before"
   exit 0
 }
 

@@ -2137,6 +2137,34 @@ module tb_ordering;
     end
   endtask
 
+  // test 11: a lone source after stalls of up to 12,000 cycles at FRAME_CELLS 16 to 36
+  // The first three stalls are the shortest seen to outlast the drain at FRAME_CELLS 20 and 16 and
+  // the one seen to lose most, and the rest spread over the frame sizes and stall lengths.
+  task automatic run_stall_drain_long();
+    int variant_frames [12] = '{20, 16, 16, 16, 18, 20, 22, 24, 26, 28, 32, 36};
+    int variant_stalls [12] = '{4085, 3432, 9233, 12000, 10800, 8608, 11668, 12000, 9500, 8600, 10200, 12000};
+
+    foreach (variant_frames[i]) begin
+      random_state = 32'h5EED_000B + 32'(i << 4);
+      cycle_limit = cycle + 100000;
+      if (only == 0 || only == 1 + i) begin
+        stall_drain(variant_frames[i], variant_stalls[i]);
+      end
+    end
+  endtask
+
+  // test 12: one lane of plane 1 or 3 in reset for 25 to 35 ns with one source at FRAME_CELLS 20
+  // Each variant draws its own source and seed.
+  task automatic run_outage_seeds();
+    for (int i = 0; i < 12; i++) begin
+      random_state = 32'h5EED_000C + 32'(i << 4);
+      cycle_limit = cycle + 80000;
+      if (only == 0 || only == 1 + i) begin
+        outage_drain(1, 20, i % 2 == 0 ? 1 : 3, (i / 2) % 4, 25 + (i * 7) % 11, 2900 + 20 * (i % 11));
+      end
+    end
+  endtask
+
   initial begin
     trace = $test$plusargs("trace");
     void'($value$plusargs("only=%d", only));
@@ -2157,6 +2185,8 @@ module tb_ordering;
       "stall_drain": run_stall_drain();
       "outage_drain": run_outage_drain();
       "stall_room": run_stall_room();
+      "stall_drain_long": run_stall_drain_long();
+      "outage_seeds": run_outage_seeds();
       default: fail("unknown test");
     endcase
     if (misses > 0) begin
