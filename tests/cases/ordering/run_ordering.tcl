@@ -8,11 +8,11 @@ set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_ho
 # Listed misses of the current RTL, run on request alone (--misses) and by the release mode: a queue
 # numbered behind while eg_ready is low, losses after a plane's outage, and the drain of a lone
 # source after long stalls and after outages at FRAME_CELLS 20.
-set misses {realign_stalled outage_drain stall_drain_long outage_seeds}
+set misses {realign_stalled outage_drain stall_drain_long stall_drain_longer outage_seeds}
 
 # The drain tests of long stalls and of outages at FRAME_CELLS 20 must fail on the RTL of e3d1153,
 # whose hole runs pass a frame every three cycles at best (--drain-before).
-set drain_tests {stall_drain_long outage_seeds}
+set drain_tests {stall_drain_long stall_drain_longer outage_seeds}
 set drain_before e3d1153
 
 set release ""

@@ -1870,7 +1870,7 @@ module tb_ordering;
   // than DRAIN_FLOOR cycles after the rise may be lost.
   localparam int DRAIN_TRAFFIC = 14000;
 
-  task automatic stall_drain(int cells_per_frame, int stall);
+  task automatic stall_drain(int cells_per_frame, int stall, int bound = DRAIN_FLOOR);
     int source_ids [$];
     logic [15:0] seeds [$];
     int fall;
@@ -1900,18 +1900,18 @@ module tb_ordering;
     traffic_end = cycle;
     wait_quiet(40000);
 
-    losses = count_losses(rise, DRAIN_FLOOR);
+    losses = count_losses(rise, bound);
     counts = loss_windows(rise, (traffic_end - rise) / 1000 + 1);
     $display("%0s%0s: eg_ready low from cycle %0d to %0d, %0d frames behind at the rise, lost %0d before the rise, %0d within %0d cycles after it, %0d of the %0d arrivals after that (%0sword 13 %0d), lost/arrived per 1,000 cycles after the rise:%0s",
              test, variant, fall, rise, arrived_frame(source_ids[0], rise) - passed_frame(source_ids[0], rise),
-             losses.prior, losses.draining, DRAIN_FLOOR, losses.late, losses.late_arrived,
+             losses.prior, losses.draining, bound, losses.late, losses.late_arrived,
              losses.last_lost < 0 ? "" : latest(cells[losses.last_lost].arrival - rise), status[13], counts);
     if (losses.prior == 0) begin
       fail("no cell was lost during the stall");
     end
     if (losses.late > 0) begin
       miss($sformatf("%0d of the %0d cells that arrived more than %0d cycles after eg_ready rose in cycle %0d never left, the last %0d cycles after the rise; the first is %0s on plane %0d, arrived in cycle %0d",
-                     losses.late, losses.late_arrived, DRAIN_FLOOR, rise, cells[losses.last_lost].arrival - rise,
+                     losses.late, losses.late_arrived, bound, rise, cells[losses.last_lost].arrival - rise,
                      position(losses.first_late), cells[losses.first_late].plane, cells[losses.first_late].arrival));
     end
     check_recovery_seen(losses, traffic_end);
@@ -2165,6 +2165,21 @@ module tb_ordering;
     end
   endtask
 
+  // test 13: a lone source after stalls longer than 12,000 cycles, held to the drain time that the
+  // interface gives for a stall of L cycles, L / 8 + 200 cycles
+  task automatic run_stall_drain_longer();
+    int variant_frames [10] = '{16, 16, 20, 24, 36, 64, 64, 256, 256, 1024};
+    int variant_stalls [10] = '{16000, 24000, 20000, 30000, 24000, 12000, 30000, 12000, 30000, 30000};
+
+    foreach (variant_frames[i]) begin
+      random_state = 32'h5EED_000D + 32'(i << 4);
+      cycle_limit = cycle + 160000;
+      if (only == 0 || only == 1 + i) begin
+        stall_drain(variant_frames[i], variant_stalls[i], variant_stalls[i] / 8 + 200);
+      end
+    end
+  endtask
+
   initial begin
     trace = $test$plusargs("trace");
     void'($value$plusargs("only=%d", only));
@@ -2187,6 +2202,7 @@ module tb_ordering;
       "stall_room": run_stall_room();
       "stall_drain_long": run_stall_drain_long();
       "outage_seeds": run_outage_seeds();
+      "stall_drain_longer": run_stall_drain_longer();
       default: fail("unknown test");
     endcase
     if (misses > 0) begin
