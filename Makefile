@@ -63,15 +63,14 @@ drop-flags-faults:
 
 # directed tests of the ordering rule and of hole skips: losses without trace across frame ends and
 # of a whole frame on one plane with eg_ready high, eg_ready stalls and a lane reset at line rate,
-# hole counts past 8,191, the drain of a lone source after a stall and cells stored behind holes
-# while their plane has room
+# hole counts past 8,191, the drain of a lone source after stalls of up to 30,000 cycles and after
+# lane resets at FRAME_CELLS 20, and cells stored behind holes while their plane has room
 ordering:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl
 .PHONY: ordering
 
-# listed misses, outside CI: a whole frame lost on one plane while eg_ready is low, the drain after
-# a plane's outage, and the drain of a lone source after stalls of up to 12,000 cycles and after
-# outages at FRAME_CELLS 20
+# listed misses, outside CI: a whole frame lost on one plane while eg_ready is low, and the drain
+# after a plane's outage with one source at FRAME_CELLS 36 and with 14 sources
 ordering-misses:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --misses
 .PHONY: ordering-misses
@@ -88,7 +87,7 @@ ordering-release15:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --release 1.5
 .PHONY: ordering-release15
 
-# the drain tests of long stalls and of outages at FRAME_CELLS 20 on the RTL of e3d1153, where
+# the drain tests of long stalls and of lane resets at FRAME_CELLS 20 on the RTL of e3d1153, where
 # each must fail, outside CI
 ordering-drain-before:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --drain-before

@@ -7,7 +7,7 @@
 // so is a longer hole or a later-frame position whose run could not reach round the four planes. A
 // second round robin takes the other sources whose head is a run of holes or a cell of a later
 // frame, so their positions are passed beside the first one's grants, up to 60 positions in one
-// grant and a grant every three cycles.
+// grant, a grant every three cycles, and every two cycles while each run crosses a frame end.
 module rseq_arbiter
   import rseq_pkg::*;
 (
@@ -106,16 +106,14 @@ module rseq_arbiter
   logic stage2_cell;
   logic stage3_cell;
 
-  // hole grants of the last four cycles and the planes whose engines they take
+  // hole grants of the last three cycles and the planes whose engines they take
   logic [N-1:0] hole_granted;
   logic [N-1:0] hole_stage2;
   logic [N-1:0] hole_stage3;
   logic [N-1:0] hole_stage4;
-  logic [N-1:0] hole_stage5;
   logic [3:0] hole_stage2_planes;
   logic [3:0] hole_stage3_planes;
   logic [3:0] hole_stage4_planes;
-  logic [3:0] hole_stage5_planes;
 
   assign granted_engine = granted_emit | granted_discard | granted_hole;
   assign granted_any = granted_engine | granted_skip;
@@ -200,6 +198,8 @@ module rseq_arbiter
   logic [3:0] hole_planes;
   logic [3:0] hole_spent;
 
+  logic [3:0] hole_blocked;
+
   for (genvar s = 0; s < N; s++) begin : g_step_here
     assign step_here[s] = step_valid & (step_source == SOURCE_BITS'(s));
   end
@@ -229,22 +229,20 @@ module rseq_arbiter
         end
         hole_in_flight = hole_in_flight | ({4{stage2_engine[s] & !stage2_single}} & (4'd1 << stage2_plane))
           | ({4{stage3_engine[s] & !stage3_single}} & (4'd1 << stage3_plane));
-        hole_single_flight = hole_single_flight | ({4{stage2_engine[s] & stage2_single}} & (4'd1 << stage2_plane))
-          | ({4{stage3_engine[s] & stage3_single}} & (4'd1 << stage3_plane));
+        hole_single_flight = hole_single_flight | ({4{stage2_engine[s] & stage2_single}} & (4'd1 << stage2_plane));
       end
     end
   end
 
   // The source's earlier run may still be in its engines, and the levels take its holes only once
-  // its SKH has written the flags, so they are taken off here.
+  // its SKH has written the level from Q2 in the run's G+4, so they are taken off here.
   logic [3:0][LEVEL_BITS-1:0] hole_pending;
   logic [3:0][LEVEL_BITS-1:0] hole_left;
   logic [3:0][LEVEL_BITS-1:0] hole_stage4_counts;
-  logic [3:0][LEVEL_BITS-1:0] hole_stage5_counts;
 
   for (genvar p = 0; p < 4; p++) begin : g_hole_left
     assign hole_pending[p] = ((|(hole_granted & hole_stage3)) ? hole_stage3_counts[p] : '0) + ((|(hole_granted & hole_stage4)) ? hole_stage4_counts[p] : '0)
-      + ((|(hole_granted & hole_stage5)) ? hole_stage5_counts[p] : '0) + LEVEL_BITS'(hole_single_flight[p]);
+      + LEVEL_BITS'(hole_single_flight[p]);
     assign hole_left[p] = (hole_levels[p] > hole_pending[p]) ? hole_levels[p] - hole_pending[p] : '0;
   end
 
@@ -263,7 +261,7 @@ module rseq_arbiter
       logic free;
       target = hole_plane + 2'(offset);
       level = hole_left[target];
-      free = offset == 0 || !(hole_in_flight[target] || completion_blocked[target] || drain_claim[target]);
+      free = offset == 0 || !(hole_in_flight[target] || hole_blocked[target]);
       if (!free) begin
         level = '0;
       end
@@ -367,25 +365,20 @@ module rseq_arbiter
   logic [3:0][LEVEL_BITS-1:0] hole_stage3_counts;
   logic [3:0] hole_stage3_spent;
   logic [3:0] hole_stage4_spent;
-  logic [3:0] hole_stage5_spent;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       hole_stage3_source <= '0;
       hole_stage3_counts <= '0;
       hole_stage4_counts <= '0;
-      hole_stage5_counts <= '0;
       hole_stage3_spent <= '0;
       hole_stage4_spent <= '0;
-      hole_stage5_spent <= '0;
     end else begin
       hole_stage3_source <= hole_stage2_source;
       hole_stage3_counts <= hole_stage2_counts;
       hole_stage4_counts <= hole_stage3_counts;
-      hole_stage5_counts <= hole_stage4_counts;
       hole_stage3_spent <= hole_stage2_spent;
       hole_stage4_spent <= hole_stage3_spent;
-      hole_stage5_spent <= hole_stage4_spent;
     end
   end
 
@@ -415,8 +408,6 @@ module rseq_arbiter
   // plane resources
   logic [3:0] engine_yield;
   logic [3:0] emit_blocked;
-
-  logic [3:0] hole_blocked;
 
   assign engine_yield = completion_blocked | drain_claim | hole_stage2_planes;
   assign emit_blocked = engine_yield | write_yield;
@@ -464,6 +455,7 @@ module rseq_arbiter
   logic [N-1:0] wants_hole;
   logic [N-1:0] wants_single;
   logic [N-1:0] wants_later;
+  logic [N-1:0] wants_onward;
   logic [N-1:0] wants_skip;
   logic [N-1:0] waiting;
   logic [N-1:0] nonempty_expected;
@@ -521,14 +513,13 @@ module rseq_arbiter
     // A source in a hole run's first two stages waits, since its state is written at the end of
     // the second. A grant of the first round robin waits for the flags of a plane of the run, but
     // a new run only where the run takes the plane's last head hole, since the run's stage 1 takes
-    // the holes in flight off the levels. So a source can pass a run every three cycles.
+    // the holes in flight off the levels. So a source can pass a run every three cycles, and an
+    // onward run two cycles after a crossing one.
     assign busy_run = (granted_engine[s] & (plane[s] == expected)) | (stage2_engine[s] & (stage2_plane == expected)) | (stage3_engine[s] & (stage3_plane == expected))
       | hole_granted[s] | hole_stage2[s];
-    assign busy = busy_run | (hole_stage3[s] & hole_stage3_planes[expected]) | (hole_stage4[s] & hole_stage4_planes[expected])
-      | (hole_stage5[s] & hole_stage5_planes[expected]);
+    assign busy = busy_run | (hole_stage3[s] & hole_stage3_planes[expected]) | (hole_stage4[s] & hole_stage4_planes[expected]);
     assign ready = enabled[s] & !busy;
-    assign ready_run = enabled[s] & !(busy_run | (hole_stage3[s] & hole_stage3_spent[expected]) | (hole_stage4[s] & hole_stage4_spent[expected])
-      | (hole_stage5[s] & hole_stage5_spent[expected]));
+    assign ready_run = enabled[s] & !(busy_run | (hole_stage3[s] & hole_stage3_spent[expected]) | (hole_stage4[s] & hole_stage4_spent[expected]));
     assign advance_ok = !last | known;
     assign others_hold = ((nonempty[0][s] | hole[0][s]) & (expected != 2'd0)) | ((nonempty[1][s] | hole[1][s]) & (expected != 2'd1))
       | ((nonempty[2][s] | hole[2][s]) & (expected != 2'd2)) | ((nonempty[3][s] | hole[3][s]) & (expected != 2'd3));
@@ -540,7 +531,7 @@ module rseq_arbiter
     assign act_skip = !hole_head & ((head_cell & same_frame & !flag_first & first_four) | (!head_cell & waiting[s] & ((age[s] == 4'd9) | backlog_far[s])));
 
     // A lone hole goes back to back with the source's cells, so a source whose holes and cells
-    // alternate keeps one position a cycle. A run holds its source for three cycles, and for six
+    // alternate keeps one position a cycle. A run holds its source for three cycles, and for five
     // before it may come back to one of the run's planes, so a longer hole or a later-frame position
     // also goes singly where not all three next planes hold head holes. It does so only while no
     // other source asked the first round robin, since singles of many sources would take its
@@ -557,8 +548,31 @@ module rseq_arbiter
     assign wants_discard[s] = ready & act_discard & !engine_yield[expected];
     assign wants_skip[s] = ready & (act_skip | (!hole_head & head_cell & later_frame & short_run & alone)) & advance_ok;
     assign request[s] = (wants_emit[s] | wants_discard[s] | wants_single[s] | wants_skip[s]) & !status_go;
-    assign hole_request[s] = wants_hole[s] | wants_later[s];
+    assign hole_request[s] = wants_hole[s] | wants_later[s] | wants_onward[s];
     assign waiting[s] = ready & !head_cell & !hole_head & others_hold;
+  end
+
+  // onward runs
+  // The run in G+2 takes Q1 of every plane of the run in the next cycle, so a record kept out of
+  // Q1 blocks the next run's first plane unless it takes Q1 in this cycle. Any engine grant of the
+  // first round robin counts, whatever its plane, to keep this off the grant's plane mux.
+  logic [3:0] onward_blocked;
+
+  for (genvar p = 0; p < 4; p++) begin : g_onward_blocked
+    assign onward_blocked[p] = (completion_blocked[p] & (hole_stage3_planes[p] | (|granted_engine))) | drain_claim[p];
+  end
+
+  // A run that crossed its frame end with holes left on the next frame's start plane lets its
+  // source ask for the next run in its G+2, from registered flags alone. The new state is written
+  // at the end of G+2, so the next run's stage 1 reads it, and the step that the crossing asked
+  // for in G+1 is written in that stage. A lone source then passes a frame of holes every two
+  // cycles, which is as often as the seed engine steps.
+  for (genvar s = 0; s < N; s++) begin : g_onward
+    logic [1:0] landing;
+
+    assign landing = next_start[s];
+    assign wants_onward[s] = hole_stage2[s] & enabled[s] & hole_stage2_crossing & hole_stage2_planes[landing]
+      & !hole_stage2_spent[landing] & !onward_blocked[landing];
   end
 
   // round robin
@@ -599,11 +613,9 @@ module rseq_arbiter
       hole_stage2 <= '0;
       hole_stage3 <= '0;
       hole_stage4 <= '0;
-      hole_stage5 <= '0;
       hole_stage2_planes <= '0;
       hole_stage3_planes <= '0;
       hole_stage4_planes <= '0;
-      hole_stage5_planes <= '0;
       granted_status <= 1'b0;
       granted_timeout <= 1'b0;
       stage2_engine <= '0;
@@ -631,11 +643,9 @@ module rseq_arbiter
       hole_stage2 <= hole_granted;
       hole_stage3 <= hole_stage2;
       hole_stage4 <= hole_stage3;
-      hole_stage5 <= hole_stage4;
       hole_stage2_planes <= hole_planes & {4{|hole_granted}};
       hole_stage3_planes <= hole_stage2_planes;
       hole_stage4_planes <= hole_stage3_planes;
-      hole_stage5_planes <= hole_stage4_planes;
       granted_status <= status_go;
       granted_timeout <= |(grant & wants_skip & ~nonempty_expected);
       stage2_engine <= granted_engine;
@@ -680,7 +690,6 @@ module rseq_arbiter
           frame_end_next[s] <= hole_stage2_frame_end_next;
           frame[s] <= frame[s] + FRAME_BITS'(hole_stage2_crossing);
           next_known[s] <= next_known[s] & !hole_stage2_crossing;
-          step_request[s] <= step_request[s] | hole_stage2_crossing;
         end
         if (granted_emit[s]) begin
           loss[s] <= 1'b0;
@@ -692,6 +701,12 @@ module rseq_arbiter
           next_start[s] <= step_next;
           next_known[s] <= 1'b1;
           step_request[s] <= 1'b0;
+        end
+        // A crossing run asks for its step from stage 1, a cycle before its state is written. The
+        // step that this stage counted as known may be written in the same cycle, so this comes
+        // after it.
+        if (hole_granted[s] & hole_crossing) begin
+          step_request[s] <= 1'b1;
         end
         if (restart_valid && restart_source == SOURCE_BITS'(s)) begin
           plane[s] <= restart_plane;
@@ -767,6 +782,10 @@ module rseq_arbiter
     else $error("egress holds more than %0d cells", EGRESS_CELLS);
   frame_end_known: assert property (@(posedge clk) disable iff (!rst_n) (((granted_advance | hole_granted) & frame_end & ~next_known) == '0))
     else $error("a frame ended before its next start plane was known");
+  run_step_once: assert property (@(posedge clk) disable iff (!rst_n) hole_crossing |-> (hole_granted & step_request & ~step_here) == '0)
+    else $error("a hole run crossed a frame end while its source's step was still asked for");
+  onward_single: assert property (@(posedge clk) disable iff (!rst_n) (wants_onward & ~hole_stage2) == '0 && $onehot0(wants_onward))
+    else $error("an onward run was asked for by a source not in a crossing run's G+2");
   run_crossing_known: assert property (@(posedge clk) disable iff (!rst_n) hole_stage2_crossing |-> (hole_stage2 & next_known) != '0)
     else $error("a hole run crossed a frame end before its next start plane was known");
 

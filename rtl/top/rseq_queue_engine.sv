@@ -362,11 +362,27 @@ module rseq_queue_engine
   assign read_enable = q2_op == OP_EMIT;
   assign read_slot = head_address;
 
-  // Q2 flags of an empty queue
-  assign set_valid = arriving_op & !cells;
+  // Q2 flags of an empty queue, and the hole level that an SKH leaves
+  // An SKH writes its queue's new hole level from Q2, a cycle ahead of its Q3 update, which writes
+  // the same level. The arbiter's next hole run then counts the holes a cycle sooner.
+  // The count is at most 15, so the level left needs only the low five bits of the head holes.
+  logic skip_level;
+  logic [5:0] skip_low_left;
+  logic skip_many;
+
+  assign skip_level = q2_op == OP_SKIP_HOLE;
+  assign skip_low_left = {1'b0, entry.head_holes[4:0]} - 6'(q2_holes);
+  assign skip_many = (entry.head_holes[HOLE_BITS-1:5] != '0) | (!skip_low_left[5] & (skip_low_left[4:0] >= 5'd15));
+  assign set_valid = (arriving_op & !cells) | skip_level;
   assign set_source = q2_source;
-  assign set_hole = q2_done_op == OP_HOLE;
-  assign set_holes = (entry.head_holes >= HOLE_BITS'(15)) ? '1 : LEVEL_BITS'(entry.head_holes) + LEVEL_BITS'(1);
+  assign set_hole = (q2_done_op == OP_HOLE) | skip_level;
+  always_comb begin
+    if (skip_level) begin
+      set_holes = skip_many ? '1 : LEVEL_BITS'(skip_low_left);
+    end else begin
+      set_holes = (entry.head_holes >= HOLE_BITS'(15)) ? '1 : LEVEL_BITS'(entry.head_holes) + LEVEL_BITS'(1);
+    end
+  end
   assign set_first = q2_first;
   assign set_frame = q2_frame;
 
@@ -492,6 +508,8 @@ module rseq_queue_engine
     else $error("plane %0d skips %0d holes of source %0d, which has %0d", PLANE, q2_holes, q2_source, entry.head_holes);
   records_fit: assert property (@(posedge clk) disable iff (!rst_n) done_valid && record_count == 2'd2 |-> take_record)
     else $error("plane %0d completion queue overflows", PLANE);
+  skip_level_early: assert property (@(posedge clk) disable iff (!rst_n) q3_op == OP_SKIP_HOLE |-> update_holes == $past(set_holes))
+    else $error("plane %0d SKH of source %0d leaves hole level %0d in Q3, %0d in Q2", PLANE, q3_source, update_holes, $past(set_holes));
   init_alone: assert property (@(posedge clk) disable iff (!rst_n) init_write |-> q3_op == OP_NONE && q1_op == OP_NONE)
     else $error("plane %0d queue operation during initialization", PLANE);
 

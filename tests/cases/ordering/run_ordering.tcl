@@ -3,12 +3,13 @@
 set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname [file dirname $here]]]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes realign stall_drain stall_room}
+set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes realign stall_drain stall_room
+  stall_drain_long stall_drain_longer outage_seeds}
 
 # Listed misses of the current RTL, run on request alone (--misses) and by the release mode: a queue
-# numbered behind while eg_ready is low, losses after a plane's outage, and the drain of a lone
-# source after long stalls and after outages at FRAME_CELLS 20.
-set misses {realign_stalled outage_drain stall_drain_long stall_drain_longer outage_seeds}
+# numbered behind while eg_ready is low, and losses after a plane's outage at FRAME_CELLS 36 and
+# with 14 sources.
+set misses {realign_stalled outage_drain}
 
 # The drain tests of long stalls and of outages at FRAME_CELLS 20 must fail on the RTL of e3d1153,
 # whose hole runs pass a frame every three cycles at best (--drain-before).
