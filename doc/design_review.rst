@@ -236,9 +236,12 @@ named are the directed tests ``tests/cases/ordering`` (``+test=...``).
      - A hole run passes up to 60 positions of one source in one grant, and
        a lone hole is skipped back to back with the source's cells by the
        first round robin. The run takes the holes still in flight off the
-       levels, so one queue can take part in runs three cycles apart.
+       levels, so one queue can take part in runs two cycles apart, and a
+       run that crossed its frame end lets its source have an onward run
+       two cycles later.
      - ``egress_stall`` with one source, ``FRAME_CELLS`` 16 and 256, and
-       stalls of 300, 1,500 and 4,500 cycles; ``kept_holes``
+       stalls of 300, 1,500 and 4,500 cycles; ``kept_holes``;
+       ``stall_drain_long``, ``stall_drain_longer`` and ``outage_seeds``
      - See the record ``ordering_1``
    * - V2
      - Serious

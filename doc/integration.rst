@@ -29,7 +29,9 @@ those of release 1.5. For the chip these points change against release 1.5:
   backlog passed 59 frames or more holes than that stood behind the queue's
   last cell.
 * A lone source at line rate stores and delivers every cell that arrives
-  more than 1,700 cycles after ``eg_ready`` rises (:doc:`interface`, Egress).
+  more than 1,700 cycles after ``eg_ready`` rises from a stall of up to 12,000
+  cycles, and L / 8 + 200 cycles after a longer stall of L cycles
+  (:doc:`interface`, Egress).
 * In shift mode the scan clock reaches the partitions through the core
   clock tree, and their ``scan_clk`` pins stay low in the functional mode.
 

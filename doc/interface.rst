@@ -306,7 +306,13 @@ egress queue still holds cells of that plane. A source whose backlog passes
 cells kept as holes before the plane is full.
 
 Once ``eg_ready`` is high again, a lone source at line rate stores and
-delivers every cell that arrives more than 1,700 cycles after the rise.
+delivers every cell that arrives more than 1,700 cycles after the rise, when
+the stall lasted at most 12,000 cycles. After a longer stall of L cycles the
+same holds for every cell that arrives more than L / 8 + 200 cycles after the
+rise. These bounds hold at every ``FRAME_CELLS``. The holes of a stall are
+passed at up to one frame every two cycles, so with short frames the drain
+grows with the stall (for example about 3,000 cycles after a stall of 24,000
+cycles with ``FRAME_CELLS`` 16).
 
 Configuration
 -------------

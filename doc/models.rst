@@ -171,7 +171,7 @@ Every firing of the rule ``core cycle`` is one core clock. The model holds the
 per-plane slice write registers, completion queues, free maps, buffer slots,
 link words, queue tables, the Q2 and Q3 stages, the arbiter's flags with their
 hole levels and frame numbers, the grants of the last three cycles, the hole
-runs of the last five, the per-source state with its arrival frame, backlog
+runs of the last four, the per-source state with its arrival frame, backlog
 and fresh flags, the seed engine, the configuration unit, the drain and the
 five-entry egress queue. Each macro returns read data in the cycle after the
 read and only then. A queue table read that meets a write of the same entry in
@@ -185,9 +185,10 @@ in the next cycle, writes the source's state in the cycle after, and puts one
 SKH a plane into Q1 three cycles after the grant. The model yields the run's
 planes, keeps the source busy in the run's first two stages, keeps it from the
 first round robin on each plane of the run until its SKH has written the
-flags and from a new run only on a plane whose last head hole the run takes,
-lets a run cross its frame end when the next start plane is known, and takes
-the holes of runs still
+level from Q2 and from a new run only on a plane whose last head hole the run
+takes, lets a run cross its frame end when the next start plane is known,
+grants an onward run in the stage 2 of a run that crossed, and takes the
+holes of runs still
 in flight off the levels, as :doc:`top` states. Q2 numbers every ENQ and HOL
 and turns an ENQ into a HOL when the cell is kept, and the kept cell's slot is
 freed in Q3.
@@ -281,8 +282,8 @@ CRC-32 failures, whose hole differs from a full plane's only in the slot that
 Q1 frees, alignment losses and the stale flags, and status cells, seed
 commands, abandoned cells and table initialization. At this size no queue
 gathers two head holes before the arbiter reaches it and no head holds a cell
-of a later frame, so the second round robin never grants and the hole runs
-are built but not reached. No queue holds two tail holes either, so the kept
+of a later frame, so the second round robin never grants and the hole runs,
+onward runs among them, are built but not reached. No queue holds two tail holes either, so the kept
 hole behind a full link word is not reached. With two slots a plane holds at
 most two cells, so it is read at most twice in a row. A row then waits at most
 two cycles, and the write yield never has to hold a grant off. Two enqueues of

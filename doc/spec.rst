@@ -161,7 +161,9 @@ F, with the expected frame and position. The grant emits the head, discards
 it or skips the position. Sources whose expected queue starts with a hole
 or with a cell of a later frame have a round robin of their own. One of its
 grants passes a run of such positions, up to 60 and across a frame end once
-the next start plane is known, beside the first one's grants, and takes only the engines of the run's planes. A source is
+the next start plane is known, beside the first one's grants, and takes only the engines of the run's planes.
+A source whose run crossed a frame end may have its next run two cycles
+later, so a lone source passes up to a frame of holes every two cycles. A source is
 eligible when it is enabled, its expected queue has no operation in flight,
 its next start plane is known at a frame end, and its grant finds what it
 needs (for an emission, a free egress entry and no waiting write on the
@@ -490,12 +492,11 @@ the runs' stages. Release 1.6's
 realignment of a queue numbered behind (:doc:`top`, Arrival frames) adds
 33 flops, and at the synthesizer's default effort its logic and a new
 draw of the rest took the top to 66,124 cells. The top is therefore
-synthesized at high effort. With release 1.6's hole runs across frame ends
-and its link words of 32,767 holes it comes to 63,414 cells with 15,972
-flops on the RTL of 558fac9. The synthesized count stays under 1.5 times the
-planned 43,000, and the 15,972 flops fill the top's 32 own chains to 500
-(104 chains in all with the partitions' 72), so every further flop of the
-top needs one taken out. Its port buffers serve
+synthesized at high effort. With release 1.6's hole runs across frame ends,
+its onward runs and its link words of 32,767 holes it comes to 63,831 cells
+with 15,916 flops. The synthesized count stays under 1.5 times the planned
+43,000, and the 15,916 flops leave 86 places in the top's 32 own chains of
+500 (104 chains in all with the partitions' 72). Its port buffers serve
 16 x 68 lane pins and 1,058 egress pins. The plane mux takes two cells for
 each of the 1,024 egress bits. The flops of a partition by domain are given
 in :doc:`plane`.

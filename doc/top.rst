@@ -206,7 +206,7 @@ EMT,  Head was not the tail: head and head holes from the link word.
 DSC   Head was the tail: head holes take the tail holes and tail holes become 0.
       The non-empty flag is cleared and the hole level follows the new head holes
 SKH   Head holes minus the run's count for this plane. The hole level follows
-      the new head holes
+      the new head holes, and was already written with them from Q2
 ENQ   Queue had cells: tail and tail holes 0. Queue empty: head, tail, and
       tail holes 0 (head holes are kept). Last arrival's frame number
 HOL   Queue had cells: tail holes plus 1. Queue empty: head holes plus 1. Last
@@ -228,7 +228,9 @@ checks it). Whether the queue holds cells is the non-empty flag, cleared for
 the Q2 operation when the Q3 operation of the same source dequeues its last
 cell.
 
-**Flags.** When a Q2 set (ENQ or HOL into an empty queue) and a Q3 write
+**Flags.** An SKH writes its queue's new hole level from Q2 too, so that a
+hole run of the source two cycles later counts the holes left. When a Q2 set
+(ENQ or HOL into an empty queue, or an SKH's level) and a Q3 write
 (EMT, DSC, DRN or SKH) hit the same queue's flags at one clock edge, the Q2
 set of the non-empty flag and hole level wins, because that operation is the later
 one. Their other flag fields do not overlap.
@@ -246,9 +248,10 @@ one. Their other flag fields do not overlap.
   slot as its tail by forwarding.
 * HOL and SKH in adjacent stages: head holes are forwarded, so no hole is
   lost or counted twice.
-* Two dequeues of one queue (EMT, DSC, SKH) are never closer than four
-  cycles, which the arbiter enforces. The DRN operations of one queue are also
-  four cycles apart.
+* Two dequeues of one queue (EMT, DSC, SKH) are never in adjacent cycles,
+  which the arbiter enforces and an assertion checks. EMT and DSC, which read
+  the link word, are four cycles apart, and the SKHs of one source's hole runs
+  at least two. The DRN operations of one queue are four cycles apart.
 * ENQ or HOL in Q2 while an ENQ or HOL of the queue is in Q3: the last
   arrival's frame number is forwarded with the entry, so the second arrival
   is numbered from the first.
@@ -349,8 +352,10 @@ whose queue has an EMT or DSC of the first round robin in flight, a record
 kept out of Q1 or a drain claim takes no part. The holes of the source's
 earlier runs whose SKH has not yet written the flags are taken off the
 levels, and so is a lone hole skip of the source still in flight, so a queue
-can take part in runs three cycles apart. A run of up to 60 positions costs
-one grant.
+can take part in runs two cycles apart. A run of up to 60 positions costs
+one grant. A plane whose completion record was kept out of Q1 takes no part
+either, unless no run's SKH takes that plane's Q1 in the next cycle, where the
+record goes in.
 
 While no other source asked the first round robin in the previous cycle, a
 head hole of level 2 or more, or a cell of a later frame, is passed by the
@@ -366,15 +371,25 @@ G+1    The run's length and planes, from the source's state and flags, and
        the planes whose last head hole the run takes
 G+2    The new position and plane (after a crossing, the next frame's start
        plane) and the holes to take from each plane. The
-       source's state is written. The first round robin yields the run's planes
+       source's state is written. The first round robin yields the run's planes.
+       A run that crossed may ask for the next run (an onward run)
 G+3    One SKH a plane, with its count of holes, in Q1 of each engine
+G+4    Each SKH writes its queue's new hole level from Q2
 ====== ==============================================================================
 
 The source waits in G+1 and G+2. A grant of the first round robin on a plane
-of the run waits until the run's SKH has written the flags in G+5, and a new
+of the run waits until the run's SKH has written its level in G+4, and a new
 run waits only for a plane whose last head hole the run takes, so a source
-may be granted a run every three cycles. Holes skipped count in word 7 and the
-later-frame positions in word 8.
+may be granted a run every three cycles. A run that crossed its frame end asks
+the seed engine for its step in G+1, and the step is written in G+3. In G+2
+the source may ask for an onward run when the run took part of the next
+frame's start plane without taking its last head hole, and no record kept out
+of that plane's Q1 is still waiting there. The onward run's G+1 then reads the
+new state, counts the step written in the same cycle as known, and can cross
+the next frame end too. A lone source at line rate therefore passes a frame
+of holes every two cycles, which is as often as the seed engine steps, where
+its holes are not limited by the hole levels. Holes skipped count in word 7
+and the later-frame positions in word 8.
 
 The grant updates, for use in the next cycle, the source's expected plane,
 k, expected frame number, the "next start known" flag, the loss flag, the
@@ -396,7 +411,7 @@ Per source                                   enable, expected plane, k, frame-en
 Per (source, plane)                          non-empty, hole level, head F, head
                                              frame number
 Grants of the last three cycles              source, kind and plane, the runs of the
-(hole runs: five)                            last five cycles and the planes whose last
+(hole runs: four)                            last four cycles and the planes whose last
                                              head hole each run takes
 Per plane                                    waiting rows and their age, blocked
                                              completion record, drain claim
@@ -508,8 +523,9 @@ Queue's link word (ENQ writes the     One engine per plane orders them. The only
 tail's word, dequeue reads the        is caught in Q2 by the non-empty flag with the Q3
 head's)                               dequeue, and the tail by forwarding
 Arbiter's queue flags                 The queue is blocked for three cycles after its
-                                      dequeue grant (four after a hole grant), and Q2 sets
-                                      win at a shared edge
+                                      dequeue grant, a hole run's planes until the SKH has
+                                      written its level from Q2, and Q2 sets win at a
+                                      shared edge
 Arrival frame and backlog of a        Stepped once when several planes open the same
 source                                frame in one cycle
 Source state at a frame end           The "next start known" flag blocks the next frame end
@@ -549,7 +565,9 @@ A source asks for a step at each frame end. It cannot reach its next frame
 end before the step is written, because ``FRAME_CELLS`` is at least 16 and
 the source is not eligible at a frame end while its next start is unknown. A
 hole run stops before the frame's last position unless the start is known
-or written in the run's G+1.
+or written in the run's G+1. A crossing run asks for the step in its G+1, so
+the seed engine, which takes two cycles a step, keeps up with an onward run
+every two cycles.
 
 Configuration, drain and status
 -------------------------------

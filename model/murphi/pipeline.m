@@ -25,7 +25,7 @@ const
   MODULUS: 4;
   BACKLOG_LIMIT: 0;
   LINK_HOLES: 1;
-  RUN_STAGES: 5;
+  RUN_STAGES: 4;
 
   CELLS: SOURCE0_CELLS;
   FRAMES: (CELLS + FRAME_CELLS - 1) / FRAME_CELLS + 1;
@@ -437,6 +437,22 @@ begin
   return true;
 end;
 
+-- A run that crossed its frame end, took part of the next frame's start plane
+-- and left a head hole there lets its source ask for an onward run in its
+-- stage 2, unless a waiting record is kept out of that plane's Q1 in this
+-- cycle.
+function Onward(s: Source; drainPlane: Plane; drainAsks: boolean): boolean;
+var l: Plane;
+begin
+  if !(runs[2].valid & runs[2].source = s & runs[2].crossing & source[s].enabled) then
+    return false;
+  end;
+  l := source[s].nextStart;
+  return runs[2].counts[l] > 0 & !runs[2].spent[l]
+       & !(completions[l].count > 0 & (RunTakes(3, l) | exists p: Plane do GrantUsesEngine(grants[1], p) endexists))
+       & !(drainAsks & drainPlane = l);
+end;
+
 function SecondRound(kind: GrantKind): boolean;
 begin
   return kind = HoleRun | kind = LaterRun;
@@ -503,7 +519,7 @@ begin
           pending := pending + runs[i].counts[target];
         end;
       end;
-      for i: 2..3 do
+      for i: 2..2 do
         if GrantUsesEngine(grants[i], target) & grants[i].source = r.source & grants[i].kind = SkipHole then
           pending := pending + 1;
         end;
@@ -1017,6 +1033,12 @@ begin
       cover "queue entry forwarded from the previous write" true;
     end;
 
+    -- An SKH writes the queue's new hole level from Q2, and its Q3 writes it again.
+    if op.kind = SKH then
+      assert op.count > 0 & e.headHoles >= op.count "hole skipped on a queue without one";
+      setFlags.level := e.headHoles - op.count;
+    end;
+
     switch op.kind
     case EMT, DSC, DRN:
       if op.kind != DRN then
@@ -1403,6 +1425,10 @@ ruleset action: 0..SOURCES + 1; ready: boolean do
         if Eligible(s, drainPlane, drainAsks, kind) & SecondRound(kind) then
           runWinner.valid := true;
           runWinner.kind := kind;
+          runWinner.source := s;
+        elsif Onward(s, drainPlane, drainAsks) then
+          runWinner.valid := true;
+          runWinner.kind := HoleRun;
           runWinner.source := s;
         end;
       end;
