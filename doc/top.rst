@@ -353,9 +353,7 @@ kept out of Q1 or a drain claim takes no part. The holes of the source's
 earlier runs whose SKH has not yet written the flags are taken off the
 levels, and so is a lone hole skip of the source still in flight, so a queue
 can take part in runs two cycles apart. A run of up to 60 positions costs
-one grant. A plane whose completion record was kept out of Q1 takes no part
-either, unless no run's SKH takes that plane's Q1 in the next cycle, where the
-record goes in.
+one grant.
 
 While no other source asked the first round robin in the previous cycle, a
 head hole of level 2 or more, or a cell of a later frame, is passed by the
@@ -383,8 +381,9 @@ run waits only for a plane whose last head hole the run takes, so a source
 may be granted a run every three cycles. A run that crossed its frame end asks
 the seed engine for its step in G+1, and the step is written in G+3. In G+2
 the source may ask for an onward run when the run took part of the next
-frame's start plane without taking its last head hole, and no record kept out
-of that plane's Q1 is still waiting there. The onward run's G+1 then reads the
+frame's start plane without taking its last head hole, unless a record kept
+out of that plane's Q1 cannot go in during G+2, because an SKH or any engine
+grant of the first round robin takes Q1 in that cycle. The onward run's G+1 then reads the
 new state, counts the step written in the same cycle as known, and can cross
 the next frame end too. A lone source at line rate therefore passes a frame
 of holes every two cycles, which is as often as the seed engine steps, where
