@@ -1870,7 +1870,7 @@ module tb_ordering;
   // than DRAIN_FLOOR cycles after the rise may be lost.
   localparam int DRAIN_TRAFFIC = 14000;
 
-  task automatic stall_drain(int cells_per_frame, int stall);
+  task automatic stall_drain(int cells_per_frame, int stall, int bound = DRAIN_FLOOR);
     int source_ids [$];
     logic [15:0] seeds [$];
     int fall;
@@ -1900,18 +1900,18 @@ module tb_ordering;
     traffic_end = cycle;
     wait_quiet(40000);
 
-    losses = count_losses(rise, DRAIN_FLOOR);
+    losses = count_losses(rise, bound);
     counts = loss_windows(rise, (traffic_end - rise) / 1000 + 1);
     $display("%0s%0s: eg_ready low from cycle %0d to %0d, %0d frames behind at the rise, lost %0d before the rise, %0d within %0d cycles after it, %0d of the %0d arrivals after that (%0sword 13 %0d), lost/arrived per 1,000 cycles after the rise:%0s",
              test, variant, fall, rise, arrived_frame(source_ids[0], rise) - passed_frame(source_ids[0], rise),
-             losses.prior, losses.draining, DRAIN_FLOOR, losses.late, losses.late_arrived,
+             losses.prior, losses.draining, bound, losses.late, losses.late_arrived,
              losses.last_lost < 0 ? "" : latest(cells[losses.last_lost].arrival - rise), status[13], counts);
     if (losses.prior == 0) begin
       fail("no cell was lost during the stall");
     end
     if (losses.late > 0) begin
       miss($sformatf("%0d of the %0d cells that arrived more than %0d cycles after eg_ready rose in cycle %0d never left, the last %0d cycles after the rise; the first is %0s on plane %0d, arrived in cycle %0d",
-                     losses.late, losses.late_arrived, DRAIN_FLOOR, rise, cells[losses.last_lost].arrival - rise,
+                     losses.late, losses.late_arrived, bound, rise, cells[losses.last_lost].arrival - rise,
                      position(losses.first_late), cells[losses.first_late].plane, cells[losses.first_late].arrival));
     end
     check_recovery_seen(losses, traffic_end);
@@ -2137,6 +2137,49 @@ module tb_ordering;
     end
   endtask
 
+  // test 11: a lone source after stalls of up to 12,000 cycles at FRAME_CELLS 16 to 36
+  // The first three stalls are the shortest seen to outlast the drain at FRAME_CELLS 20 and 16 and
+  // the one seen to lose most, and the rest spread over the frame sizes and stall lengths.
+  task automatic run_stall_drain_long();
+    int variant_frames [12] = '{20, 16, 16, 16, 18, 20, 22, 24, 26, 28, 32, 36};
+    int variant_stalls [12] = '{4085, 3432, 9233, 12000, 10800, 8608, 11668, 12000, 9500, 8600, 10200, 12000};
+
+    foreach (variant_frames[i]) begin
+      random_state = 32'h5EED_000B + 32'(i << 4);
+      cycle_limit = cycle + 100000;
+      if (only == 0 || only == 1 + i) begin
+        stall_drain(variant_frames[i], variant_stalls[i]);
+      end
+    end
+  endtask
+
+  // test 12: one lane of plane 1 or 3 in reset for 25 to 35 ns with one source at FRAME_CELLS 20
+  // Each variant draws its own source and seed.
+  task automatic run_outage_seeds();
+    for (int i = 0; i < 12; i++) begin
+      random_state = 32'h5EED_000C + 32'(i << 4);
+      cycle_limit = cycle + 80000;
+      if (only == 0 || only == 1 + i) begin
+        outage_drain(1, 20, i % 2 == 0 ? 1 : 3, (i / 2) % 4, 25 + (i * 7) % 11, 2900 + 20 * (i % 11));
+      end
+    end
+  endtask
+
+  // test 13: a lone source after stalls longer than 12,000 cycles, held to the drain time that the
+  // interface gives for a stall of L cycles, L / 8 + 200 cycles
+  task automatic run_stall_drain_longer();
+    int variant_frames [10] = '{16, 16, 20, 24, 36, 64, 64, 256, 256, 1024};
+    int variant_stalls [10] = '{16000, 24000, 20000, 30000, 24000, 12000, 30000, 12000, 30000, 30000};
+
+    foreach (variant_frames[i]) begin
+      random_state = 32'h5EED_000D + 32'(i << 4);
+      cycle_limit = cycle + 160000;
+      if (only == 0 || only == 1 + i) begin
+        stall_drain(variant_frames[i], variant_stalls[i], variant_stalls[i] / 8 + 200);
+      end
+    end
+  endtask
+
   initial begin
     trace = $test$plusargs("trace");
     void'($value$plusargs("only=%d", only));
@@ -2157,6 +2200,9 @@ module tb_ordering;
       "stall_drain": run_stall_drain();
       "outage_drain": run_outage_drain();
       "stall_room": run_stall_room();
+      "stall_drain_long": run_stall_drain_long();
+      "outage_seeds": run_outage_seeds();
+      "stall_drain_longer": run_stall_drain_longer();
       default: fail("unknown test");
     endcase
     if (misses > 0) begin
