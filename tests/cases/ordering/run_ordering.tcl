@@ -6,8 +6,9 @@ set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes realign stall_drain stall_room}
 
 # Listed misses of the current RTL, run on request alone (--misses) and by the release mode: a queue
-# numbered behind while eg_ready is low, and losses after a plane's outage.
-set misses {realign_stalled outage_drain}
+# numbered behind while eg_ready is low, losses after a plane's outage, and cells kept as holes at
+# short frames while their plane has room.
+set misses {realign_stalled outage_drain stall_room_short_frames}
 
 set release ""
 set strict 0

@@ -1648,9 +1648,10 @@ module tb_ordering;
 
   localparam int REALIGN_LAST_FRAME = 9;
 
-  task automatic realign_after_loss(int plane, int frame, bit ready_low, int whole_from, int second_frame = -1);
+  task automatic realign_after_loss(int plane, int frame, bit ready_low, int whole_from, int second_frame = -1,
+                                    logic [15:0] seed = 16'hACE1);
     int source_ids [$] = '{0};
-    logic [15:0] seeds [$] = '{16'hACE1};
+    logic [15:0] seeds [$];
     int positions [$];
     int expected [$];
     int got [$];
@@ -1661,9 +1662,11 @@ module tb_ordering;
     int earlier_misses;
     string lost;
 
-    variant = $sformatf(" (plane %0d loses frame %0d and the first cell of frame %0d%0s, eg_ready %0s)", plane, frame,
+    seeds.push_back(seed);
+    variant = $sformatf(" (plane %0d loses frame %0d and the first cell of frame %0d%0s, eg_ready %0s%0s)", plane, frame,
                         frame + 1, second_frame < 0 ? "" : $sformatf(", then frame %0d and the first cell of frame %0d",
-                        second_frame, second_frame + 1), ready_low ? "low while the frames arrive" : "high");
+                        second_frame, second_frame + 1), ready_low ? "low while the frames arrive" : "high",
+                        seed == 16'hACE1 ? "" : $sformatf(", seed 0x%04h", seed));
     start(16, 256, source_ids, seeds, !ready_low);
     count_misorder = 1'b1;
     plane_positions(seeds[0], frame, plane, positions);
@@ -1780,8 +1783,13 @@ module tb_ordering;
 
   // realign_stalled: the given losses with eg_ready low while the frames arrive, and the same plane
   // losing frame 5 and the first cell of frame 6 as well, so that its queue is numbered four frames
-  // behind by the time it is served
+  // behind by the time it is served. The same loss then falls on each other plane, in other frames
+  // and with other seeds.
   task automatic run_realign_stalled();
+    int variant_planes [6] = '{0, 1, 3, 2, 0, 3};
+    int variant_frames [6] = '{1, 2, 3, 4, 2, 1};
+    logic [15:0] variant_seeds [6] = '{16'h1D2B, 16'hBEEF, 16'h5A5A, 16'h0F0F, 16'hC35A, 16'h8001};
+
     random_state = 32'h5EED_0027;
     cycle_limit = cycle + 80000;
     if (only == 0 || only == 1) begin
@@ -1791,6 +1799,13 @@ module tb_ordering;
     cycle_limit = cycle + 80000;
     if (only == 0 || only == 2) begin
       realign_after_loss(2, 1, 1'b1, 7, 5);
+    end
+    foreach (variant_planes[i]) begin
+      random_state = 32'h5EED_0047 + 32'(i << 4);
+      cycle_limit = cycle + 80000;
+      if (only == 0 || only == 3 + i) begin
+        realign_after_loss(variant_planes[i], variant_frames[i], 1'b1, variant_frames[i] + 2, -1, variant_seeds[i]);
+      end
     end
   endtask
 
@@ -2038,7 +2053,7 @@ module tb_ordering;
   // test 10: cells that arrive after an eg_ready stall while their plane has room
   // stored_at counts every cell of the plane that arrived before and left after, which is at
   // least what the plane holds. The margin of lost_with_room covers the cells still being written.
-  task automatic stall_room(int stall);
+  task automatic stall_room(int stall, int cells_per_frame = 256);
     int source_ids [$];
     logic [15:0] seeds [$];
     int fall;
@@ -2053,9 +2068,9 @@ module tb_ordering;
     int most_stored;
     string counts;
 
-    variant = $sformatf(" (1 source, FRAME_CELLS 256, eg_ready low %0d cycles)", stall);
+    variant = $sformatf(" (1 source, FRAME_CELLS %0d, eg_ready low %0d cycles)", cells_per_frame, stall);
     pick_sources(1, source_ids, seeds);
-    start(256, 256, source_ids, seeds, 1'b1);
+    start(cells_per_frame, 256, source_ids, seeds, 1'b1);
     traffic = 1'b1;
     while (arrived_total < 1500) begin
       step();
@@ -2137,6 +2152,21 @@ module tb_ordering;
     end
   endtask
 
+  // test 11: the same at short frames, where the backlog passes 59 frames during the stall and
+  // stays past it for hundreds of cycles after the rise
+  task automatic run_stall_room_short_frames();
+    int variant_frames [6] = '{16, 20, 16, 20, 16, 20};
+    int variant_stalls [6] = '{2165, 2400, 2760, 3222, 3300, 6000};
+
+    foreach (variant_stalls[i]) begin
+      random_state = 32'h5EED_000B + 32'(i << 4);
+      cycle_limit = cycle + 80000;
+      if (only == 0 || only == 1 + i) begin
+        stall_room(variant_stalls[i], variant_frames[i]);
+      end
+    end
+  endtask
+
   initial begin
     trace = $test$plusargs("trace");
     void'($value$plusargs("only=%d", only));
@@ -2154,6 +2184,7 @@ module tb_ordering;
       "kept_holes": run_kept_holes();
       "realign": run_realign();
       "realign_stalled": run_realign_stalled();
+      "stall_room_short_frames": run_stall_room_short_frames();
       "stall_drain": run_stall_drain();
       "outage_drain": run_outage_drain();
       "stall_room": run_stall_room();
