@@ -16,6 +16,7 @@ module rseq_arbiter
 
   input  logic [NUM_SOURCES-1:0]           enabled,
   input  logic [NUM_SOURCES-1:0]           backlog_far,
+  input  logic [NUM_SOURCES-1:0]           late,
   input  logic [12:0]                      frame_cells,
   input  logic [15:0]                      skip_cycles,
 
@@ -59,6 +60,7 @@ module rseq_arbiter
   output logic [NUM_SOURCES-1:0]           frame_done,
   output logic                             timeout_valid,
   output logic [SOURCE_BITS-1:0]           timeout_source,
+  output logic [SOURCE_BITS-1:0]           event_source,
   output logic                             grant_cell,
   output logic                             grant_status,
   output logic [1:0]                       grant_plane,
@@ -94,6 +96,7 @@ module rseq_arbiter
   logic [N-1:0] granted_hole;
   logic granted_status;
   logic granted_timeout;
+  logic granted_realign;
   logic [N-1:0] granted_engine;
   logic [N-1:0] granted_any;
   logic [N-1:0] granted_advance;
@@ -395,7 +398,7 @@ module rseq_arbiter
     assign hole_here = hole_stage3_planes[p];
     assign engine_op[p] = hole_here ? OP_SKIP_HOLE : ((stage1_plane == 2'(p)) ? stage1_op : OP_NONE);
     assign engine_source[p] = hole_here ? hole_stage3_source : grant_source;
-    assign engine_holes[p] = hole_here ? hole_stage3_counts[p] : LEVEL_BITS'(1);
+    assign engine_holes[p] = hole_here ? hole_stage3_counts[p] : LEVEL_BITS'(granted_realign ? 2 : 1);
   end
 
   assign frame_done = (granted_advance & frame_end) | (hole_stage2 & {N{hole_stage2_crossing}});
@@ -403,6 +406,7 @@ module rseq_arbiter
   // a position skipped with its expected queue empty
   assign timeout_valid = granted_timeout;
   assign timeout_source = grant_source;
+  assign event_source = grant_source;
 
   assign grant_cell = |granted_emit;
   assign grant_status = granted_status;
@@ -465,6 +469,7 @@ module rseq_arbiter
   logic [N-1:0] wants_single;
   logic [N-1:0] wants_later;
   logic [N-1:0] wants_skip;
+  logic [N-1:0] head_early;
   logic [N-1:0] waiting;
   logic [N-1:0] nonempty_expected;
   logic [N-1:0][1:0] advanced_plane;
@@ -484,6 +489,10 @@ module rseq_arbiter
     logic same_frame;
     logic earlier_frame;
     logic later_frame;
+    logic early;
+    logic taken_same;
+    logic taken_later;
+    logic stale_head;
     logic busy;
     logic ready;
     logic busy_run;
@@ -518,6 +527,17 @@ module rseq_arbiter
     assign earlier_frame = &head_offset[FRAME_BITS-1:1];
     assign later_frame = !same_frame & !earlier_frame;
 
+    // A head numbered one or two frames before the expected one is a queue that lost its plane's
+    // share of a whole frame and the next first cell without trace, since no cell within the skew
+    // bound can be that early. It is taken two frames on (62 as this frame, 63 as the next), and the
+    // EMT or DSC that takes it tells the engine to move the queue on. After a position of the source
+    // was skipped empty, the next such head may be the late cell of that position instead, and it
+    // is discarded as before. A head taken as the next frame skips singly and starts no run.
+    assign early = earlier_frame & !late[s];
+    assign taken_same = same_frame | (early & !head_offset[0]);
+    assign taken_later = early & head_offset[0];
+    assign stale_head = earlier_frame & late[s];
+
     // A source in a hole run's first two stages waits, since its state is written at the end of
     // the second. A grant of the first round robin waits for the flags of a plane of the run, but
     // a new run only where the run takes the plane's last head hole, since the run's stage 1 takes
@@ -533,11 +553,12 @@ module rseq_arbiter
     assign others_hold = ((nonempty[0][s] | hole[0][s]) & (expected != 2'd0)) | ((nonempty[1][s] | hole[1][s]) & (expected != 2'd1))
       | ((nonempty[2][s] | hole[2][s]) & (expected != 2'd2)) | ((nonempty[3][s] | hole[3][s]) & (expected != 2'd3));
 
-    assign act_emit = !hole_head & head_cell & same_frame & (flag_first == first_four);
-    assign act_discard = !hole_head & head_cell & ((same_frame & flag_first & !first_four) | earlier_frame);
+    assign act_emit = !hole_head & head_cell & taken_same & (flag_first == first_four);
+    assign act_discard = !hole_head & head_cell & ((taken_same & flag_first & !first_four) | stale_head);
     // A source whose arrivals run more than 30 frames ahead has lost the cell of an empty expected
     // queue, since no plane lags that far, so its position goes at once instead of at the time-out.
-    assign act_skip = !hole_head & ((head_cell & same_frame & !flag_first & first_four) | (!head_cell & waiting[s] & ((age[s] == 4'd9) | backlog_far[s])));
+    assign act_skip = !hole_head & ((head_cell & taken_same & !flag_first & first_four) | (head_cell & taken_later)
+      | (!head_cell & waiting[s] & ((age[s] == 4'd9) | backlog_far[s])));
 
     // A lone hole goes back to back with the source's cells, so a source whose holes and cells
     // alternate keeps one position a cycle. A run holds its source for three cycles, and for six
@@ -559,6 +580,7 @@ module rseq_arbiter
     assign request[s] = (wants_emit[s] | wants_discard[s] | wants_single[s] | wants_skip[s]) & !status_go;
     assign hole_request[s] = wants_hole[s] | wants_later[s];
     assign waiting[s] = ready & !head_cell & !hole_head & others_hold;
+    assign head_early[s] = early & head_cell & !hole_head;
   end
 
   // round robin
@@ -606,6 +628,7 @@ module rseq_arbiter
       hole_stage5_planes <= '0;
       granted_status <= 1'b0;
       granted_timeout <= 1'b0;
+      granted_realign <= 1'b0;
       stage2_engine <= '0;
       stage3_engine <= '0;
       stage2_plane <= '0;
@@ -638,6 +661,7 @@ module rseq_arbiter
       hole_stage5_planes <= hole_stage4_planes;
       granted_status <= status_go;
       granted_timeout <= |(grant & wants_skip & ~nonempty_expected);
+      granted_realign <= |(grant & head_early);
       stage2_engine <= granted_engine;
       stage3_engine <= stage2_engine;
       stage2_plane <= stage1_plane;
@@ -763,6 +787,8 @@ module rseq_arbiter
     else $error("a hole run met a grant in the engine of plane %0d", stage1_plane);
   hole_run_length: assert property (@(posedge clk) disable iff (!rst_n) (|hole_granted) |-> hole_length != '0)
     else $error("a hole run of no position");
+  realign_on_head: assert property (@(posedge clk) disable iff (!rst_n) granted_realign |-> (|(granted_emit | granted_discard | granted_skip)))
+    else $error("a grant for a head taken two frames on was an SKH or none");
   egress_bounded: assert property (@(posedge clk) disable iff (!rst_n) cells_held <= 4'(EGRESS_CELLS))
     else $error("egress holds more than %0d cells", EGRESS_CELLS);
   frame_end_known: assert property (@(posedge clk) disable iff (!rst_n) (((granted_advance | hole_granted) & frame_end & ~next_known) == '0))

@@ -85,7 +85,6 @@ module rseq_core
   logic [3:0] numbered;
   logic [3:0][SOURCE_BITS-1:0] numbered_source;
   logic [3:0][1:0] numbered_ahead;
-  logic [3:0] numbered_behind;
   logic [3:0][NUM_SOURCES-1:0] stale;
   logic [3:0][NUM_SOURCES-1:0] fresh;
 
@@ -99,11 +98,11 @@ module rseq_core
   logic [NUM_SOURCES-1:0][FRAME_BITS-1:0] arrival_frame;
   logic [NUM_SOURCES-1:0] backlog_short;
   logic [NUM_SOURCES-1:0] backlog_far;
-  logic [NUM_SOURCES-1:0] backlog_none;
-  logic [NUM_SOURCES-1:0] backlog_one;
   logic [NUM_SOURCES-1:0] late;
   logic timeout_valid;
   logic [SOURCE_BITS-1:0] timeout_source;
+  logic [SOURCE_BITS-1:0] event_source;
+  logic event_discard;
   logic grant_cell;
   logic grant_status;
   logic [1:0] grant_plane;
@@ -172,15 +171,11 @@ module rseq_core
       .nonempty(nonempty[p]),
       .arrival_frame(arrival_frame),
       .backlog_short(backlog_short),
-      .backlog_none(backlog_none),
-      .backlog_one(backlog_one),
-      .late(late),
       .stale(stale[p]),
       .fresh(fresh[p]),
       .numbered(numbered[p]),
       .numbered_source(numbered_source[p]),
       .numbered_ahead(numbered_ahead[p]),
-      .numbered_behind(numbered_behind[p]),
       .set_valid(set_valid[p]),
       .set_source(set_source[p]),
       .set_hole(set_hole[p]),
@@ -259,12 +254,11 @@ module rseq_core
     .frame_done(frame_done),
     .timeout_valid(timeout_valid),
     .timeout_source(timeout_source),
-    .numbered_behind(numbered_behind),
+    .discard_valid(event_discard),
+    .discard_source(event_source),
     .arrival_frame(arrival_frame),
     .backlog_short(backlog_short),
     .backlog_far(backlog_far),
-    .backlog_none(backlog_none),
-    .backlog_one(backlog_one),
     .late(late),
     .stale(stale),
     .fresh(fresh)
@@ -319,13 +313,13 @@ module rseq_core
   logic [2:0] backing_count;
   logic [5:0] event_skip_hole;
   logic [6:0] event_skip;
-  logic event_discard;
 
   rseq_arbiter u_arbiter (
     .clk(clk),
     .rst_n(rst_n),
     .enabled(enabled),
     .backlog_far(backlog_far),
+    .late(late),
     .frame_cells(frame_cells),
     .skip_cycles(skip_cycles),
     .restart_valid(restart_valid),
@@ -365,6 +359,7 @@ module rseq_core
     .frame_done(frame_done),
     .timeout_valid(timeout_valid),
     .timeout_source(timeout_source),
+    .event_source(event_source),
     .grant_cell(grant_cell),
     .grant_status(grant_status),
     .grant_plane(grant_plane),

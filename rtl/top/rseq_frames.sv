@@ -1,8 +1,8 @@
 // Arrival frames: the latest frame that has arrived from each source, modulo 64, and the source's
 // backlog in frames, which is that frame less the frame that the arbiter expects. The queue
 // engines number every arriving cell and hole from its queue's last arrival, or from the arrival
-// frame when that arrival is stale, and store a cell only while the backlog is short enough for its
-// number to be compared with the expected frame unambiguously.
+// frame when that arrival is stale, and anchor a queue's chain of arrivals only while the backlog
+// is short enough for its number to be compared with the expected frame unambiguously.
 module rseq_frames
   import rseq_pkg::*;
 (
@@ -18,13 +18,12 @@ module rseq_frames
   input  logic [NUM_SOURCES-1:0]                frame_done,
   input  logic                                  timeout_valid,
   input  logic [SOURCE_BITS-1:0]                timeout_source,
-  input  logic [3:0]                            numbered_behind,
+  input  logic                                  discard_valid,
+  input  logic [SOURCE_BITS-1:0]                discard_source,
 
   output logic [NUM_SOURCES-1:0][FRAME_BITS-1:0] arrival_frame,
   output logic [NUM_SOURCES-1:0]                backlog_short,
   output logic [NUM_SOURCES-1:0]                backlog_far,
-  output logic [NUM_SOURCES-1:0]                backlog_none,
-  output logic [NUM_SOURCES-1:0]                backlog_one,
   output logic [NUM_SOURCES-1:0]                late,
   output logic [3:0][NUM_SOURCES-1:0]           stale,
   output logic [3:0][NUM_SOURCES-1:0]           fresh
@@ -90,10 +89,11 @@ module rseq_frames
     end
   end
 
-  // late arrivals
+  // late cells
   // After a source's expected position was skipped empty, by the time-out or at once, the late cell
-  // of that position may still arrive, numbered behind the expected frame as a misnumbered arrival
-  // is. So the source's first arrival numbered behind after such a skip is never realigned.
+  // of that position may still arrive, numbered before the expected frame as a misnumbered queue
+  // is. So until the source's next discard, a head numbered so is discarded rather than taken two
+  // frames on.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       late <= '0;
@@ -102,10 +102,7 @@ module rseq_frames
         if (timeout_valid && timeout_source == SOURCE_BITS'(s)) begin
           late[s] <= 1'b1;
         end else if ((restart_valid && restart_source == SOURCE_BITS'(s))
-                     || (numbered[0] && numbered_behind[0] && numbered_source[0] == SOURCE_BITS'(s))
-                     || (numbered[1] && numbered_behind[1] && numbered_source[1] == SOURCE_BITS'(s))
-                     || (numbered[2] && numbered_behind[2] && numbered_source[2] == SOURCE_BITS'(s))
-                     || (numbered[3] && numbered_behind[3] && numbered_source[3] == SOURCE_BITS'(s))) begin
+                     || (discard_valid && discard_source == SOURCE_BITS'(s))) begin
           late[s] <= 1'b0;
         end
       end
@@ -115,8 +112,6 @@ module rseq_frames
   for (genvar s = 0; s < N; s++) begin : g_short
     assign backlog_short[s] = $signed(backlog[s]) <= $signed(BACKLOG_BITS'(BACKLOG_FRAMES));
     assign backlog_far[s] = $signed(backlog[s]) > $signed(BACKLOG_BITS'(BACKLOG_FAR));
-    assign backlog_none[s] = $signed(backlog[s]) <= $signed(BACKLOG_BITS'(0));
-    assign backlog_one[s] = backlog[s] == BACKLOG_BITS'(1);
 
     // frame check
     backlog_fits: assert property (@(posedge clk) disable iff (!rst_n) backlog[s] != {1'b0, {(BACKLOG_BITS-1){1'b1}}})

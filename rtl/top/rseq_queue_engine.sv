@@ -4,7 +4,8 @@
 // Q3 write of this cycle or of the previous one when they hit the same source, so back-to-back
 // operations on one queue see each other without stalls. Every arriving cell and hole is numbered
 // with its frame in Q2, and a cell that could not be compared with its source's expected frame, or
-// whose holes would not fit its link word, is kept as a hole.
+// whose holes would not fit its link word, is kept as a hole. A queue that the arbiter finds
+// numbered two frames early is moved on by a shift that the engine adds to each head it reads.
 module rseq_queue_engine
   import rseq_pkg::*;
 #(
@@ -34,15 +35,11 @@ module rseq_queue_engine
   input  logic [NUM_SOURCES-1:0] nonempty,
   input  logic [NUM_SOURCES-1:0][FRAME_BITS-1:0] arrival_frame,
   input  logic [NUM_SOURCES-1:0] backlog_short,
-  input  logic [NUM_SOURCES-1:0] backlog_none,
-  input  logic [NUM_SOURCES-1:0] backlog_one,
-  input  logic [NUM_SOURCES-1:0] late,
   input  logic [NUM_SOURCES-1:0] stale,
   input  logic [NUM_SOURCES-1:0] fresh,
   output logic                   numbered,
   output logic [SOURCE_BITS-1:0] numbered_source,
   output logic [1:0]             numbered_ahead,
-  output logic                   numbered_behind,
 
   output logic                   set_valid,
   output logic [SOURCE_BITS-1:0] set_source,
@@ -73,7 +70,10 @@ module rseq_queue_engine
   output logic                   drained_cell
 );
 
+  // shift and anchored sit in the table's spare bits (see Q2 and Q3)
   typedef struct packed {
+    logic [SHIFT_BITS-1:0] shift;
+    logic                  anchored;
     logic [FRAME_BITS-1:0] tail_frame;
     logic [HOLE_BITS-1:0]  tail_holes;
     logic [HOLE_BITS-1:0]  head_holes;
@@ -222,7 +222,6 @@ module rseq_queue_engine
   logic [SLOT_BITS-1:0] q3_slot;
   logic q3_cells;
   logic q3_last;
-  logic [SLOT_BITS-1:0] q3_removed;
   entry_t q3_entry;
   entry_t q3_written;
   logic q3_empties;
@@ -251,7 +250,8 @@ module rseq_queue_engine
   assign q3_dequeue = (q3_op == OP_EMIT) | (q3_op == OP_DISCARD) | (q3_op == OP_SKIP_HOLE) | (q3_op == OP_DRAIN);
 
   // A queue is never dequeued twice within four cycles, so the head that addresses the macros skips
-  // the Q3 dequeue's new head, which comes from the link macro late in the cycle.
+  // the Q3 dequeue's new head, which comes from the link macro late in the cycle. For a dequeue it
+  // is therefore the entry's own head, which Q3 frees from q3_entry.
   assign head_address = (q3_hit & !q3_dequeue) ? q3_written.head : (q4_hit ? q4_entry.head : read_entry.head);
 
   assign cells = nonempty[q2_source] & !(q3_hit & q3_empties);
@@ -263,7 +263,9 @@ module rseq_queue_engine
   // last arrival counts as frame -1. After an alignment loss it is stale, and the arrival takes its
   // frame from the source's arrival frame, which the other planes carry on: the planes' skew is far
   // below a frame there, so a first cell of the other parity opens the next frame and a later cell
-  // is late from the one before.
+  // is late from the one before. A queue that lost its plane's share of a whole frame and the next
+  // first cell without trace numbers its arrivals two frames early, and the arbiter finds them so
+  // at its head (see the Q3 stage).
   logic arriving_op;
   logic [FRAME_BITS-1:0] current_frame;
   logic [FRAME_BITS-1:0] last_frame;
@@ -271,11 +273,6 @@ module rseq_queue_engine
   logic [FRAME_BITS-1:0] seat_frame;
   logic [FRAME_BITS-1:0] q2_frame;
   logic [FRAME_BITS-1:0] frame_ahead;
-  logic [FRAME_BITS-1:0] lag;
-  logic [FRAME_BITS-1:0] expected_frame;
-  logic [FRAME_BITS-1:0] realigned_frame;
-  logic behind;
-  logic lagging;
   logic keep;
   logic [2:0] q2_done_op;
 
@@ -300,42 +297,24 @@ module rseq_queue_engine
     end
   end
 
-  // A queue that lost its plane's share of a whole frame and the next frame's first cell without
-  // trace numbers its next arrival two frames early. While the source's backlog is at most one
-  // frame, the arbiter's frame is the arrival frame less the backlog, and an arrival numbered before
-  // it can only be such a one, unless it is the source's first such arrival after a position was
-  // skipped empty (a late cell). It is numbered with the first frame of its parity from the
-  // arbiter's frame on, and the queue's later arrivals follow from it.
-  // The lag is taken from the queue's last arrival, which numbers this one the same, one or two
-  // frames later.
-  assign lag = current_frame - entry.tail_frame;
-  always_comb begin
-    lagging = 1'b0;
-    if (!stale[q2_source] && !fresh[q2_source] && !lag[FRAME_BITS-1]) begin
-      if (q2_parity != entry.tail_frame[0]) begin
-        // numbered last + 1
-        lagging = (lag > FRAME_BITS'(2) && (backlog_none[q2_source] || backlog_one[q2_source])) || (lag == FRAME_BITS'(2) && backlog_none[q2_source]);
-      end else if (q2_first) begin
-        // numbered last + 2
-        lagging = (lag > FRAME_BITS'(3) && (backlog_none[q2_source] || backlog_one[q2_source])) || (lag == FRAME_BITS'(3) && backlog_none[q2_source]);
-      end else begin
-        lagging = (lag > FRAME_BITS'(1) && (backlog_none[q2_source] || backlog_one[q2_source])) || (lag == FRAME_BITS'(1) && backlog_none[q2_source]);
-      end
-    end
-  end
-  assign behind = lagging & !late[q2_source];
-  assign numbered_behind = lagging;
-  assign expected_frame = backlog_one[q2_source] ? current_frame - FRAME_BITS'(1) : current_frame;
-  assign realigned_frame = (q2_parity == expected_frame[0]) ? expected_frame : expected_frame + FRAME_BITS'(1);
-  assign q2_frame = stale[q2_source] ? seat_frame : (behind ? realigned_frame : local_frame);
+  assign q2_frame = stale[q2_source] ? seat_frame : local_frame;
   assign frame_ahead = q2_frame - current_frame;
   assign numbered = arriving_op;
   assign numbered_source = q2_source;
   assign numbered_ahead = frame_ahead[FRAME_BITS-1] ? 2'd0 : 2'(frame_ahead);
 
-  // A cell is kept as a hole while its source's backlog is too long for its frame number, or when
-  // the holes behind the queue's last cell would not fit its link word.
-  assign keep = backlog_short[q2_source] & (!cells | (entry.tail_holes < HOLE_BITS'(1 << LINK_HOLE_BITS)));
+  // A queue is anchored while its items follow in one chain from an arrival that came within 59
+  // frames of the expected frame. The arbiter reaches each item of such a chain within 61 frames of
+  // its number, so a cell that joins it is stored at any backlog. An arrival into a stale or empty
+  // queue breaks the chain, since the positions before it may have passed without trace, and is
+  // anchored only within 59 frames. A cell that cannot be anchored, or whose holes would not fit
+  // the link word, is kept as a hole.
+  logic queue_holds;
+  logic anchored;
+
+  assign queue_holds = cells | (entry.head_holes != '0);
+  assign anchored = backlog_short[q2_source] | (entry.anchored & queue_holds & !stale[q2_source]);
+  assign keep = anchored & (!cells | (entry.tail_holes < HOLE_BITS'(1 << LINK_HOLE_BITS)));
   assign q2_done_op = ((q2_op == OP_ENQUEUE) & !keep) ? OP_HOLE : q2_op;
 
   // Q2 link macro and buffers
@@ -346,7 +325,10 @@ module rseq_queue_engine
 
   assign link_read = (q2_op == OP_EMIT) | (q2_op == OP_DISCARD) | ((q2_op == OP_DRAIN) & cells);
   assign link_write = (q2_done_op == OP_ENQUEUE) & cells;
-  assign link_write_word = '{holes: LINK_HOLE_BITS'(entry.tail_holes), frame: q2_frame, first: q2_first, next: q2_slot};
+  // A link word holds its cell's number less twice the queue's shift, which is added back as the
+  // word is read.
+  assign link_write_word = '{holes: LINK_HOLE_BITS'(entry.tail_holes), frame: q2_frame - {entry.shift, 1'b0}, first: q2_first,
+                             next: q2_slot};
 
   rseq_ram_64x28 u_link (
     .clk(clk),
@@ -378,7 +360,6 @@ module rseq_queue_engine
       q3_slot <= '0;
       q3_cells <= 1'b0;
       q3_last <= 1'b0;
-      q3_removed <= '0;
       q3_entry <= '0;
       q3_empties <= 1'b0;
       q3_kept <= 1'b0;
@@ -389,10 +370,10 @@ module rseq_queue_engine
       q3_slot <= q2_slot;
       q3_cells <= cells;
       q3_last <= last;
-      q3_removed <= head_address;
       q3_entry <= entry;
       if (arriving_op) begin
         q3_entry.tail_frame <= q2_frame;
+        q3_entry.anchored <= anchored;
       end
       q3_empties <= ((q2_op == OP_EMIT) | (q2_op == OP_DISCARD) | (q2_op == OP_DRAIN)) & cells & last;
       q3_kept <= (q2_op == OP_ENQUEUE) & !keep;
@@ -400,9 +381,20 @@ module rseq_queue_engine
   end
 
   // Q3 new entry
+  // An EMT or DSC with two in its hole count takes a head that the arbiter found numbered one or two
+  // frames before the expected frame, and so two frames on. Every later cell of the queue and its
+  // last arrival were numbered in the same chain, so the shift and the last arrival move two frames
+  // on. The dequeue that empties the queue of cells clears the shift. The shift stops at three, and
+  // the last arrival with it, so that the queue stays two frames early as a whole and the arbiter
+  // takes each of its heads two frames on as it finds it.
   logic [HOLE_BITS-1:0] holes_plus;
   logic [HOLE_BITS-1:0] holes_minus;
   logic q3_takes_link;
+  logic q3_realign;
+  logic [SHIFT_BITS-1:0] q3_shift;
+
+  assign q3_realign = ((q3_op == OP_EMIT) | (q3_op == OP_DISCARD)) & (q3_holes == LEVEL_BITS'(2)) & !(&q3_entry.shift);
+  assign q3_shift = q3_empties ? '0 : q3_entry.shift + SHIFT_BITS'(q3_realign);
 
   assign holes_plus = q3_cells ? q3_entry.tail_holes : q3_entry.head_holes;
   assign holes_minus = q3_entry.head_holes - HOLE_BITS'(q3_holes);
@@ -410,8 +402,12 @@ module rseq_queue_engine
 
   always_comb begin
     q3_written = q3_entry;
+    q3_written.shift = q3_shift;
     case (q3_op)
       OP_EMIT, OP_DISCARD: begin
+        if (q3_realign) begin
+          q3_written.tail_frame = q3_entry.tail_frame + FRAME_BITS'(2);
+        end
         if (q3_last) begin
           q3_written.head_holes = q3_entry.tail_holes;
           q3_written.tail_holes = '0;
@@ -446,7 +442,6 @@ module rseq_queue_engine
         end
       end
       default: begin
-        q3_written = q3_entry;
       end
     endcase
   end
@@ -475,11 +470,11 @@ module rseq_queue_engine
   assign update_holes = (q3_written.head_holes >= HOLE_BITS'(15)) ? '1 : LEVEL_BITS'(q3_written.head_holes);
   assign update_head_valid = q3_takes_link;
   assign update_first = link_read_word.first;
-  assign update_frame = link_read_word.frame;
+  assign update_frame = link_read_word.frame + {q3_shift, 1'b0};
 
   // A cell kept as a hole gives its slot back in Q3, where no dequeue frees one.
   assign engine_free = (((q3_op == OP_EMIT) | (q3_op == OP_DISCARD) | (q3_op == OP_DRAIN)) & q3_cells) | q3_kept;
-  assign engine_free_slot = q3_kept ? q3_slot : q3_removed;
+  assign engine_free_slot = q3_kept ? q3_slot : q3_entry.head;
   assign kept_hole = q3_kept;
   assign drained_cell = (q3_op == OP_DRAIN) & q3_cells;
 
@@ -492,6 +487,8 @@ module rseq_queue_engine
     else $error("plane %0d skips %0d holes of source %0d, which has %0d", PLANE, q2_holes, q2_source, entry.head_holes);
   records_fit: assert property (@(posedge clk) disable iff (!rst_n) done_valid && record_count == 2'd2 |-> take_record)
     else $error("plane %0d completion queue overflows", PLANE);
+  shift_empty: assert property (@(posedge clk) disable iff (!rst_n) arriving_op && !cells |-> entry.shift == '0)
+    else $error("plane %0d holds a shift for source %0d without cells", PLANE, q2_source);
   init_alone: assert property (@(posedge clk) disable iff (!rst_n) init_write |-> q3_op == OP_NONE && q1_op == OP_NONE)
     else $error("plane %0d queue operation during initialization", PLANE);
 

@@ -1519,13 +1519,13 @@ module tb_ordering;
     end
   endtask
 
-  // test 6: cells kept as holes for their source's backlog, and hundreds of holes behind a queue's
-  // last cell, which no longer keep a cell that finds room
+  // test 6: a backlog past 59 frames and hundreds of holes behind a queue's last cell, neither of
+  // which keeps a cell that finds room in an anchored queue
   // Traffic runs on KEPT_TRAFFIC cycles after eg_ready rises, and no cell that arrives in their second
   // half may be lost.
   localparam int KEPT_TRAFFIC = 12000;
 
-  task automatic kept_holes(int cells_per_frame, int stall_cells, string rule, bit kept_expected);
+  task automatic kept_holes(int cells_per_frame, int stall_cells, string rule);
     int source_ids [$];
     logic [15:0] seeds [$];
     int rise;
@@ -1596,17 +1596,14 @@ module tb_ordering;
     recovery_frame = cells[last_lost].frame + 1;
     check_exact(source_ids[0], recovery_frame, $sformatf("recovery from frame %0d", recovery_frame));
 
-    // The backlog rule must have kept cells while their plane had room, and the tail holes none.
+    // Neither rule may keep a cell while its plane has room.
     for (int p = 0; p < 4; p++) begin
       kept[p] = lost_with_room(p, rise);
       kept_total += kept[p];
     end
     $display("%0s%0s: cells lost on a plane with free slots, planes 0 to 3: %0d %0d %0d %0d", test, variant,
              kept[0], kept[1], kept[2], kept[3]);
-    if (kept_expected && kept_total == 0) begin
-      fail($sformatf("no cell was kept as a hole for %0s while its plane had free slots", rule));
-    end
-    if (!kept_expected && kept_total != 0) begin
+    if (kept_total != 0) begin
       fail($sformatf("%0d cells were kept as holes while their plane had free slots, though %0s allows none",
                      kept_total, rule));
     end
@@ -1617,14 +1614,14 @@ module tb_ordering;
     random_state = 32'h5EED_0006;
     cycle_limit = cycle + 80000;
     if (only == 0 || only == 1) begin
-      kept_holes(16, 80 * 16, "its source's backlog", 1'b1);
+      kept_holes(16, 80 * 16, "a backlog over 59 frames behind an anchored queue");
     end
     // about 300 holes a plane behind the 64 cells that each plane stores, well within the 32,767 that
     // a link word counts
     random_state = 32'h5EED_0016;
     cycle_limit = cycle + 80000;
     if (only == 0 || only == 2) begin
-      kept_holes(256, 4 * (PLANE_SLOTS + 300), "its queue's tail holes", 1'b0);
+      kept_holes(256, 4 * (PLANE_SLOTS + 300), "its queue's tail holes");
     end
   endtask
 
