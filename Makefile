@@ -62,15 +62,14 @@ drop-flags-faults:
 .PHONY: drop-flags-faults
 
 # directed tests of the ordering rule and of hole skips: losses without trace across frame ends and
-# of a whole frame on one plane with eg_ready high, eg_ready stalls and a lane reset at line rate,
-# hole counts past 8,191, the drain of a lone source after a stall and cells stored behind holes
-# while their plane has room
+# of a whole frame on one plane with eg_ready high and low, eg_ready stalls and a lane reset at line
+# rate, hole counts past 8,191, the drain of a lone source after a stall and cells stored behind
+# holes while their plane has room, at FRAME_CELLS 256 and at short frames
 ordering:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl
 .PHONY: ordering
 
-# listed misses, outside CI: a whole frame lost on one plane while eg_ready is low, and the drain
-# after a plane's outage
+# listed misses, outside CI: the drain after a plane's outage
 ordering-misses:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --misses
 .PHONY: ordering-misses

@@ -3,12 +3,12 @@
 set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname [file dirname $here]]]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
-set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes realign stall_drain stall_room}
+set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes realign realign_stalled stall_drain
+  stall_room stall_room_short_frames}
 
-# Listed misses of the current RTL, run on request alone (--misses) and by the release mode: a queue
-# numbered behind while eg_ready is low, losses after a plane's outage, and cells kept as holes at
-# short frames while their plane has room.
-set misses {realign_stalled outage_drain stall_room_short_frames}
+# Listed misses of the current RTL, run on request alone (--misses) and by the release mode: losses
+# after a plane's outage.
+set misses {outage_drain}
 
 set release ""
 set strict 0
@@ -147,9 +147,10 @@ if {$release eq ""} {
 }
 
 # Release 1.5 is the RTL of 2559983. The earlier tests must pass there, and each test of its faults
-# must fail there in each variant that holds one with its rule's own failure line. kept_holes and
-# the two lone-source FRAME_CELLS 256 stalls of egress_stall hold one, where release 1.5 keeps cells
-# behind 255 holes. A crash, a time-out or a failed build does not count.
+# must fail there in each variant that holds one with its rule's own failure line. Both variants of
+# kept_holes hold one, where release 1.5 keeps cells for their source's backlog and behind 255 holes,
+# and so do the two lone-source FRAME_CELLS 256 stalls of egress_stall. A crash, a time-out or a
+# failed build does not count.
 if {$release eq "1.5"} {
   set tree $work/release_1_5
   file delete -force $tree
@@ -162,12 +163,13 @@ if {$release eq "1.5"} {
   # test, the failure line of its rule, and its variants
   set later {
     realign {{cells left after a cell of a later frame of their source} 2}
-    realign_stalled {{cells left after a cell of a later frame of their source} 2}
-    kept_holes {{were kept as holes while their plane had free slots} 1}
+    realign_stalled {{cells left after a cell of a later frame of their source} 8}
+    kept_holes {{were kept as holes while their plane had free slots} 2}
     egress_stall {{found room in their plane and never left} 2}
     stall_drain {{cells that arrived more than 1700 cycles after eg_ready rose in cycle * never left} 5}
     outage_drain {{cells that arrived more than 1700 cycles after plane * realigned in cycle * never left} 4}
     stall_room {{never left, though their plane stored at most 60 cells when they arrived} 3}
+    stall_room_short_frames {{never left, though their plane stored at most 60 cells when they arrived} 6}
   }
   set escaped 0
   foreach test [concat $tests $misses] {
@@ -224,9 +226,10 @@ if {[build release_1_4 $tree/rtl]} {
 }
 
 # plane_skew checks the frame numbering against plane skew, which release 1.4 already meets.
-# stall_room checks for cells kept as holes while their plane has room. Release 1.4 keeps no such
-# holes, since it stores every cell that finds a free slot, and passes it.
-set exempt {plane_skew stall_room}
+# stall_room and stall_room_short_frames check for cells kept as holes while their plane has room.
+# Release 1.4 keeps no such holes, since it stores every cell that finds a free slot, and passes
+# them.
+set exempt {plane_skew stall_room stall_room_short_frames}
 set escaped 0
 foreach test [concat $tests $misses] {
   set verdict [run_test release_1_4 $test]
