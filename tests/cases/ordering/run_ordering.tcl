@@ -147,10 +147,10 @@ if {$release eq ""} {
 }
 
 # Release 1.5 is the RTL of 2559983. The earlier tests must pass there, and each test of its faults
-# must fail there in each variant that holds one with its rule's own failure line. Both variants of
-# kept_holes hold one, where release 1.5 keeps cells for their source's backlog and behind 255 holes,
-# and so do the two lone-source FRAME_CELLS 256 stalls of egress_stall. A crash, a time-out or a
-# failed build does not count.
+# must fail there in each variant that holds one with its rule's own failure line. kept_holes holds
+# one in its first variant, where release 1.5 keeps cells for their source's backlog and the test
+# stops, and so do the two lone-source FRAME_CELLS 256 stalls of egress_stall, where release 1.5
+# keeps cells behind 255 holes. A crash, a time-out or a failed build does not count.
 if {$release eq "1.5"} {
   set tree $work/release_1_5
   file delete -force $tree
@@ -164,7 +164,7 @@ if {$release eq "1.5"} {
   set later {
     realign {{cells left after a cell of a later frame of their source} 2}
     realign_stalled {{cells left after a cell of a later frame of their source} 8}
-    kept_holes {{were kept as holes while their plane had free slots} 2}
+    kept_holes {{were kept as holes while their plane had free slots} 1}
     egress_stall {{found room in their plane and never left} 2}
     stall_drain {{cells that arrived more than 1700 cycles after eg_ready rose in cycle * never left} 5}
     outage_drain {{cells that arrived more than 1700 cycles after plane * realigned in cycle * never left} 4}
