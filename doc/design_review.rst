@@ -300,14 +300,12 @@ named are the directed tests ``tests/cases/ordering`` (``+test=...``).
        frame's first cell without trace, with its plane aligned, was numbered
        two frames behind for good, and every later frame left mixed with the
        frame two ahead.
-     - While the source's backlog is at most one frame, an arrival numbered
-       before the arbiter's frame is numbered from that frame, but for the
-       source's first one after an empty-position skip (a late cell). With a
-       longer backlog the queue is not told from a plane that lags, and the
-       interface states it.
-     - ``realign``; ``realign_stalled`` for the longer backlog
-     - Mended with the backlog at most one frame; open above it, listed in
-       the README
+     - A head that reaches the arbiter numbered before the expected frame is
+       taken two frames on with every later number of its queue, by a shift in
+       the queue table, unless a position of the source was skipped empty
+       since its last discard (a late cell), at any backlog.
+     - ``realign``; ``realign_stalled`` with ``eg_ready`` low, on every plane
+     - Mended
    * - M1
      - Minor
      - The numbering's state after a restart was not stated.
@@ -318,10 +316,11 @@ named are the directed tests ``tests/cases/ordering`` (``+test=...``).
    * - M2
      - Minor
      - The interface's "a plane stores 64 cells" while ``eg_ready`` is low
-       does not hold for a lone source with short frames.
-     - The interface states the backlog limit beside it.
-     - None
-     - Documented
+       did not hold for a lone source with short frames.
+     - A cell that joins an anchored queue is stored at any backlog, so the
+       59-frame limit keeps only cells of stale or empty queues.
+     - ``kept_holes``, ``stall_room_short_frames``
+     - Mended
    * - M3
      - Minor
      - The specification's latest skip time-out disagreed with the

@@ -24,10 +24,15 @@ Release 1.6 is in progress and not signed off, and its layout does not
 close yet (see the README). Its pins, clocks, resets and port budgets are
 those of release 1.5. For the chip these points change against release 1.5:
 
-* A queue stores a cell behind up to 32,767 holes (255 in release 1.5), so
-  word 13 and words 28 to 31 count a kept hole only when the source's
-  backlog passed 59 frames or more holes than that stood behind the queue's
-  last cell.
+* A queue stores a cell behind up to 32,767 holes (255 in release 1.5), and
+  at any backlog when the queue is anchored, so word 13 and words 28 to 31
+  count a kept hole only when the source's backlog passed 59 frames at an
+  arrival into a stale or empty queue, or more holes than that stood behind
+  the queue's last cell.
+* A queue that lost its plane's share of a whole frame and the next first
+  cell without trace realigns when its head reaches the arbiter, also while
+  ``eg_ready`` is low, so no cell leaves after a cell of a later frame of
+  its source (:doc:`interface`, Ordering rule).
 * A lone source at line rate stores and delivers every cell that arrives
   more than 1,700 cycles after ``eg_ready`` rises (:doc:`interface`, Egress).
 * In shift mode the scan clock reaches the partitions through the core

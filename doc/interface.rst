@@ -173,9 +173,10 @@ and no others:
 * A cell whose header check fails.
 * A cell whose CRC-32 fails, or that finds its plane's buffer full. Its place
   is kept as a hole, and the hole is skipped without delay.
-* A cell that arrives while its source's backlog is more than 59 frames, or
-  behind more than 32,767 holes after the last cell of its queue. It is kept as a
-  hole in the same way, and counted as a cell that found its plane full.
+* A cell that arrives while its source's backlog is more than 59 frames into
+  a queue that is not anchored (below), or behind more than 32,767 holes after
+  the last cell of its queue. It is kept as a hole in the same way, and
+  counted as a cell that found its plane full.
 * A cell of a disabled source, or of a source ID of ``NUM_SOURCES`` or more.
 * Cells that a realignment discards (below).
 
@@ -200,22 +201,16 @@ cell of the other parity the next frame, and a later cell of the other parity
 the frame before (a cell of a plane that lags). The source's backlog is its
 arrival frame less the frame it is expected in, counted exactly.
 
-A queue that loses its plane's share of a whole frame and the next frame's
-first cell without trace numbers its next arrival two frames early. While the
-source's backlog is at most one frame, such an arrival is numbered before the
-frame that the source is expected in, which no cell within the skew bound
-can be, and it is numbered instead with the first frame of its own parity
-from the expected frame on; the queue's later arrivals follow from it. The
-one exception is the source's first arrival numbered so after one of its
-positions was skipped empty, which may be the late cell of that position: it
-keeps its number and is discarded as stale, and the next one realigns the
-queue. While the backlog is more than one frame (``eg_ready`` low, or the
-egress behind the arrivals), such a queue cannot be told apart from a plane
-that lags by two frames: its cells then leave two frames early, in the places
-of the frame two before their own, or are discarded as stale, until its first
-arrival once the backlog is back to one frame. While it is
-at most 59 frames, the number of every waiting cell tells its frame apart
-from the expected one.
+A queue is anchored while its cells and holes follow in one chain of
+arrivals, numbered each from the one before, from an arrival that came while
+the backlog was at most 59 frames. An arrival into a stale queue, or into a
+queue that holds neither a cell nor a hole, starts a new chain, which is
+anchored only if the backlog is at most 59 frames then. The block reaches
+every item of an anchored queue within 61 frames of its number, so the number
+of every waiting cell tells its frame apart from the expected one at any
+backlog. For example, after a long stall of ``eg_ready`` a lone source's
+queues hold their stored cells and then holes, and the cells that arrive
+after the rise join those chains and are stored.
 
 When the source's expected plane p holds cells, the head cell of the queue
 (s, p) is compared with the expected position (f, k). Its frame number less
@@ -229,8 +224,24 @@ Frame f, F = k<4      (f, k)                    Emitted as (f, k)
 Frame f, F = 1        k >= 4                    Head is a stale first cell: discarded
 Frame f, F = 0        k < 4                     The first cell was lost: position skipped
 A later frame         any k                     Position skipped
-An earlier frame      any k                     Stale cell: discarded
+An earlier frame      any k                     Queue taken two frames on, or a stale
+                                                cell after an empty skip: discarded
 ===================== ========================= ==================================
+
+A queue that loses its plane's share of a whole frame and the next frame's
+first cell without trace numbers its next arrival two frames early, and its
+later arrivals follow from that one. No cell within the skew bound can reach
+the head numbered before the expected frame, so the block takes such a head,
+and every later number of its queue, two frames on: a head numbered f - 2 is
+then compared as frame f and one numbered f - 1 as frame f + 1, by the table
+above. The one exception follows a position of the source that was skipped
+empty (by the time-out or at once), since the late cell of that position may
+still arrive. Until the source's next discard, a head numbered before the
+expected frame is then discarded as a stale cell, and the next one is taken
+two frames on. A queue is taken two frames on up to three times while it
+holds cells. Beyond that its heads are each taken two frames on as they are
+found, which holds as long as the queue loses no further share of a whole
+frame.
 
 A position is also skipped when the expected plane's queue of the source has
 held neither a cell nor a hole for a time-out, while another plane's queue of
@@ -251,10 +262,8 @@ source's later cells of that frame on that plane may then leave one rotation
 early, and the table above realigns the queue at the next frame. A cell that
 arrives after its position was skipped by the time-out, in the same frame as
 such a loss, can leave further out of order, but still within its frame.
-Apart from the case of a queue numbered two frames early while the backlog is
-more than one frame (above), a cell never leaves after a cell of a later
-frame of its source. Every skip and
-discard is counted.
+A cell never leaves after a cell of a later frame of its source. Every skip
+and discard is counted.
 
 A queue (s, p) counts up to 1,048,575 holes, and ``eg_ready`` must not stay
 low long enough for one queue to gather more. That takes about 5 ms with one
@@ -301,9 +310,7 @@ returned once the cell has been read into the egress queue (or has been
 discarded, drained or dropped), not when it leaves on the egress. While
 ``eg_ready`` is low, a plane therefore stores 64 cells, and up to the five
 cells after them are stored or become holes, depending on whether the
-egress queue still holds cells of that plane. A source whose backlog passes
-59 frames first (a lone source with ``FRAME_CELLS`` below 24) has its later
-cells kept as holes before the plane is full.
+egress queue still holds cells of that plane.
 
 Once ``eg_ready`` is high again, a lone source at line rate stores and
 delivers every cell that arrives more than 1,700 cycles after the rise.

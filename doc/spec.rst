@@ -262,22 +262,20 @@ The same source shows how each kind of loss is handled on plane 2.
        (1,7), (1,11) and (1,15) leave in order
    * - The headers of (1,3), (1,7), (1,11), (1,15) and (2,3) fail
      - (2,7) arrives with P = 0 and F = 0, which the queue's last arrival
-       (0,13) numbers frame 0, while the arbiter waits at (1,3) with a backlog
-       of one frame. Numbered before the arbiter's frame, it is numbered
-       frame 2, the first of its parity from frame 1 on
+       (0,13) numbers frame 0. At expected (1,3) the head is numbered one
+       frame before the arbiter's, so it is taken two frames on, as frame 2
      - Positions 3 to 15 of frame 1 on plane 2 are skipped as the head's frame
        is later, position 3 of frame 2 as its F is 0, and (2,7) on leave in
-       order
+       order. The EMT of (2,7) moves the queue's later numbers two frames on
 
 The last three rows are the cases that sequence numbers would catch and the
 flags alone cannot. A cell lost without a hole in mid-frame is noticed only
 at the end of the frame. The misorder ends there, because every cell and
 hole is numbered with its frame as it arrives, from the queue's last arrival
-and, where that lags the arbiter's frame, from the frame that the arbiter and
-the source's other planes have reached. While ``eg_ready`` is low the last row
-cannot be told from a plane that lags two frames: plane 2's cells of frames 3
-on then leave in the places of frame 1 on, until the backlog is back to one
-frame (:doc:`interface`, Ordering rule). With P alone, the last row would leave
+or, after an alignment loss, from the frame that the source's other planes
+have reached, and a queue whose head reaches the arbiter numbered before its
+frame is taken two frames on. This holds whether ``eg_ready`` is high or low
+while the cells arrive (:doc:`interface`, Ordering rule). With P alone, the last row would leave
 plane 2 serving frame 2 while the others serve frame 0: (1,7) to (1,15) would
 be discarded as stale and (2,7) would leave as position 13 of frame 0.
 

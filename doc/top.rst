@@ -51,14 +51,16 @@ Macro and wrapper                Count Word
 ``fakeram7_64x256``              16    Slice k of plane p: row k of the cell in slot n
 (``rseq_ram_64x256``)                  at address n
 ``fakeram7_64x28``               4     Link word of slot n of plane p: next slot [5:0],
-(``rseq_ram_64x28``)                   next cell's F [6] and frame number [12:7],
-                                       holes before the next cell [27:13]
+(``rseq_ram_64x28``)                   next cell's F [6] and frame number less twice
+                                       the queue's shift [12:7], holes before the
+                                       next cell [27:13]
 ``fakeregfile_64x64``            4     Queue entry of source s on plane p: head [5:0],
 (``rseq_regfile_64x64``)               tail [11:6], head holes [31:12], tail holes
                                        [51:32], frame number of the last arrival
-                                       [57:52], zero above. The head cell's F and
-                                       frame number, and the head holes up to 15,
-                                       live in the arbiter's flops
+                                       [57:52], anchored [58], shift [60:59], zero
+                                       above. The head cell's F and frame number,
+                                       and the head holes up to 15, live in the
+                                       arbiter's flops
 ``fakeram7_64x28``               1     Seed entry of source s: LFSR state of the next
 (``rseq_ram_64x28``)                   frame [15:0], seed bits 11:0 [27:16]
 ================================ ===== ================================================
@@ -190,9 +192,9 @@ Q2     Entry fields, after forwarding (below). EMT, DSC and DRN with cells: link
        queue sets the non-empty flag and the head F and frame flags at the end of
        Q2, and HOL into an empty queue sets the hole level there
 Q3     Queue table write of the whole entry. EMT, DSC and DRN take the new head,
-       its head holes from the link word (F and the frame number go to the
-       arbiter's flops), or mark the queue empty when the head was also the
-       tail. Their flags are written at the end of Q3 and their slot is freed.
+       its head holes from the link word (F and the frame number plus twice the
+       shift go to the arbiter's flops), or mark the queue empty when the head
+       was also the tail. Their flags are written at the end of Q3 and their slot is freed.
        EMT's cell data reaches the egress queue then. A cell kept as a hole frees
        its slot here and is counted in word 13 and in word 28 + p
 ====== ==============================================================================
@@ -203,14 +205,18 @@ The fields each operation changes in Q3:
 Op    Fields changed in Q3
 ===== ============================================================================
 EMT,  Head was not the tail: head and head holes from the link word.
-DSC   Head was the tail: head holes take the tail holes and tail holes become 0.
-      The non-empty flag is cleared and the hole level follows the new head holes
+DSC   Head was the tail: head holes take the tail holes and tail holes become 0,
+      the shift is cleared, the non-empty flag is cleared and the hole level
+      follows the new head holes. A head taken two frames on (hole count 2 from
+      the arbiter) adds 1 to the shift, up to 3, and 2 to the last arrival's
+      frame number
 SKH   Head holes minus the run's count for this plane. The hole level follows
       the new head holes
 ENQ   Queue had cells: tail and tail holes 0. Queue empty: head, tail, and
-      tail holes 0 (head holes are kept). Last arrival's frame number
+      tail holes 0 (head holes are kept). Last arrival's frame number and
+      anchored flag
 HOL   Queue had cells: tail holes plus 1. Queue empty: head holes plus 1. Last
-      arrival's frame number
+      arrival's frame number and anchored flag
 DRN   Head was not the tail: head from the link word, head holes 0.
       Otherwise head holes and tail holes 0 and the queue is marked empty. The hole
       level is cleared
@@ -258,23 +264,24 @@ backlog, and each queue a stale flag, all in flops (``rseq_frames``). ENQ and
 HOL number their cell or hole in Q2 from the queue's last arrival (the entry's
 last arrival frame, forwarded like the rest of the entry), or from the arrival
 frame when the queue is stale, by the tables of :doc:`interface` (Ordering
-rule), and clear the stale flag. While the source's backlog is at most one
-frame, an arrival that this numbers before the arbiter's frame (the arrival
-frame less the backlog) is numbered with the first frame of its parity from
-the arbiter's frame on, unless the source's late flag is set. The arbiter sets
-that flag at each skip of an empty expected position, and the first arrival
-that numbers behind clears it. An alignment loss of plane p sets the stale
+rule), and clear the stale flag. An alignment loss of plane p sets the stale
 flags of all its queues for as long as ``stat_aligned`` is low, and a restart
 sets the source's four. An arrival numbered beyond the arrival frame moves it
 and the backlog on at the end of Q2, by the largest step of the cycle when
 several planes number the same source. The arbiter's frame end of the source
 (its expected frame stepping) takes 1 from the backlog. Holes are numbered
-like cells, so a plane whose buffer is full still carries its frames on. An
-ENQ is kept as a hole when the backlog is more than 59 frames, since a waiting
-cell's frame number must lie less than 62 frames ahead of the expected one
-and at most 2 behind, or when the queue holds cells and more than 32,767 tail
-holes, which its link word cannot hold. The backlog is 19 bits with its sign,
-which covers four queues' full hole counts.
+like cells, so a plane whose buffer is full still carries its frames on. A
+waiting cell's frame number must lie less than 62 frames ahead of the
+expected one and at most 2 behind when the arbiter reaches it. Each ENQ and
+HOL therefore sets the entry's anchored flag when the backlog is at most 59
+frames, or when the queue is not stale, holds a cell or a hole and is
+anchored already, and clears it otherwise. An ENQ that would clear it is kept
+as a hole, and so is one into a queue that holds cells and more than 32,767
+tail holes, which its link word cannot hold. For example, a lone source's
+queue that stored cells at a backlog of 50 frames and then took holes while
+``eg_ready`` was low stays anchored, and a cell that arrives after the rise
+with the backlog at 150 frames is stored behind those holes. The backlog is
+19 bits with its sign, which covers four queues' full hole counts.
 
 Arbiter
 -------
@@ -296,9 +303,19 @@ Cell of this frame, F = (k < 4)           EMT         advances
 Cell of this frame, F = 1, k >= 4         DSC         stays
 Cell of this frame, F = 0, k < 4          skip        advances, loss
 Cell of a later frame                     hole run    advances, loss
-Cell of an earlier frame                  DSC         stays
+Cell of an earlier frame, late flag set   DSC         stays
+Cell of an earlier frame, late flag clear as 2 frames  by that row
+                                          later
 Empty, skip due                           skip        advances, loss
 ========================================= =========== =======================
+
+A head numbered 62 or 63 with the source's late flag clear is compared as 0
+or 1, and a head taken as a later frame so is skipped singly by the first
+round robin, never by a hole run. The EMT or DSC that takes such a head
+sends the engine a hole count of 2, so that the queue's shift and last
+arrival move two frames on. The arbiter sets the source's late flag
+(``rseq_frames``) at each skip of an empty expected position, and the
+source's next DSC clears it.
 
 A skip uses no engine, no buffer and no egress entry. Advancing the
 position adds 1 to k and to q modulo 4. At the frame's last position
