@@ -281,9 +281,11 @@ package rseq_ref_pkg;
       this.source = source;
     endfunction
 
-    // A cell that arrives while its source's backlog is over BACKLOG_FRAMES is kept as a hole.
-    // The frame due at the egress trails the arbiter's, and the arrival frame can lead a cell's own
-    // frame by two, so a cell this far past the first position still due may go either way.
+    // A cell that arrives while its source's backlog is over BACKLOG_FRAMES is stored when its queue
+    // is anchored and kept as a hole otherwise. The model sees neither the queues' chains nor the
+    // backlog exactly: the frame due at the egress trails the arbiter's, and the arrival frame can
+    // lead a cell's own frame by two, so a cell this far past the first position still due may go
+    // either way.
     function void push(position_t position);
       if (position.fate == SENT && position.frame + 2 > due_frame(position.frame) + BACKLOG_FRAMES)
         position.fate = HOLE_OR_SENT;

@@ -11,12 +11,13 @@ const
   HOLE_LIMIT: 6;
   HEADER_LOSSES: 2;
 
-  -- The design numbers frames modulo 64, stores a cell only while its
-  -- source's backlog is at most 59 frames and keeps at most 32,767 holes in a
-  -- link word. The model scales these to 6, 1 and 1. As in the design, a
-  -- stored cell is at most two frames past the arrival frame, so at most
-  -- BACKLOG_LIMIT + 2 past the expected one, the last frame that the arbiter
-  -- still takes for a later one.
+  -- The design numbers frames modulo 64, stores a cell while its source's
+  -- backlog is at most 59 frames or its queue is anchored, and keeps at most
+  -- 32,767 holes in a link word. The model scales these to 6, 1 and 1. As in
+  -- the design, a cell stored at a short backlog is at most two frames past
+  -- the arrival frame, so at most BACKLOG_LIMIT + 2 past the expected one, the
+  -- last frame that the arbiter still takes for a later one, and a cell of an
+  -- anchored queue is reached within that distance of its number.
   MODULUS: 6;
   BACKLOG_LIMIT: 1;
   LINK_HOLES: 1;
@@ -63,6 +64,7 @@ type
     tailFrame: Number;
     stale: boolean;
     fresh: boolean;
+    anchored: boolean;
   end;
 
   Sender: record
@@ -83,7 +85,6 @@ type
     position: Position;
     arrivalFrame: Number;
     backlog: Backlog;
-    late: boolean;
     lateHead: boolean;
     exactFrom: Exact;
   end;
@@ -268,7 +269,6 @@ end;
 procedure NumberArrival(p: Plane; x: Sequence; var n: Number);
 var last: Number;
     ahead: Number;
-    behind: Number;
 begin
   alias r: receiver; q: queue[p] do
     if q.stale then
@@ -290,17 +290,6 @@ begin
       else
         n := last;
       end;
-      -- While the backlog is at most one frame, an arrival numbered before the
-      -- expected frame is numbered with the first frame of its parity from
-      -- there, but for the first one after an empty position was skipped.
-      behind := (r.frame % MODULUS + MODULUS - n) % MODULUS;
-      if r.backlog <= 1 & behind >= 1 & behind < MODULUS / 2 then
-        if r.late then
-          r.late := false;
-        else
-          n := (n + behind + behind % 2) % MODULUS;
-        end;
-      end;
     end;
     assert n = FrameOf(x) % MODULUS "an arrival was numbered with another frame";
 
@@ -316,6 +305,8 @@ begin
   end;
 end;
 
+-- A queue is anchored while its items follow in one chain from an arrival at
+-- a short backlog. An arrival into a stale or empty queue starts a new chain.
 procedure Arrive(p: Plane; m: Message; crcError: boolean);
 var n: Number;
     short: boolean;
@@ -325,7 +316,14 @@ begin
       error "a cell of an earlier enable arrived after the source was enabled again";
     end;
     short := r.backlog <= BACKLOG_LIMIT;
+    if !short & !queue[p].stale & (queue[p].count > 0 | queue[p].headHoles > 0) then
+      if queue[p].anchored then
+        cover "a cell past the backlog limit joins an anchored queue" !crcError & freeSlots[p] > 0;
+        short := true;
+      end;
+    end;
     NumberArrival(p, m.sequence, n);
+    queue[p].anchored := short;
 
     if crcError then
       AddHole(p);
@@ -410,7 +408,6 @@ begin
     r.position := 0;
     r.arrivalFrame := 0;
     r.backlog := 0;
-    r.late := false;
     r.lateHead := false;
     r.exactFrom := 0;
   end;
@@ -433,11 +430,11 @@ begin
       undefine r.position;
       undefine r.arrivalFrame;
       undefine r.backlog;
-      undefine r.late;
       undefine r.lateHead;
       undefine r.exactFrom;
       for p: Plane do
         undefine queue[p].tailFrame;
+        undefine queue[p].anchored;
         undefine queue[p].stale;
         undefine queue[p].fresh;
       end;
@@ -459,6 +456,7 @@ begin
     queue[p].count := 0;
     undefine queue[p].entries;
     undefine queue[p].tailFrame;
+    undefine queue[p].anchored;
     undefine queue[p].stale;
     undefine queue[p].fresh;
   end;
@@ -783,7 +781,6 @@ rule "skip time-out"
 ==>
 begin
   cover "position skipped by time-out" true;
-  receiver.late := true;
   receiver.lateHead := true;
   Skip();
 end;

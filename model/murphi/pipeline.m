@@ -119,6 +119,7 @@ type
     headHoles: Holes;
     tailHoles: Holes;
     tailFrame: Number;
+    anchored: boolean;
   end;
 
   -- level is the head holes, which the design keeps up to 15
@@ -140,6 +141,7 @@ type
     headWasTail: boolean;
     data: Cell;
     number: Number;
+    anchored: boolean;
     kept: boolean;
     count: Holes;
   end;
@@ -781,6 +783,7 @@ begin
       table[p][s].headHoles := 0;
       table[p][s].tailHoles := 0;
       table[p][s].tailFrame := 0;
+      table[p][s].anchored := false;
       flags[p][s].nonEmpty := false;
       flags[p][s].level := 0;
       undefine flags[p][s].first;
@@ -890,6 +893,7 @@ begin
   if !isundefined(w.headHoles) then e.headHoles := w.headHoles; end;
   if !isundefined(w.tailHoles) then e.tailHoles := w.tailHoles; end;
   if !isundefined(w.tailFrame) then e.tailFrame := w.tailFrame; end;
+  if !isundefined(w.anchored) then e.anchored := w.anchored; end;
 end;
 
 -- Q3: queue table write, flags and slot return. The fields EMT, DSC and DRN
@@ -958,10 +962,12 @@ begin
         written.tailHoles := 0;
       end;
       written.tailFrame := op.number;
+      written.anchored := op.anchored;
       forward := written;
 
     case HOL:
       written.tailFrame := op.number;
+      written.anchored := op.anchored;
       if op.kept then
         FreeSlot(p, op.slot);
       end;
@@ -1044,8 +1050,10 @@ begin
     end;
 
     -- Arrival frame: from the queue's last arrival, or frame -1 after a
-    -- restart. The design stores a cell only while its source's backlog is
-    -- short and its link word can take the holes before it.
+    -- restart. The design stores a cell while its source's backlog is short
+    -- or its queue is anchored (it holds a cell or a hole in a chain from an
+    -- arrival at a short backlog), and its link word can take the holes before
+    -- it.
     if op.kind = ENQ | op.kind = HOL then
       alias x: source[op.source]; c: op.cell.sequence do
         last := x.fresh[p] ? MODULUS - 1 : e.tailFrame;
@@ -1063,10 +1071,13 @@ begin
           steps[op.source] := ahead;
         end;
 
-        op.kept := op.kind = ENQ
-                 & !(x.backlog <= BACKLOG_LIMIT & (!hadCells | e.tailHoles <= LINK_HOLES));
+        op.anchored := x.backlog <= BACKLOG_LIMIT;
+        if !op.anchored & (hadCells | e.headHoles > 0) then
+          op.anchored := e.anchored;
+        end;
+        op.kept := op.kind = ENQ & !(op.anchored & (!hadCells | e.tailHoles <= LINK_HOLES));
         if op.kept then
-          cover "cell kept as a hole for the backlog" x.backlog > BACKLOG_LIMIT;
+          cover "cell kept as a hole for the backlog" !op.anchored;
           op.kind := HOL;
           MarkLost(op.cell);
         end;
