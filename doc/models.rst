@@ -68,27 +68,33 @@ configuration cells on plane 0 race the traffic at every offset anyway.
 
 The queue engine numbers each arrival as :doc:`interface` (Ordering rule)
 gives: from its queue's last arrival, from frame -1 after an enable, and from
-the source's arrival frame after an alignment loss, and again from the
-expected frame when it falls before that frame while the backlog is at most
-one frame, but for the source's first such arrival after a time-out skip.
-None of the model's disturbances loses a plane's whole share of a frame, so
-that last rule never fires in its runs; the directed test ``realign``
-exercises it. The model keeps the last arrival, the stale and fresh flags,
-the late flag, the arrival frame and the exact backlog as the design does, at
-a smaller scale:
+the source's arrival frame after an alignment loss. The arbiter takes a head
+numbered one or two frames before the expected frame two frames on, with
+every number of its queue, but discards it while the source's late-head flag
+is set (a time-out skip sets it, a discard clears it). None of the model's
+disturbances loses a plane's whole share of a frame, so that rule never
+fires in its runs; the directed tests ``realign`` and ``realign_stalled``
+exercise it. The model keeps the last arrival, the stale, fresh and anchored
+flags, the late-head flag, the arrival frame and the exact backlog as the
+design does, at a smaller scale:
 
 ==================================== ============ ==========
 Quantity                             Design       Model
 ==================================== ============ ==========
 Frame number modulus                 64           6
-Backlog above which a cell is kept   59 frames    1 frame
+Backlog limit of an unanchored queue 59 frames    1 frame
 Holes in a link word                 32,767       1
 ==================================== ============ ==========
 
 In both, the backlog limit plus two is the last frame that the arbiter takes
-for a later one, so a stored cell can never be mistaken for an earlier frame.
-A cell that arrives while the backlog is over the limit, or behind more tail
-holes than a link word holds, is kept as a hole.
+for a later one, so a cell stored at a short backlog can never be mistaken
+for an earlier frame, and a cell that joins an anchored queue is reached
+within that distance of its number. A cell that arrives while the backlog is
+over the limit into a stale or empty queue, or into one that is not
+anchored, or behind more tail holes than a link word holds, is kept as a
+hole. The message model covers a cell stored past the limit in an anchored
+queue. The pipeline model, with its limit of 0 frames, never reaches one, so
+it checks the anchored flag's forwarding but not a cell stored by it.
 
 The arbiter serves the expected plane as soon as it can, and every other step
 waits for it, since the states of an arbiter that idles for no reason would
@@ -207,7 +213,7 @@ Source 2                       1 cell
                                a cell
 Idle cycles                    1 at most in which a cell could start and none
                                does
-Frame numbers                  Modulo 4, cells kept above a backlog of 0 frames
+Frame numbers                  Modulo 4, cells of unanchored queues kept above a backlog of 0 frames
                                or behind more than 1 tail hole
 ============================== ==================================================
 
