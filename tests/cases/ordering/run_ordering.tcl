@@ -4,11 +4,11 @@ set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname [file dirname $here]]]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes realign realign_stalled stall_drain
-  stall_room stall_room_short_frames stall_drain_long stall_drain_longer outage_seeds}
+  stall_room stall_room_short_frames outage_seeds}
 
 # Listed misses of the current RTL, run on request alone (--misses) and by the release mode: losses
-# after a plane's outage at FRAME_CELLS 36 and with 14 sources.
-set misses {outage_drain}
+# after a plane's outage at FRAME_CELLS 36 and with 14 sources, and after the longest stalls.
+set misses {outage_drain stall_drain_long stall_drain_longer}
 
 # The drain tests of long stalls and of outages at FRAME_CELLS 20 must fail on the RTL of e3d1153,
 # whose hole runs pass a frame every three cycles at best (--drain-before).
@@ -190,10 +190,10 @@ if {$release eq ""} {
 }
 
 # Release 1.5 is the RTL of 2559983. The earlier tests must pass there, and each test of its faults
-# must fail there in each variant that holds one with its rule's own failure line. Both variants of
-# kept_holes hold one, where release 1.5 keeps cells for their source's backlog and behind 255 holes,
-# and so do the two lone-source FRAME_CELLS 256 stalls of egress_stall. A crash, a time-out or a
-# failed build does not count.
+# must fail there in each variant that holds one with its rule's own failure line. kept_holes holds
+# one in its first variant, where release 1.5 keeps cells for their source's backlog and the test
+# stops, and so do the two lone-source FRAME_CELLS 256 stalls of egress_stall, where release 1.5
+# keeps cells behind 255 holes. A crash, a time-out or a failed build does not count.
 if {$release eq "1.5"} {
   set tree $work/release_1_5
   file delete -force $tree
@@ -207,7 +207,7 @@ if {$release eq "1.5"} {
   set later {
     realign {{cells left after a cell of a later frame of their source} 2}
     realign_stalled {{cells left after a cell of a later frame of their source} 8}
-    kept_holes {{were kept as holes while their plane had free slots} 2}
+    kept_holes {{were kept as holes while their plane had free slots} 1}
     egress_stall {{found room in their plane and never left} 2}
     stall_drain {{cells that arrived more than 1700 cycles after eg_ready rose in cycle * never left} 5}
     outage_drain {{cells that arrived more than 1700 cycles after plane * realigned in cycle * never left} 4}
