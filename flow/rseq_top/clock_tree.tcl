@@ -120,10 +120,28 @@ puts "clock tree: [llength $partition_pins] partition, [llength $memory_pins] me
 # Placement leaves each clock gate beside the logic of its enable, 100 um from its 256 registers
 # on the mean. Each gate is moved to the middle of its registers, so that its own branch is short
 # and the ungated tree comes near every slice channel a gate's delay ahead of the registers
-# there, which is where the memories are tapped.
+# there, which is where the memories are tapped. A gate whose enable follows a data input (the
+# output register's, behind eg_ready) stays beside its enable logic instead: the input arrives
+# late in the cycle and the gate's clock a branch early, so the enable takes the short wire and
+# the tree the long one.
+proc from_input {pin} {
+  foreach start [get_fanin -to [get_pins $pin] -startpoints_only -trace_arcs all] {
+    set port [get_ports -quiet [get_full_name $start]]
+    if {[llength $port] && [get_property $port direction] eq "input" && ![string match scan_* [get_full_name $port]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set moved_gates {}
+set kept_gates {}
 foreach gate [get_cells $clock_cells] {
   if {[get_full_name $gate] eq [get_full_name $mux] || [get_full_name $gate] in $scan_gates} {
+    continue
+  }
+  if {[from_input [get_pins -of_objects $gate -filter "lib_pin_name == ENA"]]} {
+    lappend kept_gates [get_full_name $gate]
     continue
   }
   set output [get_pins -of_objects $gate -filter "direction == output"]
@@ -138,6 +156,7 @@ foreach gate [get_cells $clock_cells] {
   place_inst -name [get_full_name $gate] -location [list $x $y]
   lappend moved_gates $gate
 }
+puts "clock tree: [llength $moved_gates] gates moved to their registers, [llength $kept_gates] kept beside their enables: $kept_gates"
 
 # A moved gate's test enable keeps a wire as long as the move, and scan_en is held constant in
 # both modes, so no repair ever sees its slew. Each gate's test enable, the pin that buffers and
