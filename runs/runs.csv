@@ -39,3 +39,5 @@ release16_layout_3,ECO stage (top; release 1.6 at 04c7911),33.9,0.0,10.1,0,0,123
 release16_layout_4,detailed route (top; release 1.6 at 558fac9; timing of the clock stage; router stopped with 262 violations after 21 passes),-34.1,-59.8,-2.2,4,262,
 signoff_record_9,sign-off (record run of release16_layout_3 at 04c7911; partition passed 265.7 / 0.4 / 3023.4; top stopped unfinished in its timing audit after 23 checks passed),,,,,,
 release16_layout_5,final (top; 558fac9 RTL with the seed table at the foot of the west stack; 0 router violations; own checks pass),41.3,0.0,10.1,0,0,12507.8
+release16_layout_6,final (top; drain change adb7e21 on 3c9d28b with the output gates kept beside their enables; 0 router violations; own checks pass),23.4,0.0,10.2,0,0,13199.7
+release16_layout_7,ECO stopped (top; drain and numbering changes 6264b19; global route -29.4 ps; floor lowered by hand; route clean at -18.3 ps; ECO hold round overflowed),-18.3,-69.0,0.1,,0,12382.5
