@@ -231,7 +231,13 @@ spends skew on slack and the registers spread over 33 ps.
 Placement leaves each gate beside the logic of its enable, 106 um from the
 middle of its registers on the mean and up to 182 um, so each gate is first
 moved there. Its branch is then short, and the ungated tree comes near every
-slice channel a gate's delay ahead of the registers there. A moved gate's test enable gets
+slice channel a gate's delay ahead of the registers there. The output
+register's four gates stay beside their enable logic, since their enable
+follows ``eg_ready``, which arrives 520 ps into the cycle, while a gate's
+clock pin arrives a branch ahead of its registers. Moved, the east quarter's
+gate stood about 220 um from the pin and its enable missed setup by 45.8 ps
+after the clock stage; kept, the enable's wire is short and the gated
+branch takes the distance (``release16_layout_6``). A moved gate's test enable gets
 repeaters of its own, because ``scan_en`` is held constant in both modes and
 no repair looks at its slew.
 
