@@ -213,6 +213,9 @@ if {$release eq "1.5"} {
     outage_drain {{cells that arrived more than 1700 cycles after plane * realigned in cycle * never left} 4}
     stall_room {{never left, though their plane stored at most 60 cells when they arrived} 3}
     stall_room_short_frames {{never left, though their plane stored at most 60 cells when they arrived} 6}
+    outage_seeds {{cells that arrived more than 1700 cycles after plane * realigned in cycle * never left} 12}
+    stall_drain_long {{cells that arrived more than 1700 cycles after eg_ready rose in cycle * never left} 12}
+    stall_drain_longer {{cells that arrived more than * cycles after eg_ready rose in cycle * never left} 9}
   }
   set escaped 0
   foreach test [concat $tests $misses] {
