@@ -41,3 +41,4 @@ signoff_record_9,sign-off (record run of release16_layout_3 at 04c7911; partitio
 release16_layout_5,final (top; 558fac9 RTL with the seed table at the foot of the west stack; 0 router violations; own checks pass),41.3,0.0,10.1,0,0,12507.8
 release16_layout_6,final (top; drain change adb7e21 on 3c9d28b with the output gates kept beside their enables; 0 router violations; own checks pass),23.4,0.0,10.2,0,0,13199.7
 release16_layout_7,ECO stopped (top; drain and numbering changes 6264b19; global route -29.4 ps; floor lowered by hand; route clean at -18.3 ps; ECO hold round overflowed),-18.3,-69.0,0.1,,0,12382.5
+signoff_record_10,sign-off (record run of release16_layout_5; partition passed; top passed 20 checks and was still in its timing audit when recorded; not finished),,,,,,
