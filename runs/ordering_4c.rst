@@ -46,6 +46,9 @@ The cause was not traced. The numbering change stores cells that join an
 anchored queue at backlogs over 59 frames, where e3d1153 kept them as
 holes, so after these stalls a plane holds cells among its holes, and the
 arbiter takes an early head two frames on with a single skip. Either may
-slow the drain; neither was measured. Not run on the merge:
-``make ordering-release15``, ``make ordering-drain-before`` (each ran on its
-change alone), the Murphi models and sign-off's coverage and mutant checks.
+slow the drain; neither was measured. On the merge, ``make model`` passed
+(messages 11,840,325 states, pipeline 2,607,952), and ``make
+ordering-release15`` passed once the three drain tests were listed as newer
+tests (12, 12 and 9 of their variants fail on release 1.5). Not run on the
+merge: ``make ordering-drain-before`` (run on the drain change alone) and
+sign-off's coverage and mutant checks outside CI's lanes.
