@@ -50,5 +50,4 @@ slow the drain; neither was measured. On the merge, ``make model`` passed
 (messages 11,840,325 states, pipeline 2,607,952), and ``make
 ordering-release15`` passed once the three drain tests were listed as newer
 tests (12, 12 and 9 of their variants fail on release 1.5). Not run on the
-merge: ``make ordering-drain-before`` (run on the drain change alone) and
-sign-off's coverage and mutant checks outside CI's lanes.
+merge: ``make ordering-drain-before`` (run on the drain change alone).
