@@ -36,6 +36,12 @@ latency:
 	tclsh tests/cases/latency/run_latency.tcl
 .PHONY: latency
 
+# proof that the arbiter's eligibility on per-queue frame-offset flags equals 7f36def's, which
+# subtracted the selected head frame; MUTATE=1 flips a term and must fail; outside CI
+arbiter-offsets:
+	$(PIN) tests/cases/arbiter_offsets/run_arbiter_offsets.sh
+.PHONY: arbiter-offsets
+
 # directed test of a run of CRC-32 failures on one plane
 crc-errors:
 	tclsh tests/cases/crc_errors/run_crc_errors.tcl

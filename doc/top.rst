@@ -320,6 +320,14 @@ arrival move two frames on. The arbiter sets the source's late flag
 (``rseq_frames``) at each skip of an empty expected position, and the
 source's next DSC clears it.
 
+The offsets are worked out for every queue at once, from registers: each
+queue's head frame less its source's frame gives three flags (0 or 1, 62 or
+63, and the lowest bit), and a source's eligibility selects the flags of
+its queue on q. Where the grant that the source's registers do not yet hold
+crosses the frame end, the expected frame is one on, which takes one off the
+offset: 1 is then this frame, and 63 and 0 the two before it. The hole run
+reads the later-frame flag of the same offsets.
+
 A skip uses no engine, no buffer and no egress entry. Advancing the
 position adds 1 to k and to q modulo 4. At the frame's last position
 (k = ``FRAME_CELLS`` - 1) it sets k to 0, q to the next frame's start plane

@@ -89,6 +89,27 @@ module rseq_arbiter
   logic [3:0][N-1:0][FRAME_BITS-1:0] head_frame;
   logic [3:0][N-1:0][LEVEL_BITS-1:0] hole_level;
 
+  // Each queue's head frame less its source's frame, modulo 64, as three flags, worked out for
+  // every queue from registers alone, so that the eligibility and the hole run select flags by
+  // plane and source instead of frame numbers: head_near for an offset of 0 or 1, head_behind for
+  // 62 or 63, and head_odd for its lowest bit. head_later is a later frame, 1 to 61.
+  logic [3:0][N-1:0] head_near;
+  logic [3:0][N-1:0] head_behind;
+  logic [3:0][N-1:0] head_odd;
+  logic [3:0][N-1:0] head_later;
+
+  for (genvar p = 0; p < 4; p++) begin : g_head_offset
+    for (genvar s = 0; s < N; s++) begin : g_queue
+      logic [FRAME_BITS-1:0] offset;
+
+      assign offset = head_frame[p][s] - frame[s];
+      assign head_near[p][s] = offset[FRAME_BITS-1:1] == '0;
+      assign head_behind[p][s] = &offset[FRAME_BITS-1:1];
+      assign head_odd[p][s] = offset[0];
+      assign head_later[p][s] = !(head_near[p][s] & !offset[0]) & !head_behind[p][s];
+    end
+  end
+
   // grants of the last three cycles
   logic [N-1:0] granted_emit;
   logic [N-1:0] granted_discard;
@@ -188,8 +209,7 @@ module rseq_arbiter
   logic hole_known;
   logic [3:0][LEVEL_BITS-1:0] hole_levels;
   logic [3:0] hole_cells;
-  logic [3:0][FRAME_BITS-1:0] hole_head_frames;
-  logic [FRAME_BITS-1:0] hole_frame;
+  logic [3:0] hole_head_later;
   logic [3:0] hole_later;
   logic [3:0] hole_in_flight;
   logic [3:0] hole_single_flight;
@@ -214,8 +234,7 @@ module rseq_arbiter
     hole_known = 1'b0;
     hole_levels = '0;
     hole_cells = '0;
-    hole_head_frames = '0;
-    hole_frame = '0;
+    hole_head_later = '0;
     hole_in_flight = '0;
     hole_single_flight = '0;
     for (int s = 0; s < N; s++) begin
@@ -224,11 +243,10 @@ module rseq_arbiter
         hole_plane = hole_plane | plane[s];
         hole_position = hole_position | position[s];
         hole_known = hole_known | next_known[s] | step_here[s];
-        hole_frame = hole_frame | frame[s];
         for (int p = 0; p < 4; p++) begin
           hole_levels[p] = hole_levels[p] | hole_level[p][s];
           hole_cells[p] = hole_cells[p] | nonempty[p][s];
-          hole_head_frames[p] = hole_head_frames[p] | head_frame[p][s];
+          hole_head_later[p] = hole_head_later[p] | head_later[p][s];
         end
         hole_in_flight = hole_in_flight | ({4{stage2_engine[s] & !stage2_single}} & (4'd1 << stage2_plane))
           | ({4{stage3_engine[s] & !stage3_single}} & (4'd1 << stage3_plane));
@@ -250,10 +268,7 @@ module rseq_arbiter
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_hole_later
-    logic [FRAME_BITS-1:0] offset;
-
-    assign offset = hole_head_frames[p] - hole_frame;
-    assign hole_later[p] = hole_cells[p] & (hole_levels[p] == '0) & (offset != '0) & !(&offset[FRAME_BITS-1:1]);
+    assign hole_later[p] = hole_cells[p] & (hole_levels[p] == '0) & hole_head_later[p];
   end
 
   always_comb begin
@@ -472,12 +487,15 @@ module rseq_arbiter
     logic [1:0] expected;
     logic first_four;
     logic last;
-    logic [FRAME_BITS-1:0] frame_now;
+    logic crossing;
+    logic near;
+    logic behind;
+    logic odd;
     logic known;
     logic head_cell;
     logic hole_head;
     logic flag_first;
-    logic [FRAME_BITS-1:0] head_offset;
+    logic offset_odd;
     logic same_frame;
     logic earlier_frame;
     logic later_frame;
@@ -504,7 +522,7 @@ module rseq_arbiter
     assign expected = advance ? advanced_plane[s] : plane[s];
     assign first_four = advance ? (frame_end[s] | (position[s] < 12'd3)) : (position[s] < 12'd4);
     assign last = advance ? frame_end_next[s] : frame_end[s];
-    assign frame_now = frame[s] + FRAME_BITS'(advance & frame_end[s]);
+    assign crossing = advance & frame_end[s];
     assign known = next_known[s] & !(advance & frame_end[s]);
 
     assign head_cell = nonempty[expected][s];
@@ -513,11 +531,16 @@ module rseq_arbiter
     assign flag_first = head_first[expected][s];
 
     // The head's frame less the expected one, modulo 64: 0 is this frame, 62 and 63 are the two
-    // before it and 1 to 61 are later frames.
-    assign head_offset = head_frame[expected][s] - frame_now;
-    assign same_frame = head_offset == '0;
-    assign earlier_frame = &head_offset[FRAME_BITS-1:1];
+    // before it and 1 to 61 are later frames. The expected frame is the source's, or the next one
+    // where the advance crosses the frame end, which takes one off the queue's offset: 1 is then
+    // this frame, and 63 and 0 the two before it.
+    assign near = head_near[expected][s];
+    assign behind = head_behind[expected][s];
+    assign odd = head_odd[expected][s];
+    assign same_frame = near & (odd == crossing);
+    assign earlier_frame = crossing ? ((behind & odd) | (near & !odd)) : behind;
     assign later_frame = !same_frame & !earlier_frame;
+    assign offset_odd = odd ^ crossing;
 
     // A head numbered one or two frames before the expected one is a queue that lost its plane's
     // share of a whole frame and the next first cell without trace, since no cell within the skew
@@ -526,8 +549,8 @@ module rseq_arbiter
     // was skipped empty, the next such head may be the late cell of that position instead, and it
     // is discarded as before. A head taken as the next frame skips singly and starts no run.
     assign early = earlier_frame & !late[s];
-    assign taken_same = same_frame | (early & !head_offset[0]);
-    assign taken_later = early & head_offset[0];
+    assign taken_same = same_frame | (early & !offset_odd);
+    assign taken_later = early & offset_odd;
     assign stale_head = earlier_frame & late[s];
 
     // A source in a hole run's first two stages waits, since its state is written at the end of
