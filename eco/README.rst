@@ -16,7 +16,11 @@ the RTL. ECO 2 (``eco/eco2/``) is made in the metal layers alone, on release
 ``eco/eco.mk``, which the Makefile of release 1.4's commit (f231cd6)
 includes, and release 1.5 carries its change in the RTL. On main the build
 and CI run no ECO: the patches, the change and the ECO scripts stay as the
-record of releases 1.2 and 1.4, and each runs from its own commit. The
+record of releases 1.2 and 1.4, and each runs from its own commit. So do
+their sign-off rows: ``rseq_top-eco1`` and ``rseq_top-eco2`` stand in
+``runs/signoff.csv`` at fc243d1 and f231cd6, and main's copy holds only the
+two levels that main builds. ``signoff/rseq_top_eco2.toml`` is ECO 2's
+configuration, read by ``eco.mk`` at f231cd6. The
 bench patch of ECO 2 stays in use, as ``tests/bench/status_flags.patch``,
 beside release 1.5's ``tests/bench/hole_runs.patch``.
 

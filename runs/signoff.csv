@@ -27,31 +27,3 @@ rseq_top,setup_slack_ns,0.030631
 rseq_top,synth_cells,63400
 rseq_top,timed_endpoints,76582
 rseq_top,wire_length_um,1.52667e+06
-rseq_top-eco1,bench_egress_cells_per_cycle,0.848
-rseq_top-eco1,cell_area_um2,9544.83
-rseq_top-eco1,core_area_um2,96475.7
-rseq_top-eco1,die_area_um2,96713.3
-rseq_top-eco1,excepted_endpoints,88
-rseq_top-eco1,exceptions,9
-rseq_top-eco1,hold_slack_ns,0.012541
-rseq_top-eco1,max_delays_ns,1
-rseq_top-eco1,period_ns,1.054
-rseq_top-eco1,power_mw,154.593
-rseq_top-eco1,setup_slack_ns,0.025881
-rseq_top-eco1,synth_cells,42237
-rseq_top-eco1,timed_endpoints,65354
-rseq_top-eco1,wire_length_um,1.27376e+06
-rseq_top-eco2,bench_egress_cells_per_cycle,0.848
-rseq_top-eco2,cell_area_um2,8857.03
-rseq_top-eco2,core_area_um2,96475.7
-rseq_top-eco2,die_area_um2,96713.3
-rseq_top-eco2,excepted_endpoints,88
-rseq_top-eco2,exceptions,9
-rseq_top-eco2,hold_slack_ns,0.003763
-rseq_top-eco2,max_delays_ns,1
-rseq_top-eco2,period_ns,1.054
-rseq_top-eco2,power_mw,153.002
-rseq_top-eco2,setup_slack_ns,0.048968
-rseq_top-eco2,synth_cells,43653
-rseq_top-eco2,timed_endpoints,65362
-rseq_top-eco2,wire_length_um,1.20585e+06
