@@ -490,11 +490,11 @@ the runs' stages. Release 1.6's
 realignment of a queue numbered behind (:doc:`top`, Arrival frames) adds
 33 flops, and at the synthesizer's default effort its logic and a new
 draw of the rest took the top to 66,124 cells. The top is therefore
-synthesized at high effort. With release 1.6's hole runs across frame ends,
-its onward runs and its link words of 32,767 holes it comes to 63,831 cells
-with 15,916 flops. The synthesized count stays under 1.5 times the planned
-43,000, and the 15,916 flops leave 86 places in the top's 32 own chains of
-500 (104 chains in all with the partitions' 72). Its port buffers serve
+synthesized at high effort. The synthesized count must stay under 1.5 times
+the planned 43,000 (64,500 cells), and the flops within the top's 32 own
+chains of 500 (16,000, 104 chains in all with the partitions' 72). The
+measured counts stand in the Abeokuta-RSEQ README, Release 1.6 targets.
+Its port buffers serve
 16 x 68 lane pins and 1,058 egress pins. The plane mux takes two cells for
 each of the 1,024 egress bits. The flops of a partition by domain are given
 in :doc:`plane`.

@@ -43,3 +43,4 @@ release16_layout_6,final (top; drain change adb7e21 on 3c9d28b with the output g
 release16_layout_7,ECO stopped (top; drain and numbering changes 6264b19; global route -29.4 ps; floor lowered by hand; route clean at -18.3 ps; ECO hold round overflowed),-18.3,-69.0,0.1,,0,12382.5
 signoff_record_10,sign-off (record run of release16_layout_5; partition passed; top passed 20 checks and was still in its timing audit when recorded; not finished),,,,,,
 release16_layout_8,final (top; arbiter offsets per queue on 7f36def's RTL; GR +7.5 ps; 0 router violations; one ECO round of 52 hold buffers; own checks pass),24.6,0.0,10.2,0,0,12887.2
+signoff_record_11,sign-off (record run of release16_layout_8; SIGNOFF PASS partition 27 and top 29 checks; make signoff exit 0),33.6,,7.5,,,12905.1
