@@ -238,10 +238,8 @@ above. The one exception follows a position of the source that was skipped
 empty (by the time-out or at once), since the late cell of that position may
 still arrive. Until the source's next discard, a head numbered before the
 expected frame is then discarded as a stale cell, and the next one is taken
-two frames on. A queue is taken two frames on up to three times while it
-holds cells. Beyond that its heads are each taken two frames on as they are
-found, which holds as long as the queue loses no further share of a whole
-frame.
+two frames on. This holds however often the queue is taken two frames on
+while it holds cells.
 
 A position is also skipped when the expected plane's queue of the source has
 held neither a cell nor a hole for a time-out, while another plane's queue of

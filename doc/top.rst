@@ -57,8 +57,8 @@ Macro and wrapper                Count Word
 ``fakeregfile_64x64``            4     Queue entry of source s on plane p: head [5:0],
 (``rseq_regfile_64x64``)               tail [11:6], head holes [31:12], tail holes
                                        [51:32], frame number of the last arrival
-                                       [57:52], anchored [58], shift [60:59], zero
-                                       above. The head cell's F and frame number,
+                                       [57:52], anchored [58], shift [63:59]. The
+                                       head cell's F and frame number,
                                        and the head holes up to 15, live in the
                                        arbiter's flops
 ``fakeram7_64x28``               1     Seed entry of source s: LFSR state of the next
@@ -208,8 +208,8 @@ EMT,  Head was not the tail: head and head holes from the link word.
 DSC   Head was the tail: head holes take the tail holes and tail holes become 0,
       the shift is cleared, the non-empty flag is cleared and the hole level
       follows the new head holes. A head taken two frames on (hole count 2 from
-      the arbiter) adds 1 to the shift, up to 3, and 2 to the last arrival's
-      frame number
+      the arbiter) adds 1 to the shift, modulo 32, and 2 to the last
+      arrival's frame number
 SKH   Head holes minus the run's count for this plane. The hole level follows
       the new head holes, and was already written with them from Q2
 ENQ   Queue had cells: tail and tail holes 0. Queue empty: head, tail, and

@@ -41,7 +41,7 @@ package rseq_pkg;
   localparam int BACKLOG_FRAMES = 59;
   localparam int BACKLOG_FAR = 30;
   localparam int LEVEL_BITS = 4;
-  localparam int SHIFT_BITS = 2;
+  localparam int SHIFT_BITS = 5;
   localparam int EGRESS_CELLS = 5;
 
   // completion kinds

@@ -400,16 +400,15 @@ module rseq_queue_engine
   // An EMT or DSC with two in its hole count takes a head that the arbiter found numbered one or two
   // frames before the expected frame, and so two frames on. Every later cell of the queue and its
   // last arrival were numbered in the same chain, so the shift and the last arrival move two frames
-  // on. The dequeue that empties the queue of cells clears the shift. The shift stops at three, and
-  // the last arrival with it, so that the queue stays two frames early as a whole and the arbiter
-  // takes each of its heads two frames on as it finds it.
+  // on. The dequeue that empties the queue of cells clears the shift. Twice the shift is a frame
+  // number, so the shift wraps at 32 as the frame numbers wrap at 64.
   logic [HOLE_BITS-1:0] holes_plus;
   logic [HOLE_BITS-1:0] holes_minus;
   logic q3_takes_link;
   logic q3_realign;
   logic [SHIFT_BITS-1:0] q3_shift;
 
-  assign q3_realign = ((q3_op == OP_EMIT) | (q3_op == OP_DISCARD)) & (q3_holes == LEVEL_BITS'(2)) & !(&q3_entry.shift);
+  assign q3_realign = ((q3_op == OP_EMIT) | (q3_op == OP_DISCARD)) & (q3_holes == LEVEL_BITS'(2));
   assign q3_shift = q3_empties ? '0 : q3_entry.shift + SHIFT_BITS'(q3_realign);
 
   assign holes_plus = q3_cells ? q3_entry.tail_holes : q3_entry.head_holes;
