@@ -58,8 +58,8 @@ Macro and wrapper                Count Word
 (``rseq_regfile_64x64``)               tail [11:6], head holes [31:12], tail holes
                                        [51:32], frame number of the last arrival
                                        [57:52], anchored [58], shift [63:59]. The
-                                       head cell's F and frame number,
-                                       and the head holes up to 15, live in the
+                                       head cell's F and frame number, and the
+                                       head holes as a 4-bit level, live in the
                                        arbiter's flops
 ``fakeram7_64x28``               1     Seed entry of source s: LFSR state of the next
 (``rseq_ram_64x28``)                   frame [15:0], seed bits 11:0 [27:16]
@@ -365,9 +365,17 @@ never ask the first round robin. A second round robin grants one of them a
 cycle, beside the first one's grant, and the two never name the same source. The run starts at the source's position and goes
 on over the planes in turn while each plane's queue starts with a hole or
 holds a cell of a later frame, which means the plane has lost the rest of
-this frame. The arbiter keeps each queue's head holes up to 15 (its hole
-level), so the run is the least of 4 x level + offset over the planes with
-holes. It takes the frame's last position too and crosses the frame end when
+this frame. The arbiter keeps each queue's head holes as a 4-bit hole
+level, exact from 0 to 13, with 14 for 14 to 29 holes and 15 for 30 or
+more. The run is the least of 4 x left + offset over the planes with holes,
+where left is the level less the source's holes still in flight (below), or
+15 for a level of 15. A source never has more than 15 holes of one plane in
+flight (one run or one lone hole skip, and a run takes at most 15 a plane),
+so a level of 15 still leaves 15, and while the levels read 15 each run
+takes up to 15 holes a plane whatever is still in flight. Level 14 less the
+holes in flight is a lower bound, so near the end of a long batch of holes a
+run may be shorter than the holes allow, but it never takes a position that
+is not a hole. It takes the frame's last position too and crosses the frame end when
 the next frame's start plane is known, including a step that the seed engine
 writes in the run's G+1, and the source then stands at the next frame's first
 position. Otherwise it stops before the last position. A run takes no
@@ -411,8 +419,7 @@ out of that plane's Q1 cannot go in during G+2, because an SKH or any engine
 grant of the first round robin takes Q1 in that cycle. The onward run's G+1 then reads the
 new state, counts the step written in the same cycle as known, and can cross
 the next frame end too. A lone source at line rate therefore passes a frame
-of holes every two cycles, which is as often as the seed engine steps, where
-its holes are not limited by the hole levels. Holes skipped count in word 7
+of holes every two cycles, which is as often as the seed engine steps. Holes skipped count in word 7
 and the later-frame positions in word 8.
 
 The grant updates, for use in the next cycle, the source's expected plane,

@@ -41,8 +41,21 @@ package rseq_pkg;
   localparam int BACKLOG_FRAMES = 59;
   localparam int BACKLOG_FAR = 30;
   localparam int LEVEL_BITS = 4;
+  localparam int LEVEL_COARSE = 14;
+  localparam int LEVEL_FULL_HOLES = 30;
   localparam int SHIFT_BITS = 5;
   localparam int EGRESS_CELLS = 5;
+
+  // Hole levels 0 to 13 are exact, 14 stands for 14 to 29 head holes and 15 for 30 or more. A
+  // source has at most 15 holes of a plane in flight, so a level of 15 still leaves 15.
+  function automatic logic [LEVEL_BITS-1:0] hole_level_code(logic [HOLE_BITS-1:0] holes);
+    if (holes >= HOLE_BITS'(LEVEL_FULL_HOLES)) begin
+      return '1;
+    end else if (holes >= HOLE_BITS'(LEVEL_COARSE)) begin
+      return LEVEL_BITS'(LEVEL_COARSE);
+    end
+    return LEVEL_BITS'(holes);
+  endfunction
 
   // completion kinds
   localparam logic [1:0] DONE_CELL = 2'd0;

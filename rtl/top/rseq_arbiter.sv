@@ -84,7 +84,7 @@ module rseq_arbiter
   logic [N-1:0][3:0] age;
 
   // per-queue flags
-  // A queue's hole level is its head holes up to 15.
+  // A queue's hole level is its head holes, coarse from 14 on (hole_level_code in rseq_pkg).
   logic [3:0][N-1:0] head_first;
   logic [3:0][N-1:0][FRAME_BITS-1:0] head_frame;
   logic [3:0][N-1:0][LEVEL_BITS-1:0] hole_level;
@@ -256,7 +256,10 @@ module rseq_arbiter
   end
 
   // The source's earlier run may still be in its engines, and the levels take its holes only once
-  // its SKH has written the level from Q2 in the run's G+4, so they are taken off here.
+  // its SKH has written the level from Q2 in the run's G+4, so they are taken off here. A level of
+  // 15 stands for at least 30 holes, and one run or lone hole of the source with at most 15 holes
+  // a plane is in flight, so it leaves 15 whatever is in flight. A level of 14 less the holes in
+  // flight is a lower bound.
   logic [3:0][LEVEL_BITS-1:0] hole_pending;
   logic [3:0][LEVEL_BITS-1:0] hole_left;
   logic [3:0][LEVEL_BITS-1:0] hole_stage4_counts;
@@ -264,7 +267,7 @@ module rseq_arbiter
   for (genvar p = 0; p < 4; p++) begin : g_hole_left
     assign hole_pending[p] = ((|(hole_granted & hole_stage3)) ? hole_stage3_counts[p] : '0) + ((|(hole_granted & hole_stage4)) ? hole_stage4_counts[p] : '0)
       + LEVEL_BITS'(hole_single_flight[p]);
-    assign hole_left[p] = (hole_levels[p] > hole_pending[p]) ? hole_levels[p] - hole_pending[p] : '0;
+    assign hole_left[p] = (&hole_levels[p]) ? '1 : ((hole_levels[p] > hole_pending[p]) ? hole_levels[p] - hole_pending[p] : '0);
   end
 
   for (genvar p = 0; p < 4; p++) begin : g_hole_later

@@ -347,22 +347,26 @@ module rseq_queue_engine
   // Q2 flags of an empty queue, and the hole level that an SKH leaves
   // An SKH writes its queue's new hole level from Q2, a cycle ahead of its Q3 update, which writes
   // the same level. The arbiter's next hole run then counts the holes a cycle sooner.
-  // The count is at most 15, so the level left needs only the low five bits of the head holes.
+  // The count is at most 15, so the level left needs only the low six bits of the head holes.
   logic skip_level;
-  logic [5:0] skip_low_left;
+  logic [6:0] skip_low_left;
   logic skip_many;
 
   assign skip_level = q2_op == OP_SKIP_HOLE;
-  assign skip_low_left = {1'b0, entry.head_holes[4:0]} - 6'(q2_holes);
-  assign skip_many = (entry.head_holes[HOLE_BITS-1:5] != '0) | (!skip_low_left[5] & (skip_low_left[4:0] >= 5'd15));
+  assign skip_low_left = {1'b0, entry.head_holes[5:0]} - 7'(q2_holes);
+  assign skip_many = entry.head_holes[HOLE_BITS-1:6] != '0;
   assign set_valid = (arriving_op & !cells) | skip_level;
   assign set_source = q2_source;
   assign set_hole = (q2_done_op == OP_HOLE) | skip_level;
   always_comb begin
     if (skip_level) begin
-      set_holes = skip_many ? '1 : LEVEL_BITS'(skip_low_left);
+      set_holes = skip_many ? '1 : hole_level_code(HOLE_BITS'(skip_low_left[5:0]));
+    end else if (entry.head_holes >= HOLE_BITS'(LEVEL_FULL_HOLES - 1)) begin
+      set_holes = '1;
+    end else if (entry.head_holes >= HOLE_BITS'(LEVEL_COARSE - 1)) begin
+      set_holes = LEVEL_BITS'(LEVEL_COARSE);
     end else begin
-      set_holes = (entry.head_holes >= HOLE_BITS'(15)) ? '1 : LEVEL_BITS'(entry.head_holes) + LEVEL_BITS'(1);
+      set_holes = LEVEL_BITS'(entry.head_holes) + LEVEL_BITS'(1);
     end
   end
   assign set_first = q2_first;
@@ -482,7 +486,7 @@ module rseq_queue_engine
   assign update_source = q3_source;
   assign update_cells_valid = (q3_op != OP_SKIP_HOLE);
   assign update_cells = q3_takes_link;
-  assign update_holes = (q3_written.head_holes >= HOLE_BITS'(15)) ? '1 : LEVEL_BITS'(q3_written.head_holes);
+  assign update_holes = hole_level_code(q3_written.head_holes);
   assign update_head_valid = q3_takes_link;
   assign update_first = link_read_word.first;
   assign update_frame = link_read_word.frame + {q3_shift, 1'b0};
