@@ -320,6 +320,7 @@ module rseq_core
     .enabled(enabled),
     .backlog_far(backlog_far),
     .late(late),
+    .aligned(stat_aligned),
     .frame_cells(frame_cells),
     .skip_cycles(skip_cycles),
     .restart_valid(restart_valid),
