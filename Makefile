@@ -77,7 +77,7 @@ ordering:
 .PHONY: ordering
 
 # listed misses, outside CI: the drain after a plane's outage with one source at FRAME_CELLS 36 and
-# with 14 sources
+# with 13 or 14 sources, the drain after long stalls, and a queue after its fifth whole-frame loss
 ordering-misses:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --misses
 .PHONY: ordering-misses
@@ -99,6 +99,11 @@ ordering-release15:
 ordering-drain-before:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --drain-before
 .PHONY: ordering-drain-before
+
+# the tests of repeated frame losses, stall drains and outages with many sources on 56cc482's RTL, where each must fail
+ordering-defects-before:
+	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --defects-before
+.PHONY: ordering-defects-before
 
 # the stall test held to no loss 64 cycles after eg_ready rises, a listed miss, outside CI
 ordering-strict:

@@ -1,14 +1,26 @@
 # Builds the ordering tests in the simulator and runs them:
-#   tclsh run_ordering.tcl [--strict | --misses | --release 1.4 | --release 1.5 | --drain-before]
+#   tclsh run_ordering.tcl [--strict | --misses | --release 1.4 | --release 1.5 | --drain-before | --defects-before]
 set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname [file dirname $here]]]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes realign realign_stalled stall_drain
   stall_room stall_room_short_frames outage_seeds}
 
-# Listed misses of the current RTL, run on request alone (--misses) and by the release mode: losses
-# after a plane's outage at FRAME_CELLS 36 and with 14 sources, and after the longest stalls.
-set misses {outage_drain stall_drain_long stall_drain_longer}
+# Listed misses of the current RTL, run on request alone (--misses) and by the release modes: losses
+# after a plane's outage at FRAME_CELLS 36 and with 13 or 14 sources, after the longest stalls and
+# after the fifth whole-frame loss on one plane.
+set misses {outage_drain stall_drain_long stall_drain_longer realign_repeated stall_drain_bounds outage_sources}
+
+# The tests of the three losses that 56cc482 shows must each fail there with their own rule's line
+# in the given number of variants, and each must run to its end (--defects-before). The releases
+# before it have the same faults, so their modes leave these tests out.
+set defects_before 56cc482
+set defect_rules {
+  realign_repeated {{free slots of plane *, where * of its good cells never left} 9}
+  stall_drain_bounds {{cells that arrived more than * cycles after eg_ready rose in cycle * never left} 12}
+  outage_sources {{cells that arrived more than 1700 cycles after plane * realigned in cycle * never left} 6}
+}
+set release_misses [lmap test $misses {if {[dict exists $defect_rules $test]} continue; set test}]
 
 # The drain tests of long stalls and of outages at FRAME_CELLS 20 must fail on the RTL of e3d1153,
 # whose hole runs pass a frame every three cycles at best (--drain-before).
@@ -19,6 +31,7 @@ set release ""
 set strict 0
 set run_misses 0
 set before 0
+set defects 0
 if {$argc == 2 && [lindex $argv 0] eq "--release" && [lindex $argv 1] in {1.4 1.5}} {
   set release [lindex $argv 1]
 } elseif {$argc == 1 && [lindex $argv 0] eq "--misses"} {
@@ -27,8 +40,11 @@ if {$argc == 2 && [lindex $argv 0] eq "--release" && [lindex $argv 1] in {1.4 1.
   set strict 1
 } elseif {$argc == 1 && [lindex $argv 0] eq "--drain-before"} {
   set before 1
+} elseif {$argc == 1 && [lindex $argv 0] eq "--defects-before"} {
+  set defects 1
 } elseif {$argc != 0} {
-  puts "ORDERING FAIL: the only arguments are --strict, --misses, --release 1.4, --release 1.5 and --drain-before"
+  puts "ORDERING FAIL: the only arguments are --strict, --misses, --release 1.4, --release 1.5, --drain-before\
+    and --defects-before"
   exit 1
 }
 
@@ -166,6 +182,47 @@ if {$before} {
   exit 0
 }
 
+# The defect tests on the RTL of 56cc482. A crash, a time-out, a failed build or a test stopped
+# before its last variant does not count.
+if {$defects} {
+  set tree $work/defects_before
+  file delete -force $tree
+  file mkdir $tree
+  exec git -C $root archive $defects_before rtl | tar -x -C $tree
+  if {[build defects_before $tree/rtl]} {
+    exit 1
+  }
+  set escaped 0
+  dict for {test expected} $defect_rules {
+    lassign $expected rule variants
+    set verdict [run_test defects_before $test]
+    set channel [open $work/defects_before/$test.log]
+    set lines [split [read $channel] \n]
+    close $channel
+    set own [lsearch -all -inline -glob $lines "ORDERING FAIL: $test (*): cycle *: *$rule*"]
+    foreach line $own {
+      puts $line
+    }
+    set ended [lsearch -glob $lines "ORDERING FAIL: $test: cycle *: * of the variants failed"]
+    if {![string match "ORDERING FAIL:*" $verdict] || $ended < 0} {
+      if {$verdict eq "pass"} {
+        set verdict "ORDERING $test PASS"
+      }
+      puts "$verdict on $defects_before, where the test must fail at its end"
+      set escaped 1
+    } elseif {[llength $own] != $variants} {
+      puts "ORDERING FAIL: $test gives its rule's failure in [llength $own] variants on $defects_before, not $variants"
+      set escaped 1
+    }
+  }
+  if {$escaped} {
+    puts "ORDERING FAIL: not every defect test fails on $defects_before"
+    exit 1
+  }
+  puts "ORDERING PASS: [join [dict keys $defect_rules] ", "] fail on $defects_before"
+  exit 0
+}
+
 # current RTL
 if {$release eq ""} {
   if {[build rtl $root/rtl]} {
@@ -218,7 +275,7 @@ if {$release eq "1.5"} {
     stall_drain_longer {{cells that arrived more than * cycles after eg_ready rose in cycle * never left} 9}
   }
   set escaped 0
-  foreach test [concat $tests $misses] {
+  foreach test [concat $tests $release_misses] {
     set verdict [run_test release_1_5 $test]
     if {![dict exists $later $test]} {
       if {$verdict eq "pass"} {
@@ -277,7 +334,7 @@ if {[build release_1_4 $tree/rtl]} {
 # them.
 set exempt {plane_skew stall_room stall_room_short_frames}
 set escaped 0
-foreach test [concat $tests $misses] {
+foreach test [concat $tests $release_misses] {
   set verdict [run_test release_1_4 $test]
   set own [string match "ORDERING FAIL:*" $verdict]
   if {$verdict eq "pass"} {

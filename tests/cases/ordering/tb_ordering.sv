@@ -180,6 +180,9 @@ module tb_ordering;
   int align_losses [4];
   int bus_row [4];
 
+  // Rate of each plane against line rate in ppm, that of its slowest lane
+  int plane_ppm [4] = '{0, 0, 0, 0};
+
   function automatic logic [7:0] crc8(logic [23:0] header);
     logic [7:0] crc;
 
@@ -297,9 +300,9 @@ module tb_ordering;
     row_t out;
 
     row = '{valid: 1'b0, entry: '{configuration: 1'b0, serial: 0, command: '0}, r: 0};
-    row_credit[p] += ROW_CREDIT;
-    if (row_credit[p] >= ROW_PERIOD) begin
-      row_credit[p] -= ROW_PERIOD;
+    row_credit[p] += ROW_CREDIT * (1000000 + plane_ppm[p]);
+    if (row_credit[p] >= ROW_PERIOD * 1000000) begin
+      row_credit[p] -= ROW_PERIOD * 1000000;
       if (!busy[p]) begin
         if (p == 0 && commands.size() > 0) begin
           current[p] = commands.pop_front();
@@ -546,6 +549,7 @@ module tb_ordering;
       skew_line[p].delete();
       busy[p] = 1'b0;
       row_credit[p] = 0;
+      plane_ppm[p] = 0;
       dark[p] = 1'b0;
       resume[p] = 1'b0;
       align_losses[p] = 0;
@@ -639,14 +643,25 @@ module tb_ordering;
   // The block is quiet when no traffic cell has left for 1,000 cycles and two status cells 500
   // cycles apart read the same counts.
   task automatic wait_quiet(int limit);
+    bit quiet;
+
+    settle(limit, quiet);
+    if (!quiet) begin
+      fail($sformatf("the block was not quiet %0d cycles after the traffic stopped", limit));
+    end
+  endtask
+
+  // The same wait, which returns at the limit with quiet low.
+  task automatic settle(int limit, output bit quiet);
     logic [31:0] earlier [32];
     int start_cycle;
 
+    quiet = 1'b0;
     start_cycle = cycle;
     wait_planes_idle();
     forever begin
       if (cycle - start_cycle > limit) begin
-        fail($sformatf("the block was not quiet %0d cycles after the traffic stopped", limit));
+        return;
       end
       if (cycle - last_traffic_out < 1000) begin
         step(100);
@@ -657,7 +672,8 @@ module tb_ordering;
       step(500);
       request_status();
       if (same_counts(earlier) && cycle - last_traffic_out >= 1000) begin
-        break;
+        quiet = 1'b1;
+        return;
       end
     end
   endtask
@@ -1882,7 +1898,7 @@ module tb_ordering;
   // than DRAIN_FLOOR cycles after the rise may be lost.
   localparam int DRAIN_TRAFFIC = 14000;
 
-  task automatic stall_drain(int cells_per_frame, int stall, int bound = DRAIN_FLOOR);
+  task automatic stall_drain(int cells_per_frame, int stall, int bound = DRAIN_FLOOR, string draw = "");
     int source_ids [$];
     logic [15:0] seeds [$];
     int fall;
@@ -1892,7 +1908,7 @@ module tb_ordering;
     losses_t losses;
     string counts;
 
-    variant = $sformatf(" (1 source, FRAME_CELLS %0d, eg_ready low %0d cycles)", cells_per_frame, stall);
+    variant = $sformatf(" (1 source, FRAME_CELLS %0d, eg_ready low %0d cycles%0s)", cells_per_frame, stall, draw);
     pick_sources(1, source_ids, seeds);
     start(cells_per_frame, 256, source_ids, seeds, 1'b1);
     traffic = 1'b1;
@@ -1954,12 +1970,17 @@ module tb_ordering;
   // later. Traffic goes on for OUTAGE_TRAFFIC cells after the bound.
   localparam int OUTAGE_TRAFFIC = 10560;
 
-  task automatic outage_drain(int count, int cells_per_frame, int plane, int lane, int reset_ns, int dark_cycles);
+  // With after_cells set, the traffic stops once that many cells have arrived after the
+  // realignment, which the test reads in word 15, and each lane runs up to ppm off line rate.
+  task automatic outage_drain(int count, int cells_per_frame, int plane, int lane, int reset_ns, int dark_cycles,
+                              int ppm = 0, int after_cells = 0);
     int source_ids [$];
     logic [15:0] seeds [$];
     int reset_cycles;
     int outage_start;
     int realigned;
+    int realigned_arrivals;
+    int asked;
     int bound_arrivals;
     int stopped;
     int cut;
@@ -1967,10 +1988,28 @@ module tb_ordering;
     string counts;
 
     reset_cycles = (reset_ns * 1000 + 1053) / 1054;
-    variant = $sformatf(" (%0d %0s, FRAME_CELLS %0d, plane %0d lane %0d in reset %0d ns, realigned %0d cycles later)",
-                        count, count == 1 ? "source" : "sources", cells_per_frame, plane, lane, reset_ns, dark_cycles);
+    variant = $sformatf(" (%0d %0s, FRAME_CELLS %0d, plane %0d lane %0d in reset %0d ns, realigned %0d cycles later%0s)",
+                        count, count == 1 ? "source" : "sources", cells_per_frame, plane, lane, reset_ns, dark_cycles,
+                        ppm == 0 ? "" : $sformatf(", lanes within +/-%0d ppm", ppm));
     pick_sources(count, source_ids, seeds);
     start(cells_per_frame, 256, source_ids, seeds, 1'b1);
+
+    // A plane pops a row only when all four lanes hold a block, so it runs at its slowest lane's rate.
+    if (ppm > 0) begin
+      for (int p = 0; p < 4; p++) begin
+        plane_ppm[p] = ppm;
+        for (int l = 0; l < 4; l++) begin
+          int offset;
+
+          offset = int'(random_below(2 * ppm + 1)) - ppm;
+          if (offset < plane_ppm[p]) begin
+            plane_ppm[p] = offset;
+          end
+        end
+      end
+      $display("%0s%0s: planes 0 to 3 at %0d %0d %0d %0d ppm", test, variant, plane_ppm[0], plane_ppm[1], plane_ppm[2],
+               plane_ppm[3]);
+    end
     traffic = 1'b1;
     while (arrived_total < 2000) begin
       step();
@@ -1987,15 +2026,38 @@ module tb_ordering;
     align_loss[plane] = 1'b0;
     step(reset_cycles - 1);
     lane_up[plane] = '1;
-    step(dark_cycles - reset_cycles);
+    if (after_cells > 0) begin
+      asked = cycle;
+      request_status();
+      if (status[15][5*plane+4] || status[20+plane] != 1) begin
+        fail($sformatf("word 15 reads %05h and word %0d %0d while plane %0d is unaligned", status[15], 20 + plane,
+                       status[20+plane], plane));
+      end
+      step(dark_cycles - reset_cycles - (cycle - asked));
+    end else begin
+      step(dark_cycles - reset_cycles);
+    end
     realign(plane);
     realigned = cycle;
-    step(DRAIN_FLOOR);
-    bound_arrivals = arrived_total;
-    while (arrived_total < bound_arrivals + OUTAGE_TRAFFIC) begin
-      step();
+    realigned_arrivals = arrived_total;
+    if (after_cells > 0) begin
+      request_status();
+      if (status[15] != 32'hF_FFFF) begin
+        fail($sformatf("word 15 reads %05h after plane %0d realigned in cycle %0d", status[15], plane, realigned));
+      end
+      $display("%0s%0s: word 15 reads %05h in cycle %0d", test, variant, status[15], cycle);
+      while (arrived_total < realigned_arrivals + after_cells) begin
+        step();
+      end
+      traffic = 1'b0;
+    end else begin
+      step(DRAIN_FLOOR);
+      bound_arrivals = arrived_total;
+      while (arrived_total < bound_arrivals + OUTAGE_TRAFFIC) begin
+        step();
+      end
+      finish_frames();
     end
-    finish_frames();
     stopped = cycle;
     wait_quiet(40000);
 
@@ -2207,6 +2269,190 @@ module tb_ordering;
     end
   endtask
 
+  // test 15: one plane loses a source's cells of frame 1 without trace, and the first cell of frame
+  // 2, then the same in frames 3 and 4, and so on, while eg_ready is low
+  // The frames run to 13 at least, and to 15 at most, since the other planes store all their cells.
+  localparam int REPEATED_QUIET = 60000;
+
+  task automatic realign_repeated(int plane, int losses, logic [15:0] seed);
+    int source_ids [$] = '{0};
+    logic [15:0] seeds [$];
+    int positions [$];
+    int whole_from;
+    int last_frame;
+    int expected [$];
+    int got [$];
+    int other_k;
+    int first_other_k;
+    int broken;
+    int first_broken;
+    int left;
+    int stuck;
+    bit quiet;
+    int rise;
+    logic [31:0] skips;
+    int earlier_misses;
+
+    seeds.push_back(seed);
+    whole_from = 2 * losses + 1;
+    last_frame = whole_from + 1 < 13 ? 13 : whole_from + 1;
+    if (last_frame > 15) begin
+      last_frame = 15;
+    end
+    variant = $sformatf(" (plane %0d loses %0d odd frames from frame 1 on, each with the next frame's first cell, seed 0x%04h)",
+                        plane, losses, seed);
+    start(16, 256, source_ids, seeds, 1'b0);
+    count_misorder = 1'b1;
+    for (int i = 0; i < losses; i++) begin
+      plane_positions(seed, 2 * i + 1, plane, positions);
+      foreach (positions[j]) begin
+        header_faults.push_back('{0, 2 * i + 1, positions[j]});
+      end
+      plane_positions(seed, 2 * i + 2, plane, positions);
+      header_faults.push_back('{0, 2 * i + 2, positions[0]});
+    end
+    sources[0].last_frame = last_frame;
+    traffic = 1'b1;
+    while (sources_active()) begin
+      step();
+    end
+    wait_planes_idle();
+    eg_ready = 1'b1;
+    rise = cycle;
+
+    // A stranded queue can keep its source skipping positions by time-out long after the traffic.
+    settle(REPEATED_QUIET, quiet);
+
+    // A block that never settles is seen again 5,000 cycles later, for its skips.
+    skips = status[8];
+    if (!quiet) begin
+      step(5000);
+      request_status();
+    end
+
+    // cells with another k, and the frames that must leave whole
+    other_k = 0;
+    first_other_k = -1;
+    foreach (emit_order[0][i]) begin
+      if (cells[emit_order[0][i]].header_k != cells[emit_order[0][i]].k) begin
+        other_k++;
+        if (first_other_k < 0) begin
+          first_other_k = emit_order[0][i];
+        end
+      end
+    end
+    foreach (sent_order[0][i]) begin
+      if (cells[sent_order[0][i]].frame >= whole_from) begin
+        expected.push_back(sent_order[0][i]);
+      end
+    end
+    foreach (emit_order[0][i]) begin
+      if (cells[emit_order[0][i]].frame >= whole_from) begin
+        got.push_back(emit_order[0][i]);
+      end
+    end
+    broken = 0;
+    first_broken = -1;
+    left = 0;
+    foreach (expected[i]) begin
+      left += cells[expected[i]].emitted;
+      if (i >= got.size() || got[i] != expected[i] || cells[expected[i]].header_k != cells[expected[i]].k) begin
+        broken++;
+        if (first_broken < 0) begin
+          first_broken = expected[i];
+        end
+      end
+    end
+    stuck = 0;
+    foreach (cells[i]) begin
+      stuck += cells[i].plane == plane && cells[i].fate == DELIVERED && !cells[i].emitted;
+    end
+    $display("%0s%0s: %0d cells sent, %0d emitted, %0d after a cell of a later frame, %0d with another k, %0d of the %0d cells of frames %0d to %0d left, %0d of them in place, %0d good cells of plane %0d never left, %0s in cycle %0d words 7 %0d, 8 %0d, 9 %0d, %0d %0d",
+             test, variant, cells.size(), emitted_total, misordered, other_k, left, expected.size(), whole_from,
+             last_frame, expected.size() - broken, stuck, plane, quiet ? "quiet" : "not quiet", cycle, status[7],
+             status[8], status[9], 24 + plane, status[24+plane]);
+
+    earlier_misses = misses;
+    if (!quiet) begin
+      miss($sformatf("the block was not quiet %0d cycles after eg_ready rose in cycle %0d, and word 8 went from %0d to %0d skipped positions in the 5,000 cycles after",
+                     REPEATED_QUIET, rise, skips, status[8]));
+    end
+    if (misordered > 0) begin
+      miss($sformatf("%0d cells left after a cell of a later frame of their source; the first is %0s of plane %0d as k %0d in cycle %0d",
+                     misordered, position(first_misordered), cells[first_misordered].plane,
+                     cells[first_misordered].header_k, cells[first_misordered].emit_cycle));
+    end
+    if (other_k > 0) begin
+      miss($sformatf("%0d cells left with another k in eg_header; the first is %0s of plane %0d as k %0d in cycle %0d",
+                     other_k, position(first_other_k), cells[first_other_k].plane, cells[first_other_k].header_k,
+                     cells[first_other_k].emit_cycle));
+    end
+    if (broken > 0) begin
+      miss($sformatf("frames %0d to %0d did not leave whole and in order: %0d of their %0d cells left, and the first missing, out of place or with another k is %0s of plane %0d",
+                     whole_from, last_frame, left, expected.size(), position(first_broken), cells[first_broken].plane));
+    end
+    if (status[24+plane] != PLANE_SLOTS) begin
+      miss($sformatf("word %0d reads %0d free slots of plane %0d %0s, where %0d of its good cells never left",
+                     24 + plane, status[24+plane], plane, quiet ? "once quiet" : "in a block that is not quiet", stuck));
+    end
+
+    // The exact checks would only stop at the fault that the figures above already show.
+    if (misses == earlier_misses) begin
+      check_exact(0, whole_from, $sformatf("frames %0d to %0d", whole_from, last_frame));
+      check_order();
+      check_counts();
+    end
+    count_misorder = 1'b0;
+    variant = "";
+  endtask
+
+  // Five losses on each plane, then other seeds, then three, four, six and seven losses.
+  task automatic run_realign_repeated();
+    int variant_planes [12] = '{0, 1, 2, 3, 1, 3, 0, 2, 2, 1, 3, 0};
+    int variant_losses [12] = '{5, 5, 5, 5, 5, 5, 5, 3, 4, 4, 6, 7};
+    logic [15:0] variant_seeds [12] = '{16'hACE1, 16'hACE1, 16'hACE1, 16'hACE1, 16'h1D2B, 16'hBEEF, 16'h5A5A,
+                                        16'hACE1, 16'h0F0F, 16'hC35A, 16'h8001, 16'h1D2B};
+
+    foreach (variant_planes[i]) begin
+      random_state = 32'h5EED_000F + 32'(i << 4);
+      cycle_limit = cycle + REPEATED_QUIET + 20000;
+      if (only == 0 || only == 1 + i) begin
+        realign_repeated(variant_planes[i], variant_losses[i], variant_seeds[i]);
+      end
+    end
+  endtask
+
+  // test 16: a lone source after stalls of 8,960 to 24,000 cycles at FRAME_CELLS 16 to 40, held to the
+  // interface's bound, 1,700 cycles after the rise or L / 8 + 200 after a longer stall of L cycles
+  // The 9,000-cycle stall at FRAME_CELLS 16 loses cells past the bound with some sources and seeds
+  // alone, so it gets three more draws.
+  task automatic run_stall_drain_bounds();
+    int variant_frames [13] = '{16, 16, 16, 16, 16, 32, 32, 36, 40, 40, 16, 16, 16};
+    int variant_stalls [13] = '{9000, 12000, 13742, 18000, 24000, 8960, 12000, 21168, 14702, 18156, 9000, 9000, 9000};
+
+    foreach (variant_frames[i]) begin
+      random_state = 32'h5EED_0010 + 32'(i << 4);
+      cycle_limit = cycle + variant_stalls[i] + 80000;
+      if (only == 0 || only == 1 + i) begin
+        stall_drain(variant_frames[i], variant_stalls[i],
+                    variant_stalls[i] <= 12000 ? DRAIN_FLOOR : variant_stalls[i] / 8 + 200,
+                    i < 10 ? "" : $sformatf(", draw %0d", i - 8));
+      end
+    end
+  endtask
+
+  // test 17: one lane of plane 1, 2 or 3 in reset for 25 to 35 ns with 13 or 14 sources at
+  // FRAME_CELLS 256, and 6,000 cells after the realignment
+  task automatic run_outage_sources();
+    for (int i = 0; i < 6; i++) begin
+      random_state = 32'h5EED_0011 + 32'(i << 4);
+      cycle_limit = cycle + 80000;
+      if (only == 0 || only == 1 + i) begin
+        outage_drain(13 + i / 3, 256, 1 + i % 3, (i + 1) % 4, 25 + 5 * (i % 3), 2900 + 40 * i, 100, 6000);
+      end
+    end
+  endtask
+
   initial begin
     trace = $test$plusargs("trace");
     void'($value$plusargs("only=%d", only));
@@ -2231,6 +2477,9 @@ module tb_ordering;
       "stall_drain_long": run_stall_drain_long();
       "outage_seeds": run_outage_seeds();
       "stall_drain_longer": run_stall_drain_longer();
+      "realign_repeated": run_realign_repeated();
+      "stall_drain_bounds": run_stall_drain_bounds();
+      "outage_sources": run_outage_sources();
       default: fail("unknown test");
     endcase
     if (misses > 0) begin
