@@ -579,7 +579,7 @@ module rseq_arbiter
 
     // The flags of a plane with a dequeue of the source in flight still show its last item, so the
     // skip after an alignment loss counts only the other planes that settled.
-    assign settling = ({4{granted_engine[s]}} & (4'd1 << plane[s])) | ({4{stage2_engine[s]}} & (4'd1 << stage2_plane))
+    assign settling = ({4{granted_engine[s]}} & (4'd1 << stage1_plane)) | ({4{stage2_engine[s]}} & (4'd1 << stage2_plane))
       | ({4{stage3_engine[s]}} & (4'd1 << stage3_plane)) | ({4{hole_stage3[s]}} & hole_stage3_planes) | ({4{hole_stage4[s]}} & hole_stage4_planes);
     assign held = {nonempty[3][s] | hole[3][s], nonempty[2][s] | hole[2][s], nonempty[1][s] | hole[1][s], nonempty[0][s] | hole[0][s]}
       & ~settling & ~(4'd1 << expected);
