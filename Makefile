@@ -36,8 +36,8 @@ latency:
 	tclsh tests/cases/latency/run_latency.tcl
 .PHONY: latency
 
-# proof that the arbiter's eligibility on per-queue frame-offset flags equals 7f36def's, which
-# subtracted the selected head frame; MUTATE=1 flips a term and must fail; outside CI
+# proof that 9445c30's arbiter, with its eligibility on per-queue frame-offset flags, equals
+# 7f36def's, which subtracted the selected head frame; MUTATE=1 flips a term and must fail; outside CI
 arbiter-offsets:
 	$(PIN) tests/cases/arbiter_offsets/run_arbiter_offsets.sh
 .PHONY: arbiter-offsets
@@ -68,16 +68,15 @@ drop-flags-faults:
 .PHONY: drop-flags-faults
 
 # directed tests of the ordering rule and of hole skips: losses without trace across frame ends and
-# of a whole frame on one plane with eg_ready high and low, eg_ready stalls and a lane reset at line
-# rate, hole counts past 8,191, the drain of a lone source after stalls of up to 30,000 cycles and
-# after lane resets at FRAME_CELLS 20, and cells stored behind holes while their plane has room, at
-# FRAME_CELLS 256 and at short frames
+# of a whole frame on one plane, up to seven times, with eg_ready high and low, eg_ready stalls and a
+# lane reset at line rate, hole counts past 8,191, the drain of a lone source after stalls, the drain
+# after lane resets with one source and with 13 or 14 sources, and cells stored behind holes while
+# their plane has room, at FRAME_CELLS 256 and at short frames
 ordering:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl
 .PHONY: ordering
 
-# listed misses, outside CI: the drain after a plane's outage with one source at FRAME_CELLS 36 and
-# with 13 or 14 sources, the drain after long stalls, and a queue after its fifth whole-frame loss
+# listed misses, outside CI: the drain of a lone source after long stalls
 ordering-misses:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --misses
 .PHONY: ordering-misses

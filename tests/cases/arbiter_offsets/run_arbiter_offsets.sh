@@ -1,24 +1,30 @@
 #!/bin/bash
-# Proof that the arbiter's eligibility, which selects per-queue frame-offset flags, is equal to the
-# arbiter of BASE (default 7f36def), which subtracted the selected head frame from the expected
-# frame. Both copies are read without their assertions (the synthesis reader takes no SVA),
+# Proof that the arbiter of CHANGE (default 9445c30), whose eligibility selects per-queue
+# frame-offset flags, is equal to the arbiter of BASE (default 7f36def), which subtracted the
+# selected head frame from the expected frame. Both are read from their commits, since the arbiter
+# on main has changed its function since. Both copies are read without their assertions (the synthesis reader takes no SVA),
 # flattened with the round robin, matched register by register, and proved by a combinational pass
 # and a one-step induction. MUTATE=1 flips the frame-end test of the current copy first, and the
 # proof must then fail. Exit 0 only for "Equivalence successfully proven". Outside CI: about 16
 # minutes on one core.
 set -euo pipefail
 BASE=${BASE:-7f36def}
+CHANGE=${CHANGE:-9445c30}
 OUT=${OUT:-build/arbiter_offsets}
 rm -rf "$OUT"
 mkdir -p "$OUT"
 git show "$BASE:rtl/top/rseq_arbiter.sv" | sed '/assert property/,+1d' \
   | sed 's/^module rseq_arbiter/module rseq_arbiter_base/' > "$OUT/base.sv"
-sed '/assert property/,+1d' rtl/top/rseq_arbiter.sv > "$OUT/current.sv"
+git show "$CHANGE:rtl/top/rseq_arbiter.sv" | sed '/assert property/,+1d' > "$OUT/current.sv"
+for file in rtl/rseq_pkg.sv rtl/top/rseq_round_robin.sv rtl/top/rseq_prefix_or.sv; do
+  mkdir -p "$OUT/$(dirname "$file")"
+  git show "$CHANGE:$file" > "$OUT/$file"
+done
 if [ "${MUTATE:-0}" = 1 ]; then
   grep -q 'assign same_frame = near & (odd == crossing);' "$OUT/current.sv"
   sed -i 's/assign same_frame = near & (odd == crossing);/assign same_frame = near \& (odd != crossing);/' "$OUT/current.sv"
 fi
-common="rtl/rseq_pkg.sv rtl/top/rseq_round_robin.sv rtl/top/rseq_prefix_or.sv"
+common="$OUT/rtl/rseq_pkg.sv $OUT/rtl/top/rseq_round_robin.sv $OUT/rtl/top/rseq_prefix_or.sv"
 cat > "$OUT/proof.ys" <<YS
 read_slang $common $OUT/base.sv --top rseq_arbiter_base --allow-use-before-declare
 hierarchy -top rseq_arbiter_base
@@ -42,4 +48,4 @@ if [ $status -ne 0 ] || ! grep -q 'Equivalence successfully proven' "$OUT/proof.
   echo "arbiter offsets: FAIL (yosys exit $status), see $OUT/proof.log"
   exit 1
 fi
-echo "arbiter offsets: PASS against $BASE"
+echo "arbiter offsets: PASS, $CHANGE against $BASE"

@@ -4,12 +4,11 @@ set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname [file dirname $here]]]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes realign realign_stalled stall_drain
-  stall_room stall_room_short_frames outage_seeds}
+  stall_room stall_room_short_frames outage_seeds outage_drain realign_repeated outage_sources}
 
 # Listed misses of the current RTL, run on request alone (--misses) and by the release modes: losses
-# after a plane's outage at FRAME_CELLS 36 and with 13 or 14 sources, after the longest stalls and
-# after the fifth whole-frame loss on one plane.
-set misses {outage_drain stall_drain_long stall_drain_longer realign_repeated stall_drain_bounds outage_sources}
+# of a lone source after long stalls at FRAME_CELLS 16, 18 and 64.
+set misses {stall_drain_long stall_drain_longer stall_drain_bounds}
 
 # The tests of the three losses that 56cc482 shows must each fail there with their own rule's line
 # in the given number of variants, and each must run to its end (--defects-before). The releases
@@ -20,7 +19,7 @@ set defect_rules {
   stall_drain_bounds {{cells that arrived more than * cycles after eg_ready rose in cycle * never left} 12}
   outage_sources {{cells that arrived more than 1700 cycles after plane * realigned in cycle * never left} 6}
 }
-set release_misses [lmap test $misses {if {[dict exists $defect_rules $test]} continue; set test}]
+set release_tests [lmap test [concat $tests $misses] {if {[dict exists $defect_rules $test]} continue; set test}]
 
 # The drain tests of long stalls and of outages at FRAME_CELLS 20 must fail on the RTL of e3d1153,
 # whose hole runs pass a frame every three cycles at best (--drain-before).
@@ -275,7 +274,7 @@ if {$release eq "1.5"} {
     stall_drain_longer {{cells that arrived more than * cycles after eg_ready rose in cycle * never left} 9}
   }
   set escaped 0
-  foreach test [concat $tests $release_misses] {
+  foreach test $release_tests {
     set verdict [run_test release_1_5 $test]
     if {![dict exists $later $test]} {
       if {$verdict eq "pass"} {
@@ -334,7 +333,7 @@ if {[build release_1_4 $tree/rtl]} {
 # them.
 set exempt {plane_skew stall_room stall_room_short_frames}
 set escaped 0
-foreach test [concat $tests $release_misses] {
+foreach test $release_tests {
   set verdict [run_test release_1_4 $test]
   set own [string match "ORDERING FAIL:*" $verdict]
   if {$verdict eq "pass"} {
