@@ -20,8 +20,8 @@ Figures from earlier layouts name their run.
 Releases
 --------
 
-Release 1.6 is in progress and not signed off, and its layout does not
-close yet (see the README). Its pins, clocks, resets and port budgets are
+Release 1.6 is in progress and not signed off. Its layout closes, and no
+sign-off run of its current RTL has been made (see the README). Its pins, clocks, resets and port budgets are
 those of release 1.5. For the chip these points change against release 1.5:
 
 * A queue stores a cell behind up to 32,767 holes (255 in release 1.5), and
@@ -31,12 +31,17 @@ those of release 1.5. For the chip these points change against release 1.5:
   the queue's last cell.
 * A queue that lost its plane's share of a whole frame and the next first
   cell without trace realigns when its head reaches the arbiter, also while
-  ``eg_ready`` is low, so no cell leaves after a cell of a later frame of
-  its source (:doc:`interface`, Ordering rule).
-* A lone source at line rate stores and delivers every cell that arrives
-  more than 1,700 cycles after ``eg_ready`` rises from a stall of up to 12,000
-  cycles, and L / 8 + 200 cycles after a longer stall of L cycles
-  (:doc:`interface`, Egress).
+  ``eg_ready`` is low and however often it happens, so no cell leaves after
+  a cell of a later frame of its source (:doc:`interface`, Ordering rule).
+* After a lane reset the sources skip their positions on the plane that
+  lost its alignment at once instead of at the skip time-out, so the other
+  planes no longer fill while it is down (:doc:`interface`, Ordering rule).
+* A lone source at line rate is meant to store and deliver every cell that
+  arrives more than 1,700 cycles after ``eg_ready`` rises from a stall of up
+  to 12,000 cycles, and L / 8 + 200 cycles after a longer stall of L cycles
+  (:doc:`interface`, Egress). The tests meet it at ``FRAME_CELLS`` 20 to 40,
+  256 and 1,024 and miss it at 16, 18 and 64, where up to 168 such cells
+  are lost (see the README).
 * In shift mode the scan clock reaches the partitions through the core
   clock tree, and their ``scan_clk`` pins stay low in the functional mode.
 

@@ -251,7 +251,12 @@ for the arbiter's round robin like any other request, so the next cell can
 leave up to one round of the sources later.
 ``SKIP_CYCLES`` must exceed the largest skew between the planes. While the
 source's backlog is more than 30 frames, such a position is skipped at once,
-since no plane lags that far: a plane that lost its alignment then costs its
+since no plane lags that far. A position on a plane that lost its alignment
+is skipped at once too, from the loss until the source leaves a cell from
+that plane or holds neither a cell nor a hole on any plane, since the cells
+of the positions lost there never come. That skip needs another plane's
+queue of the source to hold a cell or a hole with no operation of the source
+in flight on that plane. So a plane that lost its alignment costs its
 sources no time-outs.
 
 Without sequence numbers, a cell lost without a

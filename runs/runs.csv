@@ -44,3 +44,4 @@ release16_layout_7,ECO stopped (top; drain and numbering changes 6264b19; global
 signoff_record_10,sign-off (record run of release16_layout_5; partition passed; top passed 20 checks and was still in its timing audit when recorded; not finished),,,,,,
 release16_layout_8,final (top; arbiter offsets per queue on 7f36def's RTL; GR +7.5 ps; 0 router violations; one ECO round of 52 hold buffers; own checks pass),24.6,0.0,10.2,0,0,12887.2
 signoff_record_11,sign-off (record run of release16_layout_8; SIGNOFF PASS partition 27 and top 29 checks; make signoff exit 0),33.6,,7.5,,,12905.1
+release16_layout_9,final (top; ordering_5 mends on c7c5768; GR +0.0 ps; 0 router violations; two ECO rounds, 143 cells added; sign-off size check 64456 of 64500),9.2,0.0,10.1,0,0,12827.9

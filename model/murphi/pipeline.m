@@ -122,7 +122,8 @@ type
     anchored: boolean;
   end;
 
-  -- level is the head holes, which the design keeps up to 15
+  -- level is the head holes, which the design codes exactly up to 13; the
+  -- model holds at most HOLE_LIMIT, so its levels are exact
   Flags: record
     nonEmpty: boolean;
     level: Holes;
