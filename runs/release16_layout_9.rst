@@ -55,6 +55,28 @@ passed, with 44 cells to spare::
 
     64456 cells (at most 64500), buffers and ties aside; 43000 planned
 
+The project's own checks (``make checks``) pass every row on this build:
+scan (18 and 104 chains), four-state, Vt at both levels, clocks (44 rows),
+flat timing (72 rows, the thinnest register hold +9.6 ps at the fast corner
+in both modes) and the Gray bus (128 rows)::
+
+    scan-rseq_top: 104 rows judged, all within their limits
+    clocks: 44 rows judged, all within their limits
+    flat: 72 rows judged, all within their limits
+    gray: 128 rows judged, all within their limits
+
+Sign-off's groups run alone on this build (``signoff run --only``, each
+with its own output folder, so a PARTIAL verdict and not a sign-off) all
+passed: equiv 6/6, rtl 6/6, slack 42/42 (setup +16.9 ps, hold +6.3 ps),
+gatesim 24/24, power 19/19, grid 7/7, lvs 7/7, macros 19/19, ir 2/2 and
+drc (198 of 990 windows, as sign-off samples them), and size 2/2 (64,456
+of 64,500 cells). ``make function-rseq_top`` passed lock, design, bench
+(32/32, 0.848 cells a cycle), coverage and mutants on the same RTL. The
+power check reads 123.9 mW for its workload, against 162.74 mW in
+``signoff_record_11``; the cause of that difference was not traced. The
+timing audit, routing, crossings and the other groups were not run.
+
 Read: the stage logs, the global-route, pre-ECO and final timing reports,
 the router's violation counts, the ECO log. The project's own checks on
-this build are given below. No sign-off run has been made of this layout.
+this build are given above. No whole sign-off run has been made of this
+layout.
