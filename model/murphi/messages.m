@@ -109,6 +109,10 @@ var
   spans: boolean;
   stalled: boolean;
 
+  -- The source's outage flag and the planes marked by an alignment loss
+  outageFlag: boolean;
+  marked: array [Plane] of boolean;
+
 -- Header fields
 
 function FrameOf(x: Sequence): Frame;
@@ -199,10 +203,27 @@ begin
 end;
 
 -- The arbiter serves the expected plane as soon as it can, but emits nothing
--- while eg_ready is low. Every other step waits for it.
+-- while eg_ready is low.
+function Serving(): boolean;
+begin
+  return Running() & !QueueEmpty(ExpectedPlane()) & !(stalled & WouldEmit());
+end;
+
+-- While the outage flag is set, an empty expected queue on a marked plane is
+-- skipped at once if another plane's queue holds a cell or a hole. Arbiter
+-- steps are atomic here, so no operation of the source is ever in flight on
+-- that other plane.
+function OutageDue(): boolean;
+begin
+  return Running() & outageFlag & marked[ExpectedPlane()]
+       & QueueEmpty(ExpectedPlane())
+       & exists o: Plane do o != ExpectedPlane() & !QueueEmpty(o) endexists;
+end;
+
+-- Every other step waits for the arbiter
 function Idle(): boolean;
 begin
-  return !(Running() & !QueueEmpty(ExpectedPlane()) & !(stalled & WouldEmit()));
+  return !Serving() & !OutageDue();
 end;
 
 -- Queues
@@ -254,6 +275,21 @@ begin
   alias r: receiver do
     if r.enabled & r.exactFrom < FrameOf(x) + 2 then
       r.exactFrom := FrameOf(x) + 2;
+    end;
+  end;
+end;
+
+-- Outage flag
+
+-- The flag falls once the plane is aligned again and the source has left a
+-- cell from a marked plane or holds neither a cell nor a hole. The marks fall
+-- with the flag, since the model has one source.
+procedure SettleOutage(emitted: boolean);
+begin
+  if outageFlag & !down & (emitted | forall p: Plane do QueueEmpty(p) endforall) then
+    outageFlag := false;
+    for p: Plane do
+      marked[p] := false;
     end;
   end;
 end;
@@ -315,6 +351,13 @@ begin
     if m.epoch != r.epoch then
       error "a cell of an earlier enable arrived after the source was enabled again";
     end;
+
+    -- The skip after an alignment loss takes the position's cell as lost for
+    -- good, so no cell may come after its position has gone.
+    if m.sequence < r.frame * FRAME_CELLS + r.position then
+      error "a cell arrived after its position was skipped";
+    end;
+
     short := r.backlog <= BACKLOG_LIMIT;
     if !short & !queue[p].stale & (queue[p].count > 0 | queue[p].headHoles > 0) then
       if queue[p].anchored then
@@ -482,6 +525,10 @@ begin
   outageLosses := 0;
   spans := false;
   stalled := false;
+  outageFlag := false;
+  for p: Plane do
+    marked[p] := false;
+  end;
 end;
 
 -- Seed abstraction
@@ -623,6 +670,8 @@ ruleset p: 1..PLANES-1 do
     lossPlane := p;
     down := true;
     queue[p].stale := true;
+    outageFlag := true;
+    marked[p] := true;
   end;
 end;
 
@@ -633,6 +682,7 @@ rule "plane is aligned again"
 ==>
 begin
   down := false;
+  SettleOutage(false);
 end;
 
 -- Plane arrivals
@@ -724,13 +774,15 @@ end;
 -- discarded. No disturbance of this model loses three cells of one plane in a
 -- row, so it never numbers a queue behind.
 rule "arbiter serves the expected plane"
-  !Idle()
+  Serving()
 ==>
 var p: Plane;
     e: Entry;
     expectFirst: boolean;
+    emitted: boolean;
 begin
   p := ExpectedPlane();
+  emitted := false;
   alias q: queue[p]; r: receiver do
     if q.headHoles > 0 then
       cover "hole skipped" true;
@@ -746,6 +798,7 @@ begin
           Emit(e);
           PopHead(p);
           Advance();
+          emitted := marked[p];
         elsif FirstFlag(e.sequence) then
           r.lateHead := false;
           Discard(p);
@@ -769,6 +822,11 @@ begin
       end;
     end;
   end;
+
+  if outageFlag then
+    cover "an emission from a marked plane clears the outage flag" emitted & !down;
+    SettleOutage(emitted);
+  end;
 end;
 
 -- The time-out is longer than the skew between planes, so it never fires
@@ -785,6 +843,24 @@ begin
   Skip();
 end;
 
+-- A cell on its way over a plane that is still down is lost when it arrives,
+-- so its loss is booked at the skip. If the plane is aligned before the cell
+-- arrives, the arrival check fails instead.
+rule "skip after an alignment loss"
+  OutageDue()
+==>
+var p: Plane;
+begin
+  p := ExpectedPlane();
+  cover "position skipped at once after an alignment loss" true;
+  if down & InFlight(p) & channel[p].epoch = receiver.epoch
+     & channel[p].sequence = receiver.frame * FRAME_CELLS + receiver.position then
+    Lose(channel[p].sequence);
+  end;
+  receiver.lateHead := true;
+  Skip();
+end;
+
 -- Drain
 
 ruleset p: Plane do
@@ -797,6 +873,7 @@ ruleset p: Plane do
       PopHead(p);
     end;
     queue[p].headHoles := 0;
+    SettleOutage(false);
   end;
 end;
 
