@@ -264,9 +264,11 @@ named are the directed tests ``tests/cases/ordering`` (``+test=...``).
        than 30 frames, which no plane's lag reaches, so a long outage with
        few sources and short frames cannot drive the backlog past 59 frames
        (a case that the message model found with a 40-position lead).
-       Skipping every position of an unaligned plane at once was not taken:
-       a transmitter may hold a plane's next cell back until the plane is up
-       again, and it must then leave in order.
+       An unaligned plane's positions are skipped at once only after 14
+       cycles out of alignment and until the plane is aligned again, since a cell
+       or hole on its way at the loss, or one that crosses the pins after
+       the realignment, must still take its position (:doc:`top`, Skip
+       time-out).
      - ``plane_outage``: 12, 15, 8, 4 and 1 sources, about 1,000 of the
        plane's cells
      - See the record ``ordering_1``

@@ -34,8 +34,12 @@ those of release 1.5. For the chip these points change against release 1.5:
   ``eg_ready`` is low and however often it happens, so no cell leaves after
   a cell of a later frame of its source (:doc:`interface`, Ordering rule).
 * After a lane reset the sources skip their positions on the plane that
-  lost its alignment at once instead of at the skip time-out, so the other
-  planes no longer fill while it is down (:doc:`interface`, Ordering rule).
+  lost its alignment at once after it has been down for 14 cycles, instead
+  of at the skip time-out, so the other planes no longer fill.
+  Once the plane is aligned again its positions wait for the time-out, so a
+  cell that crosses the pins after the realignment, or a cell or hole that
+  was on its way at the loss, takes its position (:doc:`interface`,
+  Ordering rule).
 * A lone source at line rate is meant to store and deliver every cell that
   arrives more than 1,700 cycles after ``eg_ready`` rises from a stall of up
   to 12,000 cycles, and L / 8 + 200 cycles after a longer stall of L cycles

@@ -235,7 +235,7 @@ the head numbered before the expected frame, so the block takes such a head,
 and every later number of its queue, two frames on: a head numbered f - 2 is
 then compared as frame f and one numbered f - 1 as frame f + 1, by the table
 above. The one exception follows a position of the source that was skipped
-empty (by the time-out or at once), since the late cell of that position may
+empty (by a time-out or at once), since the late cell of that position may
 still arrive. Until the source's next discard, a head numbered before the
 expected frame is then discarded as a stale cell, and the next one is taken
 two frames on. This holds however often the queue is taken two frames on
@@ -251,13 +251,14 @@ for the arbiter's round robin like any other request, so the next cell can
 leave up to one round of the sources later.
 ``SKIP_CYCLES`` must exceed the largest skew between the planes. While the
 source's backlog is more than 30 frames, such a position is skipped at once,
-since no plane lags that far. A position on a plane that lost its alignment
-is skipped at once too, from the loss until the source leaves a cell from
-that plane or holds neither a cell nor a hole on any plane, since the cells
-of the positions lost there never come. That skip needs another plane's
-queue of the source to hold a cell or a hole with no operation of the source
-in flight on that plane. So a plane that lost its alignment costs its
-sources no time-outs.
+since no plane lags that far. Such a position is skipped at once too while
+its plane has been out of alignment for 14 cycles, since the cells
+sent on the plane while it is down never come. The 14 cycles let a cell or
+hole whose rows left the plane before the loss reach its queue first. That
+skip needs another plane's queue of the source to hold a cell or a hole with
+no operation of the source in flight on that plane. Once the plane is
+aligned again its positions wait for the time-out as usual, so a cell that
+crosses the pins after the realignment takes its position.
 
 Without sequence numbers, a cell lost without a
 hole in the middle of a frame cannot be seen until the frame's end: the

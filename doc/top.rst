@@ -438,15 +438,15 @@ State                                        Registers
 Per source                                   enable, expected plane, k, frame-end flags
                                              (this position and the next), expected
                                              frame number, next start plane and its
-                                             known flag, loss, skip age, outage flag
+                                             known flag, loss, skip age
 Per (source, plane)                          non-empty, hole level, head F, head
                                              frame number
 Grants of the last three cycles              source, kind and plane, the runs of the
 (hole runs: four)                            last four cycles and the planes whose last
                                              head hole each run takes
 Per plane                                    waiting rows and their age, blocked
-                                             completion record, drain claim, outage
-                                             mark
+                                             completion record, drain claim, cycles
+                                             out of alignment
 Egress                                       output valid, backing count
 Status request                               pending flag
 ============================================ =========================================
@@ -461,15 +461,15 @@ reaches 9, that is after the condition has held for at least 8T + 1 and at
 most 9T cycles (257 to 288 cycles for the default of 256), and it is then
 granted by the round robin like any other request. While the source's
 backlog is more than 30 frames the skip is due at once. It is also due at
-once while the source's outage flag is set and its expected plane is marked,
-and another plane's queue of the source holds a cell or a hole with no
-dequeue or SKH of the source in flight there. A plane is marked while it is
-out of alignment and stays marked while any source keeps its flag. Every
-source's flag is set while any plane is out of alignment, and cleared when
-the source emits a cell from a marked plane or holds nothing on any plane. A
-cell of the skipped
-position that arrives later is delivered one rotation late, as
-:doc:`interface` describes.
+once while the expected plane has been out of alignment for 14 cycles, and
+another plane's queue of the source holds a cell or a hole with no dequeue
+or SKH of the source in flight there. A 4-bit counter per plane counts the
+cycles out of alignment up to 15, and the plane counts as settled from the
+15th. It covers the rows that had left
+the plane before the loss, whose cell or hole reaches its queue within the
+top's pipeline. The counter clears when the plane is aligned again, so a
+position whose cell was lost while the plane was down and whose turn comes
+after the realignment waits for the time-out.
 
 **Loss flag.** Hole runs and skips set the source's loss flag. EMT copies it
 into the cell's header bit 10 and clears it. DSC leaves it.

@@ -83,9 +83,7 @@ module rseq_arbiter
   logic [N-1:0] next_known;
   logic [N-1:0] loss;
   logic [N-1:0][3:0] age;
-  logic [N-1:0] outage;
-  logic [N-1:0] idle;
-  logic [3:0] outage_planes;
+  logic [3:0] down_settled;
 
   // per-queue flags
   // A queue's hole level is its head holes, coarse from 14 on (hole_level_code in rseq_pkg).
@@ -516,6 +514,8 @@ module rseq_arbiter
     logic ready_run;
     logic advance_ok;
     logic others_hold;
+    logic [3:0] settling;
+    logic [3:0] held;
     logic outage_due;
     logic [1:0] following;
     logic short_run;
@@ -575,16 +575,19 @@ module rseq_arbiter
     assign others_hold = ((nonempty[0][s] | hole[0][s]) & (expected != 2'd0)) | ((nonempty[1][s] | hole[1][s]) & (expected != 2'd1))
       | ((nonempty[2][s] | hole[2][s]) & (expected != 2'd2)) | ((nonempty[3][s] | hole[3][s]) & (expected != 2'd3));
 
-    // After an alignment loss an empty expected queue on a marked plane waits for its second tick
-    // instead of its ninth. A cell or hole of the position that was on its way at the loss, or
-    // crosses the pins after the realignment, reaches the queue within that wait while its plane
-    // lags the source's other planes by less than a tick period. A lost one never comes.
-    assign outage_due = outage[s] & outage_planes[expected] & (age[s] > 4'd1);
+    // The flags of a plane with a dequeue of the source in flight still show its last item, so the
+    // skip after an alignment loss counts only the other planes that settled.
+    assign settling = ({4{granted_engine[s]}} & (4'd1 << stage1_plane)) | ({4{stage2_engine[s]}} & (4'd1 << stage2_plane))
+      | ({4{stage3_engine[s]}} & (4'd1 << stage3_plane)) | ({4{hole_stage3[s]}} & hole_stage3_planes) | ({4{hole_stage4[s]}} & hole_stage4_planes);
+    assign held = {nonempty[3][s] | hole[3][s], nonempty[2][s] | hole[2][s], nonempty[1][s] | hole[1][s], nonempty[0][s] | hole[0][s]}
+      & ~settling & ~(4'd1 << expected);
+    assign outage_due = down_settled[expected] & (|held);
 
     assign act_emit = !hole_head & head_cell & taken_same & (flag_first == first_four);
     assign act_discard = !hole_head & head_cell & ((taken_same & flag_first & !first_four) | stale_head);
     // A source whose arrivals run more than 30 frames ahead has lost the cell of an empty expected
-    // queue, since no plane lags that far, so its position goes at once instead of at the time-out.
+    // queue, since no plane lags that far, and so has a source whose expected plane is out of
+    // alignment, so its position goes at once instead of at the time-out.
     assign act_skip = !hole_head & ((head_cell & taken_same & !flag_first & first_four) | (head_cell & taken_later)
       | (!head_cell & waiting[s] & ((age[s] == 4'd9) | backlog_far[s] | outage_due)));
 
@@ -789,25 +792,26 @@ module rseq_arbiter
     end
   end
 
-  // sources held back by an alignment loss
-  // A plane that loses its alignment loses its cells without trace until it realigns. Each source
-  // keeps its flag after the realignment until it emits a cell from such a plane, which has come
-  // after the lost positions, or until all its queues are empty. The planes that lost their
-  // alignment stay marked until no source holds the flag.
-  logic [N-1:0] outage_emit;
-
-  for (genvar s = 0; s < N; s++) begin : g_idle
-    assign idle[s] = !(nonempty[0][s] | nonempty[1][s] | nonempty[2][s] | nonempty[3][s] | hole[0][s] | hole[1][s] | hole[2][s] | hole[3][s]);
-    assign outage_emit[s] = granted_emit[s] & outage_planes[plane[s]];
-  end
+  // planes settled out of alignment
+  // The rows that left a plane before its alignment loss still reach their queues through the
+  // top's pipeline, so a plane counts as down for the skip only after 14 cycles. Once it is aligned
+  // again its late cells may come, and its empty queues wait for the time-out.
+  logic [3:0][3:0] down_cycles;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      outage <= '0;
-      outage_planes <= '0;
+      down_cycles <= '0;
+      down_settled <= '0;
     end else begin
-      outage <= {N{!(&aligned)}} | (outage & ~idle & ~outage_emit);
-      outage_planes <= ~aligned | (outage_planes & {4{|outage}});
+      for (int p = 0; p < 4; p++) begin
+        if (aligned[p]) begin
+          down_cycles[p] <= '0;
+          down_settled[p] <= 1'b0;
+        end else if (!down_settled[p]) begin
+          down_cycles[p] <= down_cycles[p] + 4'd1;
+          down_settled[p] <= down_cycles[p] == 4'd14;
+        end
+      end
     end
   end
 
