@@ -25,12 +25,10 @@ read_rtl -top $top -include rtl {*}$::env(RTL)
 read_sdc -read_dir /opt/signoff $::env(SDC)
 
 # The top's cell count is bound by the size limit, so it is built at high effort, which gave 5%
-# fewer cells than the default on release 1.6's RTL for about four times the run time. Each draw
-# of the gate order moves the count by about 1%, more than the limit leaves, so the top is built
-# from four draws and keeps the best by the estimate (64,365 to 65,277 cells over the four).
+# fewer cells than the default on release 1.6's RTL for about four times the run time.
 set options {}
 if {$top eq "rseq_top"} {
-  set options {-effort high -tries 4}
+  set options {-effort high}
   set_layout_estimate -figures {derate 0.05}
 }
 synthesize {*}$options -stages $out/stages
