@@ -18,9 +18,8 @@ of time fails.
 ============== ========== ============ ============= ====== ============================
 Model          State      States       Rules fired   Time   Result
 ============== ========== ============ ============= ====== ============================
-messages.m     307 bits   214,937      318,394       2 s    Cell arrived after its position
-                                                            was skipped (see Findings)
-pipeline.m     2,023 bits 2,607,952    4,130,148     102 s  No error, every cover reached
+messages.m     299 bits   13,639,317   26,590,843    184 s  No error, every cover reached
+pipeline.m     2,088 bits 2,607,952    4,130,148     123 s  No error, every cover reached
 ============== ========== ============ ============= ====== ============================
 
 Each of these broken copies of the models was seen to fail.
@@ -36,9 +35,13 @@ messages.m  Enable sent while a cell of the source is in flight       Cell of an
 messages.m  Configuration cells applied on every plane                Cell of an earlier enable arrives
 messages.m  Drain that does not return its slots                      Slot ownership
 messages.m  No rule for the quiescent end                             Deadlock
-messages.m  Skip after an alignment loss with no cell or hole on      Position skipped two frames after the loss
-            another plane
-messages.m  Outage flag never set                                     Skip after an alignment loss not covered
+messages.m  Skip at once on a plane marked by an alignment loss,      Cell arrived after its position was skipped
+            until the source emits from it or holds nothing, with     (see Findings)
+            every source flagged while a plane is down
+messages.m  Skip while the plane is down with a cell that left it     Position skipped two frames after the loss
+            before the loss still on its way to its queue
+messages.m  Skip while the plane is down with the position's cell     Cell arrived after its position was skipped
+            still on its way (the lag not taken as given)
 pipeline.m  Cell kept as a hole that keeps its slot                   Slot held after the traffic
 pipeline.m  Previous-cycle forwarding as written in :doc:`top`        Read of unknown queue entry
 pipeline.m  No hold-off after a dequeue grant                         Dequeue from an empty queue
@@ -112,11 +115,13 @@ source holds a cell or a hole, and no cell of the source is still on its way
 over the expected plane. That last condition is the specification's
 requirement that ``SKIP_CYCLES`` exceed the skew between planes. Hole runs of
 the arbiter are steps of one position here, which passes the same positions.
-An alignment loss sets the source's outage flag and marks the plane. While the
-flag is set, an empty expected queue on a marked plane is skipped at once, as
-a step of the arbiter, if another plane's queue holds a cell or a hole, and
-the flag falls once the plane is aligned again and the source emits a cell
-from a marked plane or holds neither a cell nor a hole.
+While the expected plane is out of alignment, its empty queue may be skipped
+without the time-out once another plane's queue of the source holds a cell or
+a hole and no cell that left the plane before the loss is still on its way to
+its queue. The last condition stands for the design's settling time. The
+skip also needs the position's cell to have crossed the plane while it was
+down, which the design cannot see (see Findings). Once the plane is aligned
+again, only the time-out and the later-frame rules skip its positions.
 
 Each run meets one of these disturbances, or none:
 
@@ -128,7 +133,8 @@ Each run meets one of these disturbances, or none:
   frame and the F = 1 cell of the next.
 * Plane 1, 2 or 3 loses its alignment in frame 0 and loses every cell until it
   is aligned again, after at least three of its cells (more than a frame) or
-  never.
+  never. A cell on its way over the plane at the loss is lost, or reaches its
+  queue if its rows had already left the plane.
 
 Full planes add holes in every run. The controller enables source 0, disables
 it and enables it again, on plane 0, and sends one enable on plane 2 at any
@@ -170,9 +176,11 @@ Cases                                Cover points for numbering after an
                                      queue's last arrival, the full plane, both
                                      kept holes, the hole skip, emission, the
                                      skip of a lost first cell, the skip for a
-                                     later frame, the time-out, the skip after
-                                     an alignment loss, the emission that
-                                     clears the outage flag, header losses
+                                     later frame, the time-out, a cell that
+                                     left its plane before the loss reaching
+                                     its queue, the skip while the plane is
+                                     down, the time-out of a position of the
+                                     realigned plane, header losses
                                      across a frame end and an outage of more
                                      than a frame each followed by a frame that
                                      leaves exactly, the drain and the waiting
@@ -290,12 +298,15 @@ planes at once (which :doc:`interface` leaves to a disable and an enable), and
 a source more than 13 positions ahead, so it never reaches the backlog at
 which an empty queue is skipped at once (more than 30 frames in the design).
 The plane outage with a source far ahead that this skip mends is tested by
-``plane_outage`` in ``tests/cases/ordering``. The skip after an alignment
-loss is taken as soon as it is due, never after other sources' grants. A cell
-that arrives later than the time-out is checked only in the runs of the
-findings below. With eight cells a frame no plane carries two cells with F = 0
-in one frame, so the early emission of a cell within its frame after a header
-loss is not reached.
+``plane_outage`` in ``tests/cases/ordering``. The model has no clock, so it
+checks neither the settling time against the top's pipeline nor the lag of a
+realigned plane, which it takes as given (see Findings). Given that lag, the
+skip while a plane is down is safe even without another plane's cell or hole,
+so the model does not check that condition. A cell that arrives later than
+the time-out is checked only in the runs of the findings below. With eight
+cells a frame no plane carries two cells with F = 0 in one frame, so the
+early emission of a cell within its frame after a header loss is not
+reached.
 
 The pipeline model leaves out header failures and the time-out, so the
 realignment skips and discards are built but never reached. It also leaves out
@@ -348,9 +359,11 @@ every cell to its own frame.
 A realigned plane's cell skipped at once
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The skip after an alignment loss takes an empty queue on the plane as a cell
-that never comes. The message model finds a cell that still comes, because it
-was on its way over the plane when it was aligned again:
+The design first skipped an empty queue at once on every plane that had lost
+its alignment, from the loss until the source emitted a cell from such a
+plane or held nothing. That takes the empty queue as a cell that never comes.
+The message model finds a cell that still comes, because it was on its way
+over the plane when it was aligned again:
 
 #. Frames 0, 1 and 2 start on planes 1, 2 and 3. Plane 3 loses its alignment
    in frame 0, and its cells 2, 6 and 9 are lost. Each position is skipped at
@@ -358,28 +371,32 @@ was on its way over the plane when it was aligned again:
 #. Cell 13, (1, 5), goes out on plane 3 while it is down. Cell 14 arrives on
    plane 0 first, and position (1, 5) is skipped at once.
 #. Cell 14 leaves, and the source holds nothing. Plane 3 is aligned again
-   before cell 13 reaches it, and the outage flag falls.
-#. Cell 13 arrives on the aligned plane. At (2, 0) it is the head of plane 3,
-   numbered before the expected frame while the late-head flag is set, and is
-   discarded.
+   before cell 13 reaches it.
+#. Cell 13 arrives on the aligned plane after its position was skipped. At
+   (2, 0) it is the head of plane 3, numbered before the expected frame while
+   the late-head flag is set, and is discarded.
 
-The loss falls within two frames of the outage's last loss, so the recovery
-property alone does not see it. A copy of the model without the late-cell
-check that lets three messages be in flight, and aligns the plane only while
-none of its cells is on its way, finds the same skip for cell (1, 4), sent
-after the alignment and overtaken by the other planes' cells, and there the
-numbering check fails. The late cell stays queued and counts as another
-plane's cell, so positions (1, 6) and (1, 7), whose cells the source has not
-yet sent, time out. Cell (1, 7) then arrives and is discarded at (2, 0), which
-clears the late-head flag, so at (2, 1) cell (1, 4) is taken two frames on
-with its queue, and the next arrival on that plane, (2, 1), is numbered two
-frames off. The skip is safe only for a position whose cell can no longer
-reach the plane, which the flag and marks do not tell, and the design has no
-fix for this yet.
+The same rule skips the position of a cell whose rows had left the plane
+before the loss and were still on their way to the queue. Both losses fall
+within two frames of the outage's last loss, so the recovery property alone
+does not see them, and the late-cells check does.
 
-Bench case: one source at line rate, a plane that loses its alignment and is
-aligned again while it lags the other planes by less than ``SKIP_CYCLES``,
-with the scoreboard expecting every cell that arrives after the alignment.
+The design now skips at once only while the expected plane is out of
+alignment and has been for the settling time of :doc:`top` (Arbiter), which
+covers the rows that left the plane before the loss, and only while another
+plane's queue of the source holds a cell or a hole. Once the plane is aligned
+again, its empty queues wait for the time-out, so a cell that crosses the pins
+after the realignment keeps its position. The design cannot see one case. A
+position is skipped just before the realignment, while the plane lags the
+source's next item on another plane by more than the few cycles that the rows
+take to the queue, and its cell crosses the pins just after the realignment.
+The model takes as given that the lag is shorter, so its skip takes only a
+position whose cell crossed the plane while it was down.
+
+Bench case: one source at line rate, a plane that loses its alignment while a
+cell's rows are on their way to its queue and is aligned again without lag
+against the other planes, with the scoreboard expecting that cell and every
+cell that crosses the pins after the alignment.
 
 Queue table forwarding
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -100,18 +100,16 @@ var
   strayLeft: boolean;
 
   -- The run's disturbance. spans marks header losses across a frame end or
-  -- an outage of more than a frame.
+  -- an outage of more than a frame. passed marks a cell whose rows had left
+  -- the plane when it lost its alignment, so that it reaches its queue.
   loss: Loss;
   lossPlane: Plane;
   headerLosses: 0..HEADER_LOSSES;
   down: boolean;
+  passed: boolean;
   outageLosses: 0..3;
   spans: boolean;
   stalled: boolean;
-
-  -- The source's outage flag and the planes marked by an alignment loss
-  outageFlag: boolean;
-  marked: array [Plane] of boolean;
 
 -- Header fields
 
@@ -209,21 +207,10 @@ begin
   return Running() & !QueueEmpty(ExpectedPlane()) & !(stalled & WouldEmit());
 end;
 
--- While the outage flag is set, an empty expected queue on a marked plane is
--- skipped at once if another plane's queue holds a cell or a hole. Arbiter
--- steps are atomic here, so no operation of the source is ever in flight on
--- that other plane.
-function OutageDue(): boolean;
-begin
-  return Running() & outageFlag & marked[ExpectedPlane()]
-       & QueueEmpty(ExpectedPlane())
-       & exists o: Plane do o != ExpectedPlane() & !QueueEmpty(o) endexists;
-end;
-
 -- Every other step waits for the arbiter
 function Idle(): boolean;
 begin
-  return !Serving() & !OutageDue();
+  return !Serving();
 end;
 
 -- Queues
@@ -275,21 +262,6 @@ begin
   alias r: receiver do
     if r.enabled & r.exactFrom < FrameOf(x) + 2 then
       r.exactFrom := FrameOf(x) + 2;
-    end;
-  end;
-end;
-
--- Outage flag
-
--- The flag falls once the plane is aligned again and the source has left a
--- cell from a marked plane or holds neither a cell nor a hole. The marks fall
--- with the flag, since the model has one source.
-procedure SettleOutage(emitted: boolean);
-begin
-  if outageFlag & !down & (emitted | forall p: Plane do QueueEmpty(p) endforall) then
-    outageFlag := false;
-    for p: Plane do
-      marked[p] := false;
     end;
   end;
 end;
@@ -523,12 +495,9 @@ begin
   headerLosses := 0;
   down := false;
   outageLosses := 0;
+  undefine passed;
   spans := false;
   stalled := false;
-  outageFlag := false;
-  for p: Plane do
-    marked[p] := false;
-  end;
 end;
 
 -- Seed abstraction
@@ -658,20 +627,24 @@ end;
 -- until it is aligned again, at the earliest after three of them, or never.
 -- Plane 0 stays up so that the configuration cells arrive. The plane goes
 -- down and comes up just before the source sends its next cell there, which
--- loses the same cells as any other moment.
-ruleset p: 1..PLANES-1 do
+-- loses the same cells as any other moment. A cell on its way over the
+-- plane at the loss is lost, or reaches its queue if its rows had left the
+-- plane.
+ruleset p: 1..PLANES-1; left: boolean do
   rule "plane loses its alignment"
     Idle() & loss = NoLoss & receiver.enabled
     & sender.active & FrameOf(sender.next) = 0
     & !isundefined(start[0]) & PlaneOf(sender.next) = p
+    & (left -> InFlight(p))
   ==>
   begin
     loss := Outage;
     lossPlane := p;
     down := true;
     queue[p].stale := true;
-    outageFlag := true;
-    marked[p] := true;
+    if left then
+      passed := true;
+    end;
   end;
 end;
 
@@ -682,7 +655,7 @@ rule "plane is aligned again"
 ==>
 begin
   down := false;
-  SettleOutage(false);
+  undefine passed;
 end;
 
 -- Plane arrivals
@@ -693,7 +666,15 @@ ruleset p: Plane do
   ==>
   begin
     alias m: channel[p]; r: receiver do
-      if down & lossPlane = p then
+      if down & lossPlane = p & !isundefined(passed) then
+        cover "a cell that left the plane before the loss reaches its queue" true;
+        -- The queue stays stale while its plane is down
+        if r.enabled then
+          Arrive(p, m, false);
+          queue[p].stale := true;
+        end;
+        undefine passed;
+      elsif down & lossPlane = p then
         if m.kind = Traffic then
           if outageLosses < 3 then
             outageLosses := outageLosses + 1;
@@ -779,10 +760,8 @@ rule "arbiter serves the expected plane"
 var p: Plane;
     e: Entry;
     expectFirst: boolean;
-    emitted: boolean;
 begin
   p := ExpectedPlane();
-  emitted := false;
   alias q: queue[p]; r: receiver do
     if q.headHoles > 0 then
       cover "hole skipped" true;
@@ -798,7 +777,6 @@ begin
           Emit(e);
           PopHead(p);
           Advance();
-          emitted := marked[p];
         elsif FirstFlag(e.sequence) then
           r.lateHead := false;
           Discard(p);
@@ -822,11 +800,6 @@ begin
       end;
     end;
   end;
-
-  if outageFlag then
-    cover "an emission from a marked plane clears the outage flag" emitted & !down;
-    SettleOutage(emitted);
-  end;
 end;
 
 -- The time-out is longer than the skew between planes, so it never fires
@@ -839,24 +812,41 @@ rule "skip time-out"
 ==>
 begin
   cover "position skipped by time-out" true;
+  cover "position of a realigned plane skipped by time-out"
+    loss = Outage & !down & ExpectedPlane() = lossPlane;
   receiver.lateHead := true;
   Skip();
 end;
 
--- A cell on its way over a plane that is still down is lost when it arrives,
--- so its loss is booked at the skip. If the plane is aligned before the cell
--- arrives, the arrival check fails instead.
-rule "skip after an alignment loss"
-  OutageDue()
-==>
-var p: Plane;
+-- The expected position's cell has left the source, and it is not on its way
+-- over the expected plane as a cell sent after the loss
+function Crossed(): boolean;
+var x: Sequence;
 begin
-  p := ExpectedPlane();
-  cover "position skipped at once after an alignment loss" true;
-  if down & InFlight(p) & channel[p].epoch = receiver.epoch
-     & channel[p].sequence = receiver.frame * FRAME_CELLS + receiver.position then
-    Lose(channel[p].sequence);
-  end;
+  x := receiver.frame * FRAME_CELLS + receiver.position;
+  return (sender.active & sender.epoch = receiver.epoch -> sender.next > x)
+       & !(InFlight(ExpectedPlane()) & isundefined(passed)
+           & channel[ExpectedPlane()].epoch = receiver.epoch
+           & channel[ExpectedPlane()].sequence = x);
+end;
+
+-- While the expected plane is down, its empty queue is skipped once no cell
+-- that left the plane before the loss is still on its way to it, which the
+-- design's settling time ensures, and another plane's queue holds a cell or a
+-- hole. The design cannot tell whether the position's cell crosses the plane
+-- before or after the realignment. We take as given that the plane lags the
+-- source's next item on another plane by less than the rows' time to the
+-- queue, so the skip takes only a position whose cell has crossed the plane
+-- while it was down and was lost there.
+rule "skip while the plane is down"
+  Idle() & Running() & down & ExpectedPlane() = lossPlane
+  & QueueEmpty(ExpectedPlane())
+  & isundefined(passed)
+  & Crossed()
+  & exists o: Plane do o != ExpectedPlane() & !QueueEmpty(o) endexists
+==>
+begin
+  cover "position skipped while its plane is down" true;
   receiver.lateHead := true;
   Skip();
 end;
@@ -873,7 +863,6 @@ ruleset p: Plane do
       PopHead(p);
     end;
     queue[p].headHoles := 0;
-    SettleOutage(false);
   end;
 end;
 
