@@ -258,7 +258,12 @@ hole whose rows left the plane before the loss reach its queue first. That
 skip needs another plane's queue of the source to hold a cell or a hole with
 no operation of the source in flight on that plane. Once the plane is
 aligned again its positions wait for the time-out as usual, so a cell that
-crosses the pins after the realignment takes its position.
+crosses the pins after the realignment takes its position. The one
+exception is a position that came up and was skipped just before the
+realignment reached the arbiter, while its cell crossed the pins just
+after it. That needs the plane to lag the source's next cell on another
+plane by more than the few cycles that a cell's rows take from the pins to
+its queue, and such a cell is then discarded as a stale cell.
 
 Without sequence numbers, a cell lost without a
 hole in the middle of a frame cannot be seen until the frame's end: the
