@@ -70,8 +70,9 @@ drop-flags-faults:
 # directed tests of the ordering rule and of hole skips: losses without trace across frame ends and
 # of a whole frame on one plane, up to seven times, with eg_ready high and low, eg_ready stalls and a
 # lane reset at line rate, hole counts past 8,191, the drain of a lone source after stalls, the drain
-# after lane resets with one source and with 13 or 14 sources, and cells stored behind holes while
-# their plane has room, at FRAME_CELLS 256 and at short frames
+# after lane resets with one source and with 13 or 14 sources, cells stored behind holes while
+# their plane has room, at FRAME_CELLS 256 and at short frames, and cells and holes still on their
+# way at an alignment loss or sent just after the realignment
 ordering:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl
 .PHONY: ordering
@@ -103,6 +104,12 @@ ordering-drain-before:
 ordering-defects-before:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --defects-before
 .PHONY: ordering-defects-before
+
+# the test of cells and holes still coming after an alignment loss on 693e2e1's RTL, which skips
+# their positions at once, where its marker and CRC-32 variants must fail, outside CI
+ordering-late-before:
+	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --late-before
+.PHONY: ordering-late-before
 
 # the stall test held to no loss 64 cycles after eg_ready rises, a listed miss, outside CI
 ordering-strict:

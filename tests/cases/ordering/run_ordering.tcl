@@ -1,10 +1,11 @@
 # Builds the ordering tests in the simulator and runs them:
-#   tclsh run_ordering.tcl [--strict | --misses | --release 1.4 | --release 1.5 | --drain-before | --defects-before]
+#   tclsh run_ordering.tcl [--strict | --misses | --release 1.4 | --release 1.5 | --drain-before | --defects-before
+#     | --late-before]
 set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname [file dirname $here]]]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes realign realign_stalled stall_drain
-  stall_room stall_room_short_frames outage_seeds outage_drain realign_repeated outage_sources}
+  stall_room stall_room_short_frames outage_seeds outage_drain realign_repeated outage_sources outage_late}
 
 # Listed misses of the current RTL, run on request alone (--misses) and by the release modes: losses
 # of a lone source after long stalls at FRAME_CELLS 16, 18 and 64.
@@ -19,7 +20,20 @@ set defect_rules {
   stall_drain_bounds {{cells that arrived more than * cycles after eg_ready rose in cycle * never left} 12}
   outage_sources {{cells that arrived more than 1700 cycles after plane * realigned in cycle * never left} 6}
 }
-set release_tests [lmap test [concat $tests $misses] {if {[dict exists $defect_rules $test]} continue; set test}]
+
+# The test of cells and holes still on their way at an alignment loss, and of cells sent just after
+# the realignment, must fail on the RTL of 693e2e1, which skips such a position at once, with its
+# own rule's line in each of its 12 variants of the marker and CRC-32 cases, and must run to its
+# end (--late-before). Its ten lane-reset draws pass there. The release modes leave it out as well,
+# since it was never run on those releases.
+set late_before 693e2e1
+set late_rules {
+  outage_late {{cells that reached the core whole never left, though their plane had room} 12}
+}
+set release_tests [lmap test [concat $tests $misses] {
+  if {[dict exists $defect_rules $test] || [dict exists $late_rules $test]} continue
+  set test
+}]
 
 # The drain tests of long stalls and of outages at FRAME_CELLS 20 must fail on the RTL of e3d1153,
 # whose hole runs pass a frame every three cycles at best (--drain-before).
@@ -31,6 +45,7 @@ set strict 0
 set run_misses 0
 set before 0
 set defects 0
+set late 0
 if {$argc == 2 && [lindex $argv 0] eq "--release" && [lindex $argv 1] in {1.4 1.5}} {
   set release [lindex $argv 1]
 } elseif {$argc == 1 && [lindex $argv 0] eq "--misses"} {
@@ -41,9 +56,11 @@ if {$argc == 2 && [lindex $argv 0] eq "--release" && [lindex $argv 1] in {1.4 1.
   set before 1
 } elseif {$argc == 1 && [lindex $argv 0] eq "--defects-before"} {
   set defects 1
+} elseif {$argc == 1 && [lindex $argv 0] eq "--late-before"} {
+  set late 1
 } elseif {$argc != 0} {
-  puts "ORDERING FAIL: the only arguments are --strict, --misses, --release 1.4, --release 1.5, --drain-before\
-    and --defects-before"
+  puts "ORDERING FAIL: the only arguments are --strict, --misses, --release 1.4, --release 1.5, --drain-before,\
+    --defects-before and --late-before"
   exit 1
 }
 
@@ -181,21 +198,22 @@ if {$before} {
   exit 0
 }
 
-# The defect tests on the RTL of 56cc482. A crash, a time-out, a failed build or a test stopped
-# before its last variant does not count.
-if {$defects} {
-  set tree $work/defects_before
+# The defect tests on the RTL of an earlier commit. A crash, a time-out, a failed build or a test
+# stopped before its last variant does not count.
+proc fail_before {name commit rules} {
+  global root work
+  set tree $work/$name
   file delete -force $tree
   file mkdir $tree
-  exec git -C $root archive $defects_before rtl | tar -x -C $tree
-  if {[build defects_before $tree/rtl]} {
-    exit 1
+  exec git -C $root archive $commit rtl | tar -x -C $tree
+  if {[build $name $tree/rtl]} {
+    return 1
   }
   set escaped 0
-  dict for {test expected} $defect_rules {
+  dict for {test expected} $rules {
     lassign $expected rule variants
-    set verdict [run_test defects_before $test]
-    set channel [open $work/defects_before/$test.log]
+    set verdict [run_test $name $test]
+    set channel [open $work/$name/$test.log]
     set lines [split [read $channel] \n]
     close $channel
     set own [lsearch -all -inline -glob $lines "ORDERING FAIL: $test (*): cycle *: *$rule*"]
@@ -207,19 +225,26 @@ if {$defects} {
       if {$verdict eq "pass"} {
         set verdict "ORDERING $test PASS"
       }
-      puts "$verdict on $defects_before, where the test must fail at its end"
+      puts "$verdict on $commit, where the test must fail at its end"
       set escaped 1
     } elseif {[llength $own] != $variants} {
-      puts "ORDERING FAIL: $test gives its rule's failure in [llength $own] variants on $defects_before, not $variants"
+      puts "ORDERING FAIL: $test gives its rule's failure in [llength $own] variants on $commit, not $variants"
       set escaped 1
     }
   }
   if {$escaped} {
-    puts "ORDERING FAIL: not every defect test fails on $defects_before"
-    exit 1
+    puts "ORDERING FAIL: not every defect test fails on $commit"
+    return 1
   }
-  puts "ORDERING PASS: [join [dict keys $defect_rules] ", "] fail on $defects_before"
-  exit 0
+  puts "ORDERING PASS: [join [dict keys $rules] ", "] fail on $commit"
+  return 0
+}
+
+if {$defects} {
+  exit [fail_before defects_before $defects_before $defect_rules]
+}
+if {$late} {
+  exit [fail_before late_before $late_before $late_rules]
 }
 
 # current RTL

@@ -26,6 +26,7 @@ module tb_ordering;
   localparam int HEADER_BAD = 1;
   localparam int CUT_OFF = 2;
   localparam int UNALIGNED = 3;
+  localparam int CRC_BAD = 4;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -71,6 +72,20 @@ module tb_ordering;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
+  end
+
+  // eg_ready high in ready_percent of the cycles at random, from a generator of its own
+  int ready_percent = 100;
+  logic [31:0] ready_state = 32'h1;
+
+  always @(posedge clk) begin
+    if (ready_percent < 100) begin
+      #0.1;
+      ready_state ^= ready_state << 13;
+      ready_state ^= ready_state >> 17;
+      ready_state ^= ready_state << 5;
+      eg_ready = ready_state % 100 < 32'(ready_percent);
+    end
   end
 
   string test;
@@ -126,6 +141,7 @@ module tb_ordering;
     int emit_cycle;
     int header_k;
     bit header_loss;
+    bit crc_bad;
   } cell_t;
 
   cell_t cells [$];
@@ -179,6 +195,15 @@ module tb_ordering;
   bit resume [4];
   int align_losses [4];
   int bus_row [4];
+  int bus_serial [4];
+
+  // Idle gaps between a plane's cells: the share of cells in percent that have one, and the row
+  // slots left in each plane's current gap
+  int gap_percent = 0;
+  int gap_rows [4];
+
+  // The next cells that each plane starts fail their CRC-32.
+  int crc_run [4];
 
   // Rate of each plane against line rate in ppm, that of its slowest lane
   int plane_ppm [4] = '{0, 0, 0, 0};
@@ -239,13 +264,19 @@ module tb_ordering;
     return (int'(sources[s].lfsr[1:0]) + sources[s].k) % 4;
   endfunction
 
-  function automatic void send_cell(int s);
+  // A cell goes to the back of its plane's fabric queue, to its front, or is held back by the test
+  // until release_cell.
+  localparam int TO_BACK = 0;
+  localparam int TO_FRONT = 1;
+  localparam int HELD = 2;
+
+  function automatic int send_cell(int s, int route = TO_BACK);
     cell_t c;
     int serial;
 
     c = '{source: s, frame: sources[s].frame, k: sources[s].k, plane: next_plane(s), fate: DELIVERED,
           header_bad: 1'b0, created: cycle, arrival: -1, emitted: 1'b0, emit_cycle: -1, header_k: -1,
-          header_loss: 1'b0};
+          header_loss: 1'b0, crc_bad: 1'b0};
     foreach (header_faults[i]) begin
       if (header_faults[i][0] == s && header_faults[i][1] == c.frame && header_faults[i][2] == c.k) begin
         c.header_bad = 1'b1;
@@ -254,7 +285,11 @@ module tb_ordering;
     serial = cells.size();
     cells.push_back(c);
     sent_order[s].push_back(serial);
-    fabric[c.plane].push_back('{configuration: 1'b0, serial: serial, command: '0});
+    if (route == TO_FRONT) begin
+      fabric[c.plane].push_front('{configuration: 1'b0, serial: serial, command: '0});
+    end else if (route == TO_BACK) begin
+      fabric[c.plane].push_back('{configuration: 1'b0, serial: serial, command: '0});
+    end
 
     sources[s].k++;
     if (sources[s].k == frame_cells) begin
@@ -265,6 +300,11 @@ module tb_ordering;
         sources[s].active = 1'b0;
       end
     end
+    return serial;
+  endfunction
+
+  function automatic void release_cell(int serial);
+    fabric[cells[serial].plane].push_front('{configuration: 1'b0, serial: serial, command: '0});
   endfunction
 
   // Each new cell goes to the emptiest plane that some active source sends to next, from a source
@@ -290,7 +330,7 @@ module tb_ordering;
       if (best < 0) begin
         break;
       end
-      send_cell(best);
+      void'(send_cell(best));
     end
   endfunction
 
@@ -303,13 +343,22 @@ module tb_ordering;
     row_credit[p] += ROW_CREDIT * (1000000 + plane_ppm[p]);
     if (row_credit[p] >= ROW_PERIOD * 1000000) begin
       row_credit[p] -= ROW_PERIOD * 1000000;
-      if (!busy[p]) begin
+      if (!busy[p] && gap_rows[p] > 0) begin
+        gap_rows[p]--;
+      end else if (!busy[p]) begin
         if (p == 0 && commands.size() > 0) begin
           current[p] = commands.pop_front();
           busy[p] = 1'b1;
         end else if (fabric[p].size() > 0) begin
           current[p] = fabric[p].pop_front();
           busy[p] = 1'b1;
+          if (crc_run[p] > 0) begin
+            cells[current[p].serial].crc_bad = 1'b1;
+            crc_run[p]--;
+          end
+          if (gap_percent > 0 && random_below(100) < gap_percent) begin
+            gap_rows[p] = 1 + random_below(4);
+          end
         end
         row_index[p] = 0;
       end
@@ -344,6 +393,8 @@ module tb_ordering;
         cells[out.entry.serial].arrival = cycle;
         if (cells[out.entry.serial].header_bad) begin
           cells[out.entry.serial].fate = HEADER_BAD;
+        end else if (cells[out.entry.serial].crc_bad) begin
+          cells[out.entry.serial].fate = CRC_BAD;
         end
         arrived_total++;
       end
@@ -470,9 +521,10 @@ module tb_ordering;
       row_first[p] <= row.valid && row.r == 0;
       row_last[p] <= row.valid && row.r == 3;
       row_crc_ok[p] <= row.valid && ((row.r == 0 && (row.entry.configuration || !cells[row.entry.serial].header_bad))
-                                     || row.r == 3);
+                                     || (row.r == 3 && (row.entry.configuration || !cells[row.entry.serial].crc_bad)));
       row_data[p] <= row_bits(row);
       bus_row[p] = row.valid ? row.r : -1;
+      bus_serial[p] = row.valid && !row.entry.configuration ? row.entry.serial : -1;
     end
   end
 
@@ -534,6 +586,7 @@ module tb_ordering;
   // Resets the core and the test's planes, and enables the sources with their seeds.
   task automatic start(int cells_per_frame, int skip, int source_ids [$], logic [15:0] seeds [$], bit ready);
     rst_n = 1'b0;
+    ready_percent = 100;
     eg_ready = ready;
     traffic = 1'b0;
     step(30);
@@ -553,7 +606,10 @@ module tb_ordering;
       dark[p] = 1'b0;
       resume[p] = 1'b0;
       align_losses[p] = 0;
+      gap_rows[p] = 0;
+      crc_run[p] = 0;
     end
+    gap_percent = 0;
     commands.delete();
     tags.delete();
     header_faults.delete();
@@ -682,14 +738,19 @@ module tb_ordering;
   task automatic check_counts();
     int undocumented;
     int header_lost;
+    int crc_lost;
     logic [31:0] sum;
     logic [31:0] enabled;
 
     header_lost = 0;
+    crc_lost = 0;
     undocumented = 0;
     foreach (cells[i]) begin
       if (cells[i].fate == HEADER_BAD) begin
         header_lost++;
+      end
+      if (cells[i].fate == CRC_BAD) begin
+        crc_lost++;
       end
       if (cells[i].fate == DELIVERED && !cells[i].emitted) begin
         undocumented++;
@@ -710,17 +771,19 @@ module tb_ordering;
     if (status[11] != 32'(header_lost)) begin
       fail($sformatf("word 11 counts %0d header failures, %0d were sent", status[11], header_lost));
     end
-    if (status[10] != 0 || status[12] != 0 || status[14] != 0) begin
-      fail($sformatf("words 10, 12 and 14 read %0d, %0d and %0d, expected none", status[10], status[12],
-                     status[14]));
+    if (status[12] != 32'(crc_lost)) begin
+      fail($sformatf("word 12 counts %0d CRC-32 failures, %0d were sent", status[12], crc_lost));
+    end
+    if (status[10] != 0 || status[14] != 0) begin
+      fail($sformatf("words 10 and 14 read %0d and %0d, expected none", status[10], status[14]));
     end
     if (32'(undocumented) != status[9] + status[13]) begin
       fail($sformatf("%0d cells that reached the core whole never left, against %0d discards (word 9) and %0d full drops (word 13)",
                      undocumented, status[9], status[13]));
     end
-    if (status[7] != status[13]) begin
-      fail($sformatf("word 7 counts %0d holes skipped, word 13 %0d cells that found their plane full",
-                     status[7], status[13]));
+    if (status[7] != status[13] + 32'(crc_lost)) begin
+      fail($sformatf("word 7 counts %0d holes skipped, word 13 %0d cells that found their plane full and word 12 %0d CRC-32 failures",
+                     status[7], status[13], crc_lost));
     end
     sum = status[28] + status[29] + status[30] + status[31];
     if (sum != status[13]) begin
@@ -2453,6 +2516,469 @@ module tb_ordering;
     end
   endtask
 
+  // test 18: cells and holes still on their way when a plane loses its alignment, and cells sent
+  // just after it realigns
+  // Each lane of a plane is up to max_blocks blocks late and up to ppm off line rate. The plane's
+  // rows follow its latest lane, at its slowest lane's rate.
+  function automatic void lane_skews(int max_blocks, int ppm);
+    for (int p = 0; p < 4; p++) begin
+      int latest;
+
+      latest = 0;
+      plane_ppm[p] = ppm;
+      for (int l = 0; l < 4; l++) begin
+        int hundredths;
+        int offset;
+
+        hundredths = int'(random_below(100 * max_blocks + 1));
+        latest = hundredths > latest ? hundredths : latest;
+        offset = int'(random_below(2 * ppm + 1)) - ppm;
+        plane_ppm[p] = offset < plane_ppm[p] ? offset : plane_ppm[p];
+      end
+
+      // A block is 1.2422 ns and a core cycle 1.054 ns.
+      skew[p] = (latest * 12422 + 1054000 - 1) / 1054000;
+    end
+  endfunction
+
+  // A cell that reached the core whole must leave, unless its plane was full when it arrived or its
+  // source's backlog was past 59 frames.
+  function automatic void check_late_losses(int plane, int loss, int realigned);
+    int whole;
+    int lost;
+    int first;
+
+    whole = 0;
+    lost = 0;
+    first = -1;
+    foreach (cells[i]) begin
+      if (cells[i].fate != DELIVERED) begin
+        continue;
+      end
+      whole++;
+      if (cells[i].emitted || stored_at(cells[i].plane, cells[i].arrival) > PLANE_SLOTS - 4
+          || backlog_at(i) > BACKLOG_FRAMES) begin
+        continue;
+      end
+      lost++;
+      if (first < 0 || cells[i].arrival < cells[first].arrival) begin
+        first = i;
+      end
+    end
+    if (lost > 0) begin
+      miss($sformatf("%0d of the %0d cells that reached the core whole never left, though their plane had room; the first to arrive is source %0d %0s on plane %0d, arrived in cycle %0d (plane %0d unaligned from cycle %0d to %0d)",
+                     lost, whole, cells[first].source, position(first), cells[first].plane, cells[first].arrival, plane,
+                     loss, realigned));
+    end
+  endfunction
+
+  // Each source's cells leave in the order sent with their own k. The one exception is a frame in
+  // which the source lost a cell of a plane without trace: its later cells of that plane may take
+  // earlier positions of the plane within the frame.
+  function automatic void check_late_order();
+    int misplaced;
+    int first;
+
+    misplaced = 0;
+    first = -1;
+    foreach (source_list[i]) begin
+      int s;
+      int highest;
+      bit lost_there [int];
+      bit early [int];
+
+      s = source_list[i];
+      lost_there.delete();
+      early.delete();
+      foreach (sent_order[s][j]) begin
+        int serial;
+        int key;
+
+        serial = sent_order[s][j];
+        key = 4 * cells[serial].frame + cells[serial].plane;
+        early[serial] = lost_there.exists(key);
+        if (cells[serial].fate == UNALIGNED || cells[serial].fate == CUT_OFF) begin
+          lost_there[key] = 1'b1;
+        end
+      end
+      highest = -1;
+      foreach (emit_order[s][j]) begin
+        int serial;
+        bit wrong;
+
+        serial = emit_order[s][j];
+        wrong = cells[serial].header_k != cells[serial].k && !early[serial];
+        if (serial < highest) begin
+          for (int m = 0; m < j; m++) begin
+            int other;
+
+            other = emit_order[s][m];
+            if (other > serial && !(early[other] && cells[other].frame == cells[serial].frame)) begin
+              wrong = 1'b1;
+            end
+          end
+        end
+        highest = serial > highest ? serial : highest;
+        if (wrong) begin
+          misplaced++;
+          if (first < 0) begin
+            first = serial;
+          end
+        end
+      end
+    end
+    if (misplaced > 0) begin
+      miss($sformatf("%0d cells left out of their place in a frame without a loss of their plane; the first is source %0d %0s on plane %0d, left in cycle %0d with k %0d",
+                     misplaced, cells[first].source, position(first), cells[first].plane, cells[first].emit_cycle,
+                     cells[first].header_k));
+    end
+  endfunction
+
+  // Index of a cell in its source's emission order, or -1
+  function automatic int emitted_index(int serial);
+    int s;
+
+    s = cells[serial].source;
+    foreach (emit_order[s][i]) begin
+      if (emit_order[s][i] == serial) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic string fate_of(int serial);
+    if (cells[serial].emitted) begin
+      return $sformatf("left in cycle %0d with k %0d and the loss bit %0d", cells[serial].emit_cycle,
+                       cells[serial].header_k, cells[serial].header_loss);
+    end
+    return cells[serial].arrival < 0 ? "never arrived" : "never left";
+  endfunction
+
+  // Sends source s's cells up to position k of its current frame, one every 6 to 9 cycles.
+  task automatic send_until(int s, int k);
+    while (sources[s].k < k) begin
+      void'(send_cell(s));
+      step(6 + int'(random_below(4)));
+    end
+  endtask
+
+  task automatic wait_emitted(int serial);
+    for (int waited = 0; !cells[serial].emitted; waited++) begin
+      if (waited > 20000) begin
+        fail($sformatf("source %0d %0s never left", cells[serial].source, position(serial)));
+      end
+      step();
+    end
+  endtask
+
+  task automatic wait_arrived(int serial);
+    for (int waited = 0; cells[serial].arrival < 0; waited++) begin
+      if (waited > 2000) begin
+        fail($sformatf("source %0d %0s never arrived", cells[serial].source, position(serial)));
+      end
+      step();
+    end
+  endtask
+
+  // The traffic runs on for more cells, then every source ends its frame and the block goes quiet.
+  task automatic late_finish(int more_cells);
+    int arrived;
+
+    arrived = arrived_total;
+    while (arrived_total < arrived + more_cells) begin
+      step();
+    end
+    finish_frames();
+    wait_quiet(40000);
+    ready_percent = 100;
+    eg_ready = 1'b1;
+  endtask
+
+  // a) Plane 3 takes a marker row in which one lane carries another lane's number, drops its
+  // alignment, takes a second such row after 20 more cells of each source and realigns on a good
+  // marker row 60 cycles after that. Source 5 (seed 2: frame 0 starts on plane 2, frame 1 on
+  // plane 0) holds (1,0), and unless late also (1,1) and (1,2), in its queues when the plane
+  // realigns, and sends (0,21) on plane 3 just after it; with late set, (1,1) and (1,2) come a few
+  // cycles after (0,21). (0,21) must leave in its place and (1,0) after it without the loss bit.
+  task automatic late_marker(bit late, int draw);
+    int source_ids [$] = '{2, 5, 11, 19, 21, 23};
+    logic [15:0] seeds [$];
+    int sent_at_loss [SOURCES];
+    int loss;
+    int second;
+    int realigned;
+    int last;
+    int cell_21;
+    int cell_10;
+    int cell_11;
+    int cell_12;
+    int index;
+    bit others_sent;
+
+    variant = $sformatf(" (misnumbered marker on plane 3, 6 sources, FRAME_CELLS 22, SKIP_CYCLES 1500, source 5's (1,1) and (1,2) %0s its (0,21), draw %0d)",
+                        late ? "after" : "before", draw);
+    foreach (source_ids[i]) begin
+      seeds.push_back(source_ids[i] == 5 ? 16'h0002 : 16'(1 + random_below(65535)));
+    end
+    start(22, 1500, source_ids, seeds, 1'b1);
+    lane_skews(3, 100);
+    gap_percent = 30;
+    ready_state = random_state | 32'h1;
+    ready_percent = 90;
+    sources[5].active = 1'b0;
+    traffic = 1'b1;
+    step(300);
+
+    // Source 5 sends frame 0 up to (0,17), which leaves before the loss.
+    send_until(5, 18);
+    wait_emitted(sent_order[5][17]);
+    while (bus_row[3] != 3) begin
+      step();
+    end
+    loss = cycle;
+    lose_alignment(3);
+    step(1);
+    align_loss[3] = 1'b0;
+    foreach (source_ids[i]) begin
+      sent_at_loss[source_ids[i]] = sent_order[source_ids[i]].size();
+    end
+
+    // (0,18) to (0,20) on planes 0 to 2, then 20 more cells of every other source
+    send_until(5, 21);
+    others_sent = 1'b0;
+    while (!others_sent) begin
+      others_sent = 1'b1;
+      foreach (source_ids[i]) begin
+        if (source_ids[i] != 5 && sent_order[source_ids[i]].size() < sent_at_loss[source_ids[i]] + 20) begin
+          others_sent = 1'b0;
+        end
+      end
+      step();
+    end
+    second = cycle;
+
+    // Source 5's frame 1 cells reach their queues before the good marker row, and (0,21) is sent
+    // on plane 3 as the plane realigns.
+    step(60 - 24);
+    cell_21 = send_cell(5, HELD);
+    cell_10 = send_cell(5, TO_FRONT);
+    cell_11 = send_cell(5, late ? HELD : TO_FRONT);
+    cell_12 = send_cell(5, late ? HELD : TO_FRONT);
+    wait_arrived(cell_10);
+    while (cycle < second + 60 || cycle < cells[cell_10].arrival + 12) begin
+      step();
+    end
+    realigned = cycle;
+    realign(3);
+    release_cell(cell_21);
+    if (late) begin
+      wait_arrived(cell_21);
+      step(int'(random_below(3)));
+      release_cell(cell_11);
+      release_cell(cell_12);
+    end
+    sources[5].active = 1'b1;
+    wait_arrived(cell_21);
+    $display("%0s%0s: planes %0d %0d %0d %0d cycles late at %0d %0d %0d %0d ppm; plane 3 unaligned from cycle %0d to %0d, the second row in cycle %0d; source 5's (0,21) arrived in cycle %0d, (1,0) %0d, (1,1) %0d, (1,2) %0d",
+             test, variant, skew[0], skew[1], skew[2], skew[3], plane_ppm[0], plane_ppm[1], plane_ppm[2], plane_ppm[3],
+             loss, realigned, second, cells[cell_21].arrival, cells[cell_10].arrival, cells[cell_11].arrival,
+             cells[cell_12].arrival);
+    late_finish(3000);
+
+    // (0,21) in its place, then (1,0) without the loss bit
+    index = emitted_index(cell_21);
+    last = sent_order[5][20];
+    if (index < 1 || emit_order[5][index - 1] != last || cells[cell_21].header_k != 21 || index + 1 >= emit_order[5].size()
+        || emit_order[5][index + 1] != cell_10 || cells[cell_10].header_loss) begin
+      miss($sformatf("source 5's (0,21) on plane 3, arrived in cycle %0d, %0d cycles after the realignment, %0s, and its (1,0), arrived in cycle %0d, %0s; (0,21) must leave after (0,20) with its own k, and (1,0) after it without the loss bit",
+                     cells[cell_21].arrival, cells[cell_21].arrival - realigned, fate_of(cell_21), cells[cell_10].arrival,
+                     fate_of(cell_10)));
+    end
+    check_late_losses(3, loss, realigned);
+    check_late_order();
+    check_counts();
+    variant = "";
+  endtask
+
+  // b) Eight cells in a row on plane 3 fail their CRC-32, the eighth being source 28's (0,24) (seed
+  // 3: frame 0 starts on plane 3). Its (0,25) to (0,27) reach planes 0 to 2 about a cell ahead of
+  // it. The plane drops its alignment a cycle after that cell's last row, while its hole is on its
+  // way to the queue, and realigns on a marker row realign_cycles later; source 28 then sends
+  // (0,28) on plane 3. The hole must be taken for (0,24), and (0,28) must leave in its place.
+  task automatic late_crc(int realign_cycles, int draw);
+    int source_ids [$];
+    logic [15:0] seeds [$];
+    int loss;
+    int realigned;
+    int cell_24;
+    int cell_25;
+    int cell_28;
+    int index;
+
+    variant = $sformatf(" (eight CRC-32 failures on plane 3, 10 sources, FRAME_CELLS 30, SKIP_CYCLES 1500, realigned %0d cycles later, draw %0d)",
+                        realign_cycles, draw);
+    source_ids.push_back(28);
+    seeds.push_back(16'h0003);
+    while (source_ids.size() < 10) begin
+      int s;
+
+      s = int'(random_below(SOURCES));
+      if (!(s inside {source_ids})) begin
+        source_ids.push_back(s);
+        seeds.push_back(16'(1 + random_below(65535)));
+      end
+    end
+    start(30, 1500, source_ids, seeds, 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      skew[p] = 0;
+    end
+    sources[28].active = 1'b0;
+    traffic = 1'b1;
+    step(300);
+
+    // Source 28 sends frame 0 up to (0,23). Then seven cells of plane 3 in a row fail. (0,25) to
+    // (0,27) go out with the seventh, and (0,24) follows it on plane 3.
+    send_until(28, 24);
+    wait_emitted(sent_order[28][23]);
+    crc_run[3] = 7;
+    while (crc_run[3] > 1) begin
+      step();
+    end
+    cell_24 = send_cell(28, HELD);
+    cells[cell_24].crc_bad = 1'b1;
+    cell_25 = send_cell(28, TO_FRONT);
+    void'(send_cell(28, TO_FRONT));
+    void'(send_cell(28, TO_FRONT));
+    while (crc_run[3] > 0) begin
+      step();
+    end
+    release_cell(cell_24);
+
+    // The eighth failure clears delineation in the cycle after its last row.
+    while (bus_serial[3] != cell_24 || bus_row[3] != 3) begin
+      step();
+    end
+    loss = cycle;
+    lose_alignment(3);
+    step(1);
+    align_loss[3] = 1'b0;
+    step(realign_cycles - 1);
+    realigned = cycle;
+    realign(3);
+    cell_28 = send_cell(28, TO_FRONT);
+    sources[28].active = 1'b1;
+    wait_arrived(cell_28);
+    $display("%0s%0s: plane 3 unaligned from cycle %0d to %0d; source 28's (0,24) arrived in cycle %0d, (0,25) %0d, (0,28) %0d",
+             test, variant, loss, realigned, cells[cell_24].arrival, cells[cell_25].arrival, cells[cell_28].arrival);
+    late_finish(3000);
+
+    // The hole is taken for (0,24), so (0,25) leaves after (0,23) with its own k, and (0,28) leaves with its own k.
+    index = emitted_index(cell_25);
+    if (index < 1 || emit_order[28][index - 1] != sent_order[28][23] || cells[cell_25].header_k != 25
+        || !cells[cell_28].emitted || cells[cell_28].header_k != 28) begin
+      miss($sformatf("source 28's (0,25) %0s and its (0,28), arrived in cycle %0d, %0d cycles after the realignment, %0s; the hole of (0,24) must take its own place and (0,28) must leave with its own k",
+                     fate_of(cell_25), cells[cell_28].arrival, cells[cell_28].arrival - realigned, fate_of(cell_28)));
+    end
+    check_late_losses(3, loss, realigned);
+    check_late_order();
+    check_counts();
+    variant = "";
+  endtask
+
+  // c) One lane of plane 1 in reset for reset_ns with 14 sources at line rate, FRAME_CELLS 256 and
+  // SKIP_CYCLES 256, after 2,000 cells, with lanes up to skew_blocks blocks apart. The plane
+  // realigns on its next marker row, dark_cycles after the loss, and 6,000 more cells follow. No
+  // cell that reached the core whole may be lost with room in its plane, and none that arrived more
+  // than 1,700 cycles after the realignment.
+  task automatic late_lane_reset(int lane, int reset_ns, int dark_cycles, int skew_blocks, int draw);
+    int source_ids [$];
+    logic [15:0] seeds [$];
+    int reset_cycles;
+    int loss;
+    int realigned;
+    int realigned_arrivals;
+    int stopped;
+    losses_t losses;
+
+    reset_cycles = (reset_ns * 1000 + 1053) / 1054;
+    variant = $sformatf(" (14 sources, FRAME_CELLS 256, SKIP_CYCLES 256, plane 1 lane %0d in reset %0d ns, realigned %0d cycles later, lanes within +/-100 ppm%0s, draw %0d)",
+                        lane, reset_ns, dark_cycles, skew_blocks == 0 ? "" : $sformatf(" and %0d blocks", skew_blocks),
+                        draw);
+    pick_sources(14, source_ids, seeds);
+    start(256, 256, source_ids, seeds, 1'b1);
+    lane_skews(skew_blocks, 100);
+    traffic = 1'b1;
+    while (arrived_total < 2000) begin
+      step();
+    end
+
+    // The reset takes the plane's alignment after row 1 of a cell, which is cut off.
+    while (bus_row[1] != 1) begin
+      step();
+    end
+    loss = cycle;
+    lose_alignment(1);
+    lane_up[1][lane] = 1'b0;
+    step(1);
+    align_loss[1] = 1'b0;
+    step(reset_cycles - 1);
+    lane_up[1] = '1;
+    step(dark_cycles - reset_cycles);
+    realign(1);
+    realigned = cycle;
+    realigned_arrivals = arrived_total;
+    while (arrived_total < realigned_arrivals + 6000) begin
+      step();
+    end
+    traffic = 1'b0;
+    stopped = cycle;
+    wait_quiet(40000);
+
+    losses = count_losses(realigned, DRAIN_FLOOR);
+    $display("%0s%0s: planes 0 to 3 at %0d %0d %0d %0d ppm and %0d %0d %0d %0d cycles late; plane 1 unaligned from cycle %0d to %0d, lost %0d before the realignment, %0d within %0d cycles after it and %0d of the %0d arrivals after that (word 13 %0d), lost/arrived per 1,000 cycles after the realignment:%0s",
+             test, variant, plane_ppm[0], plane_ppm[1], plane_ppm[2], plane_ppm[3], skew[0], skew[1], skew[2], skew[3],
+             loss, realigned, losses.prior,
+             losses.draining, DRAIN_FLOOR, losses.late, losses.late_arrived, status[13],
+             loss_windows(realigned, (stopped - realigned) / 1000 + 1));
+    if (losses.late > 0) begin
+      miss($sformatf("%0d of the %0d cells that arrived more than %0d cycles after plane 1 realigned in cycle %0d never left; the first is source %0d %0s on plane %0d, arrived in cycle %0d",
+                     losses.late, losses.late_arrived, DRAIN_FLOOR, realigned, cells[losses.first_late].source,
+                     position(losses.first_late), cells[losses.first_late].plane, cells[losses.first_late].arrival));
+    end
+    check_recovery_seen(losses, stopped);
+    check_late_losses(1, loss, realigned);
+    check_late_order();
+    check_counts();
+    variant = "";
+  endtask
+
+  // Three draws of the marker case with (1,1) and (1,2) before and after (0,21), six of the CRC-32
+  // case at three realignment times, and ten of the lane reset, the last four with lane skew.
+  task automatic run_outage_late();
+    for (int i = 0; i < 6; i++) begin
+      random_state = 32'h5EED_0018 + 32'(i << 4);
+      cycle_limit = cycle + 80000;
+      if (only == 0 || only == 1 + i) begin
+        late_marker(i % 2, 1 + i / 2);
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      random_state = 32'h5EED_0118 + 32'(i << 4);
+      cycle_limit = cycle + 80000;
+      if (only == 0 || only == 7 + i) begin
+        late_crc(20 + 40 * (i % 3), 1 + i / 3);
+      end
+    end
+    for (int i = 0; i < 10; i++) begin
+      random_state = 32'h5EED_0218 + 32'(i << 4);
+      cycle_limit = cycle + 80000;
+      if (only == 0 || only == 13 + i) begin
+        late_lane_reset(2, 25 + i % 2, 2900 + 50 * (i % 5), i < 6 ? 0 : 3, 1 + i);
+      end
+    end
+  endtask
+
   initial begin
     trace = $test$plusargs("trace");
     void'($value$plusargs("only=%d", only));
@@ -2480,6 +3006,7 @@ module tb_ordering;
       "realign_repeated": run_realign_repeated();
       "stall_drain_bounds": run_stall_drain_bounds();
       "outage_sources": run_outage_sources();
+      "outage_late": run_outage_late();
       default: fail("unknown test");
     endcase
     if (misses > 0) begin
