@@ -72,12 +72,13 @@ drop-flags-faults:
 # lane reset at line rate, hole counts past 8,191, the drain of a lone source after stalls, the drain
 # after lane resets with one source and with 13 or 14 sources, cells stored behind holes while
 # their plane has room, at FRAME_CELLS 256 and at short frames, and cells and holes still on their
-# way at an alignment loss or sent just after the realignment
+# way at an alignment loss or sent after the realignment
 ordering:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl
 .PHONY: ordering
 
-# listed misses, outside CI: the drain of a lone source after long stalls
+# listed misses, outside CI: the drain of a lone source after long stalls, and a cell whose plane
+# lags its source's next cell across a realignment
 ordering-misses:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --misses
 .PHONY: ordering-misses

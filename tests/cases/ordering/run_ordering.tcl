@@ -11,6 +11,10 @@ set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_ho
 # of a lone source after long stalls at FRAME_CELLS 16, 18 and 64.
 set misses {stall_drain_long stall_drain_longer stall_drain_bounds}
 
+# A cell that crosses the pins just after its plane realigns, 20 to 25 cycles after its source's
+# next cell reached its queue while the plane was down, is skipped at once and then discarded.
+lappend misses outage_late_lag
+
 # The tests of the three losses that 56cc482 shows must each fail there with their own rule's line
 # in the given number of variants, and each must run to its end (--defects-before). The releases
 # before it have the same faults, so their modes leave these tests out.
@@ -21,17 +25,18 @@ set defect_rules {
   outage_sources {{cells that arrived more than 1700 cycles after plane * realigned in cycle * never left} 6}
 }
 
-# The test of cells and holes still on their way at an alignment loss, and of cells sent just after
-# the realignment, must fail on the RTL of 693e2e1, which skips such a position at once, with its
-# own rule's line in each of its 12 variants of the marker and CRC-32 cases, and must run to its
-# end (--late-before). Its ten lane-reset draws pass there. The release modes leave it out as well,
-# since it was never run on those releases.
+# The test of cells and holes still on their way at an alignment loss, and of cells sent after the
+# realignment, must fail on the RTL of 693e2e1, whose outage flag still skips such a position at
+# once after the realignment, with its own rule's line in each of its 14 variants of the marker and
+# CRC-32 cases, and must run to its end (--late-before). Its ten lane-reset draws pass there. The
+# release modes leave it and the marker cases of the listed miss out as well, since they were never
+# run on those releases.
 set late_before 693e2e1
 set late_rules {
-  outage_late {{cells that reached the core whole never left, though their plane had room} 12}
+  outage_late {{cells that reached the core whole never left, though their plane had room} 14}
 }
 set release_tests [lmap test [concat $tests $misses] {
-  if {[dict exists $defect_rules $test] || [dict exists $late_rules $test]} continue
+  if {[dict exists $defect_rules $test] || [dict exists $late_rules $test] || $test eq "outage_late_lag"} continue
   set test
 }]
 

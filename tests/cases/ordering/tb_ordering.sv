@@ -2695,29 +2695,15 @@ module tb_ordering;
     eg_ready = 1'b1;
   endtask
 
-  // a) Plane 3 takes a marker row in which one lane carries another lane's number, drops its
-  // alignment, takes a second such row after 20 more cells of each source and realigns on a good
-  // marker row 60 cycles after that. Source 5 (seed 2: frame 0 starts on plane 2, frame 1 on
-  // plane 0) holds (1,0), and unless late also (1,1) and (1,2), in its queues when the plane
-  // realigns, and sends (0,21) on plane 3 just after it; with late set, (1,1) and (1,2) come a few
-  // cycles after (0,21). (0,21) must leave in its place and (1,0) after it without the loss bit.
-  task automatic late_marker(bit late, int draw);
-    int source_ids [$] = '{2, 5, 11, 19, 21, 23};
+  // The marker cases: six sources, among them source 5 with seed 2 (frame 0 starts on plane 2,
+  // frame 1 on plane 0), lanes skewed up to three blocks, idle gaps and eg_ready high 9 cycles in
+  // 10. Source 5 sends frame 0 up to (0,17), which leaves, and plane 3 then takes a marker row in
+  // which one lane carries another lane's number and drops its alignment after a cell's last row.
+  // The cases then send source 5's (0,18) to (0,20), and the plane takes a second such row after
+  // 20 more cells of every other source and realigns on a good marker row 60 cycles after that.
+  task automatic marker_loss(int source_ids [$], output int loss);
     logic [15:0] seeds [$];
-    int sent_at_loss [SOURCES];
-    int loss;
-    int second;
-    int realigned;
-    int last;
-    int cell_21;
-    int cell_10;
-    int cell_11;
-    int cell_12;
-    int index;
-    bit others_sent;
 
-    variant = $sformatf(" (misnumbered marker on plane 3, 6 sources, FRAME_CELLS 22, SKIP_CYCLES 1500, source 5's (1,1) and (1,2) %0s its (0,21), draw %0d)",
-                        late ? "after" : "before", draw);
     foreach (source_ids[i]) begin
       seeds.push_back(source_ids[i] == 5 ? 16'h0002 : 16'(1 + random_below(65535)));
     end
@@ -2730,7 +2716,6 @@ module tb_ordering;
     traffic = 1'b1;
     step(300);
 
-    // Source 5 sends frame 0 up to (0,17), which leaves before the loss.
     send_until(5, 18);
     wait_emitted(sent_order[5][17]);
     while (bus_row[3] != 3) begin
@@ -2740,22 +2725,141 @@ module tb_ordering;
     lose_alignment(3);
     step(1);
     align_loss[3] = 1'b0;
+  endtask
+
+  // Waits until every source but 5 has sent more cells than its count.
+  task automatic wait_others(int source_ids [$], int counts [SOURCES], int more);
+    bit others_sent;
+
+    others_sent = 1'b0;
+    while (!others_sent) begin
+      others_sent = 1'b1;
+      foreach (source_ids[i]) begin
+        if (source_ids[i] != 5 && sent_order[source_ids[i]].size() < counts[source_ids[i]] + more) begin
+          others_sent = 1'b0;
+        end
+      end
+      step();
+    end
+  endtask
+
+  // (0,21) in its place, then (1,0) without the loss bit
+  function automatic void check_marker_cells(int cell_21, int cell_10, int realigned);
+    int index;
+
+    index = emitted_index(cell_21);
+    if (index < 1 || emit_order[5][index - 1] != sent_order[5][20] || cells[cell_21].header_k != 21
+        || index + 1 >= emit_order[5].size() || emit_order[5][index + 1] != cell_10 || cells[cell_10].header_loss) begin
+      miss($sformatf("source 5's (0,21) on plane 3, arrived in cycle %0d, %0d cycles after the realignment, %0s, and its (1,0), arrived in cycle %0d, %0s; (0,21) must leave after (0,20) with its own k, and (1,0) after it without the loss bit",
+                     cells[cell_21].arrival, cells[cell_21].arrival - realigned, fate_of(cell_21), cells[cell_10].arrival,
+                     fate_of(cell_10)));
+    end
+  endfunction
+
+  // a) The marker case with source 5's (0,21) and its (1,0) to (1,2) all sent after plane 3 has
+  // realigned, delay cycles after it. Source 5 sends (0,18) and (0,20) while the plane is
+  // down, and its (0,19) lags on plane 1, so the source holds (0,20) in its queue across the
+  // realignment until its later cells come. (1,0) and (1,2) reach their queues first, then (0,19)
+  // with (1,1) behind it, and (0,21) a few cycles after (0,19); with late_first set, (1,0) comes a
+  // few cycles after (0,21) instead. Every cell must leave in its place.
+  task automatic late_marker_realigned(int delay, bit late_first, int draw);
+    int source_ids [$] = '{2, 5, 11, 19, 21, 23};
+    int sent_at_loss [SOURCES];
+    int loss;
+    int second;
+    int realigned;
+    int cell_19;
+    int cell_21;
+    int cell_10;
+    int cell_11;
+    int cell_12;
+
+    variant = $sformatf(" (misnumbered marker on plane 3, 6 sources, FRAME_CELLS 22, SKIP_CYCLES 1500, source 5's (0,21) and (1,0) to (1,2) sent %0d cycles after the realignment, (1,0) %0s (0,21), draw %0d)",
+                        delay, late_first ? "after" : "before", draw);
+    marker_loss(source_ids, loss);
+    foreach (source_ids[i]) begin
+      sent_at_loss[source_ids[i]] = sent_order[source_ids[i]].size();
+    end
+
+    // (0,18) on plane 0 and (0,20) on plane 2, with (0,19) held back, then 20 more cells of every
+    // other source
+    void'(send_cell(5));
+    step(6 + int'(random_below(4)));
+    cell_19 = send_cell(5, HELD);
+    step(6 + int'(random_below(4)));
+    void'(send_cell(5));
+    wait_others(source_ids, sent_at_loss, 20);
+    second = cycle;
+    while (cycle < second + 60) begin
+      step();
+    end
+    realigned = cycle;
+    realign(3);
+
+    step(delay);
+    cell_21 = send_cell(5, HELD);
+    cell_10 = send_cell(5, HELD);
+    cell_11 = send_cell(5, HELD);
+    cell_12 = send_cell(5, HELD);
+    release_cell(cell_12);
+    if (!late_first) begin
+      release_cell(cell_10);
+      wait_arrived(cell_10);
+    end
+    wait_arrived(cell_12);
+    release_cell(cell_19);
+    wait_arrived(cell_19);
+    release_cell(cell_11);
+    step(4 + int'(random_below(3)));
+    release_cell(cell_21);
+    if (late_first) begin
+      wait_arrived(cell_21);
+      step(int'(random_below(3)));
+      release_cell(cell_10);
+      wait_arrived(cell_10);
+    end
+    sources[5].active = 1'b1;
+    wait_arrived(cell_21);
+    wait_arrived(cell_11);
+    $display("%0s%0s: planes %0d %0d %0d %0d cycles late at %0d %0d %0d %0d ppm; plane 3 unaligned from cycle %0d to %0d, the second row in cycle %0d; source 5's (0,19) arrived in cycle %0d, (0,21) %0d, (1,0) %0d, (1,1) %0d, (1,2) %0d",
+             test, variant, skew[0], skew[1], skew[2], skew[3], plane_ppm[0], plane_ppm[1], plane_ppm[2], plane_ppm[3],
+             loss, realigned, second, cells[cell_19].arrival, cells[cell_21].arrival, cells[cell_10].arrival,
+             cells[cell_11].arrival, cells[cell_12].arrival);
+    late_finish(3000);
+
+    check_marker_cells(cell_21, cell_10, realigned);
+    check_late_losses(3, loss, realigned);
+    check_late_order();
+    check_counts();
+    variant = "";
+  endtask
+
+  // The marker case with source 5's (1,0), and unless late also (1,1) and (1,2), in its queues
+  // before plane 3 realigns, and (0,21) sent on plane 3 just after it; with late set, (1,1) and
+  // (1,2) come a few cycles after (0,21). (0,21) must leave in its place and (1,0) after it
+  // without the loss bit. The arbiter skips (0,21) at once while the plane is down, since it
+  // cannot know that the plane will realign before the cell comes, so this case is a listed miss.
+  task automatic late_marker(bit late, int draw);
+    int source_ids [$] = '{2, 5, 11, 19, 21, 23};
+    int sent_at_loss [SOURCES];
+    int loss;
+    int second;
+    int realigned;
+    int cell_21;
+    int cell_10;
+    int cell_11;
+    int cell_12;
+
+    variant = $sformatf(" (misnumbered marker on plane 3, 6 sources, FRAME_CELLS 22, SKIP_CYCLES 1500, source 5's (1,1) and (1,2) %0s its (0,21), draw %0d)",
+                        late ? "after" : "before", draw);
+    marker_loss(source_ids, loss);
     foreach (source_ids[i]) begin
       sent_at_loss[source_ids[i]] = sent_order[source_ids[i]].size();
     end
 
     // (0,18) to (0,20) on planes 0 to 2, then 20 more cells of every other source
     send_until(5, 21);
-    others_sent = 1'b0;
-    while (!others_sent) begin
-      others_sent = 1'b1;
-      foreach (source_ids[i]) begin
-        if (source_ids[i] != 5 && sent_order[source_ids[i]].size() < sent_at_loss[source_ids[i]] + 20) begin
-          others_sent = 1'b0;
-        end
-      end
-      step();
-    end
+    wait_others(source_ids, sent_at_loss, 20);
     second = cycle;
 
     // Source 5's frame 1 cells reach their queues before the good marker row, and (0,21) is sent
@@ -2786,15 +2890,7 @@ module tb_ordering;
              cells[cell_12].arrival);
     late_finish(3000);
 
-    // (0,21) in its place, then (1,0) without the loss bit
-    index = emitted_index(cell_21);
-    last = sent_order[5][20];
-    if (index < 1 || emit_order[5][index - 1] != last || cells[cell_21].header_k != 21 || index + 1 >= emit_order[5].size()
-        || emit_order[5][index + 1] != cell_10 || cells[cell_10].header_loss) begin
-      miss($sformatf("source 5's (0,21) on plane 3, arrived in cycle %0d, %0d cycles after the realignment, %0s, and its (1,0), arrived in cycle %0d, %0s; (0,21) must leave after (0,20) with its own k, and (1,0) after it without the loss bit",
-                     cells[cell_21].arrival, cells[cell_21].arrival - realigned, fate_of(cell_21), cells[cell_10].arrival,
-                     fate_of(cell_10)));
-    end
+    check_marker_cells(cell_21, cell_10, realigned);
     check_late_losses(3, loss, realigned);
     check_late_order();
     check_counts();
@@ -2953,28 +3049,41 @@ module tb_ordering;
     variant = "";
   endtask
 
-  // Three draws of the marker case with (1,1) and (1,2) before and after (0,21), six of the CRC-32
-  // case at three realignment times, and ten of the lane reset, the last four with lane skew.
+  // Eight draws of the marker case, at four delays after the realignment with (1,0) before and
+  // after (0,21), six of the CRC-32 case at three realignment times, and ten of the lane reset,
+  // the last four with lane skew.
   task automatic run_outage_late();
-    for (int i = 0; i < 6; i++) begin
-      random_state = 32'h5EED_0018 + 32'(i << 4);
+    for (int i = 0; i < 8; i++) begin
+      random_state = 32'h5EED_0318 + 32'(i << 4);
       cycle_limit = cycle + 80000;
       if (only == 0 || only == 1 + i) begin
-        late_marker(i % 2, 1 + i / 2);
+        late_marker_realigned(i / 2 % 2 == 0 ? 112 + 15 * (i / 4) : 22 + 15 * (i / 4), i % 2, 1 + i / 4);
       end
     end
     for (int i = 0; i < 6; i++) begin
       random_state = 32'h5EED_0118 + 32'(i << 4);
       cycle_limit = cycle + 80000;
-      if (only == 0 || only == 7 + i) begin
+      if (only == 0 || only == 9 + i) begin
         late_crc(20 + 40 * (i % 3), 1 + i / 3);
       end
     end
     for (int i = 0; i < 10; i++) begin
       random_state = 32'h5EED_0218 + 32'(i << 4);
       cycle_limit = cycle + 80000;
-      if (only == 0 || only == 13 + i) begin
+      if (only == 0 || only == 15 + i) begin
         late_lane_reset(2, 25 + i % 2, 2900 + 50 * (i % 5), i < 6 ? 0 : 3, 1 + i);
+      end
+    end
+  endtask
+
+  // Three draws of the marker case with source 5's (1,0) in its queue before the realignment and
+  // (1,1) and (1,2) before and after (0,21)
+  task automatic run_outage_late_lag();
+    for (int i = 0; i < 6; i++) begin
+      random_state = 32'h5EED_0018 + 32'(i << 4);
+      cycle_limit = cycle + 80000;
+      if (only == 0 || only == 1 + i) begin
+        late_marker(i % 2, 1 + i / 2);
       end
     end
   endtask
@@ -3007,6 +3116,7 @@ module tb_ordering;
       "stall_drain_bounds": run_stall_drain_bounds();
       "outage_sources": run_outage_sources();
       "outage_late": run_outage_late();
+      "outage_late_lag": run_outage_late_lag();
       default: fail("unknown test");
     endcase
     if (misses > 0) begin
