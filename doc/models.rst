@@ -359,11 +359,11 @@ every cell to its own frame.
 A realigned plane's cell skipped at once
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The design first skipped an empty queue at once on every plane that had lost
-its alignment, from the loss until the source emitted a cell from such a
-plane or held nothing. That takes the empty queue as a cell that never comes.
-The message model finds a cell that still comes, because it was on its way
-over the plane when it was aligned again:
+A rule that skips an empty queue at once on every plane that lost its
+alignment, from the loss until the source emits a cell from such a plane or
+holds nothing, takes the empty queue as a cell that never comes. The message
+model finds a cell that still comes, because it was on its way over the
+plane when it was aligned again:
 
 #. Frames 0, 1 and 2 start on planes 1, 2 and 3. Plane 3 loses its alignment
    in frame 0, and its cells 2, 6 and 9 are lost. Each position is skipped at
