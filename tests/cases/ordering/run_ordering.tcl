@@ -11,7 +11,7 @@ set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_ho
 # of a lone source after long stalls at FRAME_CELLS 16, 18 and 64.
 set misses {stall_drain_long stall_drain_longer stall_drain_bounds}
 
-# A cell that crosses the pins just after its plane realigns, 20 to 25 cycles after its source's
+# A cell that crosses the pins just after its plane realigns, 21 to 27 cycles after its source's
 # next cell reached its queue while the plane was down, is skipped at once and then discarded.
 lappend misses outage_late_lag
 
