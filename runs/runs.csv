@@ -45,3 +45,5 @@ signoff_record_10,sign-off (record run of release16_layout_5; partition passed; 
 release16_layout_8,final (top; arbiter offsets per queue on 7f36def's RTL; GR +7.5 ps; 0 router violations; one ECO round of 52 hold buffers; own checks pass),24.6,0.0,10.2,0,0,12887.2
 signoff_record_11,sign-off (record run of release16_layout_8; SIGNOFF PASS partition 27 and top 29 checks; make signoff exit 0),33.6,,7.5,,,12905.1
 release16_layout_9,final (top; ordering_5 mends on c7c5768; GR +0.0 ps; 0 router violations; two ECO rounds, 143 cells added; sign-off size check 64456 of 64500),9.2,0.0,10.1,0,0,12827.9
+release16_layout_10a,global route (top; settled-plane skip of 45237b4 from four synthesis draws; stopped at GR -25.4 ps under the -10 ps floor),-25.4,-104.0,,0,,
+release16_layout_10,final (top; settled-plane skip of 45237b4; GR -8.7 ps; 0 router violations; two ECO rounds, 160 cells added; sign-off size check 64114 of 64500),5.0,0.0,10.2,0,0,13260.4
