@@ -47,3 +47,4 @@ signoff_record_11,sign-off (record run of release16_layout_8; SIGNOFF PASS parti
 release16_layout_9,final (top; ordering_5 mends on c7c5768; GR +0.0 ps; 0 router violations; two ECO rounds, 143 cells added; sign-off size check 64456 of 64500),9.2,0.0,10.1,0,0,12827.9
 release16_layout_10a,global route (top; settled-plane skip of 45237b4 from four synthesis draws; stopped at GR -25.4 ps under the -10 ps floor),-25.4,-104.0,,0,,
 release16_layout_10,final (top; settled-plane skip of 45237b4; GR -8.7 ps; 0 router violations; two ECO rounds, 160 cells added; sign-off size check 64114 of 64500),5.0,0.0,10.2,0,0,13260.4
+signoff_record_12,sign-off (record run of release16_layout_10 at 09069d0; partition SIGNOFF PASS 27 checks; top passed 20 checks, timing audit still running when recorded),,,,,,
