@@ -29,7 +29,7 @@ bench-own-patched`` (13 runs on the RTL and two on the netlist; the skew
 and ppm run sent 24,002 cells, none lost or out of order, at 0.8481 cells a
 cycle).
 
-The top's run started at about 01:18. By 03:55 it had passed 20 checks
+The top's run started at about 01:18. By 03:50 it had passed 20 checks
 (lock, size, structure, design, bench 32/32, equiv, placement, coverage,
 crossings, rtl, grid, LVS, gatesim 24/24, parasitics, electrical, slack
 42/42, corners, power 19/19, DRC and mutants), and its timing audit (the
