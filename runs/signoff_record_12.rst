@@ -1,5 +1,5 @@
 Sign-off record run of release16_layout_10 (signoff_record_12)
-=============================================================
+==============================================================
 
 One ``make signoff SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_THREADS=8`` in a
 fresh clone of the repository at commit 09069d0 (the RTL of 45237b4), with
