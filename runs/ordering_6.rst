@@ -41,7 +41,7 @@ Case                                     693e2e1 (at once      07148ae (second t
                                          until an emission)    33 to 64 cycles)      while down, 14-cycle
                                                                                      settling)
 ======================================== ===================== ===================== =====================
-``outage_late_lag``: (1,0) before      fails                 passes                fails, 6 of 6
+``outage_late_lag``: (1,0) before        fails                 passes                fails, 6 of 6
 the realignment, (0,21) 21 to 27
 cycles after it
 ``outage_late`` (a): (0,21) and its      fails, 8 of 8         not run               passes
