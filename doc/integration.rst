@@ -67,7 +67,7 @@ points change:
 * ``eg_ready`` must not stay low long enough for one queue to gather
   1,048,575 holes, about 5 ms with one source sending at line rate.
 * A plane that lost its alignment is numbered again from the other planes,
-  so its skew against them must stay well below a frame of the source then.
+  so its skew against them must stay below half a frame of the source then.
   A loss of all four planes at once can leave a source's frames misnumbered
   until it is disabled and enabled again.
 * Words 7 and 8 can grow by up to 60 in one cycle, a run of holes or of

@@ -236,10 +236,24 @@ and every later number of its queue, two frames on: a head numbered f - 2 is
 then compared as frame f and one numbered f - 1 as frame f + 1, by the table
 above. The one exception follows a position of the source that was skipped
 empty (by a time-out or at once), since the late cell of that position may
-still arrive. Until the source's next discard, a head numbered before the
-expected frame is then discarded as a stale cell, and the next one is taken
-two frames on. This holds however often the queue is taken two frames on
-while it holds cells.
+still arrive. Until the source's next discard, a head numbered one frame
+before the expected frame, while the expected position k is below
+``FRAME_CELLS``/2, is then discarded as a stale cell, and the next one is
+taken two frames on. This holds however often the queue is taken two frames
+on while it holds cells.
+
+A late cell lags its position by less than half a frame, so it can only be
+numbered one frame before the expected frame, and only while the source is
+in the front half of that frame. A head numbered two frames before, or one
+frame before while k is ``FRAME_CELLS``/2 or more, is therefore taken two
+frames on even after an empty skip. Such a head is the cell of a plane that
+was aligned again and leads the other planes across a frame end, which the
+stale numbering above puts in the frame before. For example, with
+``FRAME_CELLS`` 19, a source whose (1,16) was skipped at once while its plane
+was down, and whose (1,17) and (1,18) have left, expects (2,0) while its
+arrival frame is still 1. Its (2,4), the realigned plane's first cell, is
+numbered frame 0 and taken as frame 2. Position (2,0) is skipped, (2,1)
+leaves with the loss bit, and (2,4) leaves as k 4 after (2,2) and (2,3).
 
 A position is also skipped when the expected plane's queue of the source has
 held neither a cell nor a hole for a time-out, while another plane's queue of
@@ -278,8 +292,8 @@ A queue (s, p) counts up to 1,048,575 holes, and ``eg_ready`` must not stay
 low long enough for one queue to gather more. That takes about 5 ms with one
 source sending at line rate, and 32 times as long when all 32 sources share
 the line. A plane whose alignment is lost is numbered again from the other
-planes, so its skew against them must stay well below a frame of the source
-at that moment, and the numbering needs an arrival on at least one plane in
+planes, so its skew against them must stay below half a frame of the
+source at that moment, and the numbering needs an arrival on at least one plane in
 each frame of the source. A loss of all four planes at once can break that,
 and the queues then realign only once the source is disabled and enabled
 again.

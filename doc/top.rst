@@ -306,19 +306,26 @@ Cell of this frame, F = (k < 4)           EMT         advances
 Cell of this frame, F = 1, k >= 4         DSC         stays
 Cell of this frame, F = 0, k < 4          skip        advances, loss
 Cell of a later frame                     hole run    advances, loss
-Cell of an earlier frame, late flag set   DSC         stays
-Cell of an earlier frame, late flag clear as 2 frames  by that row
+Cell at 63, late flag set, front half     DSC         stays
+Other cell of an earlier frame            as 2 frames  by that row
                                           later
 Empty, skip due                           skip        advances, loss
 ========================================= =========== =======================
 
-A head numbered 62 or 63 with the source's late flag clear is compared as 0
-or 1, and a head taken as a later frame so is skipped singly by the first
-round robin, never by a hole run. The EMT or DSC that takes such a head
-sends the engine a hole count of 2, so that the queue's shift and last
-arrival move two frames on. The arbiter sets the source's late flag
-(``rseq_frames``) at each skip of an empty expected position, and the
-source's next DSC clears it.
+A head numbered 62 or 63 is compared as 0 or 1, and a head taken as a later
+frame so is skipped singly by the first round robin, never by a hole run.
+The EMT or DSC that takes such a head sends the engine a hole count of 2, so
+that the queue's shift and last arrival move two frames on. The arbiter sets
+the source's late flag (``rseq_frames``) at each skip of an empty expected
+position, and the source's next DSC clears it. While the flag is set, a head
+numbered 63 is discarded instead as the late cell of a skipped position, as
+long as the expected position lies in the front half of its frame. Each
+source keeps a back-half flag beside its position, written with it from the
+stage-1 values (``k + 1 >= FRAME_CELLS/2`` for an advance, from the run's new
+position for a hole run, and 0 at a frame end or a restart), so that the
+eligibility reads one flop. A head numbered 62 with the late flag set, or 63
+from the back half on, belongs to a realigned plane that leads (see
+:doc:`interface`, Ordering rule).
 
 The offsets are worked out for every queue at once, from registers: each
 queue's head frame less its source's frame gives three flags (0 or 1, 62 or

@@ -189,6 +189,12 @@ begin
   return (e.number + MODULUS - receiver.frame % MODULUS) % MODULUS;
 end;
 
+-- A head numbered before the expected frame that a late cell cannot be
+function LeadingHead(e: Entry): boolean;
+begin
+  return Offset(e) = MODULUS - 2 | (Offset(e) = MODULUS - 1 & receiver.position >= FRAME_CELLS / 2);
+end;
+
 -- The head of the expected plane is emitted if served
 function WouldEmit(): boolean;
 var e: Entry;
@@ -752,8 +758,10 @@ end;
 -- without trace: every number of the queue moves two frames on, as the queue
 -- engine's shift does. After an empty position was skipped the source's next
 -- such head may be the late cell of that position instead, and it is
--- discarded. No disturbance of this model loses three cells of one plane in a
--- row, so it never numbers a queue behind.
+-- discarded, unless it is numbered two frames before or one frame before from
+-- the back half of the frame on, where it is the cell of a plane that leads.
+-- No disturbance of this model loses three cells of one plane in a row, so it
+-- never numbers a queue behind.
 rule "arbiter serves the expected plane"
   Serving()
 ==>
@@ -784,7 +792,7 @@ begin
           cover "position of a lost first cell skipped" true;
           Skip();
         end;
-      elsif Offset(e) >= MODULUS - 2 & r.lateHead then
+      elsif Offset(e) >= MODULUS - 2 & r.lateHead & !LeadingHead(e) then
         r.lateHead := false;
         Discard(p);
       elsif Offset(e) >= MODULUS - 2 then

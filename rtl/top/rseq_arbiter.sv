@@ -82,6 +82,7 @@ module rseq_arbiter
   logic [N-1:0][1:0] next_start;
   logic [N-1:0] next_known;
   logic [N-1:0] loss;
+  logic [N-1:0] back_half;
   logic [N-1:0][3:0] age;
   logic [3:0] down_settled;
 
@@ -193,6 +194,17 @@ module rseq_arbiter
   assign frame_last_but_two = 12'(frame_cells - 13'd3);
   assign advanced_position = stage1_frame_end ? 12'd0 : stage1_position + 12'd1;
   assign advanced_frame_end_next = !stage1_frame_end & !stage1_frame_end_next & (stage1_position == frame_last_but_two);
+
+  // back half of the frame
+  // A position from FRAME_CELLS / 2 on. The advance compares the old position against one less, to
+  // keep the adder out of the compare.
+  logic [11:0] half_position;
+  logic [11:0] half_position_less_one;
+  logic advanced_back_half;
+
+  assign half_position = frame_cells[12:1];
+  assign half_position_less_one = half_position - 12'd1;
+  assign advanced_back_half = !stage1_frame_end & (stage1_position >= half_position_less_one);
 
   // hole run, stage 1
   // The run starts at the granted source's position on its own plane and goes on over the planes in
@@ -327,6 +339,7 @@ module rseq_arbiter
   logic [11:0] hole_stage2_position;
   logic hole_stage2_frame_end;
   logic hole_stage2_frame_end_next;
+  logic hole_stage2_back_half;
   logic [5:0] hole_stage2_holes;
   logic [5:0] hole_stage2_skips;
   logic [3:0][LEVEL_BITS-1:0] hole_stage2_counts;
@@ -365,6 +378,7 @@ module rseq_arbiter
   assign hole_stage2_position = hole_stage2_crossing ? 12'd0 : hole_stage2_old_position + 12'(hole_stage2_length);
   assign hole_stage2_frame_end = !hole_stage2_crossing & (hole_stage2_position == 12'(frame_cells - 13'd1));
   assign hole_stage2_frame_end_next = !hole_stage2_crossing & (hole_stage2_position == 12'(frame_cells - 13'd2));
+  assign hole_stage2_back_half = !hole_stage2_crossing & (hole_stage2_position >= half_position);
 
   always_comb begin
     hole_stage2_counts = '0;
@@ -504,6 +518,7 @@ module rseq_arbiter
     logic same_frame;
     logic earlier_frame;
     logic later_frame;
+    logic leading;
     logic early;
     logic taken_same;
     logic taken_later;
@@ -556,10 +571,17 @@ module rseq_arbiter
     // EMT or DSC that takes it tells the engine to move the queue on. After a position of the source
     // was skipped empty, the next such head may be the late cell of that position instead, and it
     // is discarded as before. A head taken as the next frame skips singly and starts no run.
-    assign early = earlier_frame & !late[s];
-    assign taken_same = same_frame | (early & !offset_odd);
-    assign taken_later = early & offset_odd;
-    assign stale_head = earlier_frame & late[s];
+    //
+    // A late cell lags its position by less than half a frame, so it is numbered one frame before
+    // the expected one, and only while the source is in the front half of its frame. A head
+    // numbered two frames before, or one frame before from the back half on, is the cell of a
+    // realigned plane that leads the others across a frame end, which a stale queue numbers from
+    // the frame before. It is taken two frames on even after an empty skip.
+    assign leading = back_half[s] & !crossing;
+    assign early = earlier_frame & (!offset_odd | !late[s] | leading);
+    assign taken_same = same_frame | (earlier_frame & !offset_odd);
+    assign taken_later = earlier_frame & offset_odd & (!late[s] | leading);
+    assign stale_head = earlier_frame & offset_odd & late[s] & !leading;
 
     // A source in a hole run's first two stages waits, since its state is written at the end of
     // the second. A grant of the first round robin waits for the flags of a plane of the run, but
@@ -734,6 +756,7 @@ module rseq_arbiter
       next_start <= '0;
       next_known <= '0;
       loss <= '0;
+      back_half <= '0;
       age <= '0;
       step_request <= '0;
     end else begin
@@ -743,6 +766,7 @@ module rseq_arbiter
           position[s] <= advanced_position;
           frame_end[s] <= frame_end_next[s];
           frame_end_next[s] <= advanced_frame_end_next;
+          back_half[s] <= advanced_back_half;
           frame[s] <= frame[s] + FRAME_BITS'(frame_end[s]);
           next_known[s] <= next_known[s] & !frame_end[s];
           step_request[s] <= step_request[s] | frame_end[s];
@@ -752,6 +776,7 @@ module rseq_arbiter
           position[s] <= hole_stage2_position;
           frame_end[s] <= hole_stage2_frame_end;
           frame_end_next[s] <= hole_stage2_frame_end_next;
+          back_half[s] <= hole_stage2_back_half;
           frame[s] <= frame[s] + FRAME_BITS'(hole_stage2_crossing);
           next_known[s] <= next_known[s] & !hole_stage2_crossing;
         end
@@ -777,6 +802,7 @@ module rseq_arbiter
           position[s] <= '0;
           frame_end[s] <= 1'b0;
           frame_end_next[s] <= 1'b0;
+          back_half[s] <= 1'b0;
           frame[s] <= '0;
           next_start[s] <= restart_next;
           next_known[s] <= 1'b1;
