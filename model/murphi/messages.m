@@ -56,7 +56,8 @@ type
   end;
 
   -- tailFrame is the number of the queue's last arrival. It is stale after
-  -- an alignment loss of the plane and fresh after an enable.
+  -- an alignment loss of the plane and fresh after an enable. early marks a
+  -- queue whose numbers are two frames before its items' own frames.
   Queue: record
     headHoles: Holes;
     count: 0..SLOTS;
@@ -65,6 +66,7 @@ type
     stale: boolean;
     fresh: boolean;
     anchored: boolean;
+    early: boolean;
   end;
 
   Sender: record
@@ -102,11 +104,14 @@ var
   -- The run's disturbance. spans marks header losses across a frame end or
   -- an outage of more than a frame. passed marks a cell whose rows had left
   -- the plane when it lost its alignment, so that it reaches its queue.
+  -- behind marks the other planes holding their cells back until the
+  -- realigned plane's first cell has arrived.
   loss: Loss;
   lossPlane: Plane;
   headerLosses: 0..HEADER_LOSSES;
   down: boolean;
   passed: boolean;
+  behind: boolean;
   outageLosses: 0..3;
   spans: boolean;
   stalled: boolean;
@@ -154,7 +159,7 @@ begin
       total := total + 1;
     end;
   end;
-  return !Busy(p) & total < IN_FLIGHT;
+  return !Busy(p) & (total < IN_FLIGHT | behind);
 end;
 
 function QueueEmpty(p: Plane): boolean;
@@ -181,6 +186,20 @@ function Quiescent(): boolean;
 begin
   return !receiver.draining & !sender.active
        & forall p: Plane do !Busy(p) & queue[p].count = 0 endforall;
+end;
+
+-- The arbiter has reached the back half of the source's arrival frame
+function CaughtUp(): boolean;
+begin
+  return receiver.backlog < 0 | (receiver.backlog = 0 & receiver.position >= FRAME_CELLS / 2);
+end;
+
+-- A cell on plane p overtakes an earlier cell of the source on another plane
+function Overtakes(p: Plane): boolean;
+begin
+  return exists o: Plane do
+           o != p & InFlight(o) & channel[o].sequence < channel[p].sequence
+         endexists;
 end;
 
 -- Head frame less the expected frame, modulo MODULUS
@@ -279,7 +298,9 @@ end;
 -- and F = 1, and the same frame for the same P and F = 0. A fresh queue's last
 -- arrival is frame -1. A stale queue's arrival is numbered from the source's
 -- arrival frame: the same frame for the same P, the next for F = 1 and the
--- one before for F = 0.
+-- one before for F = 0. A later cell of the frame after the arrival frame
+-- thus gets the number two frames before its own, and so does every later
+-- arrival of its queue until the arbiter takes the queue two frames on.
 procedure NumberArrival(p: Plane; x: Sequence; var n: Number);
 var last: Number;
     ahead: Number;
@@ -305,7 +326,12 @@ begin
         n := last;
       end;
     end;
-    assert n = FrameOf(x) % MODULUS "an arrival was numbered with another frame";
+
+    if q.stale & !FirstFlag(x) & FrameOf(x) % MODULUS = (r.arrivalFrame + 1) % MODULUS then
+      cover "a realigned plane's first cell leads into a new frame" true;
+      q.early := true;
+    end;
+    assert n = (FrameOf(x) + (q.early ? MODULUS - 2 : 0)) % MODULUS "an arrival was numbered with another frame";
 
     ahead := (n + MODULUS - r.arrivalFrame) % MODULUS;
     assert ahead <= 2 | ahead >= MODULUS - 2 "an arrival was numbered far from the arrival frame";
@@ -391,10 +417,15 @@ begin
   Advance();
 end;
 
+-- Only a stale first cell or the late cell of a skipped position may go,
+-- and the arbiter has passed the position of either
 procedure Discard(p: Plane);
 begin
   if FrameOf(queue[p].entries[0].sequence) >= receiver.exactFrom then
     error "a cell was discarded two frames after the last loss";
+  end;
+  if queue[p].entries[0].sequence >= receiver.frame * FRAME_CELLS + receiver.position then
+    error "a cell was discarded before the arbiter passed its position";
   end;
   PopHead(p);
 end;
@@ -436,6 +467,7 @@ begin
     undefine queue[p].tailFrame;
     queue[p].fresh := true;
     queue[p].stale := down & lossPlane = p;
+    queue[p].early := false;
   end;
   undefine start;
   sender.mayStart := true;
@@ -458,11 +490,13 @@ begin
         undefine queue[p].anchored;
         undefine queue[p].stale;
         undefine queue[p].fresh;
+        undefine queue[p].early;
       end;
     end;
     r.enablePending := false;
   end;
   sender.mayStart := false;
+  behind := false;
 end;
 
 -- Start state: core reset
@@ -480,6 +514,7 @@ begin
     undefine queue[p].anchored;
     undefine queue[p].stale;
     undefine queue[p].fresh;
+    undefine queue[p].early;
   end;
 
   sender.active := false;
@@ -502,6 +537,7 @@ begin
   down := false;
   outageLosses := 0;
   undefine passed;
+  behind := false;
   spans := false;
   stalled := false;
 end;
@@ -545,6 +581,7 @@ rule "source sends a cell"
   & (receiver.enabled -> sender.next <= receiver.frame * FRAME_CELLS + receiver.position + LEAD)
   & !isundefined(start[FrameOf(sender.next)])
   & Room(PlaneOf(sender.next))
+  & !(behind & down & PlaneOf(sender.next) = lossPlane)
 ==>
 begin
   alias m: channel[PlaneOf(sender.next)] do
@@ -654,6 +691,20 @@ ruleset p: 1..PLANES-1; left: boolean do
   end;
 end;
 
+-- Just before the plane is aligned again, the other planes may fall behind
+-- it by three cells, so that its first cell arrives ahead of them across a
+-- frame end. They fall behind once the source has sent a frame's cell 0 on
+-- the plane, and the plane is then aligned again before the source's next
+-- cell on it, cell 4 of that frame.
+rule "other planes fall behind the plane that is down"
+  Idle() & down & !behind
+  & sender.active & PositionOf(sender.next) = 1 & PlaneOf(sender.next - 1) = lossPlane
+  & (outageLosses = 3 | (outageLosses = 2 & InFlight(lossPlane) & isundefined(passed)))
+==>
+begin
+  behind := true;
+end;
+
 rule "plane is aligned again"
   Idle() & down & outageLosses = 3
   & sender.active & !isundefined(start[FrameOf(sender.next)])
@@ -666,9 +717,13 @@ end;
 
 -- Plane arrivals
 
+-- The realigned plane's first cell overtakes the other planes' cells only
+-- while the arbiter is in the back half of the source's arrival frame or
+-- later.
 ruleset p: Plane do
   rule "cell arrives"
     Idle() & Busy(p)
+    & !(behind & !down & p = lossPlane & !CaughtUp() & Overtakes(p))
   ==>
   begin
     alias m: channel[p]; r: receiver do
@@ -713,6 +768,9 @@ ruleset p: Plane do
         case Traffic:
           if r.enabled then
             Arrive(p, m, false);
+          end;
+          if behind & !down & p = lossPlane then
+            behind := false;
           end;
         end;
       end;
@@ -796,6 +854,9 @@ begin
         r.lateHead := false;
         Discard(p);
       elsif Offset(e) >= MODULUS - 2 then
+        assert q.early "a queue numbered with its own frames was taken two frames on";
+        cover "a leading head taken two frames on after an empty skip" r.lateHead;
+        q.early := false;
         for i: 0..SLOTS-1 do
           if i < q.count then
             q.entries[i].number := (q.entries[i].number + 2) % MODULUS;
