@@ -18,7 +18,7 @@ of time fails.
 ============== ========== ============ ============= ====== ============================
 Model          State      States       Rules fired   Time   Result
 ============== ========== ============ ============= ====== ============================
-messages.m     299 bits   13,639,317   26,590,843    184 s  No error, every cover reached
+messages.m     309 bits   15,310,571   30,102,373    199 s  No error, every cover reached
 pipeline.m     2,088 bits 2,607,952    4,130,148     123 s  No error, every cover reached
 ============== ========== ============ ============= ====== ============================
 
@@ -42,6 +42,8 @@ messages.m  Skip while the plane is down with a cell that left it     Position s
             before the loss still on its way to its queue
 messages.m  Skip while the plane is down with the position's cell     Cell arrived after its position was skipped
             still on its way (the lag not taken as given)
+messages.m  Every head numbered before the expected frame discarded   Cell discarded before the arbiter passed
+            while the late-head flag is set                           its position
 pipeline.m  Cell kept as a hole that keeps its slot                   Slot held after the traffic
 pipeline.m  Previous-cycle forwarding as written in :doc:`top`        Read of unknown queue entry
 pipeline.m  No hold-off after a dequeue grant                         Dequeue from an empty queue
@@ -56,10 +58,11 @@ Message model
 Source 0 is modelled in full. Its cells go out in rotation over four planes,
 and each plane is a channel that carries one cell at a time. At most two
 messages are in flight over all planes, so a late cell is overtaken on the
-other planes until the source needs its plane again. Each plane has two slots.
-Other sources meet this one only in the slots and the round robins, which the
-pipeline model covers, so they are left out, and the planes fill from this
-source's own lead.
+other planes until the source needs its plane again. The one exception is a
+plane that leads the others after its realignment (below). Each plane has
+two slots. Other sources meet this one only in the slots and the round
+robins, which the pipeline model covers, so they are left out, and the
+planes fill from this source's own lead.
 
 We use ``FRAME_CELLS`` = 8, so every plane carries one cell with F = 1 and one
 with F = 0 in each frame. That is the least at which losses without trace
@@ -77,13 +80,15 @@ The queue engine numbers each arrival as :doc:`interface` (Ordering rule)
 gives: from its queue's last arrival, from frame -1 after an enable, and from
 the source's arrival frame after an alignment loss. The arbiter takes a head
 numbered one or two frames before the expected frame two frames on, with
-every number of its queue, but discards it while the source's late-head flag
-is set (a time-out skip sets it, a discard clears it). None of the model's
-disturbances loses a plane's whole share of a frame, so that rule never
-fires in its runs; the directed tests ``realign`` and ``realign_stalled``
-exercise it. The model keeps the last arrival, the stale, fresh and anchored
-flags, the late-head flag, the arrival frame and the exact backlog as the
-design does, at a smaller scale:
+every number of its queue. While the source's late-head flag is set (an empty
+skip sets it, a discard clears it), it discards instead a head numbered one
+frame before while the expected position is in the front half of its frame.
+None of the model's disturbances loses a plane's whole share of a frame
+without trace, so only a realigned plane that leads reaches that rule here.
+The directed tests ``realign`` and ``realign_stalled`` exercise such a loss.
+The model keeps the last arrival, the stale, fresh and anchored flags, the
+late-head flag, the arrival frame and the exact backlog as the design does,
+at a smaller scale:
 
 ==================================== ============ ==========
 Quantity                             Design       Model
@@ -134,7 +139,11 @@ Each run meets one of these disturbances, or none:
 * Plane 1, 2 or 3 loses its alignment in frame 0 and loses every cell until it
   is aligned again, after at least three of its cells (more than a frame) or
   never. A cell on its way over the plane at the loss is lost, or reaches its
-  queue if its rows had already left the plane.
+  queue if its rows had already left the plane. When the plane has lost cell
+  0 of a frame, the other planes may fall behind it by that frame's cells 1
+  to 3, so that its first cell after the realignment, cell 4, arrives before
+  any cell of its frame on another plane. The stale numbering puts that cell
+  two frames early, and the arbiter must take it two frames on.
 
 Full planes add holes in every run. The controller enables source 0, disables
 it and enables it again, on plane 0, and sends one enable on plane 2 at any
@@ -154,7 +163,10 @@ The model checks these properties.
 Property                             Check
 ==================================== =============================================
 Numbering                            Every cell and hole gets the number of its
-                                     own frame
+                                     own frame, except on a realigned plane that
+                                     leads, whose arrivals are two frames early
+                                     until the arbiter takes its queue two frames
+                                     on
 Order                                Every cell leaves at a position of its own
                                      frame, so never after a cell of a later frame
 Recovery                             From the frame after the next whole frame
@@ -169,6 +181,8 @@ Slot ownership                       Free slots and queued cells add up to the
                                      plane's slots
 Late cells                           No cell arrives after its position was
                                      skipped
+Discards                             Only a cell whose position the arbiter has
+                                     passed is discarded
 Deadlock                             Every state without an enabled rule is
                                      quiescent (no cell queued or in flight)
 Cases                                Cover points for numbering after an
@@ -180,16 +194,20 @@ Cases                                Cover points for numbering after an
                                      left its plane before the loss reaching
                                      its queue, the skip while the plane is
                                      down, the time-out of a position of the
-                                     realigned plane, header losses
+                                     realigned plane, a realigned plane's first
+                                     cell leading into a new frame and its head
+                                     taken two frames on after an empty skip,
+                                     header losses
                                      across a frame end and an outage of more
                                      than a frame each followed by a frame that
                                      leaves exactly, the drain and the waiting
                                      enable
 ==================================== =============================================
 
-At this skew no queue ever holds a cell of an earlier frame or a stale first
-cell at its head, so the two discard rows of the comparison carry no cover
-point.
+At this skew only a realigned plane that leads puts a cell of an earlier
+frame at a queue's head, and it is always taken two frames on. No queue
+holds a stale first cell at its head, so the two discard rows of the
+comparison carry no cover point.
 
 Pipeline model
 --------------
@@ -307,6 +325,18 @@ the time-out is checked only in the runs of the findings below. With eight
 cells a frame no plane carries two cells with F = 0 in one frame, so the
 early emission of a cell within its frame after a header loss is not
 reached.
+
+A realigned plane leads the others only across a frame end, by three cells,
+and its first cell overtakes them only while the arbiter is in the back half
+of the source's arrival frame or later. The arbiter's rule needs that
+condition, and :doc:`interface` does not state it. Without it the model
+fails. Plane 2 is down from frame 0, cell (2, 4) leads, and it is numbered
+frame 0 while the arbiter, with the late-head flag set, still waits at
+(1, 3), whose cell the plane lost. The head is one frame before the expected
+frame in the front half, so it is discarded as a late cell. The queue stays
+two frames early, and cell (3, 0), numbered frame 1, then leaves in the
+place of (1, 3). In the design the arbiter can lag a source that far when
+the egress holds it off around the realignment.
 
 The pipeline model leaves out header failures and the time-out, so the
 realignment skips and discards are built but never reached. It also leaves out
