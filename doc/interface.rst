@@ -254,6 +254,12 @@ was down, and whose (1,17) and (1,18) have left, expects (2,0) while its
 arrival frame is still 1. Its (2,4), the realigned plane's first cell, is
 numbered frame 0 and taken as frame 2. Position (2,0) is skipped, (2,1)
 leaves with the loss bit, and (2,4) leaves as k 4 after (2,2) and (2,3).
+The rule tells a leading plane's cell from a late one by the expected
+position, so it holds while the source's expected position is within half a
+frame of its arrivals when the plane is aligned again. A source that lags
+its arrivals further at that moment, because ``eg_ready`` was low or a
+position waited for its time-out, can still discard such a cell as a late
+one, and that plane's later cells of the frame then leave a rotation early.
 
 A position is also skipped when the expected plane's queue of the source has
 held neither a cell nor a hole for a time-out, while another plane's queue of

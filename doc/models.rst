@@ -329,8 +329,8 @@ reached.
 A realigned plane leads the others only across a frame end, by three cells,
 and its first cell overtakes them only while the arbiter is in the back half
 of the source's arrival frame or later. The arbiter's rule needs that
-condition, and :doc:`interface` does not state it. Without it the model
-fails. Plane 2 is down from frame 0, cell (2, 4) leads, and it is numbered
+condition, which :doc:`interface` states as its limit (Ordering rule).
+Without it the model fails. Plane 2 is down from frame 0, cell (2, 4) leads, and it is numbered
 frame 0 while the arbiter, with the late-head flag set, still waits at
 (1, 3), whose cell the plane lost. The head is one frame before the expected
 frame in the front half, so it is discarded as a late cell. The queue stays
