@@ -112,6 +112,18 @@ ordering-late-before:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --late-before
 .PHONY: ordering-late-before
 
+# the test of a realigned plane that leads its source's other planes on 0af2e2e's RTL, which
+# discards its first cell, where its eight variants of a lead must fail, outside CI
+ordering-lead-before:
+	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --lead-before
+.PHONY: ordering-lead-before
+
+# the alignment tests alone, each variant's figures printed, on RTL_ROOT (main's RTL by default),
+# outside CI
+ordering-alignment:
+	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --alignment $(RTL_ROOT)
+.PHONY: ordering-alignment
+
 # the stall test held to no loss 64 cycles after eg_ready rises, a listed miss, outside CI
 ordering-strict:
 	THREADS=$(THREADS) $(PIN) tclsh tests/cases/ordering/run_ordering.tcl --strict

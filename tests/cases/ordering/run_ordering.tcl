@@ -1,11 +1,12 @@
 # Builds the ordering tests in the simulator and runs them:
 #   tclsh run_ordering.tcl [--strict | --misses | --release 1.4 | --release 1.5 | --drain-before | --defects-before
-#     | --late-before]
+#     | --late-before | --lead-before | --alignment [RTL_ROOT]]
 set here [file dirname [file normalize [info script]]]
 set root [file dirname [file dirname [file dirname $here]]]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set tests {header_losses plane_outage egress_stall long_stall plane_skew kept_holes realign realign_stalled stall_drain
-  stall_room stall_room_short_frames outage_seeds outage_drain realign_repeated outage_sources outage_late}
+  stall_room stall_room_short_frames outage_seeds outage_drain realign_repeated outage_sources outage_late
+  outage_lead}
 
 # Listed misses of the current RTL, run on request alone (--misses) and by the release modes: losses
 # of a lone source after long stalls at FRAME_CELLS 16, 18 and 64.
@@ -14,6 +15,11 @@ set misses {stall_drain_long stall_drain_longer stall_drain_bounds}
 # A cell that crosses the pins just after its plane realigns, 21 to 27 cycles after its source's
 # next cell reached its queue while the plane was down, is skipped at once and then discarded.
 lappend misses outage_late_lag
+
+# The same for a cell of the realigned plane whose position came up before the marker row crossed
+# the pins, 10 to 200 cycles behind its source's next cell, and for the report's lane reset with
+# plane 1 31 cycles behind the others.
+lappend misses outage_lag_spread
 
 # The tests of the three losses that 56cc482 shows must each fail there with their own rule's line
 # in the given number of variants, and each must run to its end (--defects-before). The releases
@@ -35,10 +41,23 @@ set late_before 693e2e1
 set late_rules {
   outage_late {{cells that reached the core whole never left, though their plane had room} 14}
 }
+# The test of a realigned plane that leads its source's other planes across a frame end must fail
+# on the RTL of 0af2e2e, which discards its first cell as a late one, in the eight variants of a lead
+# (--lead-before). Its three variants of a lagging plane pass there.
+set lead_before 0af2e2e
+set lead_rules {
+  outage_lead {{must leave in order with their own k} 8}
+}
 set release_tests [lmap test [concat $tests $misses] {
-  if {[dict exists $defect_rules $test] || [dict exists $late_rules $test] || $test eq "outage_late_lag"} continue
+  if {[dict exists $defect_rules $test] || [dict exists $late_rules $test] || [dict exists $lead_rules $test]
+      || $test in {outage_late_lag outage_lag_spread}} continue
   set test
 }]
+
+# Tests of cells sent on a plane just after it realigns, while the source's cells on the other
+# planes lag or lead it, run on request alone (--alignment) on the current RTL or on the RTL folder
+# given after the option, each printing every variant's figures and failures.
+set alignment_tests {outage_lag_spread outage_lead}
 
 # The drain tests of long stalls and of outages at FRAME_CELLS 20 must fail on the RTL of e3d1153,
 # whose hole runs pass a frame every three cycles at best (--drain-before).
@@ -51,6 +70,8 @@ set run_misses 0
 set before 0
 set defects 0
 set late 0
+set lead 0
+set alignment ""
 if {$argc == 2 && [lindex $argv 0] eq "--release" && [lindex $argv 1] in {1.4 1.5}} {
   set release [lindex $argv 1]
 } elseif {$argc == 1 && [lindex $argv 0] eq "--misses"} {
@@ -63,9 +84,13 @@ if {$argc == 2 && [lindex $argv 0] eq "--release" && [lindex $argv 1] in {1.4 1.
   set defects 1
 } elseif {$argc == 1 && [lindex $argv 0] eq "--late-before"} {
   set late 1
+} elseif {$argc == 1 && [lindex $argv 0] eq "--lead-before"} {
+  set lead 1
+} elseif {$argc in {1 2} && [lindex $argv 0] eq "--alignment"} {
+  set alignment [expr {$argc == 2 ? [file normalize [lindex $argv 1]] : "$root/rtl"}]
 } elseif {$argc != 0} {
   puts "ORDERING FAIL: the only arguments are --strict, --misses, --release 1.4, --release 1.5, --drain-before,\
-    --defects-before and --late-before"
+    --defects-before, --late-before, --lead-before and --alignment with an optional RTL folder"
   exit 1
 }
 
@@ -250,6 +275,47 @@ if {$defects} {
 }
 if {$late} {
   exit [fail_before late_before $late_before $late_rules]
+}
+if {$lead} {
+  exit [fail_before lead_before $lead_before $lead_rules]
+}
+
+# The alignment tests print each variant's figures and failures.
+if {$alignment ne ""} {
+  if {![file isfile $alignment/rseq_pkg.sv] || ![file isdirectory $alignment/top]} {
+    puts "ORDERING FAIL: $alignment holds no RTL tree (rseq_pkg.sv and top/)"
+    exit 1
+  }
+  if {[build alignment $alignment]} {
+    exit 1
+  }
+  puts "ORDERING alignment tests on $alignment"
+  set failed 0
+  foreach test $alignment_tests {
+    set verdict [run_test alignment $test]
+    set channel [open $work/alignment/$test.log]
+    set lines [split [read $channel] \n]
+    close $channel
+    foreach line $lines {
+      if {[string match "$test (*): *" $line] || [string match "ORDERING FAIL: *" $line]} {
+        puts $line
+      }
+    }
+    if {$verdict eq "pass"} {
+      puts "ORDERING $test PASS"
+    } else {
+      if {![string match "ORDERING FAIL:*" $verdict]} {
+        puts $verdict
+      }
+      set failed 1
+    }
+  }
+  if {$failed} {
+    puts "ORDERING FAIL"
+    exit 1
+  }
+  puts "ORDERING PASS"
+  exit 0
 }
 
 # current RTL

@@ -3088,6 +3088,727 @@ module tb_ordering;
     end
   endtask
 
+  // test 19: cells sent on plane 1 after the marker row that realigns it, while their source's
+  // next cells already wait on the other planes
+  // Every cell that crossed the pins whole from cycle from on must leave in its source's order
+  // with its own k. As the interface allows, a cell may leave early, with a lower k and ahead of
+  // others of its frame, where its source lost a cell of the same plane and frame with a lower k
+  // without trace, except in the strict source's strict frame. Returns the number of cells that
+  // broke the rule, with the first of them to arrive, and counts those that left early. The exempt
+  // cell is left out.
+  function automatic int misplaced_after(int from, int exempt, int strict_source, int strict_frame,
+                                         output int considered, output int early, output int first);
+    int broken;
+
+    broken = 0;
+    considered = 0;
+    early = 0;
+    first = -1;
+    foreach (source_list[i]) begin
+      int s;
+      int highest;
+      int lowest;
+      int lowest_after [];
+      bit may_be_early [];
+      int lost_k [int];
+
+      s = source_list[i];
+      foreach (sent_order[s][j]) begin
+        int serial;
+        int key;
+
+        serial = sent_order[s][j];
+        key = 4 * cells[serial].frame + cells[serial].plane;
+        if (cells[serial].fate inside {UNALIGNED, CUT_OFF, HEADER_BAD} && !lost_k.exists(key)) begin
+          lost_k[key] = cells[serial].k;
+        end
+      end
+      may_be_early = new[emit_order[s].size()];
+      foreach (emit_order[s][j]) begin
+        int serial;
+        int key;
+
+        serial = emit_order[s][j];
+        key = 4 * cells[serial].frame + cells[serial].plane;
+        may_be_early[j] = lost_k.exists(key) && lost_k[key] < cells[serial].k
+                          && !(s == strict_source && cells[serial].frame == strict_frame);
+      end
+
+      // An inversion counts against the cell that left later, or against the newer cell where the
+      // one that left later crossed before the realignment.
+      lowest_after = new[emit_order[s].size()];
+      lowest = cells.size();
+      for (int j = emit_order[s].size() - 1; j >= 0; j--) begin
+        lowest_after[j] = lowest;
+        if (!may_be_early[j] && cells[emit_order[s][j]].arrival < from && emit_order[s][j] < lowest) begin
+          lowest = emit_order[s][j];
+        end
+      end
+      highest = -1;
+      foreach (emit_order[s][j]) begin
+        int serial;
+        bit wrong;
+
+        serial = emit_order[s][j];
+        if (cells[serial].arrival >= from && serial != exempt) begin
+          if (may_be_early[j]) begin
+            wrong = cells[serial].header_k > cells[serial].k;
+            early += cells[serial].header_k < cells[serial].k;
+          end else begin
+            wrong = serial < highest || serial > lowest_after[j] || cells[serial].header_k != cells[serial].k;
+          end
+          if (wrong) begin
+            broken++;
+            if (first < 0 || cells[serial].arrival < cells[first].arrival) begin
+              first = serial;
+            end
+          end
+        end
+        if (!may_be_early[j] && serial > highest) begin
+          highest = serial;
+        end
+      end
+    end
+    foreach (cells[i]) begin
+      if (cells[i].fate != DELIVERED || cells[i].arrival < from || i == exempt) begin
+        continue;
+      end
+      considered++;
+      if (!cells[i].emitted) begin
+        broken++;
+        if (first < 0 || cells[i].arrival < cells[first].arrival) begin
+          first = i;
+        end
+      end
+    end
+    return broken;
+  endfunction
+
+  function automatic void check_after_realignment(int plane, int realigned, int exempt = -1, int strict_source = -1,
+                                                  int strict_frame = -1);
+    int broken;
+    int considered;
+    int early;
+    int first;
+
+    broken = misplaced_after(realigned, exempt, strict_source, strict_frame, considered, early, first);
+    if (broken > 0) begin
+      variant_miss($sformatf("%0d of the %0d cells that crossed the pins whole after plane %0d realigned in cycle %0d left out of their source's order, with another k, or never; the first to arrive is source %0d %0s on plane %0d, arrived in cycle %0d, which %0s",
+                             broken, considered, plane, realigned, cells[first].source, position(first), cells[first].plane,
+                             cells[first].arrival, fate_of(first)));
+    end
+  endfunction
+
+  // The first failure of a variant counts as its miss, and later ones are printed alone.
+  int variant_misses = 0;
+
+  function automatic void variant_miss(string message);
+    if (variant_misses == 0) begin
+      miss(message);
+    end else begin
+      $display("ORDERING FAIL: %s%s: cycle %0d: %s", test, variant, cycle, message);
+    end
+    variant_misses++;
+  endfunction
+
+  // The largest lag of a cell of the plane behind its source's next cell, among the plane's cells
+  // that crossed the pins from cycle from on
+  function automatic int largest_lag(int plane, int from, output int worst);
+    int lag;
+
+    lag = -1000000;
+    worst = -1;
+    foreach (source_list[i]) begin
+      int s;
+
+      s = source_list[i];
+      for (int j = 0; j + 1 < sent_order[s].size(); j++) begin
+        int serial;
+        int next;
+
+        serial = sent_order[s][j];
+        next = sent_order[s][j + 1];
+        if (cells[serial].plane == plane && cells[serial].fate == DELIVERED && cells[serial].arrival >= from
+            && cells[next].arrival >= 0 && cells[serial].arrival - cells[next].arrival > lag) begin
+          lag = cells[serial].arrival - cells[next].arrival;
+          worst = serial;
+        end
+      end
+    end
+    return lag;
+  endfunction
+
+  // start() keeps the previous test's skew lines, whose length sets how long the configuration
+  // takes and so the core's phase at the first traffic cell. We clear them first, so that a variant
+  // run alone with +only behaves as it does after the others.
+  task automatic start_clean(int cells_per_frame, int skip, int source_ids [$], logic [15:0] seeds [$]);
+    for (int p = 0; p < 4; p++) begin
+      skew[p] = 0;
+    end
+    start(cells_per_frame, skip, source_ids, seeds, 1'b1);
+  endtask
+
+  // Lane 2 of plane 1 goes into reset for reset_ns after row 1 of a cell, which is cut off. The
+  // plane stays down until the caller realigns it.
+  task automatic reset_lane_6(int reset_ns, output int loss);
+    int reset_cycles;
+
+    reset_cycles = (reset_ns * 1000 + 1053) / 1054;
+    while (bus_row[1] != 1) begin
+      step();
+    end
+    loss = cycle;
+    lose_alignment(1);
+    lane_up[1][2] = 1'b0;
+    step(1);
+    align_loss[1] = 1'b0;
+    step(reset_cycles - 1);
+    lane_up[1] = '1;
+  endtask
+
+  // a) 14 sources at line rate with FRAME_CELLS 256 and SKIP_CYCLES 256, lanes up to three blocks
+  // apart and within +/-100 ppm, and lane 6 in reset after 2,000 cells. Plane 1 realigns
+  // dark_cycles after the loss, and 6,000 more cells follow. With plane_lag set, plane 1's rows
+  // reach the core that many cycles after the other planes' throughout.
+  task automatic lag_spread_reset(int reset_ns, int dark_cycles, int plane_lag, int draw);
+    int source_ids [$];
+    logic [15:0] seeds [$];
+    int loss;
+    int realigned;
+    int realigned_arrivals;
+    int lag;
+    int worst;
+    int considered;
+    int early;
+    int first;
+    int broken;
+
+    variant_misses = 0;
+    variant = $sformatf(" (14 sources, FRAME_CELLS 256, SKIP_CYCLES 256, lane 6 in reset %0d ns, realigned %0d cycles later, lanes within +/-100 ppm and 3 blocks%0s, draw %0d)",
+                        reset_ns, dark_cycles, plane_lag == 0 ? "" : $sformatf(", plane 1 %0d cycles behind", plane_lag),
+                        draw);
+    pick_sources(14, source_ids, seeds);
+    start_clean(256, 256, source_ids, seeds);
+    lane_skews(3, 100);
+    skew[1] += plane_lag;
+    traffic = 1'b1;
+    while (arrived_total < 2000) begin
+      step();
+    end
+    reset_lane_6(reset_ns, loss);
+    while (cycle < loss + dark_cycles) begin
+      step();
+    end
+    realign(1);
+    realigned = cycle;
+    realigned_arrivals = arrived_total;
+    while (arrived_total < realigned_arrivals + 6000) begin
+      step();
+    end
+    traffic = 1'b0;
+    wait_quiet(40000);
+
+    lag = largest_lag(1, realigned, worst);
+    broken = misplaced_after(realigned, -1, -1, -1, considered, early, first);
+    $display("%0s%0s: planes 0 to 3 at %0d %0d %0d %0d ppm and %0d %0d %0d %0d cycles late; plane 1 unaligned from cycle %0d to %0d; %0d cells crossed after it, %0d of them out of place, with another k or never left, and %0d early after a loss of their plane without trace; %0s; word 9 %0d",
+             test, variant, plane_ppm[0], plane_ppm[1], plane_ppm[2], plane_ppm[3], skew[0], skew[1], skew[2], skew[3],
+             loss, realigned, considered, broken, early,
+             lag <= 0 ? "no plane 1 cell lagged its source's next cell"
+             : $sformatf("plane 1 cells lagged their source's next cell by up to %0d cycles (source %0d %0s)", lag,
+                         cells[worst].source, position(worst)),
+             status[9]);
+    check_after_realignment(1, realigned);
+    check_counts();
+    variant = "";
+  endtask
+
+  // b) The same traffic and lane reset, with one source's cells (f,k-1) to (f,k+2) on planes 0 to
+  // 3 placed by the test. (f,k) is sent on plane 1 as the plane realigns and crosses the pins
+  // about lag cycles after (f,k+1) crossed plane 2's, with (f,k+2) beside (f,k+1) on plane 3.
+  // (f,k-1) leaves about 20 cycles before the marker row, or with up_after set about 8 cycles after
+  // it, so that the position (f,k) comes up while the plane is down or just after it realigned.
+  // (f,k) must leave after (f,k-1) with its own k, and the plane's later cells keep their k.
+  // cycles from row 0 at the pins to the egress for a cell that its source waits for
+  localparam int EMIT_LATENCY = 12;
+
+  task automatic lag_spread_directed(int lag, bit up_after, int draw);
+    int source_ids [$];
+    logic [15:0] seeds [$];
+    int source;
+    int loss;
+    int realigned;
+    int previous;
+    int late;
+    int next;
+    int after_next;
+    int planned;
+    int release_next;
+    int release_previous;
+    int index;
+    string setup;
+
+    variant_misses = 0;
+    variant = $sformatf(" (14 sources, FRAME_CELLS 256, SKIP_CYCLES 256, lane 6 in reset 25 ns, a cell sent on plane 1 at the realignment about %0d cycles after its source's next cell, the position up %0s the marker row, draw %0d)",
+                        lag, up_after ? "after" : "before", draw);
+    pick_sources(14, source_ids, seeds);
+    source = source_ids[0];
+    start_clean(256, 256, source_ids, seeds);
+    lane_skews(3, 100);
+    traffic = 1'b1;
+    while (arrived_total < 600) begin
+      step();
+    end
+    reset_lane_6(25, loss);
+
+    // The source's cells of plane 1 are lost while the plane is down. It stops before a cell of
+    // plane 0 well inside its frame, once the last cell sent has left.
+    sources[source].active = 1'b0;
+    do begin
+      void'(send_cell(source));
+      step(6 + int'(random_below(4)));
+    end while (next_plane(source) != 0 || sources[source].k < 8 || sources[source].k > frame_cells - 8);
+    wait_emitted(sent_order[source][sent_order[source].size() - 1]);
+
+    // Release times are planned against the marker row, which then comes lag cycles after
+    // (f,k+1) crossed the pins, less plane 1's skew line.
+    planned = cycle + 300 + 50 * draw;
+    previous = send_cell(source, HELD);
+    late = send_cell(source, HELD);
+    next = send_cell(source, HELD);
+    after_next = send_cell(source, HELD);
+    release_next = planned - lag - skew[2] - 1;
+    release_previous = planned + (up_after ? 8 : -20) - EMIT_LATENCY - skew[0] - 2;
+    realigned = -1;
+    while (realigned < 0 || cycle < realigned || cycle <= release_previous) begin
+      if (cycle == release_next) begin
+        release_cell(next);
+        release_cell(after_next);
+      end
+      if (cycle == release_previous) begin
+        release_cell(previous);
+      end
+      if (realigned < 0 && cells[next].arrival >= 0) begin
+        realigned = cells[next].arrival + lag - skew[1];
+      end
+      step();
+    end
+    realign(1);
+    realigned = cycle;
+    release_cell(late);
+    wait_arrived(late);
+    wait_arrived(next);
+    wait_arrived(previous);
+    sources[source].active = 1'b1;
+    late_finish(3000);
+
+    $display("%0s%0s: planes 0 to 3 at %0d %0d %0d %0d ppm and %0d %0d %0d %0d cycles late; plane 1 unaligned from cycle %0d to %0d; source %0d's %0s left in cycle %0d, its %0s crossed plane 2's pins in cycle %0d, and its %0s crossed plane 1's in cycle %0d, %0d cycles after the marker row and %0d after %0s, and %0s; word 9 %0d",
+             test, variant, plane_ppm[0], plane_ppm[1], plane_ppm[2], plane_ppm[3], skew[0], skew[1], skew[2], skew[3],
+             loss, realigned, source, position(previous), cells[previous].emit_cycle, position(next),
+             cells[next].arrival, position(late), cells[late].arrival, cells[late].arrival - realigned,
+             cells[late].arrival - cells[next].arrival, position(next), fate_of(late), status[9]);
+
+    // The case holds only if the cells came as planned.
+    setup = "";
+    if (cells[late].fate != DELIVERED || cells[next].arrival >= cells[late].arrival) begin
+      setup = $sformatf("%0s did not cross the pins whole after %0s", position(late), position(next));
+    end else if (!cells[previous].emitted || (cells[previous].emit_cycle >= realigned) != up_after) begin
+      setup = $sformatf("%0s did not leave %0s the marker row", position(previous), up_after ? "after" : "before");
+    end
+    if (setup != "") begin
+      variant_miss($sformatf("the case was not set up: %0s", setup));
+    end
+
+    index = emitted_index(late);
+    if (index < 1 || emit_order[source][index - 1] != previous || cells[late].header_k != cells[late].k
+        || index + 1 >= emit_order[source].size() || emit_order[source][index + 1] != next) begin
+      variant_miss($sformatf("source %0d's %0s, sent on plane 1 after the marker row, %0s; it must leave after %0s with its own k and before %0s",
+                     source, position(late), fate_of(late), position(previous), position(next)));
+    end
+    check_after_realignment(1, realigned, -1, source, cells[late].frame);
+    check_counts();
+    variant = "";
+  endtask
+
+  // Six draws of the lane reset, the last two with plane 1's rows 31 cycles behind the other
+  // planes', and the placed cell at five lags, with its position up before and after the marker row
+  task automatic run_outage_lag_spread();
+    int dark [6] = '{2663, 2663, 2500, 2850, 2663, 2663};
+    int lags [5] = '{10, 31, 60, 120, 200};
+
+    for (int i = 0; i < 6; i++) begin
+      random_state = 32'h5EED_0019 + 32'(i << 4);
+      cycle_limit = cycle + 80000;
+      if (only == 0 || only == 1 + i) begin
+        lag_spread_reset(25 + i % 2, dark[i], i < 4 ? 0 : 31, 1 + i);
+      end
+    end
+    for (int i = 0; i < 10; i++) begin
+      random_state = 32'h5EED_0119 + 32'(i << 4);
+      cycle_limit = cycle + 80000;
+      if (only == 0 || only == 7 + i) begin
+        lag_spread_directed(lags[i / 2], i % 2, 1 + i / 2);
+      end
+    end
+  endtask
+
+  // test 20: the first cell of a source on plane 3 after the plane realigns, when it comes from a
+  // later frame than the source's cells on the other planes, or from an earlier one
+  // A seed whose frames 1 and 2 both start on plane 3
+  function automatic logic [15:0] plane_3_seed();
+    logic [15:0] seed;
+    logic [15:0] first;
+    logic [15:0] second;
+
+    do begin
+      seed = 16'(1 + random_below(65535));
+      first = lfsr_step(seed);
+      second = lfsr_step(first);
+    end while (first[1:0] != 2'd3 || second[1:0] != 2'd3);
+    return seed;
+  endfunction
+
+  // Leaves source s to the traffic until it is a few cells short of (frame, k), then sends the
+  // rest one every 6 to 9 cycles.
+  task automatic send_to(int s, int frame, int k);
+    int target;
+
+    target = frame * frame_cells + k;
+    sources[s].active = 1'b1;
+    while (sources[s].frame * frame_cells + sources[s].k < target - 8) begin
+      step();
+    end
+    sources[s].active = 1'b0;
+    if (sources[s].frame * frame_cells + sources[s].k > target) begin
+      fail($sformatf("source %0d passed (%0d,%0d)", s, frame, k));
+    end
+    while (sources[s].frame * frame_cells + sources[s].k < target) begin
+      void'(send_cell(s));
+      step(6 + int'(random_below(4)));
+    end
+  endtask
+
+  // Eight cells of plane 3 in a row fail their CRC-32, the last one the held cell if given, and
+  // the plane drops its alignment in the cycle after that cell's last row.
+  task automatic crc_loss(int held, output int loss);
+    int eighth;
+
+    crc_run[3] = held < 0 ? 8 : 7;
+    while (crc_run[3] > (held < 0 ? 0 : 1)) begin
+      step();
+    end
+    if (held < 0) begin
+      eighth = current[3].serial;
+    end else begin
+      eighth = held;
+      cells[held].crc_bad = 1'b1;
+      while (crc_run[3] > 0) begin
+        step();
+      end
+      release_cell(held);
+    end
+    while (bus_serial[3] != eighth || bus_row[3] != 3) begin
+      step();
+    end
+    loss = cycle;
+    lose_alignment(3);
+    step(1);
+    align_loss[3] = 1'b0;
+  endtask
+
+  // Sources 2, 8, 9, 12, 14 and 16 at FRAME_CELLS cells_per_frame and SKIP_CYCLES 1500, lanes up to
+  // three blocks apart and within +/-100 ppm, eg_ready high. Source 9's frames 1 and 2 start on
+  // plane 3, so its last cell of frame 1 on plane 3 is (1,last) with last a multiple of 4. It sends
+  // up to there with the traffic and then stops while plane 3 loses its alignment.
+  task automatic lead_start(int cells_per_frame, bit two_runs, output int last);
+    int source_ids [$] = '{2, 8, 9, 12, 14, 16};
+    logic [15:0] seeds [$];
+
+    foreach (source_ids[i]) begin
+      seeds.push_back(source_ids[i] == 9 || (two_runs && source_ids[i] == 16) ? plane_3_seed()
+                      : 16'(1 + random_below(65535)));
+    end
+    start_clean(cells_per_frame, 1500, source_ids, seeds);
+    lane_skews(3, 100);
+    sources[9].active = 1'b0;
+    sources[16].active = !two_runs;
+    traffic = 1'b1;
+    step(300);
+    last = (cells_per_frame - 1) / 4 * 4;
+    send_to(9, 1, last);
+    wait_emitted(sent_order[9][sent_order[9].size() - 1]);
+  endtask
+
+  // Plane 3 loses its alignment. With two runs, seven cells of plane 3 in a row fail their CRC-32
+  // first and are kept as holes, and the eighth failure of the second run is source 16's (2,0).
+  task automatic lead_loss(bit two_runs, output int loss);
+    if (two_runs) begin
+      crc_run[3] = 7;
+      while (crc_run[3] > 0) begin
+        step();
+      end
+      step(150);
+      send_to(16, 2, 0);
+      crc_loss(send_cell(16, HELD), loss);
+    end else begin
+      crc_loss(-1, loss);
+    end
+  endtask
+
+  // a) Source 9 sends (1,last) and (2,0) on plane 3 while it is down and its cells between them on
+  // the other planes, and the traffic pauses. Plane 3 realigns 80 cycles after the loss, and 120
+  // cycles later source 9's (2,4) crosses plane 3's pins lead cycles before its (2,1) to (2,3)
+  // cross planes 0 to 2. With pending set, its last cell of frame 1 is held back and crosses with
+  // (2,1) to (2,3), so the source is still expected in frame 1 when (2,4) comes. Position (2,0)
+  // must be skipped, (2,1) leave with the loss bit and (2,2) to (2,4) follow with their own k, and
+  // nothing may be discarded.
+  task automatic lead_realigned(int cells_per_frame, int lead, bit pending, bit two_runs, int draw);
+    int last;
+    int loss;
+    int realigned;
+    int lost_last;
+    int lost_first;
+    int held;
+    int frame_2 [5];
+    int offset [3];
+    int measured;
+    int index;
+    string setup;
+    string held_text;
+
+    variant_misses = 0;
+    if (two_runs) begin
+      variant = $sformatf(" (6 sources, FRAME_CELLS 19, SKIP_CYCLES 1500, two CRC-32 runs on plane 3, source 9's (2,4) %0d cycles ahead of its (2,1) to (2,3), draw %0d)",
+                          lead, draw);
+    end else begin
+      variant = $sformatf(" (6 sources, FRAME_CELLS %0d, SKIP_CYCLES 1500, eight CRC-32 failures on plane 3, source 9's (2,4) %0d cycles ahead of its (2,1) to (2,3), its (1,%0d) %0s, draw %0d)",
+                          cells_per_frame, lead, cells_per_frame - 1, pending ? "with them" : "gone before", draw);
+    end
+    lead_start(cells_per_frame, two_runs, last);
+    lead_loss(two_runs, loss);
+
+    // source 9 while plane 3 is down
+    held = -1;
+    lost_last = send_cell(9);
+    step(6 + int'(random_below(4)));
+    while (sources[9].frame == 1) begin
+      if (pending && sources[9].k == cells_per_frame - 1) begin
+        held = send_cell(9, HELD);
+      end else begin
+        void'(send_cell(9));
+      end
+      step(6 + int'(random_below(4)));
+    end
+    lost_first = send_cell(9);
+    for (int waited = 0; cells[lost_first].fate != UNALIGNED; waited++) begin
+      if (waited > 2000) begin
+        fail("source 9's (2,0) did not reach plane 3 while it was down");
+      end
+      step();
+    end
+    traffic = 1'b0;
+    while (cycle < loss + 80) begin
+      step();
+    end
+    realign(3);
+    realigned = cycle;
+
+    // (2,4) on plane 3 first, then (2,1) to (2,3) on planes 0 to 2, timed against each plane's
+    // skew line while every plane is idle
+    wait_planes_idle();
+    while (cycle < realigned + 120) begin
+      step();
+    end
+    for (int k = 1; k <= 4; k++) begin
+      frame_2[k] = send_cell(9, HELD);
+    end
+    release_cell(frame_2[4]);
+    for (int p = 0; p < 3; p++) begin
+      offset[p] = lead + skew[3] - skew[p];
+      offset[p] = offset[p] < 0 ? 0 : offset[p];
+    end
+    for (int t = 0; t <= lead + 8; t++) begin
+      for (int p = 0; p < 3; p++) begin
+        if (t == offset[p]) begin
+          release_cell(frame_2[p + 1]);
+          if (held >= 0 && cells[held].plane == p) begin
+            release_cell(held);
+          end
+        end
+      end
+      step();
+    end
+    for (int k = 1; k <= 4; k++) begin
+      wait_arrived(frame_2[k]);
+    end
+    if (held >= 0) begin
+      wait_arrived(held);
+    end
+    traffic = 1'b1;
+    sources[9].active = 1'b1;
+    sources[16].active = 1'b1;
+    late_finish(3000);
+
+    measured = cells[frame_2[1]].arrival - cells[frame_2[4]].arrival;
+    for (int k = 2; k <= 3; k++) begin
+      if (cells[frame_2[k]].arrival - cells[frame_2[4]].arrival < measured) begin
+        measured = cells[frame_2[k]].arrival - cells[frame_2[4]].arrival;
+      end
+    end
+    held_text = held < 0 ? "" : $sformatf(", (1,%0d) in %0d", cells_per_frame - 1, cells[held].arrival);
+    $display("%0s%0s: planes 0 to 3 at %0d %0d %0d %0d ppm and %0d %0d %0d %0d cycles late; plane 3 unaligned from cycle %0d to %0d; source 9's (2,4) crossed in cycle %0d, %0d cycles ahead of (2,1) to (2,3) in %0d %0d %0d%0s; (2,1) %0s, (2,4) %0s; word 9 %0d",
+             test, variant, plane_ppm[0], plane_ppm[1], plane_ppm[2], plane_ppm[3], skew[0], skew[1], skew[2], skew[3],
+             loss, realigned, cells[frame_2[4]].arrival, measured, cells[frame_2[1]].arrival, cells[frame_2[2]].arrival,
+             cells[frame_2[3]].arrival, held_text, fate_of(frame_2[1]), fate_of(frame_2[4]), status[9]);
+
+    setup = "";
+    if (cells[lost_last].fate != UNALIGNED || cells[lost_first].fate != UNALIGNED) begin
+      setup = $sformatf("source 9's %0s and %0s did not both reach plane 3 while it was down", position(lost_last),
+                        position(lost_first));
+    end else if (cells[frame_2[4]].fate != DELIVERED || measured < 1) begin
+      setup = "(2,4) did not cross the pins whole ahead of (2,1) to (2,3)";
+    end else if (held >= 0 && cells[held].arrival <= cells[frame_2[4]].arrival) begin
+      setup = $sformatf("(1,%0d) crossed the pins before (2,4)", cells_per_frame - 1);
+    end
+    if (setup != "") begin
+      variant_miss($sformatf("the case was not set up: %0s", setup));
+    end
+
+    index = emitted_index(frame_2[1]);
+    if (index < 0 || !cells[frame_2[1]].header_loss || index + 3 >= emit_order[9].size()
+        || (held >= 0 && (index < 1 || emit_order[9][index - 1] != held))) begin
+      variant_miss($sformatf("source 9's (2,1) %0s and its (2,4) %0s; position (2,0) must be skipped, (2,1) leave with the loss bit%0s, and (2,2) to (2,4) follow",
+                     fate_of(frame_2[1]), fate_of(frame_2[4]),
+                     held < 0 ? "" : $sformatf(" after (1,%0d)", cells_per_frame - 1)));
+    end else begin
+      for (int k = 1; k <= 4; k++) begin
+        if (emit_order[9][index + k - 1] != frame_2[k] || cells[frame_2[k]].header_k != k) begin
+          variant_miss($sformatf("source 9's (2,%0d) %0s; (2,1) to (2,4) must leave in order with their own k", k,
+                         fate_of(frame_2[k])));
+          break;
+        end
+      end
+    end
+    if (status[9] != 0) begin
+      variant_miss($sformatf("word 9 counts %0d discarded cells, where none may be", status[9]));
+    end
+    check_after_realignment(3, realigned, -1, 9, 2);
+    check_counts();
+    variant = "";
+  endtask
+
+  // b) The plane lags instead: source 9 sends (1,last) on plane 3 as the plane goes down, but the
+  // cell is held back, and the source's cells up to (2,3) follow, with (2,0) lost on plane 3.
+  // Plane 3 realigns 80 cycles after the loss, and (1,last) is its first cell of source 9 after
+  // that, crossing the pins 1,900 cycles after (1,last+1) crossed its own, longer than the longest
+  // skip time-out of 9 x ceil(1500 / 8) = 1,692 cycles. Its position has passed, so it is discarded
+  // as a stale cell, and the plane's later cells of the source keep their k.
+  task automatic lag_realigned(int cells_per_frame, int draw);
+    int last;
+    int loss;
+    int realigned;
+    int stale;
+    int next;
+    int lost_first;
+    int following;
+    string setup;
+
+    variant_misses = 0;
+    variant = $sformatf(" (6 sources, FRAME_CELLS %0d, SKIP_CYCLES 1500, eight CRC-32 failures on plane 3, source 9's (1,%0d) held back 1,900 cycles behind its (1,%0d), draw %0d)",
+                        cells_per_frame, (cells_per_frame - 1) / 4 * 4, (cells_per_frame - 1) / 4 * 4 + 1, draw);
+    lead_start(cells_per_frame, 1'b0, last);
+    lead_loss(1'b0, loss);
+    stale = send_cell(9, HELD);
+    step(6 + int'(random_below(4)));
+    next = sent_order[9].size();
+    while (sources[9].frame == 1 || sources[9].k < 4) begin
+      if (sources[9].frame == 2 && sources[9].k == 0) begin
+        lost_first = send_cell(9);
+      end else begin
+        void'(send_cell(9));
+      end
+      step(6 + int'(random_below(4)));
+    end
+    next = sent_order[9][next];
+    for (int waited = 0; cells[lost_first].fate != UNALIGNED; waited++) begin
+      if (waited > 2000) begin
+        fail("source 9's (2,0) did not reach plane 3 while it was down");
+      end
+      step();
+    end
+    while (cycle < loss + 80) begin
+      step();
+    end
+    realign(3);
+    realigned = cycle;
+    wait_arrived(next);
+    while (cycle < cells[next].arrival + 1900) begin
+      step();
+    end
+    release_cell(stale);
+    wait_arrived(stale);
+    sources[9].active = 1'b1;
+    late_finish(3000);
+
+    following = -1;
+    foreach (sent_order[9][i]) begin
+      if (following < 0 && sent_order[9][i] > stale && cells[sent_order[9][i]].plane == 3
+          && cells[sent_order[9][i]].fate == DELIVERED) begin
+        following = sent_order[9][i];
+      end
+    end
+    $display("%0s%0s: planes 0 to 3 at %0d %0d %0d %0d ppm and %0d %0d %0d %0d cycles late; plane 3 unaligned from cycle %0d to %0d; source 9's %0s crossed plane 3's pins in cycle %0d, %0d cycles after %0s, and %0s; its next cell there, %0s, %0s; word 9 %0d",
+             test, variant, plane_ppm[0], plane_ppm[1], plane_ppm[2], plane_ppm[3], skew[0], skew[1], skew[2], skew[3],
+             loss, realigned, position(stale), cells[stale].arrival, cells[stale].arrival - cells[next].arrival,
+             position(next), fate_of(stale), following < 0 ? "none" : position(following),
+             following < 0 ? "was never sent" : fate_of(following), status[9]);
+
+    setup = "";
+    if (cells[lost_first].fate != UNALIGNED || cells[stale].fate != DELIVERED || cells[stale].arrival < realigned) begin
+      setup = "source 9's (2,0) did not reach plane 3 while it was down, or its stale cell did not cross whole after the realignment";
+    end else if (following < 0) begin
+      setup = "source 9 sent no later cell on plane 3";
+    end
+    if (setup != "") begin
+      variant_miss($sformatf("the case was not set up: %0s", setup));
+    end
+    if (cells[stale].emitted || status[9] != 1) begin
+      variant_miss($sformatf("source 9's %0s, whose position passed, %0s, and word 9 counts %0d discarded cells; it must be discarded as the only stale cell",
+                     position(stale), fate_of(stale), status[9]));
+    end
+    check_after_realignment(3, realigned, stale, 9, 2);
+    check_counts();
+    variant = "";
+  endtask
+
+  // The two CRC-32 runs at two leads, each frame size with the source still expected in frame 1
+  // and past it at leads of 2 to 10 cycles, and the lagging plane at each frame size
+  task automatic run_outage_lead();
+    int frames [3] = '{19, 32, 256};
+    int leads [6] = '{2, 7, 4, 10, 7, 2};
+
+    for (int i = 0; i < 2; i++) begin
+      random_state = 32'h5EED_0020 + 32'(i << 4);
+      cycle_limit = cycle + 80000;
+      if (only == 0 || only == 1 + i) begin
+        lead_realigned(19, i == 0 ? 4 : 10, 1'b0, 1'b1, 1 + i);
+      end
+    end
+    for (int i = 0; i < 6; i++) begin
+      random_state = 32'h5EED_0120 + 32'(i << 4);
+      cycle_limit = cycle + 80000;
+      if (only == 0 || only == 3 + i) begin
+        lead_realigned(frames[i / 2], leads[i], i % 2 == 0, 1'b0, 1 + i);
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      random_state = 32'h5EED_0220 + 32'(i << 4);
+      cycle_limit = cycle + 80000;
+      if (only == 0 || only == 9 + i) begin
+        lag_realigned(frames[i], 1 + i);
+      end
+    end
+  endtask
+
   initial begin
     trace = $test$plusargs("trace");
     void'($value$plusargs("only=%d", only));
@@ -3117,6 +3838,8 @@ module tb_ordering;
       "outage_sources": run_outage_sources();
       "outage_late": run_outage_late();
       "outage_late_lag": run_outage_late_lag();
+      "outage_lag_spread": run_outage_lag_spread();
+      "outage_lead": run_outage_lead();
       default: fail("unknown test");
     endcase
     if (misses > 0) begin
