@@ -17,7 +17,7 @@ set misses {stall_drain_long stall_drain_longer stall_drain_bounds}
 lappend misses outage_late_lag
 
 # The same for a cell of the realigned plane whose position came up before the marker row crossed
-# the pins, 10 to 200 cycles behind its source's next cell, and for the report's lane reset with
+# the pins, 10 to 200 cycles behind its source's next cell, and for a lane reset with
 # plane 1 31 cycles behind the others.
 lappend misses outage_lag_spread
 
