@@ -77,8 +77,8 @@ Test                           0af2e2e               70657ff
 ``outage_lead``, 3 lags        pass                  pass
 ``outage_lag_spread``, lane    pass                  pass
 reset, draws 1 to 4
-``outage_lag_spread``, plane 1 fail, 2 of 2          fail, 1 of 2
-31 cycles behind
+``outage_lag_spread``, plane 1 fail, 2 of 2          fail, 2 of 2 (60 and
+31 cycles behind                                     100 cells)
 ``outage_lag_spread``, cell    pass at 10 cycles,    pass at 10 cycles,
 up before the marker row       fail at 31 to 200     fail at 31 to 200
 ``outage_lag_spread``, cell    pass                  pass
@@ -87,13 +87,14 @@ up after the marker row
                                                      ``outage_lead`` 17
 ``make ordering-misses``       fail                  fail, the same figures
                                                      for the drain tests
+                                                     and ``outage_late_lag``
 ============================== ===================== =====================
 
 On 70657ff, a cell whose position came up before the marker row crossed the
 pins still leaves a rotation late::
 
-    source 28's (0,53), sent on plane 1 after the marker row, left in cycle 104889 with k 57 and the loss bit 0;
-    it must leave after (0,52) with its own k and before (0,54)
+    source 26's (0,64), sent on plane 1 after the marker row, left in cycle 125105 with k 68 and the loss bit 0;
+    it must leave after (0,63) with its own k and before (0,65)
 
 The position comes up while the plane is down and is skipped at once, and
 its cell, sent after the marker row, arrives later, within the skew bound.
