@@ -39,7 +39,12 @@ those of release 1.5. For the chip these points change against release 1.5:
   Once the plane is aligned again its positions wait for the time-out, so a
   cell that crosses the pins after the realignment, or a cell or hole that
   was on its way at the loss, takes its position (:doc:`interface`,
-  Ordering rule).
+  Ordering rule). A position that came up while the plane was still down is
+  the exception: its cell, sent after the realigning marker row, loses its
+  place.
+* A realigned plane that leads its source's other planes across a frame end
+  keeps its cells while the source's expected position is within half a
+  frame of its arrivals at the realignment.
 * A lone source at line rate is meant to store and deliver every cell that
   arrives more than 1,700 cycles after ``eg_ready`` rises from a stall of up
   to 12,000 cycles, and L / 8 + 200 cycles after a longer stall of L cycles

@@ -279,11 +279,13 @@ skip needs another plane's queue of the source to hold a cell or a hole with
 no operation of the source in flight on that plane. Once the plane is
 aligned again its positions wait for the time-out as usual, so a cell that
 crosses the pins after the realignment takes its position. The one
-exception is a position that came up and was skipped just before the
-realignment reached the arbiter, while its cell crossed the pins just
-after it. That needs the plane to lag the source's next cell on another
-plane by more than the few cycles that a cell's rows take from the pins to
-its queue, and such a cell is then discarded as a stale cell.
+exception is a position that came up while the plane was still down and
+was skipped at once, whose cell was sent after the marker row that aligns
+the plane again. That cell crosses the pins after its source's next cell
+on another plane, by up to the skew bound, and finds its position gone. It
+then leaves a rotation late, and the plane's later cells of its frame with
+it, or it is discarded as a stale cell. The block does not keep such a cell
+in its place.
 
 Without sequence numbers, a cell lost without a
 hole in the middle of a frame cannot be seen until the frame's end: the

@@ -417,11 +417,11 @@ covers the rows that left the plane before the loss, and only while another
 plane's queue of the source holds a cell or a hole. Once the plane is aligned
 again, its empty queues wait for the time-out, so a cell that crosses the pins
 after the realignment keeps its position. The design cannot see one case. A
-position is skipped just before the realignment, while the plane lags the
-source's next item on another plane by more than the few cycles that the rows
-take to the queue, and its cell crosses the pins just after the realignment.
-The model takes as given that the lag is shorter, so its skip takes only a
-position whose cell crossed the plane while it was down.
+position comes up while the plane is still down and is skipped at once, and
+its cell, sent after the marker row that aligns the plane again, crosses the
+pins later, behind the source's next item on another plane by up to the skew
+bound. The model takes as given that this does not happen, so its skip takes
+only a position whose cell crossed the plane while it was down.
 
 Bench case: one source at line rate, a plane that loses its alignment while a
 cell's rows are on their way to its queue and is aligned again without lag

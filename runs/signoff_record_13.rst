@@ -1,0 +1,21 @@
+Sign-off record run of release16_layout_11 (signoff_record_13)
+==============================================================
+
+One ``make signoff SIGNOFF_FLAGS=--record THREADS=4 SIGNOFF_THREADS=8`` in a
+fresh clone of the repository at commit 6d970d6 (the RTL of 70657ff), with
+``build/`` linked to an empty folder, started at 15:05. The make call built
+both levels from the RTL to GDS, ran the partition's sign-off, the
+project's own checks and the bench runs outside sign-off's list beside it,
+and the top's sign-off after it. The top's layout is ``release16_layout_11``:
+its global route report equals that build's.
+
+A record run of 0af2e2e's layout, started at 14:13 in another clone, was
+stopped at 15:05 in the partition's sign-off, once the new RTL's layout had
+closed, so that the two runs would not share the machine's memory. It
+decided nothing and left no figures.
+
+The partition passed::
+
+    SIGNOFF PASS rseq_plane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+RESULT_TOP
