@@ -22,7 +22,7 @@ The project's own checks and the bench runs outside sign-off's list ran
 beside the partition's sign-off. The top's sign-off passed these checks by
 19:25, when this record was written: lock, size, structure, design, bench
 (32 of 32), equiv, coverage, crossings, placement, grid, rtl, LVS, gatesim
-(24 of 24), parasitics, electrical, slack (42 of 42), corners, mutants (52
+(24 of 24), power, parasitics, electrical, slack (42 of 42), corners, mutants (52
 drawn: 48 caught, 2 proved equivalent, and the two survivors listed in the
 README) and DRC. Its timing audit of the func and shift modes at the slow
 corner, started at 16:41, was still running, with the checks that wait for
