@@ -26,7 +26,10 @@ then (2,4) crossing plane 3's pins 4 or 10 cycles ahead of (2,1) to (2,3));
 six more leads of 2 to 10 cycles at ``FRAME_CELLS`` 19, 32 and 256, with
 the source's last cell of the old frame still to come or already gone; and
 three lagging planes, whose held-back cell of the old frame crosses about
-1,900 cycles behind its source's next cell. Source 9's (2,0) must be
+1,900 cycles behind its source's next cell; and three variants in which
+the source still waits at its last position of frame 1 on the leading
+plane, in the back half of the frame, with the late flag set, when (2,4)
+comes. Source 9's (2,0) must be
 skipped, (2,1) must leave with the loss bit, (2,2) to (2,4) with their own
 k, the rest of frame 2 in order, and nothing discarded. On 0af2e2e (``make
 ordering-lead-before``) the eight leads fail::
@@ -67,6 +70,14 @@ discarded before the arbiter passed its position``. Allowed to lead while
 the arbiter waits in the front half of the arrival frame, it fails with the
 new rule too (``doc/models.rst``).
 
+The first eight leads all meet the head two frames before the expected one,
+so they pass with the back-half flag tied to 0 as well. The three back-half
+variants were added for that reason: with the flag tied to 0 they fail, with
+(2,4) discarded and word 9 at 1, and with the late flag back in the
+comparison of a head two frames before, the first eight fail. They were not
+run on 0af2e2e, and ``make ordering-lead-before`` counts only the first
+eight.
+
 Results
 -------
 
@@ -75,6 +86,8 @@ Test                           0af2e2e               70657ff
 ============================== ===================== =====================
 ``outage_lead``, 8 leads       fail, 8 of 8          pass
 ``outage_lead``, 3 lags        pass                  pass
+``outage_lead``, 3 back-half   not run               pass
+leads
 ``outage_lag_spread``, lane    pass                  pass
 reset, draws 1 to 4
 ``outage_lag_spread``, plane 1 fail, 2 of 2          fail, 2 of 2 (60 and

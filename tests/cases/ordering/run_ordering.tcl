@@ -43,7 +43,9 @@ set late_rules {
 }
 # The test of a realigned plane that leads its source's other planes across a frame end must fail
 # on the RTL of 0af2e2e, which discards its first cell as a late one, in the eight variants of a lead
-# (--lead-before). Its three variants of a lagging plane pass there.
+# whose source has passed its last position on the leading plane (--lead-before). Its three
+# variants of a lagging plane pass there. Its three back-half variants fail with a line of their
+# own, which the count leaves out.
 set lead_before 0af2e2e
 set lead_rules {
   outage_lead {{must leave in order with their own k} 8}

@@ -3780,8 +3780,153 @@ module tb_ordering;
     variant = "";
   endtask
 
+  // c) The source is still expected at its last position of frame 1 on plane 3, in the back half
+  // of the frame, when the realigned plane's (2,4) comes. Source 9 sends (1,last-4) and (1,last) on
+  // plane 3 while it is down, and (1,last-4) is skipped at once, which sets the late flag. Its cells
+  // after (1,last) on the other planes are held, so the position (1,last) waits with nothing else
+  // held. (2,0) is lost on plane 3 too. After the realignment (2,4) crosses plane 3's pins lead
+  // cycles before the held cells and (2,1) to (2,3). Its head is one frame before the expected
+  // frame with the late flag set, and must be taken as the next frame: (1,last) is skipped, the
+  // held cells and (2,1) to (2,4) leave in order with their own k, and nothing is discarded.
+  task automatic lead_back_half(int cells_per_frame, int lead, int draw);
+    int source_ids [$] = '{2, 8, 9, 12, 14, 16};
+    logic [15:0] seeds [$];
+    int last;
+    int loss;
+    int realigned;
+    int lost [3];
+    int rest [$];
+    int frame_2 [5];
+    int offset [3];
+    int index;
+    string setup;
+
+    variant_misses = 0;
+    last = (cells_per_frame - 1) / 4 * 4;
+    variant = $sformatf(" (6 sources, FRAME_CELLS %0d, SKIP_CYCLES 1500, eight CRC-32 failures on plane 3, source 9 expected at (1,%0d) in the back half, its (2,4) %0d cycles ahead of its (1,%0d) on and (2,1) to (2,3), draw %0d)",
+                        cells_per_frame, last, lead, last + 1, draw);
+    foreach (source_ids[i]) begin
+      seeds.push_back(source_ids[i] == 9 ? plane_3_seed() : 16'(1 + random_below(65535)));
+    end
+    start_clean(cells_per_frame, 1500, source_ids, seeds);
+    lane_skews(3, 100);
+    sources[9].active = 1'b0;
+    traffic = 1'b1;
+    step(300);
+    send_to(9, 1, last - 4);
+    wait_emitted(sent_order[9][sent_order[9].size() - 1]);
+    crc_loss(-1, loss);
+
+    // source 9 while plane 3 is down
+    lost[0] = send_cell(9);
+    for (int k = last - 3; k < last; k++) begin
+      step(6 + int'(random_below(4)));
+      void'(send_cell(9));
+    end
+    step(6 + int'(random_below(4)));
+    lost[1] = send_cell(9);
+    while (sources[9].frame == 1) begin
+      rest.push_back(send_cell(9, HELD));
+    end
+    lost[2] = send_cell(9);
+    for (int waited = 0; cells[lost[2]].fate != UNALIGNED; waited++) begin
+      if (waited > 2000) begin
+        fail("source 9's (2,0) did not reach plane 3 while it was down");
+      end
+      step();
+    end
+    traffic = 1'b0;
+    while (cycle < loss + 80) begin
+      step();
+    end
+    realign(3);
+    realigned = cycle;
+
+    // (2,4) first, then the held cells of frame 1 and (2,1) to (2,3)
+    wait_planes_idle();
+    while (cycle < realigned + 120) begin
+      step();
+    end
+    for (int k = 1; k <= 4; k++) begin
+      frame_2[k] = send_cell(9, HELD);
+    end
+    release_cell(frame_2[4]);
+    for (int p = 0; p < 3; p++) begin
+      offset[p] = lead + skew[3] - skew[p];
+      offset[p] = offset[p] < 0 ? 0 : offset[p];
+    end
+    for (int t = 0; t <= lead + 8; t++) begin
+      for (int p = 0; p < 3; p++) begin
+        if (t == offset[p]) begin
+          // A released cell goes to the front of its plane, so (1,last+1) on goes last.
+          release_cell(frame_2[p + 1]);
+          foreach (rest[i]) begin
+            if (cells[rest[i]].plane == p) begin
+              release_cell(rest[i]);
+            end
+          end
+        end
+      end
+      step();
+    end
+    for (int k = 1; k <= 4; k++) begin
+      wait_arrived(frame_2[k]);
+    end
+    traffic = 1'b1;
+    sources[9].active = 1'b1;
+    late_finish(3000);
+
+    $display("%0s%0s: planes 0 to 3 at %0d %0d %0d %0d ppm and %0d %0d %0d %0d cycles late; plane 3 unaligned from cycle %0d to %0d; source 9's (2,4) crossed in cycle %0d, (1,%0d) in %0d, (2,1) in %0d; (1,%0d) %0s, (2,1) %0s, (2,4) %0s; word 9 %0d",
+             test, variant, plane_ppm[0], plane_ppm[1], plane_ppm[2], plane_ppm[3], skew[0], skew[1], skew[2], skew[3],
+             loss, realigned, cells[frame_2[4]].arrival, last + 1, cells[rest[0]].arrival, cells[frame_2[1]].arrival,
+             last + 1, fate_of(rest[0]), fate_of(frame_2[1]), fate_of(frame_2[4]), status[9]);
+
+    setup = "";
+    foreach (lost[i]) begin
+      if (cells[lost[i]].fate != UNALIGNED) begin
+        setup = $sformatf("source 9's %0s did not reach plane 3 while it was down", position(lost[i]));
+      end
+    end
+    if (cells[frame_2[4]].fate != DELIVERED || cells[frame_2[4]].arrival >= cells[rest[0]].arrival
+        || cells[frame_2[4]].arrival >= cells[frame_2[1]].arrival) begin
+      setup = $sformatf("(2,4) did not cross the pins whole ahead of (1,%0d) and (2,1)", last + 1);
+    end
+    if (setup != "") begin
+      variant_miss($sformatf("the case was not set up: %0s", setup));
+    end
+
+    index = emitted_index(rest[0]);
+    if (index < 0 || index + rest.size() + 3 >= emit_order[9].size()) begin
+      variant_miss($sformatf("source 9's (1,%0d) %0s and its (2,4) %0s; its cells from (1,%0d) to (2,4) must leave in order",
+                     last + 1, fate_of(rest[0]), fate_of(frame_2[4]), last + 1));
+    end else begin
+      foreach (rest[i]) begin
+        if (emit_order[9][index + i] != rest[i] || cells[rest[i]].header_k != last + 1 + i) begin
+          variant_miss($sformatf("source 9's %0s %0s; its cells from (1,%0d) to (2,4) must leave in order with their own k",
+                         position(rest[i]), fate_of(rest[i]), last + 1));
+          break;
+        end
+      end
+      for (int k = 1; k <= 4; k++) begin
+        if (emit_order[9][index + rest.size() + k - 1] != frame_2[k] || cells[frame_2[k]].header_k != k
+            || (k == 1 && !cells[frame_2[1]].header_loss)) begin
+          variant_miss($sformatf("source 9's (2,%0d) %0s; (2,1) must leave with the loss bit and (2,1) to (2,4) in order with their own k",
+                         k, fate_of(frame_2[k])));
+          break;
+        end
+      end
+    end
+    if (status[9] != 0) begin
+      variant_miss($sformatf("word 9 counts %0d discarded cells, where none may be", status[9]));
+    end
+    check_after_realignment(3, realigned, -1, 9, 2);
+    check_counts();
+    variant = "";
+  endtask
+
   // The two CRC-32 runs at two leads, each frame size with the source still expected in frame 1
-  // and past it at leads of 2 to 10 cycles, and the lagging plane at each frame size
+  // and past it at leads of 2 to 10 cycles, the lagging plane at each frame size, and each frame
+  // size with the source expected in the back half of frame 1 on the leading plane
   task automatic run_outage_lead();
     int frames [3] = '{19, 32, 256};
     int leads [6] = '{2, 7, 4, 10, 7, 2};
@@ -3805,6 +3950,13 @@ module tb_ordering;
       cycle_limit = cycle + 80000;
       if (only == 0 || only == 9 + i) begin
         lag_realigned(frames[i], 1 + i);
+      end
+    end
+    for (int i = 0; i < 3; i++) begin
+      random_state = 32'h5EED_0320 + 32'(i << 4);
+      cycle_limit = cycle + 80000;
+      if (only == 0 || only == 12 + i) begin
+        lead_back_half(frames[i], leads[i], 1 + i);
       end
     end
   endtask
