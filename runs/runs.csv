@@ -49,3 +49,4 @@ release16_layout_10a,global route (top; settled-plane skip of 45237b4 from four 
 release16_layout_10,final (top; settled-plane skip of 45237b4; GR -8.7 ps; 0 router violations; two ECO rounds, 160 cells added; sign-off size check 64114 of 64500),5.0,0.0,10.2,0,0,13260.4
 signoff_record_12,sign-off (record run of release16_layout_10 at 09069d0; partition SIGNOFF PASS 27 checks; top passed 20 checks, timing audit still running when recorded),,,,,,
 release16_layout_11,final (top; leading-plane rule of 70657ff; GR +4.4 ps; no overflow; 0 router violations; one ECO round, 92 cells added),19.9,0.0,10.2,0,0,13252.8
+signoff_record_13,sign-off (record run of release16_layout_11 at 6d970d6; SIGNOFF PASS partition 27 and top 29 checks; own checks passed; make signoff exit 0),16.9,,5.5,,,13270.2
